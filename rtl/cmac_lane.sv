@@ -1,0 +1,224 @@
+// Complex multiply-accumulator lane with its stage of the kernel, preload and start chains.
+module cmac_lane (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  // broadcast sample: a, b and a+b
+  input  logic               sample_valid,
+  input  logic               sample_first,
+  input  logic               sample_last,
+  input  logic [48:0]        sample,
+
+  // kernel chains: c, d-c and c+d
+  input  logic               chain_shift,
+  input  logic               chain_load,
+  input  logic               chain_from_start,
+  input  logic               preload_shift,
+  input  logic               start_shift,
+  input  logic [49:0]        kernel_in,
+  input  logic [49:0]        preload_in,
+  input  logic [49:0]        start_in,
+  output logic [49:0]        kernel_out,
+  output logic [49:0]        preload_out,
+  output logic [49:0]        start_out,
+
+  // finished beam
+  output logic signed [39:0] hold_i,
+  output logic signed [39:0] hold_q
+);
+
+  // CLOCK GATE
+
+  logic lane_clk;
+  logic lane_enable;
+  logic tap_valid;
+  logic tap_first;
+  logic tap_last;
+  logic shift_pending;
+  logic load_pending;
+  logic from_start;
+  logic preload_pending;
+  logic start_pending;
+  logic product_valid;
+  logic product_first;
+  logic product_last;
+  logic sum_last;
+
+  // Open in reset, so the lane is cleared on a clock edge.
+  assign lane_enable = !rst_n | sample_valid | chain_shift | chain_load | preload_shift | start_shift
+                     | tap_valid | shift_pending | load_pending | preload_pending | start_pending
+                     | product_valid | sum_last;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .enable  (lane_enable),
+    .scan_en (scan_en),
+    .gclk    (lane_clk)
+  );
+
+  // LANE REGISTERS
+
+  logic [48:0] tap_sample;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_valid       <= 1'b0;
+      tap_first       <= 1'b0;
+      tap_last        <= 1'b0;
+      shift_pending   <= 1'b0;
+      load_pending    <= 1'b0;
+      from_start      <= 1'b0;
+      preload_pending <= 1'b0;
+      start_pending   <= 1'b0;
+    end else begin
+      tap_valid       <= sample_valid;
+      tap_first       <= sample_first;
+      tap_last        <= sample_last;
+      shift_pending   <= chain_shift;
+      load_pending    <= chain_load;
+      from_start      <= chain_from_start;
+      preload_pending <= preload_shift;
+      start_pending   <= start_shift;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    tap_sample <= sample;
+  end
+
+  // KERNEL CHAINS
+  // The kernel register needs no hold because every tap of a range bin either
+  // shifts or loads it. Preload and start registers hold for many taps, so they
+  // get gates of their own.
+
+  logic preload_clk;
+  logic start_clk;
+
+  clock_gate u_preload_gate (
+    .clk     (clk),
+    .enable  (preload_pending),
+    .scan_en (scan_en),
+    .gclk    (preload_clk)
+  );
+
+  clock_gate u_start_gate (
+    .clk     (clk),
+    .enable  (start_pending),
+    .scan_en (scan_en),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    if (load_pending) begin
+      kernel_out <= from_start ? start_out : preload_out;
+    end else begin
+      kernel_out <= kernel_in;
+    end
+  end
+
+  always_ff @(posedge preload_clk) begin
+    preload_out <= preload_in;
+  end
+
+  always_ff @(posedge start_clk) begin
+    start_out <= start_in;
+  end
+
+  // PARTIAL PRODUCTS
+  // k1 = c(a+b), k2 = a(d-c), k3 = b(c+d). Each 16x17 product is split on the
+  // 17-bit factor into a signed high part and an unsigned 9-bit low part.
+
+  logic signed [15:0] sample_a;
+  logic signed [15:0] sample_b;
+  logic [16:0]        sample_sum;
+  logic signed [15:0] kernel_c;
+  logic [16:0]        kernel_d_minus_c;
+  logic [16:0]        kernel_c_plus_d;
+
+  assign sample_a         = tap_sample[48:33];
+  assign sample_b         = tap_sample[32:17];
+  assign sample_sum       = tap_sample[16:0];
+  assign kernel_c         = kernel_out[49:34];
+  assign kernel_d_minus_c = kernel_out[33:17];
+  assign kernel_c_plus_d  = kernel_out[16:0];
+
+  logic signed [23:0] k1_high;
+  logic signed [24:0] k1_low;
+  logic signed [23:0] k2_high;
+  logic signed [24:0] k2_low;
+  logic signed [23:0] k3_high;
+  logic signed [24:0] k3_low;
+
+  always_ff @(posedge lane_clk) begin
+    k1_high <= kernel_c * $signed(sample_sum[16:9]);
+    k1_low  <= kernel_c * $signed({1'b0, sample_sum[8:0]});
+    k2_high <= sample_a * $signed(kernel_d_minus_c[16:9]);
+    k2_low  <= sample_a * $signed({1'b0, kernel_d_minus_c[8:0]});
+    k3_high <= sample_b * $signed(kernel_c_plus_d[16:9]);
+    k3_low  <= sample_b * $signed({1'b0, kernel_c_plus_d[8:0]});
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last  <= 1'b0;
+      sum_last      <= 1'b0;
+    end else begin
+      product_valid <= tap_valid;
+      product_first <= tap_first;
+      product_last  <= tap_last;
+      sum_last      <= product_valid && product_last;
+    end
+  end
+
+  // ACCUMULATE
+  // yI += k1 - k3 and yQ += k1 + k2, with the products recombined inside the
+  // same adder tree. The first tap of a group restarts the sums, and between
+  // groups the sums may take any value once the hold registers have them.
+
+  logic signed [39:0] k1_high_wide;
+  logic signed [39:0] k1_low_wide;
+  logic signed [39:0] k2_high_wide;
+  logic signed [39:0] k2_low_wide;
+  logic signed [39:0] k3_high_wide;
+  logic signed [39:0] k3_low_wide;
+  logic signed [39:0] sum_i;
+  logic signed [39:0] sum_q;
+  logic signed [39:0] base_i;
+  logic signed [39:0] base_q;
+
+  assign k1_high_wide = {{7{k1_high[23]}}, k1_high, 9'd0};
+  assign k1_low_wide  = {{15{k1_low[24]}}, k1_low};
+  assign k2_high_wide = {{7{k2_high[23]}}, k2_high, 9'd0};
+  assign k2_low_wide  = {{15{k2_low[24]}}, k2_low};
+  assign k3_high_wide = {{7{k3_high[23]}}, k3_high, 9'd0};
+  assign k3_low_wide  = {{15{k3_low[24]}}, k3_low};
+  assign base_i       = product_first ? 40'sd0 : sum_i;
+  assign base_q       = product_first ? 40'sd0 : sum_q;
+
+  always_ff @(posedge lane_clk) begin
+    sum_i <= base_i + k1_high_wide + k1_low_wide - k3_high_wide - k3_low_wide;
+    sum_q <= base_q + k1_high_wide + k1_low_wide + k2_high_wide + k2_low_wide;
+  end
+
+  // HOLD
+  // The hold registers take the finished sums while the accumulators already
+  // start on the next group, so the lanes never idle between groups.
+
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (sum_last),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_i <= sum_i;
+    hold_q <= sum_q;
+  end
+
+endmodule

@@ -1,0 +1,39 @@
+// Single-port 256x32 SRAM with the read data registered at the macro pins.
+module sram_1p_256x32 (
+  input  logic        clk,
+  input  logic        ce,     // access this cycle
+  input  logic        we,     // write when set, else read
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata   // word read at edge k, valid after edge k+1
+);
+
+  logic [31:0] macro_dout;
+
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (ce),
+    .A_WEN       (we),
+    .A_REN       (~we),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0)
+  );
+
+  // The macro output has about 5.3 ns clock-to-output at the slow corner, so it
+  // goes into this register with no logic in front.
+  always_ff @(posedge clk) begin
+    rdata <= macro_dout;
+  end
+
+endmodule

@@ -1,0 +1,57 @@
+// Two-port 256x32 SRAM, port A writing and port B reading, both on one clock.
+module sram_2p_256x32 (
+  input  logic        clk,
+  input  logic        we,     // write port
+  input  logic [7:0]  waddr,
+  input  logic [31:0] wdata,
+  input  logic        re,     // read port
+  input  logic [7:0]  raddr,
+  output logic [31:0] rdata   // word read at edge k, valid after edge k+1
+);
+
+  logic [31:0] macro_dout;
+  logic [31:0] unused_write_dout;
+
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (we),
+    .A_WEN       (we),
+    .A_REN       (1'b0),
+    .A_ADDR      (waddr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (unused_write_dout),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (clk),
+    .B_MEN       (re),
+    .B_WEN       (1'b0),
+    .B_REN       (re),
+    .B_ADDR      (raddr),
+    .B_DIN       (32'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (macro_dout),
+    .B_BM        (32'd0),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+  // Straight into the register because of the long clock-to-output.
+  always_ff @(posedge clk) begin
+    rdata <= macro_dout;
+  end
+
+endmodule
