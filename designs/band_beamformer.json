@@ -1,0 +1,78 @@
+{
+  "top": "band_beamformer",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/sram_1p_64x64.sv",
+    "rtl/sram_1p_256x32.sv",
+    "rtl/band_input.sv",
+    "rtl/element_queue.sv",
+    "rtl/lane_sequencer.sv",
+    "rtl/kernel_feed.sv",
+    "rtl/cmac_lane.sv",
+    "rtl/beam_detector.sv",
+    "rtl/band_config.sv",
+    "rtl/band_beamformer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "hengelo_bf_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/sample_distributor.sv",
+      "rtl/window_statistics.sv",
+      "rtl/pixel_divider.sv",
+      "rtl/compounder.sv",
+      "rtl/top_registers.sv",
+      "rtl/config_bridge.sv",
+      "rtl/apb_slave.sv",
+      "rtl/hengelo_bf.sv",
+      "tb/hengelo_bf_ref_pkg.sv",
+      "tb/hengelo_bf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_band0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hengelo_bf_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/band_beamformer/config.mk",
+    "sdc": [
+      "constraints/band_beamformer.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
