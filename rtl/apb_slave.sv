@@ -2,6 +2,7 @@
 module apb_slave (
   input  logic        pclk,
   input  logic        rst_n,          // presetn after its synchronizer
+  input  logic        core_rst_n,     // rst_n straight from its port
 
   // APB3
   input  logic        psel,
@@ -39,11 +40,12 @@ module apb_slave (
     .q     (ack_seen)
   );
 
-  // The alive flag is not cleared by the APB reset, so an access in the first
-  // cycle after that reset sees the core as it is and is not refused.
+  // The core reset clears the alive flag here at once, so an access ends with an
+  // error in the cycle the core goes into reset. The APB reset leaves it alone,
+  // so an access in the first cycle after that reset is served.
   sync_2ff u_alive_sync (
     .clk   (pclk),
-    .rst_n (1'b1),
+    .rst_n (core_rst_n),
     .d     (core_alive),
     .q     (alive_seen)
   );
@@ -67,8 +69,8 @@ module apb_slave (
   end
 
   // HANDSHAKE AND RESPONSE
-  // An acknowledge that is already seen completes the access with the core's
-  // result, even if the core has gone into reset since.
+  // A core in reset wins over an acknowledge already seen, so every access that
+  // meets a core reset ends with an error.
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       req     <= 1'b0;
@@ -80,15 +82,15 @@ module apb_slave (
       pslverr <= 1'b0;
       prdata  <= 32'd0;
       if (req) begin
-        if (ack_seen) begin
+        if (!alive_seen) begin
+          req     <= 1'b0;
+          pready  <= 1'b1;
+          pslverr <= 1'b1;
+        end else if (ack_seen) begin
           req     <= 1'b0;
           pready  <= 1'b1;
           pslverr <= core_error;
           prdata  <= core_rdata;
-        end else if (!alive_seen) begin
-          req     <= 1'b0;
-          pready  <= 1'b1;
-          pslverr <= 1'b1;
         end
       end else if (access && !alive_seen) begin
         pready  <= 1'b1;

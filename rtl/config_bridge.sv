@@ -44,11 +44,17 @@ module config_bridge (
   );
 
   // CORE ALIVE FLAG
+  // The flag rises 8 cycles after reset, so an APB access in the first pclk
+  // cycles after rst_n always sees the core as still in reset.
+  logic [2:0] alive_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_alive <= 1'b0;
-    end else begin
-      core_alive <= 1'b1;
+      alive_count <= 3'd0;
+      core_alive  <= 1'b0;
+    end else if (!core_alive) begin
+      alive_count <= alive_count + 3'd1;
+      core_alive  <= alive_count == 3'd7;
     end
   end
 

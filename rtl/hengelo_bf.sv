@@ -61,6 +61,7 @@ module hengelo_bf (
   apb_slave u_apb_slave (
     .pclk       (pclk),
     .rst_n      (apb_rst_n),
+    .core_rst_n (rst_n),
     .psel       (psel),
     .penable    (penable),
     .pwrite     (pwrite),
