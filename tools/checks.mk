@@ -1,0 +1,98 @@
+# SETTINGS
+BUILD ?= $(abspath build)
+PLATFORM_DIR ?= $(BUILD)/platform/ihp-sg13g2
+ROUTER ?= /usr/local/bin/laypnr
+SRAM_NAMES ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+CHECK_DIR ?= $(or $(realpath $(BUILD)),$(BUILD))/netcheck
+CHECK_CPUS ?= 4-7
+CHECK_THREADS ?= 4
+
+BAND_FINAL ?= $(BUILD)/band_beamformer/results/ihp-sg13g2/band_beamformer/base
+TOP_FINAL ?= $(BUILD)/hengelo_bf/results/ihp-sg13g2/hengelo_bf/base
+BAND_FINAL_NETLIST ?= $(BAND_FINAL)/6_final.v
+BAND_FINAL_SPEF ?= $(BAND_FINAL)/6_final.spef
+TOP_FINAL_NETLIST ?= $(TOP_FINAL)/6_final.v
+TOP_FINAL_SPEF ?= $(TOP_FINAL)/6_final.spef
+
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_NAMES="$(SRAM_NAMES)"
+SCAN_SHIFT = $(CHECK_ENV) tools/scan/scan_shift.sh --cpus $(CHECK_CPUS) --threads $(CHECK_THREADS)
+EQUIVALENCE = $(CHECK_ENV) tools/eqcheck/eqcheck.sh --cpus $(CHECK_CPUS) --threads $(CHECK_THREADS)
+EQCHECK_BUDGET ?= 1200
+
+.PHONY: scan-check-band scan-check-top equiv-band equiv-top flat-timing flat-timing-band checks-plant
+
+# SCAN SHIFT
+scan-check-band:
+	$(SCAN_SHIFT) --top band_beamformer --work $(CHECK_DIR)/scan_band \
+	  --netlist $(BAND_FINAL_NETLIST) --clock clk --reset rst_n
+
+scan-check-top:
+	$(SCAN_SHIFT) --top hengelo_bf --work $(CHECK_DIR)/scan_top \
+	  --netlist $(TOP_FINAL_NETLIST) --netlist $(BAND_FINAL_NETLIST) \
+	  --clock clk --clock pclk --reset rst_n --reset presetn
+
+# EQUIVALENCE
+equiv-band:
+	$(EQUIVALENCE) --top band_beamformer --design designs/band_beamformer.json --work $(CHECK_DIR)/eq_band \
+	  --netlist $(BAND_FINAL_NETLIST) --clock clk --budget $(EQCHECK_BUDGET)
+
+equiv-top:
+	$(EQUIVALENCE) --top hengelo_bf --design designs/hengelo_bf.json --work $(CHECK_DIR)/eq_top \
+	  --netlist $(TOP_FINAL_NETLIST) --blackbox band_beamformer --clock clk --clock pclk \
+	  --budget $(EQCHECK_BUDGET)
+
+# FLAT TIMING
+# Every input is copied first, because the flow may write new results while
+# the corners run.
+FLAT_DIR := $(CHECK_DIR)/flat
+FLAT_ENV = $(CHECK_ENV) FLAT_TOP=hengelo_bf FLAT_PARTITION=band_beamformer FLAT_OUT=$(FLAT_DIR) \
+  FLAT_TOP_NETLIST=$(FLAT_DIR)/inputs/top.v FLAT_TOP_SPEF=$(FLAT_DIR)/inputs/top.spef \
+  FLAT_PARTITION_NETLIST=$(FLAT_DIR)/inputs/band.v FLAT_PARTITION_SPEF=$(FLAT_DIR)/inputs/band.spef \
+  FLAT_SDC=constraints/hengelo_bf.sdc
+
+flat-timing:
+	rm -rf $(FLAT_DIR)
+	mkdir -p $(FLAT_DIR)/inputs
+	cp $(TOP_FINAL_NETLIST) $(FLAT_DIR)/inputs/top.v
+	cp $(TOP_FINAL_SPEF) $(FLAT_DIR)/inputs/top.spef
+	cp $(BAND_FINAL_NETLIST) $(FLAT_DIR)/inputs/band.v
+	cp $(BAND_FINAL_SPEF) $(FLAT_DIR)/inputs/band.spef
+	for corner in slow fast; do \
+	  $(FLAT_ENV) CORNER=$$corner taskset -c $(CHECK_CPUS) $(ROUTER) -threads $(CHECK_THREADS) \
+	    -exit scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$$corner.log 2>&1 \
+	    || { tail -n 5 $(FLAT_DIR)/flat_$$corner.log; exit 1; }; \
+	  grep -q '^hold worst' $(FLAT_DIR)/summary_$$corner.txt || exit 1; \
+	done
+	cat $(FLAT_DIR)/summary_slow.txt $(FLAT_DIR)/summary_fast.txt
+
+# The partition alone, with its own constraints, shows the script without the top.
+flat-timing-band:
+	mkdir -p $(CHECK_DIR)/flat_band
+	for corner in slow fast; do \
+	  $(CHECK_ENV) FLAT_TOP=band_beamformer FLAT_OUT=$(CHECK_DIR)/flat_band CORNER=$$corner \
+	    FLAT_TOP_NETLIST=$(BAND_FINAL_NETLIST) FLAT_TOP_SPEF=$(BAND_FINAL_SPEF) \
+	    FLAT_SDC=constraints/band_beamformer_func.sdc \
+	    taskset -c $(CHECK_CPUS) $(ROUTER) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
+	    > $(CHECK_DIR)/flat_band/flat_$$corner.log 2>&1 || { tail -n 5 $(CHECK_DIR)/flat_band/flat_$$corner.log; exit 1; }; \
+	done
+	cat $(CHECK_DIR)/flat_band/summary_slow.txt $(CHECK_DIR)/flat_band/summary_fast.txt
+
+# PLANTED FAULTS
+# Each check runs once on a netlist with a known fault and must fail on it:
+# a cut chain, a chain flop held unknown, and one gate changed, at each level.
+checks-plant:
+	if $(SCAN_SHIFT) --top band_beamformer --work $(CHECK_DIR)/plant_cut --netlist $(BAND_FINAL_NETLIST) \
+	  --clock clk --reset rst_n --plant cut; then echo "planted cut chain was not caught"; exit 1; fi
+	if $(SCAN_SHIFT) --top band_beamformer --work $(CHECK_DIR)/plant_unknown --netlist $(BAND_FINAL_NETLIST) \
+	  --clock clk --reset rst_n --plant unknown; then echo "planted unknown flop was not caught"; exit 1; fi
+	if $(EQUIVALENCE) --top band_beamformer --design designs/band_beamformer.json --work $(CHECK_DIR)/plant_gate \
+	  --netlist $(BAND_FINAL_NETLIST) --clock clk --budget $(EQCHECK_BUDGET) --plant gate; then \
+	  echo "planted gate change was not caught"; exit 1; fi
+	if $(SCAN_SHIFT) --top hengelo_bf --work $(CHECK_DIR)/plant_top_cut --netlist $(TOP_FINAL_NETLIST) \
+	  --netlist $(BAND_FINAL_NETLIST) --clock clk --clock pclk --reset rst_n --reset presetn --plant cut; then \
+	  echo "planted cut chain at the top was not caught"; exit 1; fi
+	if $(EQUIVALENCE) --top hengelo_bf --design designs/hengelo_bf.json --work $(CHECK_DIR)/plant_top_gate \
+	  --netlist $(TOP_FINAL_NETLIST) --blackbox band_beamformer --clock clk --clock pclk \
+	  --budget $(EQCHECK_BUDGET) --plant gate; then echo "planted gate change at the top was not caught"; exit 1; fi
+	@echo "every planted fault was caught"
