@@ -1,0 +1,146 @@
+# INPUTS
+# Every file is checked before anything is read, so that a missing view stops
+# the run instead of leaving part of the design unannotated.
+set top $::env(FLAT_TOP)
+set partition [expr {[info exists ::env(FLAT_PARTITION)] ? $::env(FLAT_PARTITION) : ""}]
+set corner $::env(CORNER)
+set out $::env(FLAT_OUT)
+set platform $::env(PLATFORM_DIR)
+
+set suffixes {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $suffixes $corner]} {
+    error "flat_timing: unknown corner $corner"
+}
+lassign [dict get $suffixes $corner] cell_suffix macro_suffix
+set libraries [list $platform/lib/sg13g2_stdcell_$cell_suffix.lib]
+foreach macro $::env(SRAM_NAMES) {
+    lappend libraries $platform/lib/${macro}_$macro_suffix.lib
+}
+
+set netlists [list $::env(FLAT_TOP_NETLIST)]
+set parasitics [list $::env(FLAT_TOP_SPEF)]
+if {$partition ne ""} {
+    lappend netlists $::env(FLAT_PARTITION_NETLIST)
+    lappend parasitics $::env(FLAT_PARTITION_SPEF)
+}
+foreach file [concat $libraries $netlists $parasitics [list $::env(FLAT_SDC)]] {
+    if {![file readable $file]} {
+        error "flat_timing: missing input $file"
+    }
+}
+file mkdir $out
+
+# LIBRARIES AND NETLISTS
+foreach library $libraries {
+    read_liberty $library
+}
+foreach netlist $netlists {
+    read_verilog $netlist
+}
+link_design $top
+
+# CONSTRAINTS
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The top's own extraction covers its nets up to the partition pins, and each
+# partition instance takes the partition's extraction below its own path.
+read_spef $::env(FLAT_TOP_SPEF)
+set instances {}
+if {$partition ne ""} {
+    set instances [get_cells -filter "ref_name == $partition" *]
+    if {[llength $instances] == 0} {
+        error "flat_timing: $top has no instance of $partition"
+    }
+    foreach instance $instances {
+        read_spef -path [get_full_name $instance] $::env(FLAT_PARTITION_SPEF)
+    }
+}
+report_parasitic_annotation -report_unannotated > $out/annotation_$corner.rpt
+
+# A driver without parasitics that still has loads means that an extraction
+# missed its nets, so the run stops. Unconnected macro outputs are expected.
+set handle [open $out/annotation_$corner.rpt]
+set unannotated {}
+foreach line [split [read $handle] \n] {
+    if {![string match " *" $line]} {
+        continue
+    }
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin eq ""} {
+        lappend unannotated [string trim $line]
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        lappend unannotated [string trim $line]
+    }
+}
+close $handle
+if {[llength $unannotated] > 0} {
+    error "flat_timing: [llength $unannotated] drivers with loads have no parasitics, such as [lrange $unannotated 0 4]"
+}
+
+# WORST PATHS
+proc worst {side args} {
+    set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
+    if {[llength $paths] == 0} {
+        return {"" "" ""}
+    }
+    set path [lindex $paths 0]
+    return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+}
+
+proc failing {side args} {
+    set paths [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+                   -slack_max 0 {*}$args]
+    return [llength $paths]
+}
+
+proc number {value} {
+    if {$value eq ""} {
+        return "none"
+    }
+    return [format %.3f $value]
+}
+
+set summary [open $out/summary_$corner.txt w]
+puts $summary "corner $corner"
+puts $summary "partition_instances [llength $instances]"
+set crossing_failures 0
+foreach {check side} {setup max hold min} {
+    lassign [worst $side] slack from to
+    puts $summary "$check worst [number $slack] failing_endpoints [failing $side] from $from to $to"
+    if {[llength $instances] == 0} {
+        continue
+    }
+
+    # paths across the partition boundary
+    set boundary [get_pins -of_objects $instances]
+    lassign [worst $side -through $boundary] slack from to
+    set count [failing $side -through $boundary]
+    puts $summary "$check crossing_worst [number $slack] crossing_failing_endpoints $count from $from to $to"
+    if {$count > 0} {
+        incr crossing_failures $count
+        report_checks -path_delay $side -through $boundary -group_path_count 20 -endpoint_path_count 1 \
+            -slack_max 0 -fields {slew cap fanout} -format full_clock_expanded > $out/crossing_${check}_$corner.rpt
+    }
+}
+close $summary
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out/setup_$corner.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold_$corner.rpt
+
+puts [string trim [read [set handle [open $out/summary_$corner.txt]]]]
+close $handle
+if {$crossing_failures > 0} {
+    puts "flat_timing: $crossing_failures endpoints across the partition boundary have negative slack at $corner"
+    exit 1
+}
