@@ -1,0 +1,173 @@
+# SETTINGS
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(abspath build)
+PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
+FLOW_THREADS ?= 6
+SYNTHESIS := gatesyn
+ROUTER := /usr/local/bin/laypnr
+PYTHON ?= python3
+
+SRAM_NAMES := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+.PHONY: platform band-synth band-picture band-floorplan band-place band-cts band-grt band-route band-final band-gds \
+        band-abstract band-handoff band-timing band-check band-correlation band-margins hengelo-synth
+
+# PLATFORM
+$(PLATFORM_DIR)/config.mk: flow/platform/make_platform.py flow/platform/layer_rc.csv tools/hooks/stage.tcl
+	$(PYTHON) flow/platform/make_platform.py --out $(PLATFORM_DIR) --stage-hook tools/hooks/stage.tcl
+
+platform: $(PLATFORM_DIR)/config.mk
+
+# PARTITION SYNTHESIS
+BAND := band_beamformer
+BAND_DIR := $(BUILD)/$(BAND)
+BAND_UNITS := band_beamformer band_config band_input element_queue lane_sequencer kernel_feed cmac_lane \
+              beam_detector sram_1p_256x32 sram_1p_64x64 sram_2p_256x32 clock_gate reset_sync sync_2ff
+BAND_RTL := $(BAND_UNITS:%=rtl/%.sv)
+BAND_NETLIST := $(BAND_DIR)/synth/$(BAND).v
+
+$(BAND_NETLIST): $(BAND_RTL) constraints/$(BAND).sdc tools/synth.tcl $(PLATFORM_DIR)/config.mk
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(FLOW_THREADS) MACRO_NAMES="$(SRAM_NAMES)" \
+	  $(SYNTHESIS) tools/synth.tcl $(BAND) constraints/$(BAND).sdc $@ $(BAND_DIR)/synth/reports -- $(BAND_RTL) \
+	  > $(BAND_DIR)/synth/synth.log 2>&1 || { tail -n 30 $(BAND_DIR)/synth/synth.log; exit 1; }
+	grep -E "FLOW-04[0-6]" $(BAND_DIR)/synth/synth.log
+
+band-synth: $(BAND_NETLIST)
+
+# PARTITION LAYOUT
+# The flow takes the netlist as given, and -o keeps it from synthesizing again.
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it; 800 ps
+# of skew came out without it. CTS_ARGS replaces the flow's own tree options,
+# so the leaf size and the cells are repeated here.
+BAND_RESULTS := $(BAND_DIR)/results/ihp-sg13g2/$(BAND)/base
+BAND_CTS_ARGS := -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.2
+BAND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(BAND)/config.mk) WORK_HOME=$(BAND_DIR) FLOW_VARIANT=base \
+  PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(FLOW_THREADS) CTS_ARGS="$(BAND_CTS_ARGS)" \
+  -o $(BAND_RESULTS)/1_2_yosys.v -o $(BAND_RESULTS)/1_2_yosys.sdc
+BAND_PLAN := $(BAND_DIR)/floorplan
+config_value = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
+BAND_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+             $(SRAM_NAMES:%=$(PLATFORM_DIR)/lef/%.lef)
+
+$(BAND_PLAN)/macros.tcl: $(BAND_NETLIST) flow/$(BAND)/floorplan.py flow/$(BAND)/config.mk
+	mkdir -p $(BAND_PLAN) $(BAND_RESULTS)
+	cp $(BAND_NETLIST) $(BAND_RESULTS)/1_2_yosys.v
+	cp constraints/$(BAND).sdc $(BAND_RESULTS)/1_2_yosys.sdc
+	openroad -python -exit flow/$(BAND)/floorplan.py --netlist $(BAND_NETLIST) --top $(BAND) \
+	  $(BAND_LEFS:%=--lef %) --die "$(call config_value,$(BAND),DIE_AREA)" \
+	  --core "$(call config_value,$(BAND),CORE_AREA)" \
+	  --macros $(BAND_PLAN)/macros.tcl --pins $(BAND_PLAN)/pins.tcl
+
+# ORFS does not follow its hooks, so a stage whose hooks or settings are newer
+# than its result is removed, and it and the stages after it run again.
+restart = if [ -e $(BAND_RESULTS)/$(1).odb ] && [ -n "$$(find $(2) -newer $(BAND_RESULTS)/$(1).odb)" ]; then \
+  rm -f $(BAND_RESULTS)/$(1).odb; fi
+
+band-floorplan: $(BAND_PLAN)/macros.tcl
+	$(call restart,1_synth,$(BAND_RESULTS)/1_2_yosys.v)
+	$(call restart,2_1_floorplan,flow/$(BAND)/config.mk flow/$(BAND)/post_floorplan.tcl \
+	  flow/$(BAND)/scan_swap.tcl $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(BAND_PLAN)/macros.tcl)
+	$(BAND_FLOW) floorplan
+
+band-place: band-floorplan
+	$(call restart,3_3_place_gp,flow/$(BAND)/scan_stitch.tcl)
+	$(BAND_FLOW) place
+
+band-cts: band-place
+	$(call restart,4_1_cts,flow/$(BAND)/post_cts.tcl tools/flow.mk)
+	$(BAND_FLOW) cts
+
+band-grt: band-cts
+	$(BAND_FLOW) grt
+
+band-route: band-grt
+	$(BAND_FLOW) route
+
+band-final: band-route
+	$(BAND_FLOW) finish
+
+band-gds: band-final
+	$(BAND_FLOW) gds
+
+# PARTITION VIEWS
+# Each corner's timing view is written in a session of its own, from constraints
+# without driving cells, so that the fast view keeps its own clock-to-output.
+BAND_HANDOFF := $(BAND_DIR)/handoff
+
+band-abstract: band-final
+	mkdir -p $(BAND_HANDOFF)
+	sed '/set_driving_cell/d' constraints/$(BAND).sdc > $(BAND_HANDOFF)/$(BAND)_views.sdc
+	for corner in slow fast typ; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BAND_RESULTS) HANDOFF_DIR=$(BAND_HANDOFF) CORNER=$$corner \
+	  SRAM_NAMES="$(SRAM_NAMES)" DESIGN_NAME=$(BAND) VIEWS_SDC=$(BAND_HANDOFF)/$(BAND)_views.sdc \
+	  $(ROUTER) -exit flow/$(BAND)/views.tcl > $(BAND_HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+band-handoff: band-gds band-abstract
+	cp $(BAND_RESULTS)/6_final.def $(BAND_HANDOFF)/$(BAND).def
+	cp $(BAND_RESULTS)/6_final.gds $(BAND_HANDOFF)/$(BAND).gds
+	cp $(BAND_RESULTS)/6_final.v $(BAND_HANDOFF)/$(BAND).v
+	cp $(BAND_RESULTS)/6_final.spef $(BAND_HANDOFF)/$(BAND).spef
+	cp $(BAND_RESULTS)/6_final.odb $(BAND_HANDOFF)/$(BAND).odb
+	cp constraints/$(BAND)*.sdc $(BAND_HANDOFF)/
+
+# PARTITION PICTURE
+band-picture:
+	mkdir -p $(BAND_HANDOFF)
+	QT_QPA_PLATFORM=offscreen LEFS="$(BAND_LEFS)" DEF=$(BAND_RESULTS)/6_final.def \
+	  IMAGE=$(BAND_HANDOFF)/$(BAND).png openroad -exit flow/$(BAND)/picture.tcl > $(BAND_DIR)/picture.log 2>&1
+
+# PARTITION CHECKS
+band-check:
+	$(PYTHON) scripts/check_floorplan.py --def $(BAND_RESULTS)/6_final.def --config flow/$(BAND)/config.mk \
+	  --platform $(PLATFORM_DIR)
+
+band-correlation:
+	$(PYTHON) scripts/rc_correlation.py --def $(BAND_RESULTS)/6_final.def --platform $(PLATFORM_DIR) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(SRAM_NAMES:%=--lef $(PLATFORM_DIR)/lef/%.lef) --out $(BAND_DIR)/correlation
+
+# Sign-off's own endpoint slacks can stand in for the final stage with SIGNOFF_TIMING.
+SIGNOFF_TIMING ?= $(BAND_DIR)/timing/final
+band-margins:
+	$(PYTHON) scripts/stage_margins.py --early $(BAND_DIR)/timing/global_route --signoff $(SIGNOFF_TIMING) \
+	  --out $(BAND_DIR)/margins
+
+# PARTITION TIMING BY STAGE
+# One session a corner, as sign-off times it.
+BAND_STAGES := place:3_place:0:placement cts:4_cts:1:placement global_route:5_1_grt:1:global_route \
+               final:6_final:1:$(BAND_RESULTS)/6_final.spef
+
+band-timing:
+	for stage in $(BAND_STAGES); do \
+	  set -- $$(echo $$stage | tr : ' '); name=$$1; odb=$$2; tree=$$3; parasitics=$$4; \
+	  mkdir -p $(BAND_DIR)/timing/$$name; \
+	  for corner in slow fast; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" \
+	    STAGE_ODB=$(BAND_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(BAND).sdc \
+	    STAGE_PARASITICS=$$parasitics STAGE_OUT=$(BAND_DIR)/timing/$$name \
+	    $(ROUTER) -exit flow/$(BAND)/timing.tcl > $(BAND_DIR)/timing/$$name/timing_$$corner.log 2>&1 || exit 1; \
+	    echo "$$name $$corner $$(tr '\n' ' ' < $(BAND_DIR)/timing/$$name/summary_$$corner.txt)"; \
+	  done; \
+	done
+
+# TOP SYNTHESIS
+# The partition is a black box here, timed by its slow view once that exists.
+TOP := hengelo_bf
+TOP_DIR := $(BUILD)/$(TOP)
+TOP_UNITS := hengelo_bf sample_distributor compounder window_statistics pixel_divider apb_slave config_bridge \
+             top_registers sram_1p_256x32 clock_gate reset_sync sync_2ff band_beamformer
+TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
+
+$(TOP_NETLIST): $(TOP_UNITS:%=rtl/%.sv) constraints/$(TOP).sdc tools/synth.tcl $(PLATFORM_DIR)/config.mk
+	mkdir -p $(dir $@)
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(FLOW_THREADS) MACRO_NAMES="$(SRAM_NAMES)" \
+	  $(if $(wildcard $(BAND_HANDOFF)/$(BAND)_slow.lib),BLOCK_LIBS=$(BAND_HANDOFF)/$(BAND)_slow.lib) \
+	  $(SYNTHESIS) tools/synth.tcl $(TOP) constraints/$(TOP).sdc $@ $(TOP_DIR)/synth/reports $(BAND) \
+	  -- $(TOP_UNITS:%=rtl/%.sv) > $(TOP_DIR)/synth/synth.log 2>&1 || { tail -n 30 $(TOP_DIR)/synth/synth.log; exit 1; }
+	grep -E "FLOW-04[0-6]" $(TOP_DIR)/synth/synth.log
+
+hengelo-synth: $(TOP_NETLIST)

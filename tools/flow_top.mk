@@ -1,0 +1,58 @@
+# TOP SETTINGS
+# Included beside tools/flow.mk, which gives BUILD, PLATFORM_DIR, ROUTER, FLOW_HOME, PYTHON,
+# the top's netlist (TOP_NETLIST) and the partition's hand-off folder (BAND_HANDOFF).
+TOP_THREADS ?= 4
+TOP_CPUS ?= 0-3
+TOP_RESULTS := $(TOP_DIR)/results/ihp-sg13g2/$(TOP)/base
+TOP_PLAN := $(TOP_DIR)/floorplan
+PARTITION_DIR ?= $(BAND_HANDOFF)
+TOP_PARTITION_LEF := $(PARTITION_DIR)/$(BAND).lef
+TOP_LINE_BUFFER_LEF := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(TOP)/config.mk) WORK_HOME=$(TOP_DIR) FLOW_VARIANT=base \
+  PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(TOP_THREADS) \
+  PARTITION_DIR=$(PARTITION_DIR) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: hengelo-plan hengelo-floorplan hengelo-place hengelo-cts hengelo-grt hengelo-route \
+        hengelo-final hengelo-gds hengelo-def
+
+# TOP FLOORPLAN
+# The outline follows the partition's abstract and the top's synthesized cells.
+$(TOP_PLAN)/floorplan.tcl: $(TOP_NETLIST) $(TOP_PARTITION_LEF) flow/$(TOP)/floorplan.py
+	mkdir -p $(TOP_PLAN) $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/$(TOP).sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(PYTHON) flow/$(TOP)/floorplan.py --partition-lef $(TOP_PARTITION_LEF) \
+	  --macro-lef $(TOP_LINE_BUFFER_LEF) --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --netlist $(TOP_NETLIST) --top $(TOP) --out $(TOP_PLAN) > $(TOP_PLAN)/floorplan.txt
+	cat $(TOP_PLAN)/floorplan.txt
+
+hengelo-plan: $(TOP_PLAN)/floorplan.tcl
+
+hengelo-floorplan: hengelo-plan
+	$(TOP_FLOW) floorplan
+
+hengelo-place: hengelo-floorplan
+	$(TOP_FLOW) place
+
+hengelo-cts: hengelo-place
+	$(TOP_FLOW) cts
+
+hengelo-grt: hengelo-cts
+	$(TOP_FLOW) grt
+
+hengelo-route: hengelo-grt
+	$(TOP_FLOW) route
+
+hengelo-final: hengelo-route
+	$(TOP_FLOW) finish
+
+hengelo-gds: hengelo-final
+	$(TOP_FLOW) gds
+
+# The early sign-off run and CI take the placed layout as DEF.
+hengelo-def: hengelo-place
+	echo 'read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_RESULTS)/3_place.def' > $(TOP_DIR)/write_def.tcl
+	$(ROUTER) -exit $(TOP_DIR)/write_def.tcl > $(TOP_DIR)/write_def.log 2>&1
