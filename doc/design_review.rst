@@ -1,0 +1,86 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone, by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards. Every finding below was shown with a failing case. The plan was fixed before RTL was
+written, and each row names the test or run that covers the fix. Bench runs are those of the top-level testbench
+(``tb/hengelo_bf_tb.sv``), named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The kernel start register was filled only in the idle read slot of each group. After reset, or after a kernel
+       reload with RUN clear, group 0 of the first range bin started from zeros or the old h[0] to h[5], so beams 0 to 5
+       carried wrong taps and pixels 0 to 6 of rows 0 and 1 were wrong in every band.
+     - High
+     - The start register is loaded by LANES reads when RUN is set, and no range bin starts before it is loaded.
+     - Bench run ``kernel_reload`` (load, run, clear RUN, reload a different kernel, run, check every pixel).
+   * - R2
+     - Clock gates enabled "between bursts" or "between samples" stalled pipelines in flight. The first pixel left about
+       410 cycles late, element 63 waited four samples (181 cycles against 160), and the last range bin of a ping never
+       drained.
+     - High
+     - Each gate is enabled while any input is valid, any pipeline stage holds valid data or a memory access is pending.
+     - Bench run ``workload`` (latency figure with every gate active) and ``drain`` (stream stops after the last sample,
+       every pixel of rows R-2 and R-1 must leave).
+   * - R3
+     - With pings back to back, the next ping's first beams arrive about 59 cycles after beam 95 of row R-1, while the
+       96-word replay of row R-1 is still reading the single-port line buffers. Beams cannot wait.
+     - Medium
+     - Beam write-backs and their prefetch reads have priority on the line-buffer port, the replay pauses for them, and
+       the window-to-division path takes one column per cycle.
+     - Bench run ``back_to_back`` (two pings with no gap and with the smallest legal gap, every pixel checked).
+   * - R4
+     - A prefetched shading word missed a table write made after reset or in the gap between pings before a swap.
+       Element 0 feeds every beam, so all 96 beams of range bin 0 were wrong in every band.
+     - High
+     - The coefficient is read when the sample arrives, which costs 2 cycles of latency (123 of 160).
+     - Bench run ``swap`` (write the inactive set between pings, request a swap, check range bin 0 of the next ping;
+       load the tables right after reset and set RUN).
+   * - R5
+     - An APB reset while a write request was in the core synchronizer cleared the held address and data, so the core
+       took a read of address 0. A core reset after a read acknowledge cleared the read data, so APB returned 0 with no
+       error.
+     - High
+     - Only the request and acknowledge flags and the state machines of the bridge are reset. The held address, data,
+       direction and read data have no reset, so a transfer completes whole or not at all. The interface
+       specification gives the outcome for each phase of a transfer.
+     - Bench run ``resets`` (each reset alone and both together, asserted in each cycle of a write and of a read, at
+       the minimum length, and an access in the first cycle after each reset ends).
+   * - R6
+     - Only range-bin starts crossed the partitions, so the compounder counted range bins about 1,100 cycles behind the
+       distributor. A stream stopped mid-ping followed by a RUN toggle, or a PING_LENGTH write while running, built
+       rows from the wrong ping.
+     - Medium
+     - The ping marks travel with each range bin and return on the beams. PING_LENGTH is taken at the start of a ping.
+     - Bench run ``ping_stop`` (ping stopped mid-way, RUN cleared and set, new ping checked pixel by pixel, PING_LENGTH
+       written mid-ping).
+   * - R7
+     - With 40 um side margins and a 32-bit configuration bus the west margin needed about 171 vertical nets in 166
+       tracks, and top utilization came to about 49%.
+     - Medium
+     - Byte-wide configuration bus, partition sample and beam pins on the southern parts of their edges, side margins
+       sized from track counts at no more than half the tracks, partitions at about 1.85:1, and top utilization counted
+       over the top's placement area.
+     - Top-level global route with no overflow, and the track count per passage in the floorplan document.
+   * - R8
+     - The line buffers bring their supplies out as upright Metal4 stripes and TopMetal1 straps are upright too, so
+       some line buffers would have unconnected supplies.
+     - High
+     - Horizontal TopMetal2 straps in a macro grid over each line buffer, at least two VDD and two VSS across its height,
+       drop stacked vias to the stripes.
+     - Sign-off checks ``grid`` and ``macros`` at the top, and the top's IR-drop figure.
+   * - R9
+     - A count of registers and multipliers gave about 30,000 to 40,000 cells per partition at LANES = 6 against the
+       28,000 the outlines were sized on.
+     - Medium
+     - LANES is set from the cell count of the first synthesis, and the outlines are derived from that count.
+     - First synthesis of each level, with its cell count recorded in ``runs/``.

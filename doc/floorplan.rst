@@ -1,0 +1,175 @@
+Floorplan
+=========
+
+Partition
+---------
+
+The partition ``band_beamformer`` is laid out once and placed four times at
+the top. Its floorplan follows the data flow of the specification: samples
+enter at the west end, pass the shading table and the element buffer, run
+through the lane array in the middle and leave as beams at the east end. The
+floorplan script (``flow/band_beamformer/floorplan.py``) finds the three SRAMs
+by their masters and the ports by their names in the synthesized netlist, and
+writes the macro and pin placements for the flow.
+
+Outline
+~~~~~~~
+
+We derived the outline from the first synthesis at LANES = 6, which gave
+42,757 cells, 4,454 of them registers, in 779,186 square microns. The three
+SRAMs take 196,244 of that, so the logic is 582,942 square microns. The
+outline then adds what layout puts in:
+
+* The scan flops (``sdfrbpq``) are 14.5 square microns larger than the plain
+  ones, about 64,500 square microns for 4,450 flops.
+* The clock tree, port buffers, input diodes and timing repair added about
+  8% of the logic area in our runs.
+
+That comes to about 897,000 square microns of cells and macros. At 62%
+utilization the core is 1.447 square millimetres, and at the plan's aspect of
+about 1.85:1 it is 1,636 by 884 um. On the placement grid (0.48 um sites,
+3.78 um rows) we took 3,394 sites by 233 rows.
+
+========================= ============================= ===================
+Item                      Size                          Note
+========================= ============================= ===================
+core                      1,629.12 x 880.74 um          1.85:1, 1.4348 mm2
+die                       1,638.72 x 888.30 um          4.80 um beside, 3.78 um above and below the core
+cells and macros, routed  899,025 um2                   62.7% of the core
+========================= ============================= ===================
+
+The die margin holds only the pins, since the partition has no power ring.
+The outline grows with LANES, and it is derived again from the synthesis at
+RTL freeze.
+
+Macros
+~~~~~~
+
+Each SRAM has all its signal pins on one long edge in Metal2 and blocks
+Metal1 to Metal4. Every macro lies flush with the core edges, with its pins
+facing the logic. The read data of each macro goes straight into a register,
+so no keep-out is placed on the pin side and these registers sit at the pin
+edge. A 10 um keep-out lies along each macro side that faces the core and
+carries no pins.
+
+================= ================================= ================== ============ ==============
+Instance          Macro                             Place (x, y) in um Orientation  Pins face
+================= ================================= ================== ============ ==============
+element buffer    RM_IHPSG13_2P_256x32_c2_bm_bist   4.80, 744.66       R0           south
+shading table     RM_IHPSG13_1P_64x64_c2_bm_bist    4.80, 3.78         MX           north
+kernel table      RM_IHPSG13_1P_256x32_c2_bm_bist   1,217.28, 3.78     MX           north
+================= ================================= ================== ============ ==============
+
+The shading table (784.48 um wide) runs along the south edge at the west end,
+and the element buffer (702.83 um wide) along the north edge above it, so
+``band_input`` sits between the two at the west end. The kernel table sits on
+the south edge at the east end, so the kernel chain enters the lane array
+from the east, next to ``beam_detector``. The element buffer takes the highest
+row boundary that keeps it inside the core, which leaves 2.89 um above it.
+
+The macros' pins share no pitch with the Metal2 tracks, so no position puts
+them all on tracks. The router reached all of them from the site grid.
+
+Pins
+~~~~
+
+The pins are 4.8 um apart, on Metal3 on the west and east edges and on
+Metal2 on the south edge.
+
+=================== =================================================== ========= ========================
+Interface           Ports                                               Edge      Span in um
+=================== =================================================== ========= ========================
+band samples        smp_valid, smp_data[31:0], smp_first,               west      y 88.14 to 260.94
+                    smp_ping_first, smp_ping_last, smp_set
+beams               beam_valid, beam_data[15:0], beam_first,            east      y 142.56 to 233.76
+                    beam_ping_first, beam_ping_last
+scan, clock, reset  scan_in[3:0], scan_en, rst_n, clk                   south     x 900.08 to 928.88
+configuration       run, cfg_valid, cfg_write, cfg_addr[11:0],          south     x 933.68 to 1,087.28
+                    cfg_wdata[7:0], cfg_ready, cfg_rvalid,
+                    cfg_rdata[7:0]
+scan outputs        scan_out[3:0]                                       south     x 1,092.08 to 1,106.48
+=================== =================================================== ========= ========================
+
+The sample pins start 20 um above the shading table and the beam pins 20 um
+above the kernel table, so both groups lie on the southern part of their
+edges and face the strip of the top. The south pins sit in the middle of the
+408 um gap between the shading table and the kernel table keep-outs.
+
+Every switching port has a buffer of its own (``sg13g2_buf_2`` on inputs,
+``sg13g2_buf_4`` on outputs), kept as placed, so the weakest drive of a
+function never sits on a partition port. Every input also has an
+``sg13g2_antennanp`` diode inside the partition, because the abstract carries
+no antenna values for the top's router.
+
+Tracks
+~~~~~~
+
+================================ ============ ====== ====================
+Passage                          Layer        Tracks Nets planned
+================================ ============ ====== ====================
+west pins, 172.8 um              Metal3       411    37
+east pins, 91.2 um               Metal3       217    20
+south gap, 408 um                Metal2       850    45
+over the shading table, 64.4 um  Metal5       104    none required
+over the element buffer, 137 um  Metal5       222    none required
+over the kernel table, 118.8 um  Metal5       192    none required
+================================ ============ ====== ====================
+
+Over the SRAMs only Metal5 is free for signals, and the supply straps there
+take a third of it. The tracks over the macros are the rows of Metal5 between
+those straps. The floorplan needs no signal to cross a macro, since every
+macro lies on an edge of the core.
+
+Power grid
+~~~~~~~~~~
+
+* Metal1 rails follow the cell rows.
+* TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um, run north to south
+  over the whole partition, macros included, and are the partition's supply
+  pins. The top joins them from its TopMetal2 straps.
+* Over each SRAM, horizontal Metal5 straps 1.6 um wide at a pitch of 10 um
+  cross every Metal4 supply stripe of the macro (VDD!, VDDARRAY! and VSS!)
+  and join the TopMetal1 straps above. The pitch puts VDD straps over the
+  upper part of each macro, where VDDARRAY! lies.
+
+Scan and clock
+~~~~~~~~~~~~~~
+
+Every flop but the two of the reset synchronizer is swapped for its scan
+twin after the floorplan. After global placement the flops are split into
+four vertical strips of equal count. Each chain runs north through the
+western half of its strip and back south through the eastern half, so that it
+starts and ends near the south pins. The chains hold 1,112 or 1,113 flops.
+
+The clock tree is built from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
+``sg13g2_buf_16``, with at most 8 sinks on a leaf, since the kit's fanout
+limit of 8 binds the clock too. The tree builder is bounded to 200 ps of
+skew.
+
+Results
+~~~~~~~
+
+The figures are from the routed partition at LANES = 6, timed one corner a
+session on the router's extraction, with the port budgets of
+``constraints/band_beamformer.sdc``. Sign-off's own timing of the same layout
+read +0.453 ns of setup and +0.069 ns of hold slack over both modes and
+corners.
+
+================================== ============== ==============
+Figure                             slow           fast
+================================== ============== ==============
+setup worst slack, global route    +0.398 ns      +1.626 ns
+setup worst slack, routed          +0.458 ns      +1.627 ns
+hold worst slack, routed           +0.209 ns      +0.060 ns
+================================== ============== ==============
+
+The clock tree reaches the registers 1.40 to 1.52 ns after the clock pin at
+the slow corner, with 129 ps of skew. Global routing ended without overflow,
+the router left no DRC violation, and cells and macros fill 62.7% of the
+core.
+
+The placer orders the lanes by their connections, not strictly west to east.
+Regions that held each lane's registers to a strip of its own left too few
+sites for the rest of the logic at legalization, because the lanes'
+combinational cells carry no module names in the flat netlist and could not
+join their lanes.

@@ -1,0 +1,9 @@
+# PORT BUDGETS AFTER THE TREE
+# The port delays count from the mean clock arrival, which exists only now, so
+# the constraints are read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(BAND_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,45 @@
+# CORNER
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+set suffixes {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+    typ {typ_1p20V_25C typ_1p20V_25C}
+}
+lassign [dict get $suffixes $corner] cell_suffix macro_suffix
+read_liberty $platform/lib/sg13g2_stdcell_$cell_suffix.lib
+foreach macro $::env(SRAM_NAMES) {
+    read_liberty $platform/lib/${macro}_$macro_suffix.lib
+}
+
+# DESIGN
+read_db $::env(STAGE_ODB)
+if {$::env(STAGE_TREE)} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(STAGE_SDC)
+source $platform/setRC.tcl
+switch $::env(STAGE_PARASITICS) {
+    placement { estimate_parasitics -placement }
+    global_route { estimate_parasitics -global_routing }
+    default { read_spef $::env(STAGE_PARASITICS) }
+}
+
+# SUMMARY
+set summary [open $::env(STAGE_OUT)/summary_$corner.txt w]
+foreach side {max min} {
+    puts $summary "$side worst_slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd $side]]] tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]"
+}
+close $summary
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(STAGE_OUT)/setup_$corner.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(STAGE_OUT)/hold_$corner.rpt
+report_clock_skew > $::env(STAGE_OUT)/skew_$corner.rpt
+
+# ENDPOINTS
+foreach {check side} {setup max hold min} {
+    set endpoints [open $::env(STAGE_OUT)/endpoints_${check}_$corner.tsv w]
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+        puts $endpoints "[get_full_name [get_property $path endpoint]]\t[get_property $path slack]"
+    }
+    close $endpoints
+}

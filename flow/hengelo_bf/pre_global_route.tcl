@@ -1,0 +1,50 @@
+# LAYER ADJUSTMENT
+# The top's cells fill only the strip, and the margins and channels need their lower layers
+# for the nets to and from the partitions, so Metal2 and Metal3 keep more tracks than the
+# platform leaves them. Signals also cross the partitions upright on TopMetal1.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment TopMetal1 0.3
+
+# ANTENNA DIODES AT THE PARTITIONS
+# A long net into a partition input can break the rule at the partition's pin even where the
+# router's own check passes, so a diode goes beside every partition input. A partition
+# output whose abstract gives no diffusion area also gets a diode beside each gate it drives.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set ::diode_index 0
+
+proc ::add_diode {block diode net x y} {
+    set inst [odb::dbInst_create $block $diode "partition_diode_$::diode_index"]
+    incr ::diode_index
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "band_beamformer"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set mterm [$iterm getMTerm]
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            ::add_diode $block $diode $net $x $y
+        } else {
+            if {[llength [$mterm getDiffArea]]} continue
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "band_beamformer"} {
+                    lassign [[$load getInst] getLocation] x y
+                    ::add_diode $block $diode $net $x $y
+                }
+            }
+        }
+    }
+}
+puts "pre_global_route: $::diode_index antenna diodes beside the partitions"
+if {$::diode_index} {
+    global_connect
+    detailed_placement
+    check_placement -verbose
+}
