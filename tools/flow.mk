@@ -3,6 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(abspath build)
 PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
 FLOW_THREADS ?= 6
+BAND_CPUS ?= 8-13
 SYNTHESIS := gatesyn
 ROUTER := /usr/local/bin/laypnr
 PYTHON ?= python3
@@ -29,7 +30,7 @@ BAND_NETLIST := $(BAND_DIR)/synth/$(BAND).v
 $(BAND_NETLIST): $(BAND_RTL) constraints/$(BAND).sdc tools/synth.tcl $(PLATFORM_DIR)/config.mk
 	mkdir -p $(dir $@)
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(FLOW_THREADS) MACRO_NAMES="$(SRAM_NAMES)" \
-	  $(SYNTHESIS) tools/synth.tcl $(BAND) constraints/$(BAND).sdc $@ $(BAND_DIR)/synth/reports -- $(BAND_RTL) \
+	  taskset -c $(BAND_CPUS) $(SYNTHESIS) tools/synth.tcl $(BAND) constraints/$(BAND).sdc $@ $(BAND_DIR)/synth/reports -- $(BAND_RTL) \
 	  > $(BAND_DIR)/synth/synth.log 2>&1 || { tail -n 30 $(BAND_DIR)/synth/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]" $(BAND_DIR)/synth/synth.log
 
@@ -43,7 +44,7 @@ band-synth: $(BAND_NETLIST)
 # so the leaf size and the cells are repeated here.
 BAND_RESULTS := $(BAND_DIR)/results/ihp-sg13g2/$(BAND)/base
 BAND_CTS_ARGS := -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.2
-BAND_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+BAND_FLOW = taskset -c $(BAND_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(BAND)/config.mk) WORK_HOME=$(BAND_DIR) FLOW_VARIANT=base \
   PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(FLOW_THREADS) CTS_ARGS="$(BAND_CTS_ARGS)" \
   -o $(BAND_RESULTS)/1_2_yosys.v -o $(BAND_RESULTS)/1_2_yosys.sdc
@@ -72,9 +73,12 @@ band-floorplan: $(BAND_PLAN)/macros.tcl
 	  flow/$(BAND)/scan_swap.tcl $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(BAND_PLAN)/macros.tcl)
 	$(BAND_FLOW) floorplan
 
+# The early sign-off run takes the placed layout as DEF.
 band-place: band-floorplan
 	$(call restart,3_3_place_gp,flow/$(BAND)/scan_stitch.tcl)
 	$(BAND_FLOW) place
+	echo 'read_db $(BAND_RESULTS)/3_place.odb; write_def $(BAND_RESULTS)/3_place.def' > $(BAND_DIR)/write_def.tcl
+	$(ROUTER) -exit $(BAND_DIR)/write_def.tcl > $(BAND_DIR)/write_def.log 2>&1
 
 band-cts: band-place
 	$(call restart,4_1_cts,flow/$(BAND)/post_cts.tcl tools/flow.mk)
@@ -103,7 +107,7 @@ band-abstract: band-final
 	for corner in slow fast typ; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BAND_RESULTS) HANDOFF_DIR=$(BAND_HANDOFF) CORNER=$$corner \
 	  SRAM_NAMES="$(SRAM_NAMES)" DESIGN_NAME=$(BAND) VIEWS_SDC=$(BAND_HANDOFF)/$(BAND)_views.sdc \
-	  $(ROUTER) -exit flow/$(BAND)/views.tcl > $(BAND_HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
+	  taskset -c $(BAND_CPUS) $(ROUTER) -exit flow/$(BAND)/views.tcl > $(BAND_HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
 	done
 
 band-handoff: band-gds band-abstract
@@ -149,7 +153,7 @@ band-timing:
 	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" \
 	    STAGE_ODB=$(BAND_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(BAND).sdc \
 	    STAGE_PARASITICS=$$parasitics STAGE_OUT=$(BAND_DIR)/timing/$$name \
-	    $(ROUTER) -exit flow/$(BAND)/timing.tcl > $(BAND_DIR)/timing/$$name/timing_$$corner.log 2>&1 || exit 1; \
+	    taskset -c $(BAND_CPUS) $(ROUTER) -exit flow/$(BAND)/timing.tcl > $(BAND_DIR)/timing/$$name/timing_$$corner.log 2>&1 || exit 1; \
 	    echo "$$name $$corner $$(tr '\n' ' ' < $(BAND_DIR)/timing/$$name/summary_$$corner.txt)"; \
 	  done; \
 	done
