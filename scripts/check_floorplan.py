@@ -45,6 +45,7 @@ class Layout:
         self.blockages = []
         self.nets = {}
         self.net_layers = {}
+        self.clock_nets = set()
         self.read(path)
 
     def read(self, path):
@@ -93,6 +94,8 @@ class Layout:
             name = words[1]
             self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", text.split(" + ")[0])
             self.net_layers[name] = set(re.findall(r"(?:ROUTED|NEW) (\S+)", text))
+            if "+ USE CLOCK" in text:
+                self.clock_nets.add(name)
 
 
 def lef_sizes(paths):
@@ -277,6 +280,31 @@ def main():
               f"chain {chain} runs from {start} through {length} flops to {ending}, {inverted} links inverted")
     check(stitched == scan_flops, f"every scan flop is on a chain ({len(stitched)} of {len(scan_flops)})")
     check(f"scan_in[{CHAINS}]" not in layout.pins, f"exactly {CHAINS} chains")
+
+    # CELL RULES
+    def cell_list(name):
+        path = args.platform / "cells" / name
+        if not path.exists():
+            sys.exit(f"error: {path} does not exist")
+        return set(path.read_text().split())
+
+    clock_cells = cell_list("clock.txt")
+    hold_cells = cell_list("hold.txt")
+    port_barred = cell_list("port_barred.txt")
+    outputs = {"X", "Y", "GCLK", "Q", "Q_N"}
+    clock_drivers = {layout.components[instance][0] for net in layout.clock_nets
+                     for instance, pin in layout.nets[net] if instance != "PIN" and pin in outputs}
+    stray = sorted(clock_drivers - clock_cells)
+    check(not stray, f"clock nets are driven by clock cells alone ({' '.join(stray) or 'none other'})")
+    delays = [name for name, (master, _) in layout.components.items() if master in hold_cells]
+    stray = [name for name in delays if not name.startswith("hold")]
+    check(not stray, f"{len(delays)} delay cells, all from hold repair ({' '.join(stray[:5]) or 'none other'})")
+    at_ports = sorted({f"{layout.components[instance][0]} at {port}" for net, connections in layout.nets.items()
+                       for port in [pin for instance, pin in connections if instance == "PIN"]
+                       for instance, pin in connections
+                       if instance != "PIN" and layout.components[instance][0] in port_barred
+                       and not NOT_CELLS.match(layout.components[instance][0])})
+    check(not at_ports, f"no weakest drive of a function on a port ({' '.join(at_ports[:4]) or 'none'})")
 
     print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} failed)")
     sys.exit(1 if failures else 0)

@@ -9,6 +9,8 @@ import sys
 from pathlib import Path
 
 # CELL RULES
+# The kit marks no cell for clocks. Its clock cells are taken as the buffers and
+# inverters of drive 2 and up, and its two clock gates.
 CLOCK_CELLS = [
     "sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16",
     "sg13g2_inv_2", "sg13g2_inv_4", "sg13g2_inv_8", "sg13g2_inv_16",

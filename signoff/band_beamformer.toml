@@ -1,0 +1,57 @@
+include = "signoff/band_beamformer.limits.toml"
+design = "designs/band_beamformer.json"
+
+[files]
+synth = "build/band_beamformer/synth/band_beamformer.v"
+def = "build/band_beamformer/results/ihp-sg13g2/band_beamformer/base/6_final.def"
+gds = "build/band_beamformer/results/ihp-sg13g2/band_beamformer/base/6_final.gds"
+
+# The flow builds on the kit's own technology LEF, which has the TopMetal1 via
+# rule that the grid uses and the stock flow's copy lacks.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
+
+# Every partition port is registered inside, and the top keeps 60% of the period
+# for its own register and the wire through the channels.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[mode]]
+name = "func"
+sdc = ["constraints/band_beamformer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/band_beamformer_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the top's synchronized core reset, taken again by the partition's own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "reset is held inactive during scan shift"
