@@ -50,7 +50,16 @@
     "instance": "dut.u_band0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=kernel_reload +seed=2",
+      "+test=drain +seed=3",
+      "+test=back_to_back +seed=4",
+      "+test=swap +seed=5",
+      "+test=resets +seed=6",
+      "+test=ping_stop +seed=7",
+      "+test=registers +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

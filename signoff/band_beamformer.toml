@@ -55,3 +55,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "reset is held inactive during scan shift"
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

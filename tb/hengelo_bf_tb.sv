@@ -1,0 +1,1774 @@
+`timescale 1ns/1ps
+
+module hengelo_bf_tb;
+  import hengelo_bf_ref_pkg::*;
+
+  // TIMING
+  localparam real PCLK_PERIOD = 20.0;
+  localparam int SAMPLE_INTERVAL = 4;  // 24/LANES at LANES = 6
+  localparam int BIN_CYCLES = SAMPLE_INTERVAL * BIN_SAMPLES;
+  localparam int LATENCY_LIMIT = 160;
+  localparam int REPLAY_SPAN_LIMIT = 256;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int APB_RESET_CYCLES = 4;
+  localparam real CORE_ALIVE_NS = 140.0;
+  localparam int RESET_READY_LIMIT = 3;
+  localparam int TOP_READY_LIMIT = 16;
+  localparam int PARTITION_READY_LIMIT = 48;
+  localparam int APB_TIMEOUT = 3000;
+  localparam int LANES_IDLE_CYCLES = 3 * BIN_CYCLES + 200;
+  localparam int HOLD_CYCLES = 24;
+  localparam real DRIVE_DELAY = 1.0;  // inputs change this long after the clock edge
+
+  // REGISTER MAP
+  localparam logic [15:0] CTRL = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0004;
+  localparam logic [15:0] PING_LENGTH = 16'h0008;
+  localparam int BEAM_SHIFT = 'h800;
+  localparam int DET_SHIFT = 'h804;
+  localparam int OVERFLOW = 'h808;
+
+  typedef enum {UNMAPPED, TOP_CTRL, TOP_STATUS, TOP_PING_LENGTH, TOP_WEIGHT, SHADING, KERNEL,
+                PART_BEAM_SHIFT, PART_DET_SHIFT, PART_OVERFLOW} target_t;
+  typedef enum {NOMINAL, SLOW, BURST} pace_t;
+  typedef enum {CORE_RESET, CORE_UNKNOWN, CORE_ALIVE} core_view_t;
+
+  typedef struct {
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    bit core_reset_at_setup;
+    int wait_cycles;
+    int setup_edge;     // pclk edges since rst_n last rose, the setup edge included
+    real setup_time;
+    real access_time;   // edge that starts the access phase
+    real end_time;
+  } apb_result_t;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic pclk = 1'b0;
+  logic presetn = 1'b1;
+  logic smp_valid = 1'b0;
+  logic [31:0] smp_data = '0;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [15:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  wire pix_valid;
+  wire [15:0] pix_data;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  wire [19:0] scan_out;
+
+  hengelo_bf dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .smp_valid (smp_valid),
+    .smp_data  (smp_data),
+    .pix_valid (pix_valid),
+    .pix_data  (pix_data),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .paddr     (paddr),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // BENCH STATE
+  hengelo_bf_model model;
+  string test_name = "workload";
+  int seed = 1;
+  real clk_period = 6.666;
+  longint cycle = 0;
+  bit armed = 1'b0;
+  bit failed = 1'b0;
+  bit apb_busy = 1'b0;
+  bit apb_started = 1'b0;
+  bit ping_hold = 1'b0;
+  bit timing_checked = 1'b1;     // every range bin so far came at least BIN_CYCLES after the one before
+  longint last_bin_end = -1;
+  longint last_drive = -1000;
+  longint bucket_level = 4 * BIN_SAMPLES;
+  longint bucket_cycle = 0;
+  real core_release_time = 0.0;
+  int core_release_edges = 0;
+  int bin_position = 0;
+  logic [31:0] bin_words[BIN_SAMPLES];
+  real signal_level = 2500.0;
+  real noise_level = 300.0;
+  bit random_samples = 1'b0;
+  bit corner_samples = 1'b0;
+  logic [31:0] kernel_plan[BANDS][KERNEL_WORDS];
+  logic [31:0] shading_plan[BANDS][2][ELEMENTS];
+  int accesses = 0;
+  bit verbose = 1'b0;
+  real traffic_start_ns = 0.0;
+  real traffic_end_ns = 0.0;
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = !clk;
+  end
+
+  // The APB clock starts at a phase that depends on the seed, so runs see different edge alignments.
+  initial begin
+    int phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    #(1.9 + 0.731 * (phase_seed % 7));
+    forever #(PCLK_PERIOD / 2.0) pclk = !pclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge rst_n) begin
+    core_release_time = $realtime;
+    core_release_edges = 0;
+  end
+
+  always @(posedge pclk)
+    core_release_edges <= core_release_edges + 1;
+
+  // FAILURE
+  function automatic void fail(string text);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("ERROR %s (test %s, %0.3f ns, cycle %0d)", text, test_name, $realtime, cycle);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // PIXEL MONITOR
+  longint row_start = 0;
+  longint previous_row_start = 0;
+  int previous_row = -1;
+  int previous_ping = -1;
+  longint last_pixel_cycle = 0;
+  int row_bursts = 0;
+  int fewest_bursts = 1000;
+  longint worst_latency = 0;
+  longint worst_replay_latency = 0;
+  longint widest_row_interval = 0;
+  int pixels_checked = 0;
+
+  function automatic void check_pixel();
+    pixel_t expected;
+    longint latency;
+    string kind;
+
+    if (model.expected.size() == 0) begin
+      fail($sformatf("unexpected pixel %h", pix_data));
+      return;
+    end
+    expected = model.expected.pop_front();
+    kind = expected.replay ? "replayed row" : "row";
+    if (pix_data !== expected.value)
+      fail($sformatf("ping %0d %s %0d beam %0d: pixel %h, expected %h", expected.ping, kind, expected.row,
+                     expected.beam, pix_data, expected.value));
+    pixels_checked++;
+
+    // row timing
+    if (expected.beam == 0) begin
+      row_start = cycle;
+      row_bursts = 1;
+      latency = cycle - expected.trigger_cycle;
+      if (!expected.replay) begin
+        if (latency > worst_latency)
+          worst_latency = latency;
+        if (timing_checked && latency > LATENCY_LIMIT)
+          fail($sformatf("row %0d of ping %0d started %0d cycles after its range bin", expected.row, expected.ping, latency));
+        if (previous_ping == expected.ping && previous_row == expected.row - 1) begin
+          if (cycle - previous_row_start > widest_row_interval)
+            widest_row_interval = cycle - previous_row_start;
+        end
+        previous_ping = expected.ping;
+        previous_row = expected.row;
+        previous_row_start = cycle;
+      end else begin
+        if (latency > worst_replay_latency)
+          worst_replay_latency = latency;
+        if (timing_checked && latency > LATENCY_LIMIT + BIN_CYCLES)
+          fail($sformatf("replayed row of ping %0d started %0d cycles after its range bin", expected.ping, latency));
+      end
+    end else if (cycle - last_pixel_cycle > 1) begin
+      row_bursts++;
+    end
+
+    if (expected.beam == BEAMS - 1) begin
+      if (expected.replay) begin
+        if (timing_checked && cycle - row_start > REPLAY_SPAN_LIMIT)
+          fail($sformatf("replayed row of ping %0d took %0d cycles", expected.ping, cycle - row_start));
+      end else begin
+        if (row_bursts < fewest_bursts)
+          fewest_bursts = row_bursts;
+      end
+    end
+    last_pixel_cycle = cycle;
+  endfunction
+
+  always @(posedge clk) begin
+    if (armed) begin
+      if ($isunknown(pix_valid))
+        fail("pix_valid is unknown");
+      else if (pix_valid && !rst_n)
+        fail("pix_valid high while rst_n is low");
+      else if (pix_valid)
+        check_pixel();
+    end
+  end
+
+  // APB MONITOR
+  always @(posedge pclk) begin
+    if (armed) begin
+      if ($isunknown({pready, pslverr}))
+        fail("pready or pslverr is unknown");
+      else if (!presetn && (pready || pslverr))
+        fail("pready or pslverr high while presetn is low");
+      else if (pready && !(psel && penable))
+        fail($sformatf("pready outside an access phase (psel %b, penable %b)", psel, penable));
+      else if (pready && !pwrite && $isunknown(prdata))
+        fail("prdata unknown at the end of a read");
+    end
+  end
+
+  // ADDRESSES
+  function automatic logic [15:0] partition_address(int band, int offset);
+    return 16'((band + 1) * 'h1000 + offset);
+  endfunction
+
+  function automatic logic [15:0] kernel_address(int band, int word);
+    return partition_address(band, 'h400 + 4 * word);
+  endfunction
+
+  function automatic logic [15:0] shading_address(int band, int set, int element);
+    return partition_address(band, 'h100 * set + 4 * element);
+  endfunction
+
+  function automatic logic [15:0] weight_address(int band, int word);
+    return 16'('h100 + 'h10 * band + 4 * word);
+  endfunction
+
+  function automatic target_t decode(logic [15:0] address, output int band, output int index);
+    logic [15:0] word_address = {address[15:2], 2'b00};
+    int offset = word_address[11:0];
+    band = 0;
+    index = 0;
+    if (word_address < 16'h1000) begin
+      if (word_address == CTRL)
+        return TOP_CTRL;
+      if (word_address == STATUS)
+        return TOP_STATUS;
+      if (word_address == PING_LENGTH)
+        return TOP_PING_LENGTH;
+      if (word_address >= 16'h0100 && word_address < 16'h0140) begin
+        band = (word_address - 16'h0100) / 16;
+        index = word_address[3:2];
+        return TOP_WEIGHT;
+      end
+      return UNMAPPED;
+    end
+    if (word_address >= 16'h5000)
+      return UNMAPPED;
+    band = word_address[15:12] - 1;
+    if (offset < 'h200) begin
+      index = offset / 4;  // set * 64 + element
+      return SHADING;
+    end
+    if (offset >= 'h400 && offset < 'h800) begin
+      index = (offset - 'h400) / 4;
+      return KERNEL;
+    end
+    if (offset == BEAM_SHIFT)
+      return PART_BEAM_SHIFT;
+    if (offset == DET_SHIFT)
+      return PART_DET_SHIFT;
+    if (offset == OVERFLOW)
+      return PART_OVERFLOW;
+    return UNMAPPED;
+  endfunction
+
+  // EXPECTED REGISTER BEHAVIOUR
+  // With range bins at least BIN_CYCLES apart the lanes finish one range bin after the last arrived.
+  function automatic bit lanes_idle();
+    return last_bin_end < 0 || cycle - last_bin_end > (timing_checked ? BIN_CYCLES + LATENCY_LIMIT : LANES_IDLE_CYCLES);
+  endfunction
+
+  function automatic bit error_expected(target_t target, int index);
+    if (target == KERNEL)
+      return model.run;
+    if (target == SHADING)
+      return model.run && (index / ELEMENTS) == model.active_set;
+    return 1'b0;
+  endfunction
+
+  // The mask leaves out OVERFLOW while range bins may still be saturating.
+  function automatic logic [31:0] expected_read(target_t target, int band, int index, output logic [31:0] mask);
+    mask = '1;
+    case (target)
+      TOP_CTRL:        return {30'd0, model.swap_pending, model.run};
+      TOP_STATUS:      return {30'd0, model.swap_pending, model.active_set};
+      TOP_PING_LENGTH: return {20'd0, 12'(model.ping_length)};
+      TOP_WEIGHT:      return model.weight_word(band, index);
+      SHADING:         return model.bands[band].shading[index / ELEMENTS][index % ELEMENTS];
+      KERNEL:          return model.bands[band].kernel[index];
+      PART_BEAM_SHIFT: return {27'd0, 5'(model.bands[band].beam_shift)};
+      PART_DET_SHIFT:  return {27'd0, 5'(model.bands[band].det_shift)};
+      PART_OVERFLOW: begin
+        if (!lanes_idle() || model.expected.size() != 0)
+          mask = 32'hFFFF_FFFE;
+        return {31'd0, model.bands[band].overflow};
+      end
+      default:         return 32'd0;
+    endcase
+  endfunction
+
+  function automatic void apply_write(target_t target, int band, int index, logic [31:0] data);
+    case (target)
+      TOP_CTRL: begin
+        if (data[1])
+          model.swap_pending = 1'b1;
+        if (data[0] && !model.run) begin
+          bucket_level = 4 * BIN_SAMPLES;
+          bucket_cycle = cycle;
+        end
+        model.set_run(data[0]);
+      end
+      TOP_PING_LENGTH: model.ping_length = data[11:0];
+      TOP_WEIGHT:      model.set_weight_word(band, index, data);
+      SHADING:         model.bands[band].shading[index / ELEMENTS][index % ELEMENTS] = data;
+      KERNEL:          model.bands[band].kernel[index] = data;
+      PART_BEAM_SHIFT: model.bands[band].beam_shift = data[4:0];
+      PART_DET_SHIFT:  model.bands[band].det_shift = data[4:0];
+      PART_OVERFLOW: begin
+        if (data[0])
+          model.bands[band].overflow = 1'b0;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic int ready_limit(target_t target, logic [15:0] address);
+    case (target)
+      TOP_CTRL, TOP_STATUS, TOP_PING_LENGTH, TOP_WEIGHT: return TOP_READY_LIMIT;
+      KERNEL: begin
+        if (model.run || lanes_idle())
+          return PARTITION_READY_LIMIT;
+        return PARTITION_READY_LIMIT + int'(LANES_IDLE_CYCLES * clk_period / PCLK_PERIOD) + 2;
+      end
+      UNMAPPED: return (address < 16'h1000) ? TOP_READY_LIMIT : PARTITION_READY_LIMIT;
+      default: return PARTITION_READY_LIMIT;
+    endcase
+  endfunction
+
+  function automatic core_view_t core_view(apb_result_t result);
+    if (result.core_reset_at_setup || result.setup_edge <= 2)
+      return CORE_RESET;
+    if (result.setup_time - core_release_time >= CORE_ALIVE_NS)
+      return CORE_ALIVE;
+    return CORE_UNKNOWN;
+  endfunction
+
+  // APB MASTER
+  // One process performs every transfer, so that its checks are compiled once. A transfer ends at pready, or when
+  // presetn is seen low at an edge. A checked transfer is judged against the model, which a write then updates.
+  bit request_pending = 1'b0;
+  bit request_write = 1'b0;
+  logic [15:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  bit request_checked = 1'b0;
+  apb_result_t reply;
+  event reply_event;
+
+  initial begin
+    forever begin
+      @(posedge pclk);
+      if (request_pending) begin
+        apb_result_t result;
+        target_t target;
+        int band;
+        int index;
+        logic [31:0] expected;
+        logic [31:0] mask;
+        bit error;
+        int limit;
+        core_view_t view;
+
+        target = decode(request_address, band, index);
+        expected = expected_read(target, band, index, mask);
+        error = error_expected(target, index);
+        limit = ready_limit(target, request_address);
+
+        // setup phase
+        result.data = '0;
+        result.error = 1'b0;
+        result.aborted = 1'b0;
+        result.wait_cycles = 0;
+        result.setup_edge = core_release_edges + 1;
+        result.setup_time = $realtime;
+        result.core_reset_at_setup = !rst_n;
+        apb_started = 1'b1;
+        #(DRIVE_DELAY);
+        psel = 1'b1;
+        penable = 1'b0;
+        pwrite = request_write;
+        paddr = request_address;
+        pwdata = request_data;
+
+        // access phase
+        @(posedge pclk);
+        result.access_time = $realtime;
+        if (!presetn) begin
+          result.aborted = 1'b1;
+        end else begin
+          #(DRIVE_DELAY);
+          penable = 1'b1;
+          forever begin
+            @(posedge pclk);
+            result.wait_cycles++;
+            if (!presetn) begin
+              result.aborted = 1'b1;
+              break;
+            end
+            if (pready) begin
+              result.data = prdata;
+              result.error = pslverr;
+              break;
+            end
+            if (result.wait_cycles > APB_TIMEOUT) begin
+              fail($sformatf("no pready for the access to %h", request_address));
+              break;
+            end
+          end
+        end
+        result.end_time = $realtime;
+        apb_started = 1'b0;
+        #(DRIVE_DELAY);
+        psel = 1'b0;
+        penable = 1'b0;
+        pwrite = 1'($urandom);
+        paddr = 16'($urandom);
+        pwdata = $urandom;
+
+        // checks
+        if (request_checked) begin
+          accesses++;
+          view = core_view(result);
+          if (result.aborted) begin
+            fail($sformatf("access to %h ended by presetn", request_address));
+          end else if (view == CORE_RESET) begin
+            if (!result.error)
+              fail($sformatf("access to %h in core reset ended without pslverr", request_address));
+            else if (result.wait_cycles > RESET_READY_LIMIT)
+              fail($sformatf("access to %h in core reset took %0d pclk cycles", request_address, result.wait_cycles));
+          end else if (view == CORE_ALIVE && result.error != error) begin
+            fail($sformatf("%s %h: pslverr %0d, expected %0d", request_write ? "write" : "read", request_address, result.error, error));
+          end else if (result.wait_cycles > limit) begin
+            fail($sformatf("access to %h took %0d pclk cycles, limit %0d", request_address, result.wait_cycles, limit));
+          end
+          if (result.error && !request_write && result.data !== 32'd0)
+            fail($sformatf("read of %h with pslverr returned %h", request_address, result.data));
+          if (!result.error && !request_write && ((result.data ^ expected) & mask) != 0)
+            fail($sformatf("read of %h returned %h, expected %h", request_address, result.data, expected));
+          if (request_write && !result.error)
+            apply_write(target, band, index, request_data);
+        end
+
+        if (verbose) begin
+          string direction;
+          string ending;
+          direction = request_write ? "write" : "read";
+          ending = result.aborted ? "aborted" : "";
+          $display("%0.1f ns: %s %h data %h -> %h, pslverr %0d, %0d cycles %s", result.setup_time, direction,
+                   request_address, request_data, result.data, result.error, result.wait_cycles, ending);
+        end
+        reply = result;
+        request_pending = 1'b0;
+        -> reply_event;
+      end
+    end
+  end
+
+  task automatic transfer(input bit write, input logic [15:0] address, input logic [31:0] data, input bit checked, output apb_result_t result);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_checked = checked;
+    request_pending = 1'b1;
+    @(reply_event);
+    result = reply;
+  endtask
+
+  // A transfer with no checks, on a bus the caller holds.
+  task automatic apb(input bit write, input logic [15:0] address, input logic [31:0] data, output apb_result_t result);
+    transfer(write, address, data, 1'b0, result);
+  endtask
+
+  task automatic acquire_bus(bit respect_hold);
+    while (apb_busy || (respect_hold && ping_hold))
+      @(posedge pclk);
+    apb_busy = 1'b1;
+  endtask
+
+  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data, output logic [31:0] read_data);
+    apb_result_t result;
+    acquire_bus(1'b1);
+    transfer(write, address, data, 1'b1, result);
+    read_data = result.data;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic read(logic [15:0] address);
+    logic [31:0] ignored;
+    access(1'b0, address, 32'd0, ignored);
+  endtask
+
+  task automatic read_value(logic [15:0] address, output logic [31:0] data);
+    access(1'b0, address, 32'd0, data);
+  endtask
+
+  // RESETS
+  // Asserted on a falling clk edge, away from the edges where outputs are judged.
+  task automatic core_reset_on();
+    @(negedge clk);
+    rst_n = 1'b0;
+    model.core_reset();
+  endtask
+
+  task automatic wait_core_alive();
+    while ($realtime - core_release_time < CORE_ALIVE_NS + PCLK_PERIOD)
+      @(posedge pclk);
+  endtask
+
+  task automatic power_on();
+    #1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    model.core_reset();
+    repeat (APB_RESET_CYCLES + 1) @(posedge pclk);
+    armed = 1'b1;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    #(0.3 * clk_period);
+    rst_n = 1'b1;
+    #(0.29 * PCLK_PERIOD);
+    presetn = 1'b1;
+    wait_core_alive();
+  endtask
+
+  // TABLE CONTENTS
+  function automatic real uniform(real low, real high);
+    return low + (high - low) * (real'($urandom) / 4294967296.0);
+  endfunction
+
+  function automatic logic [15:0] quantize(real value);
+    int rounded = $rtoi((value >= 0.0) ? value + 0.5 : value - 0.5);
+    if (rounded > 32767)
+      rounded = 32767;
+    if (rounded < -32768)
+      rounded = -32768;
+    return 16'(rounded);
+  endfunction
+
+  function automatic logic [31:0] complex_word(real real_part, real imag_part);
+    return {quantize(real_part), quantize(imag_part)};
+  endfunction
+
+  function automatic logic [31:0] random_word(int bits);
+    logic [15:0] real_part = 16'($signed(16'($urandom)) >>> (16 - bits));
+    logic [15:0] imag_part = 16'($signed(16'($urandom)) >>> (16 - bits));
+    return {real_part, imag_part};
+  endfunction
+
+  function automatic void plan_chirp_kernel(int band, real rate, real amplitude);
+    for (int word = 0; word < KERNEL_WORDS; word++) begin
+      if (word < TAPS) begin
+        real position = word - (ELEMENTS - 1);
+        real phase = 3.14159265358979 * rate * position * position / TAPS;
+        kernel_plan[band][word] = complex_word(amplitude * $cos(phase), amplitude * $sin(phase));
+      end else begin
+        kernel_plan[band][word] = $urandom;
+      end
+    end
+  endfunction
+
+  function automatic void plan_random_kernel(int band, int bits);
+    for (int word = 0; word < KERNEL_WORDS; word++)
+      kernel_plan[band][word] = random_word(bits);
+  endfunction
+
+  // Window 0 is Hamming, 1 is Hann, and each carries the conjugate input chirp.
+  function automatic void plan_shading(int band, int set, real rate, int window);
+    for (int element = 0; element < ELEMENTS; element++) begin
+      real angle = 2.0 * 3.14159265358979 * (element + 0.5) / ELEMENTS;
+      real taper = (window == 0) ? 0.54 - 0.46 * $cos(angle) : 0.5 - 0.5 * $cos(angle);
+      real phase = -3.14159265358979 * rate * element * element / TAPS;
+      shading_plan[band][set][element] = complex_word(32767.0 * taper * $cos(phase), 32767.0 * taper * $sin(phase));
+    end
+  endfunction
+
+  function automatic void plan_random_shading(int band, int set, int bits);
+    for (int element = 0; element < ELEMENTS; element++)
+      shading_plan[band][set][element] = random_word(bits);
+  endfunction
+
+  function automatic void plan_standard_tables();
+    for (int band = 0; band < BANDS; band++) begin
+      real rate = 0.8 + 0.15 * band;
+      plan_chirp_kernel(band, rate, 0.92 * 32768.0);
+      plan_shading(band, 0, rate, 0);
+      plan_shading(band, 1, rate, 1);
+    end
+  endfunction
+
+  task automatic load_kernels(int first, int last);
+    for (int band = 0; band < BANDS; band++)
+      for (int word = first; word <= last; word++)
+        write(kernel_address(band, word), kernel_plan[band][word]);
+  endtask
+
+  task automatic load_shading(int set, int first, int last);
+    for (int band = 0; band < BANDS; band++)
+      for (int element = first; element <= last; element++)
+        write(shading_address(band, set, element), shading_plan[band][set][element]);
+  endtask
+
+  task automatic write_shifts(int beam_shift, int det_shift);
+    for (int band = 0; band < BANDS; band++) begin
+      write(partition_address(band, BEAM_SHIFT), beam_shift + (band == 2 ? 1 : 0));
+      write(partition_address(band, DET_SHIFT), det_shift - (band == 2 ? 2 : 0));
+    end
+  endtask
+
+  task automatic write_random_weights(int zero_percent);
+    for (int band = 0; band < BANDS; band++)
+      for (int word = 0; word < 4; word++) begin
+        logic [31:0] data;
+        for (int entry = 0; entry < 4; entry++)
+          data[8 * entry +: 8] = ($urandom_range(99, 0) < zero_percent) ? 8'd0 : 8'($urandom_range(255, 1));
+        write(weight_address(band, word), data);
+      end
+  endtask
+
+  task automatic configure(int ping_length, bit both_sets);
+    plan_standard_tables();
+    load_kernels(0, TAPS - 1);
+    load_shading(0, 0, ELEMENTS - 1);
+    if (both_sets)
+      load_shading(1, 0, ELEMENTS - 1);
+    write_shifts(17, 14);
+    write_random_weights(8);
+    write(PING_LENGTH, ping_length);
+  endtask
+
+  // SAMPLE STREAM
+  // Plane-wave echoes from three directions plus noise, element-major and band-minor.
+  function automatic void make_bin();
+    real direction[3];
+    real strength[3];
+    real phase[3];
+    foreach (direction[target]) begin
+      direction[target] = uniform(-0.45, 0.45);
+      strength[target] = signal_level * uniform(0.3, 1.0);
+      phase[target] = uniform(0.0, 6.2831853);
+    end
+    for (int element = 0; element < ELEMENTS; element++)
+      for (int band = 0; band < BANDS; band++) begin
+        real real_part = noise_level * (uniform(-1.0, 1.0) + uniform(-1.0, 1.0));
+        real imag_part = noise_level * (uniform(-1.0, 1.0) + uniform(-1.0, 1.0));
+        foreach (direction[target]) begin
+          real angle = 6.2831853 * direction[target] * (0.9 + 0.1 * band) * element + phase[target];
+          real_part += strength[target] * $cos(angle);
+          imag_part += strength[target] * $sin(angle);
+        end
+        bin_words[BANDS * element + band] = random_samples ? $urandom : complex_word(real_part, imag_part);
+        if (corner_samples && band == 0 && element < 2)
+          bin_words[BANDS * element + band] = 32'h8000_8000;
+        if (corner_samples && band == 2)
+          bin_words[BANDS * element + band] = (element == 2) ? 32'h0001_0001 : (element == 3) ? 32'hFFFF_0000 : 32'd0;
+      end
+  endfunction
+
+  function automatic void take_sample(logic [31:0] word);
+    int bins_before = model.bins_done;
+    model.take_sample(word, cycle + 1);
+    last_drive = cycle;
+    bucket_level += cycle - bucket_cycle;
+    if (bucket_level > 4 * BIN_SAMPLES)
+      bucket_level = 4 * BIN_SAMPLES;
+    bucket_level -= SAMPLE_INTERVAL;
+    bucket_cycle = cycle;
+    if (model.bins_done != bins_before) begin
+      if (last_bin_end >= 0 && cycle + 1 - last_bin_end < BIN_CYCLES)
+        timing_checked = 1'b0;
+      last_bin_end = cycle + 1;
+    end
+  endfunction
+
+  task automatic release_hold();
+    repeat (HOLD_CYCLES) @(posedge clk);
+    ping_hold = 1'b0;
+  endtask
+
+  // SAMPLE DRIVER
+  // Each sample goes out at the first edge its pace allows. The first sample of a ping waits until no APB transfer
+  // is in flight, so that register writes never race the ping start.
+  bit stream_pending = 1'b0;
+  int stream_count = 0;
+  pace_t stream_pace = NOMINAL;
+  bit stream_from_case = 1'b0;
+  event stream_event;
+  logic [31:0] case_samples[4096];
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (stream_pending) begin
+        for (int index = 0; index < stream_count; index++) begin
+          logic [31:0] word;
+          longint earliest;
+          bit starts_ping;
+
+          if (stream_from_case) begin
+            word = case_samples[index];
+          end else begin
+            if (bin_position == 0)
+              make_bin();
+            word = bin_words[bin_position];
+            bin_position = (bin_position + 1) % BIN_SAMPLES;
+          end
+
+          if (index > 0)
+            @(posedge clk);
+          case (stream_pace)
+            NOMINAL: earliest = last_drive + SAMPLE_INTERVAL;
+            SLOW:    earliest = last_drive + SAMPLE_INTERVAL + $urandom_range(5, 0);
+            default: earliest = last_drive + 1 + (($urandom_range(9, 0) < 6) ? 0 : $urandom_range(12, 0));
+          endcase
+          forever begin
+            bit ready;
+            ready = cycle >= earliest;
+            if (ready)
+              ready = bucket_level + (cycle - bucket_cycle) >= SAMPLE_INTERVAL;
+            starts_ping = model.run && !model.in_ping;
+            if (ready && starts_ping) begin
+              ping_hold = 1'b1;
+              ready = !apb_busy;
+            end
+            if (ready)
+              break;
+            #(DRIVE_DELAY);
+            smp_valid = 1'b0;
+            smp_data = $urandom;
+            @(posedge clk);
+          end
+          take_sample(word);
+          if (starts_ping)
+            fork
+              release_hold();
+            join_none
+          #(DRIVE_DELAY);
+          smp_valid = 1'b1;
+          smp_data = word;
+        end
+
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        smp_valid = 1'b0;
+        smp_data = $urandom;
+        stream_pending = 1'b0;
+        -> stream_event;
+      end
+    end
+  end
+
+  task automatic stream_samples(int count, pace_t pace);
+    stream_count = count;
+    stream_pace = pace;
+    stream_from_case = 1'b0;
+    stream_pending = 1'b1;
+    @(stream_event);
+  endtask
+
+  task automatic stream_case(int count);
+    stream_count = count;
+    stream_pace = NOMINAL;
+    stream_from_case = 1'b1;
+    stream_pending = 1'b1;
+    @(stream_event);
+  endtask
+
+  task automatic stream(int range_bins, pace_t pace);
+    stream_samples(range_bins * BIN_SAMPLES, pace);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ping_count(int count);
+    while (model.ping_count < count)
+      @(posedge clk);
+  endtask
+
+  // Waits for every expected pixel, then for the lane arrays to be idle.
+  task automatic drain();
+    while (model.expected.size() != 0) begin
+      @(posedge clk);
+      if (cycle - last_drive > 5 * BIN_CYCLES) begin
+        fail($sformatf("%0d pixels never left, next is ping %0d row %0d beam %0d", model.expected.size(),
+                       model.expected[0].ping, model.expected[0].row, model.expected[0].beam));
+        return;
+      end
+    end
+    wait_cycles(300);
+    while (!lanes_idle())
+      @(posedge clk);
+  endtask
+
+  task automatic check_overflow_flags();
+    for (int band = 0; band < BANDS; band++)
+      read(partition_address(band, OVERFLOW));
+  endtask
+
+  // APB TRAFFIC DURING A RUN
+  // Only accesses whose outcome the specification fixes while range bins flow.
+  task automatic random_access();
+    int band = $urandom_range(BANDS - 1, 0);
+    logic [1:0] low = 2'($urandom);
+    int choice = $urandom_range(15, 0);
+    int inactive = !model.active_set;
+    int element = $urandom_range(ELEMENTS - 1, 0);
+    case (choice)
+      0:  read(CTRL | low);
+      1:  read(STATUS | low);
+      2:  read(PING_LENGTH | low);
+      3:  read(weight_address(band, $urandom_range(3, 0)) | low);
+      4: begin
+        int word = $urandom_range(3, 0);
+        write(weight_address(band, word) | low, model.weight_word(band, word));
+      end
+      5:  read(partition_address(band, $urandom_range(1, 0) ? BEAM_SHIFT : DET_SHIFT) | low);
+      6:  read(partition_address(band, OVERFLOW) | low);
+      7:  read(kernel_address(band, $urandom_range(KERNEL_WORDS - 1, 0)) | low);
+      8:  write(kernel_address(band, $urandom_range(KERNEL_WORDS - 1, 0)) | low, $urandom);
+      9:  read(shading_address(band, model.active_set, element) | low);
+      10: write(shading_address(band, model.active_set, element) | low, $urandom);
+      11: read(shading_address(band, inactive, element) | low);
+      12: write(shading_address(band, inactive, element) | low, random_word(14));
+      13: write(PING_LENGTH | low, $urandom_range(5, 1));
+      14: write(CTRL | low, 32'h3);
+      default: read(partition_address(band, 'h200 + 4 * $urandom_range(127, 0)));
+    endcase
+  endtask
+
+  bit traffic_on = 1'b0;
+
+  task automatic random_traffic();
+    while (traffic_on) begin
+      random_access();
+      repeat ($urandom_range(40, 0)) @(posedge pclk);
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    configure(3, 1'b1);
+    write(CTRL, 32'h1);
+    traffic_start_ns = $realtime;
+    fork
+      stream(9, NOMINAL);
+      begin
+        // background rewrite of the inactive set and a swap for the third ping
+        wait_ping_count(2);
+        for (int band = 0; band < BANDS; band++) begin
+          plan_shading(band, 1, 0.85 + 0.15 * band, 1);
+          for (int element = 0; element < 8; element++)
+            write(shading_address(band, 1, element), shading_plan[band][1][element]);
+        end
+        write(CTRL, 32'h3);
+        read(STATUS);
+        wait_ping_count(3);
+        wait_cycles(HOLD_CYCLES + 40);
+        read(STATUS);
+      end
+    join
+    drain();
+    traffic_end_ns = $realtime;
+    check_overflow_flags();
+  endtask
+
+  // Part one runs a stored case, which also checks this model against the reference model's own vectors.
+  logic [31:0] case_params[64];
+  logic [31:0] case_shading[2 * BANDS * ELEMENTS];
+  logic [31:0] case_kernel[BANDS * KERNEL_WORDS];
+  logic [31:0] case_weights[16];
+  logic [15:0] case_pixels[4096];
+
+  task automatic check_stored_case();
+    hengelo_bf_model reference = new();
+    int samples;
+    int pixels;
+    $readmemh("tests/cases/basic/params.hex", case_params);
+    $readmemh("tests/cases/basic/shading.hex", case_shading);
+    $readmemh("tests/cases/basic/kernel.hex", case_kernel);
+    $readmemh("tests/cases/basic/weights.hex", case_weights);
+    $readmemh("tests/cases/basic/samples.hex", case_samples);
+    $readmemh("tests/cases/basic/pixels.hex", case_pixels);
+    samples = case_params[1];
+    pixels = case_params[2];
+    if (case_params[0] != 1 || samples == 0 || samples > 4096 || pixels == 0 || pixels > 4096 || samples != 256 * case_params[18]) begin
+      fail("stored case tests/cases/basic is missing or not a single ping");
+      return;
+    end
+
+    for (int band = 0; band < BANDS; band++) begin
+      reference.bands[band].beam_shift = case_params[4 + band];
+      reference.bands[band].det_shift = case_params[8 + band];
+      for (int set = 0; set < 2; set++)
+        for (int element = 0; element < ELEMENTS; element++)
+          reference.bands[band].shading[set][element] = case_shading[128 * band + 64 * set + element];
+      for (int word = 0; word < KERNEL_WORDS; word++)
+        reference.bands[band].kernel[word] = case_kernel[256 * band + word];
+      for (int word = 0; word < 4; word++)
+        reference.set_weight_word(band, word, case_weights[4 * band + word]);
+    end
+    reference.ping_length = case_params[16];
+    reference.active_set = case_params[17];
+    reference.run = 1'b1;
+    for (int index = 0; index < samples; index++)
+      reference.take_sample(case_samples[index], 0);
+    if (reference.expected.size() != pixels)
+      fail($sformatf("model gives %0d pixels for the stored case, which holds %0d", reference.expected.size(), pixels));
+    for (int index = 0; index < pixels && index < reference.expected.size(); index++)
+      if (reference.expected[index].value !== case_pixels[index])
+        fail($sformatf("model pixel %0d is %h, the stored case holds %h", index, reference.expected[index].value, case_pixels[index]));
+    for (int band = 0; band < BANDS; band++)
+      if (reference.bands[band].overflow != case_params[12 + band][0])
+        fail($sformatf("model OVERFLOW of band %0d disagrees with the stored case", band));
+
+    // load the case into the design
+    for (int band = 0; band < BANDS; band++) begin
+      for (int word = 0; word < TAPS; word++)
+        kernel_plan[band][word] = case_kernel[256 * band + word];
+      for (int set = 0; set < 2; set++)
+        for (int element = 0; element < ELEMENTS; element++)
+          shading_plan[band][set][element] = case_shading[128 * band + 64 * set + element];
+      write(partition_address(band, BEAM_SHIFT), case_params[4 + band]);
+      write(partition_address(band, DET_SHIFT), case_params[8 + band]);
+      for (int word = 0; word < 4; word++)
+        write(weight_address(band, word), case_weights[4 * band + word]);
+    end
+    load_kernels(0, TAPS - 1);
+    load_shading(case_params[17], 0, ELEMENTS - 1);
+    write(PING_LENGTH, case_params[16]);
+    write(CTRL, 32'h1);
+    stream_case(samples);
+  endtask
+
+  task automatic test_kernel_reload();
+    check_stored_case();
+
+    // Clear RUN while the case's last range bins are still in the lanes, then reload: the writes wait for idle lanes.
+    wait_cycles(64);
+    write(CTRL, 32'h0);
+    for (int band = 0; band < BANDS; band++)
+      plan_chirp_kernel(band, 1.1 + 0.1 * band, 0.8 * 32768.0);
+    load_kernels(0, TAPS - 1);
+    drain();
+    check_overflow_flags();
+
+    // new kernel, first sample right after RUN
+    write(PING_LENGTH, 2);
+    write(CTRL, 32'h1);
+    stream(2, NOMINAL);
+    drain();
+
+    // only the start-register words change
+    write(CTRL, 32'h0);
+    for (int band = 0; band < BANDS; band++)
+      for (int word = 0; word < 8; word++)
+        kernel_plan[band][word] = random_word(15);
+    load_kernels(0, 7);
+    write(PING_LENGTH, 1);
+    write(CTRL, 32'h1);
+    stream(2, NOMINAL);
+    drain();
+  endtask
+
+  task automatic test_drain();
+    configure(2, 1'b0);
+    write(CTRL, 32'h1);
+    stream(2, NOMINAL);
+    drain();
+
+    // single range bin, replay only
+    write(PING_LENGTH, 1);
+    stream(1, NOMINAL);
+    drain();
+
+    // slower than nominal, RUN cleared right after the last sample
+    write(PING_LENGTH, 3);
+    stream(3, SLOW);
+    wait_cycles(80);
+    write(CTRL, 32'h0);
+    drain();
+    wait_cycles(2000);
+
+    // a ping after a long idle time
+    write(CTRL, 32'h1);
+    stream(3, NOMINAL);
+    drain();
+  endtask
+
+  task automatic test_back_to_back();
+    configure(2, 1'b0);
+    write(CTRL, 32'h1);
+    fork
+      stream(8, NOMINAL);
+      begin
+        wait_ping_count(3);
+        write(PING_LENGTH, 1);
+      end
+    join
+
+    // RUN cleared after the last sample and set again while the lanes still hold range bins
+    wait_cycles(60);
+    write(CTRL, 32'h0);
+    write(PING_LENGTH, 2);
+    write(CTRL, 32'h1);
+    stream(2, NOMINAL);
+    drain();
+
+    // bursts within the rate rule, every ping starting as early as the rule allows
+    write(PING_LENGTH, 2);
+    fork
+      stream(6, BURST);
+      begin
+        wait_ping_count(model.ping_count + 2);
+        write(PING_LENGTH, 1);
+      end
+    join
+    drain();
+  endtask
+
+  task automatic test_swap();
+    // tables loaded right after reset, first sample right after RUN
+    plan_standard_tables();
+    load_shading(0, 0, ELEMENTS - 1);
+    load_kernels(0, TAPS - 1);
+    write_shifts(17, 14);
+    write_random_weights(5);
+    write(PING_LENGTH, 2);
+    write(CTRL, 32'h1);
+    stream(2, NOMINAL);
+    drain();
+
+    // inactive set written between pings, then a swap
+    for (int band = 0; band < BANDS; band++)
+      plan_shading(band, 1, 0.8 + 0.15 * band, 1);
+    load_shading(1, 0, ELEMENTS - 1);
+    write(CTRL, 32'h3);
+    read(CTRL);
+    read(STATUS);
+    read(shading_address(1, 0, 5));
+    write(shading_address(2, 0, 0), 32'h1234_5678);
+    read(shading_address(3, 1, 0));
+    fork
+      stream(4, NOMINAL);
+      begin
+        // swap requested in the middle of the second ping after rewriting the now inactive set
+        wait_ping_count(model.ping_count + 1);
+        wait_cycles(HOLD_CYCLES + 40);
+        read(STATUS);
+        for (int band = 0; band < BANDS; band++) begin
+          plan_random_shading(band, 0, 14);
+          for (int element = 0; element < 6; element++)
+            write(shading_address(band, 0, element), shading_plan[band][0][element]);
+        end
+        write(CTRL, 32'h3);
+        read(STATUS);
+      end
+    join
+    drain();
+    read(STATUS);
+
+    // swap requested with RUN clear, active set written while RUN is clear
+    write(CTRL, 32'h0);
+    write(CTRL, 32'h2);
+    read(CTRL);
+    read(STATUS);
+    write(shading_address(0, 0, 1), random_word(15));
+    write(shading_address(1, 1, 0), random_word(15));
+    write(CTRL, 32'h1);
+    read(CTRL);
+    stream(2, NOMINAL);
+    drain();
+    read(STATUS);
+
+    // two requests, one swap
+    write(CTRL, 32'h3);
+    write(CTRL, 32'h3);
+    read(STATUS);
+    stream(2, NOMINAL);
+    drain();
+    read(STATUS);
+    read(CTRL);
+  endtask
+
+  task automatic test_ping_stop();
+    configure(4, 1'b0);
+    write(CTRL, 32'h1);
+
+    // stream stops inside range bin 2, between the bands of an element, then RUN is cleared
+    stream_samples(2 * BIN_SAMPLES + 101, NOMINAL);
+    wait_cycles(200);
+    write(CTRL, 32'h0);
+    stream_samples(300, NOMINAL);
+    drain();
+
+    // a PING_LENGTH write in mid-ping applies from the next ping
+    write(CTRL, 32'h1);
+    fork
+      stream(4 + 2 + 3, NOMINAL);
+      begin
+        wait_cycles(BIN_CYCLES + 300);
+        write(PING_LENGTH, 2);
+        read(PING_LENGTH);
+        wait_ping_count(model.ping_count + 1);
+        wait_cycles(HOLD_CYCLES + 100);
+        write(PING_LENGTH, 3);
+      end
+    join
+    drain();
+
+    // RUN cleared while the stream goes on; the rest of the stream is ignored
+    write(PING_LENGTH, 3);
+    write(CTRL, 32'h1);
+    fork
+      stream_samples(2 * BIN_SAMPLES + 100 + 400, NOMINAL);
+      begin
+        while (!(model.in_ping && model.range_bin >= 2 && model.sample_index >= 100))
+          @(posedge clk);
+        write(CTRL, 32'h0);
+      end
+    join
+    drain();
+
+    // RUN cleared at a range-bin boundary: no replay
+    write(CTRL, 32'h1);
+    stream(2, NOMINAL);
+    wait_cycles(100);
+    write(CTRL, 32'h0);
+    drain();
+
+    // PING_LENGTH 0 stands for 4,096 range bins, so a ping stopped after three has no replay
+    write(PING_LENGTH, 0);
+    write(CTRL, 32'h1);
+    stream(3, NOMINAL);
+    wait_cycles(100);
+    write(CTRL, 32'h0);
+    drain();
+
+    // the next ping after all of this
+    write(PING_LENGTH, 2);
+    write(CTRL, 32'h1);
+    stream(2, NOMINAL);
+    drain();
+  endtask
+
+  task automatic check_all_registers();
+    read(CTRL);
+    read(STATUS);
+    read(PING_LENGTH);
+    for (int band = 0; band < BANDS; band++) begin
+      for (int word = 0; word < 4; word++)
+        read(weight_address(band, word));
+      read(partition_address(band, BEAM_SHIFT));
+      read(partition_address(band, DET_SHIFT));
+      read(partition_address(band, OVERFLOW));
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [15:0] unmapped[$];
+    logic [31:0] patterns[$];
+    int band_words[$];
+
+    // reset values
+    check_all_registers();
+
+    // top registers
+    write(STATUS, '1);
+    read(STATUS);
+    write(CTRL, 32'hFFFF_FFFC);
+    read(CTRL);
+    write(CTRL, 32'h1);
+    read(CTRL);
+    write(CTRL, 32'h0);
+    read(CTRL);
+    patterns = '{32'hFFFF_FFFF, 32'h0, 32'h5A5, 32'hFFFF_FA5A, 32'h3};
+    foreach (patterns[index]) begin
+      write(PING_LENGTH, patterns[index]);
+      read(PING_LENGTH);
+    end
+    write(PING_LENGTH | 16'h3, 32'h7);
+    read(PING_LENGTH | 16'h1);
+    for (int band = 0; band < BANDS; band++)
+      for (int word = 0; word < 4; word++) begin
+        write(weight_address(band, word), 32'hFFFF_FFFF);
+        read(weight_address(band, word));
+        write(weight_address(band, word) | 16'h2, $urandom);
+        read(weight_address(band, word));
+      end
+
+    // partition registers
+    for (int band = 0; band < BANDS; band++) begin
+      foreach (patterns[index]) begin
+        write(partition_address(band, BEAM_SHIFT), patterns[index]);
+        read(partition_address(band, BEAM_SHIFT));
+        write(partition_address(band, DET_SHIFT), ~patterns[index]);
+        read(partition_address(band, DET_SHIFT));
+      end
+      write(partition_address(band, OVERFLOW), 32'hFFFF_FFFF);
+      read(partition_address(band, OVERFLOW));
+    end
+
+    // tables
+    for (int band = 0; band < BANDS; band++) begin
+      plan_random_kernel(band, 13);
+      plan_random_shading(band, 0, 15);
+      plan_random_shading(band, 1, 15);
+    end
+    load_kernels(0, TAPS - 1);
+    band_words = '{TAPS, 200, KERNEL_WORDS - 1};
+    for (int band = 0; band < BANDS; band++)
+      foreach (band_words[index])
+        write(kernel_address(band, band_words[index]), $urandom);
+    load_shading(0, 0, ELEMENTS - 1);
+    load_shading(1, 0, ELEMENTS - 1);
+    for (int band = 0; band < BANDS; band++) begin
+      foreach (band_words[index])
+        read(kernel_address(band, band_words[index]));
+      for (int check = 0; check < 6; check++)
+        read(kernel_address(band, $urandom_range(TAPS - 1, 0)) | 16'($urandom_range(3, 0)));
+      read(kernel_address(band, 0));
+      read(kernel_address(band, TAPS - 1));
+      for (int check = 0; check < 4; check++) begin
+        read(shading_address(band, 0, $urandom_range(ELEMENTS - 1, 0)));
+        read(shading_address(band, 1, $urandom_range(ELEMENTS - 1, 0)));
+      end
+      read(shading_address(band, 0, ELEMENTS - 1));
+      read(shading_address(band, 1, 0));
+    end
+
+    // unmapped addresses read 0, ignore writes and give no error
+    unmapped = '{16'h000C, 16'h0010, 16'h00FC, 16'h0140, 16'h0200, 16'h0404, 16'h0808, 16'h0FFC,
+                 16'h1200, 16'h23FC, 16'h380C, 16'h4810, 16'h1C00, 16'h2FFC, 16'h5000, 16'h9004, 16'hFFFC};
+    foreach (unmapped[index]) begin
+      read(unmapped[index]);
+      write(unmapped[index], 32'hFFFF_FFFF);
+      read(unmapped[index]);
+    end
+    check_all_registers();
+    for (int band = 0; band < BANDS; band++) begin
+      read(shading_address(band, 0, 0));
+      read(shading_address(band, 1, 0));
+      read(kernel_address(band, 0));
+    end
+
+    // errors while RUN is 1
+    write(CTRL, 32'h1);
+    for (int band = 0; band < BANDS; band++) begin
+      read(kernel_address(band, 3));
+      write(kernel_address(band, 3), 32'h0BAD_0BAD);
+      read(shading_address(band, 0, 7));
+      write(shading_address(band, 0, 7), 32'h0BAD_0BAD);
+      write(shading_address(band, 1, 7), random_word(15));
+      read(shading_address(band, 1, 7));
+    end
+    read(PING_LENGTH);
+    write(CTRL, 32'h0);
+    for (int band = 0; band < BANDS; band++) begin
+      read(kernel_address(band, 3));
+      read(shading_address(band, 0, 7));
+    end
+
+    // A short ping with swap and per-band OVERFLOW. Band 0 saturates the shading product both ways. Band 2 alone
+    // sets the pixels, from two elements whose shading products are exact rounding ties, with no shift.
+    write(shading_address(0, 1, 0), 32'h8000_8000);
+    write(shading_address(0, 1, 1), 32'h7FFF_8000);
+    write(shading_address(2, 1, 2), 32'h4000_0000);
+    write(shading_address(2, 1, 3), 32'h4000_0000);
+    plan_random_kernel(2, 4);
+    for (int word = 0; word < TAPS; word++)
+      write(kernel_address(2, word), kernel_plan[2][word]);
+    for (int band = 0; band < BANDS; band++)
+      for (int word = 0; word < 4; word++)
+        write(weight_address(band, word), (band == 2) ? 32'hFFFF_FFFF : 32'd0);
+    corner_samples = 1'b1;
+    bin_position = 0;
+    write(partition_address(0, BEAM_SHIFT), 4);
+    write(partition_address(0, DET_SHIFT), 16);
+    write(partition_address(1, BEAM_SHIFT), 31);
+    write(partition_address(1, DET_SHIFT), 0);
+    write(partition_address(2, BEAM_SHIFT), 0);
+    write(partition_address(2, DET_SHIFT), 0);
+    write(partition_address(3, BEAM_SHIFT), 24);
+    write(partition_address(3, DET_SHIFT), 0);
+    write(PING_LENGTH, 1);
+    write(CTRL, 32'h2);
+    read(CTRL);
+    read(STATUS);
+    write(CTRL, 32'h0);
+    read(CTRL);
+    write(CTRL, 32'h1);
+    read(CTRL);
+    stream(1, NOMINAL);
+    wait_cycles(HOLD_CYCLES);
+    read(STATUS);
+    read(CTRL);
+    drain();
+    check_overflow_flags();
+    for (int band = 0; band < BANDS; band++) begin
+      write(partition_address(band, OVERFLOW), 32'hFFFF_FFFE);
+      read(partition_address(band, OVERFLOW));
+      write(partition_address(band, OVERFLOW), 32'h1);
+      read(partition_address(band, OVERFLOW));
+    end
+    write(CTRL, 32'h0);
+
+    // every access fails while the core is in reset, and the registers come back at their reset values
+    core_reset_on();
+    wait_cycles(4);
+    read(CTRL);
+    write(PING_LENGTH, 32'h5);
+    read(kernel_address(1, 0));
+    write(kernel_address(1, 0), 32'h0BAD_0BAD);
+    wait_cycles(CORE_RESET_CYCLES);
+    #(0.41 * clk_period);
+    rst_n = 1'b1;
+    write(CTRL, 32'h1);
+    wait_core_alive();
+    check_all_registers();
+    read(kernel_address(1, 0));
+  endtask
+
+  // Reset sweeps over one APB transfer. Each point starts from a known word, asserts the reset at a given clk edge
+  // after the setup phase, and judges the outcome from the reset tables of the interface specification.
+  int sweep_point = 0;
+
+  function automatic int sweep_word();
+    return TAPS + (sweep_point % (KERNEL_WORDS - TAPS));
+  endfunction
+
+  task automatic assert_after_setup(int edges, bit core, bit apb_side, output real assert_time);
+    while (!apb_started)
+      @(posedge clk);
+    repeat (edges) @(posedge clk);
+    @(negedge clk);
+    assert_time = $realtime;
+    if (core) begin
+      rst_n = 1'b0;
+      model.core_reset();
+    end
+    if (apb_side)
+      presetn = 1'b0;
+  endtask
+
+  task automatic release_resets(bit core, bit apb_side);
+    if (core) begin
+      repeat (CORE_RESET_CYCLES) @(posedge clk);
+      #(0.41 * clk_period);
+      rst_n = 1'b1;
+    end
+    if (apb_side) begin
+      repeat (APB_RESET_CYCLES) @(posedge pclk);
+      #(0.37 * PCLK_PERIOD);
+      presetn = 1'b1;
+    end
+  endtask
+
+  // Measures one uninterrupted kernel transfer in clk cycles, so the sweep covers all of it.
+  task automatic measure_transfer(bit write_access, output int length);
+    apb_result_t result;
+    longint start;
+    int band = sweep_point % BANDS;
+    acquire_bus(1'b0);
+    start = cycle;
+    apb(write_access, kernel_address(band, sweep_word()), model.bands[band].kernel[sweep_word()], result);
+    length = int'(cycle - start);
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic sweep_write(int edges, bit core, bit apb_side);
+    int band = sweep_point % BANDS;
+    int word = sweep_word();
+    logic [15:0] address = kernel_address(band, word);
+    logic [31:0] old_value = $urandom;
+    logic [31:0] new_value = ~old_value;
+    logic [31:0] stray_value = old_value ^ 32'h00FF_FF00;
+    logic [31:0] value;
+    logic [31:0] other_value;
+    logic [15:0] other_address = kernel_address((band + 1) % BANDS, word);
+    apb_result_t result;
+    apb_result_t first;
+    real assert_time;
+
+    write(address, old_value);
+    write(PING_LENGTH, 32'h5);
+    acquire_bus(1'b0);
+    fork
+      apb(1'b1, address, new_value, result);
+      assert_after_setup(edges, core, apb_side, assert_time);
+    join
+    if (!apb_side && result.end_time < assert_time && result.error)
+      fail($sformatf("write completed before the reset with pslverr (point %0d)", sweep_point));
+    // pready is raised one pclk edge before the master sees it, and a response raised before the reset stands
+    if (core && !apb_side && result.end_time - PCLK_PERIOD > assert_time) begin
+      if (!result.error)
+        fail($sformatf("write cut by rst_n ended without pslverr (point %0d, reset at %0.3f ns, pready at %0.3f ns)", sweep_point, assert_time, result.end_time));
+      if (result.end_time - assert_time > (RESET_READY_LIMIT + 1) * PCLK_PERIOD)
+        fail($sformatf("write cut by rst_n ended %0.1f ns after it (point %0d)", result.end_time - assert_time, sweep_point));
+    end
+    if (apb_side && result.end_time > assert_time && !result.aborted)
+      fail($sformatf("write continued through presetn (point %0d)", sweep_point));
+
+    // access in the first cycle after the reset ends
+    if (core) begin
+      release_resets(1'b1, 1'b0);
+      if (apb_side)
+        presetn = 1'b1;
+      apb(1'b1, address, stray_value, first);
+      if (first.setup_edge <= 2 && !first.error)
+        fail($sformatf("write in the first pclk cycle after rst_n gave pslverr %0d (point %0d)", first.error, sweep_point));
+      apb_busy = 1'b0;
+      wait_core_alive();
+      read(PING_LENGTH);
+    end else begin
+      release_resets(1'b0, 1'b1);
+      other_value = $urandom;
+      apb(1'b1, other_address, other_value, first);
+      if (first.error || first.aborted)
+        fail($sformatf("write in the first pclk cycle after presetn gave pslverr %0d (point %0d)", first.error, sweep_point));
+      apb_busy = 1'b0;
+      model.bands[(band + 1) % BANDS].kernel[word] = other_value;
+      read(other_address);
+      read(PING_LENGTH);
+    end
+
+    // the word is whole, old or new
+    read_value_unchecked(address, value);
+    if (value !== old_value && value !== new_value)
+      fail($sformatf("word %h is %h after a reset in its write, old %h, new %h (point %0d)", address, value, old_value, new_value, sweep_point));
+    if (!result.aborted && !result.error && value !== new_value)
+      fail($sformatf("write completed without error but the word kept %h (point %0d)", value, sweep_point));
+    if (apb_side && assert_time < result.access_time && value !== old_value)
+      fail($sformatf("write cut in its setup phase landed (point %0d)", sweep_point));
+    model.bands[band].kernel[word] = value;
+    sweep_point++;
+  endtask
+
+  task automatic sweep_read(int edges, bit core, bit apb_side);
+    int band = sweep_point % BANDS;
+    int word = sweep_word();
+    logic [15:0] address = kernel_address(band, word);
+    logic [15:0] other_address = kernel_address((band + 2) % BANDS, word);
+    logic [31:0] value = $urandom;
+    apb_result_t result;
+    apb_result_t first;
+    real assert_time;
+
+    write(address, value);
+    write(other_address, ~value);
+    acquire_bus(1'b0);
+    fork
+      apb(1'b0, address, $urandom, result);
+      assert_after_setup(edges, core, apb_side, assert_time);
+    join
+    if (!result.aborted && !result.error && result.data !== value)
+      fail($sformatf("read cut by a reset returned %h, expected %h (point %0d)", result.data, value, sweep_point));
+    if (result.error && result.data !== 32'd0)
+      fail($sformatf("read with pslverr returned %h (point %0d)", result.data, sweep_point));
+    if (core && !apb_side && result.end_time - PCLK_PERIOD > assert_time && !result.error)
+      fail($sformatf("read cut by rst_n ended without pslverr (point %0d, reset at %0.3f ns, pready at %0.3f ns)", sweep_point, assert_time, result.end_time));
+
+    if (core) begin
+      release_resets(1'b1, 1'b0);
+      if (apb_side)
+        presetn = 1'b1;
+      apb(1'b0, other_address, 32'd0, first);
+      if (first.setup_edge <= 2 && (!first.error || first.data !== 32'd0))
+        fail($sformatf("read in the first pclk cycle after rst_n gave pslverr %0d, prdata %h (point %0d)", first.error, first.data, sweep_point));
+      apb_busy = 1'b0;
+      wait_core_alive();
+    end else begin
+      release_resets(1'b0, 1'b1);
+      apb(1'b0, other_address, 32'd0, first);
+      if (first.error || first.aborted || first.data !== ~value)
+        fail($sformatf("read in the first pclk cycle after presetn returned %h, pslverr %0d, expected %h (point %0d)", first.data, first.error, ~value, sweep_point));
+      apb_busy = 1'b0;
+    end
+    read(address);
+    read(other_address);
+    sweep_point++;
+  endtask
+
+  // A read whose value the caller judges.
+  task automatic read_value_unchecked(logic [15:0] address, output logic [31:0] data);
+    apb_result_t result;
+    acquire_bus(1'b0);
+    apb(1'b0, address, 32'd0, result);
+    apb_busy = 1'b0;
+    data = result.data;
+    if (result.error || result.aborted)
+      fail($sformatf("read of %h failed after the reset", address));
+  endtask
+
+  task automatic test_resets();
+    int write_length;
+    int read_length;
+    apb_result_t result;
+
+    configure(3, 1'b0);
+    write(CTRL, 32'h1);
+
+    // presetn alone in mid-traffic, during a read: the datapath does not notice
+    fork
+      stream(3, NOMINAL);
+      begin
+        wait_cycles(BIN_CYCLES + 500);
+        acquire_bus(1'b0);
+        fork
+          apb(1'b0, STATUS, 32'd0, result);
+          begin
+            while (!apb_started)
+              @(posedge pclk);
+            @(posedge pclk);
+            #3.3;
+            presetn = 1'b0;
+          end
+        join
+        release_resets(1'b0, 1'b1);
+        apb_busy = 1'b0;
+        read(PING_LENGTH);
+        read(STATUS);
+      end
+    join
+    drain();
+
+    // rst_n alone in mid-traffic: pixels stop, the stream is ignored, the tables survive
+    fork
+      stream(3, NOMINAL);
+      begin
+        wait_cycles(2 * BIN_CYCLES + 300);
+        core_reset_on();
+        wait_cycles(5);
+        read(STATUS);
+        write(CTRL, 32'h1);
+        wait_cycles(CORE_RESET_CYCLES);
+        #(0.41 * clk_period);
+        rst_n = 1'b1;
+        write(CTRL, 32'h1);
+        wait_core_alive();
+        check_all_registers();
+      end
+    join
+    wait_cycles(BIN_CYCLES);
+    write_shifts(17, 14);
+    write_random_weights(8);
+    write(PING_LENGTH, 2);
+    write(CTRL, 32'h1);
+    stream(2, NOMINAL);
+    drain();
+
+    // both resets in mid-traffic, released apart
+    write(PING_LENGTH, 2);
+    fork
+      stream(2, NOMINAL);
+      begin
+        wait_cycles(BIN_CYCLES + 400);
+        core_reset_on();
+        presetn = 1'b0;
+        repeat (APB_RESET_CYCLES) @(posedge pclk);
+        #(0.37 * PCLK_PERIOD);
+        presetn = 1'b1;
+        write(CTRL, 32'h1);
+        wait_cycles(CORE_RESET_CYCLES);
+        #(0.41 * clk_period);
+        rst_n = 1'b1;
+        wait_core_alive();
+        check_all_registers();
+      end
+    join
+    write_shifts(16, 15);
+    write_random_weights(0);
+    write(PING_LENGTH, 1);
+    write(CTRL, 32'h1);
+    stream(1, NOMINAL);
+    drain();
+    write(CTRL, 32'h0);
+
+    // sweeps over a kernel word transfer
+    measure_transfer(1'b1, write_length);
+    measure_transfer(1'b0, read_length);
+    for (int edges = 0; edges <= write_length + 2; edges++)
+      sweep_write(edges, 1'b1, 1'b0);
+    for (int edges = 0; edges <= read_length + 2; edges++)
+      sweep_read(edges, 1'b1, 1'b0);
+    for (int edges = 0; edges <= write_length + 2; edges++)
+      sweep_write(edges, 1'b0, 1'b1);
+    for (int edges = 0; edges <= read_length + 2; edges++)
+      sweep_read(edges, 1'b0, 1'b1);
+    for (int edges = 0; edges <= write_length + 2; edges += 2)
+      sweep_write(edges, 1'b1, 1'b1);
+    for (int edges = 1; edges <= read_length + 2; edges += 3)
+      sweep_read(edges, 1'b1, 1'b1);
+
+    // a ping after all the resets
+    for (int band = 0; band < BANDS; band++)
+      read(kernel_address(band, 0));
+    write_shifts(17, 14);
+    write_random_weights(8);
+    write(PING_LENGTH, 2);
+    write(CTRL, 32'h1);
+    stream(2, NOMINAL);
+    drain();
+  endtask
+
+  task automatic test_random();
+    // random configuration
+    for (int band = 0; band < BANDS; band++) begin
+      if ($urandom_range(1, 0))
+        plan_chirp_kernel(band, uniform(0.5, 1.5), uniform(0.3, 0.99) * 32768.0);
+      else
+        plan_random_kernel(band, $urandom_range(16, 11));
+      for (int set = 0; set < 2; set++) begin
+        if ($urandom_range(1, 0))
+          plan_shading(band, set, uniform(0.5, 1.5), $urandom_range(1, 0));
+        else
+          plan_random_shading(band, set, $urandom_range(16, 12));
+      end
+    end
+    load_kernels(0, TAPS - 1);
+    load_shading(0, 0, ELEMENTS - 1);
+    load_shading(1, 0, ELEMENTS - 1);
+    for (int band = 0; band < BANDS; band++) begin
+      int beam_shift = ($urandom_range(9, 0) == 0) ? 31 * $urandom_range(1, 0) : $urandom_range(22, 12);
+      int det_shift = ($urandom_range(9, 0) == 0) ? 31 * $urandom_range(1, 0) : $urandom_range(20, 8);
+      write(partition_address(band, BEAM_SHIFT), beam_shift);
+      write(partition_address(band, DET_SHIFT), det_shift);
+    end
+    write_random_weights($urandom_range(40, 0));
+    if ($urandom_range(3, 0) == 0)
+      for (int word = 0; word < 4; word++)
+        write(weight_address($urandom_range(BANDS - 1, 0), word), 32'd0);
+    signal_level = uniform(200.0, 6000.0);
+    noise_level = uniform(20.0, 800.0);
+    random_samples = ($urandom_range(5, 0) == 0);
+    write(PING_LENGTH, $urandom_range(3, 1));
+    write(CTRL, 32'h1);
+
+    // bursty stream with APB traffic
+    traffic_on = 1'b1;
+    fork
+      random_traffic();
+      begin
+        stream_samples($urandom_range(5 * BIN_SAMPLES, 2 * BIN_SAMPLES), BURST);
+        traffic_on = 1'b0;
+      end
+    join
+    drain();
+    check_overflow_flags();
+    write(CTRL, 32'h0);
+    for (int band = 0; band < BANDS; band++)
+      write(partition_address(band, OVERFLOW), 32'h1);
+    check_overflow_flags();
+    write(PING_LENGTH, $urandom_range(5, 1));
+    write(CTRL, 32'h1);
+    traffic_on = 1'b1;
+    fork
+      random_traffic();
+      begin
+        stream_samples($urandom_range(6 * BIN_SAMPLES, 3 * BIN_SAMPLES), BURST);
+        wait_cycles(60);
+        traffic_on = 1'b0;
+      end
+    join
+    wait_cycles(100);
+    write(CTRL, 32'h0);
+    drain();
+    check_overflow_flags();
+  endtask
+
+  // MAIN
+  initial begin
+    real watchdog_ns = 4.0e6;
+    model = new();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    pwrite = 1'($urandom);
+    paddr = 16'($urandom);
+    pwdata = $urandom;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: %0d range bins in, %0d pixels checked, %0d expected, stream %0d, APB %0d",
+                       model.bins_done, pixels_checked, model.expected.size(), stream_pending, request_pending));
+      end
+    join_none
+
+    power_on();
+    case (test_name)
+      "workload":      test_workload();
+      "kernel_reload": test_kernel_reload();
+      "drain":         test_drain();
+      "back_to_back":  test_back_to_back();
+      "swap":          test_swap();
+      "resets":        test_resets();
+      "ping_stop":     test_ping_stop();
+      "registers":     test_registers();
+      "random":        test_random();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    wait_cycles(400);
+
+    if (!failed) begin
+      if (test_name == "workload") begin
+        $display("FIGURE range_bin_cycles %0d", widest_row_interval);
+        $display("FIGURE lanes %0d", (fewest_bursts > 0 && fewest_bursts < 1000) ? BEAMS / fewest_bursts : 0);
+        $display("FIGURE latency_cycles %0d", worst_latency);
+        $display("FIGURE cycles %0d", cycle);
+        $display("FIGURE traffic_start_ns %0.1f", traffic_start_ns);
+        $display("FIGURE traffic_end_ns %0.1f", traffic_end_ns);
+      end
+      $display("test %s seed %0d: %0d pixels and %0d APB transfers checked in %0d cycles, worst latency %0d, replay %0d",
+               test_name, seed, pixels_checked, accesses, cycle, worst_latency, worst_replay_latency);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
