@@ -1,0 +1,78 @@
+# Hengelo-BF build. Results go to build/, which may be a link to a scratch disk.
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: all handoff model-test bench-band bench-top mutants-top coverage-top \
+        early-band early-top layout-band layout-top floorplan-band floorplan-top \
+        signoff signoff-band signoff-top own-checks ci
+
+all: handoff
+
+include tools/flow.mk
+include tools/flow_top.mk
+include tools/checks.mk
+
+# HAND-OFF
+handoff: band-handoff hengelo-gds
+
+# REFERENCE MODEL
+model-test:
+	$(PYTHON) tests/test_model.py
+
+# FUNCTION
+bench-top:
+	$(SIGNOFF) run signoff/hengelo_bf.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_top
+
+bench-band:
+	$(SIGNOFF) run signoff/band_beamformer.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_band
+
+mutants-top:
+	$(SIGNOFF) run signoff/hengelo_bf.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants_top
+
+coverage-top:
+	$(SIGNOFF) run signoff/hengelo_bf.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage_top
+
+# CONSTRAINTS BEFORE ROUTING
+early-band: band-place
+	$(SIGNOFF) run signoff/band_beamformer.toml --early $(BAND_RESULTS)/3_place.def --out build/signoff/early_band
+
+early-top: hengelo-def
+	$(SIGNOFF) run signoff/hengelo_bf.toml --early $(TOP_RESULTS)/3_place.def --out build/signoff/early_top
+
+# ROUTED LAYOUT
+# The layout checks that CI holds each level to: constraints, macros, supplies,
+# routing and slack, with signoff/pending listing what is still open.
+LAYOUT_CHECKS := constrained,sdc,exceptions,macros,grid,routing,slack
+
+layout-band: band-final
+	$(SIGNOFF) run signoff/band_beamformer.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/layout_band
+
+layout-top: hengelo-final
+	$(SIGNOFF) run signoff/hengelo_bf.toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/layout_top
+
+floorplan-band: band-final
+	$(MAKE) band-check
+
+floorplan-top: hengelo-final
+	$(MAKE) hengelo-check
+
+# SIGN-OFF
+# One whole run at a time: the partition first, since the top reads its report.
+signoff-band: band-handoff
+	$(SIGNOFF) run signoff/band_beamformer.toml -j $(SIGNOFF_CORES)
+
+signoff-top: hengelo-gds
+	$(SIGNOFF) run signoff/hengelo_bf.toml -j $(SIGNOFF_CORES)
+
+own-checks: scan-check-band scan-check-top flat-timing band-correlation
+
+signoff: signoff-band signoff-top own-checks
+
+# CONTINUOUS INTEGRATION
+CI_STEPS := model-test bench-top bench-band early-band layout-band floorplan-band equiv-band \
+            early-top layout-top floorplan-top equiv-top
+
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)

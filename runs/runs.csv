@@ -1,0 +1,5 @@
+run,level,commit,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,router_drc,area_um2,note
+r01,band_beamformer,9862a3f,synthesis,,,,,,776087,first synthesis at LANES = 6: 42486 cells with registers kept
+r01,hengelo_bf,27f0f8f,synthesis,,,,,,754380,first synthesis with the partition as a black box: 34802 cells
+r02,band_beamformer,7e5a9d3,routed,0.458,0,0.209,0,0,899025,slow corner after routing; fast setup +1.627 hold +0.060
+r03,hengelo_bf,7e5a9d3,routed,0.566,0,0.044,0,0,,first full top layout on the partition's views
