@@ -146,9 +146,19 @@ module band_config (
 
   logic [23:0] staging;
 
+  logic staging_load;
+
+  assign staging_load = state == DECODE && is_table && request_write;
+
   always_ff @(posedge clk) begin
-    if (state == DECODE && is_table && request_write && byte_index != 2'd3) begin
-      staging[8*byte_index +: 8] <= request_wdata;
+    if (staging_load && byte_index == 2'd0) begin
+      staging[7:0] <= request_wdata;
+    end
+    if (staging_load && byte_index == 2'd1) begin
+      staging[15:8] <= request_wdata;
+    end
+    if (staging_load && byte_index == 2'd2) begin
+      staging[23:16] <= request_wdata;
     end
   end
 

@@ -195,11 +195,26 @@ module config_bridge (
   end
 
   // READ DATA
+  logic byte_done;
+
+  assign byte_done = state == WAIT && completion && !write;
+
   always_ff @(posedge clk) begin
     if (state == DECODE) begin
       rdata <= (region == 4'd0 && !write) ? reg_rdata : 32'd0;
-    end else if (state == WAIT && completion && !write) begin
-      rdata[8*byte_index +: 8] <= completion_data;
+    end else begin
+      if (byte_done && byte_index == 2'd0) begin
+        rdata[7:0] <= completion_data;
+      end
+      if (byte_done && byte_index == 2'd1) begin
+        rdata[15:8] <= completion_data;
+      end
+      if (byte_done && byte_index == 2'd2) begin
+        rdata[23:16] <= completion_data;
+      end
+      if (byte_done && byte_index == 2'd3) begin
+        rdata[31:24] <= completion_data;
+      end
     end
   end
 
