@@ -16,7 +16,7 @@ TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: hengelo-plan hengelo-floorplan hengelo-place hengelo-cts hengelo-grt hengelo-route \
-        hengelo-final hengelo-gds hengelo-def
+        hengelo-final hengelo-gds hengelo-def hengelo-check
 
 # TOP FLOORPLAN
 # The outline follows the partition's abstract and the top's synthesized cells.
@@ -56,3 +56,10 @@ hengelo-gds: hengelo-final
 hengelo-def: hengelo-place
 	echo 'read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_RESULTS)/3_place.def' > $(TOP_DIR)/write_def.tcl
 	$(ROUTER) -exit $(TOP_DIR)/write_def.tcl > $(TOP_DIR)/write_def.log 2>&1
+
+# TOP CHECKS
+# The routed layout against the floorplan: utilization, macros, channels, pin sides, layers
+# and the top's four scan chains.
+hengelo-check:
+	$(PYTHON) flow/$(TOP)/check_floorplan.py --def $(TOP_RESULTS)/6_final.def \
+	  --floorplan $(TOP_PLAN)/floorplan.json --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
