@@ -25,5 +25,37 @@ set_clock_latency -source 0 [all_clocks]
 set name $::env(DESIGN_NAME)
 write_timing_model -library_name ${name}_$corner $::env(HANDOFF_DIR)/${name}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/$name.lef
+    set lef_file $::env(HANDOFF_DIR)/$name.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    # The partition has nothing on TopMetal1 but its supply straps, which stay
+    # in the abstract as pins. Its blanket TopMetal1 obstruction is dropped so
+    # that the top can route over the partitions between the straps.
+    set channel [open $lef_file r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set kept {}
+    set in_obstruction 0
+    set skip_rects 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+            set skip_rects 0
+        }
+        if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set skip_rects [expr {$layer eq "TopMetal1"}]
+            if {$skip_rects} {
+                continue
+            }
+        }
+        if {$skip_rects && [regexp {^\s*RECT\s} $line]} {
+            continue
+        }
+        lappend kept $line
+    }
+    set channel [open $lef_file w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
 }

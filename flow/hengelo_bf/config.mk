@@ -13,17 +13,17 @@ export SDC_FILE = $(HENGELO_ROOT)/constraints/hengelo_bf.sdc
 export TOP_SDC = $(SDC_FILE)
 
 # MACROS
-# The partition's views come from its own flow; PARTITION_DIR can point elsewhere.
+# The partition's views come from its hand-off folder, which PARTITION_DIR can move.
 PARTITION_DIR ?= $(HENGELO_ROOT)/build/band_beamformer/handoff
 PARTITION_LEF ?= $(PARTITION_DIR)/band_beamformer.lef
 PARTITION_GDS ?= $(PARTITION_DIR)/band_beamformer.gds
-PARTITION_LIB_SLOW ?= $(wildcard $(PARTITION_DIR)/band_beamformer_slow.lib)
-PARTITION_LIB_FAST ?= $(wildcard $(PARTITION_DIR)/band_beamformer_fast.lib)
-PARTITION_LIB_TYP ?= $(wildcard $(PARTITION_DIR)/band_beamformer_typ.lib)
+PARTITION_LIB_SLOW ?= $(PARTITION_DIR)/band_beamformer_slow.lib
+PARTITION_LIB_FAST ?= $(PARTITION_DIR)/band_beamformer_fast.lib
+PARTITION_LIB_TYP ?= $(PARTITION_DIR)/band_beamformer_typ.lib
 LINE_BUFFER = RM_IHPSG13_1P_256x32_c2_bm_bist
 
 export ADDITIONAL_LEFS = $(PARTITION_LEF) $(PLATFORM_DIR)/lef/$(LINE_BUFFER).lef
-export ADDITIONAL_GDS = $(wildcard $(PARTITION_GDS)) \
+export ADDITIONAL_GDS = $(PARTITION_GDS) \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(LINE_BUFFER).gds
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(LINE_BUFFER)_slow_1p08V_125C.lib $(PARTITION_LIB_SLOW)
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(LINE_BUFFER)_fast_1p32V_m55C.lib $(PARTITION_LIB_FAST)
@@ -45,6 +45,7 @@ export SCAN_EXCLUDE = u_core_reset.* u_apb_reset.* *.u_*_sync.*
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 
 # CTS
 export CTS_CLUSTER_SIZE = 8

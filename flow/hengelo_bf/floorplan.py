@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Derive the outline of hengelo_bf from the partition's abstract and the top's synthesized cells."""
-
 import argparse
 import json
 import math
@@ -15,7 +13,7 @@ SCAN_FLOPS = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_
               "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2"}
 CHANNEL = 40.0              # between partitions, and between the lower row and the strip
 PASSAGE_SHARE = 0.5         # of the upright Metal2 and Metal4 tracks that a passage may plan
-PARTITION_HALO = 5.04        # added to a side margin beyond its tracks
+SIDE_ALLOWANCE = 5.04       # added to a side margin beyond its tracks
 PIN_GAP = 1.92              # rows end this far from any macro
 NORTH_MIN = 20.16           # no net runs north of the upper row
 LINE_BUFFER_HALO = 10.08
@@ -123,7 +121,8 @@ def tracks(width, pitch):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Derive the outline of hengelo_bf from the partition's abstract "
+                                     "and the top's synthesized cells.")
     parser.add_argument("--partition-lef", required=True)
     parser.add_argument("--macro-lef", nargs="+", required=True)
     parser.add_argument("--cell-lef", required=True)
@@ -163,7 +162,7 @@ def main():
     count = passages(partition)
     pitch = 0.48
     side_nets = max(count["west_margin"]["pin_zone"], count["east_margin"]["pin_zone"])
-    side = snap(side_nets * pitch / (2 * PASSAGE_SHARE), 10.0 * SITE) + PARTITION_HALO
+    side = snap(side_nets * pitch / (2 * PASSAGE_SHARE), 10.0 * SITE) + SIDE_ALLOWANCE
     side = snap(side, SITE)
     north = snap(max(NORTH_MIN, count["north_margin"]["pin_zone"] * pitch / (2 * PASSAGE_SHARE)), ROW)
     channel_x = snap(CHANNEL, SITE, up=False)
@@ -178,7 +177,7 @@ def main():
     if strip < strip_min:
         strip, strip_reason = strip_min, "two rows of line buffers"
     core_height = snap(strip + 2 * channel_y + 2 * partition["height"] + north, ROW)
-    # The core is inset from the die by one site and one row, so that everything snapped to the
+    # The core is inset from the die by four sites and one row, so that everything snapped to the
     # die's grid also lies on the rows and the routing tracks.
     edge_x, edge_y = 4 * SITE, ROW
     die = (0.0, 0.0, round(core_width + 2 * edge_x, 3), round(core_height + 2 * edge_y, 3))
@@ -194,11 +193,12 @@ def main():
 
     # LINE BUFFERS
     # Two columns at the east end of the strip, east of them the east margin carries on down.
-    # The lower row is mirrored so that both rows face their pin edges into the gap between.
+    # The lower row is mirrored so that both rows face their pin edges into the gap between,
+    # and the rows sit on the strip's edges to leave that gap as tall as the strip allows.
     column_east = snap(east_x + partition["width"] - line_buffer["width"], SITE, up=False)
     column_west = snap(column_east - line_buffer["width"] - 2 * LINE_BUFFER_HALO, SITE, up=False)
-    row_lower = snap(core[1] + LINE_BUFFER_HALO, ROW)
-    row_upper = snap(core[1] + strip - LINE_BUFFER_HALO - line_buffer["height"], ROW, up=False)
+    row_lower = snap(core[1], ROW)
+    row_upper = snap(core[1] + strip - line_buffer["height"], ROW, up=False)
     slots = [(column_west, row_lower, "MX"), (column_west, row_upper, "R0"),
              (column_east, row_lower, "MX"), (column_east, row_upper, "R0")]
     buffers = {path: slot for path, slot in zip(line_buffers, slots)}
@@ -215,7 +215,6 @@ def main():
     }
     strip_box = (core[0], core[1], core[2], core[1] + strip)
     placement_area = (strip_box[2] - strip_box[0]) * (strip_box[3] - strip_box[1])
-
 
     report = {
         "die": die, "core": core, "strip": strip_box, "strip_reason": strip_reason,

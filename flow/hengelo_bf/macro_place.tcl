@@ -1,7 +1,5 @@
 source $::env(FLOORPLAN_VALUES)
 
-set block [ord::get_db_block]
-
 proc instances_of {master_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -38,17 +36,20 @@ foreach inst $line_buffers {
 }
 
 # LINE BUFFER HALOS
+lassign $::floorplan::strip strip_x1 strip_y1 strip_x2 strip_y2
 foreach inst $line_buffers {
     set box [$inst getBBox]
     set halo $::floorplan::line_buffer_halo
     create_blockage -region [list \
-        [expr {[ord::dbu_to_microns [$box xMin]] - $halo}] [expr {[ord::dbu_to_microns [$box yMin]] - $halo}] \
-        [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]]
+        [expr {max($strip_x1, [ord::dbu_to_microns [$box xMin]] - $halo)}] \
+        [expr {max($strip_y1, [ord::dbu_to_microns [$box yMin]] - $halo)}] \
+        [expr {min($strip_x2, [ord::dbu_to_microns [$box xMax]] + $halo)}] \
+        [expr {min($strip_y2, [ord::dbu_to_microns [$box yMax]] + $halo)}]]
 }
 
 # MARGINS AND CHANNELS
-# Soft blockages keep the placer's logic in the strip, while repair can still put repeaters
-# on the long nets through the margins and channels.
+# Hard blockages keep the placed logic in the strip. They turn soft after legalization,
+# so that repair can put repeaters on the long nets through the margins and channels.
 foreach {name box} $::floorplan::regions {
-    create_blockage -region $box -soft
+    create_blockage -region $box
 }

@@ -1,9 +1,11 @@
 # LAYER ADJUSTMENT
-# The top's cells fill only the strip, and the margins and channels need their lower layers
-# for the nets to and from the partitions, so Metal2 and Metal3 keep more tracks than the
-# platform leaves them. Signals also cross the partitions upright on TopMetal1.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.35
+# The top's cells fill only the strip, while the margins and channels need every track for
+# the nets to and from the partitions, so the lower layers keep more of their tracks than
+# the platform leaves them. Signals also cross the partitions upright on TopMetal1.
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0.3
 
 # ANTENNA DIODES AT THE PARTITIONS

@@ -1,0 +1,257 @@
+Top-level floorplan
+===================
+
+The top level ``hengelo_bf`` holds the four ``band_beamformer`` partitions in a 2 by 2 array above a strip for
+the top's own logic, which runs along the whole south edge. ``u_band0`` and ``u_band2`` form the lower row (west,
+east) and ``u_band1`` and ``u_band3`` the upper row, all in R0. The outline is not typed in anywhere: the floorplan
+script (``flow/hengelo_bf/floorplan.py``) reads the partition's size and pins from its abstract, the line buffer's
+size from the kit, and the top's cells from the synthesized netlist, and derives every size below from them. The
+figures in this note come from the partition abstract of the first routed partition (1,638.72 by 888.30 um) and
+the first synthesis of the top with the partitions as black boxes.
+
+Outline
+-------
+
+We size the strip from the top's own area, then stack the partition rows, channels and margins on it.
+
+- The synthesized top has 35,227 cells in 561,673 square microns. Swapping 5,842 registers for their scan twins
+  adds 84,943, and the clock tree, repair and antenna diodes add another 7.5%, which we measured on the first
+  routed top. That gives 695,112 square microns of cells.
+- The four line buffers take 197,954 square microns.
+- At 62% that is 1,441,000 square microns of placement area. Over a core 3,443.04 um wide the strip is 419.58 um
+  tall (rounded up to whole rows).
+- The core is two partitions, one middle channel and two side margins wide: 2 x 1,638.72 + 39.84 + 2 x 62.88 =
+  3,443.04 um.
+- It is one strip, two channels, two partitions and the north margin tall: 419.58 + 2 x 37.80 + 2 x 888.30 +
+  22.68 = 2,294.46 um.
+- The core is inset by one site width times four (1.92 um) and one row (3.78 um) from the die, so that the die's
+  grid, the rows and the routing tracks coincide. The die is 3,446.88 by 2,302.02 um, which is 1.50:1.
+
+Top utilization counts the top's cells and the line buffers over the strip alone, since the margins and channels
+hold only repeaters and the partitions have their own. After routing, 711,149 square microns of cells and the line
+buffers fill 62.9% of the strip.
+
+.. list-table:: Placement
+   :header-rows: 1
+
+   * - Instance
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_band0``
+     - 64.80, 461.16
+     - R0
+   * - ``u_band2``
+     - 1,743.36, 461.16
+     - R0
+   * - ``u_band1``
+     - 64.80, 1,387.26
+     - R0
+   * - ``u_band3``
+     - 1,743.36, 1,387.26
+     - R0
+   * - line buffer 0
+     - 2,528.64, 3.78
+     - MX
+   * - line buffer 1
+     - 2,528.64, 302.40
+     - R0
+   * - line buffer 2
+     - 2,965.44, 3.78
+     - MX
+   * - line buffer 3
+     - 2,965.44, 302.40
+     - R0
+
+The scripts find the partitions and line buffers by their masters, so a renamed hierarchy only changes which
+instance takes which place.
+
+Strip
+-----
+
+The sample distributor sits at the west end of the strip, next to the sample pins, and the APB slave, bridge and
+register file in the middle, over the APB and scan pins. The placer puts them there from their connections, with
+no fences. The compounder and the four line buffers take the east end.
+
+The margins and channels are hard placement blockages through global placement and legalization, which keeps
+every logic cell in the strip. After legalization the four long passages (both side margins, the middle channel
+and the row channel) become soft, so that the repairs at the clock tree and at global route can put repeaters on
+the long nets there. The strip channel and the north margin stay hard.
+
+The line buffers form a grid of two columns and two rows whose east edge lines up with ``u_band2``, so that the east
+margin carries on down to the pixel pins. Each macro has all its pins on one long edge, so the lower row is mirrored
+(MX) and the upper row is not. Both rows then face their pins into a gap of 179.84 um between them, where the
+compounder's read registers sit at the pins. The rows touch the strip's south and north edges to leave that gap as
+tall as the strip allows. The two columns are 20.16 um apart. Placement keeps a 10.08 um halo around each line
+buffer, and rows are cut 1.92 um from every macro so that antenna diodes can sit right at the partition pins.
+
+Passages
+--------
+
+Every passage is counted in upright Metal2 and Metal4 tracks at the 0.48 um pitch (horizontal Metal3 and Metal5
+at 0.42 um for the row channel). The plan allows at most half of them. Nets are counted from the partition's pins
+by edge: 37 sample pins on the west edge, 20 beam pins on the east edge and 44 configuration, clock, reset and scan
+pins on the south edge. Each passage carries its through-nets over most of its length, and more in the stretch
+beside the lower row's pins, where the lower row's own nets join.
+
+.. list-table:: Track counts
+   :header-rows: 1
+
+   * - Passage
+     - Width (um)
+     - Tracks
+     - Through-nets
+     - Share
+     - Beside the pins
+     - Share
+   * - West margin
+     - 62.88
+     - 262
+     - 81
+     - 31%
+     - 118
+     - 45%
+   * - Middle channel
+     - 39.84
+     - 164
+     - 57
+     - 35%
+     - 114
+     - 70%
+   * - East margin
+     - 62.88
+     - 262
+     - 64
+     - 24%
+     - 84
+     - 32%
+   * - Row channel
+     - 37.80
+     - 178
+     - 44
+     - 25%
+     - 88
+     - 49%
+   * - North margin
+     - 22.68
+     - 106
+     - 0
+     - 0%
+     - 0
+     - 0%
+
+The side margins are sized from these counts: 118 nets at half of the tracks need 56.64 um, which we round up to
+57.60 um and widen by 5.04 um for the pins' edge, 62.88 um on the site grid. The north margin carries no net and
+keeps the 20.16 um that the grid needs, 22.68 um on the row grid. The channels are the plan's 40 um, rounded down
+to the site and row grids.
+
+The middle channel is over half full beside the lower row's pins, where ``u_band2``'s samples and ``u_band0``'s beams
+join ``u_band3``'s samples and ``u_band1``'s beams. The partition's TopMetal1 straps are its only shapes on that layer,
+so the top routes upright nets over the partitions on TopMetal1 between them. In the first routed top about 100 nets
+climb over the lower row that way, most of them the configuration nets of the upper row, and the middle channel
+then carried 57 to 64 nets along its length and 114 at its mouth. The global route left one track of overflow, on one
+edge beside the corner of the upper west line buffer, and the detailed route had no violation.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``smp_valid``, ``smp_data``
+     - west
+     - centred on the strip, 2.52 um apart
+   * - ``pix_valid``, ``pix_data``
+     - east
+     - centred on the gap between the line-buffer rows, 2.52 um apart
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - west of the middle, 4.8 um apart
+   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - south
+     - at the middle
+   * - APB
+     - south
+     - east of the middle, 4.8 um apart
+
+Side pins are on Metal3 and south pins on Metal2. The pin script stops if any port is left without a place.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - Metal1
+     - rails along the rows
+     - 0.44
+     - 3.78
+   * - TopMetal1
+     - upright straps over the strip, margins and channels
+     - 2.2
+     - 37.8
+   * - TopMetal2
+     - horizontal straps over the whole block, the block's supply pins
+     - 4.0
+     - 20.0
+
+The partitions bring their supplies out as upright TopMetal1 straps, and the top's TopMetal2 straps join them with
+vias wherever they cross. The top's own TopMetal1 straps stop at the partitions. The line buffers' supplies are
+upright Metal4 stripes, parallel to TopMetal1, so the TopMetal2 straps drop stacked vias down to them. VDD! covers
+38.8 um of the macro's height, VDDARRAY! 73.3 um and VSS! the whole 118.78 um, so at a 20 um pitch each line
+buffer gets at least one VDD strap on VDD!, three on VDDARRAY! and five VSS straps. Every supply shape was connected
+in the first routed top.
+
+The static drop at the top is limited to 1%. With the typical corner's power of the top's own cells (174 mW,
+default activity) fed over the TopMetal2 pins, the drop was 0.27% on VSS and 0.26% on VDD. This is an estimate: it
+leaves out the current that the partitions draw through the top grid, which sign-off adds from the partitions' own
+runs.
+
+Clock tree and scan
+-------------------
+
+The clock tree is built after placement with clusters of at most eight sinks, the kit's fanout limit. The tree
+builder balances the partitions' clock pins against the top's registers with the insertion delay from the
+partition's timing views (about 1.2 ns at the slow corner), so their clock pins are reached about 0.8 ns after the
+clock port. The constraints are read again once the tree exists, since the port delays count from the mean clock
+arrival, and timing is repaired after that.
+
+The top has four scan chains of its own: chains 0 to 2 in ``clk`` and chain 3 in ``pclk``, so no chain mixes clocks.
+After the floorplan every register except the stages of the five synchronizers is swapped for its scan twin.
+After global placement each clock's registers are cut by x into its chains and stitched in a serpentine over rows
+40 um tall. Chains 4 to 19 are the partitions' own, which the RTL connects to ``scan_in`` and ``scan_out`` directly.
+
+.. list-table:: First routed top
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Registers
+   * - 0
+     - ``clk``
+     - 1,920
+   * - 1
+     - ``clk``
+     - 1,920
+   * - 2
+     - ``clk``
+     - 1,920
+   * - 3
+     - ``pclk``
+     - 82
+
+Open points
+-----------
+
+- The partition's abstract must obstruct TopMetal1 only where its straps are. With the whole outline obstructed on
+  TopMetal1 the upper row's nets all crowd into the middle channel, and the first global route overflowed by 4,222
+  tracks.
+- The middle channel is 70% full beside the lower row's pins, above the planned half, although it routes.
+- The global route has one track of overflow beside a line buffer's corner.
+- The supply drop above leaves out the partitions' current.
