@@ -356,7 +356,8 @@ module compounder (
     .quotient  (pix_data)
   );
 
-  assign active = beam_in_valid | fetch_now | replay_active | command_enable
+  // Open in reset, so the gated registers clear on a clock edge.
+  assign active = !rst_n | beam_in_valid | fetch_now | replay_active | command_enable
                 | read_fetch_macro | read_replay_macro | read_fetch | read_replay
                 | column_valid | valid_2 | valid_3 | window_repeat | pixel_4
                 | (|pixel_delay) | valid_10 | valid_11 | divider_busy;

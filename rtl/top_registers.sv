@@ -64,7 +64,9 @@ module top_registers (
   end
 
   // WEIGHT MAPS
-  // One clock gate per 32-bit word, opened by a write to that word.
+  // One clock gate per 32-bit word, opened by a write to that word. The gate is
+  // also open in reset, so the word is cleared on a clock edge even when the
+  // reset was already low at power-up and never fell.
   for (genvar band = 0; band < 4; band++) begin : gen_weight_band
     for (genvar word = 0; word < 4; word++) begin : gen_weight_word
       logic        word_write;
@@ -75,7 +77,7 @@ module top_registers (
 
       clock_gate u_gate (
         .clk     (clk),
-        .enable  (word_write),
+        .enable  (word_write | !rst_n),
         .scan_en (scan_en),
         .gclk    (word_clk)
       );
