@@ -193,7 +193,7 @@ package hengelo_bf_ref_pkg;
       sample_index = 0;
     endfunction
 
-    // Core reset: registers clear, work in flight is lost, tables keep their contents.
+    // A core reset clears the registers and the work in flight, and the tables keep their contents.
     function void core_reset();
       clear_registers();
       expected.delete();

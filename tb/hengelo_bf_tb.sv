@@ -396,8 +396,10 @@ module hengelo_bf_tb;
   event reply_event;
 
   initial begin
+    bit chained = 1'b0;  // the next setup phase follows the last access phase at once
     forever begin
-      @(posedge pclk);
+      if (!chained)
+        @(posedge pclk);
       if (request_pending) begin
         apb_result_t result;
         target_t target;
@@ -419,11 +421,17 @@ module hengelo_bf_tb;
         result.error = 1'b0;
         result.aborted = 1'b0;
         result.wait_cycles = 0;
-        result.setup_edge = core_release_edges + 1;
-        result.setup_time = $realtime;
         result.core_reset_at_setup = !rst_n;
+        if (chained) begin
+          result.setup_edge = core_release_edges;
+          result.setup_time = $realtime - DRIVE_DELAY / 2.0;
+        end else begin
+          result.setup_edge = core_release_edges + 1;
+          result.setup_time = $realtime;
+          #(DRIVE_DELAY);
+        end
+        chained = 1'b0;
         apb_started = 1'b1;
-        #(DRIVE_DELAY);
         psel = 1'b1;
         penable = 1'b0;
         pwrite = request_write;
@@ -458,12 +466,6 @@ module hengelo_bf_tb;
         end
         result.end_time = $realtime;
         apb_started = 1'b0;
-        #(DRIVE_DELAY);
-        psel = 1'b0;
-        penable = 1'b0;
-        pwrite = 1'($urandom);
-        paddr = 16'($urandom);
-        pwdata = $urandom;
 
         // checks
         if (request_checked) begin
@@ -500,6 +502,18 @@ module hengelo_bf_tb;
         reply = result;
         request_pending = 1'b0;
         -> reply_event;
+
+        // a request posted at once by the waiting caller starts its setup phase in the next cycle
+        #(DRIVE_DELAY / 2.0);
+        chained = request_pending && presetn && !result.aborted;
+        if (!chained) begin
+          #(DRIVE_DELAY / 2.0);
+          psel = 1'b0;
+          penable = 1'b0;
+          pwrite = 1'($urandom);
+          paddr = 16'($urandom);
+          pwdata = $urandom;
+        end
       end
     end
   end
@@ -988,7 +1002,7 @@ module hengelo_bf_tb;
   task automatic test_kernel_reload();
     check_stored_case();
 
-    // Clear RUN while the case's last range bins are still in the lanes, then reload: the writes wait for idle lanes.
+    // RUN is cleared while the case's last range bins are still in the lanes, so the reload waits for idle lanes.
     wait_cycles(64);
     write(CTRL, 32'h0);
     for (int band = 0; band < BANDS; band++)
@@ -1161,7 +1175,7 @@ module hengelo_bf_tb;
     join
     drain();
 
-    // RUN cleared while the stream goes on; the rest of the stream is ignored
+    // RUN cleared while the stream goes on, and the rest of the stream is ignored
     write(PING_LENGTH, 3);
     write(CTRL, 32'h1);
     fork
@@ -1174,7 +1188,7 @@ module hengelo_bf_tb;
     join
     drain();
 
-    // RUN cleared at a range-bin boundary: no replay
+    // RUN cleared at a range-bin boundary, with no replay
     write(CTRL, 32'h1);
     stream(2, NOMINAL);
     wait_cycles(100);
@@ -1552,7 +1566,7 @@ module hengelo_bf_tb;
     configure(3, 1'b0);
     write(CTRL, 32'h1);
 
-    // presetn alone in mid-traffic, during a read: the datapath does not notice
+    // presetn alone in mid-traffic and in a read, which the datapath does not notice
     fork
       stream(3, NOMINAL);
       begin
@@ -1576,7 +1590,7 @@ module hengelo_bf_tb;
     join
     drain();
 
-    // rst_n alone in mid-traffic: pixels stop, the stream is ignored, the tables survive
+    // rst_n alone in mid-traffic stops the pixels, and the tables survive it
     fork
       stream(3, NOMINAL);
       begin
