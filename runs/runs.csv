@@ -2,4 +2,6 @@ run,level,commit,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,ro
 r01,band_beamformer,9862a3f,synthesis,,,,,,776087,first synthesis at LANES = 6: 42486 cells with registers kept
 r01,hengelo_bf,27f0f8f,synthesis,,,,,,754380,first synthesis with the partition as a black box: 34802 cells
 r02,band_beamformer,7e5a9d3,routed,0.458,0,0.209,0,0,899025,slow corner after routing; fast setup +1.627 hold +0.060
-r03,hengelo_bf,7e5a9d3,routed,0.566,0,0.044,0,0,,first full top layout on the partition's views
+r03,hengelo_bf,7e5a9d3,routed,0.566,0,0.044,1,0,,first full top layout on the partition's views
+r04,band_beamformer,e93980f,signoff,0.365,0,0.067,0,0,704700,whole sign-off FAIL: gatesim (top weight-map reset) and mutants 25 of 30; drc lvs ir pass
+r05,hengelo_bf,9ef3f19,routed,0.682,0,0.067,4,0,,after the open TopMetal1 abstract and the reset-gate fix
