@@ -83,4 +83,6 @@ written, and each row names the test or run that covers the fix. Bench runs are 
        28,000 the outlines were sized on.
      - Medium
      - LANES is set from the cell count of the first synthesis, and the outlines are derived from that count.
-     - First synthesis of each level, with its cell count recorded in ``runs/``.
+     - First synthesis of each level, recorded in ``runs/r01_first_synthesis.rst``. It gave 42,486 cells at LANES = 6,
+       and LANES = 3 would come nearest 28,000. LANES stays 6 to keep the array's sample rate, which departs from
+       this fix (see Sizing in the specification), and the outlines are derived from the count at LANES = 6.

@@ -314,15 +314,19 @@ per range bin) and 6,144 (taps per range bin). The legal values are 2, 3, 4, 6 a
   needs 38 bits and a sign. The accumulators are 40 bits, so they cannot wrap.
 - The beam detector sees LANES beams every 64 cycles, one per cycle, so it is idle 58 cycles in 64 at LANES = 6.
 
-A count of the registers and multipliers gives about 30,000 to 40,000 cells per partition at LANES = 6 and 27,000 to
-31,000 at LANES = 4. The first synthesis sets LANES to come nearest 28,000 cells per partition, and the outlines are
-derived from that count. The sample interval and range-bin period follow LANES as above, and the latency bound does
-not depend on it.
+A count of the registers and multipliers gave about 30,000 to 40,000 cells per partition at LANES = 6 and 27,000 to
+31,000 at LANES = 4. The plan was to set LANES from the first synthesis to come nearest 28,000 cells per partition.
+The first synthesis gave 42,486 cells at LANES = 6, about 5,200 of them per lane, so LANES = 3 would come nearest.
+We kept LANES = 6. At 150 MHz the array's 37.5 million samples a second need an interval of 4 cycles, which only
+six lanes give, and the partition's planned size of 56,000 cells in its sign-off limits holds 42,486 with room for
+scan and the clock tree. The outlines are derived from the count at LANES = 6. The latency bound does not depend on
+LANES.
 
 Floorplan
 ---------
 
-The floorplan, pin placement, power grid and passage track counts are in ``doc/floorplan.rst``.
+The floorplan, pin placement, power grid and passage track counts are in ``doc/floorplan.rst`` for the partition
+and in ``doc/floorplan_top.rst`` for the top level.
 
 Reference model and vectors
 ---------------------------

@@ -76,6 +76,12 @@ modes = ["shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "every register is 32 bits wide and word aligned, so the byte offset within a word is ignored"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
