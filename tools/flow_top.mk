@@ -31,7 +31,15 @@ $(TOP_PLAN)/floorplan.tcl: $(TOP_NETLIST) $(TOP_PARTITION_LEF) flow/$(TOP)/floor
 
 hengelo-plan: $(TOP_PLAN)/floorplan.tcl
 
+# ORFS is told that the netlist is old (-o), so a newer netlist, partition view
+# or hook removes the stage it feeds, and that stage and the later ones run again.
+top_restart = if [ -e $(TOP_RESULTS)/$(1).odb ] && [ -n "$$(find $(2) -newer $(TOP_RESULTS)/$(1).odb)" ]; then \
+  rm -f $(TOP_RESULTS)/$(1).odb; fi
+
 hengelo-floorplan: hengelo-plan
+	$(call top_restart,1_synth,$(TOP_RESULTS)/1_2_yosys.v $(TOP_PARTITION_LEF))
+	$(call top_restart,2_1_floorplan,flow/$(TOP)/config.mk $(wildcard flow/$(TOP)/*.tcl) $(TOP_PLAN)/floorplan.tcl \
+	  $(PLATFORM_DIR)/config.mk $(PARTITION_DIR)/$(BAND)_slow.lib)
 	$(TOP_FLOW) floorplan
 
 hengelo-place: hengelo-floorplan
