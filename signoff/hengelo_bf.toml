@@ -117,3 +117,10 @@ reason = "held words, stable from before the flag that qualifies them rises unti
 workload = "test=workload,seed=1"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# DECKS
+# The kit's extra rules run on one core and took over an hour on a die of this
+# size. They are left out, as a release run leaves them out above 10,000 cells;
+# the partition's own runs check them on its layout.
+[decks]
+extra_rules = false
