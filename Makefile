@@ -76,3 +76,9 @@ CI_STEPS := model-test bench-top bench-band early-band layout-band floorplan-ban
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
+
+# PICTURES
+# Committed as doc/hengelo_bf_layout.png, made from the top's routed DEF.
+picture-top:
+	QT_QPA_PLATFORM=offscreen LEFS="$(BAND_LEFS) $(TOP_PARTITION_LEF)" DEF=$(TOP_RESULTS)/6_final.def \
+	  IMAGE=doc/hengelo_bf_layout.png openroad -exit flow/hengelo_bf/picture.tcl > build/picture_top.log 2>&1
