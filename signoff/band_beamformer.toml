@@ -60,3 +60,10 @@ reason = "reset is held inactive during scan shift"
 workload = "test=workload,seed=1"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# A partition-level bench for the port rules that the top cannot show: beam_first
+# with beam 0 only, and a request in the reset release getting no completion.
+[[extra_bench]]
+top = "band_beamformer_tb"
+files = ["tb/band_beamformer_tb.sv"]
+plusargs = ["+test=ports"]

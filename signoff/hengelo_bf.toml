@@ -33,7 +33,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "band_beamformer"
 lef = "build/band_beamformer/handoff/band_beamformer.lef"
-gds = "build/band_beamformer/handoff/band_beamformer.gds"
+gds = "build/band_beamformer/results/ihp-sg13g2/band_beamformer/base/6_final.gds"
 lib = { slow = "build/band_beamformer/handoff/band_beamformer_slow.lib", fast = "build/band_beamformer/handoff/band_beamformer_fast.lib", typical = "build/band_beamformer/handoff/band_beamformer_typ.lib" }
 report = "build/signoff/band_beamformer/report.json"
 

@@ -1,0 +1,245 @@
+// Partition-level testbench for the band_beamformer port rules that the top level cannot see.
+module band_beamformer_tb;
+
+  // CLOCK AND RESET
+  real         clk_period = 6.666;
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  int unsigned cycle = 0;
+  int          failures = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0) clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // DUT
+  logic        smp_valid = 1'b0;
+  logic        smp_first = 1'b0;
+  logic        smp_ping_first = 1'b0;
+  logic        smp_ping_last = 1'b0;
+  logic        smp_set = 1'b0;
+  logic [31:0] smp_data = 32'd0;
+  logic        cfg_valid = 1'b0;
+  logic        cfg_write = 1'b0;
+  logic [11:0] cfg_addr = 12'd0;
+  logic [7:0]  cfg_wdata = 8'd0;
+  logic        run = 1'b0;
+  logic        beam_valid;
+  logic        beam_first;
+  logic        beam_ping_first;
+  logic        beam_ping_last;
+  logic [15:0] beam_data;
+  logic        cfg_ready;
+  logic        cfg_rvalid;
+  logic [7:0]  cfg_rdata;
+  logic [3:0]  scan_out;
+
+  band_beamformer dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .scan_in         (4'd0),
+    .scan_out        (scan_out),
+    .smp_valid       (smp_valid),
+    .smp_first       (smp_first),
+    .smp_ping_first  (smp_ping_first),
+    .smp_ping_last   (smp_ping_last),
+    .smp_set         (smp_set),
+    .smp_data        (smp_data),
+    .beam_valid      (beam_valid),
+    .beam_first      (beam_first),
+    .beam_ping_first (beam_ping_first),
+    .beam_ping_last  (beam_ping_last),
+    .beam_data       (beam_data),
+    .cfg_valid       (cfg_valid),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_ready       (cfg_ready),
+    .cfg_rvalid      (cfg_rvalid),
+    .cfg_rdata       (cfg_rdata),
+    .run             (run)
+  );
+
+  // HELPERS
+  // Inputs change 1 ns after the rising edge, so the design samples them at the next one.
+  task automatic next_edge();
+    @(posedge clk);
+    #1;
+  endtask
+
+  task automatic fail(string message);
+    $error("ERROR %s (cycle %0d)", message, cycle);
+    failures++;
+  endtask
+
+  task automatic config_write(logic [11:0] address, logic [7:0] data);
+    int waited;
+    cfg_valid = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr  = address;
+    cfg_wdata = data;
+    next_edge();
+    cfg_valid = 1'b0;
+    waited = 0;
+    while (!cfg_ready && waited < 2000) begin
+      next_edge();
+      waited++;
+    end
+    if (!cfg_ready) begin
+      fail($sformatf("write to %03x got no completion", address));
+    end
+  endtask
+
+  task automatic config_read(logic [11:0] address, output logic [7:0] data);
+    int waited;
+    cfg_valid = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr  = address;
+    next_edge();
+    cfg_valid = 1'b0;
+    waited = 0;
+    while (!cfg_rvalid && waited < 2000) begin
+      next_edge();
+      waited++;
+    end
+    data = cfg_rdata;
+    if (!cfg_rvalid) begin
+      fail($sformatf("read of %03x got no completion", address));
+    end
+  endtask
+
+  task automatic table_write(logic [11:0] word_address, logic [31:0] word);
+    for (int index = 0; index < 4; index++) begin
+      config_write(word_address + 12'(index), word[8*index +: 8]);
+    end
+  endtask
+
+  // BEAM MONITOR
+  int beams_seen = 0;
+  int firsts_seen = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && beam_valid) begin
+      if (beam_first !== (beams_seen % 96 == 0)) begin
+        fail($sformatf("beam_first is %b with beam %0d of its range bin", beam_first, beams_seen % 96));
+      end
+      if (beam_ping_first !== 1'b1 || beam_ping_last !== 1'b1) begin
+        fail("ping marks of a single-bin ping are not both set");
+      end
+      if (beam_first) begin
+        firsts_seen <= firsts_seen + 1;
+      end
+      beams_seen <= beams_seen + 1;
+    end
+    if (rst_n && !beam_valid && beam_first !== 1'b0) begin
+      fail("beam_first high without beam_valid");
+    end
+  end
+
+  // TESTS
+  task automatic request_after_reset();
+    logic [7:0] value;
+
+    // A write whose request reaches the partition in the second cycle after
+    // rst_n rises falls in the release of its reset synchronizer, so it is
+    // ignored and gets no completion.
+    // The partition first runs out of reset, so that the synchronizer holds
+    // ones when the reset under test is asserted.
+    rst_n = 1'b0;
+    repeat (16) next_edge();
+    rst_n = 1'b1;
+    repeat (20) next_edge();
+    rst_n = 1'b0;
+    repeat (16) next_edge();
+    rst_n = 1'b1;
+    next_edge();
+    cfg_valid = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr  = 12'h800;
+    cfg_wdata = 8'd5;
+    next_edge();
+    cfg_valid = 1'b0;
+    repeat (30) begin
+      if (cfg_ready) begin
+        fail("a request in the reset release got a completion");
+      end
+      next_edge();
+    end
+    config_read(12'h800, value);
+    if (value !== 8'd16) begin
+      fail($sformatf("BEAM_SHIFT is %0d after an ignored write, expected the reset value 16", value));
+    end
+  endtask
+
+  task automatic one_bin_pings(int bin_count);
+    // Unit shading on set 0 and a single-tap kernel give a plain beam pattern.
+    for (int element = 0; element < 64; element++) begin
+      table_write(12'h000 + 12'(4 * element), {16'h4000, 16'h0000});
+    end
+    for (int tap = 0; tap < 159; tap++) begin
+      table_write(12'h400 + 12'(4 * tap), (tap == 63) ? {16'h4000, 16'h0000} : 32'd0);
+    end
+    run = 1'b1;
+    repeat (40) next_edge();
+
+    for (int bin = 0; bin < bin_count; bin++) begin
+      for (int element = 0; element < 64; element++) begin
+        smp_valid      = 1'b1;
+        smp_first      = element == 0;
+        smp_ping_first = 1'b1;
+        smp_ping_last  = 1'b1;
+        smp_set        = 1'b0;
+        smp_data       = {16'(1000 + 17 * element + bin), 16'(-300 + 5 * element)};
+        next_edge();
+        smp_valid = 1'b0;
+        smp_first = 1'b0;
+        repeat (3) next_edge();
+      end
+    end
+    repeat (3600) next_edge();
+    run = 1'b0;
+
+    if (beams_seen != 96 * bin_count) begin
+      fail($sformatf("%0d beams for %0d range bin_count", beams_seen, bin_count));
+    end
+    if (firsts_seen != bin_count) begin
+      fail($sformatf("beam_first seen %0d times for %0d range bin_count", firsts_seen, bin_count));
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    string test_name;
+    test_name = "ports";
+    void'($value$plusargs("test=%s", test_name));
+
+    fork
+      begin
+        #5ms;
+        $error("ERROR watchdog");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    request_after_reset();
+    one_bin_pings(3);
+
+    $display("test %s: %0d beams, %0d failures in %0d cycles", test_name, beams_seen, failures, cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
