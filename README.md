@@ -10,30 +10,50 @@ holding four copies of one hardened partition, `band_beamformer`, and 16 SRAMs.
 
 ## Targets and results
 
-Figures come from the commit and run named in the last column. "Open" means the figure is not yet signed off.
+Figures come from the commit and run named in the last column; `runs/` has the records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 6.666 ns | partition setup +0.453 ns, top setup +0.921 ns | scratch sign-off timing runs on the first routed layouts (runs/r02, runs/r03) |
-| Hold, slow and fast corners | >= 0 ns | partition +0.069 ns, top +0.094 ns | same runs |
-| Flat timing across the hierarchy | >= 0 ns | setup +0.500 ns, hold +0.046 ns (slow) | `make flat-timing` on commit 55e65ed's layouts |
-| Throughput (range-bin cycles x lanes) | <= 6,144 | 1,024 x 6 = 6,144 | bench run `workload`, commit 81096e5 |
-| Latency, last sample to first pixel | <= 160 cycles | 106 cycles | bench run `workload`, commit 81096e5 |
-| Partition cells (planned size) | 56,000 | 42,757 synthesized, 47,674 routed | runs/r01, runs/r02 |
-| Top cells (planned size) | 44,000 | 35,227 synthesized | doc/floorplan_top.rst |
-| Utilization | 62% | partition 62.7%, top strip 63.1% | runs/r02, runs/r03 |
-| Channels between partitions | <= 40 um | 39.84 um (middle), 37.80 um (rows) | doc/floorplan_top.rst |
-| Outline | block 3:2, partition about 2:1 | block 3,446.88 x 2,302.02 um (1.50:1), partition 1,638.72 x 888.30 um (1.84:1) | doc/floorplan.rst, doc/floorplan_top.rst |
-| Static IR drop | partition 2%, top 1% | open | sign-off `ir` |
-| RC correlation before routing | within 5% per signal layer | within 3.4% on Metal2 to Metal5 (partition) | `make band-correlation`, runs/r02 |
-| Stage margins, global route to sign-off | within 0.3 ns | within 0.153 ns (partition) | `make band-margins`, runs/r02 |
-| Router DRC violations | 0 | 0 at both levels | runs/r02, runs/r03 |
-| Sign-off | SIGNOFF PASS at both levels | open | see "Status" |
+| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.365 ns, top +0.555 ns | sign-off slack, runs r04 and r06 |
+| Hold, slow and fast corners | >= 0 ns | partition +0.067 ns, top +0.090 ns | sign-off slack, runs r04 and r06 |
+| Flat timing across the hierarchy | >= 0 ns | setup +0.500 ns, hold +0.046 ns (slow corner) | `make flat-timing`, commit 55e65ed's layouts |
+| Throughput, range-bin cycles x lanes | <= 6,144 | 1,024 x 6 = 6,144 | sign-off goals, run r06 |
+| Latency, last sample to first pixel | <= 160 cycles | 106 cycles | sign-off goals, run r06 |
+| Partition cells, planned size | 56,000 (x1.5) | 42,648 synthesized | sign-off size, run r04 |
+| Top cells, planned size | 44,000 (x1.5) | 35,254 synthesized | sign-off size, run r06 |
+| Utilization | 62% | partition 62.7%, top strip 63.1% | runs r02 and r03 |
+| Channels between partitions | <= 40 um | 39.84 um middle, 37.80 um between rows | doc/floorplan_top.rst |
+| Outline | block about 3:2, partition about 2:1 | block 3,446.88 x 2,302.02 um (1.50:1), partition 1,638.72 x 888.30 um (1.84:1) | doc/floorplan.rst, doc/floorplan_top.rst |
+| Static IR drop | 2% partition, 1% top | both pass sign-off `ir` | runs r04 and r06 |
+| RC correlation before routing | within 5% per signal layer | within 3.4% on Metal2 to Metal5 (partition) | `make band-correlation`, run r02 |
+| Stage margins, global route to sign-off | within 0.3 ns | within 0.153 ns (partition) | `make band-margins`, run r02 |
+| Router DRC violations | 0 | 0 at both levels | runs r02 and r05 |
+| Power on the workload | | partition 63.3 mW, top's own logic 21.7 mW | sign-off power, runs r04 and r06 |
+| Sign-off | SIGNOFF PASS at both levels | not yet, see Status | |
 
 ## Status
 
-Closed and open items are kept here and in `signoff/pending`. See "Status" at the end of this file for the
-latest whole sign-off run.
+The design is not signed off yet. What is closed and open, as of the runs named:
+
+- Partition (run r04 and the runs after it): every check passed but gatesim, mutants and record. The gatesim
+  fault was in the top's RTL (weight-map registers behind a clock gate kept random values from power-up) and is
+  fixed. The mutation check passes since a partition-level bench was added.
+- Top (run r06): every check passed but drc, lvs, levels and record. The DRC markers all lie inside the kit's
+  SRAMs and are a tool item in `signoff/pending`, held by `make drc-markers-top`. lvs and levels wait for a
+  passing partition run on the same GDS.
+- The top's global route leaves 4 tracks of overflow on 4 edges, which the router resolves (0 violations).
+- The middle channel plans 114 of its 166 vertical tracks beside the lower row's pins (70%, against the plan's
+  half). About 100 nets cross the lower partitions on TopMetal1 between their supply straps.
+- Each line buffer has one VDD strap on TopMetal2 across it, where design review R8 asked for two. Sign-off's
+  grid check passes.
+- The kit's extra DRC rules are left out at the top (run at the partition), as a release run does above 10,000
+  cells.
+- LANES stays 6, against the plan's rule to pick the value nearest 28,000 cells per partition (LANES = 3); see
+  Sizing in the specification and design review R9.
+- Found by reasoning and not covered: after a partition reset, band_input takes a sample with no `smp_first`
+  as element 0, where the interface specification says it is dropped. The top never sends such a sample.
+- The layout flow reruns its stages by file dates, not by content.
+- CI (`make ci`) has been run in parts (model test, early runs, floorplan checks), not end to end.
 
 ## Layout of the repository
 
