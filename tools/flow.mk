@@ -166,10 +166,11 @@ TOP_UNITS := hengelo_bf sample_distributor compounder window_statistics pixel_di
              top_registers sram_1p_256x32 clock_gate reset_sync sync_2ff band_beamformer
 TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
 
-$(TOP_NETLIST): $(TOP_UNITS:%=rtl/%.sv) constraints/$(TOP).sdc tools/synth.tcl $(PLATFORM_DIR)/config.mk
+$(TOP_NETLIST): $(TOP_UNITS:%=rtl/%.sv) constraints/$(TOP).sdc tools/synth.tcl $(PLATFORM_DIR)/config.mk \
+                $(BAND_HANDOFF)/$(BAND)_slow.lib
 	mkdir -p $(dir $@)
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(FLOW_THREADS) MACRO_NAMES="$(SRAM_NAMES)" \
-	  $(if $(wildcard $(BAND_HANDOFF)/$(BAND)_slow.lib),BLOCK_LIBS=$(BAND_HANDOFF)/$(BAND)_slow.lib) \
+	  BLOCK_LIBS=$(BAND_HANDOFF)/$(BAND)_slow.lib \
 	  $(SYNTHESIS) tools/synth.tcl $(TOP) constraints/$(TOP).sdc $@ $(TOP_DIR)/synth/reports $(BAND) \
 	  -- $(TOP_UNITS:%=rtl/%.sv) > $(TOP_DIR)/synth/synth.log 2>&1 || { tail -n 30 $(TOP_DIR)/synth/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]" $(TOP_DIR)/synth/synth.log
