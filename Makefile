@@ -14,6 +14,12 @@ include tools/flow.mk
 include tools/flow_top.mk
 include tools/checks.mk
 
+# PARTITION VIEWS FOR THE TOP
+# The top is synthesized and laid out against the partition's views, so a clean
+# build makes the partition first.
+$(BAND_HANDOFF)/$(BAND)_slow.lib $(BAND_HANDOFF)/$(BAND).lef:
+	$(MAKE) band-handoff
+
 # HAND-OFF
 handoff: band-handoff hengelo-gds
 
