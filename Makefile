@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all handoff model-test bench-band bench-top mutants-top coverage-top \
+.PHONY: all handoff model-test bench-band bench-top mutants-top mutants-band coverage-top drc-markers-top picture-top \
         early-band early-top layout-band layout-top floorplan-band floorplan-top \
         signoff signoff-band signoff-top own-checks ci
 
@@ -36,6 +36,9 @@ bench-band:
 
 mutants-top:
 	$(SIGNOFF) run signoff/hengelo_bf.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants_top
+
+mutants-band:
+	$(SIGNOFF) run signoff/band_beamformer.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants_band
 
 coverage-top:
 	$(SIGNOFF) run signoff/hengelo_bf.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage_top
@@ -86,7 +89,7 @@ own-checks: scan-check-band scan-check-top flat-timing band-correlation drc-mark
 signoff: signoff-band signoff-top own-checks
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := model-test bench-top bench-band early-band layout-band floorplan-band equiv-band \
+CI_STEPS := model-test bench-top bench-band mutants-top mutants-band early-band layout-band floorplan-band equiv-band \
             early-top layout-top floorplan-top equiv-top
 
 ci:
