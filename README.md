@@ -29,15 +29,14 @@ Figures come from the commit and run named in the last column; `runs/` has the r
 | Stage margins, global route to sign-off | within 0.3 ns | within 0.153 ns (partition) | `make band-margins`, run r02 |
 | Router DRC violations | 0 | 0 at both levels | runs r02 and r05 |
 | Power on the workload | | partition 63.3 mW, top's own logic 21.7 mW | sign-off power, runs r04 and r06 |
-| Sign-off | SIGNOFF PASS at both levels | not yet, see Status | |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (run r07); top not yet, see Status | |
 
 ## Status
 
 The design is not signed off yet. What is closed and open, as of the runs named:
 
-- Partition (run r04 and the runs after it): every check passed but gatesim, mutants and record. The gatesim
-  fault was in the top's RTL (weight-map registers behind a clock gate kept random values from power-up) and is
-  fixed. The mutation check passes since a partition-level bench was added.
+- Partition: signed off. Run r07 (commit 0c58cf8) gave SIGNOFF PASS with 28 checks passed. Its figures are in
+  `runs/signoff.csv`.
 - Top (run r06): every check passed but drc, lvs, levels and record. The DRC markers all lie inside the kit's
   SRAMs and are a tool item in `signoff/pending`, held by `make drc-markers-top`. lvs and levels wait for a
   passing partition run on the same GDS.
