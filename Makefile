@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all handoff model-test bench-band bench-top mutants-top mutants-band coverage-top drc-markers-top picture-top \
+.PHONY: all handoff model-test bench-band bench-top mutants-top mutants-band coverage-top picture-top \
         early-band early-top layout-band layout-top floorplan-band floorplan-top \
         signoff signoff-band signoff-top own-checks ci
 
@@ -75,16 +75,7 @@ signoff-band: band-handoff
 signoff-top: hengelo-gds
 	$(SIGNOFF) run signoff/hengelo_bf.toml -j $(SIGNOFF_CORES)
 
-# The top's DRC markers that sign-off finds inside the kit's SRAMs, which it does
-# not take as black boxes inside a partition's GDS (see signoff/pending).
-SRAM_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-
-drc-markers-top:
-	$(PYTHON) scripts/drc_in_kit_macros.py --lyrdb build/signoff/hengelo_bf/drc/back.lyrdb \
-	  --rule metal1_pin_Offgrid --top-def $(TOP_RESULTS)/6_final.def --partition-def $(BAND_RESULTS)/6_final.def \
-	  $(SRAM_NAMES:%=--lef $(SRAM_LEF_DIR)/%.lef)
-
-own-checks: scan-check-band scan-check-top flat-timing band-correlation drc-markers-top
+own-checks: scan-check-band scan-check-top flat-timing band-correlation
 
 signoff: signoff-band signoff-top own-checks
 

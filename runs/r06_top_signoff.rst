@@ -26,8 +26,9 @@ The kit's own GDS of RM_IHPSG13_1P_64x64_c2_bm_bist and
 RM_IHPSG13_1P_256x32_c2_bm_bist holds 571 and 385 off-grid Metal1 pin shapes.
 Sign-off takes a kit macro as a black box where it is placed (the line
 buffers at the top, all three SRAMs in the partition's own run), but not inside
-a hardened block's GDS. This stays open as a tool item in ``signoff/pending``,
-and ``make drc-markers-top`` holds every marker to the SRAMs' outlines.
+a hardened block's GDS. This was first listed as a tool item. Run r08 showed the cause: once the
+partition passed its own run, sign-off took it as a black box too, and the
+markers no longer counted.
 
 lvs and levels. Both need a passing whole run of the partition on the same
 GDS. The top pointed at the partition's hand-off copy of it, and now points at

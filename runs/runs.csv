@@ -7,3 +7,4 @@ r04,band_beamformer,e93980f,signoff,0.365,0,0.067,0,0,704700,whole sign-off FAIL
 r05,hengelo_bf,9ef3f19,routed,0.682,0,0.067,4,0,,after the open TopMetal1 abstract and the reset-gate fix
 r06,hengelo_bf,9ef3f19,signoff,0.555,0,0.090,4,0,706750,whole sign-off FAIL: drc markers inside kit SRAMs (tool), lvs and levels wait for the partition, record
 r07,band_beamformer,0c58cf8,signoff,0.365,0,0.067,0,0,704702,SIGNOFF PASS
+r08,hengelo_bf,68274bc,signoff,0.555,0,0.090,4,0,706750,SIGNOFF PASS
