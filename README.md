@@ -14,45 +14,45 @@ Figures come from the commit and run named in the last column; `runs/` has the r
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.365 ns, top +0.555 ns | sign-off slack, runs r04 and r06 |
-| Hold, slow and fast corners | >= 0 ns | partition +0.067 ns, top +0.090 ns | sign-off slack, runs r04 and r06 |
+| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.365 ns, top +0.555 ns | sign-off slack, runs r07 and r08 |
+| Hold, slow and fast corners | >= 0 ns | partition +0.067 ns, top +0.090 ns | sign-off slack, runs r07 and r08 |
 | Flat timing across the hierarchy | >= 0 ns | setup +0.500 ns, hold +0.046 ns (slow corner) | `make flat-timing`, commit 55e65ed's layouts |
-| Throughput, range-bin cycles x lanes | <= 6,144 | 1,024 x 6 = 6,144 | sign-off goals, run r06 |
-| Latency, last sample to first pixel | <= 160 cycles | 106 cycles | sign-off goals, run r06 |
-| Partition cells, planned size | 56,000 (x1.5) | 42,648 synthesized | sign-off size, run r04 |
-| Top cells, planned size | 44,000 (x1.5) | 35,254 synthesized | sign-off size, run r06 |
+| Throughput, range-bin cycles x lanes | <= 6,144 | 1,024 x 6 = 6,144 | sign-off goals, run r08 |
+| Latency, last sample to first pixel | <= 160 cycles | 106 cycles | sign-off goals, run r08 |
+| Partition cells, planned size | 56,000 (x1.5) | 42,648 synthesized | sign-off size, run r07 |
+| Top cells, planned size | 44,000 (x1.5) | 35,254 synthesized | sign-off size, run r08 |
 | Utilization | 62% | partition 62.7%, top strip 63.1% | runs r02 and r03 |
 | Channels between partitions | <= 40 um | 39.84 um middle, 37.80 um between rows | doc/floorplan_top.rst |
 | Outline | block about 3:2, partition about 2:1 | block 3,446.88 x 2,302.02 um (1.50:1), partition 1,638.72 x 888.30 um (1.84:1) | doc/floorplan.rst, doc/floorplan_top.rst |
-| Static IR drop | 2% partition, 1% top | both pass sign-off `ir` | runs r04 and r06 |
+| Static IR drop | 2% partition, 1% top | both pass sign-off `ir` | runs r07 and r08 |
 | RC correlation before routing | within 5% per signal layer | within 3.4% on Metal2 to Metal5 (partition) | `make band-correlation`, run r02 |
 | Stage margins, global route to sign-off | within 0.3 ns | within 0.153 ns (partition) | `make band-margins`, run r02 |
 | Router DRC violations | 0 | 0 at both levels | runs r02 and r05 |
-| Power on the workload | | partition 63.3 mW, top's own logic 21.7 mW | sign-off power, runs r04 and r06 |
-| Sign-off | SIGNOFF PASS at both levels | partition PASS (run r07); top not yet, see Status | |
+| Power on the workload | | 63.3 mW per partition, 275.1 mW for the block | sign-off power, runs r07 and r08 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | runs r07 and r08 |
 
 ## Status
 
-The design is not signed off yet. What is closed and open, as of the runs named:
+Both levels are signed off: `band_beamformer` by run r07 (commit 0c58cf8) and `hengelo_bf` by run r08 (commit
+68274bc), each SIGNOFF PASS, with figures recorded in `runs/signoff.csv`. The project's own checks
+(`make own-checks`: scan shift through all 24 chains, flat timing, RC correlation) passed on the layouts of
+runs r02 and r05 and were not repeated on the final ones. What stays open or departs from the plan:
 
-- Partition: signed off. Run r07 (commit 0c58cf8) gave SIGNOFF PASS with 28 checks passed. Its figures are in
-  `runs/signoff.csv`.
-- Top (run r06): every check passed but drc, lvs, levels and record. The DRC markers all lie inside the kit's
-  SRAMs and are a tool item in `signoff/pending`, held by `make drc-markers-top`. lvs and levels wait for a
-  passing partition run on the same GDS.
 - The top's global route leaves 4 tracks of overflow on 4 edges, which the router resolves (0 violations).
 - The middle channel plans 114 of its 166 vertical tracks beside the lower row's pins (70%, against the plan's
   half). About 100 nets cross the lower partitions on TopMetal1 between their supply straps.
 - Each line buffer has one VDD strap on TopMetal2 across it, where design review R8 asked for two. Sign-off's
-  grid check passes.
-- The kit's extra DRC rules are left out at the top (run at the partition), as a release run does above 10,000
-  cells.
+  grid and IR checks pass.
+- The kit's extra DRC rules and density are not checked at the top. The extra rules ran in the partition's run.
 - LANES stays 6, against the plan's rule to pick the value nearest 28,000 cells per partition (LANES = 3); see
-  Sizing in the specification and design review R9.
+  Sizing in the specification and design review R9. The block is about 226,000 cells as placed, against the
+  requirements' estimate of 134,000.
 - Found by reasoning and not covered: after a partition reset, band_input takes a sample with no `smp_first`
   as element 0, where the interface specification says it is dropped. The top never sends such a sample.
+- Stage margins and RC correlation were measured on the partition only.
 - The layout flow reruns its stages by file dates, not by content.
-- CI (`make ci`) has been run in parts (model test, early runs, floorplan checks), not end to end.
+- CI (`make ci`) has been run in parts (model test, benches, mutants, early runs, floorplan checks), not end to
+  end from a clean checkout.
 
 ## Layout of the repository
 
