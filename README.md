@@ -16,7 +16,7 @@ Figures come from the commit and run named in the last column; `runs/` has the r
 |---|---|---|---|
 | Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.365 ns, top +0.555 ns | sign-off slack, runs r07 and r08 |
 | Hold, slow and fast corners | >= 0 ns | partition +0.067 ns, top +0.090 ns | sign-off slack, runs r07 and r08 |
-| Flat timing across the hierarchy | >= 0 ns | setup +0.500 ns, hold +0.046 ns (slow corner) | `make flat-timing`, commit 55e65ed's layouts |
+| Flat timing across the hierarchy | >= 0 ns | setup +0.361 ns, hold +0.166 ns, across the partition edge +1.926 / +0.582 ns (slow corner) | `make flat-timing` on the layouts of runs r07 and r08 |
 | Throughput, range-bin cycles x lanes | <= 6,144 | 1,024 x 6 = 6,144 | sign-off goals, run r08 |
 | Latency, last sample to first pixel | <= 160 cycles | 106 cycles | sign-off goals, run r08 |
 | Partition cells, planned size | 56,000 (x1.5) | 42,648 synthesized | sign-off size, run r07 |
@@ -35,8 +35,8 @@ Figures come from the commit and run named in the last column; `runs/` has the r
 
 Both levels are signed off: `band_beamformer` by run r07 (commit 0c58cf8) and `hengelo_bf` by run r08 (commit
 68274bc), each SIGNOFF PASS, with figures recorded in `runs/signoff.csv`. The project's own checks
-(`make own-checks`: scan shift through all 24 chains, flat timing, RC correlation) passed on the layouts of
-runs r02 and r05 and were not repeated on the final ones. What stays open or departs from the plan:
+passed on the same layouts: scan shift through all 24 chains, flat timing, equivalence of each level's final
+netlist to its RTL, RC correlation of the partition and the four-state simulation after reset. What stays open or departs from the plan:
 
 - The top's global route leaves 4 tracks of overflow on 4 edges, which the router resolves (0 violations).
 - The middle channel plans 114 of its 166 vertical tracks beside the lower row's pins (70%, against the plan's
