@@ -51,8 +51,8 @@ netlist to its RTL, RC correlation of the partition and the four-state simulatio
   as element 0, where the interface specification says it is dropped. The top never sends such a sample.
 - Stage margins and RC correlation were measured on the partition only.
 - The layout flow reruns its stages by file dates, not by content.
-- CI (`make ci`) has been run in parts (model test, benches, mutants, early runs, floorplan checks), not end to
-  end from a clean checkout.
+- `make ci` passed all 13 steps in 17 minutes on the built layouts of runs r07 and r08 (flows up to date, so not
+  rerun). It has not been run from a clean checkout.
 
 ## Layout of the repository
 
