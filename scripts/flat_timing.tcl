@@ -43,7 +43,8 @@ foreach netlist $netlists {
 link_design $top
 
 # CONSTRAINTS
-set ::SIGNOFF_MODE func
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
@@ -111,8 +112,9 @@ proc number {value} {
     return [format %.3f $value]
 }
 
-set summary [open $out/summary_$corner.txt w]
-puts $summary "corner $corner"
+set tag ${mode}_$corner
+set summary [open $out/summary_$tag.txt w]
+puts $summary "mode $mode corner $corner"
 puts $summary "partition_instances [llength $instances]"
 set crossing_failures 0
 foreach {check side} {setup max hold min} {
@@ -130,17 +132,71 @@ foreach {check side} {setup max hold min} {
     if {$count > 0} {
         incr crossing_failures $count
         report_checks -path_delay $side -through $boundary -group_path_count 20 -endpoint_path_count 1 \
-            -slack_max 0 -fields {slew cap fanout} -format full_clock_expanded > $out/crossing_${check}_$corner.rpt
+            -slack_max 0 -fields {slew cap fanout} -format full_clock_expanded > $out/crossing_${check}_$tag.rpt
     }
 }
+
+# RESET ASSERTION INTO THE SRAMS
+# The SRAM enables fall one edge before the core's registers clear. With the
+# enables held low, as they are while the clears settle, no path through a
+# register's clear pin may reach an SRAM input whose check is live. A path that
+# still does must start at a clocked register and meet its checks. The kit's
+# views make every input check of a macro conditional on its A_MEN or B_MEN.
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+                     -filter "direction == input"]
+set clear_pins [get_pins -hierarchical -filter "lib_pin_name == RESET_B"]
+set enable_pins [get_pins -hierarchical -filter "lib_pin_name == Q" *reset*memory_enable*]
+if {[llength $sram_inputs] == 0 || [llength $clear_pins] == 0} {
+    error "flat_timing: no SRAM inputs or no register clear pins found"
+}
+set reset_failures 0
+if {[llength $enable_pins] == 0} {
+    puts "flat_timing: no SRAM enable flop of a reset synchronizer found"
+    incr reset_failures
+}
+set_case_analysis 0 $enable_pins
+set ::sta_preset_clear_arcs_enabled 1
+foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $side -through $clear_pins -to $sram_inputs \
+                   -group_path_count 100000 -endpoint_path_count 1]
+    set live 0
+    set untimed 0
+    set negative 0
+    foreach path $paths {
+        incr live
+        set slack [get_property $path slack]
+        if {[get_property $path startpoint_clock] eq "" || $slack eq "INF" || $slack eq ""} {
+            incr untimed
+        } elseif {$slack < 0} {
+            incr negative
+        }
+        if {$untimed + $negative > 0 && $untimed + $negative <= 5} {
+            puts "flat_timing: reset clear from [get_full_name [get_property $path startpoint]] reaches\
+                  [get_full_name [get_property $path endpoint]] with the SRAM enabled"
+        }
+    }
+    puts $summary "$check reset_assertion enable_flops [llength $enable_pins] live_sram_pins $live untimed $untimed\
+                   failing $negative"
+    if {$live > 0} {
+        report_checks -path_delay $side -through $clear_pins -to $sram_inputs -group_path_count 5 \
+            -endpoint_path_count 1 -format full_clock_expanded > $out/reset_assertion_${check}_$tag.rpt
+    }
+    incr reset_failures [expr {$untimed + $negative}]
+}
+set ::sta_preset_clear_arcs_enabled 0
+unset_case_analysis $enable_pins
 close $summary
 
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out/setup_$corner.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold_$corner.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out/setup_$tag.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold_$tag.rpt
 
-puts [string trim [read [set handle [open $out/summary_$corner.txt]]]]
+puts [string trim [read [set handle [open $out/summary_$tag.txt]]]]
 close $handle
 if {$crossing_failures > 0} {
-    puts "flat_timing: $crossing_failures endpoints across the partition boundary have negative slack at $corner"
+    puts "flat_timing: $crossing_failures endpoints across the partition boundary have negative slack at $tag"
+    exit 1
+}
+if {$reset_failures > 0} {
+    puts "flat_timing: $reset_failures reset assertion paths into the SRAMs are untimed or failing at $tag"
     exit 1
 }
