@@ -58,25 +58,26 @@ flat-timing:
 	cp $(TOP_FINAL_SPEF) $(FLAT_DIR)/inputs/top.spef
 	cp $(BAND_FINAL_NETLIST) $(FLAT_DIR)/inputs/band.v
 	cp $(BAND_FINAL_SPEF) $(FLAT_DIR)/inputs/band.spef
-	for corner in slow fast; do \
-	  $(FLAT_ENV) CORNER=$$corner taskset -c $(CHECK_CPUS) $(ROUTER) -threads $(CHECK_THREADS) \
-	    -exit scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$$corner.log 2>&1 \
-	    || { tail -n 5 $(FLAT_DIR)/flat_$$corner.log; exit 1; }; \
-	  grep -q '^hold worst' $(FLAT_DIR)/summary_$$corner.txt || exit 1; \
-	done
-	cat $(FLAT_DIR)/summary_slow.txt $(FLAT_DIR)/summary_fast.txt
+	for mode in func shift; do for corner in slow fast; do \
+	  $(FLAT_ENV) MODE=$$mode CORNER=$$corner taskset -c $(CHECK_CPUS) $(ROUTER) -threads $(CHECK_THREADS) \
+	    -exit scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 5 $(FLAT_DIR)/flat_$${mode}_$$corner.log; exit 1; }; \
+	  grep -q '^hold reset_assertion' $(FLAT_DIR)/summary_$${mode}_$$corner.txt || exit 1; \
+	done; done
+	cat $(FLAT_DIR)/summary_*.txt
 
 # The partition alone, with its own constraints, shows the script without the top.
 flat-timing-band:
 	mkdir -p $(CHECK_DIR)/flat_band
-	for corner in slow fast; do \
-	  $(CHECK_ENV) FLAT_TOP=band_beamformer FLAT_OUT=$(CHECK_DIR)/flat_band CORNER=$$corner \
+	for mode in func shift; do for corner in slow fast; do \
+	  $(CHECK_ENV) FLAT_TOP=band_beamformer FLAT_OUT=$(CHECK_DIR)/flat_band MODE=$$mode CORNER=$$corner \
 	    FLAT_TOP_NETLIST=$(BAND_FINAL_NETLIST) FLAT_TOP_SPEF=$(BAND_FINAL_SPEF) \
-	    FLAT_SDC=constraints/band_beamformer_func.sdc \
+	    FLAT_SDC=constraints/band_beamformer_$$mode.sdc \
 	    taskset -c $(CHECK_CPUS) $(ROUTER) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
-	    > $(CHECK_DIR)/flat_band/flat_$$corner.log 2>&1 || { tail -n 5 $(CHECK_DIR)/flat_band/flat_$$corner.log; exit 1; }; \
-	done
-	cat $(CHECK_DIR)/flat_band/summary_slow.txt $(CHECK_DIR)/flat_band/summary_fast.txt
+	    > $(CHECK_DIR)/flat_band/flat_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 5 $(CHECK_DIR)/flat_band/flat_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(CHECK_DIR)/flat_band/summary_*.txt
 
 # PLANTED FAULTS
 # Each check runs once on a netlist with a known fault and must fail on it:
