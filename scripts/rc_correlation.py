@@ -56,20 +56,29 @@ def parse_args():
     parser.add_argument("--platform", required=True, type=Path, help="run-time platform folder")
     parser.add_argument("--lef", action="append", required=True, type=Path)
     parser.add_argument("--layers", default="Metal2 Metal3 Metal4 Metal5", help="signal routing layers")
+    parser.add_argument("--level", default="partition", help="the flow's set of wire values")
     parser.add_argument("--out", required=True, type=Path)
     return parser.parse_args()
 
 
-def flow_values(set_rc, corner):
-    """The flow's per-layer values at a corner, as its setRC.tcl computes them."""
+def flow_values(set_rc, corner, level):
+    """The flow's per-layer values of a level at a corner, as its setRC.tcl computes them."""
     text = set_rc.read_text()
     scales = re.search(r"set capacitance_scale \{([^}]*)\}", text)
-    if not scales:
-        sys.exit(f"error: {set_rc} has no capacitance scale by corner")
+    levels = re.search(r"set layer_values \{\n(.*?)\n\}", text, re.S)
+    if not scales or not levels:
+        sys.exit(f"error: {set_rc} has no capacitance scale by corner or no layer values by level")
     words = scales.group(1).split()
     scale = float(dict(zip(words[0::2], words[1::2])).get(corner, 1.0))
+    entries = None
+    for line in levels.group(1).splitlines():
+        name, _, body = line.strip().partition(" ")
+        if name == level:
+            entries = body
+    if entries is None:
+        sys.exit(f"error: {set_rc} has no values for level {level}")
     values = {}
-    for match in re.finditer(r"-layer (\S+) -resistance (\S+) -capacitance \[expr \{(\S+) \* \$scale\}\]", text):
+    for match in re.finditer(r"([^\s{}]+) \{([^\s{}]+) ([^\s{}]+)\}", entries):
         values[match.group(1)] = (float(match.group(2)), float(match.group(3)) * scale)
     return values
 
@@ -104,7 +113,7 @@ def main():
     rows = []
     failed = []
     for corner, extraction_scale in SIGNOFF_CAPACITANCE.items():
-        flow = flow_values(args.platform / "setRC.tcl", corner)
+        flow = flow_values(args.platform / "setRC.tcl", corner, args.level)
         for layer in args.layers.split():
             if layer not in flow:
                 failed.append(f"{corner} {layer}: the flow sets no value")

@@ -7,6 +7,10 @@ export DESIGN_NICKNAME = hengelo_bf
 export PLATFORM = ihp-sg13g2
 export PLATFORM_DIR = $(HENGELO_ROOT)/build/platform/ihp-sg13g2
 
+# Wires at the top run in crowded channels, so its estimates take the wire
+# values measured on the routed top level, not the partition's.
+export LAYER_RC = top
+
 # SYNTHESIS
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/hengelo_bf.v
 export SDC_FILE = $(HENGELO_ROOT)/constraints/hengelo_bf.sdc

@@ -89,10 +89,14 @@ def read_layer_rc(path):
     table = {}
     with open(path) as handle:
         for row in csv.DictReader(handle):
-            table[row["layer"]] = (row["resistance_kohm_per_um"], row["capacitance_pf_per_um"])
-    missing = [layer for layer in SIGNAL_LAYERS if layer not in table]
-    if missing:
-        sys.exit(f"error: {path} has no values for {' '.join(missing)}")
+            table.setdefault(row["level"], {})[row["layer"]] = (row["resistance_kohm_per_um"],
+                                                                 row["capacitance_pf_per_um"])
+    for level, values in table.items():
+        missing = [layer for layer in SIGNAL_LAYERS if layer not in values]
+        if missing:
+            sys.exit(f"error: {path} has no {level} values for {' '.join(missing)}")
+    if "partition" not in table:
+        sys.exit(f"error: {path} has no partition values")
     return table
 
 
@@ -163,24 +167,33 @@ def main():
         write(out / "cells" / name, "\n".join(entries) + "\n")
 
     # LAYER RC
-    # Sessions with one corner have a single scene named default; CORNER names it.
+    # Sessions with one corner have a single scene named default; CORNER names it. Each level
+    # has its own wire values, chosen by LAYER_RC (the partition's by default).
     table = read_layer_rc(args.layer_rc)
     scales = " ".join(f"{corner} {scale}" for corner, scale in CAPACITANCE_SCALE.items())
-    lines = [
-        f"set capacitance_scale {{{scales}}}",
+    lines = [f"set capacitance_scale {{{scales}}}", "set layer_values {"]
+    for level, values in table.items():
+        entries = " ".join(f"{layer} {{{resistance} {capacitance}}}" for layer, (resistance, capacitance)
+                           in values.items() if capacitance)
+        lines.append(f"    {level} {{{entries}}}")
+    lines.append("}")
+    vias = {layer: resistance for layer, (resistance, capacitance) in table["partition"].items() if not capacitance}
+    lines += [
+        "set level [expr {[info exists ::env(LAYER_RC)] ? $::env(LAYER_RC) : \"partition\"}]",
         "foreach scene [sta::scenes] {",
         "    set corner [$scene name]",
         "    if {$corner eq \"default\" && [info exists ::env(CORNER)]} {",
         "        set corner $::env(CORNER)",
         "    }",
         "    set scale [expr {[dict exists $capacitance_scale $corner] ? [dict get $capacitance_scale $corner] : 1.0}]",
+        "    dict for {layer values} [dict get $layer_values $level] {",
+        "        lassign $values resistance capacitance",
+        "        set_layer_rc -corner [$scene name] -layer $layer -resistance $resistance "
+        "-capacitance [expr {$capacitance * $scale}]",
+        "    }",
     ]
-    for layer, (resistance, capacitance) in table.items():
-        if capacitance:
-            lines.append(f"    set_layer_rc -corner [$scene name] -layer {layer} -resistance {resistance} "
-                         f"-capacitance [expr {{{capacitance} * $scale}}]")
-        else:
-            lines.append(f"    set_layer_rc -corner [$scene name] -via {layer} -resistance {resistance}")
+    for layer, resistance in vias.items():
+        lines.append(f"    set_layer_rc -corner [$scene name] -via {layer} -resistance {resistance}")
     lines.append("    set_wire_rc -corner [$scene name] -signal -layers {Metal2 Metal3}")
     lines.append("    set_wire_rc -corner [$scene name] -clock -layers {Metal4 Metal5}")
     lines.append("}")

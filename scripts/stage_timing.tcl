@@ -12,10 +12,20 @@ foreach macro $::env(SRAM_NAMES) {
     read_liberty $platform/lib/${macro}_$macro_suffix.lib
 }
 
+# A top reads each hardened partition's view of the same corner.
+if {[info exists ::env(BLOCK_VIEWS)]} {
+    foreach view $::env(BLOCK_VIEWS) {
+        read_liberty ${view}_$corner.lib
+    }
+}
+
 # DESIGN
 read_db $::env(STAGE_ODB)
 if {$::env(STAGE_TREE)} {
     set ::clock_tree_built 1
+}
+if {[info exists ::env(STAGE_MODE)]} {
+    set ::SIGNOFF_MODE $::env(STAGE_MODE)
 }
 read_sdc $::env(STAGE_SDC)
 source $platform/setRC.tcl
