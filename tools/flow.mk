@@ -153,7 +153,7 @@ band-timing:
 	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" \
 	    STAGE_ODB=$(BAND_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(BAND).sdc \
 	    STAGE_PARASITICS=$$parasitics STAGE_OUT=$(BAND_DIR)/timing/$$name \
-	    taskset -c $(BAND_CPUS) $(ROUTER) -exit flow/$(BAND)/timing.tcl > $(BAND_DIR)/timing/$$name/timing_$$corner.log 2>&1 || exit 1; \
+	    taskset -c $(BAND_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl > $(BAND_DIR)/timing/$$name/timing_$$corner.log 2>&1 || exit 1; \
 	    echo "$$name $$corner $$(tr '\n' ' ' < $(BAND_DIR)/timing/$$name/summary_$$corner.txt)"; \
 	  done; \
 	done

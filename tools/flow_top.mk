@@ -16,7 +16,7 @@ TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: hengelo-plan hengelo-floorplan hengelo-place hengelo-cts hengelo-grt hengelo-route \
-        hengelo-final hengelo-gds hengelo-def hengelo-check
+        hengelo-final hengelo-gds hengelo-def hengelo-check hengelo-timing hengelo-margins hengelo-correlation
 
 # TOP FLOORPLAN
 # The outline follows the partition's abstract and the top's synthesized cells.
@@ -71,3 +71,33 @@ hengelo-def: hengelo-place
 hengelo-check:
 	$(PYTHON) flow/$(TOP)/check_floorplan.py --def $(TOP_RESULTS)/6_final.def \
 	  --floorplan $(TOP_PLAN)/floorplan.json --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# TOP TIMING BY STAGE
+# One session a corner in mode func, with the partitions' views of that corner.
+TOP_STAGES := place:3_place:0:placement cts:4_cts:1:placement global_route:5_1_grt:1:global_route \
+              final:6_final:1:$(TOP_RESULTS)/6_final.spef
+
+hengelo-timing:
+	for stage in $(TOP_STAGES); do \
+	  set -- $$(echo $$stage | tr : ' '); name=$$1; odb=$$2; tree=$$3; parasitics=$$4; \
+	  mkdir -p $(TOP_DIR)/timing/$$name; \
+	  for corner in slow fast; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" \
+	    BLOCK_VIEWS=$(PARTITION_DIR)/$(BAND) STAGE_MODE=func LAYER_RC=top \
+	    STAGE_ODB=$(TOP_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(TOP).sdc \
+	    STAGE_PARASITICS=$$parasitics STAGE_OUT=$(TOP_DIR)/timing/$$name \
+	    taskset -c $(TOP_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl > $(TOP_DIR)/timing/$$name/timing_$$corner.log 2>&1 || exit 1; \
+	    echo "$$name $$corner $$(tr '\n' ' ' < $(TOP_DIR)/timing/$$name/summary_$$corner.txt)"; \
+	  done; \
+	done
+
+# Global-route slack against the sign-off run's own endpoint slacks.
+TOP_SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)
+hengelo-margins:
+	$(PYTHON) scripts/stage_margins.py --early $(TOP_DIR)/timing/global_route --signoff $(TOP_SIGNOFF_TIMING) \
+	  --out $(TOP_DIR)/margins
+
+hengelo-correlation:
+	$(PYTHON) scripts/rc_correlation.py --def $(TOP_RESULTS)/6_final.def --platform $(PLATFORM_DIR) --level top \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --lef $(TOP_LINE_BUFFER_LEF) --lef $(TOP_PARTITION_LEF) --out $(TOP_DIR)/correlation
