@@ -136,6 +136,49 @@ foreach {check side} {setup max hold min} {
     }
 }
 
+# CLOCK TREES
+# Late arrival of each clock at the registers and SRAM clock pins, grouped by
+# level: the top's own and each partition instance. Skew is the spread of the
+# late arrivals within a group, and across the levels over all groups.
+set tree_failures 0
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set groups [dict create]
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set name [get_full_name $pin]
+        set kind registers
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set kind sram
+        }
+        set level $top
+        regexp {^(u_band[0-9]+)/} $name -> level
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            incr tree_failures
+            continue
+        }
+        dict lappend groups "$level $kind" $arrival
+    }
+    if {[dict size $groups] == 0} {
+        puts "flat_timing: clock $clock_name reaches no register"
+        incr tree_failures
+        continue
+    }
+    set all {}
+    dict for {group arrivals} $groups {
+        lassign $group level kind
+        set sorted [lsort -real $arrivals]
+        set low [lindex $sorted 0]
+        set high [lindex $sorted end]
+        puts $summary [format "clock %s level %s %s %d insertion %.3f to %.3f skew %.3f" \
+                           $clock_name $level $kind [llength $sorted] $low $high [expr {$high - $low}]]
+        lappend all {*}$arrivals
+    }
+    set sorted [lsort -real $all]
+    puts $summary [format "clock %s all_levels %d insertion %.3f to %.3f skew %.3f" $clock_name [llength $sorted] \
+                       [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+}
+
 # RESET ASSERTION INTO THE SRAMS
 # The SRAM enables fall one edge before the core's registers clear. With the
 # enables held low, as they are while the clears settle, no path through a
@@ -194,6 +237,10 @@ puts [string trim [read [set handle [open $out/summary_$tag.txt]]]]
 close $handle
 if {$crossing_failures > 0} {
     puts "flat_timing: $crossing_failures endpoints across the partition boundary have negative slack at $tag"
+    exit 1
+}
+if {$tree_failures > 0} {
+    puts "flat_timing: $tree_failures clock pins without an arrival at $tag"
     exit 1
 }
 if {$reset_failures > 0} {
