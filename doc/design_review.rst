@@ -86,3 +86,49 @@ written, and each row names the test or run that covers the fix. Bench runs are 
      - First synthesis of each level, recorded in ``runs/r01_first_synthesis.rst``. It gave 42,486 cells at LANES = 6,
        and LANES = 3 would come nearest 28,000. LANES stays 6 to keep the array's sample rate, which departs from
        this fix (see Sizing in the specification), and the outlines are derived from the count at LANES = 6.
+
+Later findings
+--------------
+
+A second reading of the plan against the requirements, after both levels had been signed off, raised three more cases.
+Each was run on the design as it stood. R10 held already, and R11 and R12 were fixed in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - RUN is cleared 50 cycles after the last sample of a ping, while the lanes still work on that range bin, and a
+       kernel write starts 100 cycles after that sample. If the write took the table port from the datapath, later
+       taps would use new coefficients and the last two rows would be wrong. If clearing RUN stopped the lanes, the
+       rows would be lost.
+     - High
+     - None needed. A kernel access waits until every lane array is idle, complete range bins drain with the old
+       kernel, an incomplete one is dropped, and RUN set again lets queued range bins finish first. The interface
+       specification now says that ``pready`` of such an access follows the last beam.
+     - Bench run ``kernel_reload`` (write 100 cycles after the last sample, ``pready`` no earlier than 960 cycles after
+       it, every pixel of the last two rows checked) and ``back_to_back`` (RUN set again while the lanes hold range
+       bins).
+   * - R11
+     - ``rst_n`` falls just before a clk edge while the kernel table is read. The asynchronous clear moves the address
+       and enable registers inside the SRAM's setup window, which can disturb a stored word or land a table write at a
+       wrong address, while reset tables and sign-off show nothing.
+     - High
+     - ``rst_n`` is synchronized on both edges. The second flop of the synchronizer disables every SRAM one edge before
+       the third clears the registers, and enables them one edge before the release.
+     - An assertion in each SRAM wrapper that no input moves while its clock is low, which fails in bench runs
+       ``resets`` and ``registers`` with the asynchronous assertion. Bench run ``resets`` (``rst_n`` asserted 0.3 and
+       1.5 ns before an edge during traffic, tables read back). ``make flat-timing``, whose reset check finds no clear
+       that reaches an enabled SRAM input (it fails on the layouts of runs r07 and r08 with 128 untimed paths).
+   * - R12
+     - With a swap pending, a shading write to the inactive set is split by the ping start that makes the set active.
+       Its last byte changes the active table during the ping.
+     - Medium
+     - A shading access to either set ends with ``pslverr`` while a swap is pending.
+     - Bench run ``swap`` (refused reads and writes while the swap is pending, no effect, then a write to the newly
+       inactive set) and the register model of the ``random`` runs.

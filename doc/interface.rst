@@ -202,8 +202,8 @@ Sample stream
 
 A sample is accepted when ``smp_valid`` is high at a rising edge of ``clk``, RUN is 1 and the core is out of reset.
 RUN here is the register's value before that edge, so a RUN write that lands in the same cycle does not affect the
-sample. A sample that arrives while RUN is 0, while ``rst_n`` is low or in the two cycles of the reset release is
-dropped. There is no back-pressure.
+sample. A sample that arrives while RUN is 0 or while the core is in reset (see Resets) is dropped. There is no
+back-pressure.
 
 Each range bin is 256 samples in this order: element 0 bands 0 to 3, element 1 bands 0 to 3, and so on to element 63
 band 3. The first accepted sample after RUN is set is element 0, band 0 of range bin 0 of a new ping. A ping is
@@ -289,8 +289,11 @@ a core reset as given in the reset tables.
 - The core is in reset, or has not yet signalled the pclk side that it has left reset.
 - A kernel table access (partition offset 0x400 to 0x7FF) while RUN is 1.
 - An access to the active shading set while RUN is 1. The active set is STATUS.ACTIVE_SET.
+- A shading table access, to either set, while a swap is pending (STATUS.SWAP_PENDING).
 
-RUN and ACTIVE_SET are checked once, when the core takes the access. Addresses that no register or table decodes read
+RUN, ACTIVE_SET and SWAP_PENDING are checked once, when the core takes the access. None of them can change while an
+access that passed the check is in progress, because a swap is only requested by an APB write and a pending swap
+refuses every shading access. Addresses that no register or table decodes read
 0, ignore writes and give no error.
 
 Register map
@@ -427,7 +430,7 @@ assembles the four bytes of a read into ``prdata``.
 - A register byte 0 write sets the register. Bytes 1 to 3 of a register read 0 and ignore writes.
 - A shading access waits while ``band_input`` reads the table, because the datapath comes first.
 - The top issues kernel accesses only while RUN is 0. The partition does not check ``run`` for them.
-- A request while the partition is in reset, or in the two cycles after ``rst_n`` rises, is ignored and gets no
+- A request while the partition is in reset, or in the three cycles after ``rst_n`` rises, is ignored and gets no
   completion. The top issues none then.
 
 Run control
@@ -440,7 +443,9 @@ until it is loaded. Clearing RUN stops the acceptance of samples at once. Range 
 and their beams and pixels leave as usual.
 
 Software loads the tables with RUN clear, sets RUN, and changes shading sets while running by writing the inactive
-set and then writing CTRL = 0x3. The swap takes effect at the first sample of the next ping.
+set and then writing CTRL = 0x3. The swap takes effect at the first sample of the next ping. Until then
+SWAP_PENDING reads 1 and every shading access ends with ``pslverr``, so software polls STATUS before it writes the
+set that has become inactive. A table therefore never changes during a ping that uses it.
 
 Colliding requests
 ------------------
@@ -456,9 +461,9 @@ Colliding requests
        datapath does not see it. Order free.
    * - access to the active shading set while RUN is 1
      - ``pslverr``, no effect.
-   * - access to the inactive set while a swap is pending
-     - Performed. If the ping starts while a write is in progress, the write still completes and the word is not
-       mixed, but the first range bin may use the old or the new word of that element. Order free.
+   * - shading access while a swap is pending, to either set
+     - ``pslverr``, no effect. The set that the swap makes active cannot change between the request and the ping
+       start, and a write in progress can never meet a swap.
    * - SWAP write in the same cycle as the first sample of a ping
      - The swap takes effect at the next ping.
    * - SWAP write while a swap is pending, or with RUN 0
@@ -469,7 +474,9 @@ Colliding requests
    * - kernel access while RUN is 1
      - ``pslverr``, no effect.
    * - kernel access with RUN 0 while range bins are still in the lane arrays
-     - Waits until every partition's lane array is idle, then is performed. The next run uses the new kernel.
+     - Waits until every partition's lane array is idle, then is performed, so ``pready`` comes after the last beam of
+       those range bins has left the lanes. Their beams and pixels use the old kernel, and the next run uses the new
+       one. A kernel write therefore never displaces a datapath read.
    * - RUN cleared in the middle of a range bin
      - The partial range bin is dropped in the top and in the partitions. Complete range bins finish, rows 0 to m-2
        leave, and the ping gets no row R-1 replay.
@@ -492,8 +499,16 @@ Colliding requests
 Resets
 ------
 
-Both resets are asserted asynchronously and released on the second rising edge of their own clock. Both clocks must
-run while either reset is released.
+``rst_n`` is synchronized to ``clk`` on both edges, through two flops and a third that drives the core's reset. The
+core enters reset on the third or fourth rising edge of ``clk`` after ``rst_n`` falls, and leaves it on the third or
+fourth after ``rst_n`` rises. The second flop enables every SRAM, so the SRAMs are disabled one edge before the
+registers clear and enabled again one edge before they are released. A register cleared by the reset therefore moves
+an SRAM input only while that SRAM is disabled, and a falling ``rst_n`` can never disturb a stored word or land a
+write at a wrong address. Each partition synchronizes its ``rst_n`` again in the same way, so it enters and leaves
+reset three or four edges after the top's core. ``clk`` must run while ``rst_n`` is low.
+
+``presetn`` is asserted asynchronously and released on the second rising edge of ``pclk``, which must run while it is
+released. The pclk domain drives no SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -518,8 +533,8 @@ run while either reset is released.
 The minimum lengths follow from the bridge handshake:
 
 - Under ``rst_n`` the pclk side must see the core-alive flag low and drop req, which takes at most 2 pclk edges
-  (40 ns, 6 clk cycles), while the core's request synchronizer is held clear. The core then cannot take the aborted
-  request when it leaves reset. 16 cycles (107 ns) gives more than twice that.
+  (40 ns, 6 clk cycles), while the core's request synchronizer is held clear from the fourth clk edge on. The core
+  then cannot take the aborted request when it leaves reset. 16 cycles (107 ns) gives more than twice that.
 - Under ``presetn`` the core must see req low, which takes at most 3 clk edges, and drop ack or mark its transfer
   aborted one edge later (27 ns). The pclk side then samples a low ack when it leaves reset. 4 pclk cycles (80 ns)
   gives three times that.
@@ -540,10 +555,10 @@ First access after a reset
      - Performed normally. The slave leaves reset on the second pclk edge and then takes the access phase, which the
        master holds until ``pready``. The core-alive flag is not cleared by ``presetn``.
    * - APB transfer whose setup phase is in the first or second pclk cycle after ``rst_n`` rises
-     - ``pslverr``, no effect. The core leaves reset on the second clk edge and raises the core-alive flag 8 cycles
-       later, at least 60 ns after ``rst_n`` rises, so the pclk side still sees it low.
+     - ``pslverr``, no effect. The core leaves reset on the third or fourth clk edge and raises the core-alive flag
+       8 cycles later, at least 60 ns after ``rst_n`` rises, so the pclk side still sees it low.
    * - APB transfer whose setup phase starts 7 pclk cycles (140 ns) or more after ``rst_n`` rises
-     - Performed. The flag reaches the pclk side at most 10 clk and 3 pclk periods after ``rst_n`` rises.
+     - Performed. The flag reaches the pclk side at most 12 clk and 3 pclk periods (140 ns) after ``rst_n`` rises.
    * - sample in the first clk cycle after ``rst_n`` rises
      - Dropped, as is every sample until RUN is set.
    * - partition request or sample in the first clk cycle after the partition's ``rst_n`` rises
@@ -584,12 +599,14 @@ of two transfers. The phases of a transfer are:
      - Read
      - APB response
    * - A
-     - Not performed.
+     - Not performed. The core can still take the request in the edges before it enters reset, but it commits no
+       table word before the reset and a register it writes is cleared.
      - Not performed.
      - ``pslverr``, ``prdata`` 0
    * - B
      - A top or partition register write is cleared by the reset. A table word is written whole if the partition
-       committed its byte-3 write before ``rst_n`` fell, and is unchanged otherwise.
+       committed its byte-3 write before the partition disabled its SRAMs, at most seven clk edges after ``rst_n``
+       falls, and is unchanged otherwise.
      - Abandoned, no side effect.
      - ``pslverr``, ``prdata`` 0
    * - C

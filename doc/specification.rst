@@ -208,7 +208,7 @@ No reset clears the memories.
 
 The kernel table is read by the datapath in 63 of every 64 cycles of a range bin, so software accesses it only while
 RUN is clear and the lane array is idle. The shading table is read once per element. The inactive set can be accessed
-at any time, and the active set only while RUN is clear. The element buffer has four slots, so with the sample rate
+while no swap is pending, and the active set only while RUN is clear and no swap is pending. The element buffer has four slots, so with the sample rate
 rule of the interface specification the writer does not reach the slot that the lanes read.
 
 Clocks, resets and modes
@@ -234,9 +234,12 @@ constrained:
 - ``func``, the functional mode, with the periods above,
 - ``shift``, scan shift with ``scan_en`` high and both clocks at 40 ns (25 MHz).
 
-``rst_n`` and ``presetn`` are active low. Each is asserted asynchronously and released through a two-flop
-synchronizer in its own domain, and each partition resynchronizes ``rst_n`` with its own synchronizer. The
-synchronizers are not on a scan chain. Both clocks must run while a reset is released. The bridge keeps its held
+``rst_n`` and ``presetn`` are active low. ``rst_n`` passes through a two-flop synchronizer without reset and a third
+flop that drives the core's reset, so the core enters and leaves reset on clock edges. The second flop enables the
+SRAMs, which are therefore disabled while the core's registers clear, and a register cleared by the reset never moves
+the input of an enabled SRAM. Each partition synchronizes ``rst_n`` again in the same way. ``presetn`` is asserted asynchronously and released through a two-flop
+synchronizer in the pclk domain. The synchronizers are not on a scan chain. ``clk`` must run while ``rst_n`` is low,
+and both clocks while a reset is released. The bridge keeps its held
 address, data, direction and read data without reset, so a transfer completes whole or not at all. What each reset
 clears, its minimum length, and the outcome of each reset in each phase of a bridge transfer are given in the
 interface specification.

@@ -38,11 +38,15 @@ module band_beamformer #(
   // RESET
 
   logic reset_n;
+  logic memory_enable;
 
-  reset_sync u_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .rst_n_sync (reset_n)
+  reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_reset (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .memory_enable (memory_enable),
+    .rst_n_sync    (reset_n)
   );
 
   // CONFIGURATION
@@ -103,6 +107,7 @@ module band_beamformer #(
   band_input u_input (
     .clk                (clk),
     .rst_n              (reset_n),
+    .memory_enable      (memory_enable),
     .scan_en            (scan_en),
     .smp_valid          (smp_valid),
     .smp_first          (smp_first),
@@ -135,6 +140,7 @@ module band_beamformer #(
   element_queue u_queue (
     .clk                (clk),
     .rst_n              (reset_n),
+    .memory_enable      (memory_enable),
     .element_valid      (element_valid),
     .element_index      (element_index),
     .element_data       (element_data),
@@ -204,6 +210,7 @@ module band_beamformer #(
   ) u_kernel (
     .clk              (clk),
     .rst_n            (reset_n),
+    .memory_enable    (memory_enable),
     .run              (run),
     .tap_valid        (tap_valid),
     .tap_group_first  (tap_group_first),

@@ -2,6 +2,7 @@
 module band_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_enable,
   input  logic        scan_en,
 
   // band sample stream
@@ -59,17 +60,24 @@ module band_input (
   end
 
   // ELEMENT COUNT
+  // A range bin opens with smp_first and closes after element 63. A sample
+  // outside an open range bin is dropped.
 
   logic [5:0] next_element;
   logic [5:0] port_index;
+  logic       bin_open;
+  logic       port_accepted;
 
-  assign port_index = port_first ? 6'd0 : next_element;
+  assign port_index    = port_first ? 6'd0 : next_element;
+  assign port_accepted = port_valid && (port_first || bin_open);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_element <= 6'd0;
-    end else if (port_valid) begin
+      bin_open     <= 1'b0;
+    end else if (port_accepted) begin
       next_element <= port_index + 6'd1;
+      bin_open     <= port_index != 6'd63;
     end
   end
 
@@ -82,14 +90,15 @@ module band_input (
   logic [5:0]  shading_addr;
   logic [63:0] shading_mask;
 
-  assign shading_grant = shading_req & ~port_valid;
-  assign shading_ce    = port_valid | shading_req;
+  assign shading_grant = shading_req & ~port_accepted;
+  assign shading_ce    = port_accepted | shading_req;
   assign shading_we    = shading_grant & shading_write;
-  assign shading_addr  = port_valid ? port_index : shading_element;
+  assign shading_addr  = port_accepted ? port_index : shading_element;
   assign shading_mask  = shading_set ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   sram_1p_64x64 u_shading (
-    .clk   (clk),
+    .clk    (clk),
+    .enable (memory_enable),
     .ce    (shading_ce),
     .we    (shading_we),
     .addr  (shading_addr),
@@ -153,7 +162,7 @@ module band_input (
       element_ping_first <= 1'b0;
       element_ping_last  <= 1'b0;
     end else begin
-      read_valid         <= port_valid;
+      read_valid         <= port_accepted;
       coef_valid         <= read_valid;
       product_valid      <= coef_valid;
       sum_valid          <= product_valid;

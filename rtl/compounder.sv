@@ -2,6 +2,7 @@
 module compounder (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  memory_enable,
   input  logic                  scan_en,
 
   // beams from the partitions, in lockstep
@@ -144,7 +145,8 @@ module compounder (
 
   for (genvar band = 0; band < 4; band++) begin : gen_line_buffer
     sram_1p_256x32 u_line_buffer (
-      .clk   (gclk),
+      .clk    (gclk),
+      .enable (memory_enable),
       .ce    (command_enable),
       .we    (command_write),
       .addr  ({1'b0, command_addr}),

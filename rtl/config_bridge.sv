@@ -22,6 +22,7 @@ module config_bridge (
   input  logic [31:0]      reg_rdata,
   input  logic             run,
   input  logic             active_set,
+  input  logic             swap_pending,
 
   // partition configuration buses
   output logic [3:0]       cfg_valid,
@@ -99,13 +100,18 @@ module config_bridge (
   // 0x7FF and shading set s at 0x100*s to 0x100*s + 0xFF.
   logic [3:0]  region;
   logic        kernel_access;
+  logic        shading_access;
   logic        active_shading_access;
   logic        refused;
 
   assign region                = addr[13:10];
   assign kernel_access         = addr[9:8] == 2'b01;
-  assign active_shading_access = (addr[9:7] == 3'b000) && (addr[6] == active_set);
-  assign refused               = run && (kernel_access || active_shading_access);
+  assign shading_access        = addr[9:7] == 3'b000;
+  assign active_shading_access = shading_access && (addr[6] == active_set);
+
+  // A pending swap refuses both sets, so that the set it makes active cannot
+  // change between the request and the ping start.
+  assign refused = run && (kernel_access || active_shading_access) || swap_pending && shading_access;
 
   // COMPLETIONS FROM THE PARTITIONS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -2,6 +2,7 @@
 module element_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        memory_enable,
 
   // write side from the band input
   input  logic        element_valid,
@@ -49,7 +50,8 @@ module element_queue (
   // BUFFER
 
   sram_2p_256x32 u_buffer (
-    .clk   (clk),
+    .clk    (clk),
+    .enable (memory_enable),
     .we    (element_valid),
     .waddr ({write_slot, element_index}),
     .wdata (element_data),

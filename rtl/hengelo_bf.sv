@@ -34,19 +34,27 @@ module hengelo_bf (
 
   // RESETS
   logic core_rst_n;
+  logic memory_enable;
   logic apb_rst_n;
 
-  reset_sync u_core_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .rst_n_sync (core_rst_n)
+  reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_reset (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .memory_enable (memory_enable),
+    .rst_n_sync    (core_rst_n)
   );
 
+  // The pclk domain holds no SRAM, so its enable output stays unused.
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_apb_reset (
-    .clk        (pclk),
-    .rst_n      (presetn),
-    .rst_n_sync (apb_rst_n)
+    .clk           (pclk),
+    .rst_n         (presetn),
+    .memory_enable (),
+    .rst_n_sync    (apb_rst_n)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // APB CROSSING
   logic        req;
@@ -101,29 +109,30 @@ module hengelo_bf (
   logic [3:0][7:0]       cfg_rdata;
 
   config_bridge u_config_bridge (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .req        (req),
-    .hold_addr  (hold_addr),
-    .hold_wdata (hold_wdata),
-    .hold_write (hold_write),
-    .ack        (ack),
-    .core_alive (core_alive),
-    .core_rdata (core_rdata),
-    .core_error (core_error),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_rdata  (reg_rdata),
-    .run        (run),
-    .active_set (active_set),
-    .cfg_valid  (cfg_valid),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_ready  (cfg_ready),
-    .cfg_rvalid (cfg_rvalid),
-    .cfg_rdata  (cfg_rdata)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .req          (req),
+    .hold_addr    (hold_addr),
+    .hold_wdata   (hold_wdata),
+    .hold_write   (hold_write),
+    .ack          (ack),
+    .core_alive   (core_alive),
+    .core_rdata   (core_rdata),
+    .core_error   (core_error),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata),
+    .run          (run),
+    .active_set   (active_set),
+    .swap_pending (swap_pending),
+    .cfg_valid    (cfg_valid),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_ready    (cfg_ready),
+    .cfg_rvalid   (cfg_rvalid),
+    .cfg_rdata    (cfg_rdata)
   );
 
   top_registers u_top_registers (
@@ -291,6 +300,7 @@ module hengelo_bf (
   compounder u_compounder (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .memory_enable   (memory_enable),
     .scan_en         (scan_en),
     .beam_valid      (beam_valid),
     .beam_ping_first (beam_ping_first[0]),

@@ -4,6 +4,7 @@ module kernel_feed #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             memory_enable,
   input  logic             run,
 
   // lane sequencer
@@ -162,7 +163,8 @@ module kernel_feed #(
   assign kernel_we    = kernel_grant && kernel_write;
 
   sram_1p_256x32 u_kernel (
-    .clk   (clk),
+    .clk    (clk),
+    .enable (memory_enable),
     .ce    (kernel_ce),
     .we    (kernel_we),
     .addr  (read_enable ? read_addr : kernel_index),

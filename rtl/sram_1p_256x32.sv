@@ -1,6 +1,7 @@
 // Single-port 256x32 SRAM with the read data registered at the macro pins.
 module sram_1p_256x32 (
   input  logic        clk,
+  input  logic        enable, // held low around a reset
   input  logic        ce,     // access this cycle
   input  logic        we,     // write when set, else read
   input  logic [7:0]  addr,
@@ -12,7 +13,7 @@ module sram_1p_256x32 (
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (ce),
+    .A_MEN       (ce && enable),
     .A_WEN       (we),
     .A_REN       (~we),
     .A_ADDR      (addr),
@@ -34,6 +35,22 @@ module sram_1p_256x32 (
   // goes into this register with no logic in front.
   always_ff @(posedge clk) begin
     rdata <= macro_dout;
+  end
+
+  // INPUT TIMING
+  // Inputs must move only just after a rising clock edge. One that changes
+  // while the clock is low, as an asynchronous clear would make it, can land
+  // in the macro's setup window and disturb a stored word. The enable comes
+  // straight from a flop on the ungated clock and is left out, since a line
+  // buffer's gated clock can be low when it moves.
+  logic clocked;
+
+  always_ff @(posedge clk) begin
+    clocked <= 1'b1;
+  end
+
+  always @(ce or we or addr or wdata) begin
+    assert (clk || !clocked);
   end
 
 endmodule

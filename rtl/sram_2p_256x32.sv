@@ -1,6 +1,7 @@
 // Two-port 256x32 SRAM, port A writing and port B reading, both on one clock.
 module sram_2p_256x32 (
   input  logic        clk,
+  input  logic        enable, // held low around a reset
   input  logic        we,     // write port
   input  logic [7:0]  waddr,
   input  logic [31:0] wdata,
@@ -14,7 +15,7 @@ module sram_2p_256x32 (
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (we),
+    .A_MEN       (we && enable),
     .A_WEN       (we),
     .A_REN       (1'b0),
     .A_ADDR      (waddr),
@@ -31,7 +32,7 @@ module sram_2p_256x32 (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (clk),
-    .B_MEN       (re),
+    .B_MEN       (re && enable),
     .B_WEN       (1'b0),
     .B_REN       (re),
     .B_ADDR      (raddr),
@@ -52,6 +53,22 @@ module sram_2p_256x32 (
   // Straight into the register because of the long clock-to-output.
   always_ff @(posedge clk) begin
     rdata <= macro_dout;
+  end
+
+  // INPUT TIMING
+  // Inputs must move only just after a rising clock edge. One that changes
+  // while the clock is low, as an asynchronous clear would make it, can land
+  // in the macro's setup window and disturb a stored word. The enable comes
+  // straight from a flop on the ungated clock and is left out, since a line
+  // buffer's gated clock can be low when it moves.
+  logic clocked;
+
+  always_ff @(posedge clk) begin
+    clocked <= 1'b1;
+  end
+
+  always @(we or waddr or wdata or re or raddr) begin
+    assert (clk || !clocked);
   end
 
 endmodule
