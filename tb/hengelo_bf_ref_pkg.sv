@@ -193,10 +193,10 @@ package hengelo_bf_ref_pkg;
       sample_index = 0;
     endfunction
 
-    // A core reset clears the registers and the work in flight, and the tables keep their contents.
+    // A core reset clears the registers and the work in flight, and the tables keep their contents. Pixels that
+    // can still leave before the core enters reset stay expected until the bench drops them.
     function void core_reset();
       clear_registers();
-      expected.delete();
     endfunction
 
     function void set_run(bit value);

@@ -10,6 +10,7 @@ module hengelo_bf_tb;
   localparam int LATENCY_LIMIT = 160;
   localparam int REPLAY_SPAN_LIMIT = 256;
   localparam int CORE_RESET_CYCLES = 16;
+  localparam int RESET_ENTRY_EDGES = 3;
   localparam int APB_RESET_CYCLES = 4;
   localparam real CORE_ALIVE_NS = 140.0;
   localparam int RESET_READY_LIMIT = 3;
@@ -18,6 +19,7 @@ module hengelo_bf_tb;
   localparam int APB_TIMEOUT = 3000;
   localparam int LANES_IDLE_CYCLES = 3 * BIN_CYCLES + 200;
   localparam int HOLD_CYCLES = 24;
+  localparam int LAST_BURST_CYCLES = 15 * 64;  // beam burst 15 of a range bin after burst 0
   localparam real DRIVE_DELAY = 1.0;  // inputs change this long after the clock edge
 
   // REGISTER MAP
@@ -222,14 +224,25 @@ module hengelo_bf_tb;
     last_pixel_cycle = cycle;
   endfunction
 
+  // The core enters reset on the second or third clk edge after rst_n falls, so pixels already on their way can
+  // still leave until then. The rest of the expected pixels are dropped after the third edge.
+  int reset_edges = 0;
+
+  always @(negedge rst_n)
+    reset_edges = 0;
+
   always @(posedge clk) begin
     if (armed) begin
+      if (!rst_n)
+        reset_edges++;
       if ($isunknown(pix_valid))
         fail("pix_valid is unknown");
-      else if (pix_valid && !rst_n)
-        fail("pix_valid high while rst_n is low");
+      else if (pix_valid && !rst_n && reset_edges > RESET_ENTRY_EDGES)
+        fail($sformatf("pix_valid high %0d clk edges after rst_n fell", reset_edges));
       else if (pix_valid)
         check_pixel();
+      if (!rst_n && reset_edges == RESET_ENTRY_EDGES)
+        model.expected.delete();
     end
   end
 
@@ -313,7 +326,7 @@ module hengelo_bf_tb;
     if (target == KERNEL)
       return model.run;
     if (target == SHADING)
-      return model.run && (index / ELEMENTS) == model.active_set;
+      return model.swap_pending || (model.run && (index / ELEMENTS) == model.active_set);
     return 1'b0;
   endfunction
 
@@ -559,6 +572,29 @@ module hengelo_bf_tb;
 
   task automatic read_value(logic [15:0] address, output logic [31:0] data);
     access(1'b0, address, 32'd0, data);
+  endtask
+
+  // Transfers whose outcome is judged here as well as by the register model.
+  task automatic expect_refused(bit write_access, logic [15:0] address, logic [31:0] data, string situation);
+    apb_result_t result;
+    acquire_bus(1'b1);
+    transfer(write_access, address, data, 1'b1, result);
+    apb_busy = 1'b0;
+    if (!result.error)
+      fail($sformatf("%s %h %s ended without pslverr", write_access ? "write" : "read", address, situation));
+    else if (!write_access && result.data !== 32'd0)
+      fail($sformatf("refused read of %h %s returned %h", address, situation, result.data));
+  endtask
+
+  task automatic expect_accepted(bit write_access, logic [15:0] address, logic [31:0] data, string situation,
+                                 output logic [31:0] read_data);
+    apb_result_t result;
+    acquire_bus(1'b1);
+    transfer(write_access, address, data, 1'b1, result);
+    apb_busy = 1'b0;
+    read_data = result.data;
+    if (result.error)
+      fail($sformatf("%s %h %s ended with pslverr", write_access ? "write" : "read", address, situation));
   endtask
 
   // RESETS
@@ -1000,14 +1036,37 @@ module hengelo_bf_tb;
   endtask
 
   task automatic test_kernel_reload();
+    longint last_sample;
+    longint first_write;
+    apb_result_t result;
+
     check_stored_case();
 
-    // RUN is cleared while the case's last range bins are still in the lanes, so the reload waits for idle lanes.
-    wait_cycles(64);
+    // RUN is cleared while the case's last range bin is still in the lanes, so the reload waits for idle lanes.
+    // The last words go first, so that a write landing early would reach the last beam group.
+    last_sample = last_drive + 1;
+    wait_cycles(50);
     write(CTRL, 32'h0);
     for (int band = 0; band < BANDS; band++)
       plan_chirp_kernel(band, 1.1 + 0.1 * band, 0.8 * 32768.0);
-    load_kernels(0, TAPS - 1);
+    while (cycle < last_sample + 100)
+      @(posedge clk);
+    first_write = cycle;
+    if (first_write - last_sample >= LAST_BURST_CYCLES)
+      fail($sformatf("first kernel write started %0d cycles after the last sample, too late to meet busy lanes",
+                     first_write - last_sample));
+    acquire_bus(1'b1);
+    transfer(1'b1, kernel_address(0, TAPS - 1), kernel_plan[0][TAPS - 1], 1'b1, result);
+    apb_busy = 1'b0;
+    if (cycle - last_sample < LAST_BURST_CYCLES)
+      fail($sformatf("kernel write ended %0d cycles after the last sample, before the lanes can be idle",
+                     cycle - last_sample));
+    $display("kernel write started %0d and ended %0d cycles after the last sample", first_write - last_sample,
+             cycle - last_sample);
+    for (int word = TAPS - 1; word >= 0; word--)
+      for (int band = 0; band < BANDS; band++)
+        if (band != 0 || word != TAPS - 1)
+          write(kernel_address(band, word), kernel_plan[band][word]);
     drain();
     check_overflow_flags();
 
@@ -1085,7 +1144,24 @@ module hengelo_bf_tb;
     drain();
   endtask
 
+  // Polls STATUS until the pending swap has taken effect.
+  task automatic wait_swap(bit set);
+    logic [31:0] status;
+    longint start = cycle;
+    do begin
+      read_value(STATUS, status);
+      if (cycle - start > 4 * BIN_CYCLES) begin
+        fail("SWAP_PENDING never cleared");
+        return;
+      end
+    end while (status[1]);
+    if (status[0] !== set)
+      fail($sformatf("ACTIVE_SET is %0d after the swap, expected %0d", status[0], set));
+  endtask
+
   task automatic test_swap();
+    logic [31:0] value;
+
     // tables loaded right after reset, first sample right after RUN
     plan_standard_tables();
     load_shading(0, 0, ELEMENTS - 1);
@@ -1104,35 +1180,61 @@ module hengelo_bf_tb;
     write(CTRL, 32'h3);
     read(CTRL);
     read(STATUS);
-    read(shading_address(1, 0, 5));
-    write(shading_address(2, 0, 0), 32'h1234_5678);
-    read(shading_address(3, 1, 0));
+
+    // both sets refuse every access while the swap is pending
+    for (int band = 0; band < BANDS; band++) begin
+      expect_refused(1'b1, shading_address(band, 1, 0), 32'h7FFF_0000, "during a pending swap");
+      expect_refused(1'b1, shading_address(band, 0, 0), 32'h8001_7FFF, "during a pending swap");
+    end
+    expect_refused(1'b0, shading_address(1, 0, 5), 32'd0, "during a pending swap");
+    expect_refused(1'b1, shading_address(2, 0, 0), 32'h1234_5678, "during a pending swap");
+    expect_refused(1'b0, shading_address(3, 1, 0), 32'd0, "during a pending swap");
+
     fork
       stream(4, NOMINAL);
       begin
+        // set 0 kept its words through the refused writes and takes writes again
+        wait_swap(1'b1);
+        for (int band = 0; band < BANDS; band++) begin
+          read_value(shading_address(band, 0, 0), value);
+          if (value !== shading_plan[band][0][0])
+            fail($sformatf("shading set 0 element 0 of partition %0d is %h after a refused write, loaded %h", band,
+                           value, shading_plan[band][0][0]));
+        end
+
         // swap requested in the middle of the second ping after rewriting the now inactive set
-        wait_ping_count(model.ping_count + 1);
-        wait_cycles(HOLD_CYCLES + 40);
-        read(STATUS);
         for (int band = 0; band < BANDS; band++) begin
           plan_random_shading(band, 0, 14);
           for (int element = 0; element < 6; element++)
-            write(shading_address(band, 0, element), shading_plan[band][0][element]);
+            expect_accepted(1'b1, shading_address(band, 0, element), shading_plan[band][0][element],
+                            "to the inactive set after the swap", value);
         end
         write(CTRL, 32'h3);
         read(STATUS);
+        expect_refused(1'b1, shading_address(0, 0, 0), 32'h7FFF_0000, "during a pending swap in a ping");
       end
     join
     drain();
     read(STATUS);
 
-    // swap requested with RUN clear, active set written while RUN is clear
+    // set 1 kept its words through the refused writes
     write(CTRL, 32'h0);
+    for (int band = 0; band < BANDS; band++) begin
+      read_value(shading_address(band, 1, 0), value);
+      if (value !== shading_plan[band][1][0])
+        fail($sformatf("shading set 1 element 0 of partition %0d is %h after a refused write, loaded %h", band,
+                       value, shading_plan[band][1][0]));
+    end
+
+    // active set written while RUN is clear, then a swap requested with RUN clear
+    expect_accepted(1'b1, shading_address(0, 0, 1), random_word(15), "to the active set with RUN clear", value);
+    expect_accepted(1'b1, shading_address(1, 1, 0), random_word(15), "to the inactive set with RUN clear", value);
     write(CTRL, 32'h2);
     read(CTRL);
     read(STATUS);
-    write(shading_address(0, 0, 1), random_word(15));
-    write(shading_address(1, 1, 0), random_word(15));
+    expect_refused(1'b1, shading_address(0, 0, 1), random_word(15), "during a pending swap with RUN clear");
+    expect_refused(1'b1, shading_address(1, 1, 0), random_word(15), "during a pending swap with RUN clear");
+    expect_refused(1'b0, shading_address(2, 1, 3), 32'd0, "during a pending swap with RUN clear");
     write(CTRL, 32'h1);
     read(CTRL);
     stream(2, NOMINAL);
@@ -1558,9 +1660,65 @@ module hengelo_bf_tb;
       fail($sformatf("read of %h failed after the reset", address));
   endtask
 
+  // Asserts rst_n for the minimum time, lead ns before a rising clk edge, once the stream has reached the given
+  // sample of range bin 2, or the first pixel after it, and a few cycles more.
+  task automatic late_reset(int sample, bit on_pixel, int delay, real lead);
+    longint start = cycle;
+    while (!(model.in_ping && model.range_bin == 2 && model.sample_index >= sample && (pix_valid || !on_pixel))) begin
+      @(posedge clk);
+      if (cycle - start > 4 * BIN_CYCLES) begin
+        fail($sformatf("stream never reached sample %0d of range bin 2", sample));
+        return;
+      end
+    end
+    repeat (delay) @(posedge clk);
+    #(clk_period - lead);
+    rst_n = 1'b0;
+    model.core_reset();
+    #(CORE_RESET_CYCLES * clk_period);
+    rst_n = 1'b1;
+  endtask
+
+  // Reads back every partition's kernel and shading set 0, whole or in part, and compares them with what was loaded.
+  task automatic check_tables(bit whole);
+    int words[$];
+    int elements[$];
+    logic [31:0] value;
+    for (int band = 0; band < BANDS; band++) begin
+      if (whole) begin
+        words.delete();
+        elements.delete();
+        for (int word = 0; word < TAPS; word++)
+          words.push_back(word);
+        for (int element = 0; element < ELEMENTS; element++)
+          elements.push_back(element);
+      end else begin
+        words = '{0, 5, 6, TAPS - 1};
+        elements = '{0, ELEMENTS - 1};
+        repeat (4) begin
+          words.push_back($urandom_range(TAPS - 2, 7));
+          elements.push_back($urandom_range(ELEMENTS - 2, 1));
+        end
+      end
+      foreach (words[index]) begin
+        read_value(kernel_address(band, words[index]), value);
+        if (value !== kernel_plan[band][words[index]])
+          fail($sformatf("kernel word %0d of partition %0d is %h after the reset, loaded %h", words[index], band,
+                         value, kernel_plan[band][words[index]]));
+      end
+      foreach (elements[index]) begin
+        read_value(shading_address(band, 0, elements[index]), value);
+        if (value !== shading_plan[band][0][elements[index]])
+          fail($sformatf("shading set 0 element %0d of partition %0d is %h after the reset, loaded %h",
+                         elements[index], band, value, shading_plan[band][0][elements[index]]));
+      end
+    end
+  endtask
+
   task automatic test_resets();
     int write_length;
     int read_length;
+    int late_samples[$];
     apb_result_t result;
 
     configure(3, 1'b0);
@@ -1640,6 +1798,28 @@ module hengelo_bf_tb;
     write(CTRL, 32'h1);
     stream(1, NOMINAL);
     drain();
+
+    // rst_n asserted late in a clk cycle while the lanes read the kernel and row 0 leaves, at five points of a range
+    // bin, two of them in a pixel burst
+    late_samples = '{2, 70, 151, 203, 254};
+    foreach (late_samples[point]) begin
+      write(PING_LENGTH, 3);
+      write(CTRL, 32'h1);
+      fork
+        stream_samples(2 * BIN_SAMPLES + late_samples[point] + 32, NOMINAL);
+        late_reset(late_samples[point], point == 2 || point == 3, point % 4, (point % 2 == 0) ? 0.3 : 1.5);
+      join
+      wait_core_alive();
+      check_tables(point == 0);
+
+      // a short ping on reconfigured registers
+      write_shifts(17 - point % 2, 14 + point % 2);
+      write_random_weights(4 * point);
+      write(PING_LENGTH, 1);
+      write(CTRL, 32'h1);
+      stream(1, NOMINAL);
+      drain();
+    end
     write(CTRL, 32'h0);
 
     // sweeps over a kernel word transfer
