@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all handoff model-test bench-band bench-top mutants-top mutants-band coverage-top picture-top \
+.PHONY: all handoff model-test bench-band bench-top mutants-top mutants-band coverage-top coverage-band picture-top \
         early-band early-top layout-band layout-top floorplan-band floorplan-top \
         signoff signoff-band signoff-top own-checks ci
 
@@ -43,6 +43,9 @@ mutants-band:
 coverage-top:
 	$(SIGNOFF) run signoff/hengelo_bf.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage_top
 
+coverage-band:
+	$(SIGNOFF) run signoff/band_beamformer.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage_band
+
 # CONSTRAINTS BEFORE ROUTING
 early-band: band-place
 	$(SIGNOFF) run signoff/band_beamformer.toml --early $(BAND_RESULTS)/3_place.def --out build/signoff/early_band
@@ -75,13 +78,18 @@ signoff-band: band-handoff
 signoff-top: hengelo-gds
 	$(SIGNOFF) run signoff/hengelo_bf.toml -j $(SIGNOFF_CORES)
 
-own-checks: scan-check-band scan-check-top flat-timing band-correlation
+# Stage margins compare global route with the whole sign-off run of each level.
+own-checks: scan-check-band scan-check-top flat-timing band-correlation hengelo-correlation
+	$(MAKE) band-timing hengelo-timing
+	$(MAKE) band-margins SIGNOFF_TIMING=build/signoff/band_beamformer
+	$(MAKE) hengelo-margins TOP_SIGNOFF_TIMING=build/signoff/hengelo_bf
 
 signoff: signoff-band signoff-top own-checks
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := model-test bench-top bench-band mutants-top mutants-band early-band layout-band floorplan-band equiv-band \
-            early-top layout-top floorplan-top equiv-top
+CI_STEPS := model-test bench-top bench-band mutants-top mutants-band coverage-top coverage-band \
+            early-band layout-band floorplan-band equiv-band scan-check-band \
+            early-top layout-top floorplan-top equiv-top scan-check-top flat-timing
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -48,7 +48,7 @@ reason = "scan flops are swapped in and stitched by location after placement"
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the top's synchronized core reset, taken again by the partition's own reset synchronizer"
+reason = "the top's core reset, synchronized again on both edges by the partition's own reset synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -94,7 +94,7 @@ reason = "scan flops are swapped in and stitched by location after placement"
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset is released through a synchronizer in its own domain"
+reason = "rst_n is synchronized on both edges in the clk domain and clears the pclk side's core-alive synchronizer at once; presetn is released through a synchronizer in the pclk domain"
 
 [[crossing]]
 scheme = "other"
