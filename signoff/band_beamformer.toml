@@ -62,7 +62,8 @@ from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
 # A partition-level bench for the port rules that the top cannot show: beam_first
-# with beam 0 only, and a request in the reset release getting no completion.
+# with beam 0 only, a request in the reset release getting no completion, and
+# samples outside a range bin opened by smp_first being dropped.
 [[extra_bench]]
 top = "band_beamformer_tb"
 files = ["tb/band_beamformer_tb.sv"]

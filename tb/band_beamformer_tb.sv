@@ -123,19 +123,29 @@ module band_beamformer_tb;
   endtask
 
   // BEAM MONITOR
-  int beams_seen = 0;
-  int firsts_seen = 0;
+  // Every range bin sent whole queues its ping marks, and its beam 0 takes them.
+  int         beams_seen = 0;
+  int         firsts_seen = 0;
+  logic [1:0] bin_marks[$];
+  logic [1:0] beam_marks = 2'b00;
 
   always @(posedge clk) begin
     if (rst_n && beam_valid) begin
       if (beam_first !== (beams_seen % 96 == 0)) begin
         fail($sformatf("beam_first is %b with beam %0d of its range bin", beam_first, beams_seen % 96));
       end
-      if (beam_ping_first !== 1'b1 || beam_ping_last !== 1'b1) begin
-        fail("ping marks of a single-bin ping are not both set");
-      end
       if (beam_first) begin
+        if (bin_marks.size() == 0) begin
+          fail("beam 0 of a range bin that was never sent whole");
+          beam_marks = {beam_ping_first, beam_ping_last};
+        end else begin
+          beam_marks = bin_marks.pop_front();
+        end
         firsts_seen <= firsts_seen + 1;
+      end
+      if ({beam_ping_first, beam_ping_last} !== beam_marks) begin
+        fail($sformatf("ping marks %b%b with beam %0d, expected %b", beam_ping_first, beam_ping_last,
+                       beams_seen % 96, beam_marks));
       end
       beams_seen <= beams_seen + 1;
     end
@@ -143,6 +153,38 @@ module band_beamformer_tb;
       fail("beam_first high without beam_valid");
     end
   end
+
+  // SAMPLE STREAM
+  // Elements leave 4 cycles apart, the closest spacing the top ever gives.
+  task automatic send_elements(int count, bit with_first, logic ping_first, logic ping_last, int tag);
+    for (int element = 0; element < count; element++) begin
+      smp_valid      = 1'b1;
+      smp_first      = with_first && element == 0;
+      smp_ping_first = ping_first;
+      smp_ping_last  = ping_last;
+      smp_set        = 1'b0;
+      smp_data       = {16'(1000 + 17 * element + tag), 16'(-300 + 5 * element)};
+      next_edge();
+      smp_valid = 1'b0;
+      smp_first = 1'b0;
+      repeat (3) next_edge();
+    end
+  endtask
+
+  task automatic send_bin(logic ping_first, logic ping_last, int tag);
+    bin_marks.push_back({ping_first, ping_last});
+    send_elements(64, 1'b1, ping_first, ping_last, tag);
+  endtask
+
+  task automatic expect_bins(string stimulus, int beams_before, int firsts_before, int expected);
+    if (beams_seen - beams_before != 96 * expected) begin
+      fail($sformatf("%0d beams after %s, expected %0d", beams_seen - beams_before, stimulus, 96 * expected));
+    end
+    if (firsts_seen - firsts_before != expected) begin
+      fail($sformatf("beam_first seen %0d times after %s, expected %0d", firsts_seen - firsts_before, stimulus,
+                     expected));
+    end
+  endtask
 
   // TESTS
   task automatic request_after_reset();
@@ -191,28 +233,53 @@ module band_beamformer_tb;
     repeat (40) next_edge();
 
     for (int bin = 0; bin < bin_count; bin++) begin
-      for (int element = 0; element < 64; element++) begin
-        smp_valid      = 1'b1;
-        smp_first      = element == 0;
-        smp_ping_first = 1'b1;
-        smp_ping_last  = 1'b1;
-        smp_set        = 1'b0;
-        smp_data       = {16'(1000 + 17 * element + bin), 16'(-300 + 5 * element)};
-        next_edge();
-        smp_valid = 1'b0;
-        smp_first = 1'b0;
-        repeat (3) next_edge();
-      end
+      send_bin(1'b1, 1'b1, bin);
     end
     repeat (3600) next_edge();
     run = 1'b0;
 
-    if (beams_seen != 96 * bin_count) begin
-      fail($sformatf("%0d beams for %0d range bin_count", beams_seen, bin_count));
-    end
-    if (firsts_seen != bin_count) begin
-      fail($sformatf("beam_first seen %0d times for %0d range bin_count", firsts_seen, bin_count));
-    end
+    expect_bins($sformatf("%0d single-bin pings", bin_count), 0, 0, bin_count);
+  endtask
+
+  // Samples that follow no smp_first must be dropped, after a reset and after
+  // element 63 alike. Each wait covers three range-bin periods, so that a bin
+  // wrongly made of such samples has left the lanes behind any bin before it.
+  localparam int BIN_CYCLES = 1024;   // range-bin period at LANES = 6
+
+  task automatic samples_without_first();
+    int beams_before;
+    int firsts_before;
+
+    // Reset with run low, so that its rise loads the start register again
+    rst_n = 1'b0;
+    repeat (16) next_edge();
+    rst_n = 1'b1;
+    repeat (8) next_edge();
+    run = 1'b1;
+    repeat (40) next_edge();
+
+    // Two bins' worth with no smp_first
+    beams_before  = beams_seen;
+    firsts_before = firsts_seen;
+    send_elements(128, 1'b0, 1'b1, 1'b1, 7);
+    repeat (3 * BIN_CYCLES + 256) next_edge();
+    expect_bins("128 samples with no smp_first since reset", beams_before, firsts_before, 0);
+
+    // Whole bin, then 64 samples past its element 63
+    beams_before  = beams_seen;
+    firsts_before = firsts_seen;
+    send_bin(1'b1, 1'b0, 11);
+    send_elements(64, 1'b0, 1'b0, 1'b1, 13);
+    repeat (3 * BIN_CYCLES + 256) next_edge();
+    expect_bins("a range bin and 64 samples past its element 63", beams_before, firsts_before, 1);
+
+    // Proper bin after the dropped samples
+    beams_before  = beams_seen;
+    firsts_before = firsts_seen;
+    send_bin(1'b0, 1'b1, 17);
+    repeat (2 * BIN_CYCLES) next_edge();
+    expect_bins("the range bin that follows the dropped samples", beams_before, firsts_before, 1);
+    run = 1'b0;
   endtask
 
   // MAIN
@@ -232,6 +299,7 @@ module band_beamformer_tb;
 
     request_after_reset();
     one_bin_pings(3);
+    samples_without_first();
 
     $display("test %s: %0d beams, %0d failures in %0d cycles", test_name, beams_seen, failures, cycle);
     if (failures == 0) begin
