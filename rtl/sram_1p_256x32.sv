@@ -43,7 +43,9 @@ module sram_1p_256x32 (
   // in the macro's setup window and disturb a stored word. The enable comes
   // straight from a flop on the ungated clock and is left out, since a line
   // buffer's gated clock can be low when it moves.
-  logic clocked;
+  // The check starts at the first clock edge. Its flag has an initial value,
+  // so that a random start state cannot arm it before time moves.
+  logic clocked = 1'b0;
 
   always_ff @(posedge clk) begin
     clocked <= 1'b1;
