@@ -21,3 +21,12 @@ foreach name $long_passages {
 if {$softened != [llength $long_passages]} {
     error "post_detail_place.tcl: $softened of [llength $long_passages] passage blockages found"
 }
+
+# SETUP REPAIR
+# The compounder's slot enables each drive hundreds of registers, and placement
+# buffers them for load alone, which left placed timing 2 ns short. They are
+# repaired for setup here, ahead of the tree.
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
