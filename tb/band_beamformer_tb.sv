@@ -221,6 +221,31 @@ module band_beamformer_tb;
     end
   endtask
 
+  // A read whose completion is due at the edge on which the partition enters
+  // reset must either complete with its data or not at all. The offsets walk
+  // the reset entry across the completion edge.
+  task automatic read_across_reset_entry();
+    for (int offset = 0; offset < 4; offset++) begin
+      config_write(12'h800, 8'd9);
+      cfg_valid   = 1'b1;
+      cfg_write   = 1'b0;
+      cfg_addr    = 12'h800;
+      for (int step = 0; step < 40; step++) begin
+        if (step == offset) begin
+          rst_n = 1'b0;
+        end
+        next_edge();
+        cfg_valid = 1'b0;
+        if (cfg_rvalid && cfg_rdata !== 8'd9) begin
+          fail($sformatf("read caught by a reset completed with %02x, expected 09, offset %0d", cfg_rdata, offset));
+        end
+      end
+
+      rst_n = 1'b1;
+      repeat (8) next_edge();
+    end
+  endtask
+
   task automatic one_bin_pings(int bin_count);
     // Unit shading on set 0 and a single-tap kernel give a plain beam pattern.
     for (int element = 0; element < 64; element++) begin
@@ -298,6 +323,7 @@ module band_beamformer_tb;
     join_none
 
     request_after_reset();
+    read_across_reset_entry();
     one_bin_pings(3);
     samples_without_first();
 
