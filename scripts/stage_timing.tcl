@@ -29,6 +29,9 @@ if {[info exists ::env(STAGE_MODE)]} {
 }
 read_sdc $::env(STAGE_SDC)
 source $platform/setRC.tcl
+if {[info exists ::env(ESTIMATE_HOOK)]} {
+    source $::env(ESTIMATE_HOOK)
+}
 switch $::env(STAGE_PARASITICS) {
     placement { estimate_parasitics -placement }
     global_route { estimate_parasitics -global_routing }
