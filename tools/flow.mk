@@ -150,7 +150,7 @@ band-timing:
 	  set -- $$(echo $$stage | tr : ' '); name=$$1; odb=$$2; tree=$$3; parasitics=$$4; \
 	  mkdir -p $(BAND_DIR)/timing/$$name; \
 	  for corner in slow fast; do \
-	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" ESTIMATE_HOOK=tools/hooks/estimate.tcl \
 	    STAGE_ODB=$(BAND_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(BAND).sdc \
 	    STAGE_PARASITICS=$$parasitics STAGE_OUT=$(BAND_DIR)/timing/$$name \
 	    taskset -c $(BAND_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl > $(BAND_DIR)/timing/$$name/timing_$$corner.log 2>&1 || exit 1; \

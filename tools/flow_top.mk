@@ -83,7 +83,7 @@ hengelo-timing:
 	  mkdir -p $(TOP_DIR)/timing/$$name; \
 	  for corner in slow fast; do \
 	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" \
-	    BLOCK_VIEWS=$(PARTITION_DIR)/$(BAND) STAGE_MODE=func LAYER_RC=top \
+	    BLOCK_VIEWS=$(PARTITION_DIR)/$(BAND) STAGE_MODE=func LAYER_RC=top ESTIMATE_HOOK=tools/hooks/estimate.tcl \
 	    STAGE_ODB=$(TOP_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(TOP).sdc \
 	    STAGE_PARASITICS=$$parasitics STAGE_OUT=$(TOP_DIR)/timing/$$name \
 	    taskset -c $(TOP_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl > $(TOP_DIR)/timing/$$name/timing_$$corner.log 2>&1 || exit 1; \
