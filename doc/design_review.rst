@@ -70,14 +70,18 @@ written, and each row names the test or run that covers the fix. Bench runs are 
      - Byte-wide configuration bus, partition sample and beam pins on the southern parts of their edges, side margins
        sized from track counts at no more than half the tracks, partitions at about 1.85:1, and top utilization counted
        over the top's placement area.
-     - Top-level global route with no overflow, and the track count per passage in the floorplan document.
+     - Top-level global route with no overflow, and the track count per passage in the floorplan document. Still
+       open: the top's global route ends with 4 tracks of overflow on 4 edges just below the lower partitions' south
+       pins, which the detailed router resolves with no violation.
    * - R8
      - The line buffers bring their supplies out as upright Metal4 stripes and TopMetal1 straps are upright too, so
        some line buffers would have unconnected supplies.
      - High
      - Horizontal TopMetal2 straps in a macro grid over each line buffer, at least two VDD and two VSS across its height,
        drop stacked vias to the stripes.
-     - Sign-off checks ``grid`` and ``macros`` at the top, and the top's IR-drop figure.
+     - Sign-off checks ``grid`` and ``macros`` at the top, and the top's IR-drop figure. A query of the routed top
+       (``runs/r09_review_cases.rst``) counts six VDD and six VSS straps over each line buffer, two VDD straps over
+       its VDD! band, each with 36 stacked vias.
    * - R9
      - A count of registers and multipliers gave about 30,000 to 40,000 cells per partition at LANES = 6 against the
        28,000 the outlines were sized on.

@@ -39,8 +39,9 @@ cells and macros, routed  899,025 um2                   62.7% of the core
 ========================= ============================= ===================
 
 The die margin holds only the pins, since the partition has no power ring.
-The outline grows with LANES, and it is derived again from the synthesis at
-RTL freeze.
+The outline grows with LANES. At RTL freeze (commit 280c77f) synthesis gave
+42,988 cells, 1.2% more than the 42,486 of the first synthesis that the outline
+was derived from, so the outline was kept.
 
 Macros
 ~~~~~~

@@ -401,3 +401,10 @@ PING_LENGTH and setting RUN, then streaming the samples at any rate that keeps t
 ping p+1 differs from that of ping p, it requests a swap after the first sample of ping p is accepted and before the
 first sample of ping p+1. It compares every pixel in order and, after the last one, reads OVERFLOW in each partition.
 The files are regenerated with ``python3 model/make_cases.py``, which is deterministic.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 280c77f, after design review R10 to R12 and the sign-off runs that followed them
+(``runs/r09_review_cases.rst``). From then on an RTL change needs a reason from a report, a review finding or a failing
+test, written in its commit message and in a record under ``runs/``. Coverage of the RTL runs in CI from the freeze.

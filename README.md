@@ -10,50 +10,54 @@ holding four copies of one hardened partition, `band_beamformer`, and 16 SRAMs.
 
 ## Targets and results
 
-Figures come from the commit and run named in the last column; `runs/` has the records.
+Figures come from the commit and run named in the last column; `runs/` has the records. Sign-off runs r10
+(partition, commit 3f448f3) and r11 (top, commit 6058b35) are on the layouts built from the frozen RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.365 ns, top +0.555 ns | sign-off slack, runs r07 and r08 |
-| Hold, slow and fast corners | >= 0 ns | partition +0.067 ns, top +0.090 ns | sign-off slack, runs r07 and r08 |
-| Flat timing across the hierarchy | >= 0 ns | setup +0.361 ns, hold +0.166 ns, across the partition edge +1.926 / +0.582 ns (slow corner) | `make flat-timing` on the layouts of runs r07 and r08 |
-| Throughput, range-bin cycles x lanes | <= 6,144 | 1,024 x 6 = 6,144 | sign-off goals, run r08 |
-| Latency, last sample to first pixel | <= 160 cycles | 106 cycles | sign-off goals, run r08 |
-| Partition cells, planned size | 56,000 (x1.5) | 42,648 synthesized | sign-off size, run r07 |
-| Top cells, planned size | 44,000 (x1.5) | 35,254 synthesized | sign-off size, run r08 |
-| Utilization | 62% | partition 62.7%, top strip 63.1% | runs r02 and r03 |
+| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.423 ns, top +0.538 ns | sign-off slack, runs r10 and r11 |
+| Hold, slow and fast corners | >= 0 ns | partition +0.077 ns, top +0.077 ns | sign-off slack, runs r10 and r11 |
+| Scan shift, 40 ns | closes | setup +14.6 ns partition, +28.5 ns top; hold as above | sign-off slack in mode shift, runs r10 and r11 |
+| Flat timing across the hierarchy | >= 0 ns | setup +0.431 ns, hold +0.070 ns; across the partition edge +1.904 / +0.231 ns | `make flat-timing` on the layouts of r10 and r11 |
+| Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing`, design review R11 |
+| Throughput, range-bin cycles x lanes | <= 6,144 | 1,024 x 6 = 6,144 | sign-off goals, run r11 |
+| Latency, last sample to first pixel | <= 160 cycles | 106 cycles | sign-off goals, run r11 |
+| Partition cells, planned size | 56,000 (x1.5) | 42,985 synthesized | sign-off size, run r10 |
+| Top cells, planned size | 44,000 (x1.5) | 35,134 synthesized | sign-off size, run r11 |
+| Utilization | 62% | partition 62.6%, top strip 63.1% | `make band-check`, `make hengelo-check` on r10 and r11 |
 | Channels between partitions | <= 40 um | 39.84 um middle, 37.80 um between rows | doc/floorplan_top.rst |
-| Outline | block about 3:2, partition about 2:1 | block 3,446.88 x 2,302.02 um (1.50:1), partition 1,638.72 x 888.30 um (1.84:1) | doc/floorplan.rst, doc/floorplan_top.rst |
-| Static IR drop | 2% partition, 1% top | both pass sign-off `ir` | runs r07 and r08 |
-| RC correlation before routing | within 5% per signal layer | within 3.4% on Metal2 to Metal5 (partition) | `make band-correlation`, run r02 |
-| Stage margins, global route to sign-off | within 0.3 ns | within 0.153 ns (partition) | `make band-margins`, run r02 |
-| Router DRC violations | 0 | 0 at both levels | runs r02 and r05 |
-| Power on the workload | | 63.3 mW per partition, 275.1 mW for the block | sign-off power, runs r07 and r08 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | runs r07 and r08 |
+| Outline | block about 3:2, partition about 2:1 | block 3,446.88 x 2,302.02 um (7.935 mm2, 1.50:1), partition 1,638.72 x 888.30 um (1.456 mm2, 1.84:1) | sign-off figures, runs r10 and r11 |
+| Static IR drop | 2% partition, 1% top | 0.12% (1.4 mV) partition, 0.08% (1.0 mV) top | sign-off `ir`, runs r10 and r11 |
+| RC correlation before routing | within 5% per signal layer | within 4.6% (partition), 2.6% (top) on Metal2 to Metal5 | `make band-correlation`, `make hengelo-correlation` |
+| Stage margins, global route to sign-off | within 0.3 ns | within 0.102 ns (partition), 0.207 ns (top), estimates from the extraction rules | `make band-margins`, `make hengelo-margins` against r10 and r11 |
+| Router and kit DRC | 0 | 0 at both levels | runs r10 and r11 |
+| Coverage, lines and branches | 90% | 99.6% and 98.1% (top bench) | sign-off coverage, run r11 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 18, partition 26 and 19 | sign-off mutants, runs r10 and r11 |
+| Power on the workload | | 62.3 mW per partition, 270.8 mW for the block | sign-off power, runs r10 and r11 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | runs r10 and r11 |
 
 ## Status
 
-Both levels are signed off: `band_beamformer` by run r07 (commit 0c58cf8) and `hengelo_bf` by run r08 (commit
-68274bc), each SIGNOFF PASS, with figures recorded in `runs/signoff.csv`. The project's own checks
-passed on the same layouts: scan shift through all 24 chains, flat timing, equivalence of each level's final
-netlist to its RTL, RC correlation of the partition and the four-state simulation after reset. What stays open or departs from the plan:
+Both levels are signed off on the frozen RTL: `band_beamformer` by run r10 and `hengelo_bf` by run r11, each SIGNOFF
+PASS, with figures recorded in `runs/signoff.csv`. The RTL is frozen at commit 280c77f (see the specification);
+design review R10 to R12 and the runs that led to the freeze are in `runs/r09_review_cases.rst`. The project's own
+checks passed on the same layouts: scan shift through all 24 chains, flat timing in both modes at both corners with
+the clock-tree and reset checks, equivalence of each level's final netlist to its RTL, RC correlation and stage
+margins at both levels, and the floorplan checks. What stays open or departs from the plan:
 
-- The top's global route leaves 4 tracks of overflow on 4 edges, which the router resolves (0 violations).
+- The top's global route ends with 4 tracks of overflow on 4 edges just below the lower partitions' south pins,
+  which the detailed router resolves (0 violations). Design review R7 asks for none.
 - The middle channel plans 114 of its 166 vertical tracks beside the lower row's pins (70%, against the plan's
   half). About 100 nets cross the lower partitions on TopMetal1 between their supply straps.
-- Each line buffer has one VDD strap on TopMetal2 across it, where design review R8 asked for two. Sign-off's
-  grid and IR checks pass.
 - The kit's extra DRC rules and density are not checked at the top. The extra rules ran in the partition's run.
 - LANES stays 6, against the plan's rule to pick the value nearest 28,000 cells per partition (LANES = 3); see
-  Sizing in the specification and design review R9. The block is about 226,000 cells as placed, against the
-  requirements' estimate of 134,000.
-- Found by reasoning and not covered: after a partition reset, band_input takes a sample with no `smp_first`
-  as element 0, where the interface specification says it is dropped. The top never sends such a sample.
-- Stage margins and RC correlation were measured on the partition only.
+  Sizing in the specification and design review R9. The block is about 202,000 cells as signed off (r11), against
+  the requirements' estimate of 134,000.
+- The flow's own repair at global route estimates from the layer values alone, which read up to 0.56 ns pessimistic
+  at the top against sign-off. The stage timing that judges the margins takes the extraction rules.
+- Mutants that survive and that no test at the ports can show are listed with their reasons in runs r10 and r11.
 - The layout flow reruns its stages by file dates, not by content.
-- `make ci` passed all 13 steps in 17 minutes on the built layouts of runs r07 and r08 (flows up to date, so not
-  rerun). It has not been run from a clean checkout.
-
+- CI_STATUS
 ## Layout of the repository
 
 | Folder | Contents |
@@ -93,7 +97,8 @@ The CI command is:
 
     $ make ci
 
-It runs the model's self-test, the testbench through sign-off's bench check at both levels, both flows at full
-size through detailed routing with the layout checks (constraints, macros, supplies, routing and slack), the
-floorplan checks, equivalence of each level's final netlist against its RTL, and `signoff run --early` on each
-level. It prints one line per step and ends with `N passed, N failed`.
+It runs the model's self-test, the testbench through sign-off's bench check at both levels, mutants and coverage at
+both levels, both flows at full size through detailed routing with the layout checks (constraints, macros,
+supplies, routing and slack), the floorplan checks, equivalence of each level's final netlist against its RTL, the
+scan shift simulations, flat timing across the hierarchy and `signoff run --early` on each level. It prints one line
+per step and ends with `N passed, N failed`.
