@@ -43,21 +43,27 @@ PASS, with figures recorded in `runs/signoff.csv`. The RTL is frozen at commit 2
 design review R10 to R12 and the runs that led to the freeze are in `runs/r09_review_cases.rst`. The project's own
 checks passed on the same layouts: scan shift through all 24 chains, flat timing in both modes at both corners with
 the clock-tree and reset checks, equivalence of each level's final netlist to its RTL, RC correlation and stage
-margins at both levels, and the floorplan checks. What stays open or departs from the plan:
+margins at both levels, and the floorplan checks. What stays open or departs from the plan (the first four stand in
+`signoff/pending` as the project's own rows, which sign-off does not judge):
 
 - The top's global route ends with 4 tracks of overflow on 4 edges just below the lower partitions' south pins,
   which the detailed router resolves (0 violations). Design review R7 asks for none.
-- The middle channel plans 114 of its 166 vertical tracks beside the lower row's pins (70%, against the plan's
-  half). About 100 nets cross the lower partitions on TopMetal1 between their supply straps.
 - The kit's extra DRC rules and density are not checked at the top. The extra rules ran in the partition's run.
 - LANES stays 6, against the plan's rule to pick the value nearest 28,000 cells per partition (LANES = 3); see
-  Sizing in the specification and design review R9. The block is about 202,000 cells as signed off (r11), against
-  the requirements' estimate of 134,000.
+  Sizing in the specification and design review R9.
+- The partition has 42,985 synthesized cells against the requirements' estimate of 28,000, and the top 35,134
+  against 22,000. The locked limits plan 56,000 and 44,000, twice the estimates, so sign-off's size check passes.
+  The block is about 202,000 cells as signed off (r11), against the estimate of 134,000.
+- The middle channel plans 114 of its 166 vertical tracks beside the lower row's pins (70%, against the plan's
+  half). About 100 nets cross the lower partitions on TopMetal1 between their supply straps.
 - The flow's own repair at global route estimates from the layer values alone, which read up to 0.56 ns pessimistic
   at the top against sign-off. The stage timing that judges the margins takes the extraction rules.
 - Mutants that survive and that no test at the ports can show are listed with their reasons in runs r10 and r11.
 - The layout flow reruns its stages by file dates, not by content.
-- CI_STATUS
+
+`make ci` from a clean checkout of commit 7bec46d (through `.ci/run`, with an empty HOME) passed all 18 steps in 26
+minutes, and its layouts of both levels are identical to the signed-off ones (final DEF compared).
+
 ## Layout of the repository
 
 | Folder | Contents |
