@@ -1,6 +1,6 @@
 // Beamformer partition for one subband: shading, chirp-z lane array and detection.
 module band_beamformer #(
-  parameter int LANES = 6
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Beam scaling and magnitude-squared detection over the lanes' hold registers.
 module beam_detector #(
-  parameter int LANES = 6
+  parameter int LANES = 3
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -40,6 +40,23 @@ module compounder (
     beam_in_data       <= beam_data;
   end
 
+  // The column and write-back selects are registered once per band, so that
+  // each drives one band's registers and not all four.
+  (* keep *) logic [3:0] band_column;
+  (* keep *) logic [3:0] band_ping_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_column <= 4'd0;
+    end else begin
+      band_column <= {4{&beam_valid & ~beam_ping_first}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    band_ping_first <= {4{beam_ping_first}};
+  end
+
   // CLOCK GATE
   // The gate stays open while a beam is registered, a prefetch or replay read
   // is due, a line-buffer access is in flight or any stage holds a column, so
@@ -70,11 +87,14 @@ module compounder (
   assign fetch_now  = !beam_in_valid && fetch_count != PREFETCH_DEPTH;
   assign replay_now = !beam_in_valid && fetch_count == PREFETCH_DEPTH && replay_active;
 
-  logic [7:0][3:0][31:0] slot;
-  logic [2:0]            slot_read;
-  logic [3:0][31:0]      head;
+  logic [7:0][3:0][31:0]      slot;
+  logic [2:0]                 slot_read;
+  (* keep *) logic [3:0][2:0] band_slot_read;   // copies of slot_read, one per band
+  logic [3:0][31:0]           head;
 
-  assign head = slot[slot_read];
+  for (genvar band = 0; band < 4; band++) begin : gen_head
+    assign head[band] = slot[band_slot_read[band]][band];
+  end
 
   logic             command_enable;
   logic             command_write;
@@ -135,7 +155,7 @@ module compounder (
       command_addr <= replay_index;
     end
     for (int band = 0; band < 4; band++) begin
-      command_data[band][31:16] <= beam_in_ping_first ? beam_in_data[band] : head[band][15:0];
+      command_data[band][31:16] <= band_ping_first[band] ? beam_in_data[band] : head[band][15:0];
       command_data[band][15:0]  <= beam_in_data[band];
     end
   end
@@ -161,6 +181,13 @@ module compounder (
   logic       read_fetch;
   logic       read_replay;
   logic [2:0] slot_write;
+  logic [2:0] slot_write_next;
+
+  assign slot_write_next = slot_write + 3'(read_fetch);
+
+  // Each slot and band has its own registered load enable, decoded a cycle
+  // ahead from the slot that the returning word will take.
+  (* keep *) logic [3:0][7:0] slot_load;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,24 +197,34 @@ module compounder (
       read_replay       <= 1'b0;
       slot_write        <= 3'd0;
       slot_read         <= 3'd0;
+      band_slot_read    <= '0;
+      slot_load         <= '0;
     end else begin
       read_fetch_macro  <= command_fetch;
       read_replay_macro <= command_replay;
       read_fetch        <= read_fetch_macro;
       read_replay       <= read_replay_macro;
-      if (read_fetch) begin
-        slot_write <= slot_write + 3'd1;
-      end
+      slot_write        <= slot_write_next;
       if (beam_in_valid) begin
-        slot_read <= slot_read + 3'd1;
+        slot_read      <= slot_read + 3'd1;
+        band_slot_read <= {4{slot_read + 3'd1}};
+      end
+      for (int band = 0; band < 4; band++) begin
+        for (int index = 0; index < 8; index++) begin
+          slot_load[band][index] <= read_fetch_macro && slot_write_next == 3'(index);
+        end
       end
     end
   end
 
   // PREFETCH SLOTS
   always_ff @(posedge gclk) begin
-    if (read_fetch) begin
-      slot[slot_write] <= line_rdata;
+    for (int band = 0; band < 4; band++) begin
+      for (int index = 0; index < 8; index++) begin
+        if (slot_load[band][index]) begin
+          slot[index][band] <= line_rdata[band];
+        end
+      end
     end
   end
 
@@ -226,7 +263,7 @@ module compounder (
 
   always_ff @(posedge gclk) begin
     for (int band = 0; band < 4; band++) begin
-      if (beam_column) begin
+      if (band_column[band]) begin
         column_older[band]  <= head[band][31:16];
         column_middle[band] <= head[band][15:0];
         column_newer[band]  <= beam_in_data[band];

@@ -1,6 +1,6 @@
 // Kernel table reads, pre-sums and chain control for the lane array.
 module kernel_feed #(
-  parameter int LANES = 6
+  parameter int LANES = 3
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -1,6 +1,6 @@
 // Range bin scheduler for the lane array, with the element reads and the sample broadcast.
 module lane_sequencer #(
-  parameter int LANES = 6
+  parameter int LANES = 3
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
