@@ -6,7 +6,7 @@ from pathlib import Path
 
 # TARGETS
 UTILIZATION_PCT = 62.0
-ASPECT_RANGE = (1.7, 2.0)
+ASPECT_RANGE = (1.8, 2.2)
 CHAINS = 4
 TOP_SIGNAL_LAYER = "Metal5"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -14,7 +14,7 @@ SRAMS = {
     # master: (role, DEF orientation that faces the pins to the logic)
     "RM_IHPSG13_2P_256x32_c2_bm_bist": ("element buffer", "N"),
     "RM_IHPSG13_1P_64x64_c2_bm_bist": ("shading table", "FS"),
-    "RM_IHPSG13_1P_256x32_c2_bm_bist": ("kernel table", "FS"),
+    "RM_IHPSG13_1P_256x32_c2_bm_bist": ("kernel table", "N"),
 }
 KEEPOUT_SIDE = {"element buffer": "east", "shading table": "east", "kernel table": "west"}
 PIN_SIDES = [
@@ -31,6 +31,7 @@ def parse_args():
     parser = argparse.ArgumentParser(description="Holds the partition's layout to its floorplan and scan targets.")
     parser.add_argument("--def", dest="definition", required=True, type=Path, help="placed or routed DEF")
     parser.add_argument("--config", required=True, type=Path, help="the flow settings (config.mk)")
+    parser.add_argument("--outline", required=True, type=Path, help="the derived outline (floorplan.mk)")
     parser.add_argument("--platform", required=True, type=Path, help="run-time platform folder")
     parser.add_argument("--tolerance", type=float, default=2.0, help="utilization tolerance in points")
     return parser.parse_args()
@@ -129,10 +130,11 @@ def main():
         if not condition:
             failures.append(text)
 
-    for path in (args.definition, args.config):
+    for path in (args.definition, args.config, args.outline):
         if not path.exists():
             sys.exit(f"error: {path} does not exist")
     config = settings(args.config)
+    config.update(settings(args.outline))
     layout = Layout(args.definition)
     lefs = [args.platform / "lef" / "sg13g2_stdcell.lef"] + [args.platform / "lef" / f"{name}.lef" for name in SRAMS]
     sizes = lef_sizes(lefs)
@@ -179,8 +181,8 @@ def main():
               "element buffer on the north edge at the west end")
         check(box["shading table"][1] <= core[1] + 1 and box["shading table"][0] <= core[0] + 1,
               "shading table on the south edge at the west end")
-        check(box["kernel table"][1] <= core[1] + 1 and box["kernel table"][2] >= core[2] - 1,
-              "kernel table on the south edge at the east end")
+        check(box["kernel table"][3] >= core[3] - 3.78 and box["kernel table"][2] >= core[2] - 1,
+              "kernel table on the north edge at the east end")
 
         # KEEP-OUTS
         for role, side in KEEPOUT_SIDE.items():
@@ -203,7 +205,7 @@ def main():
 
     # PINS
     die_x0, die_y0, die_x1, die_y1 = layout.die
-    south_limit = macros and box["kernel table"][0]
+    south_limit = macros and box["shading table"][2]
     misplaced = []
     for name, (x, y, _) in sorted(layout.pins.items()):
         side = next((side for pattern, side in PIN_SIDES if re.fullmatch(pattern, name)), None)
@@ -212,14 +214,14 @@ def main():
         elif side == "east":
             placed = abs(x - die_x1) < 1 and y < (die_y0 + die_y1) / 2
         elif side == "south":
-            placed = abs(y - die_y0) < 1 and x < south_limit
+            placed = abs(y - die_y0) < 1 and x > south_limit
         else:
             placed = False
         if not placed:
             misplaced.append(name)
     check(len(layout.pins) > 0 and not misplaced,
           f"{len(layout.pins)} pins: samples on the southern west edge, beams on the southern east edge, "
-          f"configuration, clock, reset and scan on the south edge west of the kernel table "
+          f"configuration, clock, reset and scan on the south edge east of the shading table "
           f"({' '.join(misplaced[:6]) or 'none misplaced'})")
 
     # SCAN CHAINS

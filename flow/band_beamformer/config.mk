@@ -20,9 +20,8 @@ export ADDITIONAL_TYP_LIBS = $(SRAMS:%=$(PLATFORM_DIR)/lib/%_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# Core of 3394 sites by 233 rows
-export DIE_AREA = 0 0 1638.72 888.30
-export CORE_AREA = 4.80 3.78 1633.92 884.52
+# The outline is derived from the synthesized netlist by floorplan.py.
+-include $(BUILD)/band_beamformer/floorplan/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(BUILD)/band_beamformer/floorplan/macros.tcl
 export IO_CONSTRAINTS = $(BUILD)/band_beamformer/floorplan/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

@@ -1,4 +1,6 @@
 import argparse
+import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -14,7 +16,16 @@ MACRO_ROLES = {
 }
 
 # The macros' pins lie on their bottom edge in R0, so R0 faces them south and MX north.
-ORIENTATION = {"shading": "MX", "element": "R0", "kernel": "MX"}
+# The kernel table sits in the north-east corner, so that the south edge west of the
+# core's east end is free for the configuration pins.
+ORIENTATION = {"shading": "MX", "element": "R0", "kernel": "R0"}
+
+# OUTLINE
+UTILIZATION = 0.62          # cells and macros over the core
+ASPECT = 2.0                # core width over height
+GROWTH = 1.08               # clock tree, port buffers, diodes and repair over the logic with scan flops
+SCAN_FLOPS = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
+              "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2"}
 
 # Placement keep-out on the macro sides that face the core and carry no pins
 KEEPOUT = 10.0
@@ -42,8 +53,7 @@ def parse_args():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--die", required=True, help="x0 y0 x1 y1 in um")
-    parser.add_argument("--core", required=True, help="x0 y0 x1 y1 in um")
+    parser.add_argument("--outline", required=True, type=Path, help="folder for floorplan.mk and outline.json")
     parser.add_argument("--macros", required=True, type=Path, help="Tcl file for the macro step")
     parser.add_argument("--pins", required=True, type=Path, help="Tcl file of pin placements")
     return parser.parse_args(sys.argv[1:])
@@ -60,8 +70,6 @@ def spread(names, start, pitch):
 
 def main():
     args = parse_args()
-    die = [float(value) for value in args.die.split()]
-    core = [float(value) for value in args.core.split()]
 
     tech = Tech()
     for lef in args.lef:
@@ -84,6 +92,50 @@ def main():
     if missing:
         sys.exit(f"error: the netlist has no {' '.join(sorted(missing))} SRAM")
 
+    # OUTLINE
+    # The core holds the synthesized cells with scan flops, what layout adds, and the
+    # macros at the planned utilization, in rows and sites of the kit's core site.
+    def area(master):
+        return master.getWidth() * master.getHeight() / 1e6
+    masters = {master.getName(): master for lib in tech.getDB().getLibs() for master in lib.getMasters()}
+    cell_area = 0.0
+    scan_area = 0.0
+    macro_area = 0.0
+    registers = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            macro_area += area(master)
+            continue
+        cell_area += area(master)
+        if master.getName() in SCAN_FLOPS:
+            registers += 1
+            scan_area += area(masters[SCAN_FLOPS[master.getName()]]) - area(master)
+    expected_area = (cell_area + scan_area) * GROWTH + macro_area
+    core_area = expected_area / UTILIZATION
+    rows = round(math.sqrt(core_area / ASPECT) / ROW_HEIGHT)
+    sites = math.ceil(core_area / (rows * ROW_HEIGHT) / SITE_WIDTH)
+    edge_x, edge_y = 10 * SITE_WIDTH, ROW_HEIGHT
+    core = [edge_x, edge_y, round(edge_x + sites * SITE_WIDTH, 3), round(edge_y + rows * ROW_HEIGHT, 3)]
+    die = [0.0, 0.0, round(core[2] + edge_x, 3), round(core[3] + edge_y, 3)]
+    outline = {
+        "cells": len(block.getInsts()), "registers": registers, "cell_area": round(cell_area),
+        "scan_area": round(scan_area), "macro_area": round(macro_area), "expected_area": round(expected_area),
+        "sites": sites, "rows": rows, "core": core, "die": die,
+        "core_um2": round((core[2] - core[0]) * (core[3] - core[1])),
+        "aspect": round((core[2] - core[0]) / (core[3] - core[1]), 3),
+        "planned_utilization": round(expected_area / ((core[2] - core[0]) * (core[3] - core[1])), 3),
+    }
+    args.outline.mkdir(parents=True, exist_ok=True)
+    (args.outline / "outline.json").write_text(json.dumps(outline, indent=1) + "\n")
+    (args.outline / "floorplan.mk").write_text(
+        "export DIE_AREA = {} {} {} {}\nexport CORE_AREA = {} {} {} {}\n".format(*die, *core))
+    print("cells {cells}, {registers} registers, {cell_area} um2 of cells, {scan_area} um2 more as scan flops, "
+          "{macro_area} um2 of macros, {expected_area} um2 expected".format(**outline))
+    print("core {} sites by {} rows, {:.2f} x {:.2f} um ({:.3f}:1), die {:.2f} x {:.2f} um, utilization {:.1%}".format(
+        sites, rows, core[2] - core[0], core[3] - core[1], outline["aspect"], die[2], die[3],
+        outline["planned_utilization"]))
+
     core_x0, core_y0, core_x1, core_y1 = core
     _, shading_width, shading_height = macros["shading"]
     _, element_width, element_height = macros["element"]
@@ -92,16 +144,17 @@ def main():
     # The macros go exactly on the site and row grid, flush with the core edges.
     # Their pins share no pitch with the tracks, so no place aligns them all.
     element_y = core_y0 + int((core_y1 - element_height - core_y0) / ROW_HEIGHT) * ROW_HEIGHT
+    kernel_y = core_y0 + int((core_y1 - kernel_height - core_y0) / ROW_HEIGHT) * ROW_HEIGHT
     shading_x = core_x0
     element_x = core_x0
     kernel_x = core_x0 + int((core_x1 - kernel_width - core_x0) / SITE_WIDTH) * SITE_WIDTH
     places = {
         "shading": (shading_x, core_y0),
         "element": (element_x, element_y),
-        "kernel": (kernel_x, core_y0),
+        "kernel": (kernel_x, kernel_y),
     }
-    if shading_x + shading_width + 2 * KEEPOUT >= kernel_x:
-        sys.exit("error: the shading and kernel tables leave no gap on the south edge")
+    if element_x + element_width + 2 * KEEPOUT >= kernel_x:
+        sys.exit("error: the element buffer and kernel table leave no gap on the north edge")
 
     lines = ["# MACROS"]
     for role, (x, y) in places.items():
@@ -114,7 +167,7 @@ def main():
     keepouts = [
         (shading_x + shading_width, core_y0, shading_x + shading_width + KEEPOUT, core_y0 + shading_height),
         (element_x + element_width, element_y, element_x + element_width + KEEPOUT, core_y1),
-        (kernel_x - KEEPOUT, core_y0, kernel_x, core_y0 + kernel_height),
+        (kernel_x - KEEPOUT, kernel_y, kernel_x, core_y1),
     ]
     lines.append("")
     lines.append("# KEEP-OUTS")
@@ -137,22 +190,24 @@ def main():
         else:
             sys.exit(f"error: no side planned for port {name}")
 
-    # Samples enter just above the shading table, beams leave just above the kernel table.
+    # Samples enter just above the shading table, beams leave at the same height on the east edge.
     west = sorted(sides["west"], key=lambda name: (name != "smp_valid", bit_key(name)))
     east = sorted(sides["east"], key=lambda name: (name != "beam_valid", bit_key(name)))
     south = sorted(sides["south"], key=lambda name: (
         [bool(re.match(pattern, name)) for pattern in SOUTH_ORDER].index(True), bit_key(name)))
 
+    # The south pins are centred on the edge east of the shading table.
     gap_x0 = shading_x + shading_width + KEEPOUT
-    gap_x1 = kernel_x - KEEPOUT
+    gap_x1 = core_x1
     south_start = (gap_x0 + gap_x1) / 2 - (len(south) - 1) * PIN_PITCH / 2
+    south_start = core_x0 + round((south_start - core_x0) / SITE_WIDTH) * SITE_WIDTH
     if south_start < gap_x0:
-        sys.exit("error: the south pins do not fit between the tables")
+        sys.exit("error: the south pins do not fit east of the shading table")
     placed = []
     placed += [(name, HORIZONTAL_PIN_LAYER, die[0], y)
                for name, y in spread(west, core_y0 + shading_height + 2 * KEEPOUT, PIN_PITCH)]
     placed += [(name, HORIZONTAL_PIN_LAYER, die[2], y)
-               for name, y in spread(east, core_y0 + kernel_height + 2 * KEEPOUT, PIN_PITCH)]
+               for name, y in spread(east, core_y0 + shading_height + 2 * KEEPOUT, PIN_PITCH)]
     placed += [(name, VERTICAL_PIN_LAYER, x, die[1]) for name, x in spread(south, south_start, PIN_PITCH)]
 
     lines = ["# PINS"]
