@@ -6,7 +6,7 @@ set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-set_global_routing_layer_adjustment TopMetal1 0.3
+set_global_routing_layer_adjustment TopMetal1 0.0
 
 # ANTENNA DIODES AT THE PARTITIONS
 # A long net into a partition input can break the rule at the partition's pin even where the
