@@ -49,7 +49,6 @@ BAND_FLOW = taskset -c $(BAND_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
   PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(FLOW_THREADS) CTS_ARGS="$(BAND_CTS_ARGS)" \
   -o $(BAND_RESULTS)/1_2_yosys.v -o $(BAND_RESULTS)/1_2_yosys.sdc
 BAND_PLAN := $(BAND_DIR)/floorplan
-config_value = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
 BAND_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
              $(SRAM_NAMES:%=$(PLATFORM_DIR)/lef/%.lef)
 
@@ -58,9 +57,9 @@ $(BAND_PLAN)/macros.tcl: $(BAND_NETLIST) flow/$(BAND)/floorplan.py flow/$(BAND)/
 	cp $(BAND_NETLIST) $(BAND_RESULTS)/1_2_yosys.v
 	cp constraints/$(BAND).sdc $(BAND_RESULTS)/1_2_yosys.sdc
 	openroad -python -exit flow/$(BAND)/floorplan.py --netlist $(BAND_NETLIST) --top $(BAND) \
-	  $(BAND_LEFS:%=--lef %) --die "$(call config_value,$(BAND),DIE_AREA)" \
-	  --core "$(call config_value,$(BAND),CORE_AREA)" \
-	  --macros $(BAND_PLAN)/macros.tcl --pins $(BAND_PLAN)/pins.tcl
+	  $(BAND_LEFS:%=--lef %) --outline $(BAND_PLAN) \
+	  --macros $(BAND_PLAN)/macros.tcl --pins $(BAND_PLAN)/pins.tcl > $(BAND_PLAN)/floorplan.txt
+	cat $(BAND_PLAN)/floorplan.txt
 
 # ORFS does not follow its hooks, so a stage whose hooks or settings are newer
 # than its result is removed, and it and the stages after it run again.
@@ -127,7 +126,7 @@ band-picture:
 # PARTITION CHECKS
 band-check:
 	$(PYTHON) scripts/check_floorplan.py --def $(BAND_RESULTS)/6_final.def --config flow/$(BAND)/config.mk \
-	  --platform $(PLATFORM_DIR)
+	  --outline $(BAND_PLAN)/floorplan.mk --platform $(PLATFORM_DIR)
 
 band-correlation:
 	$(PYTHON) scripts/rc_correlation.py --def $(BAND_RESULTS)/6_final.def --platform $(PLATFORM_DIR) \
@@ -176,3 +175,27 @@ $(TOP_NETLIST): $(TOP_UNITS:%=rtl/%.sv) constraints/$(TOP).sdc tools/synth.tcl $
 	grep -E "FLOW-04[0-6]" $(TOP_DIR)/synth/synth.log
 
 hengelo-synth: $(TOP_NETLIST)
+
+# CELLS BY UNIT
+# Each unit is synthesized alone against a bare clock, as the specification's
+# sizing table counts it; the level's own synthesis gives the total.
+UNIT_DIR := $(BUILD)/unit_sizes
+LANE_COUNT = $(shell sed -n 's/.*parameter int LANES = \([0-9]*\).*/\1/p' rtl/$(BAND).sv)
+BAND_UNIT_COUNTS = band_input:1 element_queue:1 lane_sequencer:1 kernel_feed:1 cmac_lane:$(LANE_COUNT) \
+                   beam_detector:1 band_config:1 reset_sync:1
+TOP_UNIT_COUNTS := sample_distributor:1 compounder:1 window_statistics:4:compounder pixel_divider:1:compounder \
+                   apb_slave:1 config_bridge:1 top_registers:1 reset_sync:2
+
+unit-sizes: $(BAND_NETLIST) $(TOP_NETLIST)
+	mkdir -p $(UNIT_DIR)
+	echo 'create_clock -name clk -period 6.666 [get_ports clk]' > $(UNIT_DIR)/clock.sdc
+	for item in $(BAND_UNIT_COUNTS) $(TOP_UNIT_COUNTS); do \
+	  unit=$${item%%:*}; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=2 MACRO_NAMES="$(SRAM_NAMES)" \
+	  taskset -c $(BAND_CPUS) $(SYNTHESIS) tools/synth.tcl $$unit $(UNIT_DIR)/clock.sdc $(UNIT_DIR)/$$unit/$$unit.v \
+	    $(UNIT_DIR)/$$unit -- $(sort $(BAND_RTL) $(TOP_UNITS:%=rtl/%.sv)) > $(UNIT_DIR)/$$unit.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) scripts/unit_sizes.py --level $(BAND_DIR)/synth/reports --units $(UNIT_DIR) \
+	  --count $(BAND_UNIT_COUNTS) --out $(UNIT_DIR)/$(BAND).csv
+	$(PYTHON) scripts/unit_sizes.py --level $(TOP_DIR)/synth/reports --units $(UNIT_DIR) \
+	  --count $(TOP_UNIT_COUNTS) --out $(UNIT_DIR)/$(TOP).csv
