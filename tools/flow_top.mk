@@ -71,6 +71,8 @@ hengelo-def: hengelo-place
 hengelo-check:
 	$(PYTHON) flow/$(TOP)/check_floorplan.py --def $(TOP_RESULTS)/6_final.def \
 	  --floorplan $(TOP_PLAN)/floorplan.json --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+	$(PYTHON) scripts/passage_usage.py --def $(TOP_RESULTS)/6_final.def --floorplan $(TOP_PLAN)/floorplan.json \
+	  --out $(TOP_DIR)/passages.json
 
 # TOP TIMING BY STAGE
 # One session a corner in mode func, with the partitions' views of that corner.
