@@ -15,33 +15,29 @@ writes the macro and pin placements for the flow.
 Outline
 ~~~~~~~
 
-We derived the outline from the first synthesis at LANES = 6, which gave
-42,757 cells, 4,454 of them registers, in 779,186 square microns. The three
-SRAMs take 196,244 of that, so the logic is 582,942 square microns. The
-outline then adds what layout puts in:
+The floorplan script derives the outline from the synthesized netlist. At
+LANES = 3 synthesis gives 26,524 cells, 2,726 of them registers, in 359,788
+square microns of cells, and the three SRAMs take 196,244. The script adds
+what layout puts in:
 
 * The scan flops (``sdfrbpq``) are 14.5 square microns larger than the plain
-  ones, about 64,500 square microns for 4,450 flops.
+  ones, 39,568 square microns for 2,726 flops.
 * The clock tree, port buffers, input diodes and timing repair added about
   8% of the logic area in our runs.
 
-That comes to about 897,000 square microns of cells and macros. At 62%
-utilization the core is 1.447 square millimetres, and at the plan's aspect of
-about 1.85:1 it is 1,636 by 884 um. On the placement grid (0.48 um sites,
-3.78 um rows) we took 3,394 sites by 233 rows.
+That comes to 627,549 square microns of cells and macros. At 62% utilization
+the core is 1.012 square millimetres, and at 2:1 it is 2,968 sites by 188 rows
+on the placement grid (0.48 um sites, 3.78 um rows).
 
 ========================= ============================= ===================
 Item                      Size                          Note
 ========================= ============================= ===================
-core                      1,629.12 x 880.74 um          1.85:1, 1.4348 mm2
-die                       1,638.72 x 888.30 um          4.80 um beside, 3.78 um above and below the core
-cells and macros, routed  899,025 um2                   62.7% of the core
+core                      1,424.64 x 710.64 um          2.00:1, 1.0124 mm2
+die                       1,434.24 x 718.20 um          4.80 um beside, 3.78 um above and below the core, 1.0301 mm2
 ========================= ============================= ===================
 
 The die margin holds only the pins, since the partition has no power ring.
-The outline grows with LANES. At RTL freeze (commit 280c77f) synthesis gave
-42,988 cells, 1.2% more than the 42,486 of the first synthesis that the outline
-was derived from, so the outline was kept.
+The outline follows the netlist, so it is fixed with the RTL at its freeze.
 
 Macros
 ~~~~~~
@@ -56,17 +52,22 @@ carries no pins.
 ================= ================================= ================== ============ ==============
 Instance          Macro                             Place (x, y) in um Orientation  Pins face
 ================= ================================= ================== ============ ==============
-element buffer    RM_IHPSG13_2P_256x32_c2_bm_bist   4.80, 744.66       R0           south
+element buffer    RM_IHPSG13_2P_256x32_c2_bm_bist   4.80, 574.56       R0           south
 shading table     RM_IHPSG13_1P_64x64_c2_bm_bist    4.80, 3.78         MX           north
-kernel table      RM_IHPSG13_1P_256x32_c2_bm_bist   1,217.28, 3.78     MX           north
+kernel table      RM_IHPSG13_1P_256x32_c2_bm_bist   1,012.80, 593.46   R0           south
 ================= ================================= ================== ============ ==============
 
 The shading table (784.48 um wide) runs along the south edge at the west end,
 and the element buffer (702.83 um wide) along the north edge above it, so
 ``band_input`` sits between the two at the west end. The kernel table sits on
-the south edge at the east end, so the kernel chain enters the lane array
-from the east, next to ``beam_detector``. The element buffer takes the highest
-row boundary that keeps it inside the core, which leaves 2.89 um above it.
+the north edge at the east end, so the kernel chain enters the lane array
+from the east, next to ``beam_detector``.
+
+At LANES = 6 the kernel table sat in the south-east corner. At the narrower
+core of LANES = 3 that left 201 um between the two tables' keep-outs for the
+44 south pins, which span 206.4 um at their pitch, so the kernel table moved to
+the north-east corner. The 310 um between it and the element buffer hold
+logic.
 
 The macros' pins share no pitch with the Metal2 tracks, so no position puts
 them all on tracks. The router reached all of them from the site grid.
@@ -82,19 +83,19 @@ Interface           Ports                                               Edge    
 =================== =================================================== ========= ========================
 band samples        smp_valid, smp_data[31:0], smp_first,               west      y 88.14 to 260.94
                     smp_ping_first, smp_ping_last, smp_set
-beams               beam_valid, beam_data[15:0], beam_first,            east      y 142.56 to 233.76
+beams               beam_valid, beam_data[15:0], beam_first,            east      y 88.14 to 179.34
                     beam_ping_first, beam_ping_last
-scan, clock, reset  scan_in[3:0], scan_en, rst_n, clk                   south     x 900.08 to 928.88
-configuration       run, cfg_valid, cfg_write, cfg_addr[11:0],          south     x 933.68 to 1,087.28
+scan, clock, reset  scan_in[3:0], scan_en, rst_n, clk                   south     x 1,011.36 to 1,040.16
+configuration       run, cfg_valid, cfg_write, cfg_addr[11:0],          south     x 1,044.96 to 1,198.56
                     cfg_wdata[7:0], cfg_ready, cfg_rvalid,
                     cfg_rdata[7:0]
-scan outputs        scan_out[3:0]                                       south     x 1,092.08 to 1,106.48
+scan outputs        scan_out[3:0]                                       south     x 1,203.36 to 1,217.76
 =================== =================================================== ========= ========================
 
-The sample pins start 20 um above the shading table and the beam pins 20 um
-above the kernel table, so both groups lie on the southern part of their
-edges and face the strip of the top. The south pins sit in the middle of the
-408 um gap between the shading table and the kernel table keep-outs.
+The sample and beam pins start 20 um above the shading table, so both groups
+lie on the southern part of their edges and face the strip of the top. The
+south pins are centred on the 635 um of the south edge east of the shading
+table's keep-out.
 
 Every switching port has a buffer of its own (``sg13g2_buf_2`` on inputs,
 ``sg13g2_buf_4`` on outputs), kept as placed, so the weakest drive of a
@@ -110,7 +111,8 @@ Passage                          Layer        Tracks Nets planned
 ================================ ============ ====== ====================
 west pins, 172.8 um              Metal3       411    37
 east pins, 91.2 um               Metal3       217    20
-south gap, 408 um                Metal2       850    45
+south edge east of the shading   Metal2       1,323  44
+table, 635 um
 over the shading table, 64.4 um  Metal5       104    none required
 over the element buffer, 137 um  Metal5       222    none required
 over the kernel table, 118.8 um  Metal5       192    none required
@@ -140,7 +142,7 @@ Every flop but the two of the reset synchronizer is swapped for its scan
 twin after the floorplan. After global placement the flops are split into
 four vertical strips of equal count. Each chain runs north through the
 western half of its strip and back south through the eastern half, so that it
-starts and ends near the south pins. The chains hold 1,112 or 1,113 flops.
+starts and ends near the south pins. The chains hold 680 or 681 flops.
 
 The clock tree is built from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
 ``sg13g2_buf_16``, with at most 8 sinks on a leaf, since the kit's fanout

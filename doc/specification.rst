@@ -228,7 +228,8 @@ Clocks, resets and modes
      - 20 ns (50 MHz), asynchronous to clk
      - ``apb_slave`` only
 
-``clk`` runs at four times the array's 37.5 MHz sampling clock and comes from the same source. Two modes are
+``clk`` runs at four times the array's 37.5 MHz sampling clock and comes from the same source. At LANES = 3 the
+block accepts one sample every 8 cycles. Two modes are
 constrained:
 
 - ``func``, the functional mode, with the periods above,
@@ -259,7 +260,8 @@ Latency
 
 The bound is 160 cycles from the cycle in which the last sample of range bin r is captured at ``smp_data`` to the
 cycle in which the first pixel of row r-1 is on ``pix_data``. It holds whenever range bins arrive no closer than
-6,144/LANES cycles apart. The budget below is counted at LANES = 6 and is kept here. A stage that grows takes its
+6,144/LANES cycles apart (see the interface specification for a stream that bursts). No stage of the budget below
+depends on LANES. A stage that grows takes its
 cycles from the margin.
 
 .. list-table::
@@ -304,26 +306,163 @@ Pixel 0 of row r-1 needs beams 0 and 1 of line r, so the budget runs to the seco
 Sizing
 ------
 
-LANES is the sizing parameter of ``band_beamformer`` and is 6. The lanes must not idle, so it must divide 96 (beams
+LANES is the sizing parameter of ``band_beamformer`` and is 3. The lanes must not idle, so it must divide 96 (beams
 per range bin) and 6,144 (taps per range bin). The legal values are 2, 3, 4, 6 and 8.
 
 - A range bin is 96 beams times 64 taps, which is 6,144 complex multiply-accumulates. Spread over LANES lanes it takes
-  6,144/LANES cycles, 1,024 at LANES = 6.
-- A range bin carries 256 samples, so the sample interval is (6,144/LANES)/256 = 24/LANES cycles, 4 at LANES = 6.
-  At 150 MHz that is 37.5 million samples a second, the array's sampling rate.
-- Groups per range bin are 96/LANES, 16 at LANES = 6, and each takes 64 cycles.
+  6,144/LANES cycles, 2,048 at LANES = 3.
+- A range bin carries 256 samples, so the sample interval is (6,144/LANES)/256 = 24/LANES cycles, 8 at LANES = 3.
+  At 150 MHz that is 18.75 million samples a second. The block's sample rate follows LANES.
+- Groups per range bin are 96/LANES, 32 at LANES = 3, and each takes 64 cycles.
 - The kernel has 64 + 96 - 1 = 159 coefficients, and the last group reads h[158].
 - One tap adds a*c - b*d, whose magnitude is below 2 * 2^15 * 2^15 = 2^31. Sixty-four taps stay below 2^37, which
   needs 38 bits and a sign. The accumulators are 40 bits, so they cannot wrap.
-- The beam detector sees LANES beams every 64 cycles, one per cycle, so it is idle 58 cycles in 64 at LANES = 6.
+- The beam detector sees LANES beams every 64 cycles, one per cycle, so it is idle 61 cycles in 64 at LANES = 3.
 
-A count of the registers and multipliers gave about 30,000 to 40,000 cells per partition at LANES = 6 and 27,000 to
-31,000 at LANES = 4. The plan was to set LANES from the first synthesis to come nearest 28,000 cells per partition.
-The first synthesis gave 42,486 cells at LANES = 6, about 5,200 of them per lane, so LANES = 3 would come nearest.
-We kept LANES = 6. At 150 MHz the array's 37.5 million samples a second need an interval of 4 cycles, which only
-six lanes give, and the partition's planned size of 56,000 cells in its sign-off limits holds 42,486 with room for
-scan and the clock tree. The outlines are derived from the count at LANES = 6. The latency bound does not depend on
-LANES.
+LANES is chosen so that a partition comes nearest 28,000 cells at synthesis. The first synthesis (run r01) gave
+42,486 cells at LANES = 6, about 5,200 of them in each lane, so LANES = 4 would give about 32,100 and LANES = 3 about
+26,900. LANES = 3 comes nearest. Synthesis at LANES = 3 gives 26,524 cells with 2,726 registers.
+
+The tables below count each unit synthesized alone against a bare clock (``make unit-sizes``), so the units' sums
+differ a little from the level's own synthesis, which optimizes across unit edges. The SRAMs are one cell each.
+
+.. list-table:: ``band_beamformer`` at LANES = 3
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit
+     - Instances
+     - Cells
+     - Registers
+     - Cells in all
+   * - ``band_input`` (shading table, multiplier, rounding)
+     - 1
+     - 5,491
+     - 479
+     - 5,491
+   * - ``element_queue`` (element buffer)
+     - 1
+     - 72
+     - 43
+     - 72
+   * - ``lane_sequencer``
+     - 1
+     - 335
+     - 205
+     - 335
+   * - ``kernel_feed`` (kernel table, pre-sums, chains)
+     - 1
+     - 336
+     - 76
+     - 336
+   * - ``cmac_lane``
+     - 3
+     - 5,167
+     - 518
+     - 15,501
+   * - ``beam_detector``
+     - 1
+     - 3,845
+     - 275
+     - 3,845
+   * - ``band_config``
+     - 1
+     - 321
+     - 91
+     - 321
+   * - ``reset_sync``
+     - 1
+     - 3
+     - 2
+     - 3
+   * - units together
+     -
+     -
+     - 2,725
+     - 25,904
+   * - ``band_beamformer`` as synthesized
+     -
+     -
+     - 2,726
+     - 26,524
+
+The top's own logic is about 35,400 cells, against the requirements' estimate of 22,000, and LANES does not change
+it. Nearly all of it is the compounder:
+
+- Each band has a ``window_statistics`` unit, about 5,100 cells and 712 registers. It squares the three new 16-bit
+  values of each column in one cycle, keeps the 3 by 3 sums S1 and S2 over the sliding window, and forms
+  9*S2 - S1^2, with the 20-bit S1 squared from three 10 by 10 bit products, and the base-2 logarithms of both. The
+  kit has no full-adder cell, so every multiplier is built from simple gates.
+- The eight prefetch slots hold 8 words of 4 bands by 32 bits, 1,024 registers, which cover a burst of up to eight
+  beams while the single port of each line buffer also serves write-backs and the row R-1 replay.
+- ``pixel_divider`` divides the 27-bit numerator by the 10-bit weight sum for a 16-bit quotient, pipelined in 8
+  stages, about 1,200 cells.
+- ``top_registers`` holds the weight map, 64 entries of 8 bits, as 527 registers.
+
+The top's planned size is therefore about 36,000 cells, not 22,000, with the function unchanged.
+
+.. list-table:: ``hengelo_bf`` own logic
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit
+     - Instances
+     - Cells
+     - Registers
+     - Cells in all
+   * - ``sample_distributor``
+     - 1
+     - 502
+     - 191
+     - 502
+   * - ``compounder``
+     - 1
+     - 32,176
+     - 4,933
+     - 32,176
+   * - of which ``window_statistics``
+     - 4
+     - 5,140
+     - 712
+     - 20,560
+   * - of which ``pixel_divider``
+     - 1
+     - 1,218
+     - 276
+     - 1,218
+   * - ``apb_slave``
+     - 1
+     - 190
+     - 86
+     - 190
+   * - ``config_bridge``
+     - 1
+     - 645
+     - 163
+     - 645
+   * - ``top_registers``
+     - 1
+     - 1,106
+     - 527
+     - 1,106
+   * - ``reset_sync``
+     - 2
+     - 3
+     - 2
+     - 6
+   * - units together
+     -
+     -
+     - 5,904
+     - 34,625
+   * - ``hengelo_bf`` as synthesized, partitions as black boxes
+     -
+     -
+     - 5,905
+     - 35,448
+
+The block as synthesized is 4 x 26,524 + 35,448 = 141,544 cells with 16 SRAMs. The outlines are derived from these
+counts (see the floorplan documents). The latency bound does not depend on LANES.
 
 Floorplan
 ---------
