@@ -68,11 +68,12 @@ written, and each row names the test or run that covers the fix. Bench runs are 
        tracks, and top utilization came to about 49%.
      - Medium
      - Byte-wide configuration bus, partition sample and beam pins on the southern parts of their edges, side margins
-       sized from track counts at no more than half the tracks, partitions at about 1.85:1, and top utilization counted
-       over the top's placement area.
-     - Top-level global route with no overflow, and the track count per passage in the floorplan document. Still
-       open: the top's global route ends with 4 tracks of overflow on 4 edges just below the lower partitions' south
-       pins, which the detailed router resolves with no violation.
+       sized from track counts at no more than half the tracks, and top utilization counted over the top's placement
+       area. At LANES = 3 the top's TopMetal1 keeps all its tracks in global route, since it has no cell pins to reach
+       (the last overflow was three clock leaf nets on TopMetal1).
+     - Global route with no overflow at both levels (``make band-grt``, ``make hengelo-grt``) and the nets counted
+       across each passage of the routed top by ``make hengelo-check`` (at most 41% of the tracks), both in the
+       floorplan documents.
    * - R8
      - The line buffers bring their supplies out as upright Metal4 stripes and TopMetal1 straps are upright too, so
        some line buffers would have unconnected supplies.
@@ -88,8 +89,8 @@ written, and each row names the test or run that covers the fix. Bench runs are 
      - Medium
      - LANES is set from the cell count of the first synthesis, and the outlines are derived from that count.
      - First synthesis of each level, recorded in ``runs/r01_first_synthesis.rst``. It gave 42,486 cells at LANES = 6,
-       and LANES = 3 would come nearest 28,000. LANES stays 6 to keep the array's sample rate, which departs from
-       this fix (see Sizing in the specification), and the outlines are derived from the count at LANES = 6.
+       so LANES = 3 comes nearest 28,000. The block is built at LANES = 3 (26,524 cells per partition) and the
+       outlines are derived from that synthesis.
 
 Later findings
 --------------
@@ -115,8 +116,8 @@ Each was run on the design as it stood. R10 held already, and R11 and R12 were f
      - None needed. A kernel access waits until every lane array is idle, complete range bins drain with the old
        kernel, an incomplete one is dropped, and RUN set again lets queued range bins finish first. The interface
        specification now says that ``pready`` of such an access follows the last beam.
-     - Bench run ``kernel_reload`` (write 100 cycles after the last sample, ``pready`` no earlier than 960 cycles after
-       it, every pixel of the last two rows checked) and ``back_to_back`` (RUN set again while the lanes hold range
+     - Bench run ``kernel_reload`` (write 100 cycles after the last sample, ``pready`` no earlier than
+       (96/LANES - 1) x 64 cycles after it, 1,984 at LANES = 3, every pixel of the last two rows checked) and ``back_to_back`` (RUN set again while the lanes hold range
        bins).
    * - R11
      - ``rst_n`` falls just before a clk edge while the kernel table is read. The asynchronous clear moves the address

@@ -209,10 +209,12 @@ Each range bin is 256 samples in this order: element 0 bands 0 to 3, element 1 b
 band 3. The first accepted sample after RUN is set is element 0, band 0 of range bin 0 of a new ping. A ping is
 PING_LENGTH range bins, and the next sample starts the next ping.
 
-The stream may pause at any time and for any length. Bursts are allowed within this rate rule: with t0 the cycle of
-the first sample accepted after RUN is set, sample i (counted from 0) must not be accepted before cycle
-t0 + T*(i - 256). The stream therefore runs no more than one range bin ahead of the nominal schedule of one sample
-every T cycles. The allowance assumes that the lane arrays are idle when RUN is set, which is always so
+The stream may pause at any time and for any length. Bursts are allowed within this rate rule, which follows a
+nominal schedule of one sample every T cycles that a pause does not advance. With t(i) the cycle in which sample i
+(counted from 0) is accepted, e(0) the cycle of the first sample accepted after RUN is set and
+e(i+1) = max(e(i), t(i)) + T, sample i must not be accepted before cycle e(i) - 256*T. The stream therefore runs no
+more than one range bin ahead of that schedule, and at most three complete range bins wait in a partition besides
+the one in its lanes. A stream that has paused cannot make up the lost time with a longer burst. The allowance assumes that the lane arrays are idle when RUN is set, which is always so
 3 * 6,144/LANES cycles after RUN was cleared. If RUN is set earlier, the stream keeps to the nominal schedule
 (t_i >= t0 + T*i) for its first two range bins. Outputs are not defined when the rule is broken, and the design does
 not detect it.
@@ -234,15 +236,18 @@ m complete range bins and no replay.
 
    * - Timing
      - Bound
-   * - first pixel of row r-1 after the last sample of range bin r is accepted
+   * - first pixel of row r-1 after A(r)
      - at most 160 cycles
-   * - first pixel of row R-1 after the last sample of range bin R-1 is accepted
+   * - first pixel of row R-1 after A(R-1)
      - at most 160 + 6,144/LANES cycles
    * - last pixel of row R-1 after its first pixel
      - at most 256 cycles
 
-The bounds hold when range bins are accepted no closer than 6,144/LANES cycles apart. The sample that ends a range
-bin is the one with element 63, band 3.
+The bounds count from A(r) = max(T(r), A(r-1) + 6,144/LANES), where T(r) is the cycle in which the last sample of
+range bin r is accepted: A(r) is the earliest cycle in which the lanes can take range bin r, since they have no
+spare rate. When range bins are accepted no closer than 6,144/LANES cycles apart, A(r) = T(r). Under the rate rule
+A(r) - T(r) is at most 6,144/LANES, so for any legal stream the first pixel of row r-1 leaves within
+160 + 6,144/LANES cycles of T(r). The sample that ends a range bin is the one with element 63, band 3.
 
 Partition streams
 -----------------
@@ -483,7 +488,9 @@ Colliding requests
    * - RUN cleared after the last sample of range bin R-1
      - The ping is complete and row R-1 is replayed.
    * - RUN set again while range bins of the previous run remain
-     - They finish first, and the new ping's range bins follow in order. The rate rule tightens as given above.
+     - They finish first, and the new ping's range bins follow in order. The rate rule tightens as given above. The
+       kernel start register is loaded again only between range bins, so the load never displaces a lane's kernel
+       read. A range bin queued behind the one in the lanes then starts at most 8 cycles late.
    * - WEIGHT, BEAM_SHIFT or DET_SHIFT write while running
      - Applies from the next pixel or beam that reaches the stage, so one row or range bin can mix old and new values.
    * - OVERFLOW write of 1 in the same cycle as a saturation
