@@ -6,30 +6,30 @@ the top's own logic, which runs along the whole south edge. ``u_band0`` and ``u_
 east) and ``u_band1`` and ``u_band3`` the upper row, all in R0. The outline is not typed in anywhere: the floorplan
 script (``flow/hengelo_bf/floorplan.py``) reads the partition's size and pins from its abstract, the line buffer's
 size from the kit, and the top's cells from the synthesized netlist, and derives every size below from them. The
-figures in this note come from the partition abstract of the first routed partition (1,638.72 by 888.30 um) and
-the first synthesis of the top with the partitions as black boxes.
+figures in this note come from the abstract of the partition at LANES = 3 (1,434.24 by 718.20 um) and the
+synthesis of the top at the RTL freeze, with the partitions as black boxes.
 
 Outline
 -------
 
 We size the strip from the top's own area, then stack the partition rows, channels and margins on it.
 
-- The synthesized top has 35,227 cells in 561,673 square microns. Swapping 5,842 registers for their scan twins
-  adds 84,943, and the clock tree, repair and antenna diodes add another 7.5%, which we measured on the first
-  routed top. That gives 695,112 square microns of cells.
+- The synthesized top has 35,342 cells in 564,745 square microns. Swapping its registers for their scan twins
+  adds 85,712, and the clock tree, repair and antenna diodes add another 7.5%, which we measured on the first
+  routed top. That gives 699,241 square microns of cells.
 - The four line buffers take 197,954 square microns.
-- At 62% that is 1,441,000 square microns of placement area. Over a core 3,443.04 um wide the strip is 419.58 um
+- At 62% that is 1,446,000 square microns of placement area. Over a core 3,034.08 um wide the strip is 480.06 um
   tall (rounded up to whole rows).
-- The core is two partitions, one middle channel and two side margins wide: 2 x 1,638.72 + 39.84 + 2 x 62.88 =
-  3,443.04 um.
-- It is one strip, two channels, two partitions and the north margin tall: 419.58 + 2 x 37.80 + 2 x 888.30 +
-  22.68 = 2,294.46 um.
+- The core is two partitions, one middle channel and two side margins wide: 2 x 1,434.24 + 39.84 + 2 x 62.88 =
+  3,034.08 um.
+- It is one strip, two channels, two partitions and the north margin tall: 480.06 + 2 x 37.80 + 2 x 718.20 +
+  22.68 = 2,014.74 um.
 - The core is inset by one site width times four (1.92 um) and one row (3.78 um) from the die, so that the die's
-  grid, the rows and the routing tracks coincide. The die is 3,446.88 by 2,302.02 um, which is 1.50:1.
+  grid, the rows and the routing tracks coincide. The die is 3,037.92 by 2,022.30 um (6.144 mm2), which is 1.50:1.
 
 Top utilization counts the top's cells and the line buffers over the strip alone, since the margins and channels
-hold only repeaters and the partitions have their own. After routing, 711,149 square microns of cells and the line
-buffers fill 62.9% of the strip.
+hold only repeaters and the partitions have their own. After routing, 720,369 square microns of cells and the line
+buffers fill 63.0% of the strip.
 
 .. list-table:: Placement
    :header-rows: 1
@@ -38,28 +38,28 @@ buffers fill 62.9% of the strip.
      - Lower-left corner (um)
      - Orientation
    * - ``u_band0``
-     - 64.80, 461.16
+     - 64.80, 521.64
      - R0
    * - ``u_band2``
-     - 1,743.36, 461.16
+     - 1,538.88, 521.64
      - R0
    * - ``u_band1``
-     - 64.80, 1,387.26
+     - 64.80, 1,277.64
      - R0
    * - ``u_band3``
-     - 1,743.36, 1,387.26
+     - 1,538.88, 1,277.64
      - R0
    * - line buffer 0
-     - 2,528.64, 3.78
+     - 2,119.68, 3.78
      - MX
    * - line buffer 1
-     - 2,528.64, 302.40
+     - 2,119.68, 362.88
      - R0
    * - line buffer 2
-     - 2,965.44, 3.78
+     - 2,556.48, 3.78
      - MX
    * - line buffer 3
-     - 2,965.44, 302.40
+     - 2,556.48, 362.88
      - R0
 
 The scripts find the partitions and line buffers by their masters, so a renamed hierarchy only changes which
@@ -79,7 +79,7 @@ the long nets there. The strip channel and the north margin stay hard.
 
 The line buffers form a grid of two columns and two rows whose east edge lines up with ``u_band2``, so that the east
 margin carries on down to the pixel pins. Each macro has all its pins on one long edge, so the lower row is mirrored
-(MX) and the upper row is not. Both rows then face their pins into a gap of 179.84 um between them, where the
+(MX) and the upper row is not. Both rows then face their pins into a gap of 240.32 um between them, where the
 compounder's read registers sit at the pins. The rows touch the strip's south and north edges to leave that gap as
 tall as the strip allows. The two columns are 20.16 um apart. Placement keeps a 10.08 um halo around each line
 buffer, and rows are cut 1.92 um from every macro so that antenna diodes can sit right at the partition pins.
@@ -112,11 +112,11 @@ beside the lower row's pins, where the lower row's own nets join.
      - 45%
    * - Middle channel
      - 39.84
-     - 164
+     - 166
      - 57
-     - 35%
+     - 34%
      - 114
-     - 70%
+     - 69%
    * - East margin
      - 62.88
      - 262
@@ -144,12 +144,71 @@ The side margins are sized from these counts: 118 nets at half of the tracks nee
 keeps the 20.16 um that the grid needs, 22.68 um on the row grid. The channels are the plan's 40 um, rounded down
 to the site and row grids.
 
-The middle channel is over half full beside the lower row's pins, where ``u_band2``'s samples and ``u_band0``'s beams
-join ``u_band3``'s samples and ``u_band1``'s beams. The partition's TopMetal1 straps are its only shapes on that layer,
-so the top routes upright nets over the partitions on TopMetal1 between them. In the first routed top about 100 nets
-climb over the lower row that way, most of them the configuration nets of the upper row, and the middle channel
-then carried 57 to 64 nets along its length and 114 at its mouth. The global route left one track of overflow, on one
-edge beside the corner of the upper west line buffer, and the detailed route had no violation.
+The count above plans every net of a passage beside the lower row's pins, so the middle channel plans 69% there,
+where ``u_band2``'s samples and ``u_band0``'s beams join ``u_band3``'s samples and ``u_band1``'s beams. The
+partition's TopMetal1 straps are its only shapes on that layer, so the top also routes upright nets over the
+partitions on TopMetal1 between them, and the plan counts none of them. ``scripts/passage_usage.py`` (run by ``make
+hengelo-check``) counts the nets that the routed top carries across cuts through each passage.
+
+.. list-table:: Nets across each passage in the routed top at the RTL freeze
+   :header-rows: 1
+
+   * - Passage
+     - Cut
+     - Tracks
+     - Nets
+     - Share
+   * - West margin
+     - beside the lower row's pins
+     - 281
+     - 47
+     - 17%
+   * - West margin
+     - halfway up the lower row
+     - 281
+     - 32
+     - 11%
+   * - Middle channel
+     - beside the lower row's pins
+     - 178
+     - 73
+     - 41%
+   * - Middle channel
+     - halfway up the lower row
+     - 178
+     - 56
+     - 32%
+   * - East margin
+     - beside the lower row's pins
+     - 281
+     - 20
+     - 7%
+   * - Row channel
+     - under ``u_band1``'s south pins
+     - 178
+     - 6
+     - 3%
+   * - Row channel
+     - under ``u_band3``'s south pins
+     - 178
+     - 8
+     - 4%
+   * - Over ``u_band0`` on TopMetal1
+     - halfway up
+     - 437
+     - 42
+     - 10%
+   * - Over ``u_band2`` on TopMetal1
+     - halfway up
+     - 437
+     - 46
+     - 10%
+
+The track counts of the routed cuts include TopMetal1 in the passages (3.28 um pitch), which the plan leaves out.
+Most of the upper row's configuration nets climb over the lower row on TopMetal1, so no passage carries more than
+41% of its tracks. Global route ends with no overflow. The last overflow, in an earlier run at LANES = 3, was three
+clock leaf nets on TopMetal1 gcell edges where the layer's adjustment of 0.3 left two tracks and the edges had free
+tracks. TopMetal1 reaches no cell pin, so it now keeps all its tracks in global route.
 
 Pins
 ----
@@ -227,7 +286,7 @@ After the floorplan every register except the stages of the five synchronizers i
 After global placement each clock's registers are cut by x into its chains and stitched in a serpentine over rows
 40 um tall. Chains 4 to 19 are the partitions' own, which the RTL connects to ``scan_in`` and ``scan_out`` directly.
 
-.. list-table:: First routed top
+.. list-table:: Routed top at the RTL freeze
    :header-rows: 1
 
    * - Chain
@@ -235,13 +294,13 @@ After global placement each clock's registers are cut by x into its chains and s
      - Registers
    * - 0
      - ``clk``
-     - 1,920
+     - 1,938
    * - 1
      - ``clk``
-     - 1,920
+     - 1,938
    * - 2
      - ``clk``
-     - 1,920
+     - 1,936
    * - 3
      - ``pclk``
      - 82
@@ -252,6 +311,6 @@ Open points
 - The partition's abstract must obstruct TopMetal1 only where its straps are. With the whole outline obstructed on
   TopMetal1 the upper row's nets all crowd into the middle channel, and the first global route overflowed by 4,222
   tracks.
-- The middle channel is 70% full beside the lower row's pins, above the planned half, although it routes.
-- The global route has one track of overflow beside a line buffer's corner.
-- The supply drop above leaves out the partitions' current.
+- The passage plan counts the middle channel at 69% beside the lower row's pins, above the planned half, although
+  the routed top uses 41% there.
+- The supply drop figure of the power grid section leaves out the partitions' current; sign-off's figure includes it.
