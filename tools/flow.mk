@@ -131,6 +131,7 @@ band-check:
 
 band-correlation:
 	$(PYTHON) scripts/rc_correlation.py --def $(BAND_RESULTS)/6_final.def --platform $(PLATFORM_DIR) \
+	  --layers "Metal1 Metal2 Metal3 Metal4 Metal5" \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(SRAM_NAMES:%=--lef $(PLATFORM_DIR)/lef/%.lef) --out $(BAND_DIR)/correlation
 

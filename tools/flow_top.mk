@@ -99,5 +99,6 @@ hengelo-margins:
 
 hengelo-correlation:
 	$(PYTHON) scripts/rc_correlation.py --def $(TOP_RESULTS)/6_final.def --platform $(PLATFORM_DIR) --level top \
+	  --layers "Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  --lef $(TOP_LINE_BUFFER_LEF) --lef $(TOP_PARTITION_LEF) --out $(TOP_DIR)/correlation
