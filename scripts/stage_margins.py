@@ -3,6 +3,7 @@ import argparse
 import sys
 from pathlib import Path
 
+MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")
 
@@ -14,75 +15,99 @@ SIGNOFF_SIDES = {"setup": "max", "hold": "min"}
 def parse_args():
     parser = argparse.ArgumentParser(
         description="Compares global-route slack with signed-off slack on the worst sign-off endpoints.")
-    parser.add_argument("--early", required=True, type=Path, help="endpoint slacks at global route")
-    parser.add_argument("--signoff", required=True, type=Path,
-                        help="endpoint slacks of the signed-off layout, or a sign-off run's folder")
-    parser.add_argument("--mode", default="func", help="sign-off mode whose slacks are compared")
+    parser.add_argument("--level", required=True, help="name of the level in the report")
+    parser.add_argument("--early", required=True, type=Path,
+                        help="the global-route stage's timing folder, one folder a mode")
+    parser.add_argument("--signoff", required=True, type=Path, help="the sign-off run's folder")
     parser.add_argument("--count", type=int, default=100)
     parser.add_argument("--limit", type=float, default=0.3, help="largest difference in ns")
     parser.add_argument("--out", required=True, type=Path)
     return parser.parse_args()
 
 
-def read_slacks(path):
+def fail(message):
+    sys.exit(f"error: {message}")
+
+
+def read_early(folder, check, corner):
+    summary = folder / f"summary_{corner}.txt"
+    if not summary.exists():
+        fail(f"{summary} does not exist")
+    if "parasitics global_route" not in summary.read_text().splitlines():
+        fail(f"{folder} was not timed on the global-route estimate")
+    path = folder / f"endpoints_{check}_{corner}.tsv"
     if not path.exists():
-        sys.exit(f"error: {path} does not exist")
+        fail(f"{path} does not exist")
     slacks = {}
-    for line in path.read_text().splitlines():
-        endpoint, slack = line.rsplit("\t", 1)
-        slacks[endpoint] = float(slack)
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        try:
+            endpoint, slack = fields[0], float(fields[1])
+        except (IndexError, ValueError):
+            fail(f"{path}:{number}: cannot read '{line}'")
+        slacks[endpoint] = min(slack, slacks.get(endpoint, slack))
     if not slacks:
-        sys.exit(f"error: {path} has no endpoints")
+        fail(f"{path} has no endpoints")
     return slacks
 
 
 def read_signoff(folder, mode, check, corner):
     path = folder / "timing" / mode / SIGNOFF_CORNERS[corner] / "sta.tsv"
     if not path.exists():
-        sys.exit(f"error: {path} does not exist")
+        fail(f"{path} does not exist")
+    lines = path.read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        fail(f"{path} is cut short")
     slacks = {}
-    for line in path.read_text().splitlines():
+    for number, line in enumerate(lines, 1):
         fields = line.split("\t")
-        if fields[0] == "slack" and fields[1] == SIGNOFF_SIDES[check]:
+        if fields[0] != "slack" or fields[1] != SIGNOFF_SIDES[check]:
+            continue
+        try:
             endpoint, slack = fields[5], float(fields[4])
-            slacks[endpoint] = min(slack, slacks.get(endpoint, slack))
+        except (IndexError, ValueError):
+            fail(f"{path}:{number}: cannot read '{line}'")
+        slacks[endpoint] = min(slack, slacks.get(endpoint, slack))
     if not slacks:
-        sys.exit(f"error: {path} has no {check} slacks")
+        fail(f"{path} has no {check} slacks")
     return slacks
 
 
 def main():
     args = parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
-    failed = 0
-    lines = ["check\tcorner\tendpoint\tglobal_route_ns\tsignoff_ns\tdifference_ns"]
-    summary = []
-    for check in CHECKS:
-        for corner in CORNERS:
-            early = read_slacks(args.early / f"endpoints_{check}_{corner}.tsv")
-            if (args.signoff / "timing").is_dir():
-                late = read_signoff(args.signoff, args.mode, check, corner)
-            else:
-                late = read_slacks(args.signoff / f"endpoints_{check}_{corner}.tsv")
-            worst = sorted(late, key=late.get)[:args.count]
-            largest = 0.0
-            for endpoint in worst:
-                if endpoint not in early:
-                    print(f"FAIL {check} {corner}: {endpoint} is not timed at global route")
-                    failed += 1
-                    continue
-                difference = early[endpoint] - late[endpoint]
-                largest = max(largest, abs(difference))
-                lines.append(f"{check}\t{corner}\t{endpoint}\t{early[endpoint]:.3f}\t{late[endpoint]:.3f}"
-                             f"\t{difference:+.3f}")
-                if abs(difference) > args.limit:
-                    failed += 1
-            summary.append(f"{check:5} {corner:4}  worst sign-off {late[worst[0]]:+.3f} ns, "
-                           f"largest difference {largest:.3f} ns over {len(worst)} endpoints")
+    beyond_total = 0
+    lines = ["mode\tcheck\tcorner\tendpoint\tglobal_route_ns\tsignoff_ns\tdifference_ns"]
+    summary = ["level\tmode\tcheck\tcorner\tendpoints\tworst_signoff_ns\tlargest_difference_ns\tbeyond_limit"]
+    for mode in MODES:
+        for check in CHECKS:
+            for corner in CORNERS:
+                early = read_early(args.early / mode, check, corner)
+                late = read_signoff(args.signoff, mode, check, corner)
+                worst = sorted(late, key=late.get)[:args.count]
+                largest = 0.0
+                beyond = 0
+                for endpoint in worst:
+                    if endpoint not in early:
+                        print(f"FAIL {mode} {check} {corner}: {endpoint} is not timed at global route")
+                        beyond += 1
+                        continue
+                    difference = early[endpoint] - late[endpoint]
+                    if abs(difference) > abs(largest):
+                        largest = difference
+                    if abs(difference) > args.limit:
+                        beyond += 1
+                    lines.append(f"{mode}\t{check}\t{corner}\t{endpoint}\t{early[endpoint]:.3f}"
+                                 f"\t{late[endpoint]:.3f}\t{difference:+.3f}")
+                beyond_total += beyond
+                summary.append(f"{args.level}\t{mode}\t{check}\t{corner}\t{len(worst)}\t{late[worst[0]]:+.3f}"
+                               f"\t{largest:+.3f}\t{beyond}")
     (args.out / "stage_margins.tsv").write_text("\n".join(lines) + "\n")
+    (args.out / "summary.tsv").write_text("\n".join(summary) + "\n")
     print("\n".join(summary))
-    print(f"stage_margins: {'FAIL' if failed else 'PASS'} ({failed} endpoints beyond {args.limit} ns)")
-    sys.exit(1 if failed else 0)
+    verdict = "FAIL" if beyond_total else "PASS"
+    print(f"stage_margins: {verdict} ({beyond_total} endpoints beyond {args.limit} ns)")
+    sys.exit(1 if beyond_total else 0)
 
 
 if __name__ == "__main__":

@@ -19,8 +19,24 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
     }
 }
 
+# PARASITICS
+# Stages before routing are timed with the flow's own estimate: the layer values
+# of setRC.tcl and nothing more, as the flow's repairs see them.
+proc load_parasitics {} {
+    switch $::env(STAGE_PARASITICS) {
+        placement { estimate_parasitics -placement }
+        global_route { estimate_parasitics -global_routing }
+        default { read_spef $::env(STAGE_PARASITICS) }
+    }
+}
+
 # DESIGN
+# The constraints pick each port's reference register by its clock arrival when
+# they are read, so the parasitics are loaded before them, as sign-off does, and
+# again after, since the timer keeps the earlier wire models until then.
 read_db $::env(STAGE_ODB)
+source $platform/setRC.tcl
+load_parasitics
 if {$::env(STAGE_TREE)} {
     set ::clock_tree_built 1
 }
@@ -28,18 +44,11 @@ if {[info exists ::env(STAGE_MODE)]} {
     set ::SIGNOFF_MODE $::env(STAGE_MODE)
 }
 read_sdc $::env(STAGE_SDC)
-source $platform/setRC.tcl
-if {[info exists ::env(ESTIMATE_HOOK)]} {
-    source $::env(ESTIMATE_HOOK)
-}
-switch $::env(STAGE_PARASITICS) {
-    placement { estimate_parasitics -placement }
-    global_route { estimate_parasitics -global_routing }
-    default { read_spef $::env(STAGE_PARASITICS) }
-}
+load_parasitics
 
 # SUMMARY
 set summary [open $::env(STAGE_OUT)/summary_$corner.txt w]
+puts $summary "parasitics [file tail $::env(STAGE_PARASITICS)]"
 foreach side {max min} {
     puts $summary "$side worst_slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd $side]]] tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]"
 }
