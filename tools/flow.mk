@@ -135,27 +135,31 @@ band-correlation:
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(SRAM_NAMES:%=--lef $(PLATFORM_DIR)/lef/%.lef) --out $(BAND_DIR)/correlation
 
-# Sign-off's own endpoint slacks can stand in for the final stage with SIGNOFF_TIMING.
-SIGNOFF_TIMING ?= $(BAND_DIR)/timing/final
+# Global-route slack against the sign-off run's own endpoint slacks, in each mode.
+SIGNOFF_TIMING ?= $(BUILD)/signoff/$(BAND)
 band-margins:
-	$(PYTHON) scripts/stage_margins.py --early $(BAND_DIR)/timing/global_route --signoff $(SIGNOFF_TIMING) \
-	  --out $(BAND_DIR)/margins
+	$(PYTHON) scripts/stage_margins.py --level partition --early $(BAND_DIR)/timing/global_route \
+	  --signoff $(SIGNOFF_TIMING) --out $(BAND_DIR)/margins
 
 # PARTITION TIMING BY STAGE
-# One session a corner, as sign-off times it.
+# One session a mode and corner, as sign-off times them.
 BAND_STAGES := place:3_place:0:placement cts:4_cts:1:placement global_route:5_1_grt:1:global_route \
                final:6_final:1:$(BAND_RESULTS)/6_final.spef
+BAND_MODES := func shift
 
 band-timing:
 	for stage in $(BAND_STAGES); do \
 	  set -- $$(echo $$stage | tr : ' '); name=$$1; odb=$$2; tree=$$3; parasitics=$$4; \
-	  mkdir -p $(BAND_DIR)/timing/$$name; \
-	  for corner in slow fast; do \
-	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" ESTIMATE_HOOK=tools/hooks/estimate.tcl \
-	    STAGE_ODB=$(BAND_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(BAND).sdc \
-	    STAGE_PARASITICS=$$parasitics STAGE_OUT=$(BAND_DIR)/timing/$$name \
-	    taskset -c $(BAND_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl > $(BAND_DIR)/timing/$$name/timing_$$corner.log 2>&1 || exit 1; \
-	    echo "$$name $$corner $$(tr '\n' ' ' < $(BAND_DIR)/timing/$$name/summary_$$corner.txt)"; \
+	  for mode in $(BAND_MODES); do \
+	    mkdir -p $(BAND_DIR)/timing/$$name/$$mode; \
+	    for corner in slow fast; do \
+	      PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" STAGE_MODE=$$mode \
+	      STAGE_ODB=$(BAND_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(BAND)_$$mode.sdc \
+	      STAGE_PARASITICS=$$parasitics STAGE_OUT=$(BAND_DIR)/timing/$$name/$$mode \
+	      taskset -c $(BAND_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl \
+	        > $(BAND_DIR)/timing/$$name/$$mode/timing_$$corner.log 2>&1 || exit 1; \
+	      echo "$$name $$mode $$corner $$(tr '\n' ' ' < $(BAND_DIR)/timing/$$name/$$mode/summary_$$corner.txt)"; \
+	    done; \
 	  done; \
 	done
 

@@ -73,29 +73,33 @@ hengelo-check:
 	  --floorplan $(TOP_PLAN)/floorplan.json --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 # TOP TIMING BY STAGE
-# One session a corner in mode func, with the partitions' views of that corner.
+# One session a mode and corner, with the partitions' views of that corner.
 TOP_STAGES := place:3_place:0:placement cts:4_cts:1:placement global_route:5_1_grt:1:global_route \
               final:6_final:1:$(TOP_RESULTS)/6_final.spef
+TOP_MODES := func shift
 
 hengelo-timing:
 	for stage in $(TOP_STAGES); do \
 	  set -- $$(echo $$stage | tr : ' '); name=$$1; odb=$$2; tree=$$3; parasitics=$$4; \
-	  mkdir -p $(TOP_DIR)/timing/$$name; \
-	  for corner in slow fast; do \
-	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" \
-	    BLOCK_VIEWS=$(PARTITION_DIR)/$(BAND) STAGE_MODE=func LAYER_RC=top ESTIMATE_HOOK=tools/hooks/estimate.tcl \
-	    STAGE_ODB=$(TOP_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(TOP).sdc \
-	    STAGE_PARASITICS=$$parasitics STAGE_OUT=$(TOP_DIR)/timing/$$name \
-	    taskset -c $(TOP_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl > $(TOP_DIR)/timing/$$name/timing_$$corner.log 2>&1 || exit 1; \
-	    echo "$$name $$corner $$(tr '\n' ' ' < $(TOP_DIR)/timing/$$name/summary_$$corner.txt)"; \
+	  for mode in $(TOP_MODES); do \
+	    mkdir -p $(TOP_DIR)/timing/$$name/$$mode; \
+	    for corner in slow fast; do \
+	      PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" \
+	      BLOCK_VIEWS=$(PARTITION_DIR)/$(BAND) STAGE_MODE=$$mode LAYER_RC=top \
+	      STAGE_ODB=$(TOP_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(TOP).sdc \
+	      STAGE_PARASITICS=$$parasitics STAGE_OUT=$(TOP_DIR)/timing/$$name/$$mode \
+	      taskset -c $(TOP_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl \
+	        > $(TOP_DIR)/timing/$$name/$$mode/timing_$$corner.log 2>&1 || exit 1; \
+	      echo "$$name $$mode $$corner $$(tr '\n' ' ' < $(TOP_DIR)/timing/$$name/$$mode/summary_$$corner.txt)"; \
+	    done; \
 	  done; \
 	done
 
-# Global-route slack against the sign-off run's own endpoint slacks.
+# Global-route slack against the sign-off run's own endpoint slacks, in each mode.
 TOP_SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)
 hengelo-margins:
-	$(PYTHON) scripts/stage_margins.py --early $(TOP_DIR)/timing/global_route --signoff $(TOP_SIGNOFF_TIMING) \
-	  --out $(TOP_DIR)/margins
+	$(PYTHON) scripts/stage_margins.py --level top --early $(TOP_DIR)/timing/global_route \
+	  --signoff $(TOP_SIGNOFF_TIMING) --out $(TOP_DIR)/margins
 
 hengelo-correlation:
 	$(PYTHON) scripts/rc_correlation.py --def $(TOP_RESULTS)/6_final.def --platform $(PLATFORM_DIR) --level top \
