@@ -154,6 +154,7 @@ band-timing:
 	    mkdir -p $(BAND_DIR)/timing/$$name/$$mode; \
 	    for corner in slow fast; do \
 	      PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" STAGE_MODE=$$mode \
+	      ESTIMATE_HOOK=tools/hooks/flow_estimate.tcl \
 	      STAGE_ODB=$(BAND_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(BAND)_$$mode.sdc \
 	      STAGE_PARASITICS=$$parasitics STAGE_OUT=$(BAND_DIR)/timing/$$name/$$mode \
 	      taskset -c $(BAND_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl \

@@ -86,6 +86,7 @@ hengelo-timing:
 	    for corner in slow fast; do \
 	      PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" \
 	      BLOCK_VIEWS=$(PARTITION_DIR)/$(BAND) STAGE_MODE=$$mode LAYER_RC=top \
+	      ESTIMATE_HOOK=tools/hooks/flow_estimate.tcl \
 	      STAGE_ODB=$(TOP_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(TOP).sdc \
 	      STAGE_PARASITICS=$$parasitics STAGE_OUT=$(TOP_DIR)/timing/$$name/$$mode \
 	      taskset -c $(TOP_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl \
