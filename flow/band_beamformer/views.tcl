@@ -17,7 +17,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 source $platform/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(VIEWS_SPEF)
 
 # VIEWS
 # The timing model counts any source latency into its arcs, so it is zeroed.
