@@ -101,12 +101,23 @@ band-gds: band-final
 # without driving cells, so that the fast view keeps its own clock-to-output.
 BAND_HANDOFF := $(BAND_DIR)/handoff
 
+# Sign-off extracts a level once with the kit's OpenRCX rules and scales only the
+# capacitance by corner (C_UNIT 1.12 at slow with max RC, 0.88 at fast with min RC),
+# leaving resistance nominal. Each level's SPEF per corner is the flow's extraction
+# scaled the same way, and each timing view is written with its own corner's SPEF.
+CORNER_CAPACITANCE := slow:1.12 typ:1 fast:0.88
+corner_spef = grep -q '^\*C_UNIT 1 PF$$' $(1) || { echo "$(1): no C_UNIT of 1 PF to scale"; exit 1; }; \
+  $(foreach entry,$(CORNER_CAPACITANCE),sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(lastword $(subst :, ,$(entry))) PF/' \
+    $(1) > $(2)_$(firstword $(subst :, ,$(entry))).spef || exit 1;)
+
 band-abstract: band-final
 	mkdir -p $(BAND_HANDOFF)
+	$(call corner_spef,$(BAND_RESULTS)/6_final.spef,$(BAND_HANDOFF)/$(BAND))
 	sed '/set_driving_cell/d' constraints/$(BAND).sdc > $(BAND_HANDOFF)/$(BAND)_views.sdc
 	for corner in slow fast typ; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BAND_RESULTS) HANDOFF_DIR=$(BAND_HANDOFF) CORNER=$$corner \
 	  SRAM_NAMES="$(SRAM_NAMES)" DESIGN_NAME=$(BAND) VIEWS_SDC=$(BAND_HANDOFF)/$(BAND)_views.sdc \
+	  VIEWS_SPEF=$(BAND_HANDOFF)/$(BAND)_$$corner.spef \
 	  taskset -c $(BAND_CPUS) $(ROUTER) -exit flow/$(BAND)/views.tcl > $(BAND_HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -114,7 +125,6 @@ band-handoff: band-gds band-abstract
 	cp $(BAND_RESULTS)/6_final.def $(BAND_HANDOFF)/$(BAND).def
 	cp $(BAND_RESULTS)/6_final.gds $(BAND_HANDOFF)/$(BAND).gds
 	cp $(BAND_RESULTS)/6_final.v $(BAND_HANDOFF)/$(BAND).v
-	cp $(BAND_RESULTS)/6_final.spef $(BAND_HANDOFF)/$(BAND).spef
 	cp $(BAND_RESULTS)/6_final.odb $(BAND_HANDOFF)/$(BAND).odb
 	cp constraints/$(BAND)*.sdc $(BAND_HANDOFF)/
 

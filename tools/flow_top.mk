@@ -16,7 +16,8 @@ TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: hengelo-plan hengelo-floorplan hengelo-place hengelo-cts hengelo-grt hengelo-route \
-        hengelo-final hengelo-gds hengelo-def hengelo-check hengelo-timing hengelo-margins hengelo-correlation
+        hengelo-final hengelo-gds hengelo-def hengelo-check hengelo-timing hengelo-margins hengelo-correlation \
+        hengelo-abstract hengelo-handoff
 
 # TOP FLOORPLAN
 # The outline follows the partition's abstract and the top's synthesized cells.
@@ -64,6 +65,32 @@ hengelo-gds: hengelo-final
 hengelo-def: hengelo-place
 	echo 'read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_RESULTS)/3_place.def' > $(TOP_DIR)/write_def.tcl
 	$(ROUTER) -exit $(TOP_DIR)/write_def.tcl > $(TOP_DIR)/write_def.log 2>&1
+
+# TOP VIEWS
+# As the partition's: one session a corner, from constraints without driving cells, with
+# the partition's view and the SPEF of that corner. The SDC of each mode is written from
+# the routed layout, so that its port budgets name their reference pins.
+TOP_HANDOFF := $(TOP_DIR)/handoff
+TOP_VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_RESULTS) HANDOFF_DIR=$(TOP_HANDOFF) \
+  SRAM_NAMES="$(SRAM_NAMES)" PARTITION_VIEWS=$(PARTITION_DIR)/$(BAND) DESIGN_NAME=$(TOP)
+
+hengelo-abstract: hengelo-final
+	mkdir -p $(TOP_HANDOFF)
+	$(call corner_spef,$(TOP_RESULTS)/6_final.spef,$(TOP_HANDOFF)/$(TOP))
+	sed '/set_driving_cell/d' constraints/$(TOP).sdc > $(TOP_HANDOFF)/$(TOP)_views.sdc
+	for corner in slow fast typ; do \
+	  $(TOP_VIEWS_ENV) CORNER=$$corner VIEWS_SDC=$(TOP_HANDOFF)/$(TOP)_views.sdc \
+	  VIEWS_SPEF=$(TOP_HANDOFF)/$(TOP)_$$corner.spef \
+	  taskset -c $(TOP_CPUS) $(ROUTER) -exit flow/$(TOP)/views.tcl > $(TOP_HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(TOP_VIEWS_ENV) MODE=$$mode MODE_SDC=constraints/$(TOP).sdc MODE_SPEF=$(TOP_HANDOFF)/$(TOP)_slow.spef \
+	  taskset -c $(TOP_CPUS) $(ROUTER) -exit flow/$(TOP)/mode_sdc.tcl > $(TOP_HANDOFF)/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+
+hengelo-handoff: hengelo-gds hengelo-abstract
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/$(TOP).gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/$(TOP).v
 
 # TOP CHECKS
 # The routed layout against the floorplan: utilization, macros, channels, pin sides, layers
