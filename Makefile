@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all handoff model-test bench-band bench-top mutants-top mutants-band coverage-top coverage-band picture-top \
+.PHONY: all handoff check-views model-test bench-band bench-top mutants-top mutants-band coverage-top coverage-band picture-top \
         early-band early-top layout-band layout-top floorplan-band floorplan-top \
         signoff signoff-band signoff-top own-checks ci
 
@@ -21,7 +21,14 @@ $(BAND_HANDOFF)/$(BAND)_slow.lib $(BAND_HANDOFF)/$(BAND).lef:
 	$(MAKE) band-handoff
 
 # HAND-OFF
-handoff: band-handoff hengelo-gds
+handoff: band-handoff hengelo-handoff
+
+# Each level's abstract and its Liberty at every corner are read back in OpenROAD.
+check-views:
+	for level in $(BAND_HANDOFF):$(BAND) $(TOP_HANDOFF):$(TOP); do \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef VIEW_DIR=$${level%%:*} VIEW_NAME=$${level#*:} \
+	    openroad -no_splash -exit scripts/check_views.tcl || exit 1; \
+	done
 
 # REFERENCE MODEL
 model-test:
