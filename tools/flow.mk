@@ -10,7 +10,7 @@ PYTHON ?= python3
 
 SRAM_NAMES := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
-.PHONY: platform band-synth band-picture band-floorplan band-place band-cts band-grt band-route band-final band-gds \
+.PHONY: platform band-synth band-floorplan band-place band-cts band-grt band-route band-final band-gds \
         band-abstract band-handoff band-timing band-check band-correlation band-margins hengelo-synth
 
 # PLATFORM
@@ -127,12 +127,6 @@ band-handoff: band-gds band-abstract
 	cp $(BAND_RESULTS)/6_final.v $(BAND_HANDOFF)/$(BAND).v
 	cp $(BAND_RESULTS)/6_final.odb $(BAND_HANDOFF)/$(BAND).odb
 	cp constraints/$(BAND)*.sdc $(BAND_HANDOFF)/
-
-# PARTITION PICTURE
-band-picture:
-	mkdir -p $(BAND_HANDOFF)
-	QT_QPA_PLATFORM=offscreen LEFS="$(BAND_LEFS)" DEF=$(BAND_RESULTS)/6_final.def \
-	  IMAGE=$(BAND_HANDOFF)/$(BAND).png openroad -exit flow/$(BAND)/picture.tcl > $(BAND_DIR)/picture.log 2>&1
 
 # PARTITION CHECKS
 band-check:
