@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all handoff check-views model-test bench-band bench-top mutants-top mutants-band coverage-top coverage-band picture-top \
+.PHONY: all handoff check-views model-test bench-band bench-top mutants-top mutants-band coverage-top coverage-band picture-top band-picture \
         early-band early-top layout-band layout-top floorplan-band floorplan-top \
         signoff signoff-band signoff-top own-checks ci
 
@@ -102,7 +102,11 @@ ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 # PICTURES
-# Committed as doc/hengelo_bf_layout.png, made from the top's routed DEF.
+# Made from each level's routed DEF and committed under doc/.
 picture-top:
 	QT_QPA_PLATFORM=offscreen LEFS="$(BAND_LEFS) $(TOP_PARTITION_LEF)" DEF=$(TOP_RESULTS)/6_final.def \
 	  IMAGE=doc/hengelo_bf_layout.png openroad -exit flow/hengelo_bf/picture.tcl > build/picture_top.log 2>&1
+
+band-picture:
+	QT_QPA_PLATFORM=offscreen LEFS="$(BAND_LEFS)" DEF=$(BAND_RESULTS)/6_final.def \
+	  IMAGE=doc/band_beamformer_layout.png openroad -exit flow/$(BAND)/picture.tcl > build/picture_band.log 2>&1

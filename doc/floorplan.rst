@@ -174,3 +174,14 @@ Regions that held each lane's registers to a strip of its own left too few
 sites for the rest of the logic at legalization, because the lanes'
 combinational cells carry no module names in the flat netlist and could not
 join their lanes.
+
+Layout
+~~~~~~
+
+.. figure:: band_beamformer_layout.png
+   :alt: Routed band_beamformer partition
+
+   The routed partition at LANES = 6, made by ``make band-picture``
+   (``flow/band_beamformer/picture.tcl``) from the routed DEF. Supply nets
+   and fill cells are hidden. The element buffer lies at the top left, the
+   shading table at the bottom left and the kernel table at the bottom right.

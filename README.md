@@ -6,7 +6,7 @@ zoom on six complex multiply-accumulate lanes, detects them, and compounds the f
 image with per-pixel adaptive weights. It is built in IHP SG13G2 at 150 MHz as a top level, `hengelo_bf`,
 holding four copies of one hardened partition, `band_beamformer`, and 16 SRAMs.
 
-![Routed top level](doc/hengelo_bf_layout.png)
+![Routed top level with supply nets hidden, made by make picture-top (flow/hengelo_bf/picture.tcl)](doc/hengelo_bf_layout.png)
 
 ## Targets and results
 
