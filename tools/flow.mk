@@ -13,8 +13,27 @@ SRAM_NAMES := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_
 .PHONY: platform band-synth band-floorplan band-place band-cts band-grt band-route band-final band-gds \
         band-abstract band-handoff band-timing band-check band-correlation band-margins hengelo-synth
 
+# RERUNS BY CONTENT
+# Each step keeps a hash of its inputs beside its result and runs again only when that
+# hash changes, so that a checkout or a copy that only moves dates reruns nothing. A rule
+# of ours depends on its record (--stamp), which is rewritten only on a change. A stage
+# of the flow is checked before the flow is called (--flow), and on a change its result
+# and every later one are removed. The flow is told that its own file prerequisites are
+# old (-o), so that their dates alone never restart it. Its GDS merge also depends on the
+# phony check-klayout, which is marked old too, or every call merges the GDS again.
+STAGE_INPUTS = $(PYTHON) scripts/stage_inputs.py
+assume_old = $(foreach file,$(abspath $(1)),-o $(file))
+FLOW_FILES = $(wildcard $(PLATFORM_DIR)/*.* $(PLATFORM_DIR)/*/*) $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+
+.PHONY: FORCE
+FORCE:
+
 # PLATFORM
-$(PLATFORM_DIR)/config.mk: flow/platform/make_platform.py flow/platform/layer_rc.csv tools/hooks/stage.tcl
+$(PLATFORM_DIR).inputs: FORCE
+	$(STAGE_INPUTS) --stamp $@ --result $(PLATFORM_DIR)/config.mk -- \
+	  flow/platform/make_platform.py flow/platform/layer_rc.csv tools/hooks/stage.tcl
+
+$(PLATFORM_DIR)/config.mk: $(PLATFORM_DIR).inputs
 	$(PYTHON) flow/platform/make_platform.py --out $(PLATFORM_DIR) --stage-hook tools/hooks/stage.tcl
 
 platform: $(PLATFORM_DIR)/config.mk
@@ -27,7 +46,11 @@ BAND_UNITS := band_beamformer band_config band_input element_queue lane_sequence
 BAND_RTL := $(BAND_UNITS:%=rtl/%.sv)
 BAND_NETLIST := $(BAND_DIR)/synth/$(BAND).v
 
-$(BAND_NETLIST): $(BAND_RTL) constraints/$(BAND).sdc tools/synth.tcl $(PLATFORM_DIR)/config.mk
+$(BAND_NETLIST).inputs: $(PLATFORM_DIR)/config.mk FORCE
+	$(STAGE_INPUTS) --stamp $@ --result $(BAND_NETLIST) -- $(BAND_RTL) constraints/$(BAND).sdc tools/synth.tcl \
+	  $(PLATFORM_DIR)
+
+$(BAND_NETLIST): $(BAND_NETLIST).inputs
 	mkdir -p $(dir $@)
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(FLOW_THREADS) MACRO_NAMES="$(SRAM_NAMES)" \
 	  taskset -c $(BAND_CPUS) $(SYNTHESIS) tools/synth.tcl $(BAND) constraints/$(BAND).sdc $@ $(BAND_DIR)/synth/reports -- $(BAND_RTL) \
@@ -47,13 +70,19 @@ BAND_CTS_ARGS := -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg
 BAND_FLOW = taskset -c $(BAND_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(BAND)/config.mk) WORK_HOME=$(BAND_DIR) FLOW_VARIANT=base \
   PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(FLOW_THREADS) CTS_ARGS="$(BAND_CTS_ARGS)" \
-  -o $(BAND_RESULTS)/1_2_yosys.v -o $(BAND_RESULTS)/1_2_yosys.sdc
+  -o $(BAND_RESULTS)/1_2_yosys.v -o $(BAND_RESULTS)/1_2_yosys.sdc \
+  -o check-klayout $(call assume_old,$(FLOW_FILES) $(BAND_NETLIST) constraints/$(BAND).sdc $(BAND_PLAN)/macros.tcl \
+    $(BAND_PLAN)/pins.tcl flow/$(BAND)/pdn.tcl)
 BAND_PLAN := $(BAND_DIR)/floorplan
 config_value = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
 BAND_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
              $(SRAM_NAMES:%=$(PLATFORM_DIR)/lef/%.lef)
 
-$(BAND_PLAN)/macros.tcl: $(BAND_NETLIST) flow/$(BAND)/floorplan.py flow/$(BAND)/config.mk
+$(BAND_PLAN)/macros.tcl.inputs: $(BAND_NETLIST) FORCE
+	$(STAGE_INPUTS) --stamp $@ --result $(BAND_PLAN)/macros.tcl -- $(BAND_NETLIST) constraints/$(BAND).sdc \
+	  flow/$(BAND)/floorplan.py flow/$(BAND)/config.mk $(BAND_LEFS)
+
+$(BAND_PLAN)/macros.tcl: $(BAND_PLAN)/macros.tcl.inputs
 	mkdir -p $(BAND_PLAN) $(BAND_RESULTS)
 	cp $(BAND_NETLIST) $(BAND_RESULTS)/1_2_yosys.v
 	cp constraints/$(BAND).sdc $(BAND_RESULTS)/1_2_yosys.sdc
@@ -62,26 +91,27 @@ $(BAND_PLAN)/macros.tcl: $(BAND_NETLIST) flow/$(BAND)/floorplan.py flow/$(BAND)/
 	  --core "$(call config_value,$(BAND),CORE_AREA)" \
 	  --macros $(BAND_PLAN)/macros.tcl --pins $(BAND_PLAN)/pins.tcl
 
-# ORFS does not follow its hooks, so a stage whose hooks or settings are newer
-# than its result is removed, and it and the stages after it run again.
-restart = if [ -e $(BAND_RESULTS)/$(1).odb ] && [ -n "$$(find $(2) -newer $(BAND_RESULTS)/$(1).odb)" ]; then \
-  rm -f $(BAND_RESULTS)/$(1).odb; fi
+# A change to the platform also clears the flow's own copies of its files.
+band_stage = $(STAGE_INPUTS) --flow $(BAND_RESULTS) $(1) $(3) -- $(2)
+BAND_OBJECTS := $(BAND_DIR)/objects/ihp-sg13g2/$(BAND)/base
 
 band-floorplan: $(BAND_PLAN)/macros.tcl
-	$(call restart,1_synth,$(BAND_RESULTS)/1_2_yosys.v)
-	$(call restart,2_1_floorplan,flow/$(BAND)/config.mk flow/$(BAND)/post_floorplan.tcl \
-	  flow/$(BAND)/scan_swap.tcl $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(BAND_PLAN)/macros.tcl)
+	$(call band_stage,1_synth,$(BAND_RESULTS)/1_2_yosys.v $(BAND_RESULTS)/1_2_yosys.sdc $(PLATFORM_DIR),--also $(BAND_OBJECTS))
+	$(call band_stage,2_1_floorplan,flow/$(BAND)/config.mk flow/$(BAND)/post_floorplan.tcl flow/$(BAND)/scan_swap.tcl \
+	  tools/hooks/stage.tcl $(BAND_PLAN)/pins.tcl)
+	$(call band_stage,2_2_floorplan_macro,$(BAND_PLAN)/macros.tcl)
+	$(call band_stage,2_4_floorplan_pdn,flow/$(BAND)/pdn.tcl)
 	$(BAND_FLOW) floorplan
 
 # The early sign-off run takes the placed layout as DEF.
 band-place: band-floorplan
-	$(call restart,3_3_place_gp,flow/$(BAND)/scan_stitch.tcl)
+	$(call band_stage,3_3_place_gp,flow/$(BAND)/scan_stitch.tcl)
 	$(BAND_FLOW) place
 	echo 'read_db $(BAND_RESULTS)/3_place.odb; write_def $(BAND_RESULTS)/3_place.def' > $(BAND_DIR)/write_def.tcl
 	$(ROUTER) -exit $(BAND_DIR)/write_def.tcl > $(BAND_DIR)/write_def.log 2>&1
 
 band-cts: band-place
-	$(call restart,4_1_cts,flow/$(BAND)/post_cts.tcl tools/flow.mk)
+	$(call band_stage,4_1_cts,flow/$(BAND)/post_cts.tcl constraints/$(BAND).sdc,--value "CTS_ARGS $(BAND_CTS_ARGS)")
 	$(BAND_FLOW) cts
 
 band-grt: band-cts
@@ -91,6 +121,7 @@ band-route: band-grt
 	$(BAND_FLOW) route
 
 band-final: band-route
+	$(call band_stage,6_1_fill,$(FLOW_HOME)/platforms/ihp-sg13g2/fill.json)
 	$(BAND_FLOW) finish
 
 band-gds: band-final
@@ -170,8 +201,11 @@ TOP_UNITS := hengelo_bf sample_distributor compounder window_statistics pixel_di
              top_registers sram_1p_256x32 clock_gate reset_sync sync_2ff band_beamformer
 TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
 
-$(TOP_NETLIST): $(TOP_UNITS:%=rtl/%.sv) constraints/$(TOP).sdc tools/synth.tcl $(PLATFORM_DIR)/config.mk \
-                $(BAND_HANDOFF)/$(BAND)_slow.lib
+$(TOP_NETLIST).inputs: $(PLATFORM_DIR)/config.mk $(BAND_HANDOFF)/$(BAND)_slow.lib FORCE
+	$(STAGE_INPUTS) --stamp $@ --result $(TOP_NETLIST) -- $(TOP_UNITS:%=rtl/%.sv) constraints/$(TOP).sdc \
+	  tools/synth.tcl $(PLATFORM_DIR) $(BAND_HANDOFF)/$(BAND)_slow.lib
+
+$(TOP_NETLIST): $(TOP_NETLIST).inputs
 	mkdir -p $(dir $@)
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(FLOW_THREADS) MACRO_NAMES="$(SRAM_NAMES)" \
 	  BLOCK_LIBS=$(BAND_HANDOFF)/$(BAND)_slow.lib \

@@ -13,7 +13,14 @@ TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
   DESIGN_CONFIG=$(abspath flow/$(TOP)/config.mk) WORK_HOME=$(TOP_DIR) FLOW_VARIANT=base \
   PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(TOP_THREADS) \
   PARTITION_DIR=$(PARTITION_DIR) \
-  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
+  -o check-klayout $(call assume_old,$(FLOW_FILES) $(TOP_NETLIST) constraints/$(TOP).sdc $(TOP_PARTITION_VIEWS) $(TOP_LINE_BUFFER_GDS) \
+    $(TOP_HOOKS:%=flow/$(TOP)/%))
+TOP_PARTITION_VIEWS = $(TOP_PARTITION_LEF) $(PARTITION_DIR)/$(BAND).gds $(CORNER_NAMES:%=$(PARTITION_DIR)/$(BAND)_%.lib)
+TOP_LINE_BUFFER_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+TOP_HOOKS := pins.tcl scan_replace.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_stitch.tcl post_detail_place.tcl \
+             post_cts.tcl pre_global_route.tcl post_global_route.tcl
+CORNER_NAMES := slow fast typ
 
 .PHONY: hengelo-plan hengelo-floorplan hengelo-place hengelo-cts hengelo-grt hengelo-route \
         hengelo-final hengelo-gds hengelo-def hengelo-check hengelo-timing hengelo-margins hengelo-correlation \
@@ -21,7 +28,11 @@ TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 
 # TOP FLOORPLAN
 # The outline follows the partition's abstract and the top's synthesized cells.
-$(TOP_PLAN)/floorplan.tcl: $(TOP_NETLIST) $(TOP_PARTITION_LEF) flow/$(TOP)/floorplan.py
+$(TOP_PLAN)/floorplan.tcl.inputs: $(TOP_NETLIST) $(TOP_PARTITION_LEF) FORCE
+	$(STAGE_INPUTS) --stamp $@ --result $(TOP_PLAN)/floorplan.tcl -- $(TOP_NETLIST) constraints/$(TOP).sdc \
+	  $(TOP_PARTITION_LEF) $(TOP_LINE_BUFFER_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef flow/$(TOP)/floorplan.py
+
+$(TOP_PLAN)/floorplan.tcl: $(TOP_PLAN)/floorplan.tcl.inputs
 	mkdir -p $(TOP_PLAN) $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/$(TOP).sdc $(TOP_RESULTS)/1_2_yosys.sdc
@@ -32,30 +43,44 @@ $(TOP_PLAN)/floorplan.tcl: $(TOP_NETLIST) $(TOP_PARTITION_LEF) flow/$(TOP)/floor
 
 hengelo-plan: $(TOP_PLAN)/floorplan.tcl
 
-# ORFS is told that the netlist is old (-o), so a newer netlist, partition view
-# or hook removes the stage it feeds, and that stage and the later ones run again.
-top_restart = if [ -e $(TOP_RESULTS)/$(1).odb ] && [ -n "$$(find $(2) -newer $(TOP_RESULTS)/$(1).odb)" ]; then \
-  rm -f $(TOP_RESULTS)/$(1).odb; fi
+top_stage = $(STAGE_INPUTS) --flow $(TOP_RESULTS) $(1) $(3) -- $(2)
+TOP_OBJECTS := $(TOP_DIR)/objects/ihp-sg13g2/$(TOP)/base
 
 hengelo-floorplan: hengelo-plan
-	$(call top_restart,1_synth,$(TOP_RESULTS)/1_2_yosys.v $(TOP_PARTITION_LEF))
-	$(call top_restart,2_1_floorplan,flow/$(TOP)/config.mk $(wildcard flow/$(TOP)/*.tcl) $(TOP_PLAN)/floorplan.tcl \
-	  $(PLATFORM_DIR)/config.mk $(PARTITION_DIR)/$(BAND)_slow.lib)
+	$(call top_stage,1_synth,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(PLATFORM_DIR) \
+	  $(TOP_PARTITION_LEF) $(PARTITION_DIR)/$(BAND)_slow.lib,--also $(TOP_OBJECTS))
+	$(call top_stage,2_1_floorplan,flow/$(TOP)/config.mk flow/$(TOP)/scan_replace.tcl flow/$(TOP)/pins.tcl \
+	  tools/hooks/stage.tcl $(TOP_PLAN)/floorplan.tcl $(TOP_PLAN)/floorplan.mk $(PARTITION_DIR)/$(BAND)_fast.lib \
+	  $(PARTITION_DIR)/$(BAND)_typ.lib)
+	$(call top_stage,2_2_floorplan_macro,flow/$(TOP)/macro_place.tcl)
+	$(call top_stage,2_3_floorplan_tapcell,flow/$(TOP)/tapcell.tcl)
+	$(call top_stage,2_4_floorplan_pdn,flow/$(TOP)/pdn.tcl)
 	$(TOP_FLOW) floorplan
 
 hengelo-place: hengelo-floorplan
+	$(call top_stage,3_3_place_gp,flow/$(TOP)/scan_stitch.tcl)
+	$(call top_stage,3_5_place_dp,flow/$(TOP)/post_detail_place.tcl)
 	$(TOP_FLOW) place
 
 hengelo-cts: hengelo-place
+	$(call top_stage,4_1_cts,flow/$(TOP)/post_cts.tcl constraints/$(TOP).sdc)
 	$(TOP_FLOW) cts
 
 hengelo-grt: hengelo-cts
+	$(call top_stage,5_1_grt,flow/$(TOP)/pre_global_route.tcl flow/$(TOP)/post_global_route.tcl)
 	$(TOP_FLOW) grt
 
 hengelo-route: hengelo-grt
 	$(TOP_FLOW) route
 
+# The GDS merge, which the flow's finish includes, is the only stage that reads the
+# partition's GDS.
 hengelo-final: hengelo-route
+	$(call top_stage,6_1_fill,$(FLOW_HOME)/platforms/ihp-sg13g2/fill.json)
+	$(STAGE_INPUTS) --stamp $(TOP_RESULTS)/6_1_merged.gds.inputs --result $(TOP_RESULTS)/6_1_merged.gds -- \
+	  $(PARTITION_DIR)/$(BAND).gds $(TOP_LINE_BUFFER_GDS)
+	if [ $(TOP_RESULTS)/6_1_merged.gds.inputs -nt $(TOP_RESULTS)/6_1_merged.gds ]; then \
+	  rm -f $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds; fi
 	$(TOP_FLOW) finish
 
 hengelo-gds: hengelo-final
