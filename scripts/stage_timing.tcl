@@ -20,9 +20,9 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
 }
 
 # PARASITICS
-# Stages before routing are timed with the flow's own estimate: the layer values
-# of setRC.tcl, priced as in the flow's sessions, which load two corners. The
-# estimate hook makes a session of one corner estimate as those do.
+# Stages before routing are timed with the flow's own estimate, the layer values
+# of setRC.tcl. Like the flow's global-route stage, this session loads one
+# corner, so global routes are priced as taut routes in both.
 proc load_parasitics {} {
     switch $::env(STAGE_PARASITICS) {
         placement { estimate_parasitics -placement }
@@ -37,9 +37,6 @@ proc load_parasitics {} {
 # again after, since the timer keeps the earlier wire models until then.
 read_db $::env(STAGE_ODB)
 source $platform/setRC.tcl
-if {[info exists ::env(ESTIMATE_HOOK)]} {
-    source $::env(ESTIMATE_HOOK)
-}
 load_parasitics
 if {$::env(STAGE_TREE)} {
     set ::clock_tree_built 1
