@@ -113,8 +113,15 @@ band-cts: band-place
 	$(call band_stage,4_1_cts,flow/$(BAND)/post_cts.tcl constraints/$(BAND).sdc,--value "CTS_ARGS $(BAND_CTS_ARGS)")
 	$(BAND_FLOW) cts
 
+# Global route and its repair run with the slow corner alone: with two corners
+# loaded the router prices global routes from the gcell centres whatever it is
+# told, which read up to 0.59 ns of setup below sign-off at the top. Fast-corner
+# hold is repaired after the tree and judged at sign-off.
+GRT_CORNERS := slow
+
 band-grt: band-cts
-	$(BAND_FLOW) grt
+	$(call band_stage,5_1_grt,constraints/$(BAND).sdc,--value "CORNERS $(GRT_CORNERS)")
+	$(BAND_FLOW) CORNERS="$(GRT_CORNERS)" grt
 
 band-route: band-grt
 	$(BAND_FLOW) route
@@ -188,7 +195,6 @@ band-timing:
 	    mkdir -p $(BAND_DIR)/timing/$$name/$$mode; \
 	    for corner in slow fast; do \
 	      PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" STAGE_MODE=$$mode \
-	      ESTIMATE_HOOK=tools/hooks/flow_estimate.tcl \
 	      STAGE_ODB=$(BAND_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(BAND)_$$mode.sdc \
 	      STAGE_PARASITICS=$$parasitics STAGE_OUT=$(BAND_DIR)/timing/$$name/$$mode \
 	      taskset -c $(BAND_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl \

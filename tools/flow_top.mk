@@ -67,8 +67,9 @@ hengelo-cts: hengelo-place
 	$(TOP_FLOW) cts
 
 hengelo-grt: hengelo-cts
-	$(call top_stage,5_1_grt,flow/$(TOP)/pre_global_route.tcl flow/$(TOP)/post_global_route.tcl)
-	$(TOP_FLOW) grt
+	$(call top_stage,5_1_grt,flow/$(TOP)/pre_global_route.tcl flow/$(TOP)/post_global_route.tcl,\
+	  --value "CORNERS $(GRT_CORNERS)")
+	$(TOP_FLOW) CORNERS="$(GRT_CORNERS)" grt
 
 hengelo-route: hengelo-grt
 	$(TOP_FLOW) route
@@ -140,7 +141,6 @@ hengelo-timing:
 	    for corner in slow fast; do \
 	      PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" \
 	      BLOCK_VIEWS=$(PARTITION_DIR)/$(BAND) STAGE_MODE=$$mode LAYER_RC=top \
-	      ESTIMATE_HOOK=tools/hooks/flow_estimate.tcl \
 	      STAGE_ODB=$(TOP_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(TOP).sdc \
 	      STAGE_PARASITICS=$$parasitics STAGE_OUT=$(TOP_DIR)/timing/$$name/$$mode \
 	      taskset -c $(TOP_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl \
