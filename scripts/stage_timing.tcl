@@ -21,8 +21,9 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
 
 # PARASITICS
 # Stages before routing are timed with the flow's own estimate, the layer values
-# of setRC.tcl. Like the flow's global-route stage, this session loads one
-# corner, so global routes are priced as taut routes in both.
+# of setRC.tcl. The partition's global-route stage loads one corner, like this
+# session, so both price global routes as taut routes. The top's loads two, and
+# the estimate hook makes this session price them as that stage does.
 proc load_parasitics {} {
     switch $::env(STAGE_PARASITICS) {
         placement { estimate_parasitics -placement }
@@ -37,6 +38,9 @@ proc load_parasitics {} {
 # again after, since the timer keeps the earlier wire models until then.
 read_db $::env(STAGE_ODB)
 source $platform/setRC.tcl
+if {[info exists ::env(ESTIMATE_HOOK)]} {
+    source $::env(ESTIMATE_HOOK)
+}
 load_parasitics
 if {$::env(STAGE_TREE)} {
     set ::clock_tree_built 1
