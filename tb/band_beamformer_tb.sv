@@ -1,6 +1,13 @@
 // Partition-level testbench for the band_beamformer port rules that the top level cannot see.
 module band_beamformer_tb;
 
+  // SIZES
+  localparam int LANES = 3;
+  localparam int BEAMS = 96;
+  localparam int BIN_CYCLES = 6144 / LANES;  // range-bin period of the lanes
+  localparam int GROUP_CYCLES = 64;
+  localparam int ELEMENT_GAP = 4;            // closest element spacing the top gives
+
   // CLOCK AND RESET
   real         clk_period = 6.666;
   logic        clk = 1'b0;
@@ -124,16 +131,31 @@ module band_beamformer_tb;
 
   // BEAM MONITOR
   // Every range bin sent whole queues its ping marks, and its beam 0 takes them.
-  int         beams_seen = 0;
-  int         firsts_seen = 0;
-  logic [1:0] bin_marks[$];
-  logic [1:0] beam_marks = 2'b00;
+  // Beams leave in bursts of LANES on consecutive cycles, one burst per group.
+  int          beams_seen = 0;
+  int          firsts_seen = 0;
+  logic [1:0]  bin_marks[$];
+  logic [1:0]  beam_marks = 2'b00;
+  int unsigned last_beam_cycle = 0;
+  int unsigned burst_cycle = 0;
 
   always @(posedge clk) begin
     if (rst_n && beam_valid) begin
-      if (beam_first !== (beams_seen % 96 == 0)) begin
-        fail($sformatf("beam_first is %b with beam %0d of its range bin", beam_first, beams_seen % 96));
+      if (beam_first !== (beams_seen % BEAMS == 0)) begin
+        fail($sformatf("beam_first is %b with beam %0d of its range bin", beam_first, beams_seen % BEAMS));
       end
+      if (beams_seen % LANES != 0 && cycle != last_beam_cycle + 1) begin
+        fail($sformatf("beam %0d of its range bin came %0d cycles after the one before, inside a burst of %0d",
+                       beams_seen % BEAMS, cycle - last_beam_cycle, LANES));
+      end
+      if (beams_seen % LANES == 0 && beams_seen % BEAMS != 0 && cycle != burst_cycle + GROUP_CYCLES) begin
+        fail($sformatf("beam burst at beam %0d came %0d cycles after the one before, expected %0d",
+                       beams_seen % BEAMS, cycle - burst_cycle, GROUP_CYCLES));
+      end
+      if (beams_seen % LANES == 0) begin
+        burst_cycle = cycle;
+      end
+      last_beam_cycle = cycle;
       if (beam_first) begin
         if (bin_marks.size() == 0) begin
           fail("beam 0 of a range bin that was never sent whole");
@@ -155,7 +177,6 @@ module band_beamformer_tb;
   end
 
   // SAMPLE STREAM
-  // Elements leave 4 cycles apart, the closest spacing the top ever gives.
   task automatic send_elements(int count, bit with_first, logic ping_first, logic ping_last, int tag);
     for (int element = 0; element < count; element++) begin
       smp_valid      = 1'b1;
@@ -167,7 +188,7 @@ module band_beamformer_tb;
       next_edge();
       smp_valid = 1'b0;
       smp_first = 1'b0;
-      repeat (3) next_edge();
+      repeat (ELEMENT_GAP - 1) next_edge();
     end
   endtask
 
@@ -177,8 +198,8 @@ module band_beamformer_tb;
   endtask
 
   task automatic expect_bins(string stimulus, int beams_before, int firsts_before, int expected);
-    if (beams_seen - beams_before != 96 * expected) begin
-      fail($sformatf("%0d beams after %s, expected %0d", beams_seen - beams_before, stimulus, 96 * expected));
+    if (beams_seen - beams_before != BEAMS * expected) begin
+      fail($sformatf("%0d beams after %s, expected %0d", beams_seen - beams_before, stimulus, BEAMS * expected));
     end
     if (firsts_seen - firsts_before != expected) begin
       fail($sformatf("beam_first seen %0d times after %s, expected %0d", firsts_seen - firsts_before, stimulus,
@@ -260,7 +281,7 @@ module band_beamformer_tb;
     for (int bin = 0; bin < bin_count; bin++) begin
       send_bin(1'b1, 1'b1, bin);
     end
-    repeat (3600) next_edge();
+    repeat (bin_count * BIN_CYCLES + 512) next_edge();
     run = 1'b0;
 
     expect_bins($sformatf("%0d single-bin pings", bin_count), 0, 0, bin_count);
@@ -269,8 +290,6 @@ module band_beamformer_tb;
   // Samples that follow no smp_first must be dropped, after a reset and after
   // element 63 alike. Each wait covers three range-bin periods, so that a bin
   // wrongly made of such samples has left the lanes behind any bin before it.
-  localparam int BIN_CYCLES = 1024;   // range-bin period at LANES = 6
-
   task automatic samples_without_first();
     int beams_before;
     int firsts_before;

@@ -5,8 +5,11 @@ module hengelo_bf_tb;
 
   // TIMING
   localparam real PCLK_PERIOD = 20.0;
-  localparam int SAMPLE_INTERVAL = 4;  // 24/LANES at LANES = 6
+  localparam int LANES = 3;
+  localparam int SAMPLE_INTERVAL = 24 / LANES;
   localparam int BIN_CYCLES = SAMPLE_INTERVAL * BIN_SAMPLES;
+  localparam int GROUPS = BEAMS / LANES;
+  localparam int GROUP_CYCLES = 64;
   localparam int LATENCY_LIMIT = 160;
   localparam int REPLAY_SPAN_LIMIT = 256;
   localparam int CORE_RESET_CYCLES = 16;
@@ -19,7 +22,8 @@ module hengelo_bf_tb;
   localparam int APB_TIMEOUT = 3000;
   localparam int LANES_IDLE_CYCLES = 3 * BIN_CYCLES + 200;
   localparam int HOLD_CYCLES = 24;
-  localparam int LAST_BURST_CYCLES = 15 * 64;  // beam burst 15 of a range bin after burst 0
+  localparam int LAST_BURST_CYCLES = (GROUPS - 1) * GROUP_CYCLES;  // last beam burst of a range bin after burst 0
+  localparam int LONG_IDLE_CYCLES = 2 * BIN_CYCLES;
   localparam real DRIVE_DELAY = 1.0;  // inputs change this long after the clock edge
 
   // REGISTER MAP
@@ -104,7 +108,7 @@ module hengelo_bf_tb;
   bit timing_checked = 1'b1;     // every range bin so far came at least BIN_CYCLES after the one before
   longint last_bin_end = -1;
   longint last_drive = -1000;
-  longint bucket_level = 4 * BIN_SAMPLES;
+  longint bucket_level = BIN_CYCLES;
   longint bucket_cycle = 0;
   real core_release_time = 0.0;
   int core_release_edges = 0;
@@ -219,6 +223,9 @@ module hengelo_bf_tb;
       end else begin
         if (row_bursts < fewest_bursts)
           fewest_bursts = row_bursts;
+        if (row_bursts != GROUPS)
+          fail($sformatf("row %0d of ping %0d left in %0d bursts, expected %0d", expected.row, expected.ping, row_bursts,
+                         GROUPS));
       end
     end
     last_pixel_cycle = cycle;
@@ -357,7 +364,7 @@ module hengelo_bf_tb;
         if (data[1])
           model.swap_pending = 1'b1;
         if (data[0] && !model.run) begin
-          bucket_level = 4 * BIN_SAMPLES;
+          bucket_level = BIN_CYCLES;
           bucket_cycle = cycle;
         end
         model.set_run(data[0]);
@@ -763,8 +770,8 @@ module hengelo_bf_tb;
     model.take_sample(word, cycle + 1);
     last_drive = cycle;
     bucket_level += cycle - bucket_cycle;
-    if (bucket_level > 4 * BIN_SAMPLES)
-      bucket_level = 4 * BIN_SAMPLES;
+    if (bucket_level > BIN_CYCLES)
+      bucket_level = BIN_CYCLES;
     bucket_level -= SAMPLE_INTERVAL;
     bucket_cycle = cycle;
     if (model.bins_done != bins_before) begin
@@ -1105,7 +1112,7 @@ module hengelo_bf_tb;
     wait_cycles(80);
     write(CTRL, 32'h0);
     drain();
-    wait_cycles(2000);
+    wait_cycles(LONG_IDLE_CYCLES);
 
     // a ping after a long idle time
     write(CTRL, 32'h1);
