@@ -6,8 +6,8 @@ tables and registers. The top level, ``hengelo_bf``, holds four ``band_beamforme
 document gives what is seen at the ports of both levels and at the registers. The function and number formats are in
 ``doc/specification.rst``, and ``model/hengelo_bf_model.py`` computes every pixel and beam bit for bit.
 
-Values below are given at LANES = 6 where a figure depends on it. The sample interval is then T = 24/LANES = 4 cycles
-and the range-bin period is 6,144/LANES = 1,024 cycles of ``clk``.
+Values below are given at LANES = 3 where a figure depends on it. The sample interval is then T = 24/LANES = 8 cycles
+and the range-bin period is 6,144/LANES = 2,048 cycles of ``clk``.
 
 Top-level ports
 ---------------
