@@ -4,6 +4,8 @@ module hengelo_bf_xcheck_tb;
 
   localparam real CLK_PERIOD = 6.666;
   localparam real PCLK_PERIOD = 20.0;
+  localparam int LANES = 3;
+  localparam int BIN_CYCLES = 6144 / LANES;
 
   // PORTS
   logic clk = 1'b0;
@@ -182,7 +184,7 @@ module hengelo_bf_xcheck_tb;
     // one range bin of a one-bin ping, from unwritten tables
     apb(1'b1, 16'h0000, 32'h1);
     send_samples(256);
-    repeat (1500) @(posedge clk);
+    repeat (BIN_CYCLES + 500) @(posedge clk);
     apb(1'b1, 16'h0000, 32'h0);
     repeat (50) @(posedge clk);
 
