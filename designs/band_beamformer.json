@@ -41,6 +41,7 @@
       "rtl/apb_slave.sv",
       "rtl/hengelo_bf.sv",
       "tb/hengelo_bf_ref_pkg.sv",
+      "tb/clock_gate_monitor.sv",
       "tb/hengelo_bf_tb.sv"
     ],
     "inc": [],

@@ -53,6 +53,7 @@
     "top": "hengelo_bf_tb",
     "files": [
       "tb/hengelo_bf_ref_pkg.sv",
+      "tb/clock_gate_monitor.sv",
       "tb/hengelo_bf_tb.sv"
     ],
     "inc": [],

@@ -63,8 +63,9 @@ to_ns = "traffic_end_ns"
 
 # A partition-level bench for the port rules that the top cannot show: beam_first
 # with beam 0 only, a request in the reset release getting no completion, and
-# samples outside a range bin opened by smp_first being dropped.
+# samples outside a range bin opened by smp_first being dropped. It also binds a
+# monitor into every clock_gate and checks that each gate closes when idle.
 [[extra_bench]]
 top = "band_beamformer_tb"
-files = ["tb/band_beamformer_tb.sv"]
+files = ["tb/clock_gate_monitor.sv", "tb/clock_gate_bind.sv", "tb/band_beamformer_tb.sv"]
 plusargs = ["+test=ports"]

@@ -112,6 +112,13 @@ scheme = "qualified"
 from = ["u_apb_slave.hold_addr", "u_apb_slave.hold_wdata", "u_apb_slave.hold_write", "u_config_bridge.core_rdata", "u_config_bridge.core_error"]
 reason = "held words, stable from before the flag that qualifies them rises until after it falls"
 
+# The clock gates' idle check binds a monitor into every clock_gate, which the
+# sign-off bench may not do, so it runs here alone.
+[[extra_bench]]
+top = "hengelo_bf_tb"
+files = ["tb/hengelo_bf_ref_pkg.sv", "tb/clock_gate_monitor.sv", "tb/clock_gate_bind.sv", "tb/hengelo_bf_tb.sv"]
+plusargs = ["+test=drain +seed=3 +gates"]
+
 # POWER
 [power]
 workload = "test=workload,seed=1"

@@ -207,6 +207,50 @@ module band_beamformer_tb;
     end
   endtask
 
+  // CLOCK GATES
+  // Every clock_gate carries a bound monitor. Over an idle stretch each gate
+  // must stay closed, and the list must name every monitored gate once.
+  localparam int GATE_SETTLE_CYCLES = 64;
+  localparam int GATE_IDLE_CYCLES = 256;
+
+  function automatic void list_gates(ref string paths[$]);
+    string lane_gates[4] = '{"u_gate", "u_preload_gate", "u_start_gate", "u_hold_gate"};
+    paths.push_back("u_input.u_gate");
+    paths.push_back("u_detector.u_gate");
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (lane_gates[index])
+        paths.push_back($sformatf("g_lane[%0d].u_lane.%s", lane, lane_gates[index]));
+  endfunction
+
+  task automatic check_gates_closed(string situation);
+    string paths[$];
+
+    repeat (GATE_SETTLE_CYCLES) next_edge();
+    clock_gate_monitor_pkg::clear_counts();
+    clock_gate_monitor_pkg::idle_window = 1'b1;
+    repeat (GATE_IDLE_CYCLES) next_edge();
+    clock_gate_monitor_pkg::idle_window = 1'b0;
+
+    list_gates(paths);
+    foreach (paths[index]) begin
+      int found = clock_gate_monitor_pkg::gate_matches(paths[index]);
+      if (found != 1) begin
+        fail($sformatf("clock gate %s has %0d monitors, expected 1", paths[index], found));
+      end
+    end
+    if (clock_gate_monitor_pkg::gate_names.size() != paths.size()) begin
+      fail($sformatf("%0d clock gates monitored, %0d listed", clock_gate_monitor_pkg::gate_names.size(),
+                     paths.size()));
+    end
+    foreach (clock_gate_monitor_pkg::gate_names[index]) begin
+      if (clock_gate_monitor_pkg::open_cycles[index] != 0 || clock_gate_monitor_pkg::gated_edges[index] != 0) begin
+        fail($sformatf("%s enabled in %0d cycles and clocked %0d times over %0d idle cycles %s",
+                       clock_gate_monitor_pkg::gate_names[index], clock_gate_monitor_pkg::open_cycles[index],
+                       clock_gate_monitor_pkg::gated_edges[index], GATE_IDLE_CYCLES, situation));
+      end
+    end
+  endtask
+
   // TESTS
   task automatic request_after_reset();
     logic [7:0] value;
@@ -282,6 +326,7 @@ module band_beamformer_tb;
       send_bin(1'b1, 1'b1, bin);
     end
     repeat (bin_count * BIN_CYCLES + 512) next_edge();
+    check_gates_closed("with run high");
     run = 1'b0;
 
     expect_bins($sformatf("%0d single-bin pings", bin_count), 0, 0, bin_count);
@@ -324,6 +369,7 @@ module band_beamformer_tb;
     repeat (2 * BIN_CYCLES) next_edge();
     expect_bins("the range bin that follows the dropped samples", beams_before, firsts_before, 1);
     run = 1'b0;
+    check_gates_closed("with run low");
   endtask
 
   // MAIN

@@ -24,6 +24,8 @@ module hengelo_bf_tb;
   localparam int HOLD_CYCLES = 24;
   localparam int LAST_BURST_CYCLES = (GROUPS - 1) * GROUP_CYCLES;  // last beam burst of a range bin after burst 0
   localparam int LONG_IDLE_CYCLES = 2 * BIN_CYCLES;
+  localparam int GATE_SETTLE_CYCLES = 64;
+  localparam int GATE_IDLE_CYCLES = 256;
   localparam real DRIVE_DELAY = 1.0;  // inputs change this long after the clock edge
 
   // REGISTER MAP
@@ -907,6 +909,59 @@ module hengelo_bf_tb;
       read(partition_address(band, OVERFLOW));
   endtask
 
+  // CLOCK GATES
+  // With +gates, every clock_gate carries a bound monitor (tb/clock_gate_bind.sv, in the extra bench only, because
+  // the sign-off bench must not reach inside the design). Over an idle stretch, with the lanes drained and no samples
+  // or APB transfers, each gate must stay closed, and the list must name every monitored gate once.
+  bit gate_check = 1'b0;
+  int gate_checks = 0;
+
+  function automatic void list_gates(ref string paths[$]);
+    string lane_gates[4] = '{"u_gate", "u_preload_gate", "u_start_gate", "u_hold_gate"};
+    for (int band = 0; band < BANDS; band++) begin
+      paths.push_back($sformatf("u_band%0d.u_input.u_gate", band));
+      paths.push_back($sformatf("u_band%0d.u_detector.u_gate", band));
+      for (int lane = 0; lane < LANES; lane++)
+        foreach (lane_gates[index])
+          paths.push_back($sformatf("u_band%0d.g_lane[%0d].u_lane.%s", band, lane, lane_gates[index]));
+    end
+    paths.push_back("u_compounder.u_gate");
+    for (int band = 0; band < BANDS; band++)
+      for (int word = 0; word < 4; word++)
+        paths.push_back($sformatf("u_top_registers.gen_weight_band[%0d].gen_weight_word[%0d].u_gate", band, word));
+  endfunction
+
+  task automatic check_gates_closed(string situation);
+    string paths[$];
+
+    if (!gate_check)
+      return;
+    acquire_bus(1'b0);
+    if (stream_pending || model.expected.size() != 0 || !lanes_idle())
+      fail($sformatf("clock gates checked %s while the datapath is busy", situation));
+    wait_cycles(GATE_SETTLE_CYCLES);
+    clock_gate_monitor_pkg::clear_counts();
+    clock_gate_monitor_pkg::idle_window = 1'b1;
+    wait_cycles(GATE_IDLE_CYCLES);
+    clock_gate_monitor_pkg::idle_window = 1'b0;
+    apb_busy = 1'b0;
+
+    list_gates(paths);
+    foreach (paths[index]) begin
+      int found = clock_gate_monitor_pkg::gate_matches(paths[index]);
+      if (found != 1)
+        fail($sformatf("clock gate %s has %0d monitors, expected 1", paths[index], found));
+    end
+    if (clock_gate_monitor_pkg::gate_names.size() != paths.size())
+      fail($sformatf("%0d clock gates monitored, %0d listed", clock_gate_monitor_pkg::gate_names.size(), paths.size()));
+    foreach (clock_gate_monitor_pkg::gate_names[index])
+      if (clock_gate_monitor_pkg::open_cycles[index] != 0 || clock_gate_monitor_pkg::gated_edges[index] != 0)
+        fail($sformatf("%s enabled in %0d cycles and clocked %0d times over %0d idle cycles %s",
+                       clock_gate_monitor_pkg::gate_names[index], clock_gate_monitor_pkg::open_cycles[index],
+                       clock_gate_monitor_pkg::gated_edges[index], GATE_IDLE_CYCLES, situation));
+    gate_checks++;
+  endtask
+
   // APB TRAFFIC DURING A RUN
   // Only accesses whose outcome the specification fixes while range bins flow.
   task automatic random_access();
@@ -1113,6 +1168,7 @@ module hengelo_bf_tb;
     write(CTRL, 32'h0);
     drain();
     wait_cycles(LONG_IDLE_CYCLES);
+    check_gates_closed("with RUN clear");
 
     // a ping after a long idle time
     write(CTRL, 32'h1);
@@ -1928,6 +1984,7 @@ module hengelo_bf_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    gate_check = $test$plusargs("gates");
     void'($urandom(seed));
     pwrite = 1'($urandom);
     paddr = 16'($urandom);
@@ -1955,6 +2012,7 @@ module hengelo_bf_tb;
     endcase
     drain();
     wait_cycles(400);
+    check_gates_closed($sformatf("at the end of the test, RUN %0d", model.run));
 
     if (!failed) begin
       if (test_name == "workload") begin
@@ -1967,6 +2025,8 @@ module hengelo_bf_tb;
       end
       $display("test %s seed %0d: %0d pixels and %0d APB transfers checked in %0d cycles, worst latency %0d, replay %0d",
                test_name, seed, pixels_checked, accesses, cycle, worst_latency, worst_replay_latency);
+      if (gate_check)
+        $display("%0d clock gates closed in %0d idle checks", clock_gate_monitor_pkg::gate_names.size(), gate_checks);
       $display("BENCH PASS");
     end
     $finish;
