@@ -208,8 +208,8 @@ module band_beamformer_tb;
   endtask
 
   // CLOCK GATES
-  // Every clock_gate carries a bound monitor. Over an idle stretch each gate
-  // must stay closed, and the list must name every monitored gate once.
+  // The cell of every clock_gate carries a bound monitor. Over an idle stretch
+  // each gate must stay closed, and the list must name every monitored gate once.
   localparam int GATE_SETTLE_CYCLES = 64;
   localparam int GATE_IDLE_CYCLES = 256;
 

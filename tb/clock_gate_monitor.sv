@@ -5,8 +5,13 @@ package clock_gate_monitor_pkg;
   int    open_cycles[$];
   int    gated_edges[$];
 
+  // Flattened designs give escaped names, so backslashes and spaces are dropped.
   function automatic int add_gate(string name);
-    gate_names.push_back(name);
+    string plain = "";
+    foreach (name[index])
+      if (name[index] != "\\" && name[index] != " ")
+        plain = {plain, name[index]};
+    gate_names.push_back(plain);
     open_cycles.push_back(0);
     gated_edges.push_back(0);
     return gate_names.size() - 1;
@@ -19,9 +24,9 @@ package clock_gate_monitor_pkg;
     end
   endfunction
 
-  // Number of monitors whose path ends in the given instance path.
+  // Number of monitors on the cell of the given clock_gate instance.
   function automatic int gate_matches(string path);
-    string suffix = {".", path, ".u_idle_monitor"};
+    string suffix = {".", path, ".u_cell.u_idle_monitor"};
     int found = 0;
     foreach (gate_names[index]) begin
       string name = gate_names[index];
