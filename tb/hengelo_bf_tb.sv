@@ -910,9 +910,9 @@ module hengelo_bf_tb;
   endtask
 
   // CLOCK GATES
-  // With +gates, every clock_gate carries a bound monitor (tb/clock_gate_bind.sv, in the extra bench only, because
-  // the sign-off bench must not reach inside the design). Over an idle stretch, with the lanes drained and no samples
-  // or APB transfers, each gate must stay closed, and the list must name every monitored gate once.
+  // With +gates, the cell of every clock_gate carries a bound monitor (tb/clock_gate_bind.sv, in the extra bench only,
+  // because the sign-off bench must not reach inside the design). Over an idle stretch, with the lanes drained and no
+  // samples or APB transfers, each gate must stay closed, and the list must name every monitored gate once.
   bit gate_check = 1'b0;
   int gate_checks = 0;
 
@@ -1736,6 +1736,8 @@ module hengelo_bf_tb;
     end
     repeat (delay) @(posedge clk);
     #(clk_period - lead);
+    if (on_pixel && !pix_valid)
+      fail($sformatf("rst_n at sample %0d of range bin 2 missed the pixel burst", sample));
     rst_n = 1'b0;
     model.core_reset();
     #(CORE_RESET_CYCLES * clk_period);
@@ -1782,6 +1784,7 @@ module hengelo_bf_tb;
     int write_length;
     int read_length;
     int late_samples[$];
+    int late_delays[$];
     apb_result_t result;
 
     configure(3, 1'b0);
@@ -1863,14 +1866,15 @@ module hengelo_bf_tb;
     drain();
 
     // rst_n asserted late in a clk cycle while the lanes read the kernel and row 0 leaves, at five points of a range
-    // bin, two of them in a pixel burst
+    // bin, two of them in a pixel burst of LANES pixels
     late_samples = '{2, 70, 151, 203, 254};
+    late_delays = '{0, 1, 0, LANES - 2, 3};
     foreach (late_samples[point]) begin
       write(PING_LENGTH, 3);
       write(CTRL, 32'h1);
       fork
         stream_samples(2 * BIN_SAMPLES + late_samples[point] + 32, NOMINAL);
-        late_reset(late_samples[point], point == 2 || point == 3, point % 4, (point % 2 == 0) ? 0.3 : 1.5);
+        late_reset(late_samples[point], point == 2 || point == 3, late_delays[point], (point % 2 == 0) ? 0.3 : 1.5);
       join
       wait_core_alive();
       check_tables(point == 0);
