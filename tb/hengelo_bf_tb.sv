@@ -760,7 +760,7 @@ module hengelo_bf_tb;
           imag_part += strength[target] * $sin(angle);
         end
         bin_words[BANDS * element + band] = random_samples ? $urandom : complex_word(real_part, imag_part);
-        if (corner_samples && band == 0 && element < 2)
+        if (corner_samples && band == 0 && element < 4)
           bin_words[BANDS * element + band] = 32'h8000_8000;
         if (corner_samples && band == 2)
           bin_words[BANDS * element + band] = (element == 2) ? 32'h0001_0001 : (element == 3) ? 32'hFFFF_0000 : 32'd0;
@@ -1492,10 +1492,13 @@ module hengelo_bf_tb;
       read(shading_address(band, 0, 7));
     end
 
-    // A short ping with swap and per-band OVERFLOW. Band 0 saturates the shading product both ways. Band 2 alone
-    // sets the pixels, from two elements whose shading products are exact rounding ties, with no shift.
+    // A short ping with swap and per-band OVERFLOW. Band 0 saturates the shading product in both components and
+    // both directions, and band 3 saturates the detection. Band 2 alone sets the pixels, from two elements whose
+    // shading products are exact rounding ties, with no shift.
     write(shading_address(0, 1, 0), 32'h8000_8000);
     write(shading_address(0, 1, 1), 32'h7FFF_8000);
+    write(shading_address(0, 1, 2), 32'h8000_7FFF);
+    write(shading_address(0, 1, 3), 32'h7FFF_7FFF);
     write(shading_address(2, 1, 2), 32'h4000_0000);
     write(shading_address(2, 1, 3), 32'h4000_0000);
     plan_random_kernel(2, 4);
@@ -1512,7 +1515,7 @@ module hengelo_bf_tb;
     write(partition_address(1, DET_SHIFT), 0);
     write(partition_address(2, BEAM_SHIFT), 0);
     write(partition_address(2, DET_SHIFT), 0);
-    write(partition_address(3, BEAM_SHIFT), 24);
+    write(partition_address(3, BEAM_SHIFT), 12);
     write(partition_address(3, DET_SHIFT), 0);
     write(PING_LENGTH, 1);
     write(CTRL, 32'h2);
