@@ -67,5 +67,5 @@ to_ns = "traffic_end_ns"
 # monitor into every clock_gate and checks that each gate closes when idle.
 [[extra_bench]]
 top = "band_beamformer_tb"
-files = ["tb/clock_gate_monitor.sv", "tb/clock_gate_bind.sv", "tb/band_beamformer_tb.sv"]
+files = ["tb/hengelo_bf_ref_pkg.sv", "tb/clock_gate_monitor.sv", "tb/clock_gate_bind.sv", "tb/band_beamformer_tb.sv"]
 plusargs = ["+test=ports"]

@@ -1,9 +1,8 @@
 // Partition-level testbench for the band_beamformer port rules that the top level cannot see.
 module band_beamformer_tb;
+  import hengelo_bf_ref_pkg::*;
 
   // SIZES
-  localparam int LANES = 3;
-  localparam int BEAMS = 96;
   localparam int BIN_CYCLES = 6144 / LANES;  // range-bin period of the lanes
   localparam int GROUP_CYCLES = 64;
   localparam int ELEMENT_GAP = 4;            // closest element spacing the top gives

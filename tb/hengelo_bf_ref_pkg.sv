@@ -8,6 +8,7 @@ package hengelo_bf_ref_pkg;
   localparam int KERNEL_WORDS = 256;
   localparam int BIN_SAMPLES = ELEMENTS * BANDS;
   localparam int WEIGHT_ENTRIES = 16;
+  localparam int LANES = 3;  // lanes of band_beamformer, which the benches cannot read from the RTL
 
   // RESET VALUES
   localparam int PING_LENGTH_RESET = 16;

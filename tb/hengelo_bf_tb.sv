@@ -5,7 +5,6 @@ module hengelo_bf_tb;
 
   // TIMING
   localparam real PCLK_PERIOD = 20.0;
-  localparam int LANES = 3;
   localparam int SAMPLE_INTERVAL = 24 / LANES;
   localparam int BIN_CYCLES = SAMPLE_INTERVAL * BIN_SAMPLES;
   localparam int GROUPS = BEAMS / LANES;

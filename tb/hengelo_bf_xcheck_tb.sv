@@ -1,10 +1,10 @@
 `timescale 1ns/1ps
 
 module hengelo_bf_xcheck_tb;
+  import hengelo_bf_ref_pkg::*;
 
   localparam real CLK_PERIOD = 6.666;
   localparam real PCLK_PERIOD = 20.0;
-  localparam int LANES = 3;
   localparam int BIN_CYCLES = 6144 / LANES;
 
   // PORTS
