@@ -11,6 +11,7 @@ kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 {
   ls rtl/*_pkg.sv 2>/dev/null
   ls rtl/*.sv | grep -v '_pkg\.sv$'
+  echo tb/hengelo_bf_ref_pkg.sv
   echo tb/hengelo_bf_xcheck_tb.sv
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
