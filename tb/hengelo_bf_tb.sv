@@ -5,8 +5,10 @@ module hengelo_bf_tb;
 
   // TIMING
   localparam real PCLK_PERIOD = 20.0;
-  localparam int SAMPLE_INTERVAL = 4;  // 24/LANES at LANES = 6
+  localparam int SAMPLE_INTERVAL = 24 / LANES;
   localparam int BIN_CYCLES = SAMPLE_INTERVAL * BIN_SAMPLES;
+  localparam int GROUPS = BEAMS / LANES;
+  localparam int GROUP_CYCLES = 64;
   localparam int LATENCY_LIMIT = 160;
   localparam int REPLAY_SPAN_LIMIT = 256;
   localparam int CORE_RESET_CYCLES = 16;
@@ -19,7 +21,10 @@ module hengelo_bf_tb;
   localparam int APB_TIMEOUT = 3000;
   localparam int LANES_IDLE_CYCLES = 3 * BIN_CYCLES + 200;
   localparam int HOLD_CYCLES = 24;
-  localparam int LAST_BURST_CYCLES = 15 * 64;  // beam burst 15 of a range bin after burst 0
+  localparam int LAST_BURST_CYCLES = (GROUPS - 1) * GROUP_CYCLES;  // last beam burst of a range bin after burst 0
+  localparam int LONG_IDLE_CYCLES = 2 * BIN_CYCLES;
+  localparam int GATE_SETTLE_CYCLES = 64;
+  localparam int GATE_IDLE_CYCLES = 256;
   localparam real DRIVE_DELAY = 1.0;  // inputs change this long after the clock edge
 
   // REGISTER MAP
@@ -104,7 +109,7 @@ module hengelo_bf_tb;
   bit timing_checked = 1'b1;     // every range bin so far came at least BIN_CYCLES after the one before
   longint last_bin_end = -1;
   longint last_drive = -1000;
-  longint bucket_level = 4 * BIN_SAMPLES;
+  longint bucket_level = BIN_CYCLES;
   longint bucket_cycle = 0;
   real core_release_time = 0.0;
   int core_release_edges = 0;
@@ -219,6 +224,9 @@ module hengelo_bf_tb;
       end else begin
         if (row_bursts < fewest_bursts)
           fewest_bursts = row_bursts;
+        if (row_bursts != GROUPS)
+          fail($sformatf("row %0d of ping %0d left in %0d bursts, expected %0d", expected.row, expected.ping, row_bursts,
+                         GROUPS));
       end
     end
     last_pixel_cycle = cycle;
@@ -357,7 +365,7 @@ module hengelo_bf_tb;
         if (data[1])
           model.swap_pending = 1'b1;
         if (data[0] && !model.run) begin
-          bucket_level = 4 * BIN_SAMPLES;
+          bucket_level = BIN_CYCLES;
           bucket_cycle = cycle;
         end
         model.set_run(data[0]);
@@ -751,7 +759,7 @@ module hengelo_bf_tb;
           imag_part += strength[target] * $sin(angle);
         end
         bin_words[BANDS * element + band] = random_samples ? $urandom : complex_word(real_part, imag_part);
-        if (corner_samples && band == 0 && element < 2)
+        if (corner_samples && band == 0 && element < 4)
           bin_words[BANDS * element + band] = 32'h8000_8000;
         if (corner_samples && band == 2)
           bin_words[BANDS * element + band] = (element == 2) ? 32'h0001_0001 : (element == 3) ? 32'hFFFF_0000 : 32'd0;
@@ -763,8 +771,8 @@ module hengelo_bf_tb;
     model.take_sample(word, cycle + 1);
     last_drive = cycle;
     bucket_level += cycle - bucket_cycle;
-    if (bucket_level > 4 * BIN_SAMPLES)
-      bucket_level = 4 * BIN_SAMPLES;
+    if (bucket_level > BIN_CYCLES)
+      bucket_level = BIN_CYCLES;
     bucket_level -= SAMPLE_INTERVAL;
     bucket_cycle = cycle;
     if (model.bins_done != bins_before) begin
@@ -898,6 +906,59 @@ module hengelo_bf_tb;
   task automatic check_overflow_flags();
     for (int band = 0; band < BANDS; band++)
       read(partition_address(band, OVERFLOW));
+  endtask
+
+  // CLOCK GATES
+  // With +gates, the cell of every clock_gate carries a bound monitor (tb/clock_gate_bind.sv, in the extra bench only,
+  // because the sign-off bench must not reach inside the design). Over an idle stretch, with the lanes drained and no
+  // samples or APB transfers, each gate must stay closed, and the list must name every monitored gate once.
+  bit gate_check = 1'b0;
+  int gate_checks = 0;
+
+  function automatic void list_gates(ref string paths[$]);
+    string lane_gates[4] = '{"u_gate", "u_preload_gate", "u_start_gate", "u_hold_gate"};
+    for (int band = 0; band < BANDS; band++) begin
+      paths.push_back($sformatf("u_band%0d.u_input.u_gate", band));
+      paths.push_back($sformatf("u_band%0d.u_detector.u_gate", band));
+      for (int lane = 0; lane < LANES; lane++)
+        foreach (lane_gates[index])
+          paths.push_back($sformatf("u_band%0d.g_lane[%0d].u_lane.%s", band, lane, lane_gates[index]));
+    end
+    paths.push_back("u_compounder.u_gate");
+    for (int band = 0; band < BANDS; band++)
+      for (int word = 0; word < 4; word++)
+        paths.push_back($sformatf("u_top_registers.gen_weight_band[%0d].gen_weight_word[%0d].u_gate", band, word));
+  endfunction
+
+  task automatic check_gates_closed(string situation);
+    string paths[$];
+
+    if (!gate_check)
+      return;
+    acquire_bus(1'b0);
+    if (stream_pending || model.expected.size() != 0 || !lanes_idle())
+      fail($sformatf("clock gates checked %s while the datapath is busy", situation));
+    wait_cycles(GATE_SETTLE_CYCLES);
+    clock_gate_monitor_pkg::clear_counts();
+    clock_gate_monitor_pkg::idle_window = 1'b1;
+    wait_cycles(GATE_IDLE_CYCLES);
+    clock_gate_monitor_pkg::idle_window = 1'b0;
+    apb_busy = 1'b0;
+
+    list_gates(paths);
+    foreach (paths[index]) begin
+      int found = clock_gate_monitor_pkg::gate_matches(paths[index]);
+      if (found != 1)
+        fail($sformatf("clock gate %s has %0d monitors, expected 1", paths[index], found));
+    end
+    if (clock_gate_monitor_pkg::gate_names.size() != paths.size())
+      fail($sformatf("%0d clock gates monitored, %0d listed", clock_gate_monitor_pkg::gate_names.size(), paths.size()));
+    foreach (clock_gate_monitor_pkg::gate_names[index])
+      if (clock_gate_monitor_pkg::open_cycles[index] != 0 || clock_gate_monitor_pkg::gated_edges[index] != 0)
+        fail($sformatf("%s enabled in %0d cycles and clocked %0d times over %0d idle cycles %s",
+                       clock_gate_monitor_pkg::gate_names[index], clock_gate_monitor_pkg::open_cycles[index],
+                       clock_gate_monitor_pkg::gated_edges[index], GATE_IDLE_CYCLES, situation));
+    gate_checks++;
   endtask
 
   // APB TRAFFIC DURING A RUN
@@ -1105,7 +1166,8 @@ module hengelo_bf_tb;
     wait_cycles(80);
     write(CTRL, 32'h0);
     drain();
-    wait_cycles(2000);
+    wait_cycles(LONG_IDLE_CYCLES);
+    check_gates_closed("with RUN clear");
 
     // a ping after a long idle time
     write(CTRL, 32'h1);
@@ -1429,10 +1491,13 @@ module hengelo_bf_tb;
       read(shading_address(band, 0, 7));
     end
 
-    // A short ping with swap and per-band OVERFLOW. Band 0 saturates the shading product both ways. Band 2 alone
-    // sets the pixels, from two elements whose shading products are exact rounding ties, with no shift.
+    // A short ping with swap and per-band OVERFLOW. Band 0 saturates the shading product in both components and
+    // both directions, and band 3 saturates the detection. Band 2 alone sets the pixels, from two elements whose
+    // shading products are exact rounding ties, with no shift.
     write(shading_address(0, 1, 0), 32'h8000_8000);
     write(shading_address(0, 1, 1), 32'h7FFF_8000);
+    write(shading_address(0, 1, 2), 32'h8000_7FFF);
+    write(shading_address(0, 1, 3), 32'h7FFF_7FFF);
     write(shading_address(2, 1, 2), 32'h4000_0000);
     write(shading_address(2, 1, 3), 32'h4000_0000);
     plan_random_kernel(2, 4);
@@ -1449,7 +1514,7 @@ module hengelo_bf_tb;
     write(partition_address(1, DET_SHIFT), 0);
     write(partition_address(2, BEAM_SHIFT), 0);
     write(partition_address(2, DET_SHIFT), 0);
-    write(partition_address(3, BEAM_SHIFT), 24);
+    write(partition_address(3, BEAM_SHIFT), 12);
     write(partition_address(3, DET_SHIFT), 0);
     write(PING_LENGTH, 1);
     write(CTRL, 32'h2);
@@ -1673,6 +1738,8 @@ module hengelo_bf_tb;
     end
     repeat (delay) @(posedge clk);
     #(clk_period - lead);
+    if (on_pixel && !pix_valid)
+      fail($sformatf("rst_n at sample %0d of range bin 2 missed the pixel burst", sample));
     rst_n = 1'b0;
     model.core_reset();
     #(CORE_RESET_CYCLES * clk_period);
@@ -1719,6 +1786,7 @@ module hengelo_bf_tb;
     int write_length;
     int read_length;
     int late_samples[$];
+    int late_delays[$];
     apb_result_t result;
 
     configure(3, 1'b0);
@@ -1800,14 +1868,15 @@ module hengelo_bf_tb;
     drain();
 
     // rst_n asserted late in a clk cycle while the lanes read the kernel and row 0 leaves, at five points of a range
-    // bin, two of them in a pixel burst
+    // bin, two of them in a pixel burst of LANES pixels
     late_samples = '{2, 70, 151, 203, 254};
+    late_delays = '{0, 1, 0, LANES - 2, 3};
     foreach (late_samples[point]) begin
       write(PING_LENGTH, 3);
       write(CTRL, 32'h1);
       fork
         stream_samples(2 * BIN_SAMPLES + late_samples[point] + 32, NOMINAL);
-        late_reset(late_samples[point], point == 2 || point == 3, point % 4, (point % 2 == 0) ? 0.3 : 1.5);
+        late_reset(late_samples[point], point == 2 || point == 3, late_delays[point], (point % 2 == 0) ? 0.3 : 1.5);
       join
       wait_core_alive();
       check_tables(point == 0);
@@ -1921,6 +1990,7 @@ module hengelo_bf_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    gate_check = $test$plusargs("gates");
     void'($urandom(seed));
     pwrite = 1'($urandom);
     paddr = 16'($urandom);
@@ -1948,6 +2018,7 @@ module hengelo_bf_tb;
     endcase
     drain();
     wait_cycles(400);
+    check_gates_closed($sformatf("at the end of the test, RUN %0d", model.run));
 
     if (!failed) begin
       if (test_name == "workload") begin
@@ -1960,6 +2031,8 @@ module hengelo_bf_tb;
       end
       $display("test %s seed %0d: %0d pixels and %0d APB transfers checked in %0d cycles, worst latency %0d, replay %0d",
                test_name, seed, pixels_checked, accesses, cycle, worst_latency, worst_replay_latency);
+      if (gate_check)
+        $display("%0d clock gates closed in %0d idle checks", clock_gate_monitor_pkg::gate_names.size(), gate_checks);
       $display("BENCH PASS");
     end
     $finish;
