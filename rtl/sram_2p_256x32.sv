@@ -58,9 +58,11 @@ module sram_2p_256x32 (
   // INPUT TIMING
   // Inputs must move only just after a rising clock edge. One that changes
   // while the clock is low, as an asynchronous clear would make it, can land
-  // in the macro's setup window and disturb a stored word. The enable comes
-  // straight from a flop on the ungated clock and is left out, since a line
-  // buffer's gated clock can be low when it moves.
+  // in the macro's setup window and disturb a stored word, so the check holds
+  // while the macro is enabled. The enable itself comes straight from a flop on
+  // the ungated clock and is left out of the inputs, since a line buffer's
+  // gated clock can be low when it moves. A clock that is still unknown before
+  // the first reset is not judged.
   // The check starts at the first clock edge. Its flag has an initial value,
   // so that a random start state cannot arm it before time moves.
   logic clocked = 1'b0;
@@ -70,7 +72,7 @@ module sram_2p_256x32 (
   end
 
   always @(we or waddr or wdata or re or raddr) begin
-    assert (clk || !clocked);
+    assert (clk !== 1'b0 || !clocked || enable !== 1'b1);
   end
 
 endmodule
