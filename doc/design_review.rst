@@ -137,3 +137,59 @@ Each was run on the design as it stood. R10 held already, and R11 and R12 were f
      - A shading access to either set ends with ``pslverr`` while a swap is pending.
      - Bench run ``swap`` (refused reads and writes while the swap is pending, no effect, then a write to the newly
        inactive set) and the register model of the ``random`` runs.
+
+Review of LANES = 3
+-------------------
+
+Moving the lane count from 6 to 3 changes the architecture, so the changed plan was reviewed again against the
+requirements, by working concrete cases at LANES = 3 through it: the start register and preload with three reads,
+32 groups, the latency to the first pixel, element-queue slots at half the sample rate, samples faster than
+24/LANES, the compounder's three beams every 64 cycles, and R1 to R12 again. R1 to R12 hold. R3's gap between beam
+95 of row R-1 and the next ping's first beam is 62 cycles at LANES = 3, and R10's bound is
+(96/LANES - 1) x 64 = 1,984 cycles. The case that the lanes are free with no spare cycle at the nominal rate was
+settled in the RTL, which starts the next range bin in the cycle its predecessor ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The rate rule only limited how far the stream ran ahead of a schedule fixed when RUN was set. After a pause
+       the stream could send one sample per cycle until it was one range bin ahead again. With range bin 0 at the
+       nominal rate and bins 1 to 5 as a burst from cycle 9,000, bin 5 overwrote slot 1 while bin 1 was in group 12,
+       and beams 36 to 95 of bin 1 were wrong in every band.
+     - High
+     - The rule follows a schedule that a pause does not advance: e(i+1) = max(e(i), t(i)) + T, and sample i comes
+       no earlier than e(i) - 256*T. At most three complete range bins then wait behind the one in the lanes.
+     - PENDING_R13
+   * - R14
+     - The latency bound was stated for range bins accepted no closer than 6,144/LANES apart. One early range bin
+       leaves a backlog that the lanes, with no spare rate, never drain: bin 1 in a burst after a nominal bin 0, then
+       bins 2.. exactly 2,048 apart, and every later row left 2,171 cycles after its last sample.
+     - Medium
+     - The bounds count from A(r) = max(T(r), A(r-1) + 6,144/LANES), the earliest cycle in which the lanes can take
+       range bin r. Any legal stream then meets 160 + 6,144/LANES cycles from T(r).
+     - PENDING_R14
+   * - R15
+     - The plan's outline was derived from 28,000 partition cells at 1.85:1. At LANES = 3 that core leaves 150 to
+       201 um between the shading and kernel tables for the 44 south pins, which need 206.4 um, and the block comes
+       to 1.40:1 instead of 3:2.
+     - Medium
+     - The partition's floorplan script derives the outline from the synthesized netlist at 62% and 2:1, and the
+       kernel table moves to the north-east corner so that the south pins sit east of the shading table. The block
+       is 1.50:1.
+     - ``make band-check`` and ``make hengelo-check`` on the routed layouts (aspect, utilization, pin sides, macro
+       places), and the outline figures in the floorplan documents.
+   * - R16
+     - RUN set again while the lanes still hold range bins reloads the kernel start register, and the lanes read
+       the kernel table in 63 of every 64 cycles. The plan did not say whether the three reads take the port from
+       the lanes or wait.
+     - Low
+     - The RTL loads the start register only between range bins, so no lane read is displaced, and a queued range
+       bin then starts at most 8 cycles late. The interface specification now states it.
+     - PENDING_R16

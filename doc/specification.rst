@@ -544,6 +544,9 @@ The files are regenerated with ``python3 model/make_cases.py``, which is determi
 RTL freeze
 ----------
 
-The RTL is frozen at commit 280c77f, after design review R10 to R12 and the sign-off runs that followed them
-(``runs/r09_review_cases.rst``). From then on an RTL change needs a reason from a report, a review finding or a failing
-test, written in its commit message and in a record under ``runs/``. Coverage of the RTL runs in CI from the freeze.
+The RTL was first frozen at commit 280c77f, at LANES = 6. The freeze was reopened for one reason, to build the block
+at the lane count that the sizing rule gives (LANES = 3, see Sizing), together with the design review of that change
+and the replicated compounder selects that placement needed. The RTL is frozen again at commit 9c1dff7, after
+synthesis of both levels at LANES = 3 (``runs/r12_lanes3_synthesis.rst``). From then on an RTL change needs a reason
+from a report, a review finding or a failing test, written in its commit message and in a record under ``runs/``.
+Coverage of the RTL runs in CI from the freeze.

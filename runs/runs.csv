@@ -11,3 +11,4 @@ r08,hengelo_bf,68274bc,signoff,0.555,0,0.090,4,0,706750,SIGNOFF PASS
 r09,both,715b330,routed,0.44,0,,4,0,,review cases R10 to R12; reset assertion check fails on the r07 and r08 layouts
 r10,band_beamformer,3f448f3,signoff,0.423,0,0.077,0,0,701293,SIGNOFF PASS on the frozen RTL; margins 0.102 ns; correlation 4.6%
 r11,hengelo_bf,6058b35,signoff,0.538,0,0.077,4,0,714313,SIGNOFF PASS on the frozen RTL; margins 0.207 ns; correlation 2.6%
+r12,both,9c1dff7,routed,0.570,0,0.064,0,0,,LANES = 3: partition 26524 cells, top 35448; top sign-off timing only; top stage margins 0.523 ns
