@@ -152,24 +152,23 @@ skew.
 Results
 ~~~~~~~
 
-The figures are from the routed partition at LANES = 6, timed one corner a
-session on the router's extraction, with the port budgets of
-``constraints/band_beamformer.sdc``. Sign-off's own timing of the same layout
-read +0.453 ns of setup and +0.069 ns of hold slack over both modes and
-corners.
+The figures are from sign-off run r13 on the routed partition at LANES = 3,
+with the port budgets of ``constraints/band_beamformer.sdc``. The
+global-route figures are the flow's own estimate, timed by ``make
+band-timing`` one mode and corner a session.
 
 ================================== ============== ==============
 Figure                             slow           fast
 ================================== ============== ==============
-setup worst slack, global route    +0.398 ns      +1.626 ns
-setup worst slack, routed          +0.458 ns      +1.627 ns
-hold worst slack, routed           +0.209 ns      +0.060 ns
+setup worst slack, global route    +0.480 ns      +1.949 ns
+setup worst slack, sign-off        +0.451 ns      +2.016 ns
+hold worst slack, sign-off         +0.323 ns      +0.082 ns
 ================================== ============== ==============
 
-The clock tree reaches the registers 1.40 to 1.52 ns after the clock pin at
-the slow corner, with 129 ps of skew. Global routing ended without overflow,
-the router left no DRC violation, and cells and macros fill 62.7% of the
-core.
+The clock tree reaches the registers 1.36 ns after the clock pin at the
+slow corner, with 92 ps of skew. Global routing ended without overflow, the
+router left no DRC violation, and cells and macros fill 62.0% of the core
+(30,022 cells placed, fill excluded).
 
 The placer orders the lanes by their connections, not strictly west to east.
 Regions that held each lane's registers to a strip of its own left too few
@@ -183,7 +182,7 @@ Layout
 .. figure:: band_beamformer_layout.png
    :alt: Routed band_beamformer partition
 
-   The routed partition at LANES = 6, made by ``make band-picture``
+   The routed partition at LANES = 3 (run r13), made by ``make band-picture``
    (``flow/band_beamformer/picture.tcl``) from the routed DEF. Supply nets
    and fill cells are hidden. The element buffer lies at the top left, the
-   shading table at the bottom left and the kernel table at the bottom right.
+   shading table at the bottom left and the kernel table at the top right.

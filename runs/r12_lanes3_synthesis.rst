@@ -47,6 +47,6 @@ A slow-corner-only global route at the top was tried as well. Its estimate was w
 but its repair inserted 12,446 buffers for nets into or over blocks (70.2% of the strip), against 160 with two
 corners, so the top keeps both corners and its stage margins stay open (``signoff/pending``).
 
-The sign-off SRAM wrappers' input-timing assertion failed the four-state check at power-up, on the line buffers'
+The SRAM wrappers' input-timing assertion failed the four-state check at power-up, on the line buffers'
 gated clock, which is unknown until the first core reset. It now holds only while the macro is enabled (commit
 9c1dff7), which is the case of design review R11. The four-state check then passed.

@@ -12,3 +12,4 @@ r09,both,715b330,routed,0.44,0,,4,0,,review cases R10 to R12; reset assertion ch
 r10,band_beamformer,3f448f3,signoff,0.423,0,0.077,0,0,701293,SIGNOFF PASS on the frozen RTL; margins 0.102 ns; correlation 4.6%
 r11,hengelo_bf,6058b35,signoff,0.538,0,0.077,4,0,714313,SIGNOFF PASS on the frozen RTL; margins 0.207 ns; correlation 2.6%
 r12,both,9c1dff7,routed,0.570,0,0.064,0,0,,LANES = 3: partition 26524 cells, top 35448; top sign-off timing only; top stage margins 0.523 ns
+r13,band_beamformer,b70e66d,signoff,0.451,0,0.082,0,0,628051,SIGNOFF PASS at LANES = 3; 30022 placed cells; margins 0.160 ns

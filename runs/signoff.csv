@@ -1,23 +1,23 @@
 name,figure,value
-band_beamformer,bench_cycles,64034
-band_beamformer,bench_lanes,6
+band_beamformer,bench_cycles,74262
+band_beamformer,bench_lanes,3
 band_beamformer,bench_latency_cycles,106
-band_beamformer,bench_range_bin_cycles,1024
-band_beamformer,bench_traffic_end_ns,420975
+band_beamformer,bench_range_bin_cycles,2048
+band_beamformer,bench_traffic_end_ns,489168
 band_beamformer,bench_traffic_start_ns,349713
-band_beamformer,cell_area_um2,701293
-band_beamformer,core_area_um2,1.43483e+06
-band_beamformer,die_area_um2,1.45567e+06
+band_beamformer,cell_area_um2,431807
+band_beamformer,core_area_um2,1.01241e+06
+band_beamformer,die_area_um2,1.03007e+06
 band_beamformer,excepted_endpoints,8
 band_beamformer,exceptions,4
-band_beamformer,hold_slack_ns,0.07726
+band_beamformer,hold_slack_ns,0.081934
 band_beamformer,max_delays_ns,46.666
 band_beamformer,period_ns,6.666
-band_beamformer,power_mw,62.2993
-band_beamformer,setup_slack_ns,0.422766
-band_beamformer,synth_cells,42985
-band_beamformer,timed_endpoints,19142
-band_beamformer,wire_length_um,1.92354e+06
+band_beamformer,power_mw,37.0958
+band_beamformer,setup_slack_ns,0.450832
+band_beamformer,synth_cells,26521
+band_beamformer,timed_endpoints,12080
+band_beamformer,wire_length_um,1.21114e+06
 hengelo_bf,bench_cycles,64034
 hengelo_bf,bench_lanes,6
 hengelo_bf,bench_latency_cycles,106
