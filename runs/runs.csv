@@ -13,3 +13,4 @@ r10,band_beamformer,3f448f3,signoff,0.423,0,0.077,0,0,701293,SIGNOFF PASS on the
 r11,hengelo_bf,6058b35,signoff,0.538,0,0.077,4,0,714313,SIGNOFF PASS on the frozen RTL; margins 0.207 ns; correlation 2.6%
 r12,both,9c1dff7,routed,0.570,0,0.064,0,0,,LANES = 3: partition 26524 cells, top 35448; top sign-off timing only; top stage margins 0.523 ns
 r13,band_beamformer,b70e66d,signoff,0.451,0,0.082,0,0,628051,SIGNOFF PASS at LANES = 3; 30022 placed cells; margins 0.160 ns
+r14,hengelo_bf,1982b46,signoff,0.570,0,0.064,0,0,900644,SIGNOFF PASS at LANES = 3; 40796 placed cells; block 138353 logic cells
