@@ -2,7 +2,7 @@
 
 Hengelo-BF is the multi-band compounding receive beamformer of a forward-looking sonar. It takes
 pulse-compressed baseband samples for 64 elements in four subbands, forms 96 beams per band with a chirp-z
-zoom on six complex multiply-accumulate lanes, detects them, and compounds the four bands into one 16-bit
+zoom on three complex multiply-accumulate lanes, detects them, and compounds the four bands into one 16-bit
 image with per-pixel adaptive weights. It is built in IHP SG13G2 at 150 MHz as a top level, `hengelo_bf`,
 holding four copies of one hardened partition, `band_beamformer`, and 16 SRAMs.
 
@@ -10,59 +10,54 @@ holding four copies of one hardened partition, `band_beamformer`, and 16 SRAMs.
 
 ## Targets and results
 
-Figures come from the commit and run named in the last column; `runs/` has the records. Sign-off runs r10
-(partition, commit 3f448f3) and r11 (top, commit 6058b35) are on the layouts built from the frozen RTL.
+Figures come from the commit and run named in the last column; `runs/` has the records. Sign-off runs r13
+(partition) and r14 (top) are on the layouts built from the RTL frozen at LANES = 3 (commit 9c1dff7).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.423 ns, top +0.538 ns | sign-off slack, runs r10 and r11 |
-| Hold, slow and fast corners | >= 0 ns | partition +0.077 ns, top +0.077 ns | sign-off slack, runs r10 and r11 |
-| Scan shift, 40 ns | closes | setup +14.6 ns partition, +28.5 ns top; hold as above | sign-off slack in mode shift, runs r10 and r11 |
-| Flat timing across the hierarchy | >= 0 ns | setup +0.431 ns, hold +0.070 ns; across the partition edge +1.904 / +0.231 ns | `make flat-timing` on the layouts of r10 and r11 |
+| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.451 ns, top +0.570 ns | sign-off slack, runs r13 and r14 |
+| Hold, slow and fast corners | >= 0 ns | partition +0.082 ns, top +0.064 ns (fast corner) | sign-off slack, runs r13 and r14 |
+| Scan shift, 40 ns | closes | setup +14.5 ns partition, +28.3 ns top; hold as above | sign-off slack in mode shift, runs r13 and r14 |
+| Flat timing across the hierarchy | >= 0 ns | see the own checks below | `make flat-timing` on the layouts of r13 and r14 |
 | Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing`, design review R11 |
-| Throughput, range-bin cycles x lanes | <= 6,144 | 1,024 x 6 = 6,144 | sign-off goals, run r11 |
-| Latency, last sample to first pixel | <= 160 cycles | 106 cycles | sign-off goals, run r11 |
-| Partition cells, planned size | 56,000 (x1.5) | 42,985 synthesized | sign-off size, run r10 |
-| Top cells, planned size | 44,000 (x1.5) | 35,134 synthesized | sign-off size, run r11 |
-| Utilization | 62% | partition 62.6%, top strip 63.1% | `make band-check`, `make hengelo-check` on r10 and r11 |
+| Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r14 |
+| Latency, last sample to first pixel | <= 160 cycles | 106 cycles | sign-off goals, run r14 |
+| Partition size | about 28,000 cells | 26,524 synthesized, 30,022 placed (fill excluded) and 3 SRAMs | run r13 |
+| Top size | about 36,000 cells (corrected in the specification) | 35,375 synthesized, 40,796 placed and 4 SRAMs | run r14 |
+| Block size | about 134,000 cells and 16 SRAMs as placed | 160,884 placed (4 x 30,022 + 40,796) and 16 SRAMs; 138,353 logic cells synthesized | runs r13 and r14 |
+| Utilization | 62% | partition 62.0%, top strip 61.8% | sign-off and `make hengelo-check`, runs r13 and r14 |
 | Channels between partitions | <= 40 um | 39.84 um middle, 37.80 um between rows | doc/floorplan_top.rst |
-| Outline | block about 3:2, partition about 2:1 | block 3,446.88 x 2,302.02 um (7.935 mm2, 1.50:1), partition 1,638.72 x 888.30 um (1.456 mm2, 1.84:1) | sign-off figures, runs r10 and r11 |
-| Static IR drop | 2% partition, 1% top | 0.12% (1.4 mV) partition, 0.08% (1.0 mV) top | sign-off `ir`, runs r10 and r11 |
-| RC correlation before routing | within 5% per signal layer | within 4.6% (partition), 2.6% (top) on Metal2 to Metal5 | `make band-correlation`, `make hengelo-correlation` |
-| Stage margins, global route to sign-off | within 0.3 ns | within 0.102 ns (partition), 0.207 ns (top), estimates from the extraction rules | `make band-margins`, `make hengelo-margins` against r10 and r11 |
-| Router and kit DRC | 0 | 0 at both levels | runs r10 and r11 |
-| Coverage, lines and branches | 90% | 99.6% and 98.1% (top bench) | sign-off coverage, run r11 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 18, partition 26 and 19 | sign-off mutants, runs r10 and r11 |
-| Power on the workload | | 62.3 mW per partition, 270.8 mW for the block | sign-off power, runs r10 and r11 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | runs r10 and r11 |
+| Outline | block about 3:2, partition about 2:1 | block 3,037.92 x 2,022.30 um (6.144 mm2, 1.50:1), partition 1,434.24 x 718.20 um (1.030 mm2, core 2.00:1) | sign-off figures, runs r13 and r14 |
+| Global route overflow | none (design review R7) | 0 at both levels | flow logs of the r13 and r14 layouts |
+| Static IR drop | 2% partition, 1% top | 0.107% (1.28 mV) partition, 0.058% (0.70 mV) top | sign-off `ir`, runs r13 and r14 |
+| RC correlation before routing | within 5% per signal layer, R and C | see the own checks below | `make band-correlation`, `make hengelo-correlation` |
+| Stage margins, global route to sign-off | within 0.3 ns | partition within 0.160 ns; top open, up to 0.523 ns | `make band-margins`, `make hengelo-margins` against r13 and r14 |
+| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules at the top: see Status | runs r13 and r14 |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4%, partition 99.6% and 99.3% | sign-off coverage, runs r13 and r14 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 18, partition 29 and 20 | sign-off mutants, runs r13 and r14 |
+| Power on the workload | | 37.1 mW per partition, 165.7 mW for the block | sign-off power, runs r13 and r14 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | runs r13 and r14 |
 
 ## Status
 
-Both levels are signed off on the frozen RTL: `band_beamformer` by run r10 and `hengelo_bf` by run r11, each SIGNOFF
-PASS, with figures recorded in `runs/signoff.csv`. The RTL is frozen at commit 280c77f (see the specification);
-design review R10 to R12 and the runs that led to the freeze are in `runs/r09_review_cases.rst`. The project's own
-checks passed on the same layouts: scan shift through all 24 chains, flat timing in both modes at both corners with
-the clock-tree and reset checks, equivalence of each level's final netlist to its RTL, RC correlation and stage
-margins at both levels, and the floorplan checks. What stays open or departs from the plan (the first four stand in
+Both levels are signed off at LANES = 3: `band_beamformer` by run r13 and `hengelo_bf` by run r14, each SIGNOFF
+PASS, with figures recorded in `runs/signoff.csv`. The RTL was reopened from its LANES = 6 freeze for the lane count
+alone and frozen again at commit 9c1dff7 (see the specification). Design review of the change to LANES = 3 is in
+`doc/design_review.rst` (R13 to R16). What stays open or departs from the plan (the first three stand in
 `signoff/pending` as the project's own rows, which sign-off does not judge):
 
-- The top's global route ends with 4 tracks of overflow on 4 edges just below the lower partitions' south pins,
-  which the detailed router resolves (0 violations). Design review R7 asks for none.
-- The kit's extra DRC rules and density are not checked at the top. The extra rules ran in the partition's run.
-- LANES stays 6, against the plan's rule to pick the value nearest 28,000 cells per partition (LANES = 3); see
-  Sizing in the specification and design review R9.
-- The partition has 42,985 synthesized cells against the requirements' estimate of 28,000, and the top 35,134
-  against 22,000. The locked limits plan 56,000 and 44,000, twice the estimates, so sign-off's size check passes.
-  The block is about 202,000 cells as signed off (r11), against the estimate of 134,000.
-- The middle channel plans 114 of its 166 vertical tracks beside the lower row's pins (70%, against the plan's
-  half). About 100 nets cross the lower partitions on TopMetal1 between their supply straps.
-- The flow's own repair at global route estimates from the layer values alone, which read up to 0.56 ns pessimistic
-  at the top against sign-off. The stage timing that judges the margins takes the extraction rules.
-- Mutants that survive and that no test at the ports can show are listed with their reasons in runs r10 and r11.
-- The layout flow reruns its stages by file dates, not by content.
-
-`make ci` from a clean checkout of commit 7bec46d (through `.ci/run`, with an empty HOME) passed all 18 steps in 26
-minutes, and its layouts of both levels are identical to the signed-off ones (final DEF compared).
+- Stage margins at the top: 72 of the 100 worst func endpoints at the slow corner, and 11 in shift, read more than
+  0.3 ns below sign-off at global route (worst 0.523 ns). The top's global-route stage loads both corners, and with
+  two corners the router prices global routes from gcell centres. With the slow corner alone its estimate was
+  within 0.186 ns of sign-off in func, but its repair then inserted 12,446 buffers for nets into or over blocks, so
+  the top keeps both. The partition runs its global route with the slow corner alone and is within 0.160 ns.
+- The top is 35,375 synthesized cells against the requirements' estimate of 22,000. The specification corrects
+  the top's planned size by unit (the compounder's four window-statistics units, prefetch slots and divider).
+- The kit's extra DRC rules are left out of the top's routine sign-off, which leaves them out above 10,000 cells;
+  they run once on the final top layout with their own output folder (see below).
+- The passage plan counts the middle channel at 69% of its tracks beside the lower row's pins, above the plan's
+  half, while the routed top uses at most 41% there (`make hengelo-check`).
+- Mutants that survive and that no test at the ports can show are listed with their reasons in runs r13 and r14.
 
 ## Layout of the repository
 
@@ -94,8 +89,8 @@ flow (OpenROAD-flow-scripts in `$FLOW_HOME`), the simulator and the equivalence 
     make handoff          # both levels from RTL to GDS, with the partition's views
     make signoff          # whole sign-off of both levels and the project's own checks
 
-The partition's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) land in
-`build/band_beamformer/handoff/`, the top's in `build/hengelo_bf/results/`.
+Each level's hand-off views (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode) land in
+`build/band_beamformer/handoff/` and `build/hengelo_bf/handoff/`; `make check-views` reads them back.
 
 ## Test
 
