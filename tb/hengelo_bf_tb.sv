@@ -20,6 +20,9 @@ module hengelo_bf_tb;
   localparam int PARTITION_READY_LIMIT = 48;
   localparam int APB_TIMEOUT = 3000;
   localparam int LANES_IDLE_CYCLES = 3 * BIN_CYCLES + 200;
+  localparam int RATE_CREDIT = BIN_SAMPLES * SAMPLE_INTERVAL;  // 256 T, the rate rule's lead on its schedule
+  localparam int RESTART_DELAY_LIMIT = 8;
+  localparam int PAUSE_CYCLES = 5000;
   localparam int HOLD_CYCLES = 24;
   localparam int LAST_BURST_CYCLES = (GROUPS - 1) * GROUP_CYCLES;  // last beam burst of a range bin after burst 0
   localparam int LONG_IDLE_CYCLES = 2 * BIN_CYCLES;
@@ -37,7 +40,7 @@ module hengelo_bf_tb;
 
   typedef enum {UNMAPPED, TOP_CTRL, TOP_STATUS, TOP_PING_LENGTH, TOP_WEIGHT, SHADING, KERNEL,
                 PART_BEAM_SHIFT, PART_DET_SHIFT, PART_OVERFLOW} target_t;
-  typedef enum {NOMINAL, SLOW, BURST} pace_t;
+  typedef enum {NOMINAL, SLOW, BURST, FASTEST} pace_t;
   typedef enum {CORE_RESET, CORE_UNKNOWN, CORE_ALIVE} core_view_t;
 
   typedef struct {
@@ -106,8 +109,6 @@ module hengelo_bf_tb;
   bit apb_busy = 1'b0;
   bit apb_started = 1'b0;
   bit ping_hold = 1'b0;
-  bit timing_checked = 1'b1;     // every range bin so far came at least BIN_CYCLES after the one before
-  longint last_bin_end = -1;
   longint last_drive = -1000;
   longint bucket_level = BIN_CYCLES;
   longint bucket_cycle = 0;
@@ -151,6 +152,35 @@ module hengelo_bf_tb;
   always @(posedge pclk)
     core_release_edges <= core_release_edges + 1;
 
+  // RANGE BIN TIMING
+  // T(r) is the cycle that accepts the last sample of range bin r, and A(r) = max(T(r), A(r-1) + BIN_CYCLES) the
+  // earliest cycle in which the lanes can take it. A RUN rise while the lanes hold a range bin reloads the kernel
+  // start register before the next one, which may then start up to RESTART_DELAY_LIMIT cycles after A(r). The delay
+  // carries over to range bins that follow back to back, so each bin keeps its own allowed start as well.
+  typedef struct {
+    longint arrival;   // T(r)
+    longint earliest;  // A(r)
+    longint start;     // A(r) with the restart allowance
+  } bin_timing_t;
+
+  bin_timing_t bin_timing[longint];  // by T(r), which the model gives each row as its trigger cycle
+  longint recent_arrivals[$];
+  longint last_earliest = -1;
+  longint last_start = -1;
+  bit restart_pending = 1'b0;
+
+  // RATE RULE
+  // e(0) is the first sample accepted after RUN is set, e(i+1) = max(e(i), t(i)) + T, and sample i must not be
+  // accepted before e(i) - 256 T. A RUN rise while the lanes still hold range bins also keeps the first two range
+  // bins to t(i) >= t(0) + i T.
+  longint schedule = 0;
+  longint run_first = 0;
+  longint last_accept = -1;
+  int run_samples = 0;
+  bit restart_nominal = 1'b0;
+  longint tightest_credit = RATE_CREDIT;  // least margin to the rule since it was last cleared
+  bit exact_nominal = 1'b0;               // every accepted sample must follow the one before by exactly T
+
   // FAILURE
   function automatic void fail(string text);
     if (!failed) begin
@@ -171,6 +201,14 @@ module hengelo_bf_tb;
   int fewest_bursts = 1000;
   longint worst_latency = 0;
   longint worst_replay_latency = 0;
+  longint worst_start_latency = 0;         // first pixel after A(r)
+  longint worst_replay_start_latency = 0;
+  bit report_rows = 1'b0;
+  longint first_row_latency = -1;
+  longint last_row_latency = 0;
+  longint least_row_latency = 0;
+  longint most_row_latency = 0;
+  int rows_checked = 0;
   longint widest_row_interval = 0;
   int pixels_checked = 0;
 
@@ -192,14 +230,40 @@ module hengelo_bf_tb;
 
     // row timing
     if (expected.beam == 0) begin
+      bin_timing_t timing;
+      longint start_latency;
+      longint limit;
+
       row_start = cycle;
       row_bursts = 1;
-      latency = cycle - expected.trigger_cycle;
+      if (!bin_timing.exists(expected.trigger_cycle)) begin
+        fail($sformatf("%s %0d of ping %0d has no range bin accepted at cycle %0d", kind, expected.row, expected.ping,
+                       expected.trigger_cycle));
+        return;
+      end
+      timing = bin_timing[expected.trigger_cycle];
+      latency = cycle - timing.arrival;
+      start_latency = cycle - timing.earliest;
+      limit = LATENCY_LIMIT + (timing.start - timing.earliest) + (expected.replay ? BIN_CYCLES : 0);
+      if (report_rows)
+        $display("%s %0d of ping %0d: first pixel %0d cycles after T(r), %0d after A(r), limit %0d", kind, expected.row,
+                 expected.ping, latency, start_latency, limit);
+      if (start_latency > limit)
+        fail($sformatf("%s %0d of ping %0d started %0d cycles after A(r) = %0d (T(r) = %0d), limit %0d", kind,
+                       expected.row, expected.ping, start_latency, timing.earliest, timing.arrival, limit));
       if (!expected.replay) begin
         if (latency > worst_latency)
           worst_latency = latency;
-        if (timing_checked && latency > LATENCY_LIMIT)
-          fail($sformatf("row %0d of ping %0d started %0d cycles after its range bin", expected.row, expected.ping, latency));
+        if (start_latency > worst_start_latency)
+          worst_start_latency = start_latency;
+        if (first_row_latency < 0 || start_latency < least_row_latency)
+          least_row_latency = start_latency;
+        if (first_row_latency < 0 || start_latency > most_row_latency)
+          most_row_latency = start_latency;
+        if (first_row_latency < 0)
+          first_row_latency = start_latency;
+        last_row_latency = start_latency;
+        rows_checked++;
         if (previous_ping == expected.ping && previous_row == expected.row - 1) begin
           if (cycle - previous_row_start > widest_row_interval)
             widest_row_interval = cycle - previous_row_start;
@@ -210,8 +274,8 @@ module hengelo_bf_tb;
       end else begin
         if (latency > worst_replay_latency)
           worst_replay_latency = latency;
-        if (timing_checked && latency > LATENCY_LIMIT + BIN_CYCLES)
-          fail($sformatf("replayed row of ping %0d started %0d cycles after its range bin", expected.ping, latency));
+        if (start_latency > worst_replay_start_latency)
+          worst_replay_start_latency = start_latency;
       end
     end else if (cycle - last_pixel_cycle > 1) begin
       row_bursts++;
@@ -219,7 +283,7 @@ module hengelo_bf_tb;
 
     if (expected.beam == BEAMS - 1) begin
       if (expected.replay) begin
-        if (timing_checked && cycle - row_start > REPLAY_SPAN_LIMIT)
+        if (cycle - row_start > REPLAY_SPAN_LIMIT)
           fail($sformatf("replayed row of ping %0d took %0d cycles", expected.ping, cycle - row_start));
       end else begin
         if (row_bursts < fewest_bursts)
@@ -325,9 +389,13 @@ module hengelo_bf_tb;
   endfunction
 
   // EXPECTED REGISTER BEHAVIOUR
-  // With range bins at least BIN_CYCLES apart the lanes finish one range bin after the last arrived.
+  // The lanes finish a range bin BIN_CYCLES after its start.
   function automatic bit lanes_idle();
-    return last_bin_end < 0 || cycle - last_bin_end > (timing_checked ? BIN_CYCLES + LATENCY_LIMIT : LANES_IDLE_CYCLES);
+    return last_start < 0 || cycle - last_start > BIN_CYCLES + LATENCY_LIMIT;
+  endfunction
+
+  function automatic bit lanes_hold_bins(longint at_cycle);
+    return last_start >= 0 && last_start + BIN_CYCLES > at_cycle;
   endfunction
 
   function automatic bit error_expected(target_t target, int index);
@@ -367,6 +435,7 @@ module hengelo_bf_tb;
         if (data[0] && !model.run) begin
           bucket_level = BIN_CYCLES;
           bucket_cycle = cycle;
+          run_rise(transfer_start_cycle);
         end
         model.set_run(data[0]);
       end
@@ -413,6 +482,7 @@ module hengelo_bf_tb;
   logic [15:0] request_address = '0;
   logic [31:0] request_data = '0;
   bit request_checked = 1'b0;
+  longint transfer_start_cycle = 0;
   apb_result_t reply;
   event reply_event;
 
@@ -452,6 +522,7 @@ module hengelo_bf_tb;
           #(DRIVE_DELAY);
         end
         chained = 1'b0;
+        transfer_start_cycle = cycle;
         apb_started = 1'b1;
         psel = 1'b1;
         penable = 1'b0;
@@ -610,7 +681,7 @@ module hengelo_bf_tb;
   task automatic core_reset_on();
     @(negedge clk);
     rst_n = 1'b0;
-    model.core_reset();
+    reset_model();
   endtask
 
   task automatic wait_core_alive();
@@ -766,8 +837,82 @@ module hengelo_bf_tb;
       end
   endfunction
 
+  // RATE AND LANE TIMING
+  function automatic longint later(longint first, longint second);
+    return (first > second) ? first : second;
+  endfunction
+
+  function automatic void check_rate(longint accepted);
+    longint credit;
+    if (run_samples == 0) begin
+      schedule = accepted;
+      run_first = accepted;
+    end
+    credit = accepted - (schedule - RATE_CREDIT);
+    if (credit < 0)
+      fail($sformatf("sample %0d of the run accepted at cycle %0d, %0d cycles before the rate rule allows", run_samples,
+                     accepted, -credit));
+    if (credit < tightest_credit)
+      tightest_credit = credit;
+    if (restart_nominal && run_samples < 2 * BIN_SAMPLES && accepted < run_first + SAMPLE_INTERVAL * run_samples)
+      fail($sformatf("sample %0d after RUN was set again over busy lanes accepted at cycle %0d, before the nominal %0d",
+                     run_samples, accepted, run_first + SAMPLE_INTERVAL * run_samples));
+    if (exact_nominal && run_samples > 0 && accepted != last_accept + SAMPLE_INTERVAL)
+      fail($sformatf("sample %0d of the run accepted %0d cycles after the one before, expected exactly %0d", run_samples,
+                     accepted - last_accept, SAMPLE_INTERVAL));
+    schedule = later(schedule, accepted) + SAMPLE_INTERVAL;
+    last_accept = accepted;
+    run_samples++;
+  endfunction
+
+  function automatic void note_bin(longint arrival);
+    bin_timing_t timing;
+    timing.arrival = arrival;
+    timing.earliest = (last_earliest < 0) ? arrival : later(arrival, last_earliest + BIN_CYCLES);
+    timing.start = (last_start < 0) ? arrival
+                 : later(arrival, last_start + BIN_CYCLES + (restart_pending ? RESTART_DELAY_LIMIT : 0));
+    restart_pending = 1'b0;
+    bin_timing[arrival] = timing;
+    recent_arrivals.push_back(arrival);
+    if (recent_arrivals.size() > 8)
+      void'(recent_arrivals.pop_front());
+    last_earliest = timing.earliest;
+    last_start = timing.start;
+  endfunction
+
+  // Range bins already queued when RUN rises take the reload delay at once, and a later one if none is queued.
+  function automatic void run_rise(longint set_cycle);
+    longint previous_start = -1;
+    run_samples = 0;
+    restart_nominal = lanes_hold_bins(set_cycle);
+    if (!restart_nominal)
+      return;
+    restart_pending = 1'b1;
+    foreach (recent_arrivals[index]) begin
+      longint key = recent_arrivals[index];
+      if (previous_start >= 0 && bin_timing[key].start > set_cycle) begin
+        bin_timing[key].start = later(key, previous_start + BIN_CYCLES + (restart_pending ? RESTART_DELAY_LIMIT : 0));
+        restart_pending = 1'b0;
+      end
+      previous_start = bin_timing[key].start;
+    end
+    last_start = previous_start;
+  endfunction
+
+  function automatic void reset_model();
+    model.core_reset();
+    last_earliest = -1;
+    last_start = -1;
+    restart_pending = 1'b0;
+    recent_arrivals.delete();
+    run_samples = 0;
+    restart_nominal = 1'b0;
+  endfunction
+
   function automatic void take_sample(logic [31:0] word);
     int bins_before = model.bins_done;
+    if (model.run)
+      check_rate(cycle + 1);
     model.take_sample(word, cycle + 1);
     last_drive = cycle;
     bucket_level += cycle - bucket_cycle;
@@ -775,11 +920,8 @@ module hengelo_bf_tb;
       bucket_level = BIN_CYCLES;
     bucket_level -= SAMPLE_INTERVAL;
     bucket_cycle = cycle;
-    if (model.bins_done != bins_before) begin
-      if (last_bin_end >= 0 && cycle + 1 - last_bin_end < BIN_CYCLES)
-        timing_checked = 1'b0;
-      last_bin_end = cycle + 1;
-    end
+    if (model.bins_done != bins_before)
+      note_bin(cycle + 1);
   endfunction
 
   task automatic release_hold();
@@ -820,13 +962,19 @@ module hengelo_bf_tb;
           case (stream_pace)
             NOMINAL: earliest = last_drive + SAMPLE_INTERVAL;
             SLOW:    earliest = last_drive + SAMPLE_INTERVAL + $urandom_range(5, 0);
-            default: earliest = last_drive + 1 + (($urandom_range(9, 0) < 6) ? 0 : $urandom_range(12, 0));
+            BURST:   earliest = last_drive + 1 + (($urandom_range(9, 0) < 6) ? 0 : $urandom_range(12, 0));
+            default: earliest = last_drive + 1;
           endcase
           forever begin
             bit ready;
             ready = cycle >= earliest;
+
+            // The level is the credit left once the last sample paid its T, and the rule takes the next sample
+            // while that credit, grown by the cycles since, is not negative.
             if (ready)
-              ready = bucket_level + (cycle - bucket_cycle) >= SAMPLE_INTERVAL;
+              ready = bucket_level + (cycle - bucket_cycle) >= 0;
+            if (ready && model.run && restart_nominal && run_samples > 0 && run_samples < 2 * BIN_SAMPLES)
+              ready = cycle + 1 >= run_first + SAMPLE_INTERVAL * run_samples;
             starts_ping = model.run && !model.in_ping;
             if (ready && starts_ping) begin
               ping_hold = 1'b1;
@@ -1570,7 +1718,7 @@ module hengelo_bf_tb;
     assert_time = $realtime;
     if (core) begin
       rst_n = 1'b0;
-      model.core_reset();
+      reset_model();
     end
     if (apb_side)
       presetn = 1'b0;
@@ -1741,7 +1889,7 @@ module hengelo_bf_tb;
     if (on_pixel && !pix_valid)
       fail($sformatf("rst_n at sample %0d of range bin 2 missed the pixel burst", sample));
     rst_n = 1'b0;
-    model.core_reset();
+    reset_model();
     #(CORE_RESET_CYCLES * clk_period);
     rst_n = 1'b1;
   endtask
@@ -2029,8 +2177,10 @@ module hengelo_bf_tb;
         $display("FIGURE traffic_start_ns %0.1f", traffic_start_ns);
         $display("FIGURE traffic_end_ns %0.1f", traffic_end_ns);
       end
+      $display("FIGURE lanes_latency_cycles %0d", worst_start_latency);
       $display("test %s seed %0d: %0d pixels and %0d APB transfers checked in %0d cycles, worst latency %0d, replay %0d",
                test_name, seed, pixels_checked, accesses, cycle, worst_latency, worst_replay_latency);
+      $display("worst latency from A(r) %0d, replay %0d", worst_start_latency, worst_replay_start_latency);
       if (gate_check)
         $display("%0d clock gates closed in %0d idle checks", clock_gate_monitor_pkg::gate_names.size(), gate_checks);
       $display("BENCH PASS");
