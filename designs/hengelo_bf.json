@@ -71,7 +71,9 @@
       "+test=ping_stop +seed=7",
       "+test=registers +seed=8",
       "+test=random +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=pause_burst +seed=11",
+      "+test=sustained +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

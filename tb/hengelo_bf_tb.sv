@@ -2066,6 +2066,91 @@ module hengelo_bf_tb;
     drain();
   endtask
 
+  task automatic test_pause_burst();
+    bin_timing_t burst_bins[$];
+    bin_timing_t in_lanes;
+    bin_timing_t queued;
+    longint lanes_end;
+    longint set_start;
+
+    configure(5, 1'b0);
+    report_rows = 1'b1;
+    write(CTRL, 32'h1);
+
+    // one range bin at the nominal rate, then a long pause
+    stream(1, NOMINAL);
+    wait_cycles(PAUSE_CYCLES);
+
+    // the rest of the ping as fast as the rule allows, with the next ping set to two range bins
+    tightest_credit = RATE_CREDIT;
+    fork
+      stream(4, FASTEST);
+      begin
+        wait_cycles(BIN_CYCLES);
+        write(PING_LENGTH, 2);
+      end
+    join
+    if (tightest_credit != 0)
+      fail($sformatf("the burst kept %0d cycles of credit, so it never reached the rate rule", tightest_credit));
+
+    // The first burst bin finds the lanes idle. The later ones come exactly BIN_CYCLES apart but wait for the lanes,
+    // so their rows are over LATENCY_LIMIT late from T(r) and judged from A(r).
+    foreach (recent_arrivals[index])
+      if (index >= recent_arrivals.size() - 4)
+        burst_bins.push_back(bin_timing[recent_arrivals[index]]);
+    if (burst_bins.size() != 4 || burst_bins[0].earliest != burst_bins[0].arrival)
+      fail("the first burst range bin did not find the lanes idle");
+    for (int index = 2; index < burst_bins.size(); index++)
+      if (burst_bins[index].arrival - burst_bins[index - 1].arrival != BIN_CYCLES
+          || burst_bins[index].earliest - burst_bins[index].arrival <= LATENCY_LIMIT)
+        fail($sformatf("burst range bin %0d came %0d cycles after the one before and waited %0d for the lanes", index,
+                       burst_bins[index].arrival - burst_bins[index - 1].arrival,
+                       burst_bins[index].earliest - burst_bins[index].arrival));
+
+    // RUN cleared after the last range bin of the ping, with one range bin in the lanes and one queued, and set
+    // again within the last three groups of the one in the lanes
+    in_lanes = burst_bins[2];
+    queued = burst_bins[3];
+    lanes_end = in_lanes.start + BIN_CYCLES;
+    if (queued.start <= queued.arrival || queued.start != lanes_end)
+      fail("no range bin queued behind the one in the lanes");
+    write(CTRL, 32'h0);
+    while (cycle < lanes_end - 3 * GROUP_CYCLES + 16)
+      @(posedge clk);
+    set_start = cycle;
+    write(CTRL, 32'h1);
+    $display("RUN set from %0d to %0d cycles before the range bin in the lanes ends", lanes_end - set_start,
+             lanes_end - cycle);
+    if (set_start < lanes_end - 3 * GROUP_CYCLES || cycle >= lanes_end)
+      fail($sformatf("RUN set from cycle %0d to %0d, outside the last three groups (%0d to %0d)", set_start, cycle,
+                     lanes_end - 3 * GROUP_CYCLES, lanes_end));
+    if (!restart_nominal || bin_timing[queued.arrival].start != queued.earliest + RESTART_DELAY_LIMIT)
+      fail("the RUN rise was not taken as one over busy lanes");
+    stream(2, NOMINAL);
+    drain();
+    report_rows = 1'b0;
+  endtask
+
+  task automatic test_sustained();
+    int range_bins = 3 * 14;
+    configure(14, 1'b0);
+    write(CTRL, 32'h1);
+    exact_nominal = 1'b1;
+    stream(range_bins, NOMINAL);
+    exact_nominal = 1'b0;
+    drain();
+    if (rows_checked != range_bins - 3)
+      fail($sformatf("%0d rows checked in %0d range bins, expected %0d", rows_checked, range_bins, range_bins - 3));
+
+    // Lanes that lose cycles fall further behind with every range bin, which the bound alone catches only after
+    // many, so the last row must leave no later after A(r) than the first.
+    if (last_row_latency > first_row_latency)
+      fail($sformatf("the lanes fell behind: the last row left %0d cycles after A(r), the first %0d", last_row_latency,
+                     first_row_latency));
+    $display("%0d range bins at one sample every %0d cycles: first pixel %0d to %0d cycles after A(r), first row %0d, last %0d",
+             range_bins, SAMPLE_INTERVAL, least_row_latency, most_row_latency, first_row_latency, last_row_latency);
+  endtask
+
   task automatic test_random();
     // random configuration
     for (int band = 0; band < BANDS; band++) begin
@@ -2162,6 +2247,8 @@ module hengelo_bf_tb;
       "ping_stop":     test_ping_stop();
       "registers":     test_registers();
       "random":        test_random();
+      "pause_burst":   test_pause_burst();
+      "sustained":     test_sustained();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
