@@ -2264,7 +2264,8 @@ module hengelo_bf_tb;
         $display("FIGURE traffic_start_ns %0.1f", traffic_start_ns);
         $display("FIGURE traffic_end_ns %0.1f", traffic_end_ns);
       end
-      $display("FIGURE lanes_latency_cycles %0d", worst_start_latency);
+      if (rows_checked > 0)
+        $display("FIGURE lanes_latency_cycles %0d", worst_start_latency);
       $display("test %s seed %0d: %0d pixels and %0d APB transfers checked in %0d cycles, worst latency %0d, replay %0d",
                test_name, seed, pixels_checked, accesses, cycle, worst_latency, worst_replay_latency);
       $display("worst latency from A(r) %0d, replay %0d", worst_start_latency, worst_replay_start_latency);
