@@ -11,3 +11,4 @@ r08,hengelo_bf,68274bc,signoff,0.555,0,0.090,4,0,706750,SIGNOFF PASS
 r09,both,715b330,routed,0.44,0,,4,0,,review cases R10 to R12; reset assertion check fails on the r07 and r08 layouts
 r10,band_beamformer,3f448f3,signoff,0.423,0,0.077,0,0,701293,SIGNOFF PASS on the frozen RTL; margins 0.102 ns; correlation 4.6%
 r11,hengelo_bf,6058b35,signoff,0.538,0,0.077,4,0,714313,SIGNOFF PASS on the frozen RTL; margins 0.207 ns; correlation 2.6%
+r12,hengelo_bf,c4a1f68,bench,,,,,,,top bench with the rate rule check and A(r) latency; pause_burst and sustained added; mutants 28/30 18/20 unchanged
