@@ -166,7 +166,9 @@ settled in the RTL, which starts the next range bin in the cycle its predecessor
      - High
      - The rule follows a schedule that a pause does not advance: e(i+1) = max(e(i), t(i)) + T, and sample i comes
        no earlier than e(i) - 256*T. At most three complete range bins then wait behind the one in the lanes.
-     - PENDING_R13
+     - Bench run ``pause_burst`` (a nominal range bin, a 5,000-cycle pause, then four range bins as fast as the
+       rule allows, every pixel checked) and a check in every run that no sample comes before the rule allows
+       (``runs/r15_rate_rule_bench.rst``).
    * - R14
      - The latency bound was stated for range bins accepted no closer than 6,144/LANES apart. One early range bin
        leaves a backlog that the lanes, with no spare rate, never drain: bin 1 in a burst after a nominal bin 0, then
@@ -174,7 +176,9 @@ settled in the RTL, which starts the next range bin in the cycle its predecessor
      - Medium
      - The bounds count from A(r) = max(T(r), A(r-1) + 6,144/LANES), the earliest cycle in which the lanes can take
        range bin r. Any legal stream then meets 160 + 6,144/LANES cycles from T(r).
-     - PENDING_R14
+     - Every row of every run is checked against A(r) + 160 cycles, and ``pause_burst`` has three range bins exactly
+       2,048 cycles apart behind a burst (106 cycles from A(r), 369 from T(r)). Bench run ``sustained`` (42 range
+       bins at one sample every 8 cycles, every row 106 cycles after A(r)).
    * - R15
      - The plan's outline was derived from 28,000 partition cells at 1.85:1. At LANES = 3 that core leaves 150 to
        201 um between the shading and kernel tables for the 44 south pins, which need 206.4 um, and the block comes
@@ -192,4 +196,6 @@ settled in the RTL, which starts the next range bin in the cycle its predecessor
      - Low
      - The RTL loads the start register only between range bins, so no lane read is displaced, and a queued range
        bin then starts at most 8 cycles late. The interface specification now states it.
-     - PENDING_R16
+     - The second half of bench run ``pause_burst``: RUN cleared and set again in the last three groups of the range
+       bin in the lanes, with one queued. The queued range bin's first pixel comes 111 cycles after A(r) (limit
+       168).
