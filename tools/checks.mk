@@ -20,7 +20,7 @@ SCAN_SHIFT = $(CHECK_ENV) tools/scan/scan_shift.sh --cpus $(CHECK_CPUS) --thread
 EQUIVALENCE = $(CHECK_ENV) tools/eqcheck/eqcheck.sh --cpus $(CHECK_CPUS) --threads $(CHECK_THREADS)
 EQCHECK_BUDGET ?= 1200
 
-.PHONY: scan-check-band scan-check-top equiv-band equiv-top flat-timing flat-timing-band checks-plant
+.PHONY: scan-check-band scan-check-top equiv-band equiv-top flat-timing flat-timing-band checks-plant four-state
 
 # SCAN SHIFT
 scan-check-band:
@@ -97,3 +97,9 @@ checks-plant:
 	  --netlist $(TOP_FINAL_NETLIST) --blackbox band_beamformer --clock clk --clock pclk \
 	  --budget $(EQCHECK_BUDGET) --plant gate; then echo "planted gate change at the top was not caught"; exit 1; fi
 	@echo "every planted fault was caught"
+
+# FOUR-STATE CHECK
+# A short simulation from an unknown start: no control output may be unknown
+# after reset, and a run with an X planted on a partition port must fail.
+four-state:
+	FOUR_STATE_CPUS=$(firstword $(subst -, ,$(CHECK_CPUS))) tools/four_state_check.sh
