@@ -86,7 +86,8 @@ signoff-top: hengelo-gds
 	$(SIGNOFF) run signoff/hengelo_bf.toml -j $(SIGNOFF_CORES)
 
 # Stage margins compare global route with the whole sign-off run of each level.
-own-checks: scan-check-band scan-check-top flat-timing band-correlation hengelo-correlation
+own-checks: scan-check-band scan-check-top four-state equiv-band equiv-top floorplan-band floorplan-top \
+            flat-timing band-correlation hengelo-correlation
 	$(MAKE) band-timing hengelo-timing
 	$(MAKE) band-margins SIGNOFF_TIMING=build/signoff/band_beamformer
 	$(MAKE) hengelo-margins TOP_SIGNOFF_TIMING=build/signoff/hengelo_bf
@@ -96,7 +97,7 @@ signoff: signoff-band signoff-top own-checks
 # CONTINUOUS INTEGRATION
 CI_STEPS := model-test bench-top bench-band mutants-top mutants-band coverage-top coverage-band \
             early-band layout-band floorplan-band equiv-band scan-check-band \
-            early-top layout-top floorplan-top equiv-top scan-check-top flat-timing
+            early-top layout-top floorplan-top equiv-top scan-check-top flat-timing four-state
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
