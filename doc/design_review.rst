@@ -72,7 +72,7 @@ written, and each row names the test or run that covers the fix. Bench runs are 
        area. At LANES = 3 the top's TopMetal1 keeps all its tracks in global route, since it has no cell pins to reach
        (the last overflow was three clock leaf nets on TopMetal1).
      - Global route with no overflow at both levels (``make band-grt``, ``make hengelo-grt``) and the nets counted
-       across each passage of the routed top by ``make hengelo-check`` (at most 41% of the tracks), both in the
+       across each passage of the routed top by ``make hengelo-check`` (at most 42% of the tracks), both in the
        floorplan documents.
    * - R8
      - The line buffers bring their supplies out as upright Metal4 stripes and TopMetal1 straps are upright too, so

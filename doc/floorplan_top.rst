@@ -28,8 +28,8 @@ We size the strip from the top's own area, then stack the partition rows, channe
   grid, the rows and the routing tracks coincide. The die is 3,037.92 by 2,022.30 um (6.144 mm2), which is 1.50:1.
 
 Top utilization counts the top's cells and the line buffers over the strip alone, since the margins and channels
-hold only repeaters and the partitions have their own. After routing, 720,369 square microns of cells and the line
-buffers fill 63.0% of the strip.
+hold only repeaters and the partitions have their own. After routing (run r17), 703,140 square microns of cells and the
+line buffers fill 61.9% of the strip.
 
 .. list-table:: Placement
    :header-rows: 1
@@ -150,7 +150,7 @@ partition's TopMetal1 straps are its only shapes on that layer, so the top also 
 partitions on TopMetal1 between them, and the plan counts none of them. ``scripts/passage_usage.py`` (run by ``make
 hengelo-check``) counts the nets that the routed top carries across cuts through each passage.
 
-.. list-table:: Nets across each passage in the routed top at the RTL freeze
+.. list-table:: Nets across each passage in the routed top of run r17
    :header-rows: 1
 
    * - Passage
@@ -171,23 +171,23 @@ hengelo-check``) counts the nets that the routed top carries across cuts through
    * - Middle channel
      - beside the lower row's pins
      - 178
-     - 73
-     - 41%
+     - 75
+     - 42%
    * - Middle channel
      - halfway up the lower row
      - 178
-     - 56
-     - 32%
+     - 58
+     - 33%
    * - East margin
      - beside the lower row's pins
      - 281
-     - 20
-     - 7%
+     - 24
+     - 8%
    * - Row channel
      - under ``u_band1``'s south pins
      - 178
-     - 6
-     - 3%
+     - 10
+     - 6%
    * - Row channel
      - under ``u_band3``'s south pins
      - 178
@@ -201,12 +201,12 @@ hengelo-check``) counts the nets that the routed top carries across cuts through
    * - Over ``u_band2`` on TopMetal1
      - halfway up
      - 437
-     - 46
-     - 10%
+     - 40
+     - 9%
 
 The track counts of the routed cuts include TopMetal1 in the passages (3.28 um pitch), which the plan leaves out.
 Most of the upper row's configuration nets climb over the lower row on TopMetal1, so no passage carries more than
-41% of its tracks. Global route ends with no overflow. The last overflow, in an earlier run at LANES = 3, was three
+42% of its tracks. Global route ends with no overflow. The last overflow, in an earlier run at LANES = 3, was three
 clock leaf nets on TopMetal1 gcell edges where the layer's adjustment of 0.3 left two tracks and the edges had free
 tracks. TopMetal1 reaches no cell pin, so it now keeps all its tracks in global route.
 
@@ -277,8 +277,9 @@ Clock tree and scan
 
 The clock tree is built after placement with clusters of at most eight sinks, the kit's fanout limit. The tree
 builder balances the partitions' clock pins against the top's registers with the insertion delay from the
-partition's timing views (about 1.2 ns at the slow corner), so their clock pins are reached about 0.8 ns after the
-clock port. The constraints are read again once the tree exists, since the port delays count from the mean clock
+partition's timing views (1.36 ns at the slow corner). In flat timing of run r17's layouts at the slow corner, the
+partitions' registers are reached 1.96 to 2.25 ns after the clock port, the top's registers 1.98 to 2.11 ns and the
+line buffers 1.38 to 1.42 ns (``make flat-timing``). The constraints are read again once the tree exists, since the port delays count from the mean clock
 arrival, and timing is repaired after that.
 
 The top has four scan chains of its own: chains 0 to 2 in ``clk`` and chain 3 in ``pclk``, so no chain mixes clocks.
@@ -312,5 +313,5 @@ Open points
   TopMetal1 the upper row's nets all crowd into the middle channel, and the first global route overflowed by 4,222
   tracks.
 - The passage plan counts the middle channel at 69% beside the lower row's pins, above the planned half, although
-  the routed top uses 41% there.
+  the routed top uses 42% there.
 - The supply drop figure of the power grid section leaves out the partitions' current; sign-off's figure includes it.

@@ -1,9 +1,12 @@
-r13: partition sign-off at LANES = 3
-====================================
+r13 and r16: partition sign-off at LANES = 3
+============================================
 
 ``signoff run signoff/band_beamformer.toml -j 10 --record`` on the layout of commit b70e66d (RTL frozen at
-9c1dff7) gave SIGNOFF PASS, 28 checks passed. The figures are recorded in ``runs/signoff.csv``, and
-``runs/r13_band_signoff_excerpt.txt`` holds the report's check lines.
+9c1dff7) gave SIGNOFF PASS, 28 checks passed (r13). The top's layer values then changed, which regenerated the
+shared platform and rebuilt the partition: its routed DEF came out identical, but the new GDS stream has another
+hash, so the top's LVS no longer found the partition signed off. Run r16 repeated the whole sign-off on the rebuilt
+layout (commit 3626648, with the top bench's new runs) and gave SIGNOFF PASS with the same figures. They are
+recorded in ``runs/signoff.csv``, and ``runs/r16_band_signoff_excerpt.txt`` holds the report's check lines.
 
 ===================================== ================== ==================
 Figure                                r10 (LANES = 6)    r13 (LANES = 3)

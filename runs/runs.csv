@@ -15,3 +15,5 @@ r12,both,9c1dff7,routed,0.570,0,0.064,0,0,,LANES = 3: partition 26524 cells, top
 r13,band_beamformer,b70e66d,signoff,0.451,0,0.082,0,0,628051,SIGNOFF PASS at LANES = 3; 30022 placed cells; margins 0.160 ns
 r14,hengelo_bf,1982b46,signoff,0.570,0,0.064,0,0,900644,SIGNOFF PASS at LANES = 3; 40796 placed cells; block 138353 logic cells
 r15,hengelo_bf,c4a1f68,bench,,,,,,,top bench with the rate rule check and A(r) latency; pause_burst and sustained added; mutants 28/30 18/20 unchanged
+r16,band_beamformer,3626648,signoff,0.451,0,0.082,0,0,628051,SIGNOFF PASS repeated on the rebuilt identical layout (new GDS stream)
+r17,hengelo_bf,3626648,signoff,0.776,0,0.056,0,0,901094,SIGNOFF PASS repeated after the top layer values; 40705 placed cells; stage margins 0.563 ns (open)

@@ -10,44 +10,44 @@ holding four copies of one hardened partition, `band_beamformer`, and 16 SRAMs.
 
 ## Targets and results
 
-Figures come from the commit and run named in the last column; `runs/` has the records. Sign-off runs r13
-(partition) and r14 (top) are on the layouts built from the RTL frozen at LANES = 3 (commit 9c1dff7).
+Figures come from the commit and run named in the last column; `runs/` has the records. Sign-off runs r16
+(partition) and r17 (top) are on the layouts built at commit 3626648 from the RTL frozen at LANES = 3 (commit 9c1dff7).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.451 ns, top +0.570 ns | sign-off slack, runs r13 and r14 |
-| Hold, slow and fast corners | >= 0 ns | partition +0.082 ns, top +0.064 ns (fast corner) | sign-off slack, runs r13 and r14 |
-| Scan shift, 40 ns | closes | setup +14.5 ns partition, +28.3 ns top; hold as above | sign-off slack in mode shift, runs r13 and r14 |
-| Flat timing across the hierarchy | >= 0 ns | see the own checks below | `make flat-timing` on the layouts of r13 and r14 |
-| Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing`, design review R11 |
-| Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r14 |
-| Latency, last sample to first pixel | <= 160 cycles | 106 cycles | sign-off goals, run r14 |
-| Partition size | about 28,000 cells | 26,524 synthesized, 30,022 placed (fill excluded) and 3 SRAMs | run r13 |
-| Top size | about 36,000 cells (corrected in the specification) | 35,375 synthesized, 40,796 placed and 4 SRAMs | run r14 |
-| Block size | about 134,000 cells and 16 SRAMs as placed | 160,884 placed (4 x 30,022 + 40,796) and 16 SRAMs; 138,353 logic cells synthesized | runs r13 and r14 |
-| Utilization | 62% | partition 62.0%, top strip 61.8% | sign-off and `make hengelo-check`, runs r13 and r14 |
+| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.451 ns, top +0.776 ns | sign-off slack, runs r16 and r17 |
+| Hold, slow and fast corners | >= 0 ns | partition +0.082 ns, top +0.056 ns (fast corner) | sign-off slack, runs r16 and r17 |
+| Scan shift, 40 ns | closes | setup +14.5 ns partition, +28.3 ns top; hold as above | sign-off slack in mode shift, runs r16 and r17 |
+| Flat timing across the hierarchy | >= 0 ns | func setup +0.494 ns (slow), hold +0.065 ns (fast); across the partition edge +2.274 / +0.133 ns | `make flat-timing` on the layouts of r16 and r17 |
+| Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing` on r16 and r17, design review R11 |
+| Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r17 |
+| Latency, last sample to first pixel | <= 160 cycles | 106 cycles, also from A(r) in every bench run | sign-off goals, run r17 |
+| Partition size | about 28,000 cells | 26,524 synthesized, 30,022 placed (fill excluded) and 3 SRAMs | run r16 |
+| Top size | about 36,000 cells (corrected in the specification) | 35,375 synthesized, 40,705 placed and 4 SRAMs | run r17 |
+| Block size | about 134,000 cells and 16 SRAMs as placed | 160,793 placed (4 x 30,022 + 40,705) and 16 SRAMs; 138,353 logic cells synthesized | runs r16 and r17 |
+| Utilization | 62% | partition 62.0%, top strip 61.9% | sign-off and `make hengelo-check`, runs r16 and r17 |
 | Channels between partitions | <= 40 um | 39.84 um middle, 37.80 um between rows | doc/floorplan_top.rst |
-| Outline | block about 3:2, partition about 2:1 | block 3,037.92 x 2,022.30 um (6.144 mm2, 1.50:1), partition 1,434.24 x 718.20 um (1.030 mm2, core 2.00:1) | sign-off figures, runs r13 and r14 |
-| Global route overflow | none (design review R7) | 0 at both levels | flow logs of the r13 and r14 layouts |
-| Static IR drop | 2% partition, 1% top | 0.107% (1.28 mV) partition, 0.058% (0.70 mV) top | sign-off `ir`, runs r13 and r14 |
-| RC correlation before routing | within 5% per signal layer, R and C | see the own checks below | `make band-correlation`, `make hengelo-correlation` |
-| Stage margins, global route to sign-off | within 0.3 ns | partition within 0.160 ns; top open, up to 0.523 ns | `make band-margins`, `make hengelo-margins` against r13 and r14 |
-| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules at the top: see Status | runs r13 and r14 |
-| Coverage, lines and branches | 90% | top 99.6% and 99.4%, partition 99.6% and 99.3% | sign-off coverage, runs r13 and r14 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 18, partition 29 and 20 | sign-off mutants, runs r13 and r14 |
-| Power on the workload | | 37.1 mW per partition, 165.7 mW for the block | sign-off power, runs r13 and r14 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | runs r13 and r14 |
+| Outline | block about 3:2, partition about 2:1 | block 3,037.92 x 2,022.30 um (6.144 mm2, 1.50:1), partition 1,434.24 x 718.20 um (1.030 mm2, core 2.00:1) | sign-off figures, runs r16 and r17 |
+| Global route overflow | none (design review R7) | 0 at both levels | flow logs of the r16 and r17 layouts |
+| Static IR drop | 2% partition, 1% top | 0.107% (1.28 mV) partition, 0.057% (0.69 mV) top | sign-off `ir`, runs r16 and r17 |
+| RC correlation before routing | within 5% per signal layer, R and C | partition within 3.6% (Metal2 to Metal5), top within 2.5% (Metal2 to TopMetal1); no Metal1 wire at either level | `make band-correlation`, `make hengelo-correlation` on r16 and r17 |
+| Stage margins, global route to sign-off | within 0.3 ns | partition within 0.160 ns; top open, up to 0.563 ns | `make band-margins`, `make hengelo-margins` against r16 and r17 |
+| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules at the top: see Status | runs r16 and r17 |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4%, partition 99.6% and 99.3% | sign-off coverage, runs r16 and r17 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 29 and 20 | sign-off mutants, runs r16 and r17 |
+| Power on the workload | | 37.1 mW per partition, 165.8 mW for the block | sign-off power, runs r16 and r17 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | runs r16 and r17 |
 
 ## Status
 
-Both levels are signed off at LANES = 3: `band_beamformer` by run r13 and `hengelo_bf` by run r14, each SIGNOFF
+Both levels are signed off at LANES = 3: `band_beamformer` by run r16 and `hengelo_bf` by run r17, each SIGNOFF
 PASS, with figures recorded in `runs/signoff.csv`. The RTL was reopened from its LANES = 6 freeze for the lane count
 alone and frozen again at commit 9c1dff7 (see the specification). Design review of the change to LANES = 3 is in
 `doc/design_review.rst` (R13 to R16). What stays open or departs from the plan (the first three stand in
 `signoff/pending` as the project's own rows, which sign-off does not judge):
 
-- Stage margins at the top: 72 of the 100 worst func endpoints at the slow corner, and 11 in shift, read more than
-  0.3 ns below sign-off at global route (worst 0.523 ns). The top's global-route stage loads both corners, and with
+- Stage margins at the top: 66 of the 100 worst func endpoints at the slow corner, and 10 in shift, read more than
+  0.3 ns below sign-off at global route (worst 0.563 ns). The top's global-route stage loads both corners, and with
   two corners the router prices global routes from gcell centres. With the slow corner alone its estimate was
   within 0.186 ns of sign-off in func, but its repair then inserted 12,446 buffers for nets into or over blocks, so
   the top keeps both. The partition runs its global route with the slow corner alone and is within 0.160 ns.
@@ -56,8 +56,10 @@ alone and frozen again at commit 9c1dff7 (see the specification). Design review 
 - The kit's extra DRC rules are left out of the top's routine sign-off, which leaves them out above 10,000 cells;
   they run once on the final top layout with their own output folder (see below).
 - The passage plan counts the middle channel at 69% of its tracks beside the lower row's pins, above the plan's
-  half, while the routed top uses at most 41% there (`make hengelo-check`).
+  half, while the routed top uses at most 42% there (`make hengelo-check`).
 - Mutants that survive and that no test at the ports can show are listed with their reasons in runs r13 and r14.
+- The clock-gate idle check runs in the extra benches only, since the sign-off bench may not bind inside the
+  design, and so does not count at a release.
 
 ## Layout of the repository
 
