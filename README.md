@@ -61,6 +61,10 @@ alone and frozen again at commit 9c1dff7 (see the specification). Design review 
 - The clock-gate idle check runs in the extra benches only, since the sign-off bench may not bind inside the
   design, and so does not count at a release.
 
+`make ci` from a clean checkout of commit 0430dd2 (through `.ci/run`, with an empty HOME) passed all 19 steps in
+17 minutes, and its layouts of both levels are identical to the signed-off ones of runs r16 and r17 (final DEF
+compared).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -103,5 +107,6 @@ The CI command is:
 It runs the model's self-test, the testbench through sign-off's bench check at both levels, mutants and coverage at
 both levels, both flows at full size through detailed routing with the layout checks (constraints, macros,
 supplies, routing and slack), the floorplan checks, equivalence of each level's final netlist against its RTL, the
-scan shift simulations, flat timing across the hierarchy and `signoff run --early` on each level. It prints one line
-per step and ends with `N passed, N failed`.
+scan shift simulations, flat timing across the hierarchy, the four-state check and `signoff run --early` on each
+level. Each run starts in a new build folder under `/var/cache`. It prints one line per step and ends with
+`N passed, N failed`.
