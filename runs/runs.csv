@@ -12,8 +12,11 @@ r09,both,715b330,routed,0.44,0,,4,0,,review cases R10 to R12; reset assertion ch
 r10,band_beamformer,3f448f3,signoff,0.423,0,0.077,0,0,701293,SIGNOFF PASS on the frozen RTL; margins 0.102 ns; correlation 4.6%
 r11,hengelo_bf,6058b35,signoff,0.538,0,0.077,4,0,714313,SIGNOFF PASS on the frozen RTL; margins 0.207 ns; correlation 2.6%
 r12,both,9c1dff7,routed,0.570,0,0.064,0,0,,LANES = 3: partition 26524 cells, top 35448; top sign-off timing only; top stage margins 0.523 ns
+r12,band_beamformer,8d3763d,layout checks,0.41,0,-0.011,1,0,,sign-off timing before the SRAM hold margin: kernel table data inputs -0.011 ns at the fast corner; 1 track of global-route overflow
+r12,hengelo_bf,0357c2c,routed,0.56,0,0.047,0,0,,global route with the slow corner alone: 12446 buffers from repair, 70.2% of the strip; reverted
 r13,band_beamformer,b70e66d,signoff,0.451,0,0.082,0,0,628051,SIGNOFF PASS at LANES = 3; 30022 placed cells; margins 0.160 ns
 r14,hengelo_bf,1982b46,signoff,0.570,0,0.064,0,0,900644,SIGNOFF PASS at LANES = 3; 40796 placed cells; block 138353 logic cells
 r15,hengelo_bf,c4a1f68,bench,,,,,,,top bench with the rate rule check and A(r) latency; pause_burst and sustained added; mutants 28/30 18/20 unchanged
 r16,band_beamformer,3626648,signoff,0.451,0,0.082,0,0,628051,SIGNOFF PASS repeated on the rebuilt identical layout (new GDS stream)
+r17,hengelo_bf,58050cb,signoff stopped,,,,0,0,,lvs error: the partition's GDS stream was new after the rebuild, so no partition sign-off covered it; partition signed off again (r16)
 r17,hengelo_bf,3626648,signoff,0.776,0,0.056,0,0,901094,SIGNOFF PASS repeated after the top layer values; 40705 placed cells; stage margins 0.563 ns (open)
