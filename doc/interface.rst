@@ -214,9 +214,10 @@ nominal schedule of one sample every T cycles that a pause does not advance. Wit
 (counted from 0) is accepted, e(0) the cycle of the first sample accepted after RUN is set and
 e(i+1) = max(e(i), t(i)) + T, sample i must not be accepted before cycle e(i) - 256*T. The stream therefore runs no
 more than one range bin ahead of that schedule, and at most three complete range bins wait in a partition besides
-the one in its lanes. A stream that has paused cannot make up the lost time with a longer burst. The allowance assumes that the lane arrays are idle when RUN is set, which is always so
-3 * 6,144/LANES cycles after RUN was cleared. If RUN is set earlier, the stream keeps to the nominal schedule
-(t_i >= t0 + T*i) for its first two range bins. Outputs are not defined when the rule is broken, and the design does
+the one in its lanes. A stream that has paused cannot make up the lost time with a longer burst. The allowance
+assumes that the lane arrays are idle when RUN is set, which is always so 3 * 6,144/LANES cycles after RUN was
+cleared. If RUN is set earlier, the stream keeps to the nominal schedule (t(i) >= e(0) + T*i) for its first two
+range bins. Outputs are not defined when the rule is broken, and the design does
 not detect it.
 
 Pixel stream
