@@ -55,7 +55,9 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Routing took about 0.04 ns of hold from the scan links; with 0.1 ns in hand
+# the top ended at +0.056 ns at the fast corner (run r17).
+export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTE
 export MIN_ROUTING_LAYER = Metal2
