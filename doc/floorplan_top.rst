@@ -28,8 +28,8 @@ We size the strip from the top's own area, then stack the partition rows, channe
   grid, the rows and the routing tracks coincide. The die is 3,037.92 by 2,022.30 um (6.144 mm2), which is 1.50:1.
 
 Top utilization counts the top's cells and the line buffers over the strip alone, since the margins and channels
-hold only repeaters and the partitions have their own. After routing (run r17), 703,140 square microns of cells and the
-line buffers fill 61.9% of the strip.
+hold only repeaters and the partitions have their own. After routing (run r18), 706,625 square microns of cells and the
+line buffers fill 62.1% of the strip.
 
 .. list-table:: Placement
    :header-rows: 1
@@ -150,7 +150,7 @@ partition's TopMetal1 straps are its only shapes on that layer, so the top also 
 partitions on TopMetal1 between them, and the plan counts none of them. ``scripts/passage_usage.py`` (run by ``make
 hengelo-check``) counts the nets that the routed top carries across cuts through each passage.
 
-.. list-table:: Nets across each passage in the routed top of run r17
+.. list-table:: Nets across each passage in the routed top of run r18
    :header-rows: 1
 
    * - Passage
@@ -161,12 +161,12 @@ hengelo-check``) counts the nets that the routed top carries across cuts through
    * - West margin
      - beside the lower row's pins
      - 281
-     - 47
-     - 17%
+     - 46
+     - 16%
    * - West margin
      - halfway up the lower row
      - 281
-     - 32
+     - 31
      - 11%
    * - Middle channel
      - beside the lower row's pins
@@ -181,28 +181,28 @@ hengelo-check``) counts the nets that the routed top carries across cuts through
    * - East margin
      - beside the lower row's pins
      - 281
-     - 24
+     - 21
      - 8%
    * - Row channel
      - under ``u_band1``'s south pins
      - 178
-     - 10
-     - 6%
+     - 9
+     - 5%
    * - Row channel
      - under ``u_band3``'s south pins
      - 178
-     - 8
-     - 4%
+     - 6
+     - 3%
    * - Over ``u_band0`` on TopMetal1
      - halfway up
      - 437
-     - 42
+     - 44
      - 10%
    * - Over ``u_band2`` on TopMetal1
      - halfway up
      - 437
-     - 40
-     - 9%
+     - 42
+     - 10%
 
 The track counts of the routed cuts include TopMetal1 in the passages (3.28 um pitch), which the plan leaves out.
 Most of the upper row's configuration nets climb over the lower row on TopMetal1, so no passage carries more than
@@ -277,9 +277,9 @@ Clock tree and scan
 
 The clock tree is built after placement with clusters of at most eight sinks, the kit's fanout limit. The tree
 builder balances the partitions' clock pins against the top's registers with the insertion delay from the
-partition's timing views (1.36 ns at the slow corner). In flat timing of run r17's layouts at the slow corner, the
-partitions' registers are reached 1.96 to 2.25 ns after the clock port, the top's registers 1.98 to 2.11 ns and the
-line buffers 1.38 to 1.42 ns (``make flat-timing``). The constraints are read again once the tree exists, since the port delays count from the mean clock
+partition's timing views (1.36 ns at the slow corner). In flat timing of run r18's layouts at the slow corner, the
+partitions' registers are reached 2.04 to 2.21 ns after the clock port, the top's registers 1.99 to 2.11 ns and the
+line buffers 1.37 to 1.40 ns (``make flat-timing``). The constraints are read again once the tree exists, since the port delays count from the mean clock
 arrival, and timing is repaired after that.
 
 The top has four scan chains of its own: chains 0 to 2 in ``clk`` and chain 3 in ``pclk``, so no chain mixes clocks.

@@ -20,3 +20,4 @@ r15,hengelo_bf,c4a1f68,bench,,,,,,,top bench with the rate rule check and A(r) l
 r16,band_beamformer,3626648,signoff,0.451,0,0.082,0,0,628051,SIGNOFF PASS repeated on the rebuilt identical layout (new GDS stream)
 r17,hengelo_bf,58050cb,signoff stopped,,,,0,0,,lvs error: the partition's GDS stream was new after the rebuild, so no partition sign-off covered it; partition signed off again (r16)
 r17,hengelo_bf,3626648,signoff,0.776,0,0.056,0,0,901094,SIGNOFF PASS repeated after the top layer values; 40705 placed cells; stage margins 0.563 ns (open)
+r18,hengelo_bf,474fd2a,signoff,0.920,0,0.086,0,0,904579,SIGNOFF PASS with hold margin 0.15 ns at repair; 40938 placed cells; stage margins 0.587 ns (open)

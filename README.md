@@ -11,43 +11,44 @@ holding four copies of one hardened partition, `band_beamformer`, and 16 SRAMs.
 ## Targets and results
 
 Figures come from the commit and run named in the last column; `runs/` has the records. Sign-off runs r16
-(partition) and r17 (top) are on the layouts built at commit 3626648 from the RTL frozen at LANES = 3 (commit 9c1dff7).
+(partition, layout of commit 3626648) and r18 (top, layout of commit 474fd2a) are on the layouts built from the RTL
+frozen at LANES = 3 (commit 9c1dff7).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.451 ns, top +0.776 ns | sign-off slack, runs r16 and r17 |
-| Hold, slow and fast corners | >= 0 ns | partition +0.082 ns, top +0.056 ns (fast corner) | sign-off slack, runs r16 and r17 |
-| Scan shift, 40 ns | closes | setup +14.5 ns partition, +28.3 ns top; hold as above | sign-off slack in mode shift, runs r16 and r17 |
-| Flat timing across the hierarchy | >= 0 ns | func setup +0.494 ns (slow), hold +0.065 ns (fast); across the partition edge +2.274 / +0.133 ns | `make flat-timing` on the layouts of r16 and r17 |
-| Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing` on r16 and r17, design review R11 |
-| Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r17 |
-| Latency, last sample to first pixel | <= 160 cycles | 106 cycles, also from A(r) in every bench run | sign-off goals, run r17 |
+| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.451 ns, top +0.920 ns | sign-off slack, runs r16 and r18 |
+| Hold, slow and fast corners | >= 0 ns | partition +0.082 ns, top +0.086 ns (fast corner) | sign-off slack, runs r16 and r18 |
+| Scan shift, 40 ns | closes | setup +14.5 ns partition, +28.2 ns top; hold as above | sign-off slack in mode shift, runs r16 and r18 |
+| Flat timing across the hierarchy | >= 0 ns | func setup +0.494 ns (slow), hold +0.079 ns (fast); across the partition edge +2.318 / +0.166 ns | `make flat-timing` on the layouts of r16 and r18 |
+| Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing` on r16 and r18, design review R11 |
+| Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r18 |
+| Latency, last sample to first pixel | <= 160 cycles | 106 cycles, also from A(r) in every bench run | sign-off goals, run r18 |
 | Partition size | about 28,000 cells | 26,524 synthesized, 30,022 placed (fill excluded) and 3 SRAMs | run r16 |
-| Top size | about 36,000 cells (corrected in the specification) | 35,375 synthesized, 40,705 placed and 4 SRAMs | run r17 |
-| Block size | about 134,000 cells and 16 SRAMs as placed | 160,793 placed (4 x 30,022 + 40,705) and 16 SRAMs; 138,353 logic cells synthesized | runs r16 and r17 |
-| Utilization | 62% | partition 62.0%, top strip 61.9% | sign-off and `make hengelo-check`, runs r16 and r17 |
+| Top size | about 36,000 cells (corrected in the specification) | 35,375 synthesized, 40,938 placed and 4 SRAMs | run r18 |
+| Block size | about 134,000 cells and 16 SRAMs as placed | 161,026 placed (4 x 30,022 + 40,938) and 16 SRAMs; 138,353 logic cells synthesized | runs r16 and r18 |
+| Utilization | 62% | partition 62.0%, top strip 62.1% | sign-off and `make hengelo-check`, runs r16 and r18 |
 | Channels between partitions | <= 40 um | 39.84 um middle, 37.80 um between rows | doc/floorplan_top.rst |
-| Outline | block about 3:2, partition about 2:1 | block 3,037.92 x 2,022.30 um (6.144 mm2, 1.50:1), partition 1,434.24 x 718.20 um (1.030 mm2, core 2.00:1) | sign-off figures, runs r16 and r17 |
-| Global route overflow | none (design review R7) | 0 at both levels | flow logs of the r16 and r17 layouts |
-| Static IR drop | 2% partition, 1% top | 0.107% (1.28 mV) partition, 0.057% (0.69 mV) top | sign-off `ir`, runs r16 and r17 |
-| RC correlation before routing | within 5% per signal layer, R and C | partition within 3.6% (Metal2 to Metal5), top within 2.5% (Metal2 to TopMetal1); no Metal1 wire at either level | `make band-correlation`, `make hengelo-correlation` on r16 and r17 |
-| Stage margins, global route to sign-off | within 0.3 ns | partition within 0.160 ns; top open, up to 0.563 ns | `make band-margins`, `make hengelo-margins` against r16 and r17 |
-| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules at the top: see Status | runs r16 and r17 |
-| Coverage, lines and branches | 90% | top 99.6% and 99.4%, partition 99.6% and 99.3% | sign-off coverage, runs r16 and r17 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 29 and 20 | sign-off mutants, runs r16 and r17 |
-| Power on the workload | | 37.1 mW per partition, 165.8 mW for the block | sign-off power, runs r16 and r17 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | runs r16 and r17 |
+| Outline | block about 3:2, partition about 2:1 | block 3,037.92 x 2,022.30 um (6.144 mm2, 1.50:1), partition 1,434.24 x 718.20 um (1.030 mm2, core 2.00:1) | sign-off figures, runs r16 and r18 |
+| Global route overflow | none (design review R7) | 0 at both levels | flow logs of the r16 and r18 layouts |
+| Static IR drop | 2% partition, 1% top | 0.107% (1.28 mV) partition, 0.057% (0.69 mV) top | sign-off `ir`, runs r16 and r18 |
+| RC correlation before routing | within 5% per signal layer, R and C | partition within 3.6% (Metal2 to Metal5), top within 2.7% (Metal2 to TopMetal1); no Metal1 wire at either level | `make band-correlation`, `make hengelo-correlation` on r16 and r18 |
+| Stage margins, global route to sign-off | within 0.3 ns | partition within 0.160 ns; top open, up to 0.587 ns | `make band-margins`, `make hengelo-margins` against r16 and r18 |
+| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules at the top: see Status | runs r16 and r18 |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4%, partition 99.6% and 99.3% | sign-off coverage, runs r16 and r18 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 29 and 20 | sign-off mutants, runs r16 and r18 |
+| Power on the workload | | 37.1 mW per partition, 165.8 mW for the block | sign-off power, runs r16 and r18 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | runs r16 and r18 |
 
 ## Status
 
-Both levels are signed off at LANES = 3: `band_beamformer` by run r16 and `hengelo_bf` by run r17, each SIGNOFF
+Both levels are signed off at LANES = 3: `band_beamformer` by run r16 and `hengelo_bf` by run r18, each SIGNOFF
 PASS, with figures recorded in `runs/signoff.csv`. The RTL was reopened from its LANES = 6 freeze for the lane count
 alone and frozen again at commit 9c1dff7 (see the specification). Design review of the change to LANES = 3 is in
 `doc/design_review.rst` (R13 to R16). What stays open or departs from the plan (the first three stand in
 `signoff/pending` as the project's own rows, which sign-off does not judge):
 
-- Stage margins at the top: 66 of the 100 worst func endpoints at the slow corner, and 10 in shift, read more than
-  0.3 ns below sign-off at global route (worst 0.563 ns). The top's global-route stage loads both corners, and with
+- Stage margins at the top: 63 of the 100 worst func endpoints at the slow corner, and 10 in shift, read more than
+  0.3 ns below sign-off at global route (worst 0.446 ns in func, 0.587 ns in shift). The top's global-route stage loads both corners, and with
   two corners the router prices global routes from gcell centres. With the slow corner alone its estimate was
   within 0.186 ns of sign-off in func, but its repair then inserted 12,446 buffers for nets into or over blocks, so
   the top keeps both. The partition runs its global route with the slow corner alone and is within 0.160 ns.
