@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all handoff check-views model-test bench-band bench-top mutants-top mutants-band coverage-top coverage-band picture-top band-picture \
+.PHONY: all handoff check-views antenna-probe antenna-band antenna-top model-test bench-band bench-top mutants-top mutants-band coverage-top coverage-band picture-top band-picture \
         early-band early-top layout-band layout-top floorplan-band floorplan-top \
         signoff signoff-band signoff-top own-checks ci
 
@@ -93,6 +93,25 @@ own-checks: scan-check-band scan-check-top four-state equiv-band equiv-top floor
 	$(MAKE) hengelo-margins TOP_SIGNOFF_TIMING=build/signoff/hengelo_bf
 
 signoff: signoff-band signoff-top own-checks
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck credits a diode that only a higher metal joins, which the top's nets
+# into the partitions can rely on. The stricter copy runs on each level's GDS, and on two
+# probes first: it must pass a diode joined on Metal1 and fail one joined only through Metal2.
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+antenna-probe:
+	mkdir -p build/antenna/probe
+	$(PYTHON_KLAYOUT) tests/antenna/make_probes.py build/antenna/probe
+	scripts/strict_antenna.sh build/antenna/probe/diode_on_metal1.gds probe build/antenna/probe/metal1
+	scripts/strict_antenna.sh build/antenna/probe/diode_on_metal2.gds probe build/antenna/probe/metal2; \
+	  test $$? -eq 1 && grep -q '^FAIL   Ant.b_Metal1 ' build/antenna/probe/metal2/summary.txt
+
+antenna-band: antenna-probe
+	scripts/strict_antenna.sh $(BAND_RESULTS)/6_final.gds $(BAND) build/antenna/band
+
+antenna-top: antenna-probe
+	scripts/strict_antenna.sh $(TOP_RESULTS)/6_final.gds $(TOP) build/antenna/top
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := model-test bench-top bench-band mutants-top mutants-band coverage-top coverage-band \
