@@ -116,7 +116,7 @@ band-cts: band-place
 # Global route and its repair run with the slow corner alone: with two corners
 # loaded the router prices global routes from the gcell centres whatever it is
 # told, which read up to 0.59 ns of setup below sign-off at the top. Fast-corner
-# hold is repaired after the tree and judged at sign-off.
+# hold is repaired after the tree and judged at sign-off. The top uses it too.
 GRT_CORNERS := slow
 
 band-grt: band-cts

@@ -66,13 +66,13 @@ hengelo-cts: hengelo-place
 	$(call top_stage,4_1_cts,flow/$(TOP)/post_cts.tcl constraints/$(TOP).sdc)
 	$(TOP_FLOW) cts
 
-# The top's global route keeps both corners: with the slow corner alone its repair
-# took 12,446 buffers (RSZ-9972, nets into or over blocks), against 160 with both.
-# Its estimate then prices global routes from the gcell centres, and the stage
-# timing below does the same through the estimate hook.
+# Global route runs with the slow corner alone, as in the partition, so that its
+# estimate takes taut routes. The noise cures are off in that stage (hooks/top_grt.tcl):
+# judged at slow-corner edges they buffered 12,446 nets into or over the partitions.
 hengelo-grt: hengelo-cts
-	$(call top_stage,5_1_grt,flow/$(TOP)/pre_global_route.tcl flow/$(TOP)/post_global_route.tcl)
-	$(TOP_FLOW) grt
+	$(call top_stage,5_1_grt,flow/$(TOP)/pre_global_route.tcl flow/$(TOP)/post_global_route.tcl \
+	  tools/hooks/top_grt.tcl,--value "CORNERS $(GRT_CORNERS)")
+	$(TOP_FLOW) CORNERS="$(GRT_CORNERS)" GRT_HOOK=$(abspath tools/hooks/top_grt.tcl) grt
 
 hengelo-route: hengelo-grt
 	$(TOP_FLOW) route
@@ -143,7 +143,7 @@ hengelo-timing:
 	    mkdir -p $(TOP_DIR)/timing/$$name/$$mode; \
 	    for corner in slow fast; do \
 	      PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" \
-	      BLOCK_VIEWS=$(PARTITION_DIR)/$(BAND) STAGE_MODE=$$mode LAYER_RC=top ESTIMATE_HOOK=tools/hooks/flow_estimate.tcl \
+	      BLOCK_VIEWS=$(PARTITION_DIR)/$(BAND) STAGE_MODE=$$mode LAYER_RC=top \
 	      STAGE_ODB=$(TOP_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(TOP).sdc \
 	      STAGE_PARASITICS=$$parasitics STAGE_OUT=$(TOP_DIR)/timing/$$name/$$mode \
 	      taskset -c $(TOP_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl \
