@@ -38,9 +38,6 @@ proc load_parasitics {} {
 # again after, since the timer keeps the earlier wire models until then.
 read_db $::env(STAGE_ODB)
 source $platform/setRC.tcl
-if {[info exists ::env(ESTIMATE_HOOK)]} {
-    source $::env(ESTIMATE_HOOK)
-}
 load_parasitics
 if {$::env(STAGE_TREE)} {
     set ::clock_tree_built 1

@@ -1,3 +1,10 @@
+# STAGE SETTINGS OF THE TOOL
+# Settings that only the router's own commands make come from a hook that the make
+# include names.
+if {[info exists ::env(GRT_HOOK)]} {
+    source $::env(GRT_HOOK)
+}
+
 # LAYER ADJUSTMENT
 # The top's cells fill only the strip, while the margins and channels need every track for
 # the nets to and from the partitions, so the lower layers keep more of their tracks than
