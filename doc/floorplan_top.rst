@@ -28,8 +28,8 @@ We size the strip from the top's own area, then stack the partition rows, channe
   grid, the rows and the routing tracks coincide. The die is 3,037.92 by 2,022.30 um (6.144 mm2), which is 1.50:1.
 
 Top utilization counts the top's cells and the line buffers over the strip alone, since the margins and channels
-hold only repeaters and the partitions have their own. After routing (run r18), 706,625 square microns of cells and the
-line buffers fill 62.1% of the strip.
+hold only repeaters and the partitions have their own. After routing (run r21), 709,167 square microns of cells and the
+line buffers fill 62.3% of the strip.
 
 .. list-table:: Placement
    :header-rows: 1
@@ -150,7 +150,7 @@ partition's TopMetal1 straps are its only shapes on that layer, so the top also 
 partitions on TopMetal1 between them, and the plan counts none of them. ``scripts/passage_usage.py`` (run by ``make
 hengelo-check``) counts the nets that the routed top carries across cuts through each passage.
 
-.. list-table:: Nets across each passage in the routed top of run r18
+.. list-table:: Nets across each passage in the routed top of run r21
    :header-rows: 1
 
    * - Passage
@@ -171,13 +171,13 @@ hengelo-check``) counts the nets that the routed top carries across cuts through
    * - Middle channel
      - beside the lower row's pins
      - 178
-     - 75
+     - 74
      - 42%
    * - Middle channel
      - halfway up the lower row
      - 178
-     - 58
-     - 33%
+     - 57
+     - 32%
    * - East margin
      - beside the lower row's pins
      - 281
@@ -196,7 +196,7 @@ hengelo-check``) counts the nets that the routed top carries across cuts through
    * - Over ``u_band0`` on TopMetal1
      - halfway up
      - 437
-     - 44
+     - 45
      - 10%
    * - Over ``u_band2`` on TopMetal1
      - halfway up

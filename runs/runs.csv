@@ -21,3 +21,8 @@ r16,band_beamformer,3626648,signoff,0.451,0,0.082,0,0,628051,SIGNOFF PASS repeat
 r17,hengelo_bf,58050cb,signoff stopped,,,,0,0,,lvs error: the partition's GDS stream was new after the rebuild, so no partition sign-off covered it; partition signed off again (r16)
 r17,hengelo_bf,3626648,signoff,0.776,0,0.056,0,0,901094,SIGNOFF PASS repeated after the top layer values; 40705 placed cells; stage margins 0.563 ns (open)
 r18,hengelo_bf,474fd2a,signoff,0.920,0,0.086,0,0,904579,SIGNOFF PASS with hold margin 0.15 ns at repair; 40938 placed cells; stage margins 0.587 ns (open)
+r19,band_beamformer,17e8aec,signoff,0.451,0,0.082,0,0,628051,SIGNOFF PASS repeated on a rebuild from the committed files; figures equal to r16
+r20,hengelo_bf,17e8aec,signoff,0.920,0,0.086,0,0,904579,SIGNOFF PASS repeated on a rebuild from the committed files; figures equal to r18
+r20,hengelo_bf,17e8aec,extra drc stopped,,,,,,,extra DRC rules on the r20 layout stopped when the r21 layout replaced it
+r21,hengelo_bf,395a323,signoff,0.578,0,0.090,0,0,907121,SIGNOFF PASS with global route on the slow corner alone; 40753 placed cells; stage margins 2 shift endpoints beyond 0.3 ns (0.360)
+r23,both,395a323,strict antenna,,,,,,,stricter antenna deck: 0 gates marked on the partition (r19 GDS) and on the top (r21 GDS); probes pass and fail as expected

@@ -26,17 +26,17 @@ hengelo_bf,bench_latency_cycles,106
 hengelo_bf,bench_range_bin_cycles,2048
 hengelo_bf,bench_traffic_end_ns,489168
 hengelo_bf,bench_traffic_start_ns,349713
-hengelo_bf,cell_area_um2,706625
+hengelo_bf,cell_area_um2,709167
 hengelo_bf,core_area_um2,6.11288e+06
 hengelo_bf,die_area_um2,6.14359e+06
 hengelo_bf,excepted_endpoints,352
 hengelo_bf,exceptions,10
-hengelo_bf,hold_slack_ns,0.086117
+hengelo_bf,hold_slack_ns,0.08972
 hengelo_bf,max_delays_ns,66.666
 hengelo_bf,period_ns,6.666
-hengelo_bf,power_mw,165.843
+hengelo_bf,power_mw,165.836
 hengelo_bf,range_bin_lane_cycles,6144
-hengelo_bf,setup_slack_ns,0.920482
+hengelo_bf,setup_slack_ns,0.578245
 hengelo_bf,synth_cells,35375
 hengelo_bf,timed_endpoints,26114
-hengelo_bf,wire_length_um,2.18249e+06
+hengelo_bf,wire_length_um,2.16533e+06

@@ -10,61 +10,66 @@ holding four copies of one hardened partition, `band_beamformer`, and 16 SRAMs.
 
 ## Targets and results
 
-Figures come from the commit and run named in the last column; `runs/` has the records. Sign-off runs r16
-(partition, layout of commit 3626648) and r18 (top, layout of commit 474fd2a) are on the layouts built from the RTL
-frozen at LANES = 3 (commit 9c1dff7).
+Figures come from the commit and run named in the last column; `runs/` has the records. Sign-off runs r16 and r19
+(partition, layouts of commits 3626648 and 17e8aec, identical) and r21 (top, layout of commit 395a323) are on the
+layouts built from the RTL frozen at LANES = 3 (commit 9c1dff7).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.451 ns, top +0.920 ns | sign-off slack, runs r16 and r18 |
-| Hold, slow and fast corners | >= 0 ns | partition +0.082 ns, top +0.086 ns (fast corner) | sign-off slack, runs r16 and r18 |
-| Scan shift, 40 ns | closes | setup +14.5 ns partition, +28.2 ns top; hold as above | sign-off slack in mode shift, runs r16 and r18 |
-| Flat timing across the hierarchy | >= 0 ns | func setup +0.494 ns (slow), hold +0.079 ns (fast); across the partition edge +2.318 / +0.166 ns | `make flat-timing` on the layouts of r16 and r18 |
-| Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing` on r16 and r18, design review R11 |
-| Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r18 |
-| Latency, last sample to first pixel | <= 160 cycles | 106 cycles, also from A(r) in every bench run | sign-off goals, run r18 |
-| Partition size | about 28,000 cells | 26,524 synthesized, 30,022 placed (fill excluded) and 3 SRAMs | run r16 |
-| Top size | about 36,000 cells (corrected in the specification) | 35,375 synthesized, 40,938 placed and 4 SRAMs | run r18 |
-| Block size | about 134,000 cells and 16 SRAMs as placed | 161,026 placed (4 x 30,022 + 40,938) and 16 SRAMs; 138,353 logic cells synthesized | runs r16 and r18 |
-| Utilization | 62% | partition 62.0%, top strip 62.1% | sign-off and `make hengelo-check`, runs r16 and r18 |
+| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.451 ns, top +0.578 ns | sign-off slack, runs r19 and r21 |
+| Hold, slow and fast corners | >= 0 ns | partition +0.082 ns, top +0.090 ns (fast corner) | sign-off slack, runs r19 and r21 |
+| Scan shift, 40 ns | closes | setup +14.5 ns partition, +28.2 ns top; hold as above | sign-off slack in mode shift, runs r19 and r21 |
+| Flat timing across the hierarchy | >= 0 ns | func setup +0.494 ns (slow), hold +0.079 ns (fast); across the partition edge +2.267 / +0.175 ns | `make flat-timing` on the layouts of r19 and r21 |
+| Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing` on r19 and r21, design review R11 |
+| Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r21 |
+| Latency, last sample to first pixel | <= 160 cycles | 106 cycles, also from A(r) in every bench run | sign-off goals, run r21 |
+| Partition size | about 28,000 cells | 26,524 synthesized, 30,022 placed (fill excluded) and 3 SRAMs | runs r16 and r19 |
+| Top size | about 36,000 cells (corrected in the specification) | 35,375 synthesized, 40,753 placed and 4 SRAMs | run r21 |
+| Block size | about 134,000 cells and 16 SRAMs as placed | 160,841 placed (4 x 30,022 + 40,753) and 16 SRAMs; 138,353 logic cells synthesized | runs r19 and r21 |
+| Utilization | 62% | partition 62.0%, top strip 62.3% | sign-off and `make hengelo-check`, runs r19 and r21 |
 | Channels between partitions | <= 40 um | 39.84 um middle, 37.80 um between rows | doc/floorplan_top.rst |
-| Outline | block about 3:2, partition about 2:1 | block 3,037.92 x 2,022.30 um (6.144 mm2, 1.50:1), partition 1,434.24 x 718.20 um (1.030 mm2, core 2.00:1) | sign-off figures, runs r16 and r18 |
-| Global route overflow | none (design review R7) | 0 at both levels | flow logs of the r16 and r18 layouts |
-| Static IR drop | 2% partition, 1% top | 0.107% (1.28 mV) partition, 0.057% (0.69 mV) top | sign-off `ir`, runs r16 and r18 |
-| RC correlation before routing | within 5% per signal layer, R and C | partition within 3.6% (Metal2 to Metal5), top within 2.7% (Metal2 to TopMetal1); no Metal1 wire at either level | `make band-correlation`, `make hengelo-correlation` on r16 and r18 |
-| Stage margins, global route to sign-off | within 0.3 ns | partition within 0.160 ns; top open, up to 0.587 ns | `make band-margins`, `make hengelo-margins` against r16 and r18 |
-| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules at the top: see Status | runs r16 and r18 |
-| Coverage, lines and branches | 90% | top 99.6% and 99.4%, partition 99.6% and 99.3% | sign-off coverage, runs r16 and r18 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 29 and 20 | sign-off mutants, runs r16 and r18 |
-| Power on the workload | | 37.1 mW per partition, 165.8 mW for the block | sign-off power, runs r16 and r18 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | runs r16 and r18 |
+| Outline | block about 3:2, partition about 2:1 | block 3,037.92 x 2,022.30 um (6.144 mm2, 1.50:1), partition 1,434.24 x 718.20 um (1.030 mm2, core 2.00:1) | sign-off figures, runs r19 and r21 |
+| Global route overflow | none (design review R7) | 0 at both levels | flow logs of the r19 and r21 layouts |
+| Static IR drop | 2% partition, 1% top | 0.107% (1.28 mV) partition, 0.057% (0.69 mV) top | sign-off `ir`, runs r19 and r21 |
+| RC correlation before routing | within 5% per signal layer, R and C | partition within 3.6% (Metal2 to Metal5), top within 4.8% (Metal2 to TopMetal1, Metal5 capacitance the largest); no Metal1 wire at either level | `make band-correlation`, `make hengelo-correlation` on r19 and r21 |
+| Stage margins, global route to sign-off | within 0.3 ns | partition within 0.160 ns; top func within 0.289 ns, 2 shift endpoints open at up to 0.360 ns | `make band-margins`, `make hengelo-margins` against r19 and r21 |
+| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules at the top: see Status | runs r19 and r21 |
+| Antennas, diodes counted by layer | none over 1.1 x the rule | 0 gates marked at either level | `make antenna-band`, `make antenna-top`, run r23 |
+| Coverage, lines and branches | 90% | top 99.6% and 99.4%, partition 99.6% and 99.3% | sign-off coverage, runs r19 and r21 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 29 and 20 | sign-off mutants, runs r19 and r21 |
+| Power on the workload | | 37.1 mW per partition, 165.8 mW for the block | sign-off power, runs r19 and r21 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | runs r19 and r21 |
 
 ## Status
 
-Both levels are signed off at LANES = 3: `band_beamformer` by run r16 and `hengelo_bf` by run r18, each SIGNOFF
-PASS, with figures recorded in `runs/signoff.csv`. The RTL was reopened from its LANES = 6 freeze for the lane count
-alone and frozen again at commit 9c1dff7 (see the specification). Design review of the change to LANES = 3 is in
-`doc/design_review.rst` (R13 to R16). What stays open or departs from the plan (the first three stand in
+Both levels are signed off at LANES = 3: `band_beamformer` by runs r16 and r19 and `hengelo_bf` by run r21, each
+SIGNOFF PASS, with figures recorded in `runs/signoff.csv`. The RTL was reopened from its LANES = 6 freeze for the lane
+count alone and frozen again at commit 9c1dff7 (see the specification). Design review of the change to LANES = 3 is
+in `doc/design_review.rst` (R13 to R16). What stays open or departs from the plan (the first three stand in
 `signoff/pending` as the project's own rows, which sign-off does not judge):
 
-- Stage margins at the top: 63 of the 100 worst func endpoints at the slow corner, and 10 in shift, read more than
-  0.3 ns below sign-off at global route (worst 0.446 ns in func, 0.587 ns in shift). The top's global-route stage loads both corners, and with
-  two corners the router prices global routes from gcell centres. With the slow corner alone its estimate was
-  within 0.186 ns of sign-off in func, but its repair then inserted 12,446 buffers for nets into or over blocks, so
-  the top keeps both. The partition runs its global route with the slow corner alone and is within 0.160 ns.
+- Stage margins at the top: 2 of the 100 worst shift setup endpoints at the slow corner (`scan_out[18]` and
+  `scan_out[14]`, with over 29 ns of slack) read up to 0.360 ns below sign-off at global route. Every func endpoint
+  is within 0.289 ns since the top's global route loads the slow corner alone (run r21). Global route reads the clock
+  into the partition and the output buffer into the pin slower than extraction, and the ports' reference register,
+  chosen by mean clock arrival in each session, differs.
 - The top is 35,375 synthesized cells against the requirements' estimate of 22,000. The specification corrects
   the top's planned size by unit (the compounder's four window-statistics units, prefetch slots and divider).
 - The kit's extra DRC rules are left out of the top's routine sign-off, which leaves them out above 10,000 cells;
-  they run once on the final top layout with their own output folder (see below).
+  they run once on the final top layout with their own output folder. That run on the layout of run r21 had not ended at this commit.
+- The top's global-route repair has the router's crosstalk cures off, since with the slow corner loaded they
+  buffered 12,446 nets over the partitions; no sign-off check looks at crosstalk noise.
+- The top's Metal5 capacitance reads 4.8% below extraction in the flow, inside the 5% limit but close to it.
 - The passage plan counts the middle channel at 69% of its tracks beside the lower row's pins, above the plan's
   half, while the routed top uses at most 42% there (`make hengelo-check`).
 - Mutants that survive and that no test at the ports can show are listed with their reasons in runs r13 and r14.
 - The clock-gate idle check runs in the extra benches only, since the sign-off bench may not bind inside the
   design, and so does not count at a release.
+- The stricter antenna check takes 34 minutes at the top and is not part of CI.
 
 `make ci` from a clean checkout of commit 0430dd2 (through `.ci/run`, with an empty HOME) passed all 19 steps in
-17 minutes, and its layouts of both levels are identical to the signed-off ones of runs r16 and r17 (final DEF
-compared).
+17 minutes, and its layouts of both levels were identical to the signed-off ones of runs r16 and r17 (final DEF
+compared). It has not yet been run on the layout of run r21.
 
 ## Layout of the repository
 
@@ -108,6 +113,6 @@ The CI command is:
 It runs the model's self-test, the testbench through sign-off's bench check at both levels, mutants and coverage at
 both levels, both flows at full size through detailed routing with the layout checks (constraints, macros,
 supplies, routing and slack), the floorplan checks, equivalence of each level's final netlist against its RTL, the
-scan shift simulations, flat timing across the hierarchy, the four-state check and `signoff run --early` on each
-level. Each run starts in a new build folder under `/var/cache`. It prints one line per step and ends with
+scan shift simulations, flat timing across the hierarchy, the four-state check, the stricter antenna check's two probes and
+`signoff run --early` on each level. Each run starts in a new build folder under `/var/cache`. It prints one line per step and ends with
 `N passed, N failed`.
