@@ -56,7 +56,7 @@ in `doc/design_review.rst` (R13 to R16). What stays open or departs from the pla
 - The top is 35,375 synthesized cells against the requirements' estimate of 22,000. The specification corrects
   the top's planned size by unit (the compounder's four window-statistics units, prefetch slots and divider).
 - The kit's extra DRC rules are left out of the top's routine sign-off, which leaves them out above 10,000 cells;
-  they run once on the final top layout with their own output folder. That run on the layout of run r21 had not ended at this commit.
+  they run once on the final top layout with their own output folder. On the layout of run r21 they passed (run r22, 168 minutes on one core, density not checked).
 - The top's global-route repair has the router's crosstalk cures off, since with the slow corner loaded they
   buffered 12,446 nets over the partitions; no sign-off check looks at crosstalk noise.
 - The top's Metal5 capacitance reads 4.8% below extraction in the flow, inside the 5% limit but close to it.
@@ -67,9 +67,9 @@ in `doc/design_review.rst` (R13 to R16). What stays open or departs from the pla
   design, and so does not count at a release.
 - The stricter antenna check takes 34 minutes at the top and is not part of CI.
 
-`make ci` from a clean checkout of commit 0430dd2 (through `.ci/run`, with an empty HOME) passed all 19 steps in
-17 minutes, and its layouts of both levels were identical to the signed-off ones of runs r16 and r17 (final DEF
-compared). It has not yet been run on the layout of run r21.
+`make ci` from a clean checkout of commit bbf0a8b (through `.ci/run`, with an empty HOME) passed all 20 steps in
+34 minutes beside the extra DRC run, and its layouts of both levels are identical to the signed-off ones of runs r19
+and r21 (final DEF compared).
 
 ## Layout of the repository
 
