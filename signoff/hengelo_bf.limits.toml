@@ -61,3 +61,8 @@ max = 6144
 [[goal]]
 figure = "bench_latency_cycles"
 max = 160
+
+[[goal]]
+figure = "die_area_um2"
+min = 5960000
+max = 6200000
