@@ -21,9 +21,8 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
 
 # PARASITICS
 # Stages before routing are timed with the flow's own estimate, the layer values
-# of setRC.tcl. The partition's global-route stage loads one corner, like this
-# session, so both price global routes as taut routes. The top's loads two, and
-# the estimate hook makes this session price them as that stage does.
+# of setRC.tcl. Each level's global-route stage loads the slow corner alone, like
+# this session, so both price global routes as taut routes.
 proc load_parasitics {} {
     switch $::env(STAGE_PARASITICS) {
         placement { estimate_parasitics -placement }
@@ -66,4 +65,23 @@ foreach {check side} {setup max hold min} {
         puts $endpoints "[get_full_name [get_property $path endpoint]]\t[get_property $path slack]"
     }
     close $endpoints
+}
+
+# NAMED PATHS
+# Full paths to chosen endpoints, with the clock paths expanded, for splitting a
+# stage's slack against sign-off's by component.
+if {[info exists ::env(STAGE_PATHS)]} {
+    set paths $::env(STAGE_OUT)/paths_$corner.rpt
+    file delete $paths
+    foreach endpoint $::env(STAGE_PATHS) {
+        set pins [get_ports -quiet $endpoint]
+        if {$pins eq ""} {
+            set pins [get_pins -quiet $endpoint]
+        }
+        if {$pins eq ""} {
+            error "stage_timing: no port or pin $endpoint"
+        }
+        report_checks -to $pins -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} \
+            -digits 4 >> $paths
+    }
 }
