@@ -23,7 +23,7 @@ TOP_HOOKS := pins.tcl scan_replace.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_
 CORNER_NAMES := slow fast typ
 
 .PHONY: hengelo-plan hengelo-floorplan hengelo-place hengelo-cts hengelo-grt hengelo-route \
-        hengelo-final hengelo-gds hengelo-def hengelo-check hengelo-timing hengelo-margins hengelo-correlation \
+        hengelo-final hengelo-gds hengelo-def hengelo-check hengelo-timing hengelo-margins hengelo-path-split hengelo-correlation \
         hengelo-abstract hengelo-handoff
 
 # TOP FLOORPLAN
@@ -158,6 +158,29 @@ TOP_SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)
 hengelo-margins:
 	$(PYTHON) scripts/stage_margins.py --level top --early $(TOP_DIR)/timing/global_route \
 	  --signoff $(TOP_SIGNOFF_TIMING) --out $(TOP_DIR)/margins
+
+# SLACK SPLIT AT NAMED ENDPOINTS
+# The endpoints that read furthest below sign-off at global route, timed again at global
+# route and on the flow's final extraction, and split by component beside sign-off's path.
+TOP_SPLIT_PATHS ?= scan_out[18] scan_out[14]
+TOP_SPLIT_MODE ?= shift
+TOP_SPLIT = $(TOP_DIR)/path_split
+
+hengelo-path-split:
+	for stage in global_route:5_1_grt:global_route final:6_final:$(TOP_RESULTS)/6_final.spef; do \
+	  set -- $$(echo $$stage | tr : ' '); name=$$1; odb=$$2; parasitics=$$3; \
+	  mkdir -p $(TOP_SPLIT)/$$name; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=slow SRAM_NAMES="$(SRAM_NAMES)" \
+	    BLOCK_VIEWS=$(PARTITION_DIR)/$(BAND) STAGE_MODE=$(TOP_SPLIT_MODE) LAYER_RC=top \
+	    STAGE_ODB=$(TOP_RESULTS)/$$odb.odb STAGE_TREE=1 STAGE_SDC=constraints/$(TOP).sdc \
+	    STAGE_PARASITICS=$$parasitics STAGE_OUT=$(TOP_SPLIT)/$$name STAGE_PATHS="$(TOP_SPLIT_PATHS)" \
+	    taskset -c $(TOP_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl > $(TOP_SPLIT)/$$name/timing_slow.log 2>&1 \
+	    || { tail -n 5 $(TOP_SPLIT)/$$name/timing_slow.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/path_split.py --report global_route=$(TOP_SPLIT)/global_route/paths_slow.rpt \
+	  --report final=$(TOP_SPLIT)/final/paths_slow.rpt \
+	  --report signoff=$(TOP_SIGNOFF_TIMING)/timing/$(TOP_SPLIT_MODE)/slow_1p08V_125C/setup.rpt \
+	  $(foreach endpoint,$(TOP_SPLIT_PATHS),--endpoint '$(endpoint)') --out $(TOP_SPLIT)/summary.txt
 
 hengelo-correlation:
 	$(PYTHON) scripts/rc_correlation.py --def $(TOP_RESULTS)/6_final.def --platform $(PLATFORM_DIR) --level top \
