@@ -89,7 +89,7 @@ written, and each row names the test or run that covers the fix. Bench runs are 
      - Medium
      - LANES is set from the cell count of the first synthesis, and the outlines are derived from that count.
      - First synthesis of each level, recorded in ``runs/r01_first_synthesis.rst``. It gave 42,486 cells at LANES = 6,
-       so LANES = 3 comes nearest 28,000. The block is built at LANES = 3 (26,524 cells per partition) and the
+       so LANES = 3 comes nearest 28,000. The block is built at LANES = 3 (26,521 standard cells per partition) and the
        outlines are derived from that synthesis.
 
 Later findings

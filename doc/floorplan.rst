@@ -16,7 +16,7 @@ Outline
 ~~~~~~~
 
 The floorplan script derives the outline from the synthesized netlist. At
-LANES = 3 synthesis gives 26,524 cells, 2,726 of them registers, in 359,788
+LANES = 3 synthesis gives 26,521 standard cells, 2,726 of them registers, in 359,788
 square microns of cells, and the three SRAMs take 196,244. The script adds
 what layout puts in:
 

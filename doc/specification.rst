@@ -321,10 +321,12 @@ per range bin) and 6,144 (taps per range bin). The legal values are 2, 3, 4, 6 a
 
 LANES is chosen so that a partition comes nearest 28,000 cells at synthesis. The first synthesis (run r01) gave
 42,486 cells at LANES = 6, about 5,200 of them in each lane, so LANES = 4 would give about 32,100 and LANES = 3 about
-26,900. LANES = 3 comes nearest. Synthesis at LANES = 3 gives 26,524 cells with 2,726 registers.
+26,900. LANES = 3 comes nearest. Synthesis at LANES = 3 gives 26,521 standard cells, 2,726 of them registers, and the
+three SRAMs.
 
 The tables below count each unit synthesized alone against a bare clock (``make unit-sizes``), so the units' sums
-differ a little from the level's own synthesis, which optimizes across unit edges. The SRAMs are one cell each.
+differ a little from the level's own synthesis, which optimizes across unit edges. Each unit's SRAMs count as one
+cell each, and the level's own row counts standard cells alone, as sign-off does (``synth_cells``, runs r24 and r25).
 
 .. list-table:: ``band_beamformer`` at LANES = 3
    :header-rows: 1
@@ -380,11 +382,11 @@ differ a little from the level's own synthesis, which optimizes across unit edge
      -
      - 2,725
      - 25,904
-   * - ``band_beamformer`` as synthesized
+   * - ``band_beamformer`` as synthesized, standard cells
      -
      -
      - 2,726
-     - 26,524
+     - 26,521
 
 The top's own logic is about 35,400 cells, against the requirements' estimate of 22,000, and LANES does not change
 it. Nearly all of it is the compounder:
@@ -455,13 +457,13 @@ The top's planned size is therefore about 36,000 cells, not 22,000, with the fun
      -
      - 5,904
      - 34,625
-   * - ``hengelo_bf`` as synthesized, partitions as black boxes
+   * - ``hengelo_bf`` as synthesized, standard cells
      -
      -
      - 5,905
-     - 35,448
+     - 35,375
 
-The block as synthesized is 4 x 26,524 + 35,448 = 141,544 cells with 16 SRAMs. The outlines are derived from these
+The block as synthesized is 4 x 26,521 + 35,375 = 141,459 standard cells with 16 SRAMs. The outlines are derived from these
 counts (see the floorplan documents). The latency bound does not depend on LANES.
 
 Floorplan
