@@ -20,7 +20,8 @@ SCAN_SHIFT = $(CHECK_ENV) tools/scan/scan_shift.sh --cpus $(CHECK_CPUS) --thread
 EQUIVALENCE = $(CHECK_ENV) tools/eqcheck/eqcheck.sh --cpus $(CHECK_CPUS) --threads $(CHECK_THREADS)
 EQCHECK_BUDGET ?= 1200
 
-.PHONY: scan-check-band scan-check-top equiv-band equiv-top flat-timing flat-timing-band checks-plant four-state
+.PHONY: scan-check-band scan-check-top equiv-band equiv-top flat-timing flat-timing-band checks-plant four-state \
+        timing-triage
 
 # SCAN SHIFT
 scan-check-band:
@@ -78,6 +79,39 @@ flat-timing-band:
 	    || { tail -n 5 $(CHECK_DIR)/flat_band/flat_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	cat $(CHECK_DIR)/flat_band/summary_*.txt
+
+# TIMING TRIAGE
+# One session for each level, mode and corner lists the worst setup and hold
+# endpoints, and the grouping reads all eight lists or fails. The inputs are
+# copied first, as for flat timing.
+TRIAGE_DIR := $(or $(realpath $(BUILD)),$(BUILD))/triage
+TRIAGE_ENDPOINTS ?= 1000
+TRIAGE_LAYOUTS ?= band_beamformer:r19 hengelo_bf:r21
+TRIAGE_INPUTS := $(TRIAGE_DIR)/inputs
+TRIAGE_SESSION = $(CHECK_ENV) MODE=$$mode CORNER=$$corner TRIAGE_ENDPOINTS=$(TRIAGE_ENDPOINTS) \
+  TRIAGE_OUT=$(TRIAGE_DIR)/sessions/$${level}_$${mode}_$$corner.json \
+  taskset -c $(CHECK_CPUS) $(ROUTER) -threads $(CHECK_THREADS) -exit scripts/timing_triage.tcl \
+  > $(TRIAGE_DIR)/sessions/$${level}_$${mode}_$$corner.log 2>&1 \
+  || { tail -n 5 $(TRIAGE_DIR)/sessions/$${level}_$${mode}_$$corner.log; exit 1; }
+
+timing-triage:
+	rm -rf $(TRIAGE_DIR)
+	mkdir -p $(TRIAGE_INPUTS) $(TRIAGE_DIR)/sessions
+	cp $(BAND_FINAL_NETLIST) $(TRIAGE_INPUTS)/band.v
+	cp $(BAND_FINAL_SPEF) $(TRIAGE_INPUTS)/band.spef
+	cp $(TOP_FINAL_NETLIST) $(TRIAGE_INPUTS)/top.v
+	cp $(TOP_FINAL_SPEF) $(TRIAGE_INPUTS)/top.spef
+	for mode in func shift; do for corner in slow fast; do \
+	  level=band_beamformer; TRIAGE_LEVEL=$$level TRIAGE_SDC=constraints/band_beamformer_$$mode.sdc \
+	    TRIAGE_NETLIST=$(TRIAGE_INPUTS)/band.v TRIAGE_SPEF=$(TRIAGE_INPUTS)/band.spef $(TRIAGE_SESSION); \
+	  level=hengelo_bf; TRIAGE_LEVEL=$$level TRIAGE_SDC=constraints/hengelo_bf.sdc \
+	    TRIAGE_NETLIST=$(TRIAGE_INPUTS)/top.v TRIAGE_SPEF=$(TRIAGE_INPUTS)/top.spef \
+	    TRIAGE_PARTITION=band_beamformer TRIAGE_PARTITION_NETLIST=$(TRIAGE_INPUTS)/band.v \
+	    TRIAGE_PARTITION_SPEF=$(TRIAGE_INPUTS)/band.spef $(TRIAGE_SESSION); \
+	done; done
+	taskset -c $(CHECK_CPUS) $(PYTHON) scripts/timing_triage.py --sessions $(TRIAGE_DIR)/sessions \
+	  --endpoints $(TRIAGE_ENDPOINTS) --layouts "$(TRIAGE_LAYOUTS)" --out $(TRIAGE_DIR)
+	@echo "timing triage: $(TRIAGE_DIR)/summary.txt, endpoints.csv and groups.csv"
 
 # PLANTED FAULTS
 # Each check runs once on a netlist with a known fault and must fail on it:
