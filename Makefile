@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: all handoff check-views antenna-probe antenna-band antenna-top model-test bench-band bench-top mutants-top mutants-band coverage-top coverage-band picture-top band-picture \
         early-band early-top layout-band layout-top floorplan-band floorplan-top \
-        signoff signoff-band signoff-top own-checks ci
+        signoff signoff-band signoff-top own-checks ci timing-triage-probe
 
 all: handoff
 
@@ -93,6 +93,11 @@ own-checks: scan-check-band scan-check-top four-state equiv-band equiv-top floor
 	$(MAKE) hengelo-margins TOP_SIGNOFF_TIMING=build/signoff/hengelo_bf
 
 signoff: signoff-band signoff-top own-checks
+
+# TIMING TRIAGE PROBE
+# The grouping must stop on a cut, missing, short or empty endpoint list.
+timing-triage-probe:
+	$(PYTHON) tests/test_timing_triage.py
 
 # STRICT ANTENNA CHECK
 # The kit's antenna deck credits a diode that only a higher metal joins, which the top's nets

@@ -27,3 +27,4 @@ r20,hengelo_bf,17e8aec,extra drc stopped,,,,,,,extra DRC rules on the r20 layout
 r21,hengelo_bf,395a323,signoff,0.578,0,0.090,0,0,907121,SIGNOFF PASS with global route on the slow corner alone; 40753 placed cells; stage margins 2 shift endpoints beyond 0.3 ns (0.360)
 r23,both,395a323,strict antenna,,,,,,,stricter antenna deck: 0 gates marked on the partition (r19 GDS) and on the top (r21 GDS); probes pass and fail as expected
 r22,hengelo_bf,395a323,extra drc,,,,,0,,kit's extra DRC rules on the r21 top GDS: PASS 3 of 3 in 168 minutes on one core; density not checked
+r26,both,395a323,timing triage,0.494,,0.079,,,,"worst 1000 setup and hold endpoints of each level, mode and corner from the r19 and r21 layouts, the top read flat; grouped by path class and unit in r26_timing_triage.txt"

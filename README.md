@@ -78,10 +78,10 @@ and r21 (final DEF compared).
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `model/` | the bit-exact Python reference model and the vector generator |
-| `tests/` | `cases/` vectors written by the model, `scan/` the scan chain tracer, `test_model.py` |
+| `tests/` | `cases/` vectors written by the model, `scan/` the scan chain tracer, `test_model.py`, `test_timing_triage.py` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | technology set-up generator, floorplan, grid, scan and clock-tree scripts for each level |
-| `scripts/` | floorplan check, RC correlation, stage margins, flat timing, CI driver |
+| `scripts/` | floorplan check, RC correlation, stage margins, flat timing, timing triage, CI driver |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that sign-off reads |
 | `doc/` | specification, interface, floorplan, design review |
@@ -100,6 +100,7 @@ flow (OpenROAD-flow-scripts in `$FLOW_HOME`), the simulator and the equivalence 
 
     make handoff          # both levels from RTL to GDS, with the partition's views
     make signoff          # whole sign-off of both levels and the project's own checks
+    make timing-triage    # worst setup and hold endpoints of each level, grouped by path class and unit
 
 Each level's hand-off views (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode) land in
 `build/band_beamformer/handoff/` and `build/hengelo_bf/handoff/`; `make check-views` reads them back.
