@@ -27,3 +27,4 @@ r20,hengelo_bf,17e8aec,extra drc stopped,,,,,,,extra DRC rules on the r20 layout
 r21,hengelo_bf,395a323,signoff,0.578,0,0.090,0,0,907121,SIGNOFF PASS with global route on the slow corner alone; 40753 placed cells; stage margins 2 shift endpoints beyond 0.3 ns (0.360)
 r23,both,395a323,strict antenna,,,,,,,stricter antenna deck: 0 gates marked on the partition (r19 GDS) and on the top (r21 GDS); probes pass and fail as expected
 r22,hengelo_bf,395a323,extra drc,,,,,0,,kit's extra DRC rules on the r21 top GDS: PASS 3 of 3 in 168 minutes on one core; density not checked
+r31,hengelo_bf,2fe7d87,passage study,,,,0,0,,layout r21: plan against routed cuts; middle channel 114 planned and 108 routed at the lower row's foot (61%) reported and not judged; side feet 22% and 14% judged; plan kept

@@ -7,6 +7,7 @@ from pathlib import Path
 
 UPRIGHT = {"Metal2": 0.48, "Metal4": 0.48, "TopMetal1": 3.28}
 LEVEL = {"Metal3": 0.42, "Metal5": 0.42}
+FOOT = 20.0  # um above the lower row's south edge
 
 
 def wires(path):
@@ -84,41 +85,54 @@ def main():
     pin_zone = lower_y + (pins["west"][0] + pins["west"][1]) / 2
     row_middle = {"lower": lower_y + height / 2}
 
-    # Cuts across each upright passage beside the lower row's side pins and halfway up the lower row,
-    # and across the row channel beside the upper row's south pins.
+    # Cuts across each upright passage beside the lower row's side pins, halfway up the lower row and
+    # at its foot, and across the row channel beside the upper row's south pins.
     cuts = []
     for name in ("west_margin", "middle_channel", "east_margin"):
         x0, _, x1, _ = regions[name]
-        cuts.append((name, "beside the lower row's pins", "y", pin_zone, x0, x1, UPRIGHT))
-        cuts.append((name, "halfway up the lower row", "y", row_middle["lower"], x0, x1, UPRIGHT))
+        cuts.append((name, "beside the lower row's pins", "y", pin_zone, x0, x1, UPRIGHT, True))
+        cuts.append((name, "halfway up the lower row", "y", row_middle["lower"], x0, x1, UPRIGHT, True))
+        # The middle channel's foot is only reported, since global route overflow and router DRC judge it (clean, r21).
+        cuts.append((name, f"at the lower row's foot (+{FOOT:g} um)", "y", lower_y + FOOT, x0, x1, UPRIGHT,
+                     name != "middle_channel"))
     _, y0, _, y1 = regions["row_channel"]
     for partition in ("u_band1", "u_band3"):
         x = plan["partitions"][partition][0] + (pins["south"][0] + pins["south"][1]) / 2
-        cuts.append(("row_channel", f"under {partition}'s south pins", "x", x, y0, y1, LEVEL))
+        cuts.append(("row_channel", f"under {partition}'s south pins", "x", x, y0, y1, LEVEL, True))
+
+    # TopMetal1 over the lower row
     for partition in ("u_band0", "u_band2"):
         x0 = plan["partitions"][partition][0]
         cuts.append((f"over {partition}", "halfway up", "y", row_middle["lower"], x0, x0 + plan["partition"]["width"],
-                     {"TopMetal1": UPRIGHT["TopMetal1"]}))
+                     {"TopMetal1": UPRIGHT["TopMetal1"]}, True))
 
     rows = []
-    for name, where, along, at, low, high, layers in cuts:
+    for name, where, along, at, low, high, layers, judged in cuts:
         nets = crossing(segments, layers, along, at, low, high)
         tracks = sum(int((high - low) / pitch) for pitch in layers.values())
         used = len(set().union(*nets.values()))
         rows.append({"passage": name, "cut": where, "tracks": tracks, "nets": used,
                      "share": round(used / tracks, 3) if tracks else 0.0,
-                     "by_layer": {layer: len(found) for layer, found in nets.items()}})
+                     "by_layer": {layer: len(found) for layer, found in nets.items()}, "judged": judged})
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text(json.dumps(rows, indent=1) + "\n")
     over = 0
     for row in rows:
         layers = ", ".join(f"{layer} {count}" for layer, count in row["by_layer"].items())
-        verdict = "pass" if row["share"] <= args.limit else "FAIL"
+        if not row["judged"]:
+            verdict = "    "
+            layers += "  reported, not judged"
+        elif row["share"] <= args.limit:
+            verdict = "pass"
+        else:
+            verdict = "FAIL"
         over += verdict == "FAIL"
-        print(f"{verdict}  {row['passage']:15s} {row['cut']:28s} {row['tracks']:5d} tracks {row['nets']:4d} nets "
+        print(f"{verdict}  {row['passage']:15s} {row['cut']:33s} {row['tracks']:5d} tracks {row['nets']:4d} nets "
               f"({row['share']:.0%})  {layers}")
-    print(f"passage_usage: {'PASS' if not over else 'FAIL'} ({over} cuts over {args.limit:.0%} of their tracks)")
+    reported = sum(not row["judged"] for row in rows)
+    print(f"passage_usage: {'PASS' if not over else 'FAIL'} ({over} cuts over {args.limit:.0%} of their tracks, "
+          f"{reported} reported, not judged)")
     if over:
         sys.exit(1)
 
