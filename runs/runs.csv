@@ -28,3 +28,4 @@ r21,hengelo_bf,395a323,signoff,0.578,0,0.090,0,0,907121,SIGNOFF PASS with global
 r23,both,395a323,strict antenna,,,,,,,stricter antenna deck: 0 gates marked on the partition (r19 GDS) and on the top (r21 GDS); probes pass and fail as expected
 r22,hengelo_bf,395a323,extra drc,,,,,0,,kit's extra DRC rules on the r21 top GDS: PASS 3 of 3 in 168 minutes on one core; density not checked
 r26,both,395a323,timing triage,0.494,,0.079,,,,"worst 1000 setup and hold endpoints of each level, mode and corner from the r19 and r21 layouts, the top read flat; grouped by path class and unit in r26_timing_triage.txt"
+r31,hengelo_bf,2fe7d87,passage study,,,,0,0,,layout r21: plan against routed cuts; middle channel 114 planned and 108 routed at the lower row's foot (61%) reported and not judged; side feet 22% and 14% judged; plan kept
