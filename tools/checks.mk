@@ -20,7 +20,8 @@ SCAN_SHIFT = $(CHECK_ENV) tools/scan/scan_shift.sh --cpus $(CHECK_CPUS) --thread
 EQUIVALENCE = $(CHECK_ENV) tools/eqcheck/eqcheck.sh --cpus $(CHECK_CPUS) --threads $(CHECK_THREADS)
 EQCHECK_BUDGET ?= 1200
 
-.PHONY: scan-check-band scan-check-top equiv-band equiv-top flat-timing flat-timing-band checks-plant four-state
+.PHONY: scan-check-band scan-check-top equiv-band equiv-top flat-timing flat-timing-band checks-plant four-state \
+        clock-report clock-report-probe
 
 # SCAN SHIFT
 scan-check-band:
@@ -103,3 +104,68 @@ checks-plant:
 # after reset, and a run with an X planted on a partition port must fail.
 four-state:
 	FOUR_STATE_CPUS=$(firstword $(subst -, ,$(CHECK_CPUS))) tools/four_state_check.sh
+
+# CLOCK TREES
+# One session a level and corner in func mode, with each corner's own SPEF from
+# the hand-off. The top is read once with the partition's view and once flat.
+CLOCK_DIR ?= $(BUILD)/clock
+CLOCK_CPUS ?= 10-11
+CLOCK_THREADS ?= 2
+CLOCK_CORNERS ?= slow typ fast
+BAND_RUN ?= r19
+TOP_RUN ?= r21
+CLOCK_REPORT = $(CHECK_ENV) CLOCK_PARTITION=$(BAND) taskset -c $(CLOCK_CPUS) $(ROUTER) -threads $(CLOCK_THREADS) \
+  -exit scripts/clock_report.tcl
+CLOCK_BAND_ENV = CLOCK_LEVEL=partition CLOCK_TOP=$(BAND) CLOCK_NAMES=clk CLOCK_NETLIST=$(BAND_FINAL_NETLIST) \
+  CLOCK_SDC=constraints/$(BAND)_func.sdc
+CLOCK_TOP_ENV = CLOCK_TOP=$(TOP) CLOCK_NAMES="clk pclk" CLOCK_NETLIST=$(TOP_FINAL_NETLIST) \
+  CLOCK_SDC=constraints/$(TOP).sdc
+CLOCK_TITLE = Made by make clock-report (scripts/clock_report.tcl, scripts/clock_summary.py) from the layouts \
+  of runs $(BAND_RUN) ($(BAND)) and $(TOP_RUN) ($(TOP)).
+CLOCK_SUMMARY = $(PYTHON) scripts/clock_summary.py --corners $(CLOCK_CORNERS) --partition $(BAND) --top $(TOP) \
+  --partition-clocks clk --top-clocks clk pclk
+
+clock-report:
+	mkdir -p $(CLOCK_DIR)
+	rm -f $(CLOCK_DIR)/*.csv $(CLOCK_DIR)/*.log $(CLOCK_DIR)/summary.txt
+	for corner in $(CLOCK_CORNERS); do \
+	  $(CLOCK_BAND_ENV) CORNER=$$corner CLOCK_OUT=$(CLOCK_DIR) CLOCK_SPEF=$(BAND_HANDOFF)/$(BAND)_$$corner.spef \
+	    $(CLOCK_REPORT) > $(CLOCK_DIR)/partition_$$corner.log 2>&1 \
+	    || { tail -n 5 $(CLOCK_DIR)/partition_$$corner.log; exit 1; }; \
+	  $(CLOCK_TOP_ENV) CLOCK_LEVEL=top CORNER=$$corner CLOCK_OUT=$(CLOCK_DIR) \
+	    CLOCK_SPEF=$(TOP_HANDOFF)/$(TOP)_$$corner.spef CLOCK_PARTITION_LIB=$(BAND_HANDOFF)/$(BAND)_$$corner.lib \
+	    $(CLOCK_REPORT) > $(CLOCK_DIR)/top_$$corner.log 2>&1 \
+	    || { tail -n 5 $(CLOCK_DIR)/top_$$corner.log; exit 1; }; \
+	  $(CLOCK_TOP_ENV) CLOCK_LEVEL=flat CORNER=$$corner CLOCK_OUT=$(CLOCK_DIR) \
+	    CLOCK_SPEF=$(TOP_HANDOFF)/$(TOP)_$$corner.spef CLOCK_PARTITION_NETLIST=$(BAND_FINAL_NETLIST) \
+	    CLOCK_PARTITION_SPEF=$(BAND_HANDOFF)/$(BAND)_$$corner.spef \
+	    $(CLOCK_REPORT) > $(CLOCK_DIR)/flat_$$corner.log 2>&1 \
+	    || { tail -n 5 $(CLOCK_DIR)/flat_$$corner.log; exit 1; }; \
+	done
+	$(CLOCK_SUMMARY) --dir $(CLOCK_DIR) --summary $(CLOCK_DIR)/summary.txt --csv $(CLOCK_DIR)/clock_report.csv \
+	  --title "$(CLOCK_TITLE)"
+
+# Each bad input must stop the report: a clock that the constraints do not
+# define, a missing netlist, and a summary fragment cut short.
+CLOCK_PROBE_DIR := $(CLOCK_DIR)/probe
+clock-report-probe:
+	rm -rf $(CLOCK_PROBE_DIR)
+	mkdir -p $(CLOCK_PROBE_DIR)
+	if $(CLOCK_BAND_ENV) CLOCK_NAMES=clk_core CORNER=typ CLOCK_OUT=$(CLOCK_PROBE_DIR) \
+	  CLOCK_SPEF=$(BAND_HANDOFF)/$(BAND)_typ.spef $(CLOCK_REPORT) > $(CLOCK_PROBE_DIR)/clock_name.log 2>&1; then \
+	  echo "a clock name that matches nothing was not caught"; exit 1; fi
+	grep -H 'clock_report: clock clk_core is not defined' $(CLOCK_PROBE_DIR)/clock_name.log
+	if $(CLOCK_BAND_ENV) CLOCK_NETLIST=$(CLOCK_PROBE_DIR)/missing.v CORNER=typ CLOCK_OUT=$(CLOCK_PROBE_DIR) \
+	  CLOCK_SPEF=$(BAND_HANDOFF)/$(BAND)_typ.spef $(CLOCK_REPORT) > $(CLOCK_PROBE_DIR)/netlist.log 2>&1; then \
+	  echo "a missing netlist was not caught"; exit 1; fi
+	grep -H 'clock_report: missing input .*missing.v' $(CLOCK_PROBE_DIR)/netlist.log
+	mkdir -p $(CLOCK_PROBE_DIR)/cut
+	$(CLOCK_BAND_ENV) CORNER=typ CLOCK_OUT=$(CLOCK_PROBE_DIR)/cut CLOCK_SPEF=$(BAND_HANDOFF)/$(BAND)_typ.spef \
+	  $(CLOCK_REPORT) > $(CLOCK_PROBE_DIR)/cut/partition_typ.log 2>&1
+	for level in top flat; do head -n 12 $(CLOCK_PROBE_DIR)/cut/partition_typ.csv \
+	  | sed "s/^partition,/$$level,/" > $(CLOCK_PROBE_DIR)/cut/$${level}_typ.csv; done
+	if $(CLOCK_SUMMARY) --corners typ --dir $(CLOCK_PROBE_DIR)/cut --summary $(CLOCK_PROBE_DIR)/cut/summary.txt \
+	  --csv $(CLOCK_PROBE_DIR)/cut/clock_report.csv --title probe 2> $(CLOCK_PROBE_DIR)/cut.log; then \
+	  echo "a summary fragment cut short was not caught"; exit 1; fi
+	grep -H 'clock_summary: .*no end row' $(CLOCK_PROBE_DIR)/cut.log
+	@echo "every bad input stopped the clock report"
