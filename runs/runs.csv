@@ -27,3 +27,4 @@ r20,hengelo_bf,17e8aec,extra drc stopped,,,,,,,extra DRC rules on the r20 layout
 r21,hengelo_bf,395a323,signoff,0.578,0,0.090,0,0,907121,SIGNOFF PASS with global route on the slow corner alone; 40753 placed cells; stage margins 2 shift endpoints beyond 0.3 ns (0.360)
 r23,both,395a323,strict antenna,,,,,,,stricter antenna deck: 0 gates marked on the partition (r19 GDS) and on the top (r21 GDS); probes pass and fail as expected
 r22,hengelo_bf,395a323,extra drc,,,,,0,,kit's extra DRC rules on the r21 top GDS: PASS 3 of 3 in 168 minutes on one core; density not checked
+r27,both,2fe7d87,clock report,,,,,,,clock trees of the r19 partition and the r21 top in func at slow typ and fast; flat clk insertion 1.351 to 2.177 ns and pclk 0.395 to 0.402 ns at slow; probe fails as expected on three bad inputs
