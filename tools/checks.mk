@@ -103,3 +103,63 @@ checks-plant:
 # after reset, and a run with an X planted on a partition port must fail.
 four-state:
 	FOUR_STATE_CPUS=$(firstword $(subst -, ,$(CHECK_CPUS))) tools/four_state_check.sh
+
+# CROSSTALK
+# Nets of the top into and over the partitions, from the routed and extracted
+# top of run r21. The func timing runs differ in the factor on the coupling
+# capacitors: 1 nominal, 2 for the late bound at slow, 0 for the early bound at
+# fast. The shift run, with scan_en free, gives the edges of nets that func
+# mode holds constant.
+XTALK_DIR := $(or $(realpath $(BUILD)),$(BUILD))/crosstalk
+XTALK_RUN ?= r21
+XTALK_PARTITION_RUN ?= r19
+XTALK_CPUS ?= 12-13
+XTALK_THREADS ?= 2
+TOP_FINAL_DEF ?= $(TOP_FINAL)/6_final.def
+BAND_LEF ?= $(BUILD)/band_beamformer/handoff/band_beamformer.lef
+XTALK_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+XTALK_ENV = $(CHECK_ENV) XTALK_TOP=hengelo_bf XTALK_PARTITION=band_beamformer \
+  XTALK_TOP_NETLIST=$(XTALK_DIR)/inputs/top.v XTALK_TOP_SPEF=$(XTALK_DIR)/inputs/top.spef \
+  XTALK_PARTITION_NETLIST=$(XTALK_DIR)/inputs/band.v XTALK_PARTITION_SPEF=$(XTALK_DIR)/inputs/band.spef \
+  XTALK_SDC=constraints/hengelo_bf.sdc XTALK_NETS=$(XTALK_DIR)/nets.txt
+XTALK_REPORT = $(PYTHON) scripts/crosstalk_report.py report --out $(XTALK_DIR) --liberty $(XTALK_LIBERTY) \
+  --limits signoff/hengelo_bf.limits.toml --run $(XTALK_RUN) --partition-run $(XTALK_PARTITION_RUN) --partition-spef $(XTALK_DIR)/inputs/band.spef \
+  --asynchronous-ports rst_n scan_en
+
+.PHONY: crosstalk-report crosstalk-report-probe
+
+crosstalk-report:
+	rm -rf $(XTALK_DIR)
+	mkdir -p $(XTALK_DIR)/inputs
+	cp $(TOP_FINAL_NETLIST) $(XTALK_DIR)/inputs/top.v
+	cp $(TOP_FINAL_SPEF) $(XTALK_DIR)/inputs/top.spef
+	cp $(TOP_FINAL_DEF) $(XTALK_DIR)/inputs/top.def
+	cp $(BAND_FINAL_NETLIST) $(XTALK_DIR)/inputs/band.v
+	cp $(BAND_FINAL_SPEF) $(XTALK_DIR)/inputs/band.spef
+	taskset -c $(XTALK_CPUS) $(PYTHON) scripts/crosstalk_report.py select --def $(XTALK_DIR)/inputs/top.def \
+	  --lef $(BAND_LEF) --partition band_beamformer --out $(XTALK_DIR)
+	for run in func:slow:nominal:1 func:slow:miller:2 func:fast:nominal:1 func:fast:miller:0 shift:slow:shift:1; do \
+	  IFS=: read mode corner name factor <<< "$$run"; mkdir -p $(XTALK_DIR)/$${corner}_$$name; \
+	  free=; [ $$mode = shift ] && free=scan_en; \
+	  $(XTALK_ENV) MODE=$$mode XTALK_FREE_PORTS=$$free CORNER=$$corner XTALK_MILLER=$$factor XTALK_OUT=$(XTALK_DIR)/$${corner}_$$name \
+	    taskset -c $(XTALK_CPUS) $(ROUTER) -threads $(XTALK_THREADS) -exit scripts/crosstalk_timing.tcl \
+	    > $(XTALK_DIR)/$${corner}_$$name.log 2>&1 \
+	    || { tail -n 5 $(XTALK_DIR)/$${corner}_$$name.log; exit 1; }; \
+	  grep -q '^crosstalk_timing: ' $(XTALK_DIR)/$${corner}_$$name.log || exit 1; \
+	done
+	taskset -c $(XTALK_CPUS) $(XTALK_REPORT) --top-spef $(XTALK_DIR)/inputs/top.spef
+
+# A top SPEF cut short in the middle of its nets must stop the report.
+crosstalk-report-probe:
+	test -s $(XTALK_DIR)/slow_nominal/pins.csv
+	mkdir -p $(XTALK_DIR)/probe
+	head -c $$(( $$(stat -c %s $(XTALK_DIR)/inputs/top.spef) / 2 )) $(XTALK_DIR)/inputs/top.spef \
+	  > $(XTALK_DIR)/probe/top_cut.spef
+	if taskset -c $(XTALK_CPUS) $(XTALK_REPORT) --top-spef $(XTALK_DIR)/probe/top_cut.spef \
+	  > $(XTALK_DIR)/probe/report.log 2>&1; then \
+	  echo "a top SPEF cut short was not caught"; exit 1; fi
+	tail -n 1 $(XTALK_DIR)/probe/report.log
+	grep -Eq '^crosstalk_report: .*(ends inside net|unparsed capacitor line|has no parasitics)' \
+	  $(XTALK_DIR)/probe/report.log
+	@echo "the cut SPEF stopped the report"
