@@ -23,8 +23,9 @@ $(BAND_HANDOFF)/$(BAND)_slow.lib $(BAND_HANDOFF)/$(BAND).lef:
 # HAND-OFF
 handoff: band-handoff hengelo-handoff
 
-# Each level's abstract and its Liberty at every corner are read back in OpenROAD.
-check-views:
+# Each level's abstract and its Liberty at every corner are read back in OpenROAD,
+# and the top's Liberty is timed at its ports against the flat layout.
+check-views: check-views-timing
 	for level in $(BAND_HANDOFF):$(BAND) $(TOP_HANDOFF):$(TOP); do \
 	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef VIEW_DIR=$${level%%:*} VIEW_NAME=$${level#*:} \
 	    openroad -no_splash -exit scripts/check_views.tcl || exit 1; \

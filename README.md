@@ -102,7 +102,9 @@ flow (OpenROAD-flow-scripts in `$FLOW_HOME`), the simulator and the equivalence 
     make signoff          # whole sign-off of both levels and the project's own checks
 
 Each level's hand-off views (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode) land in
-`build/band_beamformer/handoff/` and `build/hengelo_bf/handoff/`; `make check-views` reads them back.
+`build/band_beamformer/handoff/` and `build/hengelo_bf/handoff/`. `make check-views` reads them back, and times the
+top's Liberty views at every port against the flat extracted netlists (`make check-views-timing`, summary in
+`runs/r29_view_timing.txt`).
 
 ## Test
 
