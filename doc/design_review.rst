@@ -199,3 +199,89 @@ settled in the RTL, which starts the next range bin in the cycle its predecessor
      - The second half of bench run ``pause_burst``: RUN cleared and set again in the last three groups of the range
        bin in the lanes, with one queued. The queued range bin's first pixel comes 111 cycles after A(r) (limit
        168).
+
+Status at release 1.0
+---------------------
+
+Every finding was taken again on the released layouts. The bench runs named below are all part of the sign-off bench
+of both levels (``designs/*.json``), so each sign-off run executes them and checks every pixel against the model.
+Sign-off runs r24 (partition) and r25 (top) passed on the layouts of runs r19 and r21, and the project's own checks
+were run on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 15 25
+
+   * - Item
+     - Test or run at release
+     - Holds
+     - Run
+   * - R1
+     - Bench run ``kernel_reload``
+     - yes
+     - sign-off bench, r24 and r25
+   * - R2
+     - Bench runs ``workload`` (latency 106 cycles with every gate active) and ``drain``; the clock-gate idle monitor
+       of the extra benches
+     - yes
+     - sign-off bench and goals, r24 and r25
+   * - R3
+     - Bench run ``back_to_back``
+     - yes
+     - sign-off bench, r24 and r25
+   * - R4
+     - Bench run ``swap``
+     - yes
+     - sign-off bench, r24 and r25
+   * - R5
+     - Bench run ``resets``
+     - yes
+     - sign-off bench, r24 and r25
+   * - R6
+     - Bench run ``ping_stop``
+     - yes
+     - sign-off bench, r24 and r25
+   * - R7
+     - Global route overflow 0 at both levels, and the routed passages of ``make hengelo-check``. The middle
+       channel carries 108 nets in 178 tracks (61%) at the foot of the lower row, above the plan's half, which the
+       check reports and does not judge (``runs/r31_passage_plan.rst``)
+     - yes, with the middle channel's foot listed open
+     - flow logs of r19 and r21, r31
+   * - R8
+     - Sign-off ``grid``, ``macros`` and ``ir`` at the top (static drop 0.057%)
+     - yes
+     - r25
+   * - R9
+     - Synthesis record of the first synthesis and of LANES = 3
+     - yes
+     - r01, r12
+   * - R10
+     - Bench runs ``kernel_reload`` and ``back_to_back``
+     - yes
+     - sign-off bench, r24 and r25
+   * - R11
+     - SRAM wrapper assertions in bench runs ``resets`` and ``registers``, and the reset check of
+       ``make flat-timing`` (no clear reaches an enabled SRAM input)
+     - yes
+     - sign-off bench r24 and r25, ``make flat-timing`` on r19 and r21
+   * - R12
+     - Bench runs ``swap`` and ``random``
+     - yes
+     - sign-off bench, r24 and r25
+   * - R13
+     - Bench run ``pause_burst`` and the rate-rule check in every run
+     - yes
+     - sign-off bench, r25
+   * - R14
+     - Latency from A(r) checked on every row of every run, bench run ``sustained``
+     - yes
+     - sign-off bench and goals, r25
+   * - R15
+     - ``make band-check`` and ``make hengelo-check``, and sign-off's die area goals (partition 1,030,071 um2,
+       top 6,143,586 um2, both within their bounds)
+     - yes
+     - r24, r25, floorplan checks on r19 and r21
+   * - R16
+     - Second half of bench run ``pause_burst`` (111 cycles after A(r), limit 168)
+     - yes
+     - sign-off bench, r25

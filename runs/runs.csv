@@ -30,3 +30,9 @@ r22,hengelo_bf,395a323,extra drc,,,,,0,,kit's extra DRC rules on the r21 top GDS
 r26,both,395a323,timing triage,0.494,,0.079,,,,"worst 1000 setup and hold endpoints of each level, mode and corner from the r19 and r21 layouts, the top read flat; grouped by path class and unit in r26_timing_triage.txt"
 r31,hengelo_bf,2fe7d87,passage study,,,,0,0,,layout r21: plan against routed cuts; middle channel 114 planned and 108 routed at the lower row's foot (61%) reported and not judged; side feet 22% and 14% judged; plan kept
 r27,both,2fe7d87,clock report,,,,,,,clock trees of the r19 partition and the r21 top in func at slow typ and fast; flat clk insertion 1.351 to 2.177 ns and pclk 0.395 to 0.402 ns at slow; probe fails as expected on three bad inputs
+r24,band_beamformer,2fe7d87,signoff,0.451,0,0.082,0,0,1030071,SIGNOFF PASS with the die area goal (1.0301e6 um2 within 1.00e6 to 1.04e6); layout of r19; figures equal to r19
+r25,hengelo_bf,2fe7d87,signoff,0.578,0,0.090,0,0,6143586,SIGNOFF PASS with the die area goal (6.1436e6 um2 within 5.96e6 to 6.20e6); layout of r21; figures equal to r21
+r30,hengelo_bf,5056852,path split,,,,,,,scan_out[18] 0.360 ns split: 0.220 estimate pessimism and 0.141 reference register (timer derates); row kept
+r32,hengelo_bf,a1205a9,routed trial,,,,0,0,,reset and scan enable drivers x16 and spacing x3: reset glitch bound 0.605 and 0.590 V (was 0.543 and 0.509); not kept
+r28,hengelo_bf,2fe7d87,crosstalk report,,,,,,,335 nets into the partitions on the r21 layout: worst load slew 48.6% of max_transition; coupling x2 setup +0.748 ns and x0 hold +0.122 ns; 2 reset nets above the 0.24 V glitch rule
+r29,hengelo_bf,2fe7d87,view timing,,,,,,,top Liberty views against flat timing per port group: all within 0.03 ns but rst_n (view 0.470 ns optimistic at slow; bound 0.333); check fails
