@@ -138,7 +138,7 @@ Power grid
 Scan and clock
 ~~~~~~~~~~~~~~
 
-Every flop but the two of the reset synchronizer is swapped for its scan
+Every flop but the three of the reset synchronizer is swapped for its scan
 twin after the floorplan. After global placement the flops are split into
 four vertical strips of equal count. Each chain runs north through the
 western half of its strip and back south through the eastern half, so that it
