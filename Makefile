@@ -122,7 +122,8 @@ antenna-top: antenna-probe
 # CONTINUOUS INTEGRATION
 CI_STEPS := model-test bench-top bench-band mutants-top mutants-band coverage-top coverage-band \
             early-band layout-band floorplan-band equiv-band scan-check-band \
-            early-top layout-top floorplan-top equiv-top scan-check-top flat-timing four-state antenna-probe
+            early-top layout-top floorplan-top equiv-top scan-check-top flat-timing four-state antenna-probe \
+            timing-triage-probe
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

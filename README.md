@@ -10,9 +10,10 @@ holding four copies of one hardened partition, `band_beamformer`, and 16 SRAMs.
 
 ## Targets and results
 
-Figures come from the commit and run named in the last column; `runs/` has the records. Sign-off runs r16 and r19
-(partition, layouts of commits 3626648 and 17e8aec, identical) and r21 (top, layout of commit 395a323) are on the
-layouts built from the RTL frozen at LANES = 3 (commit 9c1dff7).
+Figures come from the commit and run named in the last column; `runs/` has the records. The layouts are those of
+runs r19 (partition, commit 17e8aec) and r21 (top, commit 395a323), built from the RTL frozen at LANES = 3 (commit
+9c1dff7). Sign-off runs r24 and r25 (commit 2fe7d87, with the outline goals) repeated every figure of r19 and r21 on
+those layouts.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -23,53 +24,71 @@ layouts built from the RTL frozen at LANES = 3 (commit 9c1dff7).
 | Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing` on r19 and r21, design review R11 |
 | Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r21 |
 | Latency, last sample to first pixel | <= 160 cycles | 106 cycles, also from A(r) in every bench run | sign-off goals, run r21 |
-| Partition size | about 28,000 cells | 26,524 synthesized, 30,022 placed (fill excluded) and 3 SRAMs | runs r16 and r19 |
-| Top size | about 36,000 cells (corrected in the specification) | 35,375 synthesized, 40,753 placed and 4 SRAMs | run r21 |
-| Block size | about 134,000 cells and 16 SRAMs as placed | 160,841 placed (4 x 30,022 + 40,753) and 16 SRAMs; 138,353 logic cells synthesized | runs r19 and r21 |
+| Partition size | about 28,000 cells | 26,521 standard cells synthesized, 30,022 placed (fill excluded) and 3 SRAMs | runs r24 and r19 |
+| Top size | about 36,000 cells (corrected in the specification) | 35,375 standard cells synthesized, 40,753 placed and 4 SRAMs | runs r25 and r21 |
+| Block size | about 134,000 cells and 16 SRAMs as placed | 160,841 placed (4 x 30,022 + 40,753) and 16 SRAMs; 141,459 standard cells synthesized (4 x 26,521 + 35,375) | runs r19, r21, r24 and r25 |
 | Utilization | 62% | partition 62.0%, top strip 62.3% | sign-off and `make hengelo-check`, runs r19 and r21 |
 | Channels between partitions | <= 40 um | 39.84 um middle, 37.80 um between rows | doc/floorplan_top.rst |
 | Outline | block about 3:2, partition about 2:1 | block 3,037.92 x 2,022.30 um (6.144 mm2, 1.50:1), partition 1,434.24 x 718.20 um (1.030 mm2, core 2.00:1) | sign-off figures, runs r19 and r21 |
+| Die area goal | partition 1.00 to 1.04 mm2, block 5.96 to 6.20 mm2 | 1,030,071 um2 and 6,143,586 um2 | sign-off goals, runs r24 and r25 |
 | Global route overflow | none (design review R7) | 0 at both levels | flow logs of the r19 and r21 layouts |
 | Static IR drop | 2% partition, 1% top | 0.107% (1.28 mV) partition, 0.057% (0.69 mV) top | sign-off `ir`, runs r19 and r21 |
 | RC correlation before routing | within 5% per signal layer, R and C | partition within 3.6% (Metal2 to Metal5), top within 4.8% (Metal2 to TopMetal1, Metal5 capacitance the largest); no Metal1 wire at either level | `make band-correlation`, `make hengelo-correlation` on r19 and r21 |
-| Stage margins, global route to sign-off | within 0.3 ns | partition within 0.160 ns; top func within 0.289 ns, 2 shift endpoints open at up to 0.360 ns | `make band-margins`, `make hengelo-margins` against r19 and r21 |
+| Stage margins, global route to sign-off | within 0.3 ns | partition within 0.160 ns; top func within 0.289 ns, 2 shift endpoints open at up to 0.360 ns (0.220 ns estimate, 0.141 ns reference register) | `make band-margins`, `make hengelo-margins` against r24 and r25, `make hengelo-path-split` (r30) |
+| Clock insertion at the top's ports, slow / typ / fast | | clk 1.351 to 2.177, 0.867 to 1.422, 0.591 to 0.983 ns (flat, registers and SRAMs); pclk 0.395 to 0.402, 0.250 to 0.254, 0.167 to 0.169 ns | `make clock-report`, run r27 |
+| Nets into the partitions, crosstalk | not judged by sign-off | worst load slew 48.6% of the library limit; setup +0.748 ns with coupling doubled, hold +0.122 ns with it removed; 2 reset nets above the glitch rule | `make crosstalk-report`, run r28 |
+| Top Liberty views against flat timing | within 5% of the period per port group | within 0.03 ns on every group but `rst_n` (0.470 ns, bound 0.333 ns) | `make check-views-timing`, run r29 |
 | Router and kit DRC | 0 | 0 at both levels; the kit's extra rules at the top: see Status | runs r19 and r21 |
 | Antennas, diodes counted by layer | none over 1.1 x the rule | 0 gates marked at either level | `make antenna-band`, `make antenna-top`, run r23 |
 | Coverage, lines and branches | 90% | top 99.6% and 99.4%, partition 99.6% and 99.3% | sign-off coverage, runs r19 and r21 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 29 and 20 | sign-off mutants, runs r19 and r21 |
 | Power on the workload | | 37.1 mW per partition, 165.8 mW for the block | sign-off power, runs r19 and r21 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | runs r19 and r21 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | runs r19 and r21, again r24 and r25 |
 
 ## Status
 
-Both levels are signed off at LANES = 3: `band_beamformer` by runs r16 and r19 and `hengelo_bf` by run r21, each
-SIGNOFF PASS, with figures recorded in `runs/signoff.csv`. The RTL was reopened from its LANES = 6 freeze for the lane
-count alone and frozen again at commit 9c1dff7 (see the specification). Design review of the change to LANES = 3 is
-in `doc/design_review.rst` (R13 to R16). What stays open or departs from the plan (the first three stand in
-`signoff/pending` as the project's own rows, which sign-off does not judge):
+Both levels are signed off at LANES = 3: `band_beamformer` by runs r16, r19 and r24 and `hengelo_bf` by runs r21
+and r25, each SIGNOFF PASS, with figures recorded in `runs/signoff.csv`. Runs r24 and r25 add the die area goals of
+the locked limits, and the outline of the r19 and r21 layouts is the hand-off's outline. The RTL is frozen at commit
+9c1dff7. `doc/integration.rst` holds the notes that the chip is integrated from, and `doc/technology.rst` the
+baseline for the next block on this kit and flow. Design review findings R1 to R16 hold at release
+(`doc/design_review.rst`, "Status at release 1.0").
+
+Open, each with its cause (the project's own rows in `signoff/pending`, which sign-off does not judge, come first):
 
 - Stage margins at the top: 2 of the 100 worst shift setup endpoints at the slow corner (`scan_out[18]` and
-  `scan_out[14]`, with over 29 ns of slack) read up to 0.360 ns below sign-off at global route. Every func endpoint
-  is within 0.289 ns since the top's global route loads the slow corner alone (run r21). Global route reads the clock
-  into the partition and the output buffer into the pin slower than extraction, and the ports' reference register,
-  chosen by mean clock arrival in each session, differs.
-- The top is 35,375 synthesized cells against the requirements' estimate of 22,000. The specification corrects
-  the top's planned size by unit (the compounder's four window-statistics units, prefetch slots and divider).
-- The kit's extra DRC rules are left out of the top's routine sign-off, which leaves them out above 10,000 cells;
-  they run once on the final top layout with their own output folder. On the layout of run r21 they passed (run r22, 168 minutes on one core, density not checked).
-- The top's global-route repair has the router's crosstalk cures off, since with the slow corner loaded they
-  buffered 12,446 nets over the partitions; no sign-off check looks at crosstalk noise.
+  `scan_out[14]`, with over 29 ns of slack) read up to 0.360 ns below sign-off at global route. Of the 0.360 ns,
+  0.220 ns is pessimism of the global-route estimate on the clock leaf to the partition, the partition's output and
+  the wire to the pin, and 0.141 ns comes from the output budget's reference register, whose capture sign-off's
+  timer derates late with no reconvergence credit and the router's timer early (`runs/r30_top_margin_split.rst`).
+- The top's Liberty view reads `rst_n` 0.470 ns more optimistic than flat timing at the slow corner, beyond the
+  check's 0.333 ns, so `make check-views-timing` and `make check-views` fail. The SDC bounds `rst_n` and `presetn`
+  with `set_max_delay -ignore_clock_latency`, which a Liberty arc cannot hold. The integration notes give these
+  ports' budgets. Every other port group agrees within 0.03 ns (run r29).
+- Crosstalk glitch on the two top nets that carry `rst_n` into the partitions: the report's charge-sharing bound is
+  0.543 and 0.509 V against our rule of 0.24 V. Stronger drivers and three times the spacing were tried in a
+  layout and left the bound at 0.605 and 0.590 V, because the coupling is spread over many small neighbours, so
+  that layout was not kept (run r32). Every net into the partitions keeps its transition within 48.6% of the
+  library limit and its timing with coupling doubled or removed (run r28). Sign-off does not judge noise, and the
+  top's global-route repair runs with the router's crosstalk cures off.
+- The top is 35,375 synthesized standard cells against the requirements' estimate of 22,000. The specification
+  corrects the top's planned size by unit (the compounder's four window-statistics units, prefetch slots and
+  divider).
+- The kit's extra DRC rules and density are left out of the top's routine sign-off, as a release run leaves them out
+  above 10,000 cells. On the layout of run r21 they passed (run r22, 168 minutes on one core, density not checked).
+- The passage plan counts pins rather than nets and routes the upper row's south pins round the margins, which the
+  router takes over the lower partitions on TopMetal1. The plan sizes the side margins, so its model is kept for
+  this layout. At the foot of the lower row the routed middle channel carries 108 nets in 178 tracks (61%), above
+  the plan's half, which `make hengelo-check` reports and does not judge; global route has no overflow there and
+  the router no DRC violation (run r31).
+- Sign-off's timer takes the output budget's reference register at the late derate in a setup check, about 0.14 ns
+  more optimistic than the router's timer at `scan_out[18]`. The least output setup slack at sign-off is 1.72 ns,
+  so no port is near its budget (run r30).
 - The top's Metal5 capacitance reads 4.8% below extraction in the flow, inside the 5% limit but close to it.
-- The passage plan counts the middle channel at 69% of its tracks beside the lower row's pins, above the plan's
-  half, while the routed top uses at most 42% there (`make hengelo-check`).
 - Mutants that survive and that no test at the ports can show are listed with their reasons in runs r13 and r14.
 - The clock-gate idle check runs in the extra benches only, since the sign-off bench may not bind inside the
   design, and so does not count at a release.
 - The stricter antenna check takes 34 minutes at the top and is not part of CI.
-
-`make ci` from a clean checkout of commit bbf0a8b (through `.ci/run`, with an empty HOME) passed all 20 steps in
-34 minutes beside the extra DRC run, and its layouts of both levels are identical to the signed-off ones of runs r19
-and r21 (final DEF compared).
 
 ## Layout of the repository
 
@@ -81,10 +100,10 @@ and r21 (final DEF compared).
 | `tests/` | `cases/` vectors written by the model, `scan/` the scan chain tracer, `test_model.py`, `test_timing_triage.py` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | technology set-up generator, floorplan, grid, scan and clock-tree scripts for each level |
-| `scripts/` | floorplan check, RC correlation, stage margins, flat timing, timing triage, CI driver |
+| `scripts/` | floorplan check, RC correlation, stage margins, slack split, flat timing, timing triage, clock and crosstalk reports, view timing, CI driver |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that sign-off reads |
-| `doc/` | specification, interface, floorplan, design review, integration notes (`doc/integration.rst`) |
+| `doc/` | specification, interface, floorplan, design review, integration notes (`doc/integration.rst`), technology baseline (`doc/technology.rst`) |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
@@ -101,6 +120,8 @@ flow (OpenROAD-flow-scripts in `$FLOW_HOME`), the simulator and the equivalence 
     make handoff          # both levels from RTL to GDS, with the partition's views
     make signoff          # whole sign-off of both levels and the project's own checks
     make timing-triage    # worst setup and hold endpoints of each level, grouped by path class and unit
+    make clock-report     # insertion delay, skew and tree of each clock, by level and corner
+    make crosstalk-report # transitions, parallel runs and coupling of the top's nets into the partitions
 
 Each level's hand-off views (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode) land in
 `build/band_beamformer/handoff/` and `build/hengelo_bf/handoff/`. `make check-views` reads them back, and times the
@@ -116,6 +137,7 @@ The CI command is:
 It runs the model's self-test, the testbench through sign-off's bench check at both levels, mutants and coverage at
 both levels, both flows at full size through detailed routing with the layout checks (constraints, macros,
 supplies, routing and slack), the floorplan checks, equivalence of each level's final netlist against its RTL, the
-scan shift simulations, flat timing across the hierarchy, the four-state check, the stricter antenna check's two probes and
+scan shift simulations, flat timing across the hierarchy, the four-state check, the stricter antenna check's two probes,
+the timing triage's probe and
 `signoff run --early` on each level. Each run starts in a new build folder under `/var/cache`. It prints one line per step and ends with
 `N passed, N failed`.
