@@ -1,0 +1,590 @@
+Technology and flow set-up
+==========================
+
+Hengelo-BF is laid out at two levels. The partition ``band_beamformer`` (three SRAMs) is hardened once and placed
+four times in the top level ``hengelo_bf``, which adds its own logic, four line-buffer SRAMs and the channels between
+the partitions. Both levels are built in IHP SG13G2, read from ``$PDK_ROOT/ihp-sg13g2``, with OpenROAD-flow-scripts
+(ORFS) from ``$FLOW_HOME``. Synthesis runs outside ORFS, and ORFS takes its netlist as given from the floorplan to the
+GDS (``tools/README.rst`` names the tools of each step). The partition routes signals on Metal2 to Metal5 and brings
+its supplies out on TopMetal1. The top routes signals on Metal2 to TopMetal1, crossing the partitions on TopMetal1,
+and has its supply pins on TopMetal2.
+
+Both levels read one run-time platform, ``build/platform/ihp-sg13g2``, written by ``make platform``. The values below
+are the baseline for the next block on this kit and flow. Unless another run is named, figures are measured on the
+build of 2026-12-23 in ``build/``, which holds the layouts of sign-off runs r19 (partition, commit 17e8aec) and r21
+(top, commit 395a323). Values that are only set name the file that sets them.
+
+Run-time platform
+-----------------
+
+``flow/platform/make_platform.py`` writes the platform from the kit, the stock ORFS platform
+(``$FLOW_HOME/platforms/ihp-sg13g2``) and ``flow/platform/layer_rc.csv``, which holds the wire values of both levels.
+The kit's views are linked from ``libs.ref``, not copied. ``build/platform/ihp-sg13g2.inputs`` keeps a hash of the
+generator, the wire values and the stage hook (``tools/hooks/stage.tcl``), and the platform is written again only
+when one of them changes. A new platform reruns both levels, and a rebuilt partition gets a new GDS stream even where
+its DEF is identical, so it must be signed off again before the top (runs r13 and r17).
+
+We compared ``build/platform/ihp-sg13g2`` file by file with the installed stock platform and with the kit. These are
+all the differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - File
+     - Stock platform
+     - Generated platform
+     - Reason, source
+   * - technology LEF
+     - its own copy: TopMetal1 pitch 2.28 um, TopVia rules ``viagen56`` and ``viagen67``, a wire extension of
+       0.10 um on Metal2, no spacing table on TopMetal2
+     - the kit's ``libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef``, unedited: TopMetal1 pitch 3.28 um, rules
+       ``viaTop1Array`` and ``viaTop2Array``
+     - the kit's LEF has the TopMetal1 via rule that the supply grid uses (``signoff/band_beamformer.toml``,
+       commit d845d42)
+   * - cell LEF
+     - bus characters ``<>``
+     - the kit's ``sg13g2_stdcell.lef``, bus characters ``[]``, the same 84 cells
+     - kit views throughout
+   * - cell Liberty
+     - revision 0.1.3
+     - the kit's revision 0.1.4, with pin capacitance ranges, for slow, typical and fast
+     - sign-off reads the kit's files too. On the stock copy it read up to 0.22 ns more setup slack at the top than
+       the flow saw (run r12, ``signoff/band_beamformer.toml``)
+   * - SRAM views
+     - 10 macros, without the two 256x32 macros
+     - LEF, GDS, CDL and Liberty of ``RM_IHPSG13_1P_256x32_c2_bm_bist``, ``RM_IHPSG13_1P_64x64_c2_bm_bist`` and
+       ``RM_IHPSG13_2P_256x32_c2_bm_bist`` from ``libs.ref/sg13g2_sram``
+     - the 64x64 views are identical, the others exist only in the kit
+   * - cell GDS and CDL
+     - own copies
+     - the kit's files (the GDS is identical, the CDL differs from the stock copy)
+     - kit views throughout
+   * - layer map, KLayout files, extraction rules
+     - ``sg13g2.map``, ``sg13g2.lyt``, ``sg13g2.lyp``, ``rcx_patterns.rules``
+     - copied unchanged, DRC and LVS decks linked
+     - the same files as the stock platform
+   * - ``setRC.tcl``
+     - one set for every corner, from correlation on other designs (Metal2 2.54 ohm/um, 0.169 fF/um)
+     - wire values per level, chosen by ``LAYER_RC``, capacitance scaled per corner, signal estimates on Metal2
+       and Metal3 and clock estimates on Metal4 and Metal5
+     - see Wire values and extraction
+   * - ``make_tracks.tcl``
+     - mixed pitches, TopMetal1 at 2.28 um from 1.46 um
+     - Metal1 to Metal5 on one 0.48 by 0.42 um grid, TopMetal1 at 3.28 um from 1.64 um
+     - see Tracks
+   * - ``fastroute.tcl``
+     - adjustment 0.05 on Metal2 to Metal5
+     - 0.65, 0.5, 0.15 and 0.15
+     - see Tracks
+   * - ``derate.tcl``
+     - none
+     - sources the stage hook, which reserves the delay cells for hold repair
+     - the flow sources this file after the constraints in every stage, and it sets no derate
+   * - ``cells/*.txt``
+     - none
+     - clock, hold, dont-use, fill and port-barred lists
+     - read by synthesis and by ``scripts/check_floorplan.py``
+
+The generated ``config.mk`` changes these variables against the stock one:
+
+* ``LIB_FILES`` is the slow corner's (stock: typical).
+* ``DONT_USE_CELLS`` adds the tristate drivers, ``sg13g2_antennanp`` and nothing else.
+* ``FILL_CELLS`` are ``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8``. The stock list holds ``sg13g2_decap_4`` and
+  ``sg13g2_decap_8`` in place of the two larger fills.
+* ``MIN_BUF_CELL_AND_PORTS`` is ``sg13g2_buf_2`` (stock: ``sg13g2_buf_1``, which is on the port-barred list).
+* ``HOLD_CELLS``, ``CLOCK_CELLS``, ``CTS_BUF_LIST``, ``INPUT_PORT_BUFFER``, ``OUTPUT_PORT_BUFFER`` and
+  ``MAKE_TRACKS`` are new.
+* The pad ring block is gone. The stock file adds the pad cells' LEF and Liberty whenever ``FOOTPRINT_TCL`` is set,
+  and the top sets it for its pin script. The pad frame variables, ``REMOVE_CELLS_FOR_LEC`` and the derivation of
+  ``ABC_CLOCK_PERIOD_IN_PS`` are dropped as well.
+
+``PDN_TCL``, ``FILL_CONFIG`` and the latch and clock-gate map files still point into the stock platform. Each level
+sets its own ``PDN_TCL``. The ABC and map file settings have no effect, since the flow does not synthesize.
+
+Note that ``derate.tcl`` holds the absolute path of the stage hook in the checkout that wrote the platform (in the
+shared build, ``/work/main/tools/hooks/stage.tcl``). A platform written from one worktree sources that worktree's
+hook in every other.
+
+Cells
+-----
+
+The kit marks no cell for clocks and has no tap or end-cap cells, so the lists below are ours. They are set in
+``flow/platform/make_platform.py`` unless another file is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Role
+     - Cells
+     - Reason
+   * - clock cells
+     - ``sg13g2_buf_2`` to ``_16``, ``sg13g2_inv_2`` to ``_16``, ``sg13g2_lgcp_1``, ``sg13g2_slgcp_1``
+     - buffers and inverters of drive 2 and up and the two clock gates. The partition's floorplan check
+       (``scripts/check_floorplan.py``) fails if any other cell drives a clock net.
+   * - clock tree buffers
+     - ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``
+     - ``CTS_BUF_LIST``, repeated in the partition's ``CTS_ARGS`` (``tools/flow.mk``)
+   * - clock gates
+     - ``sg13g2_slgcp_1``, instantiated in ``rtl/clock_gate.sv``
+     - Gates stay where the RTL puts them, with the test enable on ``scan_en``, and are never added by a tool, so
+       both gates are on the dont-use list. The synthesized netlists of the r19 and r21 build hold 14 and 17.
+   * - hold cells
+     - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``
+     - barred in synthesis and reserved for hold repair by the stage hook. The partition's floorplan check fails on a
+       delay cell that hold repair did not insert.
+   * - dont-use
+     - ``sg13g2_lgcp_1``, ``sg13g2_slgcp_1``, ``sg13g2_sighold``, ``sg13g2_dfrbp_2``, ``sg13g2_ebufn_*``,
+       ``sg13g2_einvn_*``, ``sg13g2_antennanp``
+     - the clock gates as above. Tristate drivers and the signal holder have no use in a synchronous core.
+       ``sg13g2_dfrbp_2`` is barred as in the stock platform for its pin access. The diode is placed by name only.
+   * - port buffers
+     - ``sg13g2_buf_2`` on inputs, ``sg13g2_buf_4`` on outputs
+     - Every switching partition port gets a buffer of its own, kept as placed
+       (``flow/band_beamformer/post_floorplan.tcl``, 92 in r19), so that the weakest drive of a function never sits
+       on a port. ``cells/port_barred.txt`` (45 cells, the lowest drive of each family in the Liberty) lists what
+       the floorplan check bars from ports.
+   * - tie cells
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - one per port in synthesis. Scan stitching removes the ties on the ``scan_out`` ports it drives.
+   * - tap and end cap
+     - none
+     - The kit has none, so rows are only cut beside macros (``tapcell.tcl``). The top cuts them with a halo of
+       the pin gap and drops pieces under 20 um (``flow/hengelo_bf/tapcell.tcl``).
+   * - fill
+     - ``sg13g2_fill_1``, ``_2``, ``_4``, ``_8``
+     - plain fill, no decap cells (no reason is recorded)
+   * - antenna diode
+     - ``sg13g2_antennanp``
+     - One diode per partition input beside its port buffer (67 in r19), because the abstract carries no antenna
+       values for the top's router. At the top one beside every partition input, and beside each gate that a
+       partition output drives where the abstract gives no diffusion area (264 in r21,
+       ``flow/hengelo_bf/pre_global_route.tcl``), then antenna repair with a 30% ratio margin after global route
+       (``post_global_route.tcl``). The stricter antenna check marked no gate at either level (run r23).
+   * - scan flops
+     - ``sg13g2_sdfrbpq_1``, ``_2``, ``sg13g2_sdfrbp_1``, ``_2``
+     - the muxed-scan twins of ``dfrbpq`` and ``dfrbp``, swapped in after the floorplan (``scan_swap.tcl``,
+       ``scan_replace.tcl``). Reset synchronizer stages stay plain (``SCAN_EXCLUDE``).
+   * - lockup latches
+     - none
+     - No chain mixes clocks. The top has three chains in ``clk`` and one in ``pclk``.
+
+Synthesis (``tools/synth.tcl``) reads the slow corner's Liberty alone, for the cells, the SRAMs and at the top the
+partition's slow view. It bars the dont-use and hold lists and reads the technology and macro LEFs, because without
+them its wire estimate falls back on the library's wire load model. Registers keep their RTL names and polarity so
+that the equivalence check and the RTL-based checks pair them one to one. It puts in no port buffers, but its timing
+estimate counts an ``sg13g2_buf_4`` at each port, as layout later places them.
+
+Corners and derates
+-------------------
+
+======== ========================================== ========================================
+Corner   Cells (``libs.ref/sg13g2_stdcell/lib``)    SRAMs (``libs.ref/sg13g2_sram/lib``)
+======== ========================================== ========================================
+slow     ``sg13g2_stdcell_slow_1p08V_125C.lib``     ``*_slow_1p08V_125C.lib``
+typical  ``sg13g2_stdcell_typ_1p20V_25C.lib``       ``*_typ_1p20V_25C.lib``
+fast     ``sg13g2_stdcell_fast_1p32V_m40C.lib``     ``*_fast_1p32V_m55C.lib``
+======== ========================================== ========================================
+
+The kit has no fast SRAM view at -40 C, so the SRAMs are timed at -55 C there. Synthesis uses the slow corner alone.
+The layout flow loads the slow and fast corners together (``CORNERS = slow fast`` in both ``config.mk``), except in
+global route, which loads the slow corner alone (see Stage margins). Each level's timing view is written for each
+of the three corners in a session of its own, since with several corners loaded the fast view took the slow
+clock-to-output (``tools/flow.mk``). Sign-off reads the same three Liberty files in place (``signoff/band_beamformer.toml``).
+
+The constraints set 0.2 ns of setup and 0.05 ns of hold uncertainty on every clock and derates of 0.95 early and
+1.05 late on cells and nets (``constraints/band_beamformer.sdc``, ``constraints/hengelo_bf.sdc``). The uncertainties
+are the least that the limits files allow (``uncertainty_ns = [0.05, 0.2]`` in ``signoff/*.limits.toml``).
+
+The kit's extraction rules are nominal. Sign-off extracts each level once and scales only the capacitance per corner
+(``*C_UNIT`` of 1.12 at slow, 1 at typical and 0.88 at fast in ``build/signoff/*/parasitics/*.spef``), leaving
+resistance nominal. The flow does the same in three places: its estimates (``CAPACITANCE_SCALE`` in
+``make_platform.py``), the SPEF of each corner for the timing views (``CORNER_CAPACITANCE`` in ``tools/flow.mk``) and
+the correlation script (``SIGNOFF_CAPACITANCE`` in ``scripts/rc_correlation.py``).
+
+Wire values and extraction
+--------------------------
+
+Sign-off extracts with ``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules`` of the kit and sets the cut
+resistances of the technology LEF before it does (``build/signoff/*/parasitics/slow_1p08V_125C.tcl``). The flow's
+final extraction uses ``rcx_patterns.rules`` of the platform, which is identical to that kit file and to the stock
+platform's copy. The rules hold one nominal corner.
+
+The flow's estimates before routing take per-layer values from ``flow/platform/layer_rc.csv``, one set for each
+level. Each value is the mean over the routed wires of an extraction of a signed-off layout with the rules above,
+with each segment's coupling counted once. Metal1 carries no routed signal wire at either level and keeps values
+from the technology LEF (resistance 0.135 ohm/sq at 0.16 um). The table gives nominal values. The rules' resistance is
+that of a minimum-width wire, and the extraction columns are ``make band-correlation`` and ``make
+hengelo-correlation`` on the layouts of r19 and r21 (``build/*/correlation/correlation.tsv``, slow corner divided by
+1.12).
+
+============ ========== ============ ========== ============ ============ ============ =========
+Layer        Level      R flow       R rules    R extracted  C flow       C extracted  C error
+                        (ohm/um)     (ohm/um)   (ohm/um)     (fF/um)      (fF/um)
+============ ========== ============ ========== ============ ============ ============ =========
+Metal1       both       0.8438       0.6875     no wire      0.1400       no wire
+Metal2       partition  0.4321       0.4400     0.4326       0.1273       0.1273       +0.00%
+Metal3       partition  0.4400       0.4400     0.4400       0.1484       0.1478       +0.42%
+Metal4       partition  0.4313       0.4400     0.4326       0.1293       0.1342       -3.64%
+Metal5       partition  0.4400       0.4400     0.4400       0.1264       0.1298       -2.62%
+Metal2       top        0.4324       0.4400     0.4326       0.1309       0.1313       -0.35%
+Metal3       top        0.4400       0.4400     0.4400       0.1513       0.1508       +0.31%
+Metal4       top        0.4387       0.4400     0.4393       0.1471       0.1478       -0.45%
+Metal5       top        0.4400       0.4400     0.4400       0.1367       0.1436       -4.81%
+TopMetal1    top        0.01097      0.01098    0.01098      0.1327       0.1311       +1.26%
+============ ========== ============ ========== ============ ============ ============ =========
+
+Resistance agrees within 0.31% on every compared layer. The limit is 5% in R and C per signal layer, and a layer
+with under 10,000 um of routed wire is not compared. Both levels pass. The top's Metal5 capacitance, 4.81% below
+extraction, is the closest to the limit.
+
+The values got here in four steps, each a trap worth knowing:
+
+* The first values counted each segment's coupling twice and read capacitance 18 to 33% above the routed layouts.
+  They were taken again from the partition of r10 and the top of r11 (commit 26f9155).
+* The top first used the partition's values, which put its Metal4 and Metal5 capacitance 17% and 25% under its own
+  extraction. The top now has its own set, chosen by ``LAYER_RC = top`` in ``flow/hengelo_bf/config.mk``
+  (commit 92b5137).
+* The top's Metal5 extraction moves from layout to layout. One layout came out 8.6% off the flow's value (commit
+  6058b35), and after the change to LANES = 3 the flow read 6.4% above extraction. Metal3 and Metal5 at the top are
+  now the means of the r11 and r14 extractions (commit 58050cb, run r14).
+* TopMetal1 had no value at the top, although signals cross the partitions there (commit 26f9155).
+
+The via resistances of ``setRC.tcl`` are the stock platform's (2 ohm a cut on Via1 to Via4, 0.4 on TopVia1, 0.22 on
+TopVia2), a tenth of the technology LEF's 20, 4 and 2.2 ohm that both extractions use. The correlation compares wire
+segments only, so these values are not checked.
+
+Tracks
+------
+
+======================= ================ ================ ===========================================
+Layer                   Stock (x, y)     Generated (x, y)  Kit LEF pitch, direction
+======================= ================ ================ ===========================================
+Metal1                  0.48, 0.48       0.48, 0.42       0.42, horizontal
+Metal2                  0.42, 0.42       0.48, 0.42       0.48, vertical
+Metal3                  0.48, 0.48       0.48, 0.42       0.42, horizontal
+Metal4                  0.42, 0.42       0.48, 0.42       0.48, vertical
+Metal5                  3.48, 0.48       0.48, 0.42       0.42, horizontal
+TopMetal1               2.28 from 1.46   3.28 from 1.64   3.28 from 1.64, vertical
+TopMetal2               4.0 from 2.0     4.0 from 2.0     4.0 from 2.0, horizontal
+======================= ================ ================ ===========================================
+
+Pitches are in um. Metal1 to Metal5 share one grid with no offset, 0.48 um across (the site width) and 0.42 um along
+the rows (a ninth of the 3.78 um row), which matches the kit LEF's pitch of every layer in its preferred direction.
+The stock vertical pitches of 0.42 um are off the site grid, and its TopMetal1 tracks follow its own LEF's 2.28 um
+pitch.
+
+The global router's capacity adjustments are set per level. Higher values leave fewer tracks to global route.
+
+============ ====================== ======================================= ============
+Layer        Partition              Top                                     Stock
+============ ====================== ======================================= ============
+Metal2       0.65                   0.2                                     0.05
+Metal3       0.5                    0.2                                     0.05
+Metal4       0.15                   0.1                                     0.05
+Metal5       0.15                   0.1                                     0.05
+TopMetal1    not routed             0.0                                     not routed
+============ ====================== ======================================= ============
+
+The partition's values come from the platform's ``fastroute.tcl`` and are set again before global route
+(``PRE_GLOBAL_ROUTE_TCL`` in ``flow/band_beamformer/config.mk``), because the global router does not keep those of
+the floorplan step. No reason is recorded for the values themselves. With them and a placement density of 0.60,
+global route ends without overflow (run r12, where a density of 0.66 left one track over on Metal3, commit c879727).
+
+The top's values are in ``flow/hengelo_bf/pre_global_route.tcl``. Its cells fill only the strip, while the margins
+and channels need every track for the nets to and from the partitions, so the lower layers keep more tracks than
+the platform leaves them. TopMetal1 reaches no cell pin and keeps all its tracks. At 0.3 it left two tracks on
+gcell edges at the partition edges and three clock leaf nets overflowed (run r12, commit 487aee6). The partition's
+abstract leaves TopMetal1 open apart from its supply straps, so that about 100 top nets cross the lower partitions
+there (run r03). Global route ends without overflow at both levels (flow logs of the r19 and r21 layouts).
+
+Clock tree
+----------
+
+====================== ====================================== ==========================================
+Setting                Partition                              Top
+====================== ====================================== ==========================================
+``CTS_CLUSTER_SIZE``   8                                      8
+buffers                ``sg13g2_buf_4``, ``_8``, ``_16``      ``sg13g2_buf_4``, ``_8``, ``_16``
+skew bound             200 ps (``CTS_ARGS``)                  none set
+buffer distance        not set                                not set
+non-default rules      none                                   none
+repair after the tree  ``SKIP_CTS_REPAIR_TIMING = 1``, then   the same, with ``post_cts.tcl``
+                       ``post_cts.tcl``
+====================== ====================================== ==========================================
+
+The kit's fanout limit of 8 binds the clock too, so no leaf drives more than 8 sinks. In the partition the tree
+builder spent 800 ps of skew on timing without a bound, which breaks sign-off's rule on the registers at the ports
+(3% of the period with macros). A bound of 200 ps gave 129 ps (run r02). ``CTS_ARGS`` replaces the flow's own tree
+options, so ``tools/flow.mk`` repeats the leaf size and buffers there. The partition's registers are reached 1.36 ns
+after the clock pin at the slow corner with 92 ps of skew (run r13, ``doc/floorplan.rst``).
+
+The top runs the flow's tree options without a skew bound. Its tree balances the partitions' clock pins against
+its own registers with the insertion delay of the partition's timing views. In flat timing of the r18 layouts the
+partitions' registers are reached 2.04 to 2.21 ns after the clock port and the top's 1.99 to 2.11 ns
+(``doc/floorplan_top.rst``). The tree of the r21 build has 939 buffers on ``clk`` and 13 on ``pclk``.
+
+At both levels the constraints are read again once the tree exists, because the port delays count from the mean
+clock arrival, and timing is repaired after that (``post_cts.tcl``). The platform's estimate takes clock wires on
+Metal4 and Metal5 and signal wires on Metal2 and Metal3 (``setRC.tcl``).
+
+Margins
+-------
+
+================================ ================== ================== =========================================
+Margin                           Partition          Top                Set in
+================================ ================== ================== =========================================
+``HOLD_SLACK_MARGIN``            0.1 ns             0.15 ns            ``flow/*/config.mk``
+``SETUP_SLACK_MARGIN``           0.05 ns            not set (0)        ``flow/*/config.mk``
+hold uncertainty, SRAM clocks    0.2 ns             not set            ``flow/band_beamformer/post_cts.tcl``
+antenna ratio margin             not set            30%                ``flow/hengelo_bf/post_global_route.tcl``
+================================ ================== ================== =========================================
+
+The partition's SRAM clock pins get 0.2 ns of hold uncertainty, 0.15 ns more than the clock's, in the flow only. With
+0.1 ns in hand at repair, the kernel table's data inputs read -0.011 ns at sign-off's fast corner, and a flow-wide
+margin of 0.2 ns took 1,975 delay cells (run r12). Sign-off then read +0.082 ns (r13, r19).
+
+At the top, routing took about 0.04 ns of hold from the scan links. With 0.1 ns in hand the top ended at +0.056 ns
+at the fast corner (run r17), and with 0.15 ns at +0.086 ns (r18, 463 delay cells after the tree) and +0.090 ns
+(r21).
+
+Stage margins
+~~~~~~~~~~~~~
+
+``make band-margins`` and ``make hengelo-margins`` compare the slack at global route, timed one mode and corner a
+session by ``make band-timing`` and ``make hengelo-timing``, with sign-off's own slack on the 100 worst endpoints of
+each mode, check and corner. The difference is global-route slack minus sign-off slack, and the bound is 0.3 ns
+(``scripts/stage_margins.py``). From ``build/*/margins/summary.tsv``:
+
+====== ======= ====== ========== ========== ======== ========== ========== ========
+Mode   Check   Corner Partition  Partition  Beyond   Top        Top        Beyond
+                      sign-off   largest    0.3 ns   sign-off   largest    0.3 ns
+====== ======= ====== ========== ========== ======== ========== ========== ========
+func   setup   slow   +0.451     +0.160     0        +0.578     +0.289     0
+func   setup   fast   +2.016     -0.067     0        +2.642     -0.140     0
+func   hold    slow   +0.323     +0.065     0        +0.394     +0.123     0
+func   hold    fast   +0.082     +0.035     0        +0.090     +0.057     0
+shift  setup   slow   +14.541    -0.138     0        +28.171    -0.360     2
+shift  setup   fast   +15.350    -0.067     0        +30.378    -0.194     0
+shift  hold    slow   +0.323     +0.065     0        +0.394     +0.123     0
+shift  hold    fast   +0.082     +0.035     0        +0.090     +0.057     0
+====== ======= ====== ========== ========== ======== ========== ========== ========
+
+Slacks and differences are in ns, partition from run r19 and top from run r21. The partition is within 0.160 ns. The top is within 0.289 ns in func, and two
+shift endpoints (``scan_out[18]`` and ``scan_out[14]``, over 29 ns of slack at sign-off) read up to 0.360 ns below
+sign-off at global route. They stay open in ``signoff/pending`` (run r21).
+
+Global route and its repair load the slow corner alone at both levels (``GRT_CORNERS`` in ``tools/flow.mk``). With
+two corners loaded the router priced global routes from the gcell centres, whatever estimate it was told, and the
+top read up to 0.59 ns below sign-off (63 func endpoints beyond the bound in r18). With the slow corner alone the
+top's repair judged every net into or over the partitions against a crosstalk threshold at slow-corner edges and
+inserted 12,446 buffers (run r12). The top's global-route stage therefore runs with the router's crosstalk cures off
+(``tools/hooks/top_grt.tcl``), and its repair then inserted 453 buffers (run r21). No sign-off check looks at
+crosstalk noise.
+
+Run times
+---------
+
+The layout stages below are the last run of each stage in the shared build, dated 2026-12-23, from the end of each
+log under ``build/*/logs/ihp-sg13g2/*/base``. The partition's stages ran from 09:06 to 09:08 on the rebuild of
+commit 17e8aec (run r19). The top's floorplan to clock tree ran at 09:08 and 09:09 on the same commit, and its global
+route to report at 10:48 and 10:49 on commit 395a323, which together make the layout of run r21. Stage 1_synth only
+copies the netlist. 6_1_merge is the GDS merge in KLayout.
+
+The partition runs with ``FLOW_THREADS`` = 6 threads pinned to cores 8 to 13 (``BAND_CPUS``), the top with
+``TOP_THREADS`` = 4 pinned to cores 0 to 3 (``TOP_CPUS``, ``tools/flow_top.mk``).
+
+.. list-table:: Partition, r19 layout
+   :header-rows: 1
+
+   * - Stage
+     - Elapsed (s)
+     - CPU use
+     - Peak memory (MB)
+   * - 1_synth
+     - 0.29
+     - 119%
+     - 75
+   * - 2_1_floorplan
+     - 2.96
+     - 188%
+     - 219
+   * - 2_2_floorplan_macro
+     - 0.18
+     - 101%
+     - 68
+   * - 2_3_floorplan_tapcell
+     - 0.16
+     - 105%
+     - 66
+   * - 2_4_floorplan_pdn
+     - 0.27
+     - 105%
+     - 76
+   * - 3_1_place_gp_skip_io
+     - 0.17
+     - 107%
+     - 67
+   * - 3_2_place_iop
+     - 0.19
+     - 109%
+     - 68
+   * - 3_3_place_gp
+     - 8.59
+     - 215%
+     - 302
+   * - 3_4_place_resized
+     - 3.32
+     - 176%
+     - 240
+   * - 3_5_place_dp
+     - 3.74
+     - 214%
+     - 232
+   * - 4_1_cts
+     - 15.48
+     - 292%
+     - 491
+   * - 5_1_grt
+     - 4.29
+     - 277%
+     - 313
+   * - 5_2_route
+     - 5.31
+     - 345%
+     - 423
+   * - 5_3_fillcell
+     - 0.51
+     - 121%
+     - 148
+   * - 6_1_fill
+     - 0.34
+     - 127%
+     - 162
+   * - 6_1_merge
+     - 10.73
+     - 97%
+     - 507
+   * - 6_report
+     - 4.32
+     - 252%
+     - 385
+   * - total
+     - 60.85
+     -
+     -
+
+.. list-table:: Top, r21 layout
+   :header-rows: 1
+
+   * - Stage
+     - Elapsed (s)
+     - CPU use
+     - Peak memory (MB)
+   * - 1_synth
+     - 0.29
+     - 150%
+     - 89
+   * - 2_1_floorplan
+     - 3.23
+     - 218%
+     - 288
+   * - 2_2_floorplan_macro
+     - 0.16
+     - 136%
+     - 76
+   * - 2_3_floorplan_tapcell
+     - 0.14
+     - 139%
+     - 76
+   * - 2_4_floorplan_pdn
+     - 0.59
+     - 136%
+     - 108
+   * - 3_1_place_gp_skip_io
+     - 0.14
+     - 150%
+     - 86
+   * - 3_2_place_iop
+     - 0.22
+     - 131%
+     - 86
+   * - 3_3_place_gp
+     - 5.68
+     - 188%
+     - 318
+   * - 3_4_place_resized
+     - 3.83
+     - 279%
+     - 382
+   * - 3_5_place_dp
+     - 9.03
+     - 316%
+     - 495
+   * - 4_1_cts
+     - 14.69
+     - 298%
+     - 598
+   * - 5_1_grt
+     - 12.20
+     - 228%
+     - 461
+   * - 5_2_route
+     - 12.50
+     - 321%
+     - 693
+   * - 5_3_fillcell
+     - 0.50
+     - 177%
+     - 200
+   * - 6_1_fill
+     - 0.37
+     - 151%
+     - 226
+   * - 6_1_merge
+     - 18.44
+     - 98%
+     - 651
+   * - 6_report
+     - 7.13
+     - 277%
+     - 550
+   * - total
+     - 89.14
+     -
+     -
+
+Synthesis logs no elapsed time. By the dates of its input record and netlist it took about 11 s for the partition
+and 12 s for the top in the same build, with ``NUM_THREADS`` = 6 (the partition's pinned to ``BAND_CPUS``, the
+top's not pinned). ``make handoff`` built both levels with their views in 5 minutes (run r19).
+
+Sign-off ran with ten checks side by side (``-j 10``), so the seconds that its report gives each check overlap and
+do not add up.
+
+=================================== ================================= ========================================
+Run                                 Longest check                     Source
+=================================== ================================= ========================================
+top, r21                            drc, 1,340 s (22 minutes)         ``build/signoff/hengelo_bf/report.json``,
+                                                                      ``runs/r21_top_signoff_excerpt.txt``
+partition, r16 (layout as r19)      drc, 644 s (11 minutes)           ``runs/r16_band_signoff_excerpt.txt``
+extra DRC rules on the top, r22     drc, 10,092 s (168 minutes),      ``build/signoff/top_drc_extra/report.json``
+                                    one core
+stricter antenna check, r23         11 minutes partition, 34 minutes  ``runs/r23_strict_antenna.rst``
+                                    top, one core
+=================================== ================================= ========================================
+
+The top's sign-off folder was written from 10:53 to 11:15, which agrees with its longest check. Its slowest checks
+after drc are lvs (1,240 s), mutants (1,168 s), rtl (1,146 s) and ir (997 s).
+
+Not recorded
+------------
+
+* The sign-off times of run r19 itself. ``build/signoff/band_beamformer`` now holds a later partial run (16:04 to
+  16:17, no report), and the record of r19 gives none, so the partition's figure above is r16's on the identical
+  layout.
+* Elapsed times of synthesis, the timing views and the stage timing. Only file dates give synthesis.
+* Why the partition's layer adjustments are 0.65, 0.5, 0.15 and 0.15, and why the fill list leaves out the decap
+  cells.
+* A buffer distance or a non-default rule for the clock at either level. Neither is set, and no run compared one.
+* The effect of the flow's via resistances, a tenth of the LEF's, on the estimates. No correlation covers vias.

@@ -84,7 +84,7 @@ and r21 (final DEF compared).
 | `scripts/` | floorplan check, RC correlation, stage margins, flat timing, CI driver |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that sign-off reads |
-| `doc/` | specification, interface, floorplan, design review |
+| `doc/` | specification, interface, floorplan, design review, technology and flow set-up (`doc/technology.rst`) |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
