@@ -36,3 +36,5 @@ r30,hengelo_bf,5056852,path split,,,,,,,scan_out[18] 0.360 ns split: 0.220 estim
 r32,hengelo_bf,a1205a9,routed trial,,,,0,0,,reset and scan enable drivers x16 and spacing x3: reset glitch bound 0.605 and 0.590 V (was 0.543 and 0.509); not kept
 r28,hengelo_bf,2fe7d87,crosstalk report,,,,,,,335 nets into the partitions on the r21 layout: worst load slew 48.6% of max_transition; coupling x2 setup +0.748 ns and x0 hold +0.122 ns; 2 reset nets above the 0.24 V glitch rule
 r29,hengelo_bf,2fe7d87,view timing,,,,,,,top Liberty views against flat timing per port group: all within 0.03 ns but rst_n (view 0.470 ns optimistic at slow; bound 0.333); check fails
+r33,band_beamformer,7a41c33,release signoff,0.451,0,0.082,0,0,1030071,signoff run --release: SIGNOFF PASS 30 checks on the r19 layout; mutants by own bench 28/30 and 17/20
+r34,hengelo_bf,7a41c33,release signoff,0.578,0,0.090,0,0,6143586,signoff run --release: SIGNOFF PASS 31 checks on the r21 layout; mutants by own bench 28/30 and 18/20
