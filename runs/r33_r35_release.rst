@@ -34,3 +34,26 @@ passed on the top's layout in run r22.
 Nothing that sign-off judges is open. The project's own open items are the rows of ``signoff/pending``
 (``top_size_against_estimate``, ``top_stage_margins``, ``top_extra_drc_rules``, ``views_reset_arcs``,
 ``top_reset_glitch``), each with its cause, and the README lists them.
+
+Clean clone, r35
+----------------
+
+A clean clone of commit 7a41c33 in a folder of its own, with an empty build folder under ``/var/cache``, ran
+``make handoff`` (5 minutes 8 seconds, flows pinned to five cores) and then ``make signoff`` (44 minutes: both
+sign-offs one after the other on ten threads, then the project's own checks).
+
+- The final DEFs of both levels equal those of runs r19 and r21 byte for byte.
+- ``signoff run`` gave SIGNOFF PASS at both levels (partition 30 checks, top 31), with every figure equal to runs
+  r24 and r25: setup +0.451 and +0.578 ns, hold +0.082 and +0.090 ns, die 1,030,071 and 6,143,586 um2, power
+  37.1 and 165.8 mW, 26,521 and 35,375 synthesized standard cells.
+- The own checks passed: scan shift through 4 and 20 chains, the four-state check, equivalence at both levels, the
+  floorplan checks (passage middle-channel foot reported and not judged), flat timing (func setup +0.494 ns,
+  hold +0.079 ns, across the partition edge +2.267 / +0.175 ns), RC correlation at both levels and the partition's
+  stage margins.
+- ``make signoff`` then ended with an error, at its last step: the top's stage margins still find 2 shift endpoints
+  beyond 0.3 ns (``scan_out[18]`` 0.360 ns, ``scan_out[14]`` 0.311 ns), the open item of ``runs/r30_top_margin_split.rst``.
+  Every func endpoint is within 0.289 ns. The step stays in as a listed miss.
+
+Every figure in the README's table equals this run's or names its own run. Not run in r35: the stricter antenna
+check, the kit's extra DRC rules and the reports that are not part of ``make signoff`` (timing triage, clock,
+crosstalk and view timing, which ran on the same layouts as runs r26 to r29).
