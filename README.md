@@ -45,6 +45,37 @@ those layouts.
 | Power on the workload | | 37.1 mW per partition, 165.8 mW for the block | sign-off power, runs r19 and r21 |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | runs r19 and r21, again r24 and r25 |
 
+## Release 1.0
+
+Release 1.0 is commit 7a41c33, on the RTL frozen at commit 9c1dff7 and the layouts of runs r19 (partition) and r21
+(top). `signoff run --release` passed at both levels (runs r33 and r34: SIGNOFF PASS, 30 and 31 checks). A clean
+clone of the release commit with an empty build folder rebuilt both layouts byte for byte and passed sign-off at both
+levels with the figures of the table above (run r35, `runs/r33_r35_release.rst`). Later commits add records and
+documents only.
+
+Closed: function and coverage at both levels, timing in both modes and corners with 5% OCV, DRC, LVS, antennas, IR
+drop, the outline goals, the throughput and latency goals, equivalence, scan shift through all 20 chains, the
+four-state check, flat timing across the hierarchy, RC correlation, the partition's stage margins, and design review
+findings R1 to R16. Open, with causes in Status below: the top's stage margins on two shift outputs (the one own
+check of `make signoff` that fails), the rst_n arc of the top's Liberty view, the glitch bound on the two partition
+reset nets, the top's size against the requirements' first estimate, the kit's extra DRC rules outside routine
+sign-off, and the middle channel's foot in the passage plan.
+
+The hand-off views, and the notes that the chip is integrated from (`doc/integration.rst`):
+
+| View | File | Made by |
+|---|---|---|
+| GDS | `build/hengelo_bf/handoff/hengelo_bf.gds` | `make hengelo-handoff` |
+| LEF abstract | `build/hengelo_bf/handoff/hengelo_bf.lef` | `make hengelo-handoff` |
+| Liberty, slow, typ, fast | `build/hengelo_bf/handoff/hengelo_bf_{slow,typ,fast}.lib`, one session a corner | `make hengelo-handoff` |
+| netlist | `build/hengelo_bf/handoff/hengelo_bf.v` with `build/band_beamformer/handoff/band_beamformer.v` | `make handoff` |
+| SPEF, slow, typ, fast | `build/hengelo_bf/handoff/hengelo_bf_{slow,typ,fast}.spef`, and the partition's alike | `make handoff` |
+| SDC, func and shift | `build/hengelo_bf/handoff/hengelo_bf_{func,shift}.sdc` | `make hengelo-handoff` |
+
+`make handoff` rebuilds every view of both levels from the committed files in about 5 minutes on this machine (15
+cores, flows pinned to five), and `make signoff` then takes about 44 minutes (run r35). The views are built, not
+committed.
+
 ## Status
 
 Both levels are signed off at LANES = 3: `band_beamformer` by runs r16, r19 and r24 and `hengelo_bf` by runs r21
