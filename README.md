@@ -121,6 +121,9 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
   design, and so does not count at a release.
 - The stricter antenna check takes 34 minutes at the top and is not part of CI.
 
+`make ci` from a clean clone of commit 32c4571 (through `.ci/run`, with an empty HOME) passed all 21 steps in 35
+minutes, and its layouts of both levels are identical to those of runs r19 and r21 (final DEF compared).
+
 ## Layout of the repository
 
 | Folder | Contents |
