@@ -362,11 +362,15 @@ Not checked at sign-off
 Sign-off passed at both levels, but it leaves these out, and the chip team must check them on the chip:
 
 - Crosstalk. No sign-off check looks at crosstalk noise or delay, and the top's global-route repair ran with the
-  router's noise cures off. A later estimate on the r21 layout (``runs/r28_top_crosstalk.txt``, 335 top nets into
-  the partitions) leaves +0.748 ns of setup (slow) with every coupling doubled and +0.122 ns of hold (fast) with
-  every coupling removed. Two nets break its glitch rule: the core reset into ``u_band0`` and ``u_band1``
-  (``net7258``, 0.543 V) and into ``u_band2`` and ``u_band3`` (``net6976``, 0.509 V), against 20% of 1.2 V. These are
-  upper bounds with every neighbour switching at once, clock nets are not covered, and the two nets stay open.
+  router's noise cures off. Our own report on the r21 layout (``runs/r28_top_crosstalk.txt``, the 335 top nets into
+  the partitions, with the SPEF's coupling capacitors) keeps this rule: every such net's transition at its loads
+  within 50% of the library's max_transition, setup and hold met with every coupling doubled (slow) and removed
+  (fast), and a glitch bound below 20% of 1.2 V (0.24 V) on the nets that act without a clock (resets, scan
+  enable). The worst transition is 1.219 ns against 2.507 ns (48.6%), setup keeps +0.748 ns and hold +0.122 ns.
+  Two nets break the glitch part: the core reset into ``u_band0`` and ``u_band1`` (``net7258``, 0.543 V) and into
+  ``u_band2`` and ``u_band3`` (``net6976``, 0.509 V). These are charge-sharing bounds with every neighbour switching
+  at once. Stronger drivers and three times the spacing did not lower them (``runs/r32_quiet_nets_trial.rst``), so
+  the chip should keep ``rst_n`` quiet at its pin and the two nets stay open. Clock nets are not covered.
 - Metal density. Neither the top's sign-off (run r21) nor the extra-rule run (r22) checked it.
 - The kit's extra DRC rules. The top's routine sign-off leaves them out above 10,000 cells. They ran once on the
   hand-off GDS of the top in run r22 and passed (3 of 3 items, 168 minutes), with the partition as a black box,
