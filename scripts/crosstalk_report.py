@@ -225,6 +225,21 @@ def read_spef(path):
     return nets
 
 
+def neighbours(name, ports, top_spef, partition_spef):
+    """Coupling (pF) of a top net to each other net, the partitions' inner nets by their full names."""
+    coupled = defaultdict(float)
+    for other, value in top_spef[name]["by_net"].items():
+        coupled[other] += value
+    for port in ports:
+        instance, pin = port.split("/", 1)
+        inner = partition_spef.get(pin)
+        if inner is None:
+            fail(f"partition port {port} has no parasitics in the partition's SPEF")
+        for other, value in inner["by_net"].items():
+            coupled[f"{instance}/{other}"] += value
+    return dict(coupled)
+
+
 # LIBERTY
 def max_transitions(paths):
     """max_transition by (cell, pin) and each library's default, in ns."""
@@ -273,6 +288,12 @@ def number(text):
     return value if math.isfinite(value) else None
 
 
+def read_list(path):
+    if not path.is_file() or path.stat().st_size == 0:
+        fail(f"missing or empty list {path}")
+    return [line for line in path.read_text().splitlines() if line.strip()]
+
+
 def read_timing(folder):
     nets_path, pins_path = folder / "nets.csv", folder / "pins.csv"
     for path in (nets_path, pins_path):
@@ -301,6 +322,73 @@ def read_drivers(path):
     if not edges:
         fail(f"{path} holds no driver slew")
     return edges
+
+
+LOAD_HEADER = ["net", "load", "endpoint", "cell", "lib_pin", "class", "clocks"]
+LOAD_CLASSES = ("sampled", "asynchronous", "clock", "port", "unchecked")
+AGGRESSOR_HEADER = ["net", "driver", "kind", "clocks", "arrival_min", "arrival_max", "arrival_max_rise",
+                    "arrival_max_fall", "arrival_min_rise", "arrival_min_fall", "slew_min", "slew_max"]
+AGGRESSOR_KINDS = ("data", "clock", "static", "unclocked", "unknown", "undriven")
+
+
+def read_table(path, header):
+    if not path.is_file() or path.stat().st_size == 0:
+        fail(f"missing or empty table {path}")
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        if next(reader, None) != header:
+            fail(f"{path}: header is not {','.join(header)}")
+        rows = []
+        for number, fields in enumerate(reader, start=2):
+            if len(fields) != len(header):
+                fail(f"{path}:{number}: unparsed line of {len(fields)} fields")
+            rows.append(dict(zip(header, fields)))
+    return rows
+
+
+def read_loads(path):
+    """Endpoints that each net's loads reach, with their class and sampling clocks."""
+    loads = defaultdict(list)
+    for row in read_table(path, LOAD_HEADER):
+        if row["class"] not in LOAD_CLASSES:
+            fail(f"{path}: unknown load class {row['class']} at {row['endpoint']}")
+        if row["class"] in ("sampled", "clock") and not row["clocks"]:
+            row["class"] = "unchecked"
+        loads[row["net"]].append(row)
+    return loads
+
+
+def read_aggressors(path, listed):
+    """Kind, clocks, arrivals and slews of every listed neighbour."""
+    table = {}
+    for row in read_table(path, AGGRESSOR_HEADER):
+        if row["kind"] not in AGGRESSOR_KINDS:
+            fail(f"{path}: unknown kind {row['kind']} of neighbour {row['net']}")
+        for key in AGGRESSOR_HEADER[4:]:
+            row[key] = number(row[key])
+        table[row["net"]] = row
+    missing = sorted(set(listed) - set(table))
+    if missing:
+        fail(f"{path} has no row for {len(missing)} listed neighbours, such as {missing[0]}")
+    return table
+
+
+def switching(aggressor_late, aggressor_early, own_slew, guard):
+    """Earliest start and latest end (ns) of a neighbour's edges, with the victim's own recovery.
+
+    An edge is a ramp through its arrival over its slew / 0.8, so it starts and ends half of that
+    away. The victim's holding driver then restores the net to a tenth of the glitch within one of
+    its own slews. A guard widens the window at both ends.
+    """
+    if aggressor_late["kind"] == "clock":
+        starts = [aggressor_early["arrival_min_rise"], aggressor_early["arrival_min_fall"]]
+    else:
+        starts = [aggressor_early["arrival_min"]]
+    ends = [aggressor_late["arrival_max"]]
+    late_slew, early_slew = aggressor_late["slew_max"], aggressor_early["slew_max"]
+    if None in starts + ends + [late_slew, early_slew]:
+        return None
+    return min(starts) - early_slew / 1.6 - guard, max(ends) + late_slew / 1.6 + own_slew + guard
 
 
 def stage(pins, side):
@@ -381,8 +469,17 @@ def select(args):
     write_csv(args.out / "runs_all.csv", ["net", "neighbour", "neighbour_use", "layer", "parallel_um"],
               [(victim, other, nets[other]["use"], layer, f"{length:.2f}")
                for (victim, other, layer), length in sorted(runs.items(), key=lambda item: -item[1])])
+    # Every neighbour of a chosen net in either extraction, for the timing runs to
+    # give its clocks and switching window.
+    top_spef = read_spef(args.top_spef)
+    partition_spef = read_spef(args.partition_spef)
+    aggressors = set()
+    for name, item in chosen.items():
+        if name in top_spef:
+            aggressors.update(neighbours(name, item["into"], top_spef, partition_spef))
+    (args.out / "aggressors.txt").write_text("".join(f"{name}\n" for name in sorted(aggressors)))
     print(f"crosstalk_report: {len(chosen)} nets into or over {len(boxes)} partitions, "
-          f"{len(runs)} neighbour runs on {', '.join(LAYERS)}")
+          f"{len(runs)} neighbour runs on {', '.join(LAYERS)}, {len(aggressors)} neighbours in the extractions")
 
 
 def report(args):
@@ -409,6 +506,10 @@ def report(args):
     edges = read_drivers(out / "slow_shift" / "drivers.csv")
     edges.update(read_drivers(out / "slow_nominal" / "drivers.csv"))
     sharpest = min(low for low, _ in edges.values())
+    endpoint_table = read_loads(out / "slow_nominal" / "loads.csv")
+    listed = [line.strip() for line in read_list(out / "aggressors.txt")]
+    neighbour_tables = {tag: read_aggressors(out / tag / "aggressors.csv", listed)
+                        for tag in ("slow_nominal", "slow_miller", "fast_miller")}
 
     # PER NET
     rows = []
@@ -487,23 +588,104 @@ def report(args):
     if not rows:
         fail("no selected net has a load")
 
+    # LOAD AND NEIGHBOUR CLASSES
+    # A net whose loads all sample in one clock, and which is timed there, takes
+    # a glitch only from a neighbour that can switch near the capture edge: one
+    # in another clock or in none, one of unknown kind, and one in the same clock
+    # whose switching window, from its own timing with coupling doubled (late,
+    # slow) and removed (early, fast), overlaps the loads' required window. Every
+    # other net keeps the full bound.
+    late_pins, early_pins = timing["slow_miller"][1], timing["fast_miller"][1]
+    late_table, early_table = neighbour_tables["slow_miller"], neighbour_tables["fast_miller"]
+    nominal_table = neighbour_tables["slow_nominal"]
+    pairs = []
+    for row in rows:
+        name = row["net"]
+        if name not in endpoint_table:
+            fail(f"net {name} has no row in the load table")
+        endpoints = endpoint_table[name]
+        row["load_classes"] = defaultdict(int)
+        for item in endpoints:
+            label = item["class"] if item["class"] != "sampled" else f"sampled in {item['clocks']}"
+            row["load_classes"][label] += 1
+        unclocked = [item for item in endpoints if item["class"] != "sampled"]
+        row["acting"] = unclocked[0]["endpoint"] if unclocked else ""
+        sampled_loads = {item["load"] for item in endpoints} - {item["load"] for item in unclocked}
+        clocks = {clock for item in endpoints if item["class"] == "sampled" for clock in item["clocks"].split()}
+        late = [number(item["required_max"]) for item in late_pins[name] if item["pin"] in sampled_loads]
+        early = [number(item["required_min"]) for item in early_pins[name] if item["pin"] in sampled_loads]
+        row["required_max"] = min(late) if late and None not in late else None
+        row["required_min"] = max(early) if early and None not in early else None
+        if unclocked:
+            row["class"] = "acts without a clock"
+        elif row["required_max"] is None or row["required_min"] is None:
+            row["class"] = "untimed in func"
+        else:
+            row["class"] = f"sampled in {' '.join(sorted(clocks))}"
+        own = edges[name][1]
+
+        counted = injected = 0.0
+        row["by_class"] = defaultdict(float)
+        row["covered"] = 0
+        row["setup_margin"] = row["hold_margin"] = None
+        timed = row["required_max"] is not None and row["required_min"] is not None and len(clocks) == 1
+        for other, value in neighbours(name, row["ports"].split(), top_spef, partition_spef).items():
+            if other not in nominal_table:
+                fail(f"neighbour {other} of net {name} is not in {out / 'aggressors.txt'}")
+            entry = nominal_table[other]
+            kind, other_clocks = entry["kind"], entry["clocks"]
+            margins = (None, None)
+            if kind == "static":
+                label, status = "static", "held"
+            elif kind in ("unknown", "undriven"):
+                label, status = "unknown", "asynchronous"
+            elif kind == "unclocked":
+                label, status = "unclocked", "asynchronous"
+            else:
+                label = other_clocks + (" tree" if kind == "clock" else "")
+                status = "asynchronous"
+                if set(other_clocks.split()) == clocks:
+                    status = "victim untimed"
+                    if timed:
+                        status = "near the edge"
+                        window = switching(late_table[other], early_table[other], own, args.window_guard)
+                        if window is not None:
+                            start, end = window
+                            margins = (row["required_max"] - end, start - row["required_min"])
+                            if min(margins) >= 0:
+                                status = "covered"
+                                row["covered"] += 1
+                                if row["setup_margin"] is None or margins[0] < row["setup_margin"]:
+                                    row["setup_margin"] = margins[0]
+                                if row["hold_margin"] is None or margins[1] < row["hold_margin"]:
+                                    row["hold_margin"] = margins[1]
+            row["by_class"][f"{label}, {status}"] += value
+            pairs.append((name, other, value, label, status, *margins))
+            if status in ("asynchronous", "near the edge", "victim untimed"):
+                counted += value
+                slew = entry["slew_min"] if entry["slew_min"] else sharpest
+                injected += value / (slew / 0.8)
+        total = row["total_ff"] / 1000
+        holding = row["holding_ohm"] / 1000
+        row["counted_share"] = counted / total
+        row["counted_held"] = min(VDD * counted / total, holding * injected * VDD)
+        row["full"] = not row["class"].startswith("sampled")
+        row["judged_share"] = row["share"] if row["full"] else row["counted_share"]
+        row["judged_held"] = row["held"] if row["full"] else row["counted_held"]
+
     # RULE
-    # Every partition port is a registered clk-domain port, so a glitch on a
-    # timed net settles before the capture edge and only its delay counts. The
-    # glitch bounds apply to nets whose loads act without the clock: resets,
-    # nets held by case analysis and the ports named as asynchronous.
+    # A glitch on a net that acts without a clock, or that the mode leaves
+    # untimed, is judged with every neighbour switching. On a net sampled in one
+    # clock it is judged from the neighbours that can switch near the capture edge.
     slew_share = args.slew_share
     breaks = []
     for row in rows:
-        ports = {re.sub(r"\[\d+\]$", "", port.split("/", 1)[1]) for port in row["ports"].split()}
-        pins = {item["lib_pin"] for item in timing["slow_nominal"][1][row["net"]] if item["role"] == "load"}
-        row["sensitive"] = bool(ports & set(args.asynchronous_ports) or pins & {"RESET_B", "SET_B"}
-                                or row["setup"] is None)
+        row["sensitive"] = row["full"]
         reasons = []
         reference = min(row["limit"], signoff_slew) if signoff_slew else row["limit"]
         if row["slew"] > slew_share * reference:
             reasons.append("slew")
-        if row["sensitive"] and row["share"] > args.coupling_share and row["held"] > args.glitch_share * VDD:
+        if row["judged_share"] > args.coupling_share and row["judged_held"] > args.glitch_share * VDD:
             reasons.append("glitch")
         if row["delta_late"] is not None and row["setup"] is not None and row["delta_late"] >= row["setup"]:
             reasons.append("setup")
@@ -520,13 +702,22 @@ def report(args):
               "worst_load_pin", "total_cap_ff", "top_wire_cap_ff", "coupling_cap_ff", "coupling_share",
               "glitch_charge_sharing_v", "holding_driver_ohm", "glitch_held_v", "largest_aggressor", "largest_aggressor_ff", "setup_slack_ns", "setup_slack_miller_ns",
               "delta_delay_late_ns", "hold_slack_fast_ns", "hold_slack_fast_miller_ns", "delta_delay_early_ns",
-              "glitch_sensitive", "breaks"]
+              "glitch_sensitive", "load_class", "load_endpoints", "required_max_ns", "required_min_ns",
+              "near_edge_share", "glitch_near_edge_v", "covered_neighbours", "window_setup_margin_ns",
+              "window_hold_margin_ns", "breaks"]
     write_csv(out / "nets.csv", header, [
         (row["net"], row["kind"], row["ports"], row["over_um"], show(row["slew"]), show(row["limit"]), row["slew_pin"],
          show(row["total_ff"], 2), show(row["wire_ff"], 2), show(row["coupling_ff"], 2), show(row["share"], 4),
          show(row["glitch"]), show(row["holding_ohm"], 0), show(row["held"]), row["aggressor"], show(row["aggressor_ff"], 2), show(row["setup"]),
          show(row["setup_miller"]), show(row["delta_late"], 4), show(row["hold"]), show(row["hold_miller"]),
-         show(row["delta_early"], 4), "yes" if row["sensitive"] else "no", row["breaks"]) for row in rows])
+         show(row["delta_early"], 4), "yes" if row["sensitive"] else "no", row["class"],
+         " ".join(f"{label.replace(' ', '_')}:{count}" for label, count in sorted(row["load_classes"].items())),
+         show(row["required_max"]), show(row["required_min"]), show(row["counted_share"], 4), show(row["counted_held"]),
+         row["covered"], show(row["setup_margin"]), show(row["hold_margin"]), row["breaks"]) for row in rows])
+    write_csv(out / "neighbours.csv", ["net", "neighbour", "coupling_ff", "neighbour_class", "status",
+                                         "window_setup_margin_ns", "window_hold_margin_ns"],
+              [(name, other, f"{value * 1000:.3f}", label, status, show(setup), show(hold))
+               for name, other, value, label, status, setup, hold in pairs])
 
     # RUNS WITH THEIR COUPLING
     longest = defaultdict(list)
@@ -634,29 +825,94 @@ def report(args):
         lines.append(f"  worst {label}: {min(values):.3f} ns over {len(values)} nets")
     lines.append("")
 
-    sensitive = [row for row in rows if row["sensitive"]]
-    lines.append(f"  glitch-sensitive nets (reset loads, untimed in func, ports {' '.join(args.asynchronous_ports)}): "
-                 f"{len(sensitive)}; net, ports, coupling share, glitch V with holding driver, holding ohm, largest "
-                 "neighbour (fF)")
-    for row in sorted(sensitive, key=lambda row: -row["held"]):
-        lines.append(f"    {row['net']:12s} {row['ports']:30s} {row['share']:6.3f} {row['held']:6.3f} "
-                     f"{row['holding_ohm']:6.0f}  {row['aggressor']} ({row['aggressor_ff']:.2f})")
+    rule_v = args.glitch_share * VDD
+    lines.append("GLITCH BY LOAD CLASS (func; each load followed through combinational cells, into the partition, to "
+                 "the pins that use the value)")
+    lines.append("  sampled in a clock: every endpoint is a data pin with a check on that clock's edge, and the net is "
+                 "timed; judged from the neighbours that can switch near the capture edge")
+    lines.append("  acts without a clock: some endpoint is a set or clear, a latch input, a clock pin, a port or a pin "
+                 "without a check; judged with every neighbour switching")
+    lines.append("  untimed in func: sampled, but the mode leaves the net without a required time (case analysis); "
+                 "judged with every neighbour switching")
+    lines.append("  class, nets, worst glitch as judged V, nets above the rule")
+    for label in sorted({row["class"] for row in rows}):
+        members = [row for row in rows if row["class"] == label]
+        worst = max(members, key=lambda row: row["judged_held"])
+        over = sum(row["judged_share"] > args.coupling_share and row["judged_held"] > rule_v for row in members)
+        lines.append(f"    {label:24s} {len(members):5d}  {worst['judged_held']:6.3f} ({worst['net']})  {over:4d}")
+    lines.append("  neighbour coupling over all nets by the neighbour's clock and its status, fF (pairs)")
+    totals = defaultdict(lambda: [0.0, 0])
+    for _, _, value, label, status, _, _ in pairs:
+        totals[label, status][0] += value * 1000
+        totals[label, status][1] += 1
+    labels = [label for clock in args.clocks for label in (clock, f"{clock} tree")] + ["static", "unclocked", "unknown"]
+    labels += sorted({label for label, _ in totals} - set(labels))
+    for label in labels:
+        entries = sorted((key for key in totals if key[0] == label), key=lambda key: -totals[key][0])
+        if not entries:
+            lines.append(f"    {label + ', none':36s} {0.0:10.1f} (0)")
+        for key in entries:
+            lines.append(f"    {', '.join(key):36s} {totals[key][0]:10.1f} ({totals[key][1]})")
+    covered = [row for row in rows if row["setup_margin"] is not None]
+    if covered:
+        setup_row = min(covered, key=lambda row: row["setup_margin"])
+        hold_row = min(covered, key=lambda row: row["hold_margin"])
+        lines.append(f"  neighbours in the sampling clock whose switching window clears the loads' required window: "
+                     f"{sum(row['covered'] for row in rows)}; least margin to setup {setup_row['setup_margin']:.3f} ns "
+                     f"on {setup_row['net']} (slow, coupling x 2), to hold {hold_row['hold_margin']:.3f} ns on "
+                     f"{hold_row['net']} (fast, coupling x 0)")
+    sampled = [row for row in rows if not row["full"]]
+    if sampled:
+        worst = max(sampled, key=lambda row: row["counted_held"])
+        lines.append(f"  nets sampled in a clock: {len(sampled)}; glitch from neighbours near the edge max "
+                     f"{worst['counted_held']:.3f} V on {worst['net']} (share {worst['counted_share']:.3f}), "
+                     f"{sum(row['counted_held'] > rule_v for row in sampled)} above {rule_v:.2f} V")
+    lines.append("")
+
+    detail = [row for row in rows if row["full"] or any(
+        re.sub(r"\[\d+\]$", "", port.split("/", 1)[1]) in args.asynchronous_ports for port in row["ports"].split())]
+    lines.append(f"  nets judged with every neighbour, and nets into the partition ports named as asynchronous "
+                 f"({' '.join(args.asynchronous_ports)}): {len(detail)}")
+    for row in sorted(detail, key=lambda row: -row["judged_held"]):
+        classes = ", ".join(f"{label} {count}" for label, count in sorted(row["load_classes"].items()))
+        lines.append(f"    {row['net']:12s} {row['ports']:30s} {row['class']}; endpoints: {classes}")
+        if row["acting"]:
+            lines.append(f"      acting without a clock: {row['acting']}")
+        lines.append(f"      every neighbour: share {row['share']:.3f}, glitch {row['held']:.3f} V "
+                     f"(holding {row['holding_ohm']:.0f} ohm, largest neighbour {row['aggressor']} "
+                     f"{row['aggressor_ff']:.2f} fF)")
+        lines.append(f"      neighbours near the edge: share {row['counted_share']:.3f}, glitch "
+                     f"{row['counted_held']:.3f} V; judged {row['judged_held']:.3f} V")
+        parts = ", ".join(f"{key} {value * 1000:.1f}" for key, value in sorted(row["by_class"].items(),
+                                                                               key=lambda item: -item[1]))
+        lines.append(f"      neighbours, fF: {parts}")
+        if row["setup_margin"] is not None:
+            lines.append(f"      covered in the sampling clock: {row['covered']}, least window margin "
+                         f"{row['setup_margin']:.3f} ns to setup, {row['hold_margin']:.3f} ns to hold; own slack "
+                         f"{show(row['setup_miller'])} ns setup (slow, x 2), {show(row['hold_miller'])} ns hold "
+                         f"(fast, x 0)")
     lines.append("")
 
     lines.append(f"RULE: every net's load slew within {slew_share:.0%} of max_transition, and slack met with every "
                  "coupling x 2 (setup, slow) and x 0 (hold, fast), so that each net's delta delay is below its slack. "
-                 f"A glitch-sensitive net keeps a coupling share below {args.coupling_share:.0%} or a glitch with "
-                 f"its holding driver below {args.glitch_share:.0%} of {VDD} V.")
+                 f"Every net keeps a coupling share below {args.coupling_share:.0%} or a glitch with its holding "
+                 f"driver below {args.glitch_share:.0%} of {VDD} V, with every neighbour switching where a load acts "
+                 "without a clock or the mode leaves the net untimed, and with the neighbours that can switch near "
+                 "the capture edge where every load samples in one clock.")
     lines.append(f"  nets that break it: {len(breaks)}")
-    for row in sorted(breaks, key=lambda row: -row["held"]):
-        lines.append(f"    {row['net']:40s} {row['breaks']:14s} ports {row['ports']}, slew {row['slew']:.3f} ns, "
-                     f"share {row['share']:.3f}, glitch {row['held']:.3f} V, holding {row['holding_ohm']:.0f} ohm, "
-                     f"neighbour {row['aggressor']}")
+    for row in sorted(breaks, key=lambda row: -row["judged_held"]):
+        lines.append(f"    {row['net']:40s} {row['breaks']:14s} ports {row['ports']}, {row['class']}, slew "
+                     f"{row['slew']:.3f} ns, share {row['judged_share']:.3f}, glitch {row['judged_held']:.3f} V, "
+                     f"holding {row['holding_ohm']:.0f} ohm, neighbour {row['aggressor']}")
     lines += ["", "NOT COVERED",
               "  clock nets (USE CLOCK, with their own spacing rule) are neither victims here nor left out as neighbours",
               "  the top's extraction sees the partitions as abstracts, so TopMetal1 over a partition has no coupling "
               "to the partition's own Metal5 wires",
-              "  both glitch figures are upper bounds with every neighbour switching at once in one direction"]
+              "  both glitch figures are upper bounds with every neighbour switching at once in one direction",
+              "  load classes and switching windows are those of func mode; shift mode, with the resets held inactive, "
+              "is not judged",
+              "  nets inside a partition past its first cell (the net from a port buffer to its register) are the "
+              "partition's own"]
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     print(f"crosstalk_report: {len(breaks)} of {len(rows)} nets break the rule")
@@ -670,6 +926,8 @@ def main():
     nets.add_argument("--lef", required=True, type=Path)
     nets.add_argument("--partition", required=True)
     nets.add_argument("--out", required=True, type=Path)
+    nets.add_argument("--top-spef", required=True, type=Path)
+    nets.add_argument("--partition-spef", required=True, type=Path)
     summary = commands.add_parser("report")
     summary.add_argument("--out", required=True, type=Path)
     summary.add_argument("--top-spef", required=True, type=Path)
@@ -681,7 +939,10 @@ def main():
     summary.add_argument("--slew-share", type=float, default=0.5)
     summary.add_argument("--coupling-share", type=float, default=0.2)
     summary.add_argument("--glitch-share", type=float, default=0.2)
-    summary.add_argument("--asynchronous-ports", nargs="+", default=[])
+    summary.add_argument("--asynchronous-ports", nargs="+", default=[], help="partition ports listed in detail")
+    summary.add_argument("--clocks", nargs="+", required=True, help="the design's clocks, each listed as a class")
+    summary.add_argument("--window-guard", type=float, default=0.0,
+                         help="ns added at both ends of a neighbour's switching window")
     args = parser.parse_args()
     for value in vars(args).values():
         for path in value if isinstance(value, list) else [value]:

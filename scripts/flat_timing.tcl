@@ -51,8 +51,15 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS
 # The top's own extraction covers its nets up to the partition pins, and each
-# partition instance takes the partition's extraction below its own path.
-read_spef $::env(FLAT_TOP_SPEF)
+# partition instance takes the partition's extraction below its own path. A
+# coupling factor other than 1 grounds every coupling capacitor doubled (2, late)
+# or removed (0, early), as the crosstalk report does.
+set coupling [expr {[info exists ::env(FLAT_COUPLING)] ? $::env(FLAT_COUPLING) : 1}]
+if {$coupling ni {0 1 2}} {
+    error "flat_timing: coupling factor $coupling is not 0, 1 or 2"
+}
+set scaled [list -coupling_reduction_factor $coupling]
+read_spef {*}$scaled $::env(FLAT_TOP_SPEF)
 set instances {}
 if {$partition ne ""} {
     set instances [get_cells -filter "ref_name == $partition" *]
@@ -60,7 +67,7 @@ if {$partition ne ""} {
         error "flat_timing: $top has no instance of $partition"
     }
     foreach instance $instances {
-        read_spef -path [get_full_name $instance] $::env(FLAT_PARTITION_SPEF)
+        read_spef {*}$scaled -path [get_full_name $instance] $::env(FLAT_PARTITION_SPEF)
     }
 }
 report_parasitic_annotation -report_unannotated > $out/annotation_$corner.rpt
@@ -105,6 +112,10 @@ proc failing {side args} {
     return [llength $paths]
 }
 
+proc finite {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
 proc number {value} {
     if {$value eq ""} {
         return "none"
@@ -113,8 +124,11 @@ proc number {value} {
 }
 
 set tag ${mode}_$corner
+if {$coupling != 1} {
+    append tag _x$coupling
+}
 set summary [open $out/summary_$tag.txt w]
-puts $summary "mode $mode corner $corner"
+puts $summary "mode $mode corner $corner coupling $coupling"
 puts $summary "partition_instances [llength $instances]"
 set crossing_failures 0
 foreach {check side} {setup max hold min} {
@@ -134,6 +148,44 @@ foreach {check side} {setup max hold min} {
         report_checks -path_delay $side -through $boundary -group_path_count 20 -endpoint_path_count 1 \
             -slack_max 0 -fields {slew cap fanout} -format full_clock_expanded > $out/crossing_${check}_$tag.rpt
     }
+}
+
+# RESET INTO THE PARTITIONS
+# Each partition's own constraints take its rst_n as asynchronous, with hold
+# cut, because its views cannot see the top's synchronizer. Flat, the net is a
+# clk path from the top's u_core_reset to the partition's u_reset, and both of
+# its checks must be timed and met.
+set into_failures 0
+foreach instance $instances {
+    set name [get_full_name $instance]
+    set pin [get_pins $name/rst_n]
+    foreach {check side} {setup max hold min} {
+        set paths [find_timing_paths -path_delay $side -through $pin -group_path_count 1 -sort_by_slack]
+        lassign {"" "" "" ""} slack from to clocks
+        if {[llength $paths] > 0} {
+            set path [lindex $paths 0]
+            set slack [get_property $path slack]
+            set from [get_full_name [get_property $path startpoint]]
+            set to [get_full_name [get_property $path endpoint]]
+            foreach end {startpoint_clock endpoint_clock} {
+                set clock [get_property $path $end]
+                lappend clocks [expr {$clock eq "" ? "none" : [get_name $clock]}]
+            }
+            set clocks [join $clocks /]
+        }
+        if {![finite $slack] || ![string match *u_core_reset.* $from] || ![string match $name/u_reset.* $to]
+            || $clocks ne "clk/clk"} {
+            puts $summary "$check reset_into $name untimed"
+            incr into_failures
+            continue
+        }
+        puts $summary "$check reset_into $name slack [number $slack] from $from to $to clocks $clocks"
+        if {$slack < 0} {
+            incr into_failures
+        }
+    }
+    report_checks -path_delay min_max -through $pin -format full_clock_expanded -fields {slew cap} \
+        > $out/reset_into_[string map {/ _} $name]_$tag.rpt
 }
 
 # CLOCK TREES
@@ -237,6 +289,10 @@ puts [string trim [read [set handle [open $out/summary_$tag.txt]]]]
 close $handle
 if {$crossing_failures > 0} {
     puts "flat_timing: $crossing_failures endpoints across the partition boundary have negative slack at $tag"
+    exit 1
+}
+if {$into_failures > 0} {
+    puts "flat_timing: $into_failures reset paths into the partitions are untimed or failing at $tag"
     exit 1
 }
 if {$tree_failures > 0} {
