@@ -98,12 +98,16 @@ if {$mode eq "layout"} {
 }
 
 # RESETS
-# Both resets are asserted asynchronously and released through a synchronizer in their own
-# domain, so each is bounded to one period of that domain instead of timed against it.
+# Neither reset has a timing relation to a clock at its pin. rst_n is taken on the D pin of
+# u_core_reset's first stage in clk and also clears u_apb_slave.u_alive_sync at once. presetn
+# clears u_apb_reset at once and is released through it in pclk. Each is bounded as a pure
+# delay from the pin to those first stages, one period of its domain, so that a change reaches
+# them within one edge. The top's Liberty views carry no arc for either pin (Hengelo-BF
+# integration, Resets).
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]    ;# release is synchronized, so no hold relation exists
+set_false_path -hold -from [get_ports rst_n]    ;# asynchronous at the pin, so no hold relation exists
 set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]  ;# release is synchronized, so no hold relation exists
+set_false_path -hold -from [get_ports presetn]  ;# asynchronous at the pin, so no hold relation exists
 
 # CLOCK CROSSINGS
 # The APB bridge crosses with a request and acknowledge handshake through two-flop

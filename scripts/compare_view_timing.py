@@ -4,9 +4,13 @@
 import argparse
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 BOUND_SHARE = 0.05
+
+# Timing groups that describe a clock pin itself rather than a relation to it.
+CLOCK_ONLY = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
 
 
 class ReportError(Exception):
@@ -57,12 +61,72 @@ def read_ports(path):
     return clocks, ports, through
 
 
+def read_view_pins(path, cell):
+    """Direction, clock flag and timing types of every pin of one cell in a Liberty view."""
+    if not path.is_file():
+        raise ReportError(f"{path}: missing")
+    stack = []
+    pins = {}
+    found = False
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        opening = re.match(r'\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{', line)
+        text = re.sub(r'"[^"]*"', '""', line[opening.end():] if opening else line)
+        inside = any(group == "cell" and name == cell for group, name in stack)
+        if opening:
+            group, name = opening.groups()
+            stack.append((group, name))
+            if group == "cell" and name == cell:
+                found = True
+            elif group == "pin" and inside:
+                pins[name] = {"direction": None, "clock": False, "timing": []}
+        elif inside:
+            pin = next((name for group, name in reversed(stack) if group == "pin"), None)
+            attribute = re.match(r"\s*(direction|clock|timing_type)\s*:\s*(\w+)", line)
+            if pin is not None and attribute:
+                key, value = attribute.groups()
+                if key == "direction":
+                    pins[pin]["direction"] = value
+                elif key == "clock":
+                    pins[pin]["clock"] = value == "true"
+                else:
+                    pins[pin]["timing"].append(value)
+        for _ in range(text.count("}")):
+            if not stack:
+                raise ReportError(f"{path}:{number}: closes a group that is not open")
+            stack.pop()
+    if stack:
+        raise ReportError(f"{path}: {len(stack)} groups left open, the file is cut short")
+    if not found:
+        raise ReportError(f"{path}: no cell {cell}")
+    if not pins:
+        raise ReportError(f"{path}: cell {cell} has no pins")
+    return pins
+
+
+def read_reasons(path):
+    """Pins that the views carry without an arc, each with its reason."""
+    try:
+        entries = tomllib.loads(path.read_text()).get("pin")
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise ReportError(f"{path}: {error}")
+    if not isinstance(entries, list):
+        raise ReportError(f"{path}: no [[pin]] entries")
+    reasons = {}
+    for entry in entries:
+        if set(entry) != {"name", "reason"} or not str(entry["reason"]).strip():
+            raise ReportError(f"{path}: each [[pin]] needs a name and a reason, and nothing else: {entry}")
+        if entry["name"] in reasons:
+            raise ReportError(f"{path}: pin {entry['name']} is listed twice")
+        reasons[entry["name"]] = entry["reason"].strip()
+    return reasons
+
+
 def group_name(port):
     return re.sub(r"\[[0-9]+\]$", "", port)
 
 
-def compare(flat_path, view_path):
-    """Rows of one mode and corner, and the number of failing groups."""
+def compare(flat_path, view_path, view_pins, reasons):
+    """Rows of one mode and corner, the pins without an arc, and the number of failures."""
     flat_clocks, flat, flat_through = read_ports(flat_path)
     view_clocks, view, view_through = read_ports(view_path)
     if flat_clocks != view_clocks:
@@ -70,13 +134,29 @@ def compare(flat_path, view_path):
     if set(flat) != set(view):
         missing = sorted(set(flat) ^ set(view))
         raise ReportError(f"{view_path}: ports differ from the flat ones, such as {missing[:5]}")
+    signals = {pin for pin, info in view_pins.items() if not info["clock"]}
+    if signals != set(view):
+        missing = sorted(signals ^ set(view))
+        raise ReportError(f"{view_path}: ports differ from the view's pins, such as {missing[:5]}")
+
+    # Pins without an arc are left out of their group and listed, each with the
+    # reason that the list gives or none.
+    arcless = sorted(pin for pin in signals if all(kind in CLOCK_ONLY for kind in view_pins[pin]["timing"]))
+    unarced = []
+    failures = 0
+    for pin in arcless:
+        reason = reasons.get(pin)
+        failures += reason is None
+        unarced.append((pin, reason, flat[pin]["setup"], flat[pin]["hold"]))
+    for pin in sorted(set(reasons) - set(arcless)):
+        failures += 1
+        unarced.append((pin, None if pin not in view_pins else "", None, None))
 
     groups = {}
-    for port in sorted(flat):
+    for port in sorted(set(flat) - set(arcless)):
         groups.setdefault(group_name(port), []).append(port)
 
     rows = []
-    failures = 0
     for group, ports in sorted(groups.items()):
         periods = [flat_clocks[record[check + "_clock"]]
                    for port in ports for record in (flat[port], view[port]) for check in ("setup", "hold")
@@ -129,7 +209,7 @@ def compare(flat_path, view_path):
     row["failed"] = bool(over or row["one_sided"])
     failures += row["failed"]
     rows.append(row)
-    return rows, failures
+    return rows, unarced, failures
 
 
 def cell(worst):
@@ -146,23 +226,51 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--title", required=True, help="first line of the summary")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--views", required=True, help="Liberty view of each corner, with {corner} in its path")
+    parser.add_argument("--cell", required=True, help="the view's cell")
+    parser.add_argument("--without-arcs", type=Path, required=True, help="pins that have no arc, with reasons")
     arguments = parser.parse_args()
 
     header = ["corner", "mode", "group", "ports", "bound", "setup_diff", "setup_port", "setup_flat",
               "setup_view", "hold_diff", "hold_port", "hold_flat", "hold_view", "result"]
     table = [header]
     notes = []
+    pin_lines = []
+    unexplained = {}
     failures = 0
     errors = []
+    reasons = {}
+    try:
+        reasons = read_reasons(arguments.without_arcs)
+    except ReportError as error:
+        errors.append(str(error))
     for corner in arguments.corners:
+        try:
+            view_pins = read_view_pins(Path(arguments.views.format(corner=corner)), arguments.cell)
+        except ReportError as error:
+            errors.append(f"{corner}: {error}")
+            continue
         for mode in arguments.modes:
             try:
-                rows, failed = compare(arguments.dir / f"ports_flat_{mode}_{corner}.txt",
-                                       arguments.dir / f"ports_view_{mode}_{corner}.txt")
+                rows, unarced, failed = compare(arguments.dir / f"ports_flat_{mode}_{corner}.txt",
+                                                arguments.dir / f"ports_view_{mode}_{corner}.txt", view_pins, reasons)
             except (ReportError, ValueError) as error:
                 errors.append(f"{corner} {mode}: {error}")
                 continue
             failures += failed
+            for pin, reason, setup, hold in unarced:
+                if reason is None and pin in view_pins:
+                    pin_lines.append(f"{corner} {mode} {pin}: FAIL: no arc in the view and no listed reason")
+                elif reason is None:
+                    pin_lines.append(f"{corner} {mode} {pin}: FAIL: listed, but the view has no such pin")
+                elif not reason:
+                    pin_lines.append(f"{corner} {mode} {pin}: FAIL: listed without an arc, but the view has one")
+                else:
+                    entry = unexplained.setdefault(pin, {"reason": reason, "runs": 0, "setup": None, "hold": None})
+                    entry["runs"] += 1
+                    for check, slack in (("setup", setup), ("hold", hold)):
+                        if slack is not None and (entry[check] is None or slack < entry[check][0]):
+                            entry[check] = (slack, f"{corner} {mode}")
             for row in rows:
                 bound = "-" if row["bound"] is None else f"{row['bound']:.3f}"
                 result = "FAIL" if row["failed"] else "pass"
@@ -180,10 +288,20 @@ def main():
     if notes:
         lines += ["", "Ports timed by one side only (port:check:side that times it):"]
         lines += notes
+    lines += ["", f"Pins without an arc in the views, left out of their groups ({arguments.without_arcs}); "
+                  "pin, corners and modes, least flat setup and hold slack, reason:"]
+    for pin, entry in sorted(unexplained.items()):
+        slacks = ", ".join("-" if entry[check] is None else f"{entry[check][0]:.3f} ({entry[check][1]})"
+                           for check in ("setup", "hold"))
+        lines.append(f"{pin}  {entry['runs']}  {slacks}  {entry['reason']}")
+    lines += pin_lines
+    if not unexplained and not pin_lines:
+        lines.append("none")
     lines += [""]
     lines += [f"error: {error}" for error in errors]
     verdict = "FAIL" if failures or errors else "PASS"
-    lines.append(f"{verdict}: {failures} groups over the bound or timed on one side, {len(errors)} reports unusable")
+    lines.append(f"{verdict}: {failures} groups over the bound or timed on one side and pins without an arc unexplained, "
+                 f"{len(errors)} reports unusable")
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     arguments.out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a copy of a Liberty view with the delay tables of one output pin raised."""
+"""Write a copy of a Liberty view with the delay tables of one output pin raised, or with every arc of a pin taken out."""
 
 import argparse
 import re
@@ -13,12 +13,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lib", type=Path, required=True)
     parser.add_argument("--pin", required=True)
-    parser.add_argument("--delay", type=float, required=True, help="added to every cell_rise and cell_fall entry")
+    change = parser.add_mutually_exclusive_group(required=True)
+    change.add_argument("--delay", type=float, help="added to every cell_rise and cell_fall entry")
+    change.add_argument("--drop", action="store_true", help="take out every timing group of the pin")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
 
     lines = arguments.lib.read_text().splitlines()
     opening = f'pin("{arguments.pin}")'
+    if arguments.drop:
+        return drop(arguments, lines, opening)
     depth = None
     in_table = False
     raised = 0
@@ -45,6 +49,37 @@ def main():
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     arguments.out.write_text("\n".join(lines) + "\n")
     print(f"{arguments.out}: {raised} table rows of pin {arguments.pin} raised by {arguments.delay} ns")
+    return 0
+
+
+def drop(arguments, lines, opening):
+    kept = []
+    inside = False
+    depth = 0
+    skipping = None
+    dropped = 0
+    for line in lines:
+        if not inside and line.strip().startswith(opening):
+            inside = True
+            depth = 0
+        if inside:
+            if skipping is None and re.match(r"\s*timing\s*\(\s*\)\s*\{", line):
+                skipping = depth
+                dropped += 1
+            depth += line.count("{") - line.count("}")
+            if skipping is not None:
+                if depth <= skipping:
+                    skipping = None
+                continue
+            if depth <= 0:
+                inside = False
+        kept.append(line)
+    if dropped == 0:
+        print(f"{arguments.lib}: no timing group found under pin {arguments.pin}")
+        return 1
+    arguments.out.parent.mkdir(parents=True, exist_ok=True)
+    arguments.out.write_text("\n".join(kept) + "\n")
+    print(f"{arguments.out}: {dropped} timing groups of pin {arguments.pin} taken out")
     return 0
 
 

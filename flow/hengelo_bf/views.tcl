@@ -20,6 +20,12 @@ read_sdc $::env(VIEWS_SDC)
 source $platform/setRC.tcl
 read_spef $::env(VIEWS_SPEF)
 
+# RESETS
+# rst_n and presetn have no timing relation to either clock at the pin, and a
+# Liberty arc can only describe one, so the views carry none for them. Their
+# bound to the first synchronizer stages is met inside the block.
+set_false_path -from [get_ports {rst_n presetn}]
+
 # VIEWS
 # The timing model counts any source latency into its arcs, so it is zeroed.
 set_clock_latency -source 0 [all_clocks]
