@@ -52,6 +52,10 @@ FLAT_ENV = $(CHECK_ENV) FLAT_TOP=hengelo_bf FLAT_PARTITION=band_beamformer FLAT_
   FLAT_PARTITION_NETLIST=$(FLAT_DIR)/inputs/band.v FLAT_PARTITION_SPEF=$(FLAT_DIR)/inputs/band.spef \
   FLAT_SDC=constraints/hengelo_bf.sdc
 
+# The func runs with coupling doubled and removed time the core reset into the
+# partitions as the crosstalk report takes it, a clk path.
+FLAT_RUNS := func:slow:1 func:fast:1 shift:slow:1 shift:fast:1 func:slow:2 func:slow:0 func:fast:2 func:fast:0
+
 flat-timing:
 	rm -rf $(FLAT_DIR)
 	mkdir -p $(FLAT_DIR)/inputs
@@ -59,12 +63,15 @@ flat-timing:
 	cp $(TOP_FINAL_SPEF) $(FLAT_DIR)/inputs/top.spef
 	cp $(BAND_FINAL_NETLIST) $(FLAT_DIR)/inputs/band.v
 	cp $(BAND_FINAL_SPEF) $(FLAT_DIR)/inputs/band.spef
-	for mode in func shift; do for corner in slow fast; do \
-	  $(FLAT_ENV) MODE=$$mode CORNER=$$corner taskset -c $(CHECK_CPUS) $(ROUTER) -threads $(CHECK_THREADS) \
-	    -exit scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 \
-	    || { tail -n 5 $(FLAT_DIR)/flat_$${mode}_$$corner.log; exit 1; }; \
-	  grep -q '^hold reset_assertion' $(FLAT_DIR)/summary_$${mode}_$$corner.txt || exit 1; \
-	done; done
+	for run in $(FLAT_RUNS); do \
+	  IFS=: read mode corner coupling <<< "$$run"; tag=$${mode}_$$corner; [ $$coupling = 1 ] || tag=$${tag}_x$$coupling; \
+	  $(FLAT_ENV) MODE=$$mode CORNER=$$corner FLAT_COUPLING=$$coupling \
+	    taskset -c $(CHECK_CPUS) $(ROUTER) -threads $(CHECK_THREADS) \
+	    -exit scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$$tag.log 2>&1 \
+	    || { tail -n 5 $(FLAT_DIR)/flat_$$tag.log; exit 1; }; \
+	  grep -q '^hold reset_assertion' $(FLAT_DIR)/summary_$$tag.txt || exit 1; \
+	  test $$(grep -c '^\(setup\|hold\) reset_into .* slack ' $(FLAT_DIR)/summary_$$tag.txt) -eq 8 || exit 1; \
+	done
 	cat $(FLAT_DIR)/summary_*.txt
 
 # The partition alone, with its own constraints, shows the script without the top.
@@ -132,6 +139,11 @@ view_timing_session = $(VIEWS_TIMING_ENV) VIEW_TIMING_SIDE=$(1) MODE=$(2) CORNER
   VIEW_TIMING_LIB=$(5) $(VIEWS_TIMING) > $(4)/$(1)_$(2)_$(3).log 2>&1 \
   || { tail -n 5 $(4)/$(1)_$(2)_$(3).log; exit 1; }
 
+# Pins of the views without an arc must each be listed with a reason.
+VIEWS_WITHOUT_ARCS ?= flow/$(TOP)/views_without_arcs.toml
+VIEWS_TIMING_TITLE ?= make check-views-timing (scripts/view_timing.tcl, scripts/compare_view_timing.py), from the views written in run r38 from the layout of run r21, flat with the partition's layout of run r19
+compare_views = $(PYTHON) scripts/compare_view_timing.py --cell $(TOP) --without-arcs $(VIEWS_WITHOUT_ARCS)
+
 check-views-timing:
 	rm -rf $(VIEWS_TIMING_DIR)/run
 	mkdir -p $(VIEWS_TIMING_DIR)/run
@@ -140,21 +152,22 @@ check-views-timing:
 	    $(call view_timing_session,$${side},$${mode},$${corner},$(VIEWS_TIMING_DIR)/run,$(TOP_HANDOFF)/$(TOP)_$${corner}.lib); \
 	  done; \
 	done; done
-	$(PYTHON) scripts/compare_view_timing.py --dir $(VIEWS_TIMING_DIR)/run --modes $(VIEWS_TIMING_MODES) \
-	  --corners $(VIEWS_TIMING_CORNERS) --out $(VIEWS_TIMING_DIR)/summary.txt \
-	  --title "make check-views-timing (scripts/view_timing.tcl, scripts/compare_view_timing.py), from the views of run r21's layout, flat with the partition's layout of run r19"
+	$(compare_views) --dir $(VIEWS_TIMING_DIR)/run --modes $(VIEWS_TIMING_MODES) \
+	  --corners $(VIEWS_TIMING_CORNERS) --out $(VIEWS_TIMING_DIR)/summary.txt --views '$(TOP_HANDOFF)/$(TOP)_{corner}.lib' \
+	  --title "$(VIEWS_TIMING_TITLE)"
 
 # The comparison must fail on a view with the late rise and fall of the pix_valid
-# arc raised by 0.5 ns, and on a port report cut short.
+# arc raised by 0.5 ns, on a port report cut short, and on a view whose pix_valid
+# has lost its arcs without a listed reason.
 VIEWS_PROBE_DIR := $(VIEWS_TIMING_DIR)/probe
 views-timing-probe:
 	rm -rf $(VIEWS_PROBE_DIR)
-	mkdir -p $(VIEWS_PROBE_DIR)
+	mkdir -p $(VIEWS_PROBE_DIR)/dropped
 	$(PYTHON) scripts/raise_view_arc.py --lib $(TOP_HANDOFF)/$(TOP)_slow.lib --pin pix_valid --delay 0.5 \
 	  --out $(VIEWS_PROBE_DIR)/$(TOP)_slow.lib
 	$(call view_timing_session,flat,func,slow,$(VIEWS_PROBE_DIR),)
 	$(call view_timing_session,view,func,slow,$(VIEWS_PROBE_DIR),$(VIEWS_PROBE_DIR)/$(TOP)_slow.lib)
-	if $(PYTHON) scripts/compare_view_timing.py --dir $(VIEWS_PROBE_DIR) --modes func --corners slow \
+	if $(compare_views) --dir $(VIEWS_PROBE_DIR) --modes func --corners slow --views '$(VIEWS_PROBE_DIR)/$(TOP)_{corner}.lib' \
 	  --title "raised arc" --out $(VIEWS_PROBE_DIR)/summary_raised.txt; then \
 	  echo "raised pix_valid arc was not caught"; exit 1; fi
 	grep -Eq '^slow +func +pix_valid .* FAIL$$' $(VIEWS_PROBE_DIR)/summary_raised.txt \
@@ -162,10 +175,20 @@ views-timing-probe:
 	mkdir -p $(VIEWS_PROBE_DIR)/cut
 	cp $(VIEWS_PROBE_DIR)/ports_flat_func_slow.txt $(VIEWS_PROBE_DIR)/cut/
 	head -n 60 $(VIEWS_PROBE_DIR)/ports_view_func_slow.txt > $(VIEWS_PROBE_DIR)/cut/ports_view_func_slow.txt
-	if $(PYTHON) scripts/compare_view_timing.py --dir $(VIEWS_PROBE_DIR)/cut --modes func --corners slow \
+	if $(compare_views) --dir $(VIEWS_PROBE_DIR)/cut --modes func --corners slow --views '$(VIEWS_PROBE_DIR)/$(TOP)_{corner}.lib' \
 	  --title "cut report" --out $(VIEWS_PROBE_DIR)/summary_cut.txt; then \
 	  echo "cut port report was not caught"; exit 1; fi
-	@echo "raised arc and cut report were both caught"
+	$(PYTHON) scripts/raise_view_arc.py --lib $(TOP_HANDOFF)/$(TOP)_slow.lib --pin pix_valid --drop \
+	  --out $(VIEWS_PROBE_DIR)/dropped/$(TOP)_slow.lib
+	cp $(VIEWS_PROBE_DIR)/ports_flat_func_slow.txt $(VIEWS_PROBE_DIR)/dropped/
+	$(call view_timing_session,view,func,slow,$(VIEWS_PROBE_DIR)/dropped,$(VIEWS_PROBE_DIR)/dropped/$(TOP)_slow.lib)
+	if $(compare_views) --dir $(VIEWS_PROBE_DIR)/dropped --modes func --corners slow \
+	  --views '$(VIEWS_PROBE_DIR)/dropped/$(TOP)_{corner}.lib' --title "dropped arc" \
+	  --out $(VIEWS_PROBE_DIR)/summary_dropped.txt; then \
+	  echo "pix_valid without an arc was not caught"; exit 1; fi
+	grep -Eq '^slow func pix_valid: .*FAIL: no arc in the view and no listed reason$$' $(VIEWS_PROBE_DIR)/summary_dropped.txt \
+	  || { echo "pix_valid without an arc was not the failing pin"; exit 1; }
+	@echo "raised arc, cut report and a pin without an arc or reason were all caught"
 
 # PLANTED FAULTS
 # Each check runs once on a netlist with a known fault and must fail on it:
@@ -274,10 +297,10 @@ XTALK_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 XTALK_ENV = $(CHECK_ENV) XTALK_TOP=hengelo_bf XTALK_PARTITION=band_beamformer \
   XTALK_TOP_NETLIST=$(XTALK_DIR)/inputs/top.v XTALK_TOP_SPEF=$(XTALK_DIR)/inputs/top.spef \
   XTALK_PARTITION_NETLIST=$(XTALK_DIR)/inputs/band.v XTALK_PARTITION_SPEF=$(XTALK_DIR)/inputs/band.spef \
-  XTALK_SDC=constraints/hengelo_bf.sdc XTALK_NETS=$(XTALK_DIR)/nets.txt
-XTALK_REPORT = $(PYTHON) scripts/crosstalk_report.py report --out $(XTALK_DIR) --liberty $(XTALK_LIBERTY) \
+  XTALK_SDC=constraints/hengelo_bf.sdc XTALK_NETS=$(XTALK_DIR)/nets.txt XTALK_AGGRESSORS=$(XTALK_DIR)/aggressors.txt
+XTALK_REPORT = $(PYTHON) scripts/crosstalk_report.py report --liberty $(XTALK_LIBERTY) \
   --limits signoff/hengelo_bf.limits.toml --run $(XTALK_RUN) --partition-run $(XTALK_PARTITION_RUN) --partition-spef $(XTALK_DIR)/inputs/band.spef \
-  --asynchronous-ports rst_n scan_en
+  --asynchronous-ports rst_n scan_en --clocks clk pclk
 
 .PHONY: crosstalk-report crosstalk-report-probe
 
@@ -290,7 +313,8 @@ crosstalk-report:
 	cp $(BAND_FINAL_NETLIST) $(XTALK_DIR)/inputs/band.v
 	cp $(BAND_FINAL_SPEF) $(XTALK_DIR)/inputs/band.spef
 	taskset -c $(XTALK_CPUS) $(PYTHON) scripts/crosstalk_report.py select --def $(XTALK_DIR)/inputs/top.def \
-	  --lef $(BAND_LEF) --partition band_beamformer --out $(XTALK_DIR)
+	  --lef $(BAND_LEF) --partition band_beamformer --out $(XTALK_DIR) \
+	  --top-spef $(XTALK_DIR)/inputs/top.spef --partition-spef $(XTALK_DIR)/inputs/band.spef
 	for run in func:slow:nominal:1 func:slow:miller:2 func:fast:nominal:1 func:fast:miller:0 shift:slow:shift:1; do \
 	  IFS=: read mode corner name factor <<< "$$run"; mkdir -p $(XTALK_DIR)/$${corner}_$$name; \
 	  free=; [ $$mode = shift ] && free=scan_en; \
@@ -300,18 +324,38 @@ crosstalk-report:
 	    || { tail -n 5 $(XTALK_DIR)/$${corner}_$$name.log; exit 1; }; \
 	  grep -q '^crosstalk_timing: ' $(XTALK_DIR)/$${corner}_$$name.log || exit 1; \
 	done
-	taskset -c $(XTALK_CPUS) $(XTALK_REPORT) --top-spef $(XTALK_DIR)/inputs/top.spef
+	taskset -c $(XTALK_CPUS) $(XTALK_REPORT) --out $(XTALK_DIR) --top-spef $(XTALK_DIR)/inputs/top.spef
 
-# A top SPEF cut short in the middle of its nets must stop the report.
+# A top SPEF cut short in the middle of its nets must stop the report, and so
+# must a neighbour table or a load table that has lost its second half.
+XTALK_PROBE_DIR := $(XTALK_DIR)/probe
+xtalk_probe_copy = rm -rf $(XTALK_PROBE_DIR)/$(1); mkdir -p $(XTALK_PROBE_DIR)/$(1); \
+  cp $(XTALK_DIR)/selected_nets.csv $(XTALK_DIR)/runs_all.csv $(XTALK_DIR)/aggressors.txt $(XTALK_PROBE_DIR)/$(1)/; \
+  cp -r $(XTALK_DIR)/slow_nominal $(XTALK_DIR)/slow_miller $(XTALK_DIR)/fast_nominal $(XTALK_DIR)/fast_miller \
+    $(XTALK_DIR)/slow_shift $(XTALK_PROBE_DIR)/$(1)/; \
+  head -n $$(( $$(wc -l < $(XTALK_DIR)/$(2)) / 2 )) $(XTALK_DIR)/$(2) > $(XTALK_PROBE_DIR)/$(1)/$(2)
+
 crosstalk-report-probe:
 	test -s $(XTALK_DIR)/slow_nominal/pins.csv
-	mkdir -p $(XTALK_DIR)/probe
+	mkdir -p $(XTALK_PROBE_DIR)
 	head -c $$(( $$(stat -c %s $(XTALK_DIR)/inputs/top.spef) / 2 )) $(XTALK_DIR)/inputs/top.spef \
-	  > $(XTALK_DIR)/probe/top_cut.spef
-	if taskset -c $(XTALK_CPUS) $(XTALK_REPORT) --top-spef $(XTALK_DIR)/probe/top_cut.spef \
-	  > $(XTALK_DIR)/probe/report.log 2>&1; then \
+	  > $(XTALK_PROBE_DIR)/top_cut.spef
+	if taskset -c $(XTALK_CPUS) $(XTALK_REPORT) --out $(XTALK_DIR) --top-spef $(XTALK_PROBE_DIR)/top_cut.spef \
+	  > $(XTALK_PROBE_DIR)/report.log 2>&1; then \
 	  echo "a top SPEF cut short was not caught"; exit 1; fi
-	tail -n 1 $(XTALK_DIR)/probe/report.log
+	tail -n 1 $(XTALK_PROBE_DIR)/report.log
 	grep -Eq '^crosstalk_report: .*(ends inside net|unparsed capacitor line|has no parasitics)' \
-	  $(XTALK_DIR)/probe/report.log
-	@echo "the cut SPEF stopped the report"
+	  $(XTALK_PROBE_DIR)/report.log
+	$(call xtalk_probe_copy,neighbours,fast_miller/aggressors.csv)
+	if taskset -c $(XTALK_CPUS) $(XTALK_REPORT) --out $(XTALK_PROBE_DIR)/neighbours --top-spef $(XTALK_DIR)/inputs/top.spef \
+	  > $(XTALK_PROBE_DIR)/neighbours.log 2>&1; then \
+	  echo "a neighbour table cut short was not caught"; exit 1; fi
+	tail -n 1 $(XTALK_PROBE_DIR)/neighbours.log
+	grep -Eq '^crosstalk_report: .*aggressors.csv has no row for [0-9]+ listed neighbours' $(XTALK_PROBE_DIR)/neighbours.log
+	$(call xtalk_probe_copy,loads,slow_nominal/loads.csv)
+	if taskset -c $(XTALK_CPUS) $(XTALK_REPORT) --out $(XTALK_PROBE_DIR)/loads --top-spef $(XTALK_DIR)/inputs/top.spef \
+	  > $(XTALK_PROBE_DIR)/loads.log 2>&1; then \
+	  echo "a load table cut short was not caught"; exit 1; fi
+	tail -n 1 $(XTALK_PROBE_DIR)/loads.log
+	grep -Eq '^crosstalk_report: net .* has no row in the load table' $(XTALK_PROBE_DIR)/loads.log
+	@echo "the cut SPEF, neighbour table and load table each stopped the report"
