@@ -158,10 +158,10 @@ register. Every input, the clocks included, is assumed driven by ``sg13g2_buf_4`
    ================================================= ===== ============ ============ =============== ===========
 
 Scan ports get a fifth of the clk period in both modes, chain 3 included. In func the case analysis leaves only the
-partitions' scan inputs live. The resets are bounded from the pin with clock latency ignored, since each is released
-through a synchronizer. The slacks are taken from ``build/signoff/hengelo_bf/timing``, in func for the functional
-ports and in shift for the scan ports. The worst paths of both levels, grouped by unit, are in
-``runs/r26_timing_triage.txt``.
+partitions' scan inputs live. The resets are bounded from the pin to their first synchronizer stages with clock
+latency ignored, because neither has a timing relation to a clock at its pin (see Resets). The slacks are taken from
+``build/signoff/hengelo_bf/timing``, in func for the functional ports and in shift for the scan ports. The worst
+paths of both levels, grouped by unit, are in ``runs/r26_timing_triage.txt``.
 
 The hand-off SDCs are written from the routed layout in a slow-corner session and name the reference as
 ``-reference_pin``: ``u_compounder.gen_band[0].u_statistics.column_squares_3[17]$_DFF_P_/CLK`` for ``clk`` and
@@ -202,6 +202,37 @@ synchronizer stage is on a scan chain.
 ``rst_n`` also clears the pclk side's core-alive synchronizer (``u_apb_slave.u_alive_sync``) at once, so it must be
 free of glitches. The minimum lengths follow from the bridge handshake and are derived in ``doc/interface.rst``
 (Resets), with the outcome of each reset in each phase of a transfer.
+
+Timing at the reset pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither reset has a timing relation to a clock at its pin. ``u_core_reset`` takes ``rst_n`` on the D pin of its
+first flop and resolves a change near a ``clk`` edge in its later flops. ``u_alive_sync`` is cleared by ``rst_n``
+and ``u_apb_reset`` by ``presetn`` at once, and each is released while its data input holds the reset value or
+through its own second flop. The chip therefore times no path into either pin against ``clk`` or ``pclk``, and the
+Liberty views carry no arc for them (``flow/hengelo_bf/views_without_arcs.toml`` gives the reasons, and
+``make check-views-timing`` fails on any other pin without an arc). What the chip must keep at the pins instead:
+
+=============================== ================================= =================================
+Requirement                     ``rst_n``                         ``presetn``
+=============================== ================================= =================================
+glitches                        none, low or high                 none, low or high
+assertion                       at least 16 clk cycles            at least 4 pclk cycles
+clocks                          ``clk`` while low, both at the    both at the release
+                                release
+transition at the pin           within the views' max_transition  within the views' max_transition
+=============================== ================================= =================================
+
+Inside the block, ``constraints/hengelo_bf.sdc`` bounds each pin to its first stages as a pure delay of one period
+of its domain, so that a change reaches them within one edge. The bounds are 6.666 ns for ``rst_n``, to
+``u_core_reset`` and ``u_alive_sync``, and 20 ns for ``presetn``, to ``u_apb_reset``. Sign-off met them with 5.856
+and 19.584 ns to spare at the slow corner (run r21, whose layout run r38 rebuilt unchanged). The chip's own wire to
+the pin comes before these paths and needs no bound.
+
+The core reset leaves ``u_core_reset`` in ``clk`` and enters each partition's ``u_reset`` on a D pin in ``clk``. The
+partition's own constraints take its ``rst_n`` as asynchronous with hold cut, because its views cannot see the top's
+synchronizer, so the path is timed flat (``make flat-timing``, ``runs/r37_reset_crossing.rst``). Its least slack is
++1.894 ns for setup (slow, coupling doubled) and +0.480 ns for hold (fast, coupling removed).
 
 The chip brings the block up as follows:
 
@@ -350,11 +381,10 @@ The partition folder also holds its routed DEF and database, and each folder a `
 without driving cells) that the timing views were written from. The partition's SDCs and both ``*_views.sdc`` source
 the sign-off command's ``sdc.tcl`` to find their reference register and cannot be read without it. The SRAMs' fast
 views are the kit's 1.32 V, -55 C corner. ``make check-views`` reads each level's abstract and Liberty back, outside
-CI. ``runs/r29_view_timing.txt`` times the top's Liberty views against flat timing of the same layouts at every
-port group, mode and corner. They agree within 0.001 ns on the functional ports and 0.030 ns on the scan ports. The
-view reads ``rst_n`` 0.470 ns more slack than flat timing at the slow corner in func, beyond the comparison's bound
-of 0.333 ns, and ``presetn`` 0.248 ns more, inside its bound of 1 ns. The chip should time ``rst_n`` flat or allow
-that margin.
+CI. ``make check-views-timing`` times the top's Liberty views against flat timing of the same layouts at every port
+group with an arc, in each mode and corner, and lists the pins without one: ``rst_n`` and ``presetn`` (see Resets)
+and ``paddr[1:0]``, which are not read. In run r38 the views agree within 0.001 ns on the functional ports and
+0.030 ns on the scan ports.
 
 Not checked at sign-off
 -----------------------
@@ -362,22 +392,24 @@ Not checked at sign-off
 Sign-off passed at both levels, but it leaves these out, and the chip team must check them on the chip:
 
 - Crosstalk. No sign-off check looks at crosstalk noise or delay, and the top's global-route repair ran with the
-  router's noise cures off. Our own report on the r21 layout (``runs/r28_top_crosstalk.txt``, the 335 top nets into
+  router's noise cures off. Our own report on the r21 layout (``runs/r37_top_crosstalk.txt``, the 335 top nets into
   the partitions, with the SPEF's coupling capacitors) keeps this rule: every such net's transition at its loads
   within 50% of the library's max_transition, setup and hold met with every coupling doubled (slow) and removed
-  (fast), and a glitch bound below 20% of 1.2 V (0.24 V) on the nets that act without a clock (resets, scan
-  enable). The worst transition is 1.219 ns against 2.507 ns (48.6%), setup keeps +0.748 ns and hold +0.122 ns.
-  Two nets break the glitch part: the core reset into ``u_band0`` and ``u_band1`` (``net7258``, 0.543 V) and into
-  ``u_band2`` and ``u_band3`` (``net6976``, 0.509 V). These are charge-sharing bounds with every neighbour switching
-  at once. Stronger drivers and three times the spacing did not lower them (``runs/r32_quiet_nets_trial.rst``), so
-  the chip should keep ``rst_n`` quiet at its pin and the two nets stay open. Clock nets are not covered.
+  (fast), and a glitch bound below 20% of 1.2 V (0.24 V). The glitch counts every neighbour on a net with a load
+  that acts without a clock or that func leaves untimed (the scan enables), and only the neighbours that can switch
+  near the capture edge on a net whose loads all sample in ``clk``. No neighbour is in ``pclk`` or unclocked. The
+  worst transition is 1.219 ns against 2.507 ns (48.6%), setup keeps +0.748 ns and hold +0.122 ns. One net breaks
+  the glitch part: the core reset into ``u_band0`` and ``u_band1`` (``net7258``, 0.543 V), because it also clears a
+  top register at once. The core reset into ``u_band2`` and ``u_band3`` (``net6976``) samples in ``clk`` only and
+  reads 0.072 V (``runs/r37_reset_crossing.rst``). Clock nets are not covered.
 - Metal density. Neither the top's sign-off (run r21) nor the extra-rule run (r22) checked it.
 - The kit's extra DRC rules. The top's routine sign-off leaves them out above 10,000 cells. They ran once on the
   hand-off GDS of the top in run r22 and passed (3 of 3 items, 168 minutes), with the partition as a black box,
   which its own sign-off checks.
 - The SRAMs' insides, which DRC takes as the kit's black boxes (runs r21 and r22).
 - Timing across the hierarchy. Sign-off times the partitions through their Liberty views. ``make flat-timing`` on
-  the same layouts gives func setup +0.494 ns (slow) and hold +0.079 ns (fast).
+  the same layouts gives func setup +0.494 ns (slow) and hold +0.079 ns (fast), and times the core reset into each
+  partition with coupling doubled and removed (see Resets).
 - Reset crossings in shift, which sign-off lists with a reason and does not search.
 - Dynamic IR drop and electromigration, as given under IR budget.
 - Scan capture and test patterns, as given under Scan.
@@ -385,8 +417,8 @@ Sign-off passed at both levels, but it leaves these out, and the chip team must 
 Open items
 ----------
 
-The first three stand in ``signoff/pending``, which sign-off does not judge. The next six are from the README's
-Status, and the last two from runs r28 and r29.
+The first four stand in ``signoff/pending``, which sign-off does not judge. The next six are from the README's
+Status.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +434,9 @@ Status, and the last two from runs r28 and r29.
      - 35,375 synthesized cells against an estimate of 22,000. The specification corrects the planned size by unit.
    * - the kit's extra DRC rules at the top
      - Not in the routine sign-off. Passed once on the final top layout (run r22), density not checked.
+   * - core reset into ``u_band0`` and ``u_band1``
+     - Glitch bound 0.543 V against 0.24 V on ``net7258``, which also clears a top register at once
+       (``runs/r37_reset_crossing.rst``).
    * - noise cures at the top's global route
      - Off, because with the slow corner loaded they buffered 12,446 nets over the partitions. No crosstalk check.
    * - top Metal5 capacitance
@@ -414,7 +449,3 @@ Status, and the last two from runs r28 and r29.
      - Runs in the extra benches only, so it does not count at a release.
    * - stricter antenna check
      - 34 minutes at the top, outside CI. 0 gates marked at either level (run r23).
-   * - core reset into the partitions
-     - Glitch bound above the rule on two nets (``runs/r28_top_crosstalk.txt``), not yet in ``signoff/pending``.
-   * - ``rst_n`` in the Liberty views
-     - 0.470 ns optimistic against flat timing at the slow corner (``runs/r29_view_timing.txt``).

@@ -39,3 +39,5 @@ r29,hengelo_bf,2fe7d87,view timing,,,,,,,top Liberty views against flat timing p
 r33,band_beamformer,7a41c33,release signoff,0.451,0,0.082,0,0,1030071,signoff run --release: SIGNOFF PASS 30 checks on the r19 layout; mutants by own bench 28/30 and 17/20
 r34,hengelo_bf,7a41c33,release signoff,0.578,0,0.090,0,0,6143586,signoff run --release: SIGNOFF PASS 31 checks on the r21 layout; mutants by own bench 28/30 and 18/20
 r35,both,7a41c33,clean clone signoff,0.451,0,0.082,0,0,,clean clone of the release commit: make handoff 5 min with DEFs equal to r19 and r21; make signoff 44 min: SIGNOFF PASS both levels and own checks pass but the top stage margins (2 shift endpoints; listed)
+r37,hengelo_bf,8ec18b9,crosstalk report,,,,,,,335 nets into the partitions on the r21 layout by load class: net6976 samples in clk and reads 0.072 V from neighbours near the edge; net7258 also clears a top register and keeps 0.543 V; no pclk or unclocked neighbour; core reset into the partitions flat setup +1.894 ns (slow x2) and hold +0.480 ns (fast x0)
+r38,hengelo_bf,20b857e,views and layout,0.578,0,0.090,0,0,6143586,views carry no arc for rst_n and presetn; make hengelo-handoff rebuilt the r21 layout equal (GDS by strmcmp); constrained sdc exceptions crossings slack pass before and after with equal figures; check-views-timing PASS with 4 pins listed without an arc

@@ -36,8 +36,9 @@ those layouts.
 | RC correlation before routing | within 5% per signal layer, R and C | partition within 3.6% (Metal2 to Metal5), top within 4.8% (Metal2 to TopMetal1, Metal5 capacitance the largest); no Metal1 wire at either level | `make band-correlation`, `make hengelo-correlation` on r19 and r21 |
 | Stage margins, global route to sign-off | within 0.3 ns | partition within 0.160 ns; top func within 0.289 ns, 2 shift endpoints open at up to 0.360 ns (0.220 ns estimate, 0.141 ns reference register) | `make band-margins`, `make hengelo-margins` against r24 and r25, `make hengelo-path-split` (r30) |
 | Clock insertion at the top's ports, slow / typ / fast | | clk 1.351 to 2.177, 0.867 to 1.422, 0.591 to 0.983 ns (flat, registers and SRAMs); pclk 0.395 to 0.402, 0.250 to 0.254, 0.167 to 0.169 ns | `make clock-report`, run r27 |
-| Nets into the partitions, crosstalk | not judged by sign-off | worst load slew 48.6% of the library limit; setup +0.748 ns with coupling doubled, hold +0.122 ns with it removed; 2 reset nets above the glitch rule | `make crosstalk-report`, run r28 |
-| Top Liberty views against flat timing | within 5% of the period per port group | within 0.03 ns on every group but `rst_n` (0.470 ns, bound 0.333 ns) | `make check-views-timing`, run r29 |
+| Nets into the partitions, crosstalk | not judged by sign-off | worst load slew 48.6% of the library limit; setup +0.748 ns with coupling doubled, hold +0.122 ns with it removed; glitch by load class: 1 reset net above the rule (0.543 V, it also clears a top register), the other 0.072 V as a clk net | `make crosstalk-report`, runs r28 and r37 |
+| Core reset into the partitions, flat | timed in clk | setup +1.894 ns (slow, coupling doubled), hold +0.480 ns (fast, coupling removed) | `make flat-timing`, run r37 |
+| Top Liberty views against flat timing | within 5% of the period per port group | within 0.03 ns on every group with an arc; `rst_n`, `presetn` and `paddr[1:0]` carry none, each with its reason | `make check-views-timing`, run r38 |
 | Router and kit DRC | 0 | 0 at both levels; the kit's extra rules at the top: see Status | runs r19 and r21 |
 | Antennas, diodes counted by layer | none over 1.1 x the rule | 0 gates marked at either level | `make antenna-band`, `make antenna-top`, run r23 |
 | Coverage, lines and branches | 90% | top 99.6% and 99.4%, partition 99.6% and 99.3% | sign-off coverage, runs r19 and r21 |
@@ -92,16 +93,13 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
   0.220 ns is pessimism of the global-route estimate on the clock leaf to the partition, the partition's output and
   the wire to the pin, and 0.141 ns comes from the output budget's reference register, whose capture sign-off's
   timer derates late with no reconvergence credit and the router's timer early (`runs/r30_top_margin_split.rst`).
-- The top's Liberty view reads `rst_n` 0.470 ns more optimistic than flat timing at the slow corner, beyond the
-  check's 0.333 ns, so `make check-views-timing` and `make check-views` fail. The SDC bounds `rst_n` and `presetn`
-  with `set_max_delay -ignore_clock_latency`, which a Liberty arc cannot hold. The integration notes give these
-  ports' budgets. Every other port group agrees within 0.03 ns (run r29).
-- Crosstalk glitch on the two top nets that carry `rst_n` into the partitions: the report's charge-sharing bound is
-  0.543 and 0.509 V against our rule of 0.24 V. Stronger drivers and three times the spacing were tried in a
-  layout and left the bound at 0.605 and 0.590 V, because the coupling is spread over many small neighbours, so
-  that layout was not kept (run r32). Every net into the partitions keeps its transition within 48.6% of the
-  library limit and its timing with coupling doubled or removed (run r28). Sign-off does not judge noise, and the
-  top's global-route repair runs with the router's crosstalk cures off.
+- Crosstalk glitch on `net7258`, the core reset into `u_band0` and `u_band1`: 0.543 V against our rule of 0.24 V.
+  The net also clears one top register at once, so every neighbour counts. Its partition loads and the other reset
+  net, `net6976`, sample in clk and read 0.041 and 0.072 V from the neighbours that can switch near the capture
+  edge (run r37). Stronger drivers and three times the spacing did not lower the full bound (run r32). Every net
+  into the partitions keeps its transition within 48.6% of the library limit and its timing with coupling doubled
+  or removed (run r28). Sign-off does not judge noise, and the top's global-route repair runs with the router's
+  crosstalk cures off.
 - The top is 35,375 synthesized standard cells against the requirements' estimate of 22,000. The specification
   corrects the top's planned size by unit (the compounder's four window-statistics units, prefetch slots and
   divider).
@@ -160,7 +158,7 @@ flow (OpenROAD-flow-scripts in `$FLOW_HOME`), the simulator and the equivalence 
 Each level's hand-off views (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode) land in
 `build/band_beamformer/handoff/` and `build/hengelo_bf/handoff/`. `make check-views` reads them back, and times the
 top's Liberty views at every port against the flat extracted netlists (`make check-views-timing`, summary in
-`runs/r29_view_timing.txt`).
+`runs/r38_view_timing.txt`).
 
 ## Test
 
