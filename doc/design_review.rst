@@ -285,3 +285,86 @@ were run on the same layouts.
      - Second half of bench run ``pause_burst`` (111 cycles after A(r), limit 168)
      - yes
      - sign-off bench, r25
+
+Review of the release 1.1 power plan
+------------------------------------
+
+The change plan of the specification's "Workload power" section was reviewed before the RTL was changed, against the
+requirements, the specification and the release 1.0 RTL, by working concrete cases through it: a gate closed on a
+cycle whose data is used, the enable paths at 150 MHz with the tree's insertion, scan shift, reset entry and exit,
+and the lanes at LANES = 2 and 8. The cases were simulated on variants of the RTL with the top-level testbench and
+its clock-gate idle check. R18 is a fault of release 1.0 that the review found while checking P1's effect on the
+element buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - P5 as written opened the band input's gate for a pending shading read, which is the bus request. A bus read of
+       a shading word with the partition idle drops its request on the edge the macro reads, so the gate was closed
+       on the next edge, where the read data register must take the word. The reply carried the last coefficient
+       (bench run ``swap``: 0a500019 for 0a500000), or an unknown word before the first sample (run ``registers``).
+     - High
+     - The enable takes a register that is set on the edge of every table read, for a sample or for the bus
+       (``shading_read`` in ``band_input``), so the gate opens on the edge that registers the data. The read data
+       register has a clock port of its own in ``sram_1p_64x64``, and the macro stays on ``clk``.
+     - Bench runs ``swap`` and ``registers`` and the clock-gate idle check, sign-off bench of runs r43 and r44
+   * - R18
+     - Release 1.0's rate rule lets the element buffer's writer reach the slot that the lanes read. One range bin at
+       the nominal rate, a pause of 5,000 cycles, four range bins as fast as the rule allows, then three times RUN
+       cleared and set again at once, each followed by four range bins at the rule's limit. Each rise over busy
+       lanes leaves the lanes one range bin further behind, and at the third rise element 0 of the new ping
+       overwrites the slot that the lanes are in (group 29). Pixel 88 of row 0 of ping 3 was 0cf1 for 0cc4. The
+       claim that the lanes are idle 3 * 6,144/LANES cycles after RUN is cleared is also wrong, since four range
+       bins of work can remain.
+     - High
+     - The interface specification's rate rule now asks that RUN, when range bins remain in the lanes, be set again
+       no earlier than 2 * 6,144/LANES cycles after it was cleared, and states that the lanes are idle
+       4 * 6,144/LANES cycles after the clear. With six such rises the least margin to the slot being read was 5,951
+       cycles in the review's simulation.
+     - Open: the locked testbench has no run with repeated rises over busy lanes, so the corrected rule is covered
+       only by the review's simulation, which is not part of the repository
+   * - R19
+     - P2 named whole 33-bit products without saying that all three factors are signed. Release 1.0 declares the
+       pre-sums unsigned and signs only their slices, so a literal product is unsigned: a = 1, b = -2, c = 1 gave
+       k1 = 131,071 for -1, and every tap with a negative pre-sum was wrong.
+     - Low
+     - The pre-sums and products are declared signed, and the products are sign-extended to the accumulators'
+       40 bits.
+     - Every bench run (beams bit-exact against the reference model), equivalence of the final netlist, r43
+   * - R20
+     - T1 did not say which valid flag loads which stage, and ``window_statistics`` had no valid inputs. Loading the
+       window sums on ``valid_3`` misses the repeat cycle of pixel 95 and shifts the left-edge clamp (workload run:
+       0006 for 0003 at ping 1, row 0, beam 1).
+     - Low
+     - The mapping was written out (``column_valid``, ``valid_2``, ``window_shift``, ``pixel_4``, ``pixel_delay``,
+       ``valid_10``, the divider's own flags) and passed every run. T1 was then measured in a layout and not kept
+       (R22).
+     - Layout row T1 in run r42
+   * - R21
+     - P4 saves nothing in ``band_input``: between samples the stage inputs already hold their last values, so the
+       toggle counts of the coefficient, the partial products and the sums were identical with and without P4, while
+       P4 adds about 300 load-enable multiplexers a partition. In the detector it cut the stage toggles by 25 to 39%.
+     - Low
+     - P4 was measured in a layout with the detector part: 0.46 mW more per partition and 1,277 cells more, so P4 is
+       not kept in either unit.
+     - Layout row P4 in run r42
+   * - R22
+     - T1's saving comes from the column registers alone (their toggles fell by 56%, and the squarers' by as much).
+       The later stages' enables changed their toggles by under 1% and added about 1,700 load-enable bits.
+     - Low
+     - T1 was measured in a layout: the top's own power fell by 0.19 mW for 6,163 more cells and 0.38 ns less setup
+       slack, so T1 is not kept, and no part of it.
+     - Layout row T1 in run r42
+   * - R23
+     - P5's saving was overstated. The ``smp_valid`` term opens the band input's gate on one more edge per element
+       (seven instead of six), which clocks about 470 registers once more, about 55 to 80 uW.
+     - Low
+     - The saving of each change is taken from its layout row, not from the plan's estimate.
+     - Layout row P5 in run r42

@@ -215,9 +215,11 @@ nominal schedule of one sample every T cycles that a pause does not advance. Wit
 e(i+1) = max(e(i), t(i)) + T, sample i must not be accepted before cycle e(i) - 256*T. The stream therefore runs no
 more than one range bin ahead of that schedule, and at most three complete range bins wait in a partition besides
 the one in its lanes. A stream that has paused cannot make up the lost time with a longer burst. The allowance
-assumes that the lane arrays are idle when RUN is set, which is always so 3 * 6,144/LANES cycles after RUN was
-cleared. If RUN is set earlier, the stream keeps to the nominal schedule (t(i) >= e(0) + T*i) for its first two
-range bins. Outputs are not defined when the rule is broken, and the design does
+assumes that the lane arrays are idle when RUN is set, which is always so 4 * 6,144/LANES cycles after RUN was
+cleared, since up to four range bins of work can remain. RUN must not be set again earlier than
+2 * 6,144/LANES cycles after it was cleared, and if it is set before the lanes are idle, the stream keeps to the
+nominal schedule (t(i) >= e(0) + T*i) for its first two range bins. Each early rise leaves the lanes behind the new
+schedule, and with rises closer than that the element buffer's writer can reach the slot that the lanes read. Outputs are not defined when the rule is broken, and the design does
 not detect it.
 
 Pixel stream

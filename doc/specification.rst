@@ -210,7 +210,8 @@ No reset clears the memories.
 The kernel table is read by the datapath in 63 of every 64 cycles of a range bin, so software accesses it only while
 RUN is clear and the lane array is idle. The shading table is read once per element. The inactive set can be accessed
 while no swap is pending, and the active set only while RUN is clear and no swap is pending. The element buffer has four slots, so with the sample rate
-rule of the interface specification the writer does not reach the slot that the lanes read.
+rule of the interface specification, including its spacing of RUN rises over busy lanes, the writer does not reach
+the slot that the lanes read.
 
 Clocks, resets and modes
 ------------------------
