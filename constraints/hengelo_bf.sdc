@@ -47,24 +47,30 @@ source /opt/signoff/sdc.tcl
 set at_clk [at_mean_arrival clk]
 set at_pclk [at_mean_arrival pclk]
 
+# HOLD TOLERANCE AT THE PORTS
+# Every hold budget below lies 0.2 ns under the nominal 0.0 ns, so that hold repair leaves
+# each port that much slack. The chip may then clock its registers at the ports up to
+# 0.2 ns off this block's mean clock arrival.
+set port_hold_min -0.2
+
 # SAMPLE STREAM
 set sample_ports [get_ports {smp_valid smp_data[*]}]
 set_input_delay {*}$at_clk -max 2.7 $sample_ports
-set_input_delay {*}$at_clk -min 0.0 $sample_ports
+set_input_delay {*}$at_clk -min $port_hold_min $sample_ports
 
 # PIXEL STREAM
 set pixel_ports [get_ports {pix_valid pix_data[*]}]
 set_output_delay {*}$at_clk -max 3.3 $pixel_ports
-set_output_delay {*}$at_clk -min 0.0 $pixel_ports
+set_output_delay {*}$at_clk -min $port_hold_min $pixel_ports
 
 # APB
 set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
 set_input_delay {*}$at_pclk -max 8.0 $apb_inputs
-set_input_delay {*}$at_pclk -min 0.0 $apb_inputs
+set_input_delay {*}$at_pclk -min $port_hold_min $apb_inputs
 
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
 set_output_delay {*}$at_pclk -max 8.0 $apb_outputs
-set_output_delay {*}$at_pclk -min 0.0 $apb_outputs
+set_output_delay {*}$at_pclk -min $port_hold_min $apb_outputs
 
 # SCAN
 # Chains 0 to 2 are the top's own in clk, chain 3 is the top's own in pclk, and chains 4 to 19
@@ -83,13 +89,13 @@ for {set chain 0} {$chain < 20} {incr chain} {
 }
 
 set_input_delay {*}$at_clk -max $scan_budget $scan_clk_in
-set_input_delay {*}$at_clk -min 0.0 $scan_clk_in
+set_input_delay {*}$at_clk -min $port_hold_min $scan_clk_in
 set_input_delay {*}$at_pclk -max $scan_budget $scan_pclk_in
-set_input_delay {*}$at_pclk -min 0.0 $scan_pclk_in
+set_input_delay {*}$at_pclk -min $port_hold_min $scan_pclk_in
 set_output_delay {*}$at_clk -max $scan_budget $scan_clk_out
-set_output_delay {*}$at_clk -min 0.0 $scan_clk_out
+set_output_delay {*}$at_clk -min $port_hold_min $scan_clk_out
 set_output_delay {*}$at_pclk -max $scan_budget $scan_pclk_out
-set_output_delay {*}$at_pclk -min 0.0 $scan_pclk_out
+set_output_delay {*}$at_pclk -min $port_hold_min $scan_pclk_out
 
 # The enable is static in both sign-off modes. The layout times it from the clock edge only
 # so that it gets a buffer tree, and the partitions' own scan_en setup is over half a period.
