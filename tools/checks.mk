@@ -315,3 +315,65 @@ crosstalk-report-probe:
 	grep -Eq '^crosstalk_report: .*(ends inside net|unparsed capacitor line|has no parasitics)' \
 	  $(XTALK_DIR)/probe/report.log
 	@echo "the cut SPEF stopped the report"
+
+# PORT HOLD
+# One session a mode and corner on the routed top, with the partition's views and the hand-off
+# SPEF of that corner, reports each port's worst hold and setup path. The summary lists them by
+# port group and fails where a port keeps less than the hold tolerance against a 0.0 ns budget.
+PORT_HOLD_DIR ?= $(or $(realpath $(BUILD)),$(BUILD))/port_hold
+PORT_HOLD_CPUS ?= 10-11
+PORT_HOLD_MODES ?= func shift
+PORT_HOLD_CORNERS ?= fast slow
+PORT_HOLD_TOLERANCE ?= 0.2
+PORT_HOLD_RUN ?= r39
+PORT_HOLD_ODB ?= $(TOP_FINAL)/6_final.odb
+PORT_HOLD_SPEF ?= $(TOP_HANDOFF)/$(TOP)
+PORT_HOLD_VIEWS ?= $(BAND_HANDOFF)/$(BAND)
+PORT_HOLD_SDC ?= constraints/$(TOP).sdc
+
+# $(1) mode, $(2) corner, $(3) output folder, $(4) layout
+port_hold_session = $(CHECK_ENV) MODE=$(1) CORNER=$(2) PORT_OUT=$(3) BLOCK_VIEWS=$(PORT_HOLD_VIEWS) \
+  PORT_ODB=$(4) PORT_SPEF=$(PORT_HOLD_SPEF)_$(2).spef PORT_SDC=$(PORT_HOLD_SDC) \
+  taskset -c $(PORT_HOLD_CPUS) $(ROUTER) -threads 1 -exit scripts/port_hold.tcl > $(3)/port_hold_$(1)_$(2).log 2>&1
+port_hold_summary = $(PYTHON) scripts/port_hold.py --tolerance $(PORT_HOLD_TOLERANCE)
+
+.PHONY: port-hold port-hold-probe
+
+port-hold:
+	rm -rf $(PORT_HOLD_DIR)/run
+	mkdir -p $(PORT_HOLD_DIR)/run
+	for mode in $(PORT_HOLD_MODES); do for corner in $(PORT_HOLD_CORNERS); do \
+	  $(call port_hold_session,$${mode},$${corner},$(PORT_HOLD_DIR)/run,$(PORT_HOLD_ODB)) \
+	    || { tail -n 5 $(PORT_HOLD_DIR)/run/port_hold_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(port_hold_summary) --dir $(PORT_HOLD_DIR)/run --modes $(PORT_HOLD_MODES) --corners $(PORT_HOLD_CORNERS) \
+	  --out $(PORT_HOLD_DIR)/run/summary.txt \
+	  --title "make port-hold (scripts/port_hold.tcl, scripts/port_hold.py) on the top's layout of run $(PORT_HOLD_RUN), with $(PORT_HOLD_SDC)"
+
+# The listing must stop on a missing layout, a report cut short and a path line it cannot
+# read, and fail a layout held to a tolerance that no port has.
+PORT_HOLD_PROBE_DIR := $(PORT_HOLD_DIR)/probe
+port-hold-probe:
+	rm -rf $(PORT_HOLD_PROBE_DIR)
+	mkdir -p $(PORT_HOLD_PROBE_DIR)/cut $(PORT_HOLD_PROBE_DIR)/line
+	if $(call port_hold_session,func,fast,$(PORT_HOLD_PROBE_DIR),$(PORT_HOLD_PROBE_DIR)/missing.odb); then \
+	  echo "a missing layout was not caught"; exit 1; fi
+	grep -H 'port_hold: missing input .*missing.odb' $(PORT_HOLD_PROBE_DIR)/port_hold_func_fast.log
+	$(call port_hold_session,func,fast,$(PORT_HOLD_PROBE_DIR),$(PORT_HOLD_ODB)) \
+	  || { tail -n 5 $(PORT_HOLD_PROBE_DIR)/port_hold_func_fast.log; exit 1; }
+	report=$(PORT_HOLD_PROBE_DIR)/ports_hold_func_fast.rpt; \
+	  head -n $$(( $$(wc -l < $$report) / 2 )) $$report > $(PORT_HOLD_PROBE_DIR)/cut/ports_hold_func_fast.rpt; \
+	  sed '0,/library hold time/s//library hold tim/' $$report > $(PORT_HOLD_PROBE_DIR)/line/ports_hold_func_fast.rpt
+	for case in cut line; do \
+	  if $(port_hold_summary) --dir $(PORT_HOLD_PROBE_DIR)/$$case --modes func --corners fast --title probe \
+	    --out $(PORT_HOLD_PROBE_DIR)/$$case/summary.txt > $(PORT_HOLD_PROBE_DIR)/$$case.log 2>&1; then \
+	    echo "a report with a $$case fault was not caught"; exit 1; fi; \
+	  tail -n 1 $(PORT_HOLD_PROBE_DIR)/$$case.log; \
+	done
+	grep -q 'is cut short' $(PORT_HOLD_PROBE_DIR)/cut.log
+	grep -q 'cannot read' $(PORT_HOLD_PROBE_DIR)/line.log
+	if $(PYTHON) scripts/port_hold.py --tolerance 5 --dir $(PORT_HOLD_PROBE_DIR) --modes func --corners fast \
+	  --title probe --out $(PORT_HOLD_PROBE_DIR)/short/summary.txt > $(PORT_HOLD_PROBE_DIR)/short.log 2>&1; then \
+	  echo "ports short of the tolerance were not caught"; exit 1; fi
+	grep -q '^port_hold: FAIL' $(PORT_HOLD_PROBE_DIR)/short.log
+	@echo "every bad input stopped the port hold listing"
