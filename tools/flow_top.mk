@@ -23,7 +23,8 @@ TOP_HOOKS := pins.tcl scan_replace.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_
 CORNER_NAMES := slow fast typ
 
 .PHONY: hengelo-plan hengelo-floorplan hengelo-place hengelo-cts hengelo-grt hengelo-route \
-        hengelo-final hengelo-gds hengelo-def hengelo-check hengelo-timing hengelo-margins hengelo-path-split hengelo-correlation \
+        hengelo-final hengelo-gds hengelo-def hengelo-check hengelo-timing hengelo-timing-extracted hengelo-margins \
+        hengelo-path-split hengelo-correlation \
         hengelo-abstract hengelo-handoff
 
 # TOP FLOORPLAN
@@ -153,11 +154,31 @@ hengelo-timing:
 	  done; \
 	done
 
-# Global-route slack against the sign-off run's own endpoint slacks, in each mode.
+# Global-route slack against the sign-off run's own endpoint slacks, in each mode. Given the
+# router's timing on the extraction (hengelo-timing-extracted), each difference is split into
+# the estimate's part and the part between the two timers and their extractions.
 TOP_SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)
+TOP_EXTRACTED_TIMING ?=
 hengelo-margins:
 	$(PYTHON) scripts/stage_margins.py --level top --early $(TOP_DIR)/timing/global_route \
-	  --signoff $(TOP_SIGNOFF_TIMING) --out $(TOP_DIR)/margins
+	  --signoff $(TOP_SIGNOFF_TIMING) $(if $(TOP_EXTRACTED_TIMING),--extracted $(TOP_EXTRACTED_TIMING)) \
+	  --out $(TOP_DIR)/margins
+
+# The routed top on each corner's hand-off SPEF, which carries sign-off's capacitance factor, in
+# the router's timer with the partitions' views of that corner.
+hengelo-timing-extracted:
+	for mode in $(TOP_MODES); do \
+	  mkdir -p $(TOP_DIR)/timing/extracted/$$mode; \
+	  for corner in slow fast; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" \
+	    BLOCK_VIEWS=$(PARTITION_DIR)/$(BAND) STAGE_MODE=$$mode LAYER_RC=top \
+	    STAGE_ODB=$(TOP_RESULTS)/6_final.odb STAGE_TREE=1 STAGE_SDC=constraints/$(TOP).sdc \
+	    STAGE_PARASITICS=$(TOP_HANDOFF)/$(TOP)_$$corner.spef STAGE_OUT=$(TOP_DIR)/timing/extracted/$$mode \
+	    taskset -c $(TOP_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl \
+	      > $(TOP_DIR)/timing/extracted/$$mode/timing_$$corner.log 2>&1 || exit 1; \
+	    echo "extracted $$mode $$corner $$(tr '\n' ' ' < $(TOP_DIR)/timing/extracted/$$mode/summary_$$corner.txt)"; \
+	  done; \
+	done
 
 # SLACK SPLIT AT NAMED ENDPOINTS
 # The endpoints that read furthest below sign-off at global route, timed again at global
