@@ -64,38 +64,40 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# The specification's budgets bind in func; shift keeps the same delays.
+# The specification's budgets bind in func; shift keeps the same delays. Every hold budget
+# is -0.2 ns, the ports' skew tolerance (doc/integration.rst, Port budgets); the locked
+# limits hold the functional ports' func budgets at 0.0 ns or less.
 [[timing.port]]
 name = "smp_*"
 modes = ["shift"]
-input_ns = [0.0, 2.7]
+input_ns = [-0.2, 2.7]
 
 [[timing.port]]
 name = "pix_*"
 modes = ["shift"]
-output_ns = [0.0, 3.3]
+output_ns = [-0.2, 3.3]
 
 [[timing.port]]
 name = ["psel", "penable", "pwrite", "paddr*", "pwdata*"]
 modes = ["shift"]
-input_ns = [0.0, 8.0]
+input_ns = [-0.2, 8.0]
 
 [[timing.port]]
 name = ["prdata*", "pready", "pslverr"]
 modes = ["shift"]
-output_ns = [0.0, 8.0]
+output_ns = [-0.2, 8.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 1.333]
-output_ns = [0.0, 1.333]
+input_ns = [-0.2, 1.333]
+output_ns = [-0.2, 1.333]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 8.0]
-output_ns = [0.0, 8.0]
+input_ns = [-0.2, 8.0]
+output_ns = [-0.2, 8.0]
 
 # STRUCTURE
 [[allow]]
