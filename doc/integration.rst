@@ -123,8 +123,9 @@ The block balances its own trees, so the chip drives each clock into one pin. Th
 registers that drive ``smp_*`` and take ``pix_*`` at the block's reference register, which means treating the
 ``clk`` pin as a sink with 1.98 ns (slow), 1.26 ns (typical) and 0.85 ns (fast) of insertion delay, and the ``pclk``
 pin with 0.39, 0.24 and 0.16 ns. The Liberty views carry the minimum and maximum insertion delay of each tree as
-clock tree paths at both pins. A chip register clocked earlier than the reference by more than 0.090 ns fails hold at
-``smp_valid`` at the fast corner, the smallest hold slack of the top's sign-off.
+clock tree paths at both pins. The chip may clock its registers at the ports up to 0.2 ns off the reference in the
+direction that costs hold (earlier for a register that drives an input, later for one that takes an output), which
+the port budgets below hold.
 
 Port budgets
 ------------
@@ -136,35 +137,49 @@ from that edge to the pin, and an output delay of 3.3 ns leaves the chip 3.3 ns 
 register. Every input, the clocks included, is assumed driven by ``sg13g2_buf_4``, and every output is loaded with
 10 fF.
 
-.. table:: Port budgets and the worst slack of sign-off run r21 (ns)
+Hold tolerance
+~~~~~~~~~~~~~~
+
+Every timed port has a hold budget of -0.2 ns instead of 0: an input's data may change 0.2 ns before the reference
+edge, and an output's must stay 0.2 ns after it. Hold repair in the layout flow works to these budgets, and sign-off
+checks them, so a hold slack of zero or more leaves each port at least 0.2 ns of skew tolerance between the chip's
+register and the block's reference register. The tolerance of a port is its hold slack plus 0.2 ns. In run r39 the
+least is 0.227 ns at ``scan_in[16]`` and every functional port keeps 0.344 ns or more, against 0.090 ns at
+``smp_valid`` on the release layout of run r21, whose budgets were 0. The chip's own hold budget at these ports
+must allow for the rest of its skew.
+
+.. table:: Port budgets and the worst slack of sign-off run r39, against these budgets (ns)
 
    ================================================= ===== ============ ============ =============== ===========
    Ports                                             Clock func, max    shift, max   Setup slack,    Hold slack,
                                                            and min      and min      slow            fast
    ================================================= ===== ============ ============ =============== ===========
-   ``smp_valid``, ``smp_data`` (in)                  clk   2.7, 0       2.7, 0       +2.436          +0.090
-   ``pix_valid``, ``pix_data`` (out)                 clk   3.3, 0       3.3, 0       +1.724          +0.272
-   ``psel``, ``penable``, ``pwrite``, ``paddr``,     pclk  8.0, 0       8.0, 0       +8.171          +0.154
+   ``smp_valid``, ``smp_data`` (in)                  clk   2.7, -0.2    2.7, -0.2    +1.804          +0.144
+   ``pix_valid``, ``pix_data`` (out)                 clk   3.3, -0.2    3.3, -0.2    +1.675          +0.156
+   ``psel``, ``penable``, ``pwrite``, ``paddr``,     pclk  8.0, -0.2    8.0, -0.2    +6.660          +0.193
    ``pwdata`` (in)
-   ``prdata``, ``pready``, ``pslverr`` (out)         pclk  8.0, 0       8.0, 0       +10.642         +0.184
-   ``scan_in`` except bit 3                          clk   1.333, 0     8.0, 0       +28.869 (shift) +0.114
-   ``scan_out`` except bit 3                         clk   1.333, 0     8.0, 0       +29.358 (shift) +0.338
-   ``scan_in[3]``                                    pclk  1.333, 0     8.0, 0       +30.763 (shift) +0.258
-   ``scan_out[3]``                                   pclk  1.333, 0     8.0, 0       +31.173 (shift) +0.168
-   ``rst_n``                                         none  6.666 at     40 at most   +5.856          not checked
+   ``prdata``, ``pready``, ``pslverr`` (out)         pclk  8.0, -0.2    8.0, -0.2    +9.869          +0.166
+   ``scan_in`` except bit 3                          clk   1.333, -0.2  8.0, -0.2    +29.259 (shift) +0.027
+   ``scan_out`` except bit 3                         clk   1.333, -0.2  8.0, -0.2    +29.332 (shift) +0.213
+   ``scan_in[3]``                                    pclk  1.333, -0.2  8.0, -0.2    +30.441 (shift) +0.177
+   ``scan_out[3]``                                   pclk  1.333, -0.2  8.0, -0.2    +30.482 (shift) +0.227
+   ``rst_n``                                         none  6.666 at     40 at most   +5.721          not checked
                                                            most
-   ``presetn``                                       none  20 at most   40 at most   +19.584         not checked
+   ``presetn``                                       none  20 at most   40 at most   +19.566         not checked
    ``scan_en``                                       none  held 0       held 1       not timed       not timed
    ================================================= ===== ============ ============ =============== ===========
 
 Scan ports get a fifth of the clk period in both modes, chain 3 included. In func the case analysis leaves only the
 partitions' scan inputs live. The resets are bounded from the pin with clock latency ignored, since each is released
-through a synchronizer. The slacks are taken from ``build/signoff/hengelo_bf/timing``, in func for the functional
-ports and in shift for the scan ports. The worst paths of both levels, grouped by unit, are in
-``runs/r26_timing_triage.txt``.
+through a synchronizer. The slacks are taken from sign-off's timing reports (``--only slack`` on the layout of run
+r39), in func for the functional ports and in shift for the scan ports. The delay cells that hold repair adds for the
+tolerance cost the inputs setup slack (``smp_*`` 0.632 ns, the APB inputs 1.511 ns) against the release layout, and
+``make port-hold`` lists the hold and setup slack of every port by group (``runs/r39_port_hold_tolerance.rst``). The
+worst paths of both levels, grouped by unit, are in ``runs/r26_timing_triage.txt``.
 
 The hand-off SDCs are written from the routed layout in a slow-corner session and name the reference as
-``-reference_pin``: ``u_compounder.gen_band[0].u_statistics.column_squares_3[17]$_DFF_P_/CLK`` for ``clk`` and
+``-reference_pin``. On the layout of run r21 these were
+``u_compounder.gen_band[0].u_statistics.column_squares_3[17]$_DFF_P_/CLK`` for ``clk`` and
 ``u_apb_reset.meta$_DFF_PN0_/CLK`` for ``pclk``. Sign-off chose its own in each corner's session, at the slow corner
 ``u_config_bridge.rdata[24]$_DFFE_PP_/CLK`` and ``u_apb_slave.hold_wdata[15]$_DFFE_PP_/CLK``. The two ``clk``
 references lie 17 ps apart at the slow corner and the two ``pclk`` references 4 ps apart.
