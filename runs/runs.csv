@@ -40,3 +40,4 @@ r33,band_beamformer,7a41c33,release signoff,0.451,0,0.082,0,0,1030071,signoff ru
 r34,hengelo_bf,7a41c33,release signoff,0.578,0,0.090,0,0,6143586,signoff run --release: SIGNOFF PASS 31 checks on the r21 layout; mutants by own bench 28/30 and 18/20
 r35,both,7a41c33,clean clone signoff,0.451,0,0.082,0,0,,clean clone of the release commit: make handoff 5 min with DEFs equal to r19 and r21; make signoff 44 min: SIGNOFF PASS both levels and own checks pass but the top stage margins (2 shift endpoints; listed)
 r39,hengelo_bf,14b2570,routed,0.458,0,0.027,0,0,898563,port hold budgets at -0.2 ns (sign-off --only slack): least port tolerance 0.227 ns at scan_in[16] against 0.090 at smp_valid on r21; 128 more hold cells; setup smp -0.632 and APB inputs -1.511 ns; a control rebuild on the old constraints equals r21
+r40,hengelo_bf,3f96cde,margin split,,,,,,,top stage margins on r21 and r39 split into estimate and timers: r39 scan_out[2] 0.479 ns (0.272 estimate on long weakly driven nets and 0.207 timers); partition clock leaves go 430 to 700 um round in global route; row kept

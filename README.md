@@ -87,11 +87,13 @@ baseline for the next block on this kit and flow. Design review findings R1 to R
 
 Open, each with its cause (the project's own rows in `signoff/pending`, which sign-off does not judge, come first):
 
-- Stage margins at the top: 2 of the 100 worst shift setup endpoints at the slow corner (`scan_out[18]` and
-  `scan_out[14]`, with over 29 ns of slack) read up to 0.360 ns below sign-off at global route. Of the 0.360 ns,
-  0.220 ns is pessimism of the global-route estimate on the clock leaf to the partition, the partition's output and
-  the wire to the pin, and 0.141 ns comes from the output budget's reference register, whose capture sign-off's
-  timer derates late with no reconvergence credit and the router's timer early (`runs/r30_top_margin_split.rst`).
+- Stage margins at the top: on the layout of run r39, 1 of the 100 worst shift setup endpoints at the slow corner
+  (`scan_out[2]`, with over 29 ns of slack) reads 0.479 ns below sign-off at global route, and on r21 `scan_out[18]`
+  and `scan_out[14]` read 0.360 and 0.311 ns below. Of the 0.479 ns, 0.272 ns is the global-route estimate on long,
+  weakly driven nets of the top's own chain, and 0.207 ns lies between the timers, since sign-off captures the output
+  budget's reference register late with no reconvergence credit and the router's timer early, which costs every
+  scan output 0.18 to 0.29 ns. The partitions' clock leaves are routed 430 to 700 um round at global route because
+  the partition abstract obstructs its pin strip (`runs/r40_top_margin_causes.rst`).
 - The top's Liberty view reads `rst_n` 0.470 ns more optimistic than flat timing at the slow corner, beyond the
   check's 0.333 ns, so `make check-views-timing` and `make check-views` fail. The SDC bounds `rst_n` and `presetn`
   with `set_max_delay -ignore_clock_latency`, which a Liberty arc cannot hold. The integration notes give these
