@@ -47,7 +47,8 @@ lists every port in both modes at both corners with the router's timer on the ha
 ``scan_in[16]``, and fails on r21, where 49 ports in each mode have less than 0.2 ns at the fast corner. It reads
 the input groups within 0.002 ns of sign-off and the output groups 0.02 to 0.07 ns lower, on the safe side, since
 the two timers take the reference register's clock differently (run r30). ``make port-hold-probe`` shows that a
-missing layout, a report cut short and an unreadable path line each stop it.
+missing layout, a report cut short and an unreadable path line each stop it. Both listings are in
+``runs/r39_port_hold.txt``.
 
 Sign-off figures (``--only slack``):
 
