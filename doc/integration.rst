@@ -145,8 +145,9 @@ edge, and an output's must stay 0.2 ns after it. Hold repair in the layout flow 
 checks them, so a hold slack of zero or more leaves each port at least 0.2 ns of skew tolerance between the chip's
 register and the block's reference register. The tolerance of a port is its hold slack plus 0.2 ns. In run r39 the
 least is 0.227 ns at ``scan_in[16]`` and every functional port keeps 0.344 ns or more, against 0.090 ns at
-``smp_valid`` on the release layout of run r21, whose budgets were 0. The chip's own hold budget at these ports
-must allow for the rest of its skew.
+``smp_valid`` on the release layout of run r21, whose budgets were 0. The chip meets these budgets where the clock
+edge at its register, with its shortest path to or from the pin, lies no more than 0.2 ns on the hold side of the
+reference.
 
 .. table:: Port budgets and the worst slack of sign-off run r39, against these budgets (ns)
 
