@@ -41,3 +41,5 @@ r34,hengelo_bf,7a41c33,release signoff,0.578,0,0.090,0,0,6143586,signoff run --r
 r35,both,7a41c33,clean clone signoff,0.451,0,0.082,0,0,,clean clone of the release commit: make handoff 5 min with DEFs equal to r19 and r21; make signoff 44 min: SIGNOFF PASS both levels and own checks pass but the top stage margins (2 shift endpoints; listed)
 r37,hengelo_bf,8ec18b9,crosstalk report,,,,,,,335 nets into the partitions on the r21 layout by load class: net6976 samples in clk and reads 0.072 V from neighbours near the edge; net7258 also clears a top register and keeps 0.543 V; no pclk or unclocked neighbour; core reset into the partitions flat setup +1.894 ns (slow x2) and hold +0.480 ns (fast x0)
 r38,hengelo_bf,20b857e,views and layout,0.578,0,0.090,0,0,6143586,views carry no arc for rst_n and presetn; make hengelo-handoff rebuilt the r21 layout equal (GDS by strmcmp); constrained sdc exceptions crossings slack pass before and after with equal figures; check-views-timing PASS with 4 pins listed without an arc
+r39,hengelo_bf,14b2570,routed,0.458,0,0.027,0,0,898563,port hold budgets at -0.2 ns (sign-off --only slack): least port tolerance 0.227 ns at scan_in[16] against 0.090 at smp_valid on r21; 128 more hold cells; setup smp -0.632 and APB inputs -1.511 ns; a control rebuild on the old constraints equals r21
+r40,hengelo_bf,3f96cde,margin split,,,,,,,top stage margins on r21 and r39 split into estimate and timers: r39 scan_out[2] 0.479 ns (0.272 estimate on long weakly driven nets and 0.207 timers); partition clock leaves go 430 to 700 um round in global route; row kept

@@ -88,11 +88,13 @@ baseline for the next block on this kit and flow. Design review findings R1 to R
 
 Open, each with its cause (the project's own rows in `signoff/pending`, which sign-off does not judge, come first):
 
-- Stage margins at the top: 2 of the 100 worst shift setup endpoints at the slow corner (`scan_out[18]` and
-  `scan_out[14]`, with over 29 ns of slack) read up to 0.360 ns below sign-off at global route. Of the 0.360 ns,
-  0.220 ns is pessimism of the global-route estimate on the clock leaf to the partition, the partition's output and
-  the wire to the pin, and 0.141 ns comes from the output budget's reference register, whose capture sign-off's
-  timer derates late with no reconvergence credit and the router's timer early (`runs/r30_top_margin_split.rst`).
+- Stage margins at the top: on the layout of run r39, 1 of the 100 worst shift setup endpoints at the slow corner
+  (`scan_out[2]`, with over 29 ns of slack) reads 0.479 ns below sign-off at global route, and on r21 `scan_out[18]`
+  and `scan_out[14]` read 0.360 and 0.311 ns below. Of the 0.479 ns, 0.272 ns is the global-route estimate on long,
+  weakly driven nets of the top's own chain, and 0.207 ns lies between the timers, since sign-off captures the output
+  budget's reference register late with no reconvergence credit and the router's timer early, which costs every
+  scan output 0.18 to 0.29 ns. The partitions' clock leaves are routed 430 to 700 um round at global route because
+  the partition abstract obstructs its pin strip (`runs/r40_top_margin_causes.rst`).
 - Crosstalk glitch on `net7258`, the core reset into `u_band0` and `u_band1`: 0.543 V against our rule of 0.24 V.
   The net also clears one top register at once, so every neighbour counts. Its partition loads and the other reset
   net, `net6976`, sample in clk and read 0.041 and 0.072 V from the neighbours that can switch near the capture
