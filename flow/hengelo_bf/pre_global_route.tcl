@@ -15,6 +15,8 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0.0
 
+source [file join [file dirname [info script]] reset_branches.tcl]
+
 # ANTENNA DIODES AT THE PARTITIONS
 # A long net into a partition input can break the rule at the partition's pin even where the
 # router's own check passes, so a diode goes beside every partition input. A partition
