@@ -19,7 +19,7 @@ TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 TOP_PARTITION_VIEWS = $(TOP_PARTITION_LEF) $(PARTITION_DIR)/$(BAND).gds $(CORNER_NAMES:%=$(PARTITION_DIR)/$(BAND)_%.lib)
 TOP_LINE_BUFFER_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 TOP_HOOKS := pins.tcl scan_replace.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_stitch.tcl post_detail_place.tcl \
-             post_cts.tcl pre_global_route.tcl post_global_route.tcl
+             post_cts.tcl pre_global_route.tcl reset_branches.tcl post_global_route.tcl
 CORNER_NAMES := slow fast typ
 
 .PHONY: hengelo-plan hengelo-floorplan hengelo-place hengelo-cts hengelo-grt hengelo-route \
@@ -70,7 +70,7 @@ hengelo-cts: hengelo-place
 # estimate takes taut routes. The noise cures are off in that stage (hooks/top_grt.tcl):
 # judged at slow-corner edges they buffered 12,446 nets into or over the partitions.
 hengelo-grt: hengelo-cts
-	$(call top_stage,5_1_grt,flow/$(TOP)/pre_global_route.tcl flow/$(TOP)/post_global_route.tcl \
+	$(call top_stage,5_1_grt,flow/$(TOP)/pre_global_route.tcl flow/$(TOP)/reset_branches.tcl flow/$(TOP)/post_global_route.tcl \
 	  tools/hooks/top_grt.tcl,--value "CORNERS $(GRT_CORNERS)")
 	$(TOP_FLOW) CORNERS="$(GRT_CORNERS)" GRT_HOOK=$(abspath tools/hooks/top_grt.tcl) grt
 
