@@ -41,3 +41,4 @@ r34,hengelo_bf,7a41c33,release signoff,0.578,0,0.090,0,0,6143586,signoff run --r
 r35,both,7a41c33,clean clone signoff,0.451,0,0.082,0,0,,clean clone of the release commit: make handoff 5 min with DEFs equal to r19 and r21; make signoff 44 min: SIGNOFF PASS both levels and own checks pass but the top stage margins (2 shift endpoints; listed)
 r37,hengelo_bf,8ec18b9,crosstalk report,,,,,,,335 nets into the partitions on the r21 layout by load class: net6976 samples in clk and reads 0.072 V from neighbours near the edge; net7258 also clears a top register and keeps 0.543 V; no pclk or unclocked neighbour; core reset into the partitions flat setup +1.894 ns (slow x2) and hold +0.480 ns (fast x0)
 r38,hengelo_bf,20b857e,views and layout,0.578,0,0.090,0,0,6143586,views carry no arc for rst_n and presetn; make hengelo-handoff rebuilt the r21 layout equal (GDS by strmcmp); constrained sdc exceptions crossings slack pass before and after with equal figures; check-views-timing PASS with 4 pins listed without an arc
+r41,hengelo_bf,7a2e9f4,routed layout,0.649,0,0.089,0,0,6143586,reset_branches.tcl moves the RESET_B of one top register off net7258 onto a branch of its own: both core reset nets into the partitions sample in clk only and read 0.041 and 0.068 V (net7258 was 0.543 V with every neighbour); 8 layout checks and electrical pass; 3 other nets into the partitions now above 0.24 V (u_band2 scan_en 0.654 V behind a buf_1); 4131 buffers (was 4126)
