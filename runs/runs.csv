@@ -43,3 +43,4 @@ r37,hengelo_bf,8ec18b9,crosstalk report,,,,,,,335 nets into the partitions on th
 r38,hengelo_bf,20b857e,views and layout,0.578,0,0.090,0,0,6143586,views carry no arc for rst_n and presetn; make hengelo-handoff rebuilt the r21 layout equal (GDS by strmcmp); constrained sdc exceptions crossings slack pass before and after with equal figures; check-views-timing PASS with 4 pins listed without an arc
 r39,hengelo_bf,14b2570,routed,0.458,0,0.027,0,0,898563,port hold budgets at -0.2 ns (sign-off --only slack): least port tolerance 0.227 ns at scan_in[16] against 0.090 at smp_valid on r21; 128 more hold cells; setup smp -0.632 and APB inputs -1.511 ns; a control rebuild on the old constraints equals r21
 r40,hengelo_bf,3f96cde,margin split,,,,,,,top stage margins on r21 and r39 split into estimate and timers: r39 scan_out[2] 0.479 ns (0.272 estimate on long weakly driven nets and 0.207 timers); partition clock leaves go 430 to 700 um round in global route; row kept
+r41,hengelo_bf,7a2e9f4,routed layout,0.649,0,0.089,0,0,6143586,reset_branches.tcl moves the RESET_B of one top register off net7258 onto a branch of its own: both core reset nets into the partitions sample in clk only and read 0.041 and 0.068 V (net7258 was 0.543 V with every neighbour); 8 layout checks and electrical pass; 3 other nets into the partitions now above 0.24 V (u_band2 scan_en 0.654 V behind a buf_1); 4131 buffers (was 4126)
