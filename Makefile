@@ -123,7 +123,7 @@ antenna-top: antenna-probe
 CI_STEPS := model-test bench-top bench-band mutants-top mutants-band coverage-top coverage-band \
             early-band layout-band floorplan-band equiv-band scan-check-band \
             early-top layout-top floorplan-top equiv-top scan-check-top flat-timing four-state antenna-probe \
-            timing-triage-probe
+            timing-triage-probe power-report-probe
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
