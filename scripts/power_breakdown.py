@@ -304,7 +304,6 @@ def breakdown(arguments):
     # BLOCKS
     blocks = [name for name, instance in instances.items() if instance["kind"] == "block"]
     block_mw = None
-    block_parts = {}
     block_source = None
     if blocks:
         if not arguments.partition_report:
@@ -312,8 +311,6 @@ def breakdown(arguments):
         partition_figures = find_figures(read_json(arguments.partition_report, "partition report"),
                                          arguments.partition_report)
         block_mw = partition_figures["power_mw"]
-        block_parts = {key: partition_figures.get(key) for key in
-                       ("internal_power_mw", "switching_power_mw", "leakage_power_mw")}
         block_source = str(arguments.partition_report)
 
     # GROUPS AND UNITS
@@ -405,46 +402,30 @@ def breakdown(arguments):
         "macro_power_mw": timer_style["macro"],
         "pad_power_mw": 0.0,
     }
-    # A block's internal, switching and leakage parts are those of its own run.
-    for key, value in block_parts.items():
-        mine[key] = None if value is None else mine[key] + value * len(blocks)
-    # The ungated run changes only register clock pins, so its figures are this
-    # report's plus the timer's change in each group.
-    def change(group, part="total"):
-        return ungated_timer[group][part] - timer[group][part]
-
-    ungated_figures = {
-        "power_mw": total + change("total"),
-        "internal_power_mw": None if mine["internal_power_mw"] is None
-        else mine["internal_power_mw"] + change("total", "internal"),
-        "sequential_power_mw": mine["sequential_power_mw"] + change("sequential"),
-    }
+    # The ungated run changes only register clock pins, so the timer's change
+    # in total is what the clock gates save at the registers.
+    gating_saving = ungated_timer["total"]["total"] - timer["total"]["total"]
     comparison = []
     for key in SIGNOFF_FIGURES:
         if key not in signoff:
             continue
         ours = mine[key]
-        entry = {"figure": key, "report": ours, "signoff": signoff[key], "ungated": ungated_figures.get(key)}
-        for name in ("report", "ungated"):
-            value = entry[name]
-            entry[name + "_difference_pct"] = (100.0 * (value - signoff[key]) / signoff[key]
-                                               if value is not None and signoff[key] else None)
-        entry["beyond_limit"] = (entry["report_difference_pct"] is not None
-                                 and abs(entry["report_difference_pct"]) > LIMIT_PCT)
-        comparison.append(entry)
+        difference = 100.0 * (ours - signoff[key]) / signoff[key] if signoff[key] else None
+        comparison.append({"figure": key, "report": ours, "signoff": signoff[key], "difference_pct": difference,
+                           "beyond_limit": difference is not None and abs(difference) > LIMIT_PCT})
 
     result = {
         "level": level, "title": arguments.title, "bench": window["bench"], "scope": window["scope"],
         "window_ns": [float(value) for value in window["window_ns"].split()],
         "activity": activity, "total_mw": total, "groups_mw": dict(groups),
         "timer_groups_mw": timer, "timer_ungated_mw": ungated_timer, "timer_style_mw": dict(timer_style),
-        "gating_saving_mw": change("total"),
+        "gating_saving_mw": gating_saving,
         "units": {unit: dict(row) for unit, row in units.items()}, "srams": srams, "blocks": block_rows,
         "block_source": block_source, "clock_gates": gates, "ungated_registers": dict(ungated),
         "registers": len(registers), "unclocked_registers": len(unclocked),
         "clock_cells": len(clock_cells), "clock_into_logic": sorted(into_logic), "rules": rules,
-        "signoff": signoff, "signoff_report": str(arguments.signoff), "comparison": comparison,
-        "explanations": read_explanations(arguments.explanations),
+        "signoff": signoff, "signoff_report": arguments.signoff_name or str(arguments.signoff), "comparison": comparison,
+        "explanations": read_explanations(arguments.explanations, level),
     }
     Path(arguments.json).write_text(json.dumps(result, indent=1) + "\n")
     Path(arguments.text).write_text(summary_text(result))
@@ -452,7 +433,7 @@ def breakdown(arguments):
           f"{arguments.text} and {arguments.json}")
 
 
-def read_explanations(path):
+def read_explanations(path, level):
     if not path:
         return {}
     explanations = {}
@@ -463,10 +444,11 @@ def read_explanations(path):
     for line in lines:
         if not line.strip() or line.startswith("#"):
             continue
-        key, _, text = line.partition(" ")
-        if key not in SIGNOFF_FIGURES or not text.strip():
+        fields = line.split(None, 2)
+        if len(fields) != 3 or fields[1] not in SIGNOFF_FIGURES:
             raise BreakdownError(f"{path}: unparsed line '{line}'")
-        explanations[key] = text.strip()
+        if fields[0] == level:
+            explanations[fields[1]] = fields[2].strip()
     return explanations
 
 
@@ -588,35 +570,21 @@ def summary_text(result):
 
     # SIGN-OFF
     out.append("AGAINST SIGN-OFF")
-    rows = []
-    for entry in result["comparison"]:
-        rows.append([entry["figure"], mw(entry["report"]), mw(entry["signoff"]), percent(entry["report_difference_pct"]),
-                     mw(entry["ungated"]), percent(entry["ungated_difference_pct"])])
-    out.append(table(["figure", "report", "sign-off", "diff %", "ungated", "diff %"], rows, "<>>>>>"))
+    rows = [[entry["figure"], mw(entry["report"]), mw(entry["signoff"]), percent(entry["difference_pct"])]
+            for entry in result["comparison"]]
+    out.append(table(["figure", "report", "sign-off", "diff %"], rows, "<>>>"))
     out.append(f"Sign-off's figures are those of {result['signoff_report']}. The report's clock, sequential, "
                "combinational and macro figures are its own cells grouped as the timer groups them, leakage "
-               "included. 'ungated' is the same run with every register clock pin at its clock's full rate. The "
-               "timer's own grouping of the run:")
+               "included, and its internal, switching and leakage figures are those of the level's own cells. "
+               "The timer's own grouping of the run:")
     timer = result["timer_groups_mw"]
     rows = [[key, mw(timer[key]["internal"]), mw(timer[key]["switching"]), mw(timer[key]["leakage"]),
              mw(timer[key]["total"])] for key in ("clock", "sequential", "combinational", "macro", "total")]
     out.append(table(["group", "internal", "switching", "leakage", "total"], rows, "<>>>>"))
     for entry in result["comparison"]:
-        if not entry["beyond_limit"]:
-            continue
-        line = f"{entry['figure']} differs by {entry['report_difference_pct']:+.1f}%"
-        reason = result["explanations"].get(entry["figure"])
-        closer = (entry["ungated_difference_pct"] is not None
-                  and abs(entry["ungated_difference_pct"]) < abs(entry["report_difference_pct"]) / 2)
-        if closer:
-            line += (f". With register clock pins ungated the report gives {entry['ungated']:.3f} mW "
-                     f"({entry['ungated_difference_pct']:+.1f}%), so most of the difference is in how the clock "
-                     "pins of registers behind clock gates are counted")
-        if reason:
-            line += ". " + reason
-        elif not closer:
-            line += ". No reason is recorded for this figure."
-        out.append(line if line.endswith(".") else line + ".")
+        if entry["beyond_limit"]:
+            reason = result["explanations"].get(entry["figure"], "No reason is recorded for this figure.")
+            out.append(f"{entry['figure']} differs by {entry['difference_pct']:+.1f}%. {reason}")
     return "\n".join(out).rstrip() + "\n"
 
 
@@ -636,6 +604,7 @@ def main():
     parser.add_argument("--activity", required=True, help="summary of the activity conversion")
     parser.add_argument("--window", required=True)
     parser.add_argument("--signoff", required=True, help="sign-off's report.json of the same layout")
+    parser.add_argument("--signoff-name", help="where the report came from, for the summary")
     parser.add_argument("--partition-report", help="sign-off's report.json of the hardened block")
     parser.add_argument("--explanations", help="reasons for figures that differ from sign-off's")
     parser.add_argument("--text", required=True)
