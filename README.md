@@ -156,6 +156,7 @@ flow (OpenROAD-flow-scripts in `$FLOW_HOME`), the simulator and the equivalence 
     make timing-triage    # worst setup and hold endpoints of each level, grouped by path class and unit
     make clock-report     # insertion delay, skew and tree of each clock, by level and corner
     make crosstalk-report # transitions, parallel runs and coupling of the top's nets into the partitions
+    make power-report     # workload power of each level by group, unit, SRAM and clock gate, against sign-off
 
 Each level's hand-off views (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode) land in
 `build/band_beamformer/handoff/` and `build/hengelo_bf/handoff/`. `make check-views` reads them back, and times the
@@ -172,6 +173,6 @@ It runs the model's self-test, the testbench through sign-off's bench check at b
 both levels, both flows at full size through detailed routing with the layout checks (constraints, macros,
 supplies, routing and slack), the floorplan checks, equivalence of each level's final netlist against its RTL, the
 scan shift simulations, flat timing across the hierarchy, the four-state check, the stricter antenna check's two probes,
-the timing triage's probe and
+the timing triage's probe, the power report's probe and
 `signoff run --early` on each level. Each run starts in a new build folder under `/var/cache`. It prints one line per step and ends with
 `N passed, N failed`.
