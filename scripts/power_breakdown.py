@@ -311,7 +311,7 @@ def breakdown(arguments):
         partition_figures = find_figures(read_json(arguments.partition_report, "partition report"),
                                          arguments.partition_report)
         block_mw = partition_figures["power_mw"]
-        block_source = str(arguments.partition_report)
+        block_source = arguments.partition_report_name or str(arguments.partition_report)
 
     # GROUPS AND UNITS
     groups = defaultdict(float)
@@ -606,6 +606,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off's report.json of the same layout")
     parser.add_argument("--signoff-name", help="where the report came from, for the summary")
     parser.add_argument("--partition-report", help="sign-off's report.json of the hardened block")
+    parser.add_argument("--partition-report-name", help="where that report came from, for the summary")
     parser.add_argument("--explanations", help="reasons for figures that differ from sign-off's")
     parser.add_argument("--text", required=True)
     parser.add_argument("--json", required=True)
