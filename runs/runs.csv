@@ -39,3 +39,4 @@ r29,hengelo_bf,2fe7d87,view timing,,,,,,,top Liberty views against flat timing p
 r33,band_beamformer,7a41c33,release signoff,0.451,0,0.082,0,0,1030071,signoff run --release: SIGNOFF PASS 30 checks on the r19 layout; mutants by own bench 28/30 and 17/20
 r34,hengelo_bf,7a41c33,release signoff,0.578,0,0.090,0,0,6143586,signoff run --release: SIGNOFF PASS 31 checks on the r21 layout; mutants by own bench 28/30 and 18/20
 r35,both,7a41c33,clean clone signoff,0.451,0,0.082,0,0,,clean clone of the release commit: make handoff 5 min with DEFs equal to r19 and r21; make signoff 44 min: SIGNOFF PASS both levels and own checks pass but the top stage margins (2 shift endpoints; listed)
+r36,both,4117b5e,power breakdown,,,,,,,"workload power at the typical corner of the r19 and r21 layouts by group, unit, SRAM and clock gate: partition 32.05 mW (sign-off 37.10), block 161.21 mW (sign-off 165.84); sign-off counts register input-pin internal energy about twice; runs/r36_power_breakdown.txt"

@@ -42,7 +42,7 @@ those layouts.
 | Antennas, diodes counted by layer | none over 1.1 x the rule | 0 gates marked at either level | `make antenna-band`, `make antenna-top`, run r23 |
 | Coverage, lines and branches | 90% | top 99.6% and 99.4%, partition 99.6% and 99.3% | sign-off coverage, runs r19 and r21 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 29 and 20; by the design's own bench alone, as a release counts them, top 28 and 18, partition 28 and 17 | sign-off mutants, runs r19 and r21, release runs r33 and r34 |
-| Power on the workload | | 37.1 mW per partition, 165.8 mW for the block | sign-off power, runs r19 and r21 |
+| Power on the workload | | 37.1 mW per partition, 165.8 mW for the block; 32.0 and 161.2 mW by the breakdown by unit, whose register figure sign-off exceeds because it counts register input-pin energy about twice | sign-off power, runs r19 and r21; `make power-report`, run r36 |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, also at release and from a clean clone | runs r19 and r21, r24 and r25, release r33 and r34, clean clone r35 |
 
 ## Release 1.0
