@@ -43,7 +43,7 @@ those layouts.
 | Antennas, diodes counted by layer | none over 1.1 x the rule | 0 gates marked at either level | `make antenna-band`, `make antenna-top`, run r23 |
 | Coverage, lines and branches | 90% | top 99.6% and 99.4%, partition 99.6% and 99.3% | sign-off coverage, runs r19 and r21 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 29 and 20; by the design's own bench alone, as a release counts them, top 28 and 18, partition 28 and 17 | sign-off mutants, runs r19 and r21, release runs r33 and r34 |
-| Power on the workload | | 37.1 mW per partition, 165.8 mW for the block | sign-off power, runs r19 and r21 |
+| Power on the workload | | 37.1 mW per partition, 165.8 mW for the block; 32.0 and 161.2 mW by the breakdown by unit, whose register figure sign-off exceeds because it counts register input-pin energy about twice | sign-off power, runs r19 and r21; `make power-report`, run r36 |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, also at release and from a clean clone | runs r19 and r21, r24 and r25, release r33 and r34, clean clone r35 |
 
 ## Release 1.0
@@ -156,6 +156,7 @@ flow (OpenROAD-flow-scripts in `$FLOW_HOME`), the simulator and the equivalence 
     make timing-triage    # worst setup and hold endpoints of each level, grouped by path class and unit
     make clock-report     # insertion delay, skew and tree of each clock, by level and corner
     make crosstalk-report # transitions, parallel runs and coupling of the top's nets into the partitions
+    make power-report     # workload power of each level by group, unit, SRAM and clock gate, against sign-off
 
 Each level's hand-off views (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode) land in
 `build/band_beamformer/handoff/` and `build/hengelo_bf/handoff/`. `make check-views` reads them back, and times the
@@ -172,6 +173,6 @@ It runs the model's self-test, the testbench through sign-off's bench check at b
 both levels, both flows at full size through detailed routing with the layout checks (constraints, macros,
 supplies, routing and slack), the floorplan checks, equivalence of each level's final netlist against its RTL, the
 scan shift simulations, flat timing across the hierarchy, the four-state check, the stricter antenna check's two probes,
-the timing triage's probe and
+the timing triage's probe, the power report's probe and
 `signoff run --early` on each level. Each run starts in a new build folder under `/var/cache`. It prints one line per step and ends with
 `N passed, N failed`.
