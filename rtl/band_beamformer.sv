@@ -165,7 +165,7 @@ module band_beamformer #(
   logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0]       lane_first;
   logic [LANES-1:0]       lane_last;
-  logic [LANES-1:0][48:0] lane_sample;
+  logic [48:0]            lane_sample;
   logic                   group_ready;
   logic                   group_first;
   logic                   group_ping_first;
@@ -256,7 +256,7 @@ module band_beamformer #(
       .sample_valid     (lane_valid[lane]),
       .sample_first     (lane_first[lane]),
       .sample_last      (lane_last[lane]),
-      .sample           (lane_sample[lane]),
+      .sample           (lane_sample),
       .chain_shift      (chain_shift[lane]),
       .chain_load       (chain_load[lane]),
       .chain_from_start (chain_from_start[lane]),

@@ -21,11 +21,11 @@ module lane_sequencer #(
   output logic [5:0]             tap_element,
   output logic                   sequencer_idle,
 
-  // sample broadcast, one copy per lane
+  // sample broadcast: flags one copy per lane, the sample straight from the read data
   output logic [LANES-1:0]       lane_valid,
   output logic [LANES-1:0]       lane_first,
   output logic [LANES-1:0]       lane_last,
-  output logic [LANES-1:0][48:0] lane_sample,
+  output logic [48:0]            lane_sample,
 
   // finished groups towards the detector
   output logic                   group_ready,
@@ -90,13 +90,26 @@ module lane_sequencer #(
     end
   end
 
-  assign read_enable     = busy;
-  assign read_slot       = slot;
-  assign read_element    = element;
   assign tap_valid       = busy;
   assign tap_group_first = group == '0;
   assign tap_element     = element;
   assign sequencer_idle  = !busy && !available;
+
+  // READ COMMAND
+  // The element read is issued one edge after the tap, so the read data feed
+  // the lanes' sample registers with no broadcast register between.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable  <= 1'b0;
+      read_slot    <= 2'd0;
+      read_element <= 6'd0;
+    end else begin
+      read_enable  <= busy;
+      read_slot    <= slot;
+      read_element <= element;
+    end
+  end
 
   // TAP FLAGS ALIGNED WITH THE READ DATA
 
@@ -117,7 +130,6 @@ module lane_sequencer #(
   end
 
   // SAMPLE BROADCAST
-  // One source register per lane, so no net of the sample spans the array.
 
   logic signed [15:0] sample_a;
   logic signed [15:0] sample_b;
@@ -139,9 +151,7 @@ module lane_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    lane_sample <= {LANES{sample_a, sample_b, sample_sum}};
-  end
+  assign lane_sample = {sample_a, sample_b, sample_sum};
 
   // GROUP DELAY
   // Six cycles from the last tap to the hold registers, less one for the
