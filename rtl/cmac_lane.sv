@@ -125,16 +125,15 @@ module cmac_lane (
     start_out <= start_in;
   end
 
-  // PARTIAL PRODUCTS
-  // k1 = c(a+b), k2 = a(d-c), k3 = b(c+d). Each 16x17 product is split on the
-  // 17-bit factor into a signed high part and an unsigned 9-bit low part.
+  // PRODUCTS
+  // k1 = c(a+b), k2 = a(d-c), k3 = b(c+d), each a whole 16x17 product.
 
   logic signed [15:0] sample_a;
   logic signed [15:0] sample_b;
-  logic [16:0]        sample_sum;
+  logic signed [16:0] sample_sum;
   logic signed [15:0] kernel_c;
-  logic [16:0]        kernel_d_minus_c;
-  logic [16:0]        kernel_c_plus_d;
+  logic signed [16:0] kernel_d_minus_c;
+  logic signed [16:0] kernel_c_plus_d;
 
   assign sample_a         = tap_sample[48:33];
   assign sample_b         = tap_sample[32:17];
@@ -143,20 +142,14 @@ module cmac_lane (
   assign kernel_d_minus_c = kernel_out[33:17];
   assign kernel_c_plus_d  = kernel_out[16:0];
 
-  logic signed [23:0] k1_high;
-  logic signed [24:0] k1_low;
-  logic signed [23:0] k2_high;
-  logic signed [24:0] k2_low;
-  logic signed [23:0] k3_high;
-  logic signed [24:0] k3_low;
+  logic signed [32:0] k1;
+  logic signed [32:0] k2;
+  logic signed [32:0] k3;
 
   always_ff @(posedge lane_clk) begin
-    k1_high <= kernel_c * $signed(sample_sum[16:9]);
-    k1_low  <= kernel_c * $signed({1'b0, sample_sum[8:0]});
-    k2_high <= sample_a * $signed(kernel_d_minus_c[16:9]);
-    k2_low  <= sample_a * $signed({1'b0, kernel_d_minus_c[8:0]});
-    k3_high <= sample_b * $signed(kernel_c_plus_d[16:9]);
-    k3_low  <= sample_b * $signed({1'b0, kernel_c_plus_d[8:0]});
+    k1 <= kernel_c * sample_sum;
+    k2 <= sample_a * kernel_d_minus_c;
+    k3 <= sample_b * kernel_c_plus_d;
   end
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
@@ -174,33 +167,21 @@ module cmac_lane (
   end
 
   // ACCUMULATE
-  // yI += k1 - k3 and yQ += k1 + k2, with the products recombined inside the
-  // same adder tree. The first tap of a group restarts the sums, and between
-  // groups the sums may take any value once the hold registers have them.
+  // yI += k1 - k3 and yQ += k1 + k2. The first tap of a group restarts the
+  // sums, and between groups the sums may take any value once the hold
+  // registers have them.
 
-  logic signed [39:0] k1_high_wide;
-  logic signed [39:0] k1_low_wide;
-  logic signed [39:0] k2_high_wide;
-  logic signed [39:0] k2_low_wide;
-  logic signed [39:0] k3_high_wide;
-  logic signed [39:0] k3_low_wide;
   logic signed [39:0] sum_i;
   logic signed [39:0] sum_q;
   logic signed [39:0] base_i;
   logic signed [39:0] base_q;
 
-  assign k1_high_wide = {{7{k1_high[23]}}, k1_high, 9'd0};
-  assign k1_low_wide  = {{15{k1_low[24]}}, k1_low};
-  assign k2_high_wide = {{7{k2_high[23]}}, k2_high, 9'd0};
-  assign k2_low_wide  = {{15{k2_low[24]}}, k2_low};
-  assign k3_high_wide = {{7{k3_high[23]}}, k3_high, 9'd0};
-  assign k3_low_wide  = {{15{k3_low[24]}}, k3_low};
-  assign base_i       = product_first ? 40'sd0 : sum_i;
-  assign base_q       = product_first ? 40'sd0 : sum_q;
+  assign base_i = product_first ? 40'sd0 : sum_i;
+  assign base_q = product_first ? 40'sd0 : sum_q;
 
   always_ff @(posedge lane_clk) begin
-    sum_i <= base_i + k1_high_wide + k1_low_wide - k3_high_wide - k3_low_wide;
-    sum_q <= base_q + k1_high_wide + k1_low_wide + k2_high_wide + k2_low_wide;
+    sum_i <= base_i + 40'(k1) - 40'(k3);
+    sum_q <= base_q + 40'(k1) + 40'(k2);
   end
 
   // HOLD
