@@ -249,7 +249,9 @@ module band_beamformer #(
   assign start_link[LANES]   = chain_word;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    cmac_lane u_lane (
+    cmac_lane #(
+      .CHAIN_HEAD (lane == LANES - 1)
+    ) u_lane (
       .clk              (clk),
       .rst_n            (reset_n),
       .scan_en          (scan_en),

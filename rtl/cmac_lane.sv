@@ -1,5 +1,7 @@
 // Complex multiply-accumulator lane with its stage of the kernel, preload and start chains.
-module cmac_lane (
+module cmac_lane #(
+  parameter bit CHAIN_HEAD = 1'b0   // lane LANES-1, fed by the kernel table
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -90,10 +92,14 @@ module cmac_lane (
   // KERNEL CHAINS
   // The kernel register needs no hold because every tap of a range bin either
   // shifts or loads it. Preload and start registers hold for many taps, so they
-  // get gates of their own.
+  // get gates of their own. At the head of the chain their inputs are the table
+  // word, which changes on every tap, so they are masked with their own pending
+  // flag to keep those toggles off the register inputs.
 
-  logic preload_clk;
-  logic start_clk;
+  logic        preload_clk;
+  logic        start_clk;
+  logic [49:0] preload_word;
+  logic [49:0] start_word;
 
   clock_gate u_preload_gate (
     .clk     (clk),
@@ -109,6 +115,14 @@ module cmac_lane (
     .gclk    (start_clk)
   );
 
+  if (CHAIN_HEAD) begin : g_chain_head
+    assign preload_word = preload_in & {50{preload_pending}};
+    assign start_word   = start_in & {50{start_pending}};
+  end else begin : g_chain_link
+    assign preload_word = preload_in;
+    assign start_word   = start_in;
+  end
+
   always_ff @(posedge lane_clk) begin
     if (load_pending) begin
       kernel_out <= from_start ? start_out : preload_out;
@@ -118,11 +132,11 @@ module cmac_lane (
   end
 
   always_ff @(posedge preload_clk) begin
-    preload_out <= preload_in;
+    preload_out <= preload_word;
   end
 
   always_ff @(posedge start_clk) begin
-    start_out <= start_in;
+    start_out <= start_word;
   end
 
   // PRODUCTS
@@ -186,7 +200,9 @@ module cmac_lane (
 
   // HOLD
   // The hold registers take the finished sums while the accumulators already
-  // start on the next group, so the lanes never idle between groups.
+  // start on the next group, so the lanes never idle between groups. Their
+  // inputs are masked outside the loading cycle, since the sums change on
+  // every tap.
 
   logic hold_clk;
 
@@ -198,8 +214,8 @@ module cmac_lane (
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_i <= sum_i;
-    hold_q <= sum_q;
+    hold_i <= sum_i & {40{sum_last}};
+    hold_q <= sum_q & {40{sum_last}};
   end
 
 endmodule
