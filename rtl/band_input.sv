@@ -32,6 +32,8 @@ module band_input (
 
   // PORT REGISTERS
 
+  logic pipe_clk;
+
   logic        port_valid;
   logic        port_first;
   logic        port_ping_first;
@@ -55,7 +57,8 @@ module band_input (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data register is on the stage clock, whose gate opens for smp_valid.
+  always_ff @(posedge pipe_clk) begin
     port_data <= smp_data;
   end
 
@@ -96,8 +99,21 @@ module band_input (
   assign shading_addr  = port_accepted ? port_index : shading_element;
   assign shading_mask  = shading_set ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
+  // A read of the table, for a sample or for the bus, keeps the stage clock
+  // open on the edge that registers its data.
+  logic shading_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shading_read <= 1'b0;
+    end else begin
+      shading_read <= shading_ce & ~shading_we;
+    end
+  end
+
   sram_1p_64x64 u_shading (
     .clk    (clk),
+    .read_clk (pipe_clk),
     .enable (memory_enable),
     .ce    (shading_ce),
     .we    (shading_we),
@@ -109,7 +125,6 @@ module band_input (
 
   // CLOCK GATE
 
-  logic pipe_clk;
   logic pipe_enable;
   logic read_valid;
   logic coef_valid;
@@ -118,8 +133,8 @@ module band_input (
 
   // The gate stays open in reset, so every stage is cleared on a clock edge
   // even when the reset has no falling edge.
-  assign pipe_enable = !rst_n | port_valid | read_valid | coef_valid | product_valid | sum_valid
-                     | element_valid;
+  assign pipe_enable = !rst_n | smp_valid | port_valid | shading_read | read_valid | coef_valid
+                     | product_valid | sum_valid | element_valid;
 
   clock_gate u_gate (
     .clk     (clk),

@@ -1,6 +1,7 @@
 // Single-port 64x64 SRAM with a bit mask and the read data registered at the macro pins.
 module sram_1p_64x64 (
   input  logic        clk,
+  input  logic        read_clk, // gated copy of clk, running on every edge after a read
   input  logic        enable, // held low around a reset
   input  logic        ce,     // access this cycle
   input  logic        we,     // write when set, else read
@@ -33,7 +34,7 @@ module sram_1p_64x64 (
   );
 
   // Straight into the register because of the long clock-to-output.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     rdata <= macro_dout;
   end
 
