@@ -64,9 +64,12 @@ band-synth: $(BAND_NETLIST)
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it; 800 ps
 # of skew came out without it. CTS_ARGS replaces the flow's own tree options,
-# so the leaf size and the cells are repeated here.
+# so the leaf size and the cells are repeated here. With sg13g2_buf_16 in the
+# list the builder sized 17 to 55 of them into the tree from layout to layout,
+# and the tree drew 4.0 to 5.3 mW on the workload; with buf_4 and buf_8 alone it
+# drew 3.65 mW, with the same skew bound and more setup slack.
 BAND_RESULTS := $(BAND_DIR)/results/ihp-sg13g2/$(BAND)/base
-BAND_CTS_ARGS := -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -max_skew 0.2
+BAND_CTS_ARGS := -sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -max_skew 0.2
 BAND_FLOW = taskset -c $(BAND_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(BAND)/config.mk) WORK_HOME=$(BAND_DIR) FLOW_VARIANT=base \
   PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(FLOW_THREADS) CTS_ARGS="$(BAND_CTS_ARGS)" \
