@@ -309,28 +309,27 @@ Workload power
 --------------
 
 Release 1.0 draws 165.8 mW on the workload at the typical corner (sign-off power, run r21), of which the four
-partitions take 4 x 37.1 mW and the top's own logic 17.5 mW. The breakdown of ``make power-report`` on the release
-1.0 layouts (run r36) and sign-off's own instance list of the same layouts give, per partition, 15.5 mW in
-registers, 10.0 mW in combinational logic, 4.9 mW in the clock tree and 6.7 mW in the SRAMs (3.4 mW kernel table,
-3.1 mW element buffer). The lanes run in about 88% of the workload window, so most of that is work. Power is drawn
-without work in four places:
+partitions take 4 x 37.1 mW and the top's own logic 17.5 mW. Sign-off's instance list of the release 1.0 layouts
+(runs r24 and r25) and the breakdown of ``make power-report`` (run r36) give, per partition, 15.5 mW in registers,
+about 10 mW in combinational logic, 4.9 mW in the clock tree and 6.7 mW in the SRAMs (3.4 mW kernel table, 3.1 mW
+element buffer). The lanes run in about 88% of the workload window, so most of that is work, and the SRAM reads are
+all taken. Power is drawn without work in these places:
 
 - registers that copy a value another register already holds: the broadcast sample, registered once per lane at the
   source and again in each lane (3 x 49 source flops at about 9.6 uW each);
 - pipeline registers that hold a product in parts: each lane keeps six partial products of 24 and 25 bits where
   three 33-bit products carry the same information (48 flops per lane), and its accumulator then adds six terms
   instead of three;
-- register inputs that toggle every cycle into registers that load once a group: the hold registers take the
+- register inputs that toggle on every cycle into registers that load once a group: the hold registers take the
   accumulators' outputs, and lane LANES-1's preload and start registers take the kernel chain word (about 2 uW a
   flop for the input toggles alone);
-- stage registers that load on every cycle of their gated clock although their stage holds no valid data, so the
-  multipliers and adders behind them compute on stale operands: ``band_input`` (one sample in 32 cycles, gate open
-  for six), ``beam_detector``, and at the top the compounder's column registers, the four ``window_statistics``
-  pipelines and ``pixel_divider`` (96 columns in 2,048 cycles, gate open far longer).
+- registers on the free clock that load once in 32 cycles: the band input's sample port register and the shading
+  table's read data register (96 flops at about 5 uW each);
+- the clock tree, whose builder sized between 17 and 55 of its buffers as ``sg13g2_buf_16`` from layout to layout.
 
 The locked testbench lists every clock gate by instance and checks that each one closes when the block is idle, so
-release 1.1 keeps the set of gates of release 1.0 and adds or removes none. The changes are therefore register
-removals, load enables and input isolation, and two registers move onto an existing gated clock:
+release 1.1 keeps the set of gates of release 1.0 and adds or removes none. The changes are register removals,
+input masking, two registers moved onto an existing gated clock, and the tree's cell list:
 
 .. list-table::
    :header-rows: 1
@@ -339,48 +338,46 @@ removals, load enables and input isolation, and two registers move onto an exist
    * - Item
      - Unit
      - Change
-     - Expected saving
+     - Layout (run r42)
    * - P1
      - ``lane_sequencer``
      - The element read command (enable, slot and element) is registered, and the broadcast source registers are
        removed, so each lane's ``tap_sample`` takes the read data and its pre-sum a + b straight from the element
        buffer's output register. The sample reaches the lanes in the same cycle as before.
-     - 138 flops, about 1.3 mW a partition
+     - 138 flops, 37.10 to 35.49 mW
    * - P2
      - ``cmac_lane``
-     - k1, k2 and k3 are registered as whole 33-bit products, and the accumulators add k1 - k3 and k1 + k2.
-     - 48 flops a lane, about 1.5 mW a partition
+     - k1, k2 and k3 are registered as whole signed 33-bit products of signed factors, sign-extended to 40 bits, and
+       the accumulators add k1 - k3 and k1 + k2.
+     - 48 flops a lane, to 33.01 mW
    * - P3
      - ``cmac_lane``
      - The hold registers take the sums ANDed with ``sum_last``, and in lane LANES-1 the preload and start registers
-       take the chain word ANDed with their pending flag.
-     - about 0.6 mW a partition
-   * - P4
-     - ``band_input``, ``beam_detector``
-     - Each data stage register loads only when the stage before it is valid. The valid flags still move on every
-       cycle of the gated clock.
-     - stale operands off the eight shading and two square multipliers
+       take the chain word ANDed with their pending flag, which is their own gate's enable.
+     - lane registers 9.29 to 8.45 mW
    * - P5
      - ``band_input``
      - The sample port register and the shading table's read data register move from ``clk`` onto the band
-       input's gated clock, whose enable also takes ``smp_valid`` and a pending shading read.
-     - 96 flops off the free clock, about 0.4 mW a partition
-   * - T1
-     - ``compounder``
-     - The column registers load only on a column or replay cycle, each ``window_statistics`` stage, the weighted sum
-       and each ``pixel_divider`` stage only when its valid flag of the compounder's pipeline is set.
-     - stale operands off 12 squarers, 8 product multipliers and the divider, about 2 mW
+       input's gated clock. Its enable also takes ``smp_valid`` and ``shading_read``, a register set on the edge of
+       every table read, for a sample or for the bus, so the gate is open on the edge that registers the data.
+     - band input registers 0.93 to 0.61 mW
+   * - tree
+     - partition
+     - The tree is built from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` alone, with the same skew bound.
+     - tree 4.03 to 3.65 mW, 31.45 mW
 
 P1 and P2 leave the number of cycles of every stage unchanged. P1 moves one cycle from the broadcast registers to
 the element read (see Latency). P2 deepens the product stage by the addition of the high and low parts and
-shortens the accumulate stage by three terms; synthesis of one lane alone at the slow corner gave a worst slack of
--0.53 ns against -0.57 ns before, by the synthesis estimate without layout. Every load enable is decoded from a
-registered valid flag of the same stage, so no enable adds logic ahead of a clock gate except P5's ``smp_valid``,
-which enters the gate's enable from the partition port. Gates that open in reset still open in reset, so the
-registers with a reset clear on a clock edge as before.
+shortens the accumulate stage by three terms. P5's ``smp_valid`` enters the gate's enable from the partition port,
+with over 1 ns of setup slack at the slow corner. Gates that open in reset still open in reset.
+
+Two more changes were laid out and dropped. P4 gave each data stage register of ``band_input`` and ``beam_detector`` a
+load enable from its stage's valid flag: the stage inputs already hold still between samples, so it added 1,277
+cells and no saving. T1 gave the compounder's column registers, the ``window_statistics`` stages, the weighted sum and
+the divider stages load enables: the top's own power fell by 0.19 mW for 6,163 more cells and 0.38 ns less setup
+slack. Design review R17 to R23 records the faults found in the plan.
 
 The target is 149 mW for the block by sign-off's figure, 10% below release 1.0, with every release 1.0 figure kept.
-Each change gets a row with power, cells and worst setup and hold from a layout in ``runs/``.
 
 Sizing
 ------
