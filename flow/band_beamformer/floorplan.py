@@ -24,6 +24,7 @@ ORIENTATION = {"shading": "MX", "element": "R0", "kernel": "R0"}
 UTILIZATION = 0.62          # cells and macros over the core
 ASPECT = 2.0                # core width over height
 GROWTH = 1.08               # clock tree, port buffers, diodes and repair over the logic with scan flops
+MIN_DIE_AREA = 1.0e6        # um2, the lower bound of the partition's die area goal
 SCAN_FLOPS = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
               "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2"}
 
@@ -112,10 +113,17 @@ def main():
             registers += 1
             scan_area += area(masters[SCAN_FLOPS[master.getName()]]) - area(master)
     expected_area = (cell_area + scan_area) * GROWTH + macro_area
-    core_area = expected_area / UTILIZATION
-    rows = round(math.sqrt(core_area / ASPECT) / ROW_HEIGHT)
-    sites = math.ceil(core_area / (rows * ROW_HEIGHT) / SITE_WIDTH)
+    # The die area goal sets a floor under the outline, so a netlist that needs less than
+    # that at the planned utilization gets a slightly emptier core instead of a die that
+    # misses the goal.
     edge_x, edge_y = 10 * SITE_WIDTH, ROW_HEIGHT
+    core_area = expected_area / UTILIZATION
+    while True:
+        rows = round(math.sqrt(core_area / ASPECT) / ROW_HEIGHT)
+        sites = math.ceil(core_area / (rows * ROW_HEIGHT) / SITE_WIDTH)
+        if (sites * SITE_WIDTH + 2 * edge_x) * (rows * ROW_HEIGHT + 2 * edge_y) >= MIN_DIE_AREA:
+            break
+        core_area *= 1.001
     core = [edge_x, edge_y, round(edge_x + sites * SITE_WIDTH, 3), round(edge_y + rows * ROW_HEIGHT, 3)]
     die = [0.0, 0.0, round(core[2] + edge_x, 3), round(core[3] + edge_y, 3)]
     outline = {
