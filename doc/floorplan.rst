@@ -39,6 +39,10 @@ die                       1,434.24 x 718.20 um          4.80 um beside, 3.78 um 
 The die margin holds only the pins, since the partition has no power ring.
 The outline follows the netlist, so it is fixed with the RTL at its freeze.
 
+Release 1.1 removes 4% of the partition's cell area (the power changes of the specification), so 62% would give a
+0.99 mm2 die, below the die area goal of 1.00 to 1.04 mm2. The floorplan script then keeps the goal's lower bound as a
+floor: the core is 1,405.92 x 699.30 um (2.01:1) at 61.3% and the die 1,415.52 x 706.86 um (1.0006 mm2, run r43).
+
 Macros
 ~~~~~~
 

@@ -26,6 +26,8 @@ We size the strip from the top's own area, then stack the partition rows, channe
   22.68 = 2,014.74 um.
 - The core is inset by one site width times four (1.92 um) and one row (3.78 um) from the die, so that the die's
   grid, the rows and the routing tracks coincide. The die is 3,037.92 by 2,022.30 um (6.144 mm2), which is 1.50:1.
+- The same derivation on release 1.1's partition (1,415.52 by 706.86 um) gives a die of 3,000.48 by 2,003.40 um
+  (6.011 mm2, 1.50:1, run r44).
 
 Top utilization counts the top's cells and the line buffers over the strip alone, since the margins and channels
 hold only repeaters and the partitions have their own. After routing (run r21), 709,167 square microns of cells and the

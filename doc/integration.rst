@@ -1,32 +1,36 @@
 Hengelo-BF integration
 ======================
 
-The chip sees Hengelo-BF as one hard macro, ``hengelo_bf``, 3,037.92 by 2,022.30 um (6.144 mm2) in IHP SG13G2. It
+The chip sees Hengelo-BF as one hard macro, ``hengelo_bf``, 3,000.48 by 2,003.40 um (6.011 mm2) in IHP SG13G2 at
+release 1.1 (3,037.92 by 2,022.30 um, 6.144 mm2, at release 1.0). It
 holds four ``band_beamformer`` partitions and 16 SRAMs, runs on ``clk`` (150 MHz) and ``pclk`` (50 MHz), and has 180
 signal pins on its west, east and south edges. VDD and VSS come out as TopMetal2 straps across the whole width. The
 abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so the chip routes nothing across the
 block. Inside, signals use Metal1 to TopMetal1.
 
 What the block does at its ports and registers is specified in ``doc/interface.rst``. The figures below come from
-the layouts of sign-off runs r19 (partition, commit 17e8aec) and r21 (top, commit 395a323), both SIGNOFF PASS,
-unless another run or file is named.
+the release 1.0 layouts of sign-off runs r19 (partition, commit 17e8aec) and r21 (top, commit 395a323), both SIGNOFF
+PASS, unless another run or file is named. Release 1.1 (runs r43 and r44) changes the outline, the power, the ports'
+hold budgets and the reset pins' views, which the sections on those subjects give for release 1.1.
 
 Outline and pins
 ----------------
 
-The abstract ``build/hengelo_bf/handoff/hengelo_bf.lef`` is CLASS BLOCK with its origin at the lower-left corner.
+The abstract ``build/hengelo_bf/handoff/hengelo_bf.lef`` is CLASS BLOCK with its origin at the lower-left corner. The
+pin centres below are those of release 1.1 (run r44). The pins keep their order, edges and pitches of release 1.0,
+and the smaller outline moves each group by under 20 um.
 
 .. table:: Signal pins, from the abstract
 
    =============== ======= ======= ======================= ===== ================================================
    Group           Edge    Layer   Pin centres (um)        Pitch Ports, in order
    =============== ======= ======= ======================= ===== ================================================
-   samples         west    Metal3  y 202.44 to 283.08      2.52  ``smp_valid``, ``smp_data[0]`` to ``[31]``
-   pixels          east    Metal3  y 221.34 to 261.66      2.52  ``pix_valid``, ``pix_data[0]`` to ``[15]``
-   scan            south   Metal2  x 1,312.80 to 1,504.80  4.8   ``scan_en``, ``scan_in[0]`` to ``[19]``,
+   samples         west    Metal3  y 204.12 to 284.76      2.52  ``smp_valid``, ``smp_data[0]`` to ``[31]``
+   pixels          east    Metal3  y 223.02 to 263.34      2.52  ``pix_valid``, ``pix_data[0]`` to ``[15]``
+   scan            south   Metal2  x 1,294.08 to 1,486.08  4.8   ``scan_en``, ``scan_in[0]`` to ``[19]``,
                                                                  ``scan_out[0]`` to ``[19]``
-   clocks, resets  south   Metal2  x 1,509.60 to 1,524.00  4.8   ``clk``, ``rst_n``, ``pclk``, ``presetn``
-   APB             south   Metal2  x 1,528.80 to 1,932.00  4.8   ``psel``, ``penable``, ``pwrite``, ``pready``,
+   clocks, resets  south   Metal2  x 1,490.88 to 1,505.28  4.8   ``clk``, ``rst_n``, ``pclk``, ``presetn``
+   APB             south   Metal2  x 1,510.08 to 1,913.28  4.8   ``psel``, ``penable``, ``pwrite``, ``pready``,
                                                                  ``pslverr``, ``paddr[0]`` to ``[15]``,
                                                                  ``pwdata[0]`` to ``[31]``, ``prdata[0]`` to
                                                                  ``[31]``

@@ -125,7 +125,8 @@ The kit marks no cell for clocks and has no tap or end-cap cells, so the lists b
        (``scripts/check_floorplan.py``) fails if any other cell drives a clock net.
    * - clock tree buffers
      - ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``
-     - ``CTS_BUF_LIST``, repeated in the partition's ``CTS_ARGS`` (``tools/flow.mk``)
+     - ``CTS_BUF_LIST`` at the top. The partition's ``CTS_ARGS`` (``tools/flow.mk``) name only ``sg13g2_buf_4``
+       and ``sg13g2_buf_8`` from release 1.1 on (see Changes at release 1.1).
    * - clock gates
      - ``sg13g2_slgcp_1``, instantiated in ``rtl/clock_gate.sv``
      - Gates stay where the RTL puts them, with the test enable on ``scan_en``, and are never added by a tool, so
@@ -306,7 +307,7 @@ Clock tree
 Setting                Partition                              Top
 ====================== ====================================== ==========================================
 ``CTS_CLUSTER_SIZE``   8                                      8
-buffers                ``sg13g2_buf_4``, ``_8``, ``_16``      ``sg13g2_buf_4``, ``_8``, ``_16``
+buffers                ``sg13g2_buf_4``, ``_8`` (1.1)         ``sg13g2_buf_4``, ``_8``, ``_16``
 skew bound             200 ps (``CTS_ARGS``)                  none set
 buffer distance        not set                                not set
 non-default rules      none                                   none
@@ -576,6 +577,47 @@ stricter antenna check, r23         11 minutes partition, 34 minutes  ``runs/r23
 
 The top's sign-off folder was written from 10:53 to 11:15, which agrees with its longest check. Its slowest checks
 after drc are lvs (1,240 s), mutants (1,168 s), rtl (1,146 s) and ir (997 s).
+
+Changes at release 1.1
+----------------------
+
+Release 1.1 changes the flow in five places. Everything else above holds for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Setting
+     - Change
+     - Record
+   * - partition clock tree buffers
+     - ``sg13g2_buf_4`` and ``sg13g2_buf_8`` only in the partition's ``CTS_ARGS``. With ``sg13g2_buf_16`` in the list
+       the builder sized 17 to 55 of them into the tree from layout to layout, and the tree drew 4.0 to 5.3 mW on the
+       workload. Without it the tree drew 3.65 mW, with the same 200 ps skew bound and more setup slack. The top's
+       tree is unchanged.
+     - run r42
+   * - partition outline
+     - The die area goal's lower bound (1.0 mm2) is a floor under the outline that ``floorplan.py`` derives at 62%
+       utilization. The release 1.1 netlist needs 0.99 mm2 at 62%, so its core is at 61.3%.
+     - ``flow/band_beamformer/floorplan.py``
+   * - port hold budgets at the top
+     - Every port's ``-min`` delay is -0.2 ns, so that hold repair leaves the chip 0.2 ns of skew tolerance at every
+       port. It costs about 130 delay cells.
+     - run r39
+   * - core reset branches at the top
+     - Before global route, ``reset_branches.tcl`` moves every load other than a partition's ``rst_n`` off the core
+       reset nets into the partitions, onto a buffer of its own at the driver, so that no load acting without a clock
+       shares a net that runs over a partition.
+     - run r41
+   * - views of the top
+     - ``rst_n`` and ``presetn`` carry no arc in the top's Liberty views, since neither has a timing relation to a
+       clock at its pin.
+     - run r38
+
+``make handoff`` built both levels of release 1.1 with their views in 3 minutes 55 seconds on 15 cores. The layout
+stages took, in seconds, for the partition and the top: placement 7.7 and 15.6, clock tree 9.6 and 11.9, global route
+3.3 and 6.9, detailed route 4.3 and 9.4, the GDS merge 9.2 and 14.0, the final report 2.8 and 5.5 (logs under
+``build/*/logs/ihp-sg13g2/*/base``).
 
 Not recorded
 ------------

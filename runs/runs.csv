@@ -46,3 +46,5 @@ r39,hengelo_bf,14b2570,routed,0.458,0,0.027,0,0,898563,port hold budgets at -0.2
 r40,hengelo_bf,3f96cde,margin split,,,,,,,top stage margins on r21 and r39 split into estimate and timers: r39 scan_out[2] 0.479 ns (0.272 estimate on long weakly driven nets and 0.207 timers); partition clock leaves go 430 to 700 um round in global route; row kept
 r41,hengelo_bf,7a2e9f4,routed layout,0.649,0,0.089,0,0,6143586,reset_branches.tcl moves the RESET_B of one top register off net7258 onto a branch of its own: both core reset nets into the partitions sample in clk only and read 0.041 and 0.068 V (net7258 was 0.543 V with every neighbour); 8 layout checks and electrical pass; 3 other nets into the partitions now above 0.24 V (u_band2 scan_en 0.654 V behind a buf_1); 4131 buffers (was 4126)
 r42,band_beamformer,34db993,power rows,0.443,0,0.090,,,,"one layout a step for the release 1.1 power changes (sign-off --only power,slack,size): 37.10 mW at release 1.0; P1 35.49; P1-P2 33.01; P1-P3 32.93; P1-P4 33.39 (P4 dropped); P1 P2 P3 P5 31.85; with the tree of buf_4 and buf_8 31.45 mW; T1 at the top 17.45 to 17.26 mW for 6,163 more cells (dropped)"
+r43,band_beamformer,285837b,signoff,0.415,0,0.095,0,0,1000570,"release 1.1 partition (P1 P2 P3 P5, tree of buf_4 and buf_8, die at the goal's floor): SIGNOFF PASS 29 checks with --record; power 31.65 mW (37.10 at 1.0); 25,897 synthesized cells; mutants 29/30 and 20/20; coverage 99.58 and 99.35%"
+r44,hengelo_bf,285837b,signoff,0.395,0,0.090,0,0,6011160,"release 1.1 top with the r43 partition, port hold budgets at -0.2 ns and the reset branches: SIGNOFF PASS 30 checks with --record; block power 144.13 mW (165.84 at 1.0), top own cells 17.53 mW; 35,320 synthesized cells"

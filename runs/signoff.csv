@@ -6,19 +6,19 @@ band_beamformer,bench_latency_cycles,106
 band_beamformer,bench_range_bin_cycles,2048
 band_beamformer,bench_traffic_end_ns,489168
 band_beamformer,bench_traffic_start_ns,349713
-band_beamformer,cell_area_um2,431807
-band_beamformer,core_area_um2,1.01241e+06
-band_beamformer,die_area_um2,1.03007e+06
+band_beamformer,cell_area_um2,406542
+band_beamformer,core_area_um2,983160
+band_beamformer,die_area_um2,1.00057e+06
 band_beamformer,excepted_endpoints,8
 band_beamformer,exceptions,4
-band_beamformer,hold_slack_ns,0.081934
+band_beamformer,hold_slack_ns,0.094923
 band_beamformer,max_delays_ns,46.666
 band_beamformer,period_ns,6.666
-band_beamformer,power_mw,37.0958
-band_beamformer,setup_slack_ns,0.450832
-band_beamformer,synth_cells,26521
-band_beamformer,timed_endpoints,12080
-band_beamformer,wire_length_um,1.21114e+06
+band_beamformer,power_mw,31.6504
+band_beamformer,setup_slack_ns,0.415394
+band_beamformer,synth_cells,25897
+band_beamformer,timed_endpoints,10976
+band_beamformer,wire_length_um,1.14019e+06
 hengelo_bf,bench_cycles,74262
 hengelo_bf,bench_lanes,3
 hengelo_bf,bench_lanes_latency_cycles,106
@@ -26,17 +26,17 @@ hengelo_bf,bench_latency_cycles,106
 hengelo_bf,bench_range_bin_cycles,2048
 hengelo_bf,bench_traffic_end_ns,489168
 hengelo_bf,bench_traffic_start_ns,349713
-hengelo_bf,cell_area_um2,709167
-hengelo_bf,core_area_um2,6.11288e+06
-hengelo_bf,die_area_um2,6.14359e+06
+hengelo_bf,cell_area_um2,701340
+hengelo_bf,core_area_um2,5.98081e+06
+hengelo_bf,die_area_um2,6.01116e+06
 hengelo_bf,excepted_endpoints,352
 hengelo_bf,exceptions,10
-hengelo_bf,hold_slack_ns,0.08972
+hengelo_bf,hold_slack_ns,0.09019
 hengelo_bf,max_delays_ns,66.666
 hengelo_bf,period_ns,6.666
-hengelo_bf,power_mw,165.836
+hengelo_bf,power_mw,144.134
 hengelo_bf,range_bin_lane_cycles,6144
-hengelo_bf,setup_slack_ns,0.578245
-hengelo_bf,synth_cells,35375
+hengelo_bf,setup_slack_ns,0.394786
+hengelo_bf,synth_cells,35320
 hengelo_bf,timed_endpoints,26114
-hengelo_bf,wire_length_um,2.16533e+06
+hengelo_bf,wire_length_um,2.13245e+06
