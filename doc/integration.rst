@@ -79,6 +79,9 @@ Level                                       Limit   Static drop                 
 partition, from its TopMetal1 straps        2%      0.107% (1.28 mV)                                 r19
 top, from its TopMetal2 straps              1%      0.057% (0.69 mV) on VDD, 0.043% (0.51 mV) on VSS r21
 block, sum                                  3%      0.164% (1.97 mV) at most                         r19, r21
+partition, release 1.1                      2%      0.099% (1.19 mV)                                 r43
+top, release 1.1                            1%      0.050% (0.60 mV)                                 r44
+block, sum, release 1.1                     3%      0.149% (1.79 mV) at most                         r43, r44
 =========================================== ======= ================================================ =======
 
 That leaves 2.84% of the 3%, 34 mV of the 1.2 V supply, for the chip's grid up to the straps. Note that sign-off fed
@@ -86,6 +89,53 @@ each strap as an ideal source along its 3 mm, so the drop along the straps thems
 The figures are static, on the block's power in the workload run (165.8 mW at the typical corner, run r21). No
 dynamic drop and no electromigration limit was judged. The routed top for a chip-level analysis is
 ``build/hengelo_bf/results/ihp-sg13g2/hengelo_bf/base/6_final.def``.
+
+Workload power
+~~~~~~~~~~~~~~
+
+The block draws 144.13 mW at release 1.1 on the workload run (``+test=workload +seed=1``, from ``traffic_start_ns``
+to ``traffic_end_ns``, clk at 6.666 ns, typical corner), by sign-off's figure (run r44). Release 1.0 drew 165.84 mW
+(run r21). Sign-off counts each partition with its own run (31.65 mW, run r43) and adds the top's own cells
+(17.53 mW). ``make power-report`` times the same activity per instance and groups it (``runs/r48_power_breakdown.txt``).
+Its partition total is 27.81 mW, 12% below sign-off's, because sign-off's timer counts a register's input-pin energy
+about twice (``runs/power_differences.txt``), so the chip should budget with sign-off's figures.
+
+.. table:: Power by group, release 1.1, mW (``make power-report``, run r48)
+
+   =================== ========= ===================
+   Group               Partition Top's own cells
+   =================== ========= ===================
+   clock network       3.843     5.113
+   registers           8.436     6.172
+   combinational logic 8.863     1.195
+   SRAMs               6.662     0.439
+   leakage             0.005     0.009
+   total               27.810    12.929
+   =================== ========= ===================
+
+.. table:: Power by unit, release 1.1, mW (``make power-report``, run r48)
+
+   ============================= ====== ================================ ======
+   Partition unit                mW     Top unit                         mW
+   ============================= ====== ================================ ======
+   ``g_lane[2]``                 5.838  ``u_compounder``                 8.599
+   ``g_lane[1]``                 5.793  ``u_sample_distributor``         2.153
+   ``g_lane[0]``                 5.660  ``u_config_bridge``              1.102
+   ``u_kernel`` and its SRAM     4.372  ``u_top_registers``              0.227
+   ``u_queue`` and its SRAM      3.605  ``u_apb_slave``                  0.156
+   ``u_input`` and its SRAM      1.023  line buffers, 4 SRAMs            0.440
+   ``u_config``                  0.645  cells at the partition pins      0.221
+   ``u_sequencer``               0.505  reset synchronizers              0.031
+   ``u_detector``                0.344  four partitions (sign-off)       126.601
+   ``u_reset``                   0.026
+   ============================= ====== ================================ ======
+
+Every clock gate sits in the RTL, and none was added at release 1.1. Each lane's main gate (290 registers) is open in
+88.1% of the workload's cycles, its hold gate (80) in 1.4%, its preload gate (50) in 4.1% and its start gate (50) only
+when RUN rises. The band input's gate (467 registers) is open in 19.3%, the detector's (275) in 12.4%, and the
+compounder's (4,858 registers and the 4 line buffers) in 25.8%. The 16 weight-register gates at the top stay closed
+on the workload. Per partition, 293 registers are on the free clock (the configuration, kernel feed, element buffer,
+sequencer and reset synchronizer), and 535 at the top.
 
 Clocks
 ------

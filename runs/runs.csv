@@ -48,3 +48,5 @@ r41,hengelo_bf,7a2e9f4,routed layout,0.649,0,0.089,0,0,6143586,reset_branches.tc
 r42,band_beamformer,34db993,power rows,0.443,0,0.090,,,,"one layout a step for the release 1.1 power changes (sign-off --only power,slack,size): 37.10 mW at release 1.0; P1 35.49; P1-P2 33.01; P1-P3 32.93; P1-P4 33.39 (P4 dropped); P1 P2 P3 P5 31.85; with the tree of buf_4 and buf_8 31.45 mW; T1 at the top 17.45 to 17.26 mW for 6,163 more cells (dropped)"
 r43,band_beamformer,285837b,signoff,0.415,0,0.095,0,0,1000570,"release 1.1 partition (P1 P2 P3 P5, tree of buf_4 and buf_8, die at the goal's floor): SIGNOFF PASS 29 checks with --record; power 31.65 mW (37.10 at 1.0); 25,897 synthesized cells; mutants 29/30 and 20/20; coverage 99.58 and 99.35%"
 r44,hengelo_bf,285837b,signoff,0.395,0,0.090,0,0,6011160,"release 1.1 top with the r43 partition, port hold budgets at -0.2 ns and the reset branches: SIGNOFF PASS 30 checks with --record; block power 144.13 mW (165.84 at 1.0), top own cells 17.53 mW; 35,320 synthesized cells"
+r48,both,285837b,power breakdown,,,,,,,"make power-report on the release 1.1 layouts r43 and r44: partition 27.81 mW by the report (31.65 sign-off), block 139.53 mW by the report (144.13 sign-off); lanes' main gates open 88.1%, band input 19.3%, compounder 25.8%"
+r49,both,285837b,own checks,0.395,0,0.090,0,0,,"own checks on r43 and r44: equivalence, scan shift (20 chains), four-state, floorplan, RC correlation, flat timing (hold -0.010 ns at pix_data[2] against its -0.2 ns budget), views, port hold pass; band-margins fail (5 u_config endpoints up to 0.713 ns) and hengelo-margins fail (3 shift endpoints up to 0.447 ns); crosstalk 14 nets over the rule"

@@ -10,57 +10,79 @@ holding four copies of one hardened partition, `band_beamformer`, and 16 SRAMs.
 
 ## Targets and results
 
-Figures come from the commit and run named in the last column; `runs/` has the records. The layouts are those of
-runs r19 (partition, commit 17e8aec) and r21 (top, commit 395a323), built from the RTL frozen at LANES = 3 (commit
-9c1dff7). Sign-off runs r24 and r25 (commit 2fe7d87, with the outline goals) repeated every figure of r19 and r21 on
-those layouts.
+Figures are those of release 1.1 and come from the run named in the last column; `runs/` has the records. The
+layouts are those of sign-off runs r43 (partition) and r44 (top), both SIGNOFF PASS, built from commit 285837b.
+Release 1.0's figures are in `runs/signoff.csv` history and in the records of runs r19 to r35.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.451 ns, top +0.578 ns | sign-off slack, runs r19 and r21 |
-| Hold, slow and fast corners | >= 0 ns | partition +0.082 ns, top +0.090 ns (fast corner) | sign-off slack, runs r19 and r21 |
-| Scan shift, 40 ns | closes | setup +14.5 ns partition, +28.2 ns top; hold as above | sign-off slack in mode shift, runs r19 and r21 |
-| Flat timing across the hierarchy | >= 0 ns | func setup +0.494 ns (slow), hold +0.079 ns (fast); across the partition edge +2.267 / +0.175 ns | `make flat-timing` on the layouts of r19 and r21 |
-| Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing` on r19 and r21, design review R11 |
-| Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r21 |
-| Latency, last sample to first pixel | <= 160 cycles | 106 cycles, also from A(r) in every bench run | sign-off goals, run r21 |
-| Partition size | about 28,000 cells | 26,521 standard cells synthesized, 30,022 placed (fill excluded) and 3 SRAMs | runs r24 and r19 |
-| Top size | about 36,000 cells (corrected in the specification) | 35,375 standard cells synthesized, 40,753 placed and 4 SRAMs | runs r25 and r21 |
-| Block size | about 134,000 cells and 16 SRAMs as placed | 160,841 placed (4 x 30,022 + 40,753) and 16 SRAMs; 141,459 standard cells synthesized (4 x 26,521 + 35,375) | runs r19, r21, r24 and r25 |
-| Utilization | 62% | partition 62.0%, top strip 62.3% | sign-off and `make hengelo-check`, runs r19 and r21 |
+| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.415 ns, top +0.395 ns | sign-off slack, runs r43 and r44 |
+| Hold, slow and fast corners | >= 0 ns | partition +0.095 ns, top +0.090 ns (fast corner) | sign-off slack, runs r43 and r44 |
+| Scan shift, 40 ns | closes | setup +13.9 ns partition, +27.1 ns top; hold as above | sign-off slack in mode shift, runs r43 and r44 |
+| Hold tolerance at the top's ports | >= 0.2 ns at the fast corner | every port against a -0.2 ns hold budget; least tolerance 0.251 ns (`pix_data[2]`) by `make port-hold`; 0.190 ns at `pix_data[2]` by flat timing | sign-off slack r44, `make port-hold` and `make flat-timing` on r44 |
+| Flat timing across the hierarchy | >= 0 ns | func setup +0.407 ns (slow); hold -0.010 ns (fast) at `pix_data[2]` against its -0.2 ns budget, every other endpoint met; across the partition edge +2.369 / +0.160 ns | `make flat-timing` on the layouts of r43 and r44 |
+| Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing` on r43 and r44 |
+| Core reset into the partitions, flat | timed in clk | setup and hold met in every partition with coupling doubled and removed (least hold +0.961 ns) | `make flat-timing` on r43 and r44 |
+| Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r44 |
+| Latency, last sample to first pixel | <= 160 cycles | 106 cycles, also from A(r) in every bench run | sign-off goals, run r44 |
+| Workload power, typical corner | <= 149 mW (release 1.1) | 144.13 mW for the block (165.84 at release 1.0), 31.65 mW per partition (37.10) and 17.53 mW of the top's own cells | sign-off power, runs r43 and r44 |
+| Partition size | about 28,000 cells | 25,897 standard cells synthesized, 29,182 placed (fill excluded) and 3 SRAMs | run r43 |
+| Top size | about 36,000 cells (corrected in the specification) | 35,320 standard cells synthesized, 40,884 placed and 4 SRAMs | run r44 |
+| Block size | about 134,000 cells and 16 SRAMs as placed | 157,612 placed (4 x 29,182 + 40,884) and 16 SRAMs; 138,908 standard cells synthesized | runs r43 and r44 |
+| Utilization | 62% | partition 61.3% (die held at its area goal's floor), top strip 62.0% | `make band-check`, `make hengelo-check` on r43 and r44 |
 | Channels between partitions | <= 40 um | 39.84 um middle, 37.80 um between rows | doc/floorplan_top.rst |
-| Outline | block about 3:2, partition about 2:1 | block 3,037.92 x 2,022.30 um (6.144 mm2, 1.50:1), partition 1,434.24 x 718.20 um (1.030 mm2, core 2.00:1) | sign-off figures, runs r19 and r21 |
-| Die area goal | partition 1.00 to 1.04 mm2, block 5.96 to 6.20 mm2 | 1,030,071 um2 and 6,143,586 um2 | sign-off goals, runs r24 and r25 |
-| Global route overflow | none (design review R7) | 0 at both levels | flow logs of the r19 and r21 layouts |
-| Static IR drop | 2% partition, 1% top | 0.107% (1.28 mV) partition, 0.057% (0.69 mV) top | sign-off `ir`, runs r19 and r21 |
-| RC correlation before routing | within 5% per signal layer, R and C | partition within 3.6% (Metal2 to Metal5), top within 4.8% (Metal2 to TopMetal1, Metal5 capacitance the largest); no Metal1 wire at either level | `make band-correlation`, `make hengelo-correlation` on r19 and r21 |
-| Stage margins, global route to sign-off | within 0.3 ns | partition within 0.160 ns; top func within 0.289 ns, 2 shift endpoints open at up to 0.360 ns (0.220 ns estimate, 0.141 ns reference register) | `make band-margins`, `make hengelo-margins` against r24 and r25, `make hengelo-path-split` (r30) |
-| Clock insertion at the top's ports, slow / typ / fast | | clk 1.351 to 2.177, 0.867 to 1.422, 0.591 to 0.983 ns (flat, registers and SRAMs); pclk 0.395 to 0.402, 0.250 to 0.254, 0.167 to 0.169 ns | `make clock-report`, run r27 |
-| Nets into the partitions, crosstalk | not judged by sign-off | worst load slew 48.6% of the library limit; setup +0.748 ns with coupling doubled, hold +0.122 ns with it removed; glitch by load class: 1 reset net above the rule (0.543 V, it also clears a top register), the other 0.072 V as a clk net | `make crosstalk-report`, runs r28 and r37 |
-| Core reset into the partitions, flat | timed in clk | setup +1.894 ns (slow, coupling doubled), hold +0.480 ns (fast, coupling removed) | `make flat-timing`, run r37 |
-| Top Liberty views against flat timing | within 5% of the period per port group | within 0.03 ns on every group with an arc; `rst_n`, `presetn` and `paddr[1:0]` carry none, each with its reason | `make check-views-timing`, run r38 |
-| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules at the top: see Status | runs r19 and r21 |
-| Antennas, diodes counted by layer | none over 1.1 x the rule | 0 gates marked at either level | `make antenna-band`, `make antenna-top`, run r23 |
-| Coverage, lines and branches | 90% | top 99.6% and 99.4%, partition 99.6% and 99.3% | sign-off coverage, runs r19 and r21 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 29 and 20; by the design's own bench alone, as a release counts them, top 28 and 18, partition 28 and 17 | sign-off mutants, runs r19 and r21, release runs r33 and r34 |
-| Power on the workload | | 37.1 mW per partition, 165.8 mW for the block; 32.0 and 161.2 mW by the breakdown by unit, whose register figure sign-off exceeds because it counts register input-pin energy about twice | sign-off power, runs r19 and r21; `make power-report`, run r36 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, also at release and from a clean clone | runs r19 and r21, r24 and r25, release r33 and r34, clean clone r35 |
+| Outline | block about 3:2, partition about 2:1 | block 3,000.48 x 2,003.40 um (6.011 mm2, 1.50:1), partition 1,415.52 x 706.86 um (1.0006 mm2, core 2.01:1) | runs r43 and r44 |
+| Die area goal | partition 1.00 to 1.04 mm2, block 5.96 to 6.20 mm2 | 1,000,570 um2 and 6,011,160 um2 | sign-off goals, runs r43 and r44 |
+| Global route overflow | none (design review R7) | 0 at both levels | flow logs of the r43 and r44 layouts |
+| Static IR drop | 2% partition, 1% top | 0.099% (1.19 mV) partition, 0.050% (0.60 mV) top | sign-off `ir`, runs r43 and r44 |
+| RC correlation before routing | within 5% per signal layer, R and C | partition within 1.6% (Metal2 to Metal5), top within 2.5% (Metal2 to TopMetal1); no Metal1 wire at either level | `make band-correlation`, `make hengelo-correlation` on r43 and r44 |
+| Stage margins, global route to sign-off | within 0.3 ns | partition: 5 endpoints beyond, at up to 0.713 ns (global route optimistic on the configuration read multiplexer), the other 95 within 0.071 ns; top func within 0.125 ns, 3 shift endpoints beyond at up to 0.447 ns | `make band-margins`, `make hengelo-margins` against r43 and r44 |
+| Nets into the partitions, crosstalk | not judged by sign-off | 334 nets; 14 above the 0.24 V glitch rule as judged by load class (worst 0.486 V, `u_band2/cfg_addr[1]`), one of them the core reset into `u_band2` and `u_band3` (0.298 V); setup +0.634 ns with every coupling doubled, hold +0.027 ns with it removed | `make crosstalk-report` on r44 |
+| Top Liberty views against flat timing | within 5% of the period per port group | within 0.042 ns on every group with an arc; `rst_n`, `presetn` and `paddr[1:0]` carry none, each with its reason | `make check-views-timing` on r44 |
+| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules at the top: see Status | runs r43 and r44 |
+| Coverage, lines and branches | 90% | top 99.57% and 99.38%, partition 99.58% and 99.35% | sign-off coverage, runs r43 and r44 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 18, partition 29 and 20 | sign-off mutants, runs r43 and r44, release runs r45 and r46 |
+| Equivalence, scan shift, four-state | pass | both netlists equal their RTL; 20 chains shift; every control output known | `make equiv-band`, `make equiv-top`, `make scan-check-band`, `make scan-check-top`, `make four-state` on r43 and r44 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (runs r43 and r44) | runs r43 and r44, release runs r45 and r46, clean clone r47 |
+
+## Releases
+
+| Release | Commit | What changed | Block power on the workload |
+|---|---|---|---|
+| 1.0 | 7a41c33 | first release, RTL frozen at 9c1dff7, layouts of runs r19 and r21 | 165.84 mW (run r21) |
+| 1.1 | this commit, named in the next | workload power: one sample register per lane in place of the broadcast copies, whole 33-bit products in the lanes, masked inputs of the hold, preload and start registers, the band input's port and shading read registers on its gated clock, and a partition tree without `sg13g2_buf_16`; 0.2 ns hold tolerance at every top port; no timing arcs on `rst_n` and `presetn` in the top's views; the core reset's asynchronous top loads on a branch of their own; partition die held at its area goal's floor | 144.13 mW (run r44), 13.1% lower |
+
+Either release rebuilds from its commit: `git checkout COMMIT`, then `make handoff` and `make signoff` with an empty
+build folder, each release in a checkout and build folder of its own.
+
+## Release 1.1
+
+Release 1.1 is built from the RTL of commit 285837b. Both levels are SIGNOFF PASS with records (runs
+r43 and r44), and the release runs and the clean-clone rebuild follow in runs r45 to r47. The change plan, its review (design review R17 to R23) and the layout of each
+step are in the specification's "Workload power" section, `doc/design_review.rst` and run r42. The block draws 144.13
+mW on the release 1.0 workload, window, corner and period, against 165.84 mW at release 1.0 and the 149 mW target.
+Each partition went from 37.10 to 31.65 mW by sign-off's groups: its registers from 15.50 to 11.70 mW, its clock tree
+from 4.96 to 3.88 mW and its other logic from 9.98 to 9.42 mW, while the SRAMs stay at 6.66 mW, since every SRAM read
+is used. The top's own
+cells stay at 17.5 mW: the compounder's gate is open in 25.8% of the cycles, and load enables in its statistics
+pipeline (T1) saved 0.19 mW for 6,163 more cells, so they were dropped. `make power-report` gives the breakdown by
+group, unit, SRAM and clock gate (`runs/r48_power_breakdown.txt`, against `runs/r36_power_breakdown.txt` for release
+1.0).
+
+Closed at 1.1: every target closed at release 1.0 except the partition's stage margins, the power target, the 0.2 ns
+hold tolerance at the ports by sign-off and by `make port-hold`, the consistency of the reset pins between the
+constraints and the views (`make check-views-timing` passes), the classification of the crosstalk report's nets by
+load, and design review findings R17, R19 to R23. Open at 1.1, with causes in Status below: the stage margins of both
+levels, the glitch rule on 14 nets into the partitions, the hold tolerance of 0.190 ns at `pix_data[2]` by flat
+timing, design review R18 (a rate-rule case that the locked testbench cannot run), the top's size against the first
+estimate, and the kit's extra DRC rules outside routine sign-off.
 
 ## Release 1.0
 
 Release 1.0 is commit 7a41c33, on the RTL frozen at commit 9c1dff7 and the layouts of runs r19 (partition) and r21
 (top). `signoff run --release` passed at both levels (runs r33 and r34: SIGNOFF PASS, 30 and 31 checks). A clean
 clone of the release commit with an empty build folder rebuilt both layouts byte for byte and passed sign-off at both
-levels with the figures of the table above (run r35, `runs/r33_r35_release.rst`). Later commits add records and
-documents only.
-
-Closed: function and coverage at both levels, timing in both modes and corners with 5% OCV, DRC, LVS, antennas, IR
-drop, the outline goals, the throughput and latency goals, equivalence, scan shift through all 20 chains, the
-four-state check, flat timing across the hierarchy, RC correlation, the partition's stage margins, and design review
-findings R1 to R16. Open, with causes in Status below: the top's stage margins on two shift outputs (the one own
-check of `make signoff` that fails), the rst_n arc of the top's Liberty view, the glitch bound on the two partition
-reset nets, the top's size against the requirements' first estimate, the kit's extra DRC rules outside routine
-sign-off, and the middle channel's foot in the passage plan.
+levels (run r35, `runs/r33_r35_release.rst`).
 
 The hand-off views, and the notes that the chip is integrated from (`doc/integration.rst`):
 
@@ -79,50 +101,52 @@ committed.
 
 ## Status
 
-Both levels are signed off at LANES = 3: `band_beamformer` by runs r16, r19 and r24 and `hengelo_bf` by runs r21
-and r25, each SIGNOFF PASS, with figures recorded in `runs/signoff.csv`. Runs r24 and r25 add the die area goals of
-the locked limits, and the outline of the r19 and r21 layouts is the hand-off's outline. The RTL is frozen at commit
-9c1dff7. `doc/integration.rst` holds the notes that the chip is integrated from, and `doc/technology.rst` the
-baseline for the next block on this kit and flow. Design review findings R1 to R16 hold at release
-(`doc/design_review.rst`, "Status at release 1.0").
+Both levels are signed off at release 1.1: `band_beamformer` by run r43 and `hengelo_bf` by run r44, each SIGNOFF
+PASS with `--record`, with figures in `runs/signoff.csv`. `doc/integration.rst` holds the notes that the chip is
+integrated from, and `doc/technology.rst` the baseline for the next block on this kit and flow, with what release 1.1
+changed in the flow. Design review findings R1 to R16 held at release 1.0 (`doc/design_review.rst`), and R17 to R23
+are the review of the release 1.1 power plan.
 
 Open, each with its cause (the project's own rows in `signoff/pending`, which sign-off does not judge, come first):
 
-- Stage margins at the top: on the layout of run r39, 1 of the 100 worst shift setup endpoints at the slow corner
-  (`scan_out[2]`, with over 29 ns of slack) reads 0.479 ns below sign-off at global route, and on r21 `scan_out[18]`
-  and `scan_out[14]` read 0.360 and 0.311 ns below. Of the 0.479 ns, 0.272 ns is the global-route estimate on long,
-  weakly driven nets of the top's own chain, and 0.207 ns lies between the timers, since sign-off captures the output
-  budget's reference register late with no reconvergence credit and the router's timer early, which costs every
-  scan output 0.18 to 0.29 ns. The partitions' clock leaves are routed 430 to 700 um round at global route because
-  the partition abstract obstructs its pin strip (`runs/r40_top_margin_causes.rst`).
-- Crosstalk glitch on `net7258`, the core reset into `u_band0` and `u_band1`: 0.543 V against our rule of 0.24 V.
-  The net also clears one top register at once, so every neighbour counts. Its partition loads and the other reset
-  net, `net6976`, sample in clk and read 0.041 and 0.072 V from the neighbours that can switch near the capture
-  edge (run r37). Stronger drivers and three times the spacing did not lower the full bound (run r32). Every net
-  into the partitions keeps its transition within 48.6% of the library limit and its timing with coupling doubled
-  or removed (run r28). Sign-off does not judge noise, and the top's global-route repair runs with the router's
-  crosstalk cures off.
-- The top is 35,375 synthesized standard cells against the requirements' estimate of 22,000. The specification
-  corrects the top's planned size by unit (the compounder's four window-statistics units, prefetch slots and
-  divider).
+- Stage margins of the partition: on the release 1.1 layout, 5 of the 100 worst endpoints (the configuration read
+  register `u_config.cfg_rdata[0]` and `det_shift[1:3]`) read 0.65 to 0.71 ns more slack at global route than at
+  sign-off, where release 1.0 stayed within 0.160 ns. Sign-off's path has an `sg13g2_nor2b_1` driving 105 fF at a
+  1.35 ns slew in the configuration read multiplexer, which the global-route estimate reads far lighter. The cause in
+  the estimate was not traced (`make band-margins` fails).
+- Stage margins at the top: 3 of the 100 worst shift setup endpoints (up to 0.447 ns, `scan_out[0]`) read below
+  sign-off at global route. The split of run r40 holds: estimate on long, weakly driven nets of the top's own chain,
+  and 0.18 to 0.29 ns between the timers, since sign-off captures the output budget's reference register late with no
+  reconvergence credit (`runs/r40_top_margin_causes.rst`). `make hengelo-margins` fails.
+- Crosstalk: on the release 1.1 top, 14 of the 334 nets into the partitions break the 0.24 V glitch rule as judged by
+  load class, all sampled in clk, worst 0.486 V on `u_band2/cfg_addr[1]`, and one of them is the core reset into
+  `u_band2` and `u_band3` (0.298 V). Release 1.0's layout had 2 (r21), the reset branch trial 1 (r41): the figures
+  move with every global route, and the flow holds neither driver strengths nor spacing on these nets. The
+  same-clock neighbours are cleared by a switching-window model whose hold margin is thin (runs r37 and r41). Every
+  net keeps its timing with coupling doubled (setup +0.634 ns) and removed (hold +0.027 ns). Sign-off does not judge
+  noise.
+- Hold tolerance at `pix_data[2]`: sign-off and `make port-hold` give every port at least 0.251 ns of tolerance at
+  the fast corner, but flat timing with the flow's extraction reads -0.010 ns against the -0.2 ns budget at
+  `pix_data[2]`, so 0.190 ns, and 22 pixel outputs below the budget with coupling removed.
+- Design review R18: the corrected rate rule for RUN rises over busy lanes is not exercised by any run of the locked
+  testbench.
+- The top is 35,320 synthesized standard cells against the requirements' estimate of 22,000. The specification
+  corrects the top's planned size by unit.
 - The kit's extra DRC rules and density are left out of the top's routine sign-off, as a release run leaves them out
-  above 10,000 cells. On the layout of run r21 they passed (run r22, 168 minutes on one core, density not checked).
-- The passage plan counts pins rather than nets and routes the upper row's south pins round the margins, which the
-  router takes over the lower partitions on TopMetal1. The plan sizes the side margins, so its model is kept for
-  this layout. At the foot of the lower row the routed middle channel carries 108 nets in 178 tracks (61%), above
-  the plan's half, which `make hengelo-check` reports and does not judge; global route has no overflow there and
-  the router no DRC violation (run r31).
-- Sign-off's timer takes the output budget's reference register at the late derate in a setup check, about 0.14 ns
-  more optimistic than the router's timer at `scan_out[18]`. The least output setup slack at sign-off is 1.72 ns,
-  so no port is near its budget (run r30).
-- The top's Metal5 capacitance reads 4.8% below extraction in the flow, inside the 5% limit but close to it.
+  above 10,000 cells. They passed on release 1.0's top (run r22) and were not run on release 1.1's.
+- Sign-off's power check counts a register's input-pin internal energy about twice (run r36, `runs/power_differences.txt`),
+  so its figures read 13 to 14% above `make power-report` at the partition. The target was judged by sign-off's figure.
+- Partition utilization is 61.3%, since its die is held at the die area goal's floor (1.0 mm2) after the power changes
+  removed 4% of its cell area.
+- The passage plan's middle channel carries 110 nets in 178 tracks (62%) at the foot of the lower row, reported and not
+  judged by `make hengelo-check`.
 - Mutants that survive and that no test at the ports can show are listed with their reasons in runs r13 and r14.
 - The clock-gate idle check runs in the extra benches only, since the sign-off bench may not bind inside the
   design, and so does not count at a release.
-- The stricter antenna check takes 34 minutes at the top and is not part of CI.
+- The stricter antenna check takes 34 minutes at the top and is not part of CI; it was not run on release 1.1.
 
-`make ci` from a clean clone of commit 32c4571 (through `.ci/run`, with an empty HOME) passed all 21 steps in 35
-minutes, and its layouts of both levels are identical to those of runs r19 and r21 (final DEF compared).
+`make ci` from a clean clone of commit 32c4571 (release 1.0) passed all 21 steps in 35 minutes. CI of release 1.1 adds
+the power report's probe.
 
 ## Layout of the repository
 
