@@ -614,7 +614,8 @@ Release 1.1 changes the flow in five places. Everything else above holds for it.
        clock at its pin.
      - run r38
 
-``make handoff`` built both levels of release 1.1 with their views in 3 minutes 55 seconds on 15 cores. The layout
+``make handoff`` built both levels of release 1.1 with their views in 3 minutes 55 seconds on 15 cores, and in 4
+minutes 5 seconds on five in a clean clone, where ``make signoff`` took 55 minutes (run r47). The layout
 stages took, in seconds, for the partition and the top: placement 7.7 and 15.6, clock tree 9.6 and 11.9, global route
 3.3 and 6.9, detailed route 4.3 and 9.4, the GDS merge 9.2 and 14.0, the final report 2.8 and 5.5 (logs under
 ``build/*/logs/ihp-sg13g2/*/base``).

@@ -50,3 +50,6 @@ r43,band_beamformer,285837b,signoff,0.415,0,0.095,0,0,1000570,"release 1.1 parti
 r44,hengelo_bf,285837b,signoff,0.395,0,0.090,0,0,6011160,"release 1.1 top with the r43 partition, port hold budgets at -0.2 ns and the reset branches: SIGNOFF PASS 30 checks with --record; block power 144.13 mW (165.84 at 1.0), top own cells 17.53 mW; 35,320 synthesized cells"
 r48,both,285837b,power breakdown,,,,,,,"make power-report on the release 1.1 layouts r43 and r44: partition 27.81 mW by the report (31.65 sign-off), block 139.53 mW by the report (144.13 sign-off); lanes' main gates open 88.1%, band input 19.3%, compounder 25.8%"
 r49,both,285837b,own checks,0.395,0,0.090,0,0,,"own checks on r43 and r44: equivalence, scan shift (20 chains), four-state, floorplan, RC correlation, flat timing (hold -0.010 ns at pix_data[2] against its -0.2 ns budget), views, port hold pass; band-margins fail (5 u_config endpoints up to 0.713 ns) and hengelo-margins fail (3 shift endpoints up to 0.447 ns); crosstalk 14 nets over the rule"
+r45,band_beamformer,77cdff1,release signoff,0.415,0,0.095,0,0,1000570,signoff run --release: SIGNOFF PASS 30 checks on the r43 layout; mutants by own bench 28/30 and 17/20
+r46,hengelo_bf,77cdff1,release signoff,0.395,0,0.090,0,0,6011160,signoff run --release: SIGNOFF PASS 31 checks on the r44 layout; mutants by own bench 28/30 and 18/20
+r47,both,77cdff1,clean clone signoff,0.395,0,0.090,0,0,,"clean clone of the release 1.1 commit: make handoff 4 min with DEFs equal to r43 and r44; make signoff 55 min: SIGNOFF PASS both levels with equal figures; own checks pass until the partition stage margins (listed miss)"

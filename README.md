@@ -41,24 +41,28 @@ Release 1.0's figures are in `runs/signoff.csv` history and in the records of ru
 | Top Liberty views against flat timing | within 5% of the period per port group | within 0.042 ns on every group with an arc; `rst_n`, `presetn` and `paddr[1:0]` carry none, each with its reason | `make check-views-timing` on r44 |
 | Router and kit DRC | 0 | 0 at both levels; the kit's extra rules at the top: see Status | runs r43 and r44 |
 | Coverage, lines and branches | 90% | top 99.57% and 99.38%, partition 99.58% and 99.35% | sign-off coverage, runs r43 and r44 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 18, partition 29 and 20 | sign-off mutants, runs r43 and r44, release runs r45 and r46 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 18, partition 29 and 20; by the design's own bench alone, as a release counts them, top 28 and 18, partition 28 and 17 | sign-off mutants, runs r43 and r44, release runs r45 and r46 |
 | Equivalence, scan shift, four-state | pass | both netlists equal their RTL; 20 chains shift; every control output known | `make equiv-band`, `make equiv-top`, `make scan-check-band`, `make scan-check-top`, `make four-state` on r43 and r44 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (runs r43 and r44) | runs r43 and r44, release runs r45 and r46, clean clone r47 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, also at release and from a clean clone | runs r43 and r44, release runs r45 and r46, clean clone r47 |
 
 ## Releases
 
 | Release | Commit | What changed | Block power on the workload |
 |---|---|---|---|
 | 1.0 | 7a41c33 | first release, RTL frozen at 9c1dff7, layouts of runs r19 and r21 | 165.84 mW (run r21) |
-| 1.1 | this commit, named in the next | workload power: one sample register per lane in place of the broadcast copies, whole 33-bit products in the lanes, masked inputs of the hold, preload and start registers, the band input's port and shading read registers on its gated clock, and a partition tree without `sg13g2_buf_16`; 0.2 ns hold tolerance at every top port; no timing arcs on `rst_n` and `presetn` in the top's views; the core reset's asynchronous top loads on a branch of their own; partition die held at its area goal's floor | 144.13 mW (run r44), 13.1% lower |
+| 1.1 | 77cdff1 | workload power: one sample register per lane in place of the broadcast copies, whole 33-bit products in the lanes, masked inputs of the hold, preload and start registers, the band input's port and shading read registers on its gated clock, and a partition tree without `sg13g2_buf_16`; 0.2 ns hold tolerance at every top port; no timing arcs on `rst_n` and `presetn` in the top's views; the core reset's asynchronous top loads on a branch of their own; partition die held at its area goal's floor | 144.13 mW (run r44), 13.1% lower |
 
 Either release rebuilds from its commit: `git checkout COMMIT`, then `make handoff` and `make signoff` with an empty
 build folder, each release in a checkout and build folder of its own.
 
 ## Release 1.1
 
-Release 1.1 is built from the RTL of commit 285837b. Both levels are SIGNOFF PASS with records (runs
-r43 and r44), and the release runs and the clean-clone rebuild follow in runs r45 to r47. The change plan, its review (design review R17 to R23) and the layout of each
+Release 1.1 is commit 77cdff1, built from the RTL of commit 285837b; later commits add records and documents only.
+Both levels are SIGNOFF PASS with records (runs r43 and r44) and at release (runs r45 and r46: 30 and 31 checks,
+mutants by the own bench alone 28/30 and 17/20 at the partition, 28/30 and 18/20 at the top). A clean clone of
+the release commit with an empty build folder rebuilt both layouts byte for byte in 4 minutes and passed sign-off at
+both levels with the figures of the table above in 55 minutes (run r47, `runs/r45_r47_release.rst`); `make signoff`
+then stops at the partition's stage margins, a listed miss. The change plan, its review (design review R17 to R23) and the layout of each
 step are in the specification's "Workload power" section, `doc/design_review.rst` and run r42. The block draws 144.13
 mW on the release 1.0 workload, window, corner and period, against 165.84 mW at release 1.0 and the 149 mW target.
 Each partition went from 37.10 to 31.65 mW by sign-off's groups: its registers from 15.50 to 11.70 mW, its clock tree
@@ -95,8 +99,8 @@ The hand-off views, and the notes that the chip is integrated from (`doc/integra
 | SPEF, slow, typ, fast | `build/hengelo_bf/handoff/hengelo_bf_{slow,typ,fast}.spef`, and the partition's alike | `make handoff` |
 | SDC, func and shift | `build/hengelo_bf/handoff/hengelo_bf_{func,shift}.sdc` | `make hengelo-handoff` |
 
-`make handoff` rebuilds every view of both levels from the committed files in about 5 minutes on this machine (15
-cores, flows pinned to five), and `make signoff` then takes about 44 minutes (run r35). The views are built, not
+`make handoff` rebuilds every view of both levels from the committed files in about 4 minutes on this machine (15
+cores, flows pinned to five), and `make signoff` then takes about 55 minutes (run r47). The views are built, not
 committed.
 
 ## Status
@@ -111,9 +115,10 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
 
 - Stage margins of the partition: on the release 1.1 layout, 5 of the 100 worst endpoints (the configuration read
   register `u_config.cfg_rdata[0]` and `det_shift[1:3]`) read 0.65 to 0.71 ns more slack at global route than at
-  sign-off, where release 1.0 stayed within 0.160 ns. Sign-off's path has an `sg13g2_nor2b_1` driving 105 fF at a
-  1.35 ns slew in the configuration read multiplexer, which the global-route estimate reads far lighter. The cause in
-  the estimate was not traced (`make band-margins` fails).
+  sign-off, where release 1.0 stayed within 0.160 ns. On the worst path an `sg13g2_nor2b_1` in the configuration read
+  multiplexer drives a net that the router's timer prices at 0.07 pF at global route and 0.09 pF once routed, and
+  sign-off at 0.105 pF with its slow-corner factor, so the path's slack goes from 1.13 to 0.69 to 0.415 ns. Why global
+  route prices that net 30% light was not traced (`make band-margins` fails).
 - Stage margins at the top: 3 of the 100 worst shift setup endpoints (up to 0.447 ns, `scan_out[0]`) read below
   sign-off at global route. The split of run r40 holds: estimate on long, weakly driven nets of the top's own chain,
   and 0.18 to 0.29 ns between the timers, since sign-off captures the output budget's reference register late with no
@@ -181,6 +186,7 @@ flow (OpenROAD-flow-scripts in `$FLOW_HOME`), the simulator and the equivalence 
     make clock-report     # insertion delay, skew and tree of each clock, by level and corner
     make crosstalk-report # transitions, parallel runs and coupling of the top's nets into the partitions
     make power-report     # workload power of each level by group, unit, SRAM and clock gate, against sign-off
+    make port-hold        # hold and setup slack of every top port by group, against the 0.2 ns tolerance
 
 Each level's hand-off views (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode) land in
 `build/band_beamformer/handoff/` and `build/hengelo_bf/handoff/`. `make check-views` reads them back, and times the
