@@ -62,21 +62,20 @@ Both levels are SIGNOFF PASS with records (runs r43 and r44) and at release (run
 mutants by the own bench alone 28/30 and 17/20 at the partition, 28/30 and 18/20 at the top). A clean clone of
 the release commit with an empty build folder rebuilt both layouts byte for byte in 4 minutes and passed sign-off at
 both levels with the figures of the table above in 55 minutes (run r47, `runs/r45_r47_release.rst`); `make signoff`
-then stops at the partition's stage margins, a listed miss. The change plan, its review (design review R17 to R23) and the layout of each
-step are in the specification's "Workload power" section, `doc/design_review.rst` and run r42. The block draws 144.13
+then stops at the partition's stage margins, a listed miss. The change plan, its review (design review R17 to R23)
+and the layout of each step are in the specification's "Workload power" section, `doc/design_review.rst` and run r42. The block draws 144.13
 mW on the release 1.0 workload, window, corner and period, against 165.84 mW at release 1.0 and the 149 mW target.
 Each partition went from 37.10 to 31.65 mW by sign-off's groups: its registers from 15.50 to 11.70 mW, its clock tree
 from 4.96 to 3.88 mW and its other logic from 9.98 to 9.42 mW, while the SRAMs stay at 6.66 mW, since every SRAM read
-is used. The top's own
-cells stay at 17.5 mW: the compounder's gate is open in 25.8% of the cycles, and load enables in its statistics
+is used. The top's own cells stay at 17.5 mW: the compounder's gate is open in 25.8% of the cycles, and load enables in its statistics
 pipeline (T1) saved 0.19 mW for 6,163 more cells, so they were dropped. `make power-report` gives the breakdown by
 group, unit, SRAM and clock gate (`runs/r48_power_breakdown.txt`, against `runs/r36_power_breakdown.txt` for release
 1.0).
 
-Closed at 1.1: every target closed at release 1.0 except the partition's stage margins, the power target, the 0.2 ns
-hold tolerance at the ports by sign-off and by `make port-hold`, the consistency of the reset pins between the
-constraints and the views (`make check-views-timing` passes), the classification of the crosstalk report's nets by
-load, and design review findings R17, R19 to R23. Open at 1.1, with causes in Status below: the stage margins of both
+Closed at 1.1: every target that release 1.0 closed, except the partition's stage margins and its 62% utilization
+(61.3%), and in addition the power target, the 0.2 ns hold tolerance at the ports by sign-off and by `make
+port-hold`, the consistency of the reset pins between the constraints and the views (`make check-views-timing`
+passes), the classification of the crosstalk report's nets by load, and design review findings R17 and R19 to R23. Open at 1.1, with causes in Status below: the stage margins of both
 levels, the glitch rule on 14 nets into the partitions, the hold tolerance of 0.190 ns at `pix_data[2]` by flat
 timing, design review R18 (a rate-rule case that the locked testbench cannot run), the top's size against the first
 estimate, and the kit's extra DRC rules outside routine sign-off.
