@@ -149,8 +149,8 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
   design, and so does not count at a release.
 - The stricter antenna check takes 34 minutes at the top and is not part of CI; it was not run on release 1.1.
 
-`make ci` from a clean clone of commit 32c4571 (release 1.0) passed all 21 steps in 35 minutes. CI of release 1.1 adds
-the power report's probe.
+`make ci` from a clean clone of commit 5c15cde (release 1.1 with its records, through `.ci/run`, with an empty HOME)
+passed all 22 steps in 46 minutes; release 1.0's commit 32c4571 passed its 21 in 35 minutes.
 
 ## Layout of the repository
 
