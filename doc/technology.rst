@@ -102,9 +102,10 @@ The generated ``config.mk`` changes these variables against the stock one:
 ``PDN_TCL``, ``FILL_CONFIG`` and the latch and clock-gate map files still point into the stock platform. Each level
 sets its own ``PDN_TCL``. The ABC and map file settings have no effect, since the flow does not synthesize.
 
-Note that ``derate.tcl`` holds the absolute path of the stage hook in the checkout that wrote the platform (in the
-shared build, ``/work/main/tools/hooks/stage.tcl``). A platform written from one worktree sources that worktree's
-hook in every other.
+``derate.tcl`` finds the stage hook from the path by which the flow sources it (``build/platform/ihp-sg13g2/``
+in the checkout), cut by name without resolving the link ``build``. A build folder that is shared or copied between
+checkouts therefore sources the hook of the checkout that runs the flow, and the generated platform holds no path
+of the checkout. Sourced by its resolved path under the scratch disk, it finds no hook and the stage stops.
 
 Cells
 -----

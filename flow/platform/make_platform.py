@@ -213,11 +213,21 @@ def main():
     write(out / "tapcell.tcl", "cut_rows\n")
 
     # STAGE HOOKS
-    # The flow sources this file in every stage right after the constraints.
-    hooks = [f"source {hook.resolve()}" for hook in args.stage_hook]
+    # The flow sources this file in every stage right after the constraints. Each hook is
+    # found from the path that the flow sources this file by, so that a platform in a shared
+    # or copied build folder reads the hooks of the checkout that runs the flow. That path is
+    # cut by name and never resolved, because build/ is often a link.
+    named_out = Path(os.path.abspath(args.out))
+    hooks = []
     for hook in args.stage_hook:
         if not hook.exists():
             sys.exit(f"error: stage hook {hook} does not exist")
+        steps = Path(os.path.relpath(os.path.abspath(hook), named_out)).parts
+        up = steps.count("..")
+        if up >= len(named_out.parts) - 1:
+            sys.exit(f"error: stage hook {hook} and platform {args.out} share no folder")
+        hooks.append(f"source [file join {{*}}[lrange [file split [file join [pwd] [info script]]] 0 end-{up + 1}] "
+                     f"{' '.join(steps[up:])}]")
     write(out / "derate.tcl", "\n".join(hooks) + "\n")
 
     # FLOW SETTINGS
