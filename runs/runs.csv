@@ -53,3 +53,4 @@ r49,both,285837b,own checks,0.395,0,0.090,0,0,,"own checks on r43 and r44: equiv
 r45,band_beamformer,77cdff1,release signoff,0.415,0,0.095,0,0,1000570,signoff run --release: SIGNOFF PASS 30 checks on the r43 layout; mutants by own bench 28/30 and 17/20
 r46,hengelo_bf,77cdff1,release signoff,0.395,0,0.090,0,0,6011160,signoff run --release: SIGNOFF PASS 31 checks on the r44 layout; mutants by own bench 28/30 and 18/20
 r47,both,77cdff1,clean clone signoff,0.395,0,0.090,0,0,,"clean clone of the release 1.1 commit: make handoff 4 min with DEFs equal to r43 and r44; make signoff 55 min: SIGNOFF PASS both levels with equal figures; own checks pass until the partition stage margins (listed miss)"
+r50,band_beamformer,ba25c85,floorplan,,,,,,,"platform with the stage hook relative to derate.tcl: two worktrees, one with a copy of the other's build, each floorplan sources its own hook (marker only in the twin's logs, also with a shared build); no checkout path in either platform"
