@@ -125,8 +125,13 @@ CI_STEPS := model-test bench-top bench-band mutants-top mutants-band coverage-to
             early-top layout-top floorplan-top equiv-top scan-check-top flat-timing four-state antenna-probe \
             timing-triage-probe power-report-probe
 
+# Two lanes run side by side, each on its share of the cores that CI was started on (8 and 7
+# of 15): the function steps, and the rest in the order above, which the layouts need.
+CI_FUNCTION_STEPS := bench-top bench-band mutants-top mutants-band coverage-top coverage-band
+
 ci:
-	scripts/ci_steps.sh $(CI_STEPS)
+	scripts/ci_steps.sh --lane 8 "$(filter $(CI_FUNCTION_STEPS),$(CI_STEPS))" \
+	  --lane 7 "$(filter-out $(CI_FUNCTION_STEPS),$(CI_STEPS))"
 
 # PICTURES
 # Made from each level's routed DEF and committed under doc/.

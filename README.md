@@ -205,3 +205,8 @@ scan shift simulations, flat timing across the hierarchy, the four-state check, 
 the timing triage's probe, the power report's probe and
 `signoff run --early` on each level. Each run starts in a new build folder under `/var/cache`. It prints one line per step and ends with
 `N passed, N failed`.
+
+The steps run in two lanes side by side, each on its own share of the cores that CI was started on. On the whole
+machine the function steps take 8 cores, and the layouts with their checks and the probes take the other 7, in the
+order that the layouts need. Each step is pinned to its lane's cores with thread counts to match (logs in
+`build/ci/`). Started under `taskset -c 10-14`, CI splits those five cores 3 and 2.
