@@ -150,7 +150,10 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
 - The stricter antenna check takes 34 minutes at the top and is not part of CI; it was not run on release 1.1.
 
 `make ci` from a clean clone of commit 5c15cde (release 1.1 with its records, through `.ci/run`, with an empty HOME)
-passed all 22 steps in 46 minutes; release 1.0's commit 32c4571 passed its 21 in 35 minutes.
+passed all 22 steps in 46 minutes; release 1.0's commit 32c4571 passed its 21 in 35 minutes. In two lanes (commit
+e0b49f8), a clean clone on five cores (`taskset -c 10-14`) also passed all 22 in 46 minutes. The function lane on
+three cores ended after 34 minutes, and the layout lane on two set the time, with the `layout-top` step
+taking 22 minutes. It has not been timed on the whole machine.
 
 ## Layout of the repository
 
