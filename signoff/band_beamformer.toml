@@ -90,3 +90,13 @@ to_ns = "traffic_end_ns"
 top = "band_beamformer_tb"
 files = ["tb/hengelo_bf_ref_pkg.sv", "tb/clock_gate_monitor.sv", "tb/clock_gate_bind.sv", "tb/band_beamformer_tb.sv"]
 plusargs = ["+test=ports"]
+
+# A partition-level bench for the rate rule over busy lanes (design review R18):
+# RUN set again exactly 2 x 6,144/LANES cycles after each clear, four times in a
+# row over busy lanes, with the samples at the rule's limit, then a burst
+# exactly 4 x 6,144/LANES cycles after a clear. Every beam is checked against
+# the reference model, and every element buffer slot against its next writer.
+[[extra_bench]]
+top = "rate_rule_tb"
+files = ["tb/hengelo_bf_ref_pkg.sv", "tb/rate_rule_tb.sv"]
+plusargs = ["+test=rate_rule +seed=1"]
