@@ -328,8 +328,11 @@ element buffer.
        no earlier than 2 * 6,144/LANES cycles after it was cleared, and states that the lanes are idle
        4 * 6,144/LANES cycles after the clear. With six such rises the least margin to the slot being read was 5,951
        cycles in the review's simulation.
-     - Open: the locked testbench has no run with repeated rises over busy lanes, so the corrected rule is covered
-       only by the review's simulation, which is not part of the repository
+     - Partition bench run ``rate_rule`` (``tb/rate_rule_tb.sv``): RUN set again 2 * 6,144/LANES cycles after each
+       clear, four times in a row over busy lanes, with the stream at the rule's limit, and a burst
+       4 * 6,144/LANES cycles after a clear, every beam against the reference model. It is an extra bench of the
+       partition's sign-off, so it runs in coverage and mutants on the RTL and not at a release. It passed on the
+       release 1.1 final netlist, run by hand. With RUN set again one cycle after each clear it fails.
    * - R19
      - P2 named whole 33-bit products without saying that all three factors are signed. Release 1.0 declares the
        pre-sums unsigned and signs only their slices, so a literal product is unsigned: a = 1, b = -2, c = 1 gave

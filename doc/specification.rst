@@ -209,9 +209,33 @@ No reset clears the memories.
 
 The kernel table is read by the datapath in 63 of every 64 cycles of a range bin, so software accesses it only while
 RUN is clear and the lane array is idle. The shading table is read once per element. The inactive set can be accessed
-while no swap is pending, and the active set only while RUN is clear and no swap is pending. The element buffer has four slots, so with the sample rate
-rule of the interface specification, including its spacing of RUN rises over busy lanes, the writer does not reach
-the slot that the lanes read.
+while no swap is pending, and the active set only while RUN is clear and no swap is pending.
+
+The element buffer has four slots. Range bins are written into them in turn as they complete, and the lanes read them
+in the same order. With the sample rate rule of the interface specification, including its spacing of RUN rises over
+busy lanes, the writer does not reach the slot that the lanes read. Nothing in the partition checks the rule, and a
+stream that breaks it has these effects:
+
+- Every complete range bin still goes into the next slot, and the lanes still take the slots in turn, so each range
+  bin still gives 96 beams in order, with ``beam_first``, while no more than seven range bins wait.
+- The fourth range bin to complete after range bin r, r+4, is written into the slot of range bin r, element n over
+  element n as its samples arrive. A group of range bin r that reads element n after it was replaced uses the new
+  sample, so the beams of range bin r are wrong from the group in progress at that write onwards, and the groups
+  before it are right.
+- If range bin r+4 completes before range bin r starts, range bin r gives the beams of range bin r+4 and also its ping
+  marks, because a slot's marks are written when its range bin completes.
+- Range bin r+4 itself leaves with its own beams, unless range bin r+8 reaches its slot in turn.
+- The waiting range bins are counted in three bits. When an eighth completes while seven wait, the count wraps to
+  zero and those range bins give no beams.
+- No flag or status bit is set. OVERFLOW records saturation only, and STATUS has no bit for this, so the top forms
+  its pixels from the wrong beams without any sign.
+
+The partition bench ``tb/rate_rule_tb.sv`` (run ``+test=rate_rule``) keeps a stream at the rule's limit and sets RUN
+again at the least spacing that the rule allows, four times in a row over busy lanes, then starts a burst at the time
+after a clear at which the lanes must be idle. It checks every beam against the reference model and that element 0
+of range bin r+4 enters the partition only after the last beam of range bin r has left. With RUN set again one cycle
+after each clear instead, the failing case of design review R18, the later range bins come out wrong and the run
+fails.
 
 Clocks, resets and modes
 ------------------------
