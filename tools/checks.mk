@@ -21,7 +21,7 @@ EQUIVALENCE = $(CHECK_ENV) tools/eqcheck/eqcheck.sh --cpus $(CHECK_CPUS) --threa
 EQCHECK_BUDGET ?= 1200
 
 .PHONY: scan-check-band scan-check-top equiv-band equiv-top flat-timing flat-timing-band checks-plant four-state \
-        timing-triage clock-report clock-report-probe check-views-timing views-timing-probe
+        rate-rule-netlist timing-triage clock-report clock-report-probe check-views-timing views-timing-probe
 
 # SCAN SHIFT
 scan-check-band:
@@ -214,6 +214,15 @@ checks-plant:
 # after reset, and a run with an X planted on a partition port must fail.
 four-state:
 	FOUR_STATE_CPUS=$(firstword $(subst -, ,$(CHECK_CPUS))) tools/four_state_check.sh
+
+# RATE RULE ON THE NETLIST
+# The partition bench rate_rule on the final netlist with the kit's cell and
+# SRAM models. RATE_RULE_ARGS adds plusargs, such as +rise_early=N to break the rule.
+RATE_RULE_ARGS ?=
+
+rate-rule-netlist:
+	$(CHECK_ENV) tools/rate_rule_netlist.sh --netlist $(BAND_FINAL_NETLIST) --work $(CHECK_DIR)/rate_rule \
+	  --cpus $(CHECK_CPUS) --threads $(CHECK_THREADS) $(RATE_RULE_ARGS)
 
 # CLOCK TREES
 # One session a level and corner in func mode, with each corner's own SPEF from
