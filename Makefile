@@ -88,7 +88,7 @@ signoff-top: hengelo-gds
 
 # Stage margins compare global route with the whole sign-off run of each level.
 own-checks: scan-check-band scan-check-top four-state equiv-band equiv-top floorplan-band floorplan-top \
-            flat-timing band-correlation hengelo-correlation
+            flat-timing band-correlation hengelo-correlation rate-rule-netlist
 	$(MAKE) band-timing hengelo-timing
 	$(MAKE) band-margins SIGNOFF_TIMING=build/signoff/band_beamformer
 	$(MAKE) hengelo-margins TOP_SIGNOFF_TIMING=build/signoff/hengelo_bf
