@@ -331,8 +331,9 @@ element buffer.
      - Partition bench run ``rate_rule`` (``tb/rate_rule_tb.sv``): RUN set again 2 * 6,144/LANES cycles after each
        clear, four times in a row over busy lanes, with the stream at the rule's limit, and a burst
        4 * 6,144/LANES cycles after a clear, every beam against the reference model. It is an extra bench of the
-       partition's sign-off, so it runs in coverage and mutants on the RTL and not at a release. It passed on the
-       release 1.1 final netlist, run by hand. With RUN set again one cycle after each clear it fails.
+       partition's sign-off, so it runs in coverage and mutants on the RTL and not at a release. Its run on the
+       partition's final netlist is ``make rate-rule-netlist``, part of ``make signoff``, and it passes on the release
+       1.1 netlist. With RUN set again one cycle after each clear it fails.
    * - R19
      - P2 named whole 33-bit products without saying that all three factors are signed. Release 1.0 declares the
        pre-sums unsigned and signs only their slices, so a literal product is unsigned: a = 1, b = -2, c = 1 gave

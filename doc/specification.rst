@@ -235,7 +235,7 @@ again at the least spacing that the rule allows, four times in a row over busy l
 after a clear at which the lanes must be idle. It checks every beam against the reference model and that element 0
 of range bin r+4 enters the partition only after the last beam of range bin r has left. With RUN set again one cycle
 after each clear instead, the failing case of design review R18, the later range bins come out wrong and the run
-fails.
+fails. The run on the partition's final netlist is ``make rate-rule-netlist``.
 
 Clocks, resets and modes
 ------------------------
