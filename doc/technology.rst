@@ -621,6 +621,63 @@ stages took, in seconds, for the partition and the top: placement 7.7 and 15.6, 
 3.3 and 6.9, detailed route 4.3 and 9.4, the GDS merge 9.2 and 14.0, the final report 2.8 and 5.5 (logs under
 ``build/*/logs/ihp-sg13g2/*/base``).
 
+Changes at release 1.2
+----------------------
+
+Release 1.2 keeps the RTL, the outlines and the pins of release 1.1 and changes the flow so that global route prices
+the worst paths within 0.3 ns of sign-off at both levels. The plan below was reviewed before any change was made
+(Hengelo-BF design review, R24 onwards).
+
+Partition stage margins. On the release 1.1 layout (run r43) the worst path ends at ``u_config.cfg_rdata[0]``. Its
+``sg13g2_nor2b_1`` (``_24017_``) drives net ``_00583_`` from x = 800 um to four loads of the configuration read
+multiplexer at x = 1,151 to 1,195 um. Global route and the router agree on the route: a 353 um Metal5 trunk on the
+same track band, no detour, short pin access, and only the last 45 um on Metal3 instead of Metal5. The extraction
+gives the net 82.6 fF of wire, of which 63.6 fF is coupling, and 32.2 fF of that is to ``_00578_``, the sibling
+select net from ``_24012_`` of the same decode, which runs to the same loads on the next Metal5 track for the whole
+350 um. The estimate prices Metal5 at its layer average (0.126 fF/um, times 1.12 at the slow corner), while this
+pair sees 0.21 fF/um. No estimate sees a neighbour that is known only after routing, and a 1x cell turns that error
+into 0.3 ns (stage delay 0.86 ns at global route, 1.17 ns at sign-off, transition 1.35 ns). The cause we fix is
+the weak driver on the long net:
+
+* Both levels' constraints set a transition limit of 0.5 ns (``set_max_transition``). The kit's tables run from
+  0.019 to 2.5 ns with points at 0.33, 0.64 and 1.26 ns. A stage priced a third light by the estimate and kept at
+  0.5 ns ends below 0.64 ns at sign-off, within the densely characterized range, and its delay error stays under
+  0.1 ns, so three such stages fit the 0.3 ns bound.
+* Repair aims 20% under the limit (``SLEW_MARGIN``), so that a stage still meets 0.5 ns once extracted.
+* The flow's routed timing (``make band-timing``, ``make hengelo-timing``, final stage) reads each corner's SPEF,
+  scaled as sign-off scales it (1.12 at slow, 0.88 at fast), as the views already do. The flow has no post-route
+  repair, so no repair step is affected.
+
+Weak drivers are counted by ``scripts/weak_drivers.py``: on the release 1.1 layouts, 365 nets of the partition and
+464 of the top longer than 300 um are driven by a 1x cell, the longest 1,070 um (a scan flop) and 1,549 um
+(``pix_data[1]``'s output buffer).
+
+Pin strip. The partition's pins are 0.72 um deep at the die edge. The partition's own router put 208 shapes of 62
+nets into that strip on release 1.1, and its abstract obstructs Metal1 to Metal5 over the whole outline, so the
+top's global router cannot enter the pins and detours round them (run r40). In release 1.2:
+
+* Before global route, the partition gets routing blockages on Metal2 to Metal5 over the strip along every edge,
+  with a window of the pin's width plus 0.21 um each side on the pin's own layer, so that a pin's wire leaves
+  straight inwards (``flow/band_beamformer/pre_global_route.tcl``).
+* ``scripts/pin_strip_check.py`` fails the hand-off on any routed shape inside the strip other than a pin's own
+  wire over the pin.
+* The abstract obstructs Metal2 to Metal5 only inside the strip (an outline 0.72 um in from every edge), and
+  TopMetal1 not at all, as before.
+
+Top outputs. Run r40 put 0.18 to 0.29 ns of every clk scan output's difference between the timers: sign-off takes
+the output budget's reference register at its late arrival without reconvergence credit, the router's timer at its
+early arrival with it. In the flow's own sessions the output budgets are moved by the reference register's late
+minus early clock arrival, so that the flow times the relation that sign-off checks. For a setup check the late
+capture is optimistic, and that is listed as a sign-off fault.
+
+Nets into the partitions. The transition limit also bounds the drivers of the 334 nets into the partitions (release
+1.1: up to 1.47 ns at the partition pins), which sets the victim's holding strength in the glitch estimate. Nets that
+still break the 0.24 V rule get double spacing by a non-default rule, within the middle channel's tracks.
+
+Hold at the pixel outputs. The top's hold repair keeps 0.05 ns more at the pixel outputs in the flow's own session,
+so that flat timing at the fast corner with coupling removed reads at least 0.2 ns. The constraints' -0.2 ns budget
+is unchanged.
+
 Not recorded
 ------------
 
