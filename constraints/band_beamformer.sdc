@@ -29,6 +29,17 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk rst_n scan_en}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $sample_inputs $config_inputs $scan_inputs]
 set_load 0.02 [all_outputs]
 
+# TRANSITION AND FANOUT LIMITS
+# The kit's fanout limit of 8 is repeated here because the tree builder reads it only from the
+# constraints, and put 11 leaf buffers on the pclk port without it. In the layout flow every
+# stage is also held to 0.5 ns of transition, against the library's 2.5 ns, because global
+# route misprices a net by up to a third and a weak driver turns that into delay. Sign-off and
+# the views keep the library's transition limits.
+set_max_fanout 8 [current_design]
+if {![info exists ::SIGNOFF_ROLE]} {
+    set_max_transition 0.5 [current_design]
+}
+
 # PORT BUDGETS
 # Every port is registered inside the partition, so the top gets 60% of the
 # period for its own register and the wire through the channels.

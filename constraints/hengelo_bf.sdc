@@ -43,9 +43,43 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X $input_ports
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk pclk}]
 set_load 0.01 [all_outputs]
 
+# TRANSITION AND FANOUT LIMITS
+# The kit's fanout limit of 8 is repeated here because the tree builder reads it only from the
+# constraints, and put 11 leaf buffers on the pclk port without it. In the layout flow every
+# stage is also held to 0.5 ns of transition, against the library's 2.5 ns, because global
+# route misprices a net by up to a third and a weak driver turns that into delay. Sign-off and
+# the views keep the library's transition limits.
+set_max_fanout 8 [current_design]
+if {![info exists ::SIGNOFF_ROLE]} {
+    set_max_transition 0.5 [current_design]
+}
+
 source /opt/signoff/sdc.tcl
 set at_clk [at_mean_arrival clk]
 set at_pclk [at_mean_arrival pclk]
+
+# OUTPUT BUDGETS IN THE FLOW
+# Sign-off captures an output budget at its reference register's late clock arrival, with no
+# reconvergence credit, where the router's timer takes the early arrival with credit. In the
+# flow's own sessions each output's -max budget therefore counts from the clock edge plus that
+# register's late arrival at the slowest corner loaded, so that both time the same relation.
+# Flat timing sets early_output_capture and keeps the early capture with credit, which is the
+# check that stands in for sign-off's at the outputs.
+proc output_budget_clock {reference} {
+    if {[info exists ::SIGNOFF_ROLE] || [info exists ::early_output_capture] || [llength $reference] < 4} {
+        return [list $reference 0.0]
+    }
+    sta::worst_slack_cmd max
+    set late 0.0
+    set paths [[lindex [[lindex $reference 3] vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set late [expr {max($late, [[$paths next] arrival])}]
+    }
+    $paths finish
+    return [list [lrange $reference 0 1] [sta::time_sta_ui $late]]
+}
+lassign [output_budget_clock $at_clk] out_clk out_clk_late
+lassign [output_budget_clock $at_pclk] out_pclk out_pclk_late
 
 # HOLD TOLERANCE AT THE PORTS
 # Every hold budget below lies 0.2 ns under the nominal 0.0 ns, so that hold repair leaves
@@ -60,7 +94,7 @@ set_input_delay {*}$at_clk -min $port_hold_min $sample_ports
 
 # PIXEL STREAM
 set pixel_ports [get_ports {pix_valid pix_data[*]}]
-set_output_delay {*}$at_clk -max 3.3 $pixel_ports
+set_output_delay {*}$out_clk -max [expr {3.3 - $out_clk_late}] $pixel_ports
 set_output_delay {*}$at_clk -min $port_hold_min $pixel_ports
 
 # APB
@@ -69,7 +103,7 @@ set_input_delay {*}$at_pclk -max 8.0 $apb_inputs
 set_input_delay {*}$at_pclk -min $port_hold_min $apb_inputs
 
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
-set_output_delay {*}$at_pclk -max 8.0 $apb_outputs
+set_output_delay {*}$out_pclk -max [expr {8.0 - $out_pclk_late}] $apb_outputs
 set_output_delay {*}$at_pclk -min $port_hold_min $apb_outputs
 
 # SCAN
@@ -92,9 +126,9 @@ set_input_delay {*}$at_clk -max $scan_budget $scan_clk_in
 set_input_delay {*}$at_clk -min $port_hold_min $scan_clk_in
 set_input_delay {*}$at_pclk -max $scan_budget $scan_pclk_in
 set_input_delay {*}$at_pclk -min $port_hold_min $scan_pclk_in
-set_output_delay {*}$at_clk -max $scan_budget $scan_clk_out
+set_output_delay {*}$out_clk -max [expr {$scan_budget - $out_clk_late}] $scan_clk_out
 set_output_delay {*}$at_clk -min $port_hold_min $scan_clk_out
-set_output_delay {*}$at_pclk -max $scan_budget $scan_pclk_out
+set_output_delay {*}$out_pclk -max [expr {$scan_budget - $out_pclk_late}] $scan_pclk_out
 set_output_delay {*}$at_pclk -min $port_hold_min $scan_pclk_out
 
 # The enable is static in both sign-off modes. The layout times it from the clock edge only
@@ -124,6 +158,6 @@ set crossing_bound $clk_period
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks pclk]
 
-# The two clocks have no phase relation, so a hold check across them means nothing.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# HOLD ACROSS THE CLOCKS
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]  ;# no phase relation between the clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]  ;# no phase relation between the clocks

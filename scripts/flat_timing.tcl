@@ -45,6 +45,7 @@ link_design $top
 # CONSTRAINTS
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set ::SIGNOFF_MODE $mode
+set ::early_output_capture 1
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]

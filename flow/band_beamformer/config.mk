@@ -40,6 +40,11 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# REPAIR
+# Repair aims 20% under the constraints' transition limit, so that a stage priced light
+# before routing still meets it once extracted.
+export SLEW_MARGIN = 20
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree's leaves too.
 export CTS_CLUSTER_SIZE = 8

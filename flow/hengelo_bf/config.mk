@@ -49,6 +49,11 @@ export SCAN_EXCLUDE = u_core_reset.* u_apb_reset.* *.u_*_sync.*
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# REPAIR
+# Repair aims 20% under the constraints' transition limit, so that a stage priced light
+# before routing still meets it once extracted.
+export SLEW_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 
 # CTS
