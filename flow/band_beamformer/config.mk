@@ -55,6 +55,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 
 # ROUTING
-# The per-layer adjustments are set again here because the global router does
-# not keep those of the floorplan step.
-export PRE_GLOBAL_ROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
+# The per-layer adjustments are set again before global route because the global
+# router does not keep those of the floorplan step. The pin strip's blockages are
+# made there too.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

@@ -31,6 +31,24 @@ if {$corner eq "slow"} {
     # The partition has nothing on TopMetal1 but its supply straps, which stay
     # in the abstract as pins. Its blanket TopMetal1 obstruction is dropped so
     # that the top can route over the partitions between the straps.
+    # Metal2 to Metal5 are obstructed only inside the pin strip, which the
+    # partition's routing keeps clear, so that the top's router reaches each pin.
+    set block [ord::get_db_block]
+    set depth 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set depth [expr {max($depth, [$box getDX], [$box getDY])}]
+            }
+        }
+    }
+    set die [$block getDieArea]
+    set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+    set inner [format "RECT  %.3f %.3f %.3f %.3f ;" \
+        [ord::dbu_to_microns [expr {[$die xMin] + $depth}]] [ord::dbu_to_microns [expr {[$die yMin] + $depth}]] \
+        [ord::dbu_to_microns [expr {[$die xMax] - $depth}]] [ord::dbu_to_microns [expr {[$die yMax] - $depth}]]]
+    set opened 0
     set channel [open $lef_file r]
     set lines [split [read $channel] "\n"]
     close $channel
@@ -53,7 +71,23 @@ if {$corner eq "slow"} {
         if {$skip_rects && [regexp {^\s*RECT\s} $line]} {
             continue
         }
+        if {$in_obstruction && [info exists layer] && $layer in {Metal2 Metal3 Metal4 Metal5}
+                && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+            set whole 1
+            foreach value [list $x0 $y0 $x1 $y1] edge $outline {
+                if {abs($value - $edge) > 0.001} {
+                    set whole 0
+                }
+            }
+            if {$whole} {
+                set line "     $inner"
+                incr opened
+            }
+        }
         lappend kept $line
+    }
+    if {$opened != 4} {
+        error "views: the abstract has $opened outline obstructions on Metal2 to Metal5, not 4"
     }
     set channel [open $lef_file w]
     puts -nonewline $channel [join $kept "\n"]
