@@ -17,6 +17,33 @@ set_global_routing_layer_adjustment TopMetal1 0.0
 
 source [file join [file dirname [info script]] reset_branches.tcl]
 
+# PIXEL BUS SPACING
+# The pixel outputs leave the divider in the middle of the strip and run some 2,000 um side
+# by side on Metal5 to their pins, through chains of repeaters. Each wire then has neighbours
+# on both sides for its whole length, which global route prices at the layer's average, 30 to
+# 60% under the extraction. Every net of those chains, hold delay cells included, gets double
+# spacing.
+create_ndr -name double_spacing -spacing {Metal2:Metal5 *2}
+set block [ord::get_db_block]
+set spaced 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^pix_(valid|data\[\d+\])$} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+        assign_ndr -ndr double_spacing -net [$net getName]
+        incr spaced
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+}
+puts "pre_global_route: $spaced pixel output nets with double spacing"
+
 # ANTENNA DIODES AT THE PARTITIONS
 # A long net into a partition input can break the rule at the partition's pin even where the
 # router's own check passes, so a diode goes beside every partition input. A partition
