@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: all handoff check-views antenna-probe antenna-band antenna-top model-test bench-band bench-top mutants-top mutants-band coverage-top coverage-band picture-top band-picture \
         early-band early-top layout-band layout-top floorplan-band floorplan-top \
-        signoff signoff-band signoff-top own-checks ci timing-triage-probe
+        signoff signoff-band signoff-top own-checks ci timing-triage-probe decks-band decks-top
 
 all: handoff
 
@@ -118,6 +118,15 @@ antenna-band: antenna-probe
 
 antenna-top: antenna-probe
 	scripts/strict_antenna.sh $(TOP_RESULTS)/6_final.gds $(TOP) build/antenna/top
+
+# KIT DECKS
+# The kit's extra DRC rules and its density rules, run once on each level's final layout
+# apart from the routine sign-off. The top's run reads the partition's sign-off report.
+decks-band:
+	$(SIGNOFF) run signoff/band_beamformer_drc.toml --only drc -j $(SIGNOFF_CORES) --out build/signoff/decks_band
+
+decks-top:
+	$(SIGNOFF) run signoff/hengelo_bf_drc.toml --only drc -j $(SIGNOFF_CORES) --out build/signoff/decks_top
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := model-test bench-top bench-band mutants-top mutants-band coverage-top coverage-band \
