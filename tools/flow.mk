@@ -123,7 +123,7 @@ band-cts: band-place
 GRT_CORNERS := slow
 
 band-grt: band-cts
-	$(call band_stage,5_1_grt,constraints/$(BAND).sdc,--value "CORNERS $(GRT_CORNERS)")
+	$(call band_stage,5_1_grt,constraints/$(BAND).sdc flow/$(BAND)/pre_global_route.tcl,--value "CORNERS $(GRT_CORNERS)")
 	$(BAND_FLOW) CORNERS="$(GRT_CORNERS)" grt
 
 band-route: band-grt
@@ -152,8 +152,10 @@ corner_spef = grep -q '^\*C_UNIT 1 PF$$' $(1) || { echo "$(1): no C_UNIT of 1 PF
 
 band-abstract: band-final
 	mkdir -p $(BAND_HANDOFF)
+	$(PYTHON) scripts/pin_strip_check.py --def $(BAND_RESULTS)/6_final.def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  --out $(BAND_HANDOFF)/pin_strip.txt
 	$(call corner_spef,$(BAND_RESULTS)/6_final.spef,$(BAND_HANDOFF)/$(BAND))
-	sed '/set_driving_cell/d' constraints/$(BAND).sdc > $(BAND_HANDOFF)/$(BAND)_views.sdc
+	sed -e '/set_driving_cell/d' -e '/set_max_transition/d' -e '/set_max_fanout/d' constraints/$(BAND).sdc > $(BAND_HANDOFF)/$(BAND)_views.sdc
 	for corner in slow fast typ; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BAND_RESULTS) HANDOFF_DIR=$(BAND_HANDOFF) CORNER=$$corner \
 	  SRAM_NAMES="$(SRAM_NAMES)" DESIGN_NAME=$(BAND) VIEWS_SDC=$(BAND_HANDOFF)/$(BAND)_views.sdc \
@@ -183,15 +185,16 @@ band-correlation:
 SIGNOFF_TIMING ?= $(BUILD)/signoff/$(BAND)
 band-margins:
 	$(PYTHON) scripts/stage_margins.py --level partition --early $(BAND_DIR)/timing/global_route \
-	  --signoff $(SIGNOFF_TIMING) --out $(BAND_DIR)/margins
+	  --signoff $(SIGNOFF_TIMING) --extracted $(BAND_DIR)/timing/final --out $(BAND_DIR)/margins
 
 # PARTITION TIMING BY STAGE
-# One session a mode and corner, as sign-off times them.
+# One session a mode and corner, as sign-off times them. The routed stage reads each corner's
+# hand-off SPEF, scaled as sign-off scales its extraction.
 BAND_STAGES := place:3_place:0:placement cts:4_cts:1:placement global_route:5_1_grt:1:global_route \
-               final:6_final:1:$(BAND_RESULTS)/6_final.spef
+               final:6_final:1:$(BAND_HANDOFF)/$(BAND)_CORNER.spef
 BAND_MODES := func shift
 
-band-timing:
+band-timing: band-abstract
 	for stage in $(BAND_STAGES); do \
 	  set -- $$(echo $$stage | tr : ' '); name=$$1; odb=$$2; tree=$$3; parasitics=$$4; \
 	  for mode in $(BAND_MODES); do \
@@ -199,7 +202,7 @@ band-timing:
 	    for corner in slow fast; do \
 	      PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" STAGE_MODE=$$mode \
 	      STAGE_ODB=$(BAND_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(BAND)_$$mode.sdc \
-	      STAGE_PARASITICS=$$parasitics STAGE_OUT=$(BAND_DIR)/timing/$$name/$$mode \
+	      STAGE_PARASITICS=$${parasitics//CORNER/$$corner} STAGE_OUT=$(BAND_DIR)/timing/$$name/$$mode \
 	      taskset -c $(BAND_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl \
 	        > $(BAND_DIR)/timing/$$name/$$mode/timing_$$corner.log 2>&1 || exit 1; \
 	      echo "$$name $$mode $$corner $$(tr '\n' ' ' < $(BAND_DIR)/timing/$$name/$$mode/summary_$$corner.txt)"; \

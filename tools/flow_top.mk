@@ -107,7 +107,7 @@ TOP_VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_RESULTS) HANDOFF_
 hengelo-abstract: hengelo-final
 	mkdir -p $(TOP_HANDOFF)
 	$(call corner_spef,$(TOP_RESULTS)/6_final.spef,$(TOP_HANDOFF)/$(TOP))
-	sed '/set_driving_cell/d' constraints/$(TOP).sdc > $(TOP_HANDOFF)/$(TOP)_views.sdc
+	sed -e '/set_driving_cell/d' -e '/set_max_transition/d' -e '/set_max_fanout/d' constraints/$(TOP).sdc > $(TOP_HANDOFF)/$(TOP)_views.sdc
 	for corner in slow fast typ; do \
 	  $(TOP_VIEWS_ENV) CORNER=$$corner VIEWS_SDC=$(TOP_HANDOFF)/$(TOP)_views.sdc \
 	  VIEWS_SPEF=$(TOP_HANDOFF)/$(TOP)_$$corner.spef \
@@ -132,12 +132,13 @@ hengelo-check:
 	  --out $(TOP_DIR)/passages.json
 
 # TOP TIMING BY STAGE
-# One session a mode and corner, with the partitions' views of that corner.
+# One session a mode and corner, with the partitions' views of that corner. The routed stage
+# reads each corner's hand-off SPEF, scaled as sign-off scales its extraction.
 TOP_STAGES := place:3_place:0:placement cts:4_cts:1:placement global_route:5_1_grt:1:global_route \
-              final:6_final:1:$(TOP_RESULTS)/6_final.spef
+              final:6_final:1:$(TOP_HANDOFF)/$(TOP)_CORNER.spef
 TOP_MODES := func shift
 
-hengelo-timing:
+hengelo-timing: hengelo-abstract
 	for stage in $(TOP_STAGES); do \
 	  set -- $$(echo $$stage | tr : ' '); name=$$1; odb=$$2; tree=$$3; parasitics=$$4; \
 	  for mode in $(TOP_MODES); do \
@@ -146,7 +147,7 @@ hengelo-timing:
 	      PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SRAM_NAMES="$(SRAM_NAMES)" \
 	      BLOCK_VIEWS=$(PARTITION_DIR)/$(BAND) STAGE_MODE=$$mode LAYER_RC=top \
 	      STAGE_ODB=$(TOP_RESULTS)/$$odb.odb STAGE_TREE=$$tree STAGE_SDC=constraints/$(TOP).sdc \
-	      STAGE_PARASITICS=$$parasitics STAGE_OUT=$(TOP_DIR)/timing/$$name/$$mode \
+	      STAGE_PARASITICS=$${parasitics//CORNER/$$corner} STAGE_OUT=$(TOP_DIR)/timing/$$name/$$mode \
 	      taskset -c $(TOP_CPUS) $(ROUTER) -exit scripts/stage_timing.tcl \
 	        > $(TOP_DIR)/timing/$$name/$$mode/timing_$$corner.log 2>&1 || exit 1; \
 	      echo "$$name $$mode $$corner $$(tr '\n' ' ' < $(TOP_DIR)/timing/$$name/$$mode/summary_$$corner.txt)"; \
@@ -158,7 +159,7 @@ hengelo-timing:
 # router's timing on the extraction (hengelo-timing-extracted), each difference is split into
 # the estimate's part and the part between the two timers and their extractions.
 TOP_SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)
-TOP_EXTRACTED_TIMING ?=
+TOP_EXTRACTED_TIMING ?= $(TOP_DIR)/timing/final
 hengelo-margins:
 	$(PYTHON) scripts/stage_margins.py --level top --early $(TOP_DIR)/timing/global_route \
 	  --signoff $(TOP_SIGNOFF_TIMING) $(if $(TOP_EXTRACTED_TIMING),--extracted $(TOP_EXTRACTED_TIMING)) \
