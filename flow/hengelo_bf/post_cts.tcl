@@ -16,6 +16,10 @@ set_output_delay {*}$::at_clk -min [expr {$::port_hold_min - 0.05}] [get_ports {
 # Hold repair here keeps 0.1 ns more at the partitions' clock pins, in the flow only.
 set_clock_uncertainty -hold 0.15 [get_pins u_band*/clk]
 
+# The partitions' scan outputs reach the top's scan_out ports through the top's wires only,
+# and lost up to 0.11 ns of hold the same way, so the clk scan outputs keep 0.1 ns more.
+set_output_delay {*}$::at_clk -min [expr {$::port_hold_min - 0.1}] $::scan_clk_out
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

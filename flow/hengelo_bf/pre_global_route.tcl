@@ -44,6 +44,42 @@ foreach bterm [$block getBTerms] {
 }
 puts "pre_global_route: $spaced pixel output nets with double spacing"
 
+# PARTITION SCAN OUTPUTS
+# Each partition's scan outputs leave its south edge side by side, held by the partition's own
+# port buffers, into the top's chains, where a neighbour on the next track gave one of them a
+# 0.35 V glitch. These nets get double spacing up to the first cell that is not a repeater.
+set spaced 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "band_beamformer"} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match scan_out* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            assign_ndr -ndr double_spacing -net [$net getName]
+            incr spaced
+            set repeaters {}
+            set others 0
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set master [[[$load getInst] getMaster] getName]
+                if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$} $master]} {
+                    lappend repeaters [$load getInst]
+                } elseif {$master ne "sg13g2_antennanp"} {
+                    incr others
+                }
+            }
+            if {[llength $repeaters] != 1 || $others} break
+            set net NULL
+            foreach output [[lindex $repeaters 0] getITerms] {
+                if {[$output isOutputSignal]} {
+                    set net [$output getNet]
+                }
+            }
+        }
+    }
+}
+puts "pre_global_route: $spaced partition scan output nets with double spacing"
+
 # ANTENNA DIODES AT THE PARTITIONS
 # A long net into a partition input can break the rule at the partition's pin even where the
 # router's own check passes, so a diode goes beside every partition input. A partition
