@@ -6,19 +6,19 @@ band_beamformer,bench_latency_cycles,106
 band_beamformer,bench_range_bin_cycles,2048
 band_beamformer,bench_traffic_end_ns,489168
 band_beamformer,bench_traffic_start_ns,349713
-band_beamformer,cell_area_um2,406542
+band_beamformer,cell_area_um2,417864
 band_beamformer,core_area_um2,983160
 band_beamformer,die_area_um2,1.00057e+06
 band_beamformer,excepted_endpoints,8
 band_beamformer,exceptions,4
-band_beamformer,hold_slack_ns,0.094923
+band_beamformer,hold_slack_ns,0.085069
 band_beamformer,max_delays_ns,46.666
 band_beamformer,period_ns,6.666
-band_beamformer,power_mw,31.6504
-band_beamformer,setup_slack_ns,0.415394
-band_beamformer,synth_cells,25897
+band_beamformer,power_mw,31.8554
+band_beamformer,setup_slack_ns,0.563027
+band_beamformer,synth_cells,26012
 band_beamformer,timed_endpoints,10976
-band_beamformer,wire_length_um,1.14019e+06
+band_beamformer,wire_length_um,1.12989e+06
 hengelo_bf,bench_cycles,74262
 hengelo_bf,bench_lanes,3
 hengelo_bf,bench_lanes_latency_cycles,106
