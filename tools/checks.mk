@@ -93,7 +93,7 @@ flat-timing-band:
 # copied first, as for flat timing.
 TRIAGE_DIR := $(or $(realpath $(BUILD)),$(BUILD))/triage
 TRIAGE_ENDPOINTS ?= 1000
-TRIAGE_LAYOUTS ?= band_beamformer:r56 hengelo_bf:r58
+TRIAGE_LAYOUTS ?= band_beamformer:r56 hengelo_bf:r59
 TRIAGE_INPUTS := $(TRIAGE_DIR)/inputs
 TRIAGE_SESSION = $(CHECK_ENV) MODE=$$mode CORNER=$$corner TRIAGE_ENDPOINTS=$(TRIAGE_ENDPOINTS) \
   TRIAGE_OUT=$(TRIAGE_DIR)/sessions/$${level}_$${mode}_$$corner.json \
@@ -141,7 +141,7 @@ view_timing_session = $(VIEWS_TIMING_ENV) VIEW_TIMING_SIDE=$(1) MODE=$(2) CORNER
 
 # Pins of the views without an arc must each be listed with a reason.
 VIEWS_WITHOUT_ARCS ?= flow/$(TOP)/views_without_arcs.toml
-VIEWS_TIMING_TITLE ?= make check-views-timing (scripts/view_timing.tcl, scripts/compare_view_timing.py), from the views of the layout of run r58, flat with the partition's layout of run r56
+VIEWS_TIMING_TITLE ?= make check-views-timing (scripts/view_timing.tcl, scripts/compare_view_timing.py), from the views of the layout of run r59, flat with the partition's layout of run r56
 compare_views = $(PYTHON) scripts/compare_view_timing.py --cell $(TOP) --without-arcs $(VIEWS_WITHOUT_ARCS)
 
 check-views-timing:
@@ -232,7 +232,7 @@ CLOCK_CPUS ?= 10-11
 CLOCK_THREADS ?= 2
 CLOCK_CORNERS ?= slow typ fast
 BAND_RUN ?= r56
-TOP_RUN ?= r58
+TOP_RUN ?= r59
 CLOCK_REPORT = $(CHECK_ENV) CLOCK_PARTITION=$(BAND) taskset -c $(CLOCK_CPUS) $(ROUTER) -threads $(CLOCK_THREADS) \
   -exit scripts/clock_report.tcl
 CLOCK_BAND_ENV = CLOCK_LEVEL=partition CLOCK_TOP=$(BAND) CLOCK_NAMES=clk CLOCK_NETLIST=$(BAND_FINAL_NETLIST) \
@@ -295,7 +295,7 @@ clock-report-probe:
 # fast. The shift run, with scan_en free, gives the edges of nets that func
 # mode holds constant.
 XTALK_DIR := $(or $(realpath $(BUILD)),$(BUILD))/crosstalk
-XTALK_RUN ?= r58
+XTALK_RUN ?= r59
 XTALK_PARTITION_RUN ?= r56
 XTALK_CPUS ?= 12-13
 XTALK_THREADS ?= 2
@@ -378,7 +378,7 @@ PORT_HOLD_CPUS ?= 10-11
 PORT_HOLD_MODES ?= func shift
 PORT_HOLD_CORNERS ?= fast slow
 PORT_HOLD_TOLERANCE ?= 0.2
-PORT_HOLD_RUN ?= r58
+PORT_HOLD_RUN ?= r59
 PORT_HOLD_ODB ?= $(TOP_FINAL)/6_final.odb
 PORT_HOLD_SPEF ?= $(TOP_HANDOFF)/$(TOP)
 PORT_HOLD_VIEWS ?= $(BAND_HANDOFF)/$(BAND)
@@ -446,7 +446,7 @@ POWER_BAND_REPORT_NAME ?= $(POWER_BAND_REPORT)
 POWER_TOP_REPORT_NAME ?= $(POWER_TOP_REPORT)
 POWER_DIFFERENCES ?= runs/power_differences.txt
 POWER_BAND_RUN ?= r56
-POWER_TOP_RUN ?= r58
+POWER_TOP_RUN ?= r59
 POWER_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
 POWER_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
