@@ -20,6 +20,7 @@ LINE_BUFFER_HALO = 10.08
 LINE_BUFFER_GAP_MIN = 40.32 # between the pin edges of the two line-buffer rows
 ROW = 3.78
 SITE = 0.48
+OUTLINE = (3000.48, 2003.40)  # the die handed to chip integration at release 1.1
 
 PARTITION = "band_beamformer"
 LINE_BUFFER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -176,11 +177,18 @@ def main():
     strip_reason = "cell area"
     if strip < strip_min:
         strip, strip_reason = strip_min, "two rows of line buffers"
-    core_height = snap(strip + 2 * channel_y + 2 * partition["height"] + north, ROW)
+
     # The core is inset from the die by four sites and one row, so that everything snapped to the
-    # die's grid also lies on the rows and the routing tracks.
+    # die's grid also lies on the rows and the routing tracks. The die may not grow past the
+    # outline that chip integration has, so the strip gives way to it.
     edge_x, edge_y = 4 * SITE, ROW
+    strip_held = snap(OUTLINE[1] - 2 * edge_y - 2 * channel_y - 2 * partition["height"] - north, ROW, up=False)
+    if strip > strip_held:
+        strip, strip_reason = strip_held, "outline held at release 1.1"
+    core_height = snap(strip + 2 * channel_y + 2 * partition["height"] + north, ROW)
     die = (0.0, 0.0, round(core_width + 2 * edge_x, 3), round(core_height + 2 * edge_y, 3))
+    if die[2] > OUTLINE[0] + 1e-6 or die[3] > OUTLINE[1] + 1e-6:
+        sys.exit(f"floorplan: die {die[2]} x {die[3]} um exceeds the outline {OUTLINE[0]} x {OUTLINE[1]} um")
     core = (edge_x, edge_y, round(edge_x + core_width, 3), round(edge_y + core_height, 3))
 
     # PARTITIONS
