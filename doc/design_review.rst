@@ -397,14 +397,14 @@ estimate at the fast corner's hold, and a stronger driver on a scan output in sh
        flow bounds only the leaves by cluster size.
      - High
      - Both levels' constraints set ``set_max_fanout 8``, which the tree builder reads.
-     - Sign-off ``electrical`` on the release 1.2 top (19 of 19), run r54
+     - Sign-off ``electrical`` on the release 1.2 top (19 of 19), runs r52 to r57 and r59
    * - R25
      - The routed stage of ``make band-timing`` and ``make hengelo-timing`` reads the hand-off SPEF of each corner,
        which only the abstract step writes. ``make signoff`` builds the top to its GDS only, so the top's SPEF was
        missing in a clean build, and stale in a reused one.
      - Medium
      - Both timing targets depend on their level's abstract step.
-     - ``make signoff`` in a clean clone, run r57
+     - ``make signoff`` in a clean clone, run r63
    * - R26
      - The 0.5 ns limit, read by sign-off too, can fail there: a stage kept at 0.4 ns by repair and priced a third to
        a half light ends at 0.56 to 0.59 ns at sign-off (net ``_00583_``: 70 fF at global route, 105 fF at sign-off),
@@ -413,22 +413,23 @@ estimate at the fast corner's hold, and a stronger driver on a scan output in sh
      - Medium
      - The limit binds the layout flow only. Sign-off keeps the library's limits. The derivation in the technology
        note uses the measured stage errors.
-     - Sign-off ``electrical`` at both levels, runs r53 and r54; stage margins, run r55
+     - Sign-off ``electrical`` at both levels, runs r56 and r59; stage margins, runs r53 to r60
    * - R27
      - The views' constraints kept the 0.5 ns limit, so the hand-off Liberty's inputs dropped from 2.36 to 2.51 ns to
        0.41 to 0.50 ns, which changes the interface given to chip integration.
      - Medium
      - The views' constraints leave out the transition and fanout limits, as they leave out the driving cells.
-     - ``max_transition`` of the release 1.2 views against release 1.1's, run r55
+     - ``max_transition`` of the release 1.2 views, 2.36 to 2.51 ns as at release 1.1, run r60
    * - R28
      - A spacing rule for the nets over the glitch rule cannot be set before the route that decides them (2, 1 and
        14 nets on runs r21, r41 and r44), only 1 of the 14 runs in the middle channel, and double spacing on all 334
        nets into the partitions needs 154 of the channel foot's 178 tracks, one more than it has at its
        adjustments.
      - Medium
-     - The limit on transition gives every net into a partition a stronger driver at the top. The crosstalk report
-       decides whether a spacing rule is needed, and none was.
-     - Crosstalk report on the release 1.2 top, run r55
+     - The limit on transition gives every net into a partition a stronger driver at the top. Spacing goes only to
+       nets chosen before routing by their kind: the pixel outputs' repeater chains and the partitions' scan
+       outputs, which the crosstalk report of run r54 showed beside each other (one at 0.354 V).
+     - Crosstalk report on the release 1.2 top, runs r55 and r60
    * - R29
      - The plan said the output budgets move by the reference register's late minus early arrival, which leaves the
        router's reconvergence credit (0.101 ns at ``scan_out[2]``). The code counts from the clock edge plus the late
@@ -437,10 +438,11 @@ estimate at the fast corner's hold, and a stronger driver on a scan output in sh
      - Low
      - The technology note describes the code. Fast-corner setup at the outputs has over 2 ns of slack at sign-off,
        and the stage timing, one corner a session, takes each corner's own arrival.
-     - Stage margins at the fast corner, run r55
+     - Stage margins at the fast corner, runs r55 and r60
    * - R30
      - Repair at global route loads the slow corner alone and leaves fast-corner hold unchecked: ``u_band3/scan_in[1]``
        went from 0.187 ns after the tree's repair to 0.065 ns at sign-off on the first trial.
      - Low
-     - Hold repair after the tree keeps 0.1 ns more at the partitions' clock pins, in the flow only.
-     - Sign-off hold at the fast corner and the crosstalk report's hold with coupling removed, run r55
+     - Hold repair after the tree keeps 0.1 ns more at the partitions' clock pins and at the clk scan outputs, and
+       0.05 ns more at the pixel outputs, in the flow only.
+     - Sign-off hold at the fast corner and the crosstalk report's hold with coupling removed, runs r59 and r60

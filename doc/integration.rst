@@ -456,6 +456,28 @@ group with an arc, in each mode and corner, and lists the pins without one: ``rs
 and ``paddr[1:0]``, which are not read. In run r38 the views agree within 0.001 ns on the functional ports and
 0.030 ns on the scan ports.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the RTL, the outline, the pins and the port budgets of release 1.1, and the top's abstract is
+written as before. Inside the block:
+
+* The partition's abstract obstructs Metal2 to Metal5 only from 0.72 um inside its edges, the depth of its pins, and
+  TopMetal1 not at all. The partition keeps its own routing out of that strip, and the hand-off fails on any shape
+  there other than a pin's own wire (``scripts/pin_strip_check.py``). A later top may route in the strip.
+* The nets between the top and the partitions are driven within 0.5 ns of transition at the slow corner, a limit of
+  the layout flow only, so the top's drivers hold those nets against their neighbours. The partitions' scan outputs
+  and the pixel outputs' repeater chains get double spacing. The crosstalk report on the release 1.2 layout finds
+  one net over its 0.24 V glitch rule (run r60): a partition output, ``u_band3/beam_data[4]``, at 0.281 V beside
+  a clock net of the top, held by the partition's own port buffer. The core resets into the partitions read 0.058 V
+  or less (0.298 V at release 1.1)
+* The views keep the library's transition and fanout limits, as at release 1.1: the flow's limits are left out of
+  the constraints they are written from.
+* Sign-off judges an output budget against the reference register's late arrival for setup and its early one for
+  hold (``signoff/pending``, ``signoff_output_reference``). Against the mean arrival that the budgets are defined by,
+  both read about 0.11 ns optimistic on the top's outputs. The 0.2 ns hold tolerance covers the hold side, and
+  flat timing checks setup at every output with the early capture.
+
 Not checked at sign-off
 -----------------------
 

@@ -252,6 +252,10 @@ The values got here in four steps, each a trap worth knowing:
   6058b35), and after the change to LANES = 3 the flow read 6.4% above extraction. Metal3 and Metal5 at the top are
   now the means of the r11 and r14 extractions (commit 58050cb, run r14).
 * TopMetal1 had no value at the top, although signals cross the partitions there (commit 26f9155).
+* Release 1.2's spacing rules and narrower strip moved the top's Metal4 extraction by 7% from layout to layout
+  (0.1365, 0.1372 and 0.1454 fF/um nominal, runs r55, r57 and a first build of r59). Metal5 at the top is now
+  r55's extraction (0.1424 fF/um) and Metal4 the mean of those three and r11's (0.1415 fF/um). On the release 1.2 top
+  (run r59) the largest error is 2.57% (Metal4), and 1.6% at the partition (runs r56, r60).
 
 The via resistances of ``setRC.tcl`` are the stock platform's (2 ohm a cut on Via1 to Via4, 0.4 on TopVia1, 0.22 on
 TopVia2), a tenth of the technology LEF's 20, 4 and 2.2 ohm that both extractions use. The correlation compares wire
@@ -624,59 +628,119 @@ stages took, in seconds, for the partition and the top: placement 7.7 and 15.6, 
 Changes at release 1.2
 ----------------------
 
-Release 1.2 keeps the RTL, the outlines and the pins of release 1.1 and changes the flow so that global route prices
-the worst paths within 0.3 ns of sign-off at both levels. The plan below was reviewed before any change was made
-(Hengelo-BF design review, R24 onwards).
+Release 1.2 keeps the RTL, the outlines and the pins of release 1.1. Its flow changes close the stage margins at their
+causes: global route now prices the 100 worst sign-off endpoints of every mode, check and corner within 0.3 ns at
+both levels. The plan was reviewed before it was committed (Hengelo-BF design review, R24 to R30), and runs r51 to r57
+took it through seven trial layouts (``runs/r51_r57_stage_margins.rst``).
 
-Partition stage margins. On the release 1.1 layout (run r43) the worst path ends at ``u_config.cfg_rdata[0]``. Its
-``sg13g2_nor2b_1`` (``_24017_``) drives net ``_00583_`` from x = 800 um to four loads of the configuration read
-multiplexer at x = 1,151 to 1,195 um. Global route and the router agree on the route: a 353 um Metal5 trunk on the
-same track band, no detour, short pin access, and only the last 45 um on Metal3 instead of Metal5. The extraction
-gives the net 82.6 fF of wire, of which 63.6 fF is coupling, and 32.2 fF of that is to ``_00578_``, the sibling
-select net from ``_24012_`` of the same decode, which runs to the same loads on the next Metal5 track for the whole
-350 um. The estimate prices Metal5 at its layer average (0.126 fF/um, times 1.12 at the slow corner), while this
-pair sees 0.21 fF/um. No estimate sees a neighbour that is known only after routing, and a 1x cell turns that error
-into 0.3 ns (stage delay 0.86 ns at global route, 1.17 ns at sign-off, transition 1.35 ns). The cause we fix is
-the weak driver on the long net:
+Weak drivers on long nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Both levels' constraints set a transition limit of 0.5 ns (``set_max_transition``). The kit's tables run from
-  0.019 to 2.5 ns with points at 0.33, 0.64 and 1.26 ns. A stage priced a third light by the estimate and kept at
-  0.5 ns ends below 0.64 ns at sign-off, within the densely characterized range, and its delay error stays under
-  0.1 ns, so three such stages fit the 0.3 ns bound.
-* Repair aims 20% under the limit (``SLEW_MARGIN``), so that a stage still meets 0.5 ns once extracted.
-* The flow's routed timing (``make band-timing``, ``make hengelo-timing``, final stage) reads each corner's SPEF,
-  scaled as sign-off scales it (1.12 at slow, 0.88 at fast), as the views already do. The flow has no post-route
-  repair, so no repair step is affected.
+On release 1.1 the partition's worst path ended at ``u_config.cfg_rdata[0]``, where an ``sg13g2_nor2b_1`` drove
+a 400 um net with 1.35 ns of transition. Global route and the router took the same Metal5 trunk, without a detour,
+but the extraction found 32.2 fF of coupling to a sibling select net on the next track for 350 um, which the layer's
+average value cannot foresee. The 1x driver turned that 30% of capacitance into 0.31 ns. At the top the same came
+from the pixel outputs, whose repeater chains run 2,000 um side by side on Metal5 (30 to 60% more capacitance
+extracted than estimated on every net of the chain).
 
-Weak drivers are counted by ``scripts/weak_drivers.py``: on the release 1.1 layouts, 365 nets of the partition and
-464 of the top longer than 300 um are driven by a 1x cell, the longest 1,070 um (a scan flop) and 1,549 um
-(``pix_data[1]``'s output buffer).
+We keep the estimate as it is and make the stages insensitive to it:
 
-Pin strip. The partition's pins are 0.72 um deep at the die edge. The partition's own router put 208 shapes of 62
-nets into that strip on release 1.1, and its abstract obstructs Metal1 to Metal5 over the whole outline, so the
-top's global router cannot enter the pins and detours round them (run r40). In release 1.2:
+* The layout flow holds every stage to 0.5 ns of transition at the slow corner (``set_max_transition`` in the
+  constraints, outside sign-off), and repair aims 20% under it (``SLEW_MARGIN``). The kit's tables are characterized
+  from 0.019 to 2.5 ns with points at 0.33, 0.64 and 1.26 ns. A stage repaired to 0.4 ns whose net then extracts half
+  as heavy again (the worst error seen, 70 fF priced and 105 fF signed off) ends at about 0.59 ns, still inside the
+  densely characterized range, and its delay grows by about 0.1 ns against 0.31 ns at 1.35 ns.
+* Sign-off and the timing views keep the library's limits, so the interface handed to chip integration does not
+  change. On each corner's SPEF at slow no input pin reaches 0.4 ns in the partition of run r56 (worst 0.373 ns) or
+  at the top of the trial r57 (worst 0.388 ns), against 2,435 top pins over 0.5 ns on release 1.1. The top of r59 was
+  not measured so.
+* The constraints state the kit's fanout limit of 8 (``set_max_fanout``), because the tree builder reads it only
+  from there. Without it the builder hung 11 leaf buffers on the ``pclk`` port once the transition limit had changed
+  the placement (R24).
+* The pixel outputs' repeater chains, hold delay cells included, and the partitions' scan outputs up to their first
+  non-repeater get double spacing on Metal2 to Metal5 (``double_spacing`` in ``flow/hengelo_bf/pre_global_route.tcl``):
+  67 and 63 nets.
 
-* Before global route, the partition gets routing blockages on Metal2 to Metal5 over the strip along every edge,
-  with a window of the pin's width plus 0.21 um each side on the pin's own layer, so that a pin's wire leaves
-  straight inwards (``flow/band_beamformer/pre_global_route.tcl``).
-* ``scripts/pin_strip_check.py`` fails the hand-off on any routed shape inside the strip other than a pin's own
-  wire over the pin.
-* The abstract obstructs Metal2 to Metal5 only inside the strip (an outline 0.72 um in from every edge), and
-  TopMetal1 not at all, as before.
+``scripts/weak_drivers.py`` counts the nets over 300 um of routing that a 1x cell drives:
 
-Top outputs. Run r40 put 0.18 to 0.29 ns of every clk scan output's difference between the timers: sign-off takes
-the output budget's reference register at its late arrival without reconvergence credit, the router's timer at its
-early arrival with it. In the flow's own sessions the output budgets are moved by the reference register's late
-minus early clock arrival, so that the flow times the relation that sign-off checks. For a setup check the late
-capture is optimistic, and that is listed as a sign-off fault.
+============ =============== ===============
+Level        Release 1.1     Release 1.2
+============ =============== ===============
+partition    365 (1,070 um)  2 (318 um)
+top          464 (1,549 um)  2 (350 um)
+============ =============== ===============
 
-Nets into the partitions. The transition limit also bounds the drivers of the 334 nets into the partitions (release
-1.1: up to 1.47 ns at the partition pins), which sets the victim's holding strength in the glitch estimate. Nets that
-still break the 0.24 V rule get double spacing by a non-default rule, within the middle channel's tracks.
+The longest such net is given in brackets.
 
-Hold at the pixel outputs. The top's hold repair keeps 0.05 ns more at the pixel outputs in the flow's own session,
-so that flat timing at the fast corner with coupling removed reads at least 0.2 ns. The constraints' -0.2 ns budget
-is unchanged.
+Pin strip
+~~~~~~~~~
+
+The partition's pins are 0.72 um deep at its die edge. Before global route the partition now gets routing blockages
+on Metal2 to Metal5 over a strip that deep along every edge, with a window of the pin's width plus 0.21 um each side
+on the pin's own layer, so that each pin's wire leaves straight inwards (``flow/band_beamformer/pre_global_route.tcl``).
+The hand-off runs ``scripts/pin_strip_check.py``, which fails on any routed shape on Metal2 to Metal5 inside the strip
+other than a pin's own wire over the pin (208 such shapes on release 1.1, none on release 1.2). The abstract then
+obstructs Metal2 to Metal5 from 0.72 um inside every edge and leaves TopMetal1 open between the supply straps as
+before, so the top's global router can reach each partition pin from outside. Global route reached the partitions'
+clock pins by detours of 460 to 700 um on release 1.1 (run r40). On the trial layout of r55 it reached all four
+directly. On the release top of r59 it reaches ``u_band0`` and ``u_band2`` directly, but still takes 21 and 24 guides
+for the 7.9 um from the leaf buffer to ``u_band1`` and ``u_band3``, which the router then wires in 9 um: with the
+held outline the upper row's pins lie in gcells that the obstruction covers almost whole, so the global router's
+capacity there stays near zero. A strip as deep as a gcell (7.2 um) would cure that at the cost of the partition's
+edge tracks, and was not tried.
+
+Output budgets
+~~~~~~~~~~~~~~
+
+Sign-off times an output budget's reference register on the data path's own side: setup against its late clock
+arrival and hold against its early one, without reconvergence credit (``signoff/pending``,
+``signoff_output_reference``). The router's timer captured early with credit, which put 0.18 to 0.29 ns between the
+two on every clk scan output. In the layout flow's sessions the top's constraints now count each output's ``-max``
+budget from the clock edge plus the reference register's late arrival at the slowest corner loaded, so that the flow
+and sign-off time the same relation. In a session with both corners loaded the fast corner gets the slow arrival,
+which reads fast-corner setup at the outputs about 1.1 ns optimistic in those sessions (R29), where sign-off leaves
+over 2 ns. Flat timing keeps the early capture with credit at every output.
+
+Hold margins in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair at global route loads the slow corner alone and speeds up nets, which took 0.1 ns or more of fast-corner hold
+from short paths at the partitions' edges (R30). Hold repair after the tree therefore keeps, in the flow only:
+
+* 0.1 ns more at the partitions' clock pins (``set_clock_uncertainty -hold 0.15``);
+* 0.1 ns more at the clk scan outputs, which the partitions' scan outputs reach through the top's wires only;
+* 0.05 ns more at the pixel outputs, so that flat timing with coupling removed keeps 0.2 ns of hold tolerance there.
+
+The constraints' -0.2 ns port budgets are unchanged.
+
+Routed timing by corner
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make band-timing`` and ``make hengelo-timing`` now time the routed stage on each corner's hand-off SPEF, scaled as
+sign-off scales its extraction (1.12 at slow, 0.88 at fast), and depend on the abstract step that writes it. The stage
+margins split each difference into the estimate's part (global route against that timing) and the timers' part. The
+flow has no repair after routing, so no repair step reads an extraction.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Largest difference of global-route slack from sign-off slack on the 100 worst endpoints, in ns, and the number
+beyond 0.3 ns:
+
+====== ======= ====== =================== =================== =================== ===================
+Mode   Check   Corner Partition 1.1 (r43) Partition 1.2 (r56) Top 1.1 (r44)       Top 1.2 (r59)
+====== ======= ====== =================== =================== =================== ===================
+func   setup   slow   +0.713, 4           +0.058, 0           -0.125, 0           -0.121, 0
+func   setup   fast   -0.071, 0           -0.069, 0           -0.107, 0           +0.034, 0
+func   hold    slow   -0.033, 0           -0.047, 0           +0.125, 0           -0.071, 0
+func   hold    fast   +0.015, 0           +0.015, 0           -0.064, 0           +0.042, 0
+shift  setup   slow   +0.713, 1           -0.163, 0           -0.447, 3           -0.217, 0
+shift  setup   fast   -0.071, 0           -0.069, 0           -0.172, 0           +0.062, 0
+shift  hold    slow   -0.033, 0           -0.047, 0           +0.125, 0           -0.071, 0
+shift  hold    fast   +0.015, 0           +0.015, 0           -0.064, 0           +0.042, 0
+====== ======= ====== =================== =================== =================== ===================
+
+These are the baseline for later blocks on this kit, with the bound and the endpoints compared unchanged.
 
 Not recorded
 ------------

@@ -54,3 +54,12 @@ r45,band_beamformer,77cdff1,release signoff,0.415,0,0.095,0,0,1000570,signoff ru
 r46,hengelo_bf,77cdff1,release signoff,0.395,0,0.090,0,0,6011160,signoff run --release: SIGNOFF PASS 31 checks on the r44 layout; mutants by own bench 28/30 and 18/20
 r47,both,77cdff1,clean clone signoff,0.395,0,0.090,0,0,,"clean clone of the release 1.1 commit: make handoff 4 min with DEFs equal to r43 and r44; make signoff 55 min: SIGNOFF PASS both levels with equal figures; own checks pass until the partition stage margins (listed miss)"
 r50,band_beamformer,ba25c85,floorplan,,,,,,,"platform with the stage hook relative to derate.tcl: two worktrees, one with a copy of the other's build, each floorplan sources its own hook (marker only in the twin's logs, also with a shared build); no checkout path in either platform"
+r51,both,bcecf09,signoff timing,0.413,0,0.065,0,0,,"trial: 0.5 ns transition limit, pin strip, routed timing by corner: partition margins within 0.146 ns, top within 0.160 ns; top sign-off timing failed on pclk fanout 11 (R24)"
+r52,both,bcecf09,signoff timing,0.563,0,0.085,0,0,,"trial: fanout limit, flow-only output budgets from the reference's late arrival: partition within 0.163 ns; top setup +0.659, hold +0.096, pix_data[2] 0.419 ns beyond (pixel bus on Metal5); crosstalk 0 over the glitch rule, 2 on hold with coupling removed"
+r53,hengelo_bf,09d2c91,signoff timing,0.598,0,0.113,3,0,,"trial: limit in the flow only, views without it, double spacing on 17 pixel nets, 0.1 ns more hold at the partition clock pins: top within 0.131 ns"
+r54,hengelo_bf,09d2c91,signoff timing,0.597,0,0.097,1,0,,"trial: double spacing on the whole pixel chains (67 nets): top within 0.179 ns; partition power 31.855 mW (--only power); crosstalk 1 net over the rule (u_band0/scan_out[0], 0.354 V)"
+r55,hengelo_bf,25ef3d1,signoff timing,0.626,0,0.109,1,0,,"trial: double spacing on the partitions' scan outputs (63 nets), 0.1 ns more hold at the clk scan outputs: top within 0.153 ns; crosstalk 0 over the rule; flat hold at the pixel outputs +0.016 ns with coupling removed; top Metal4 correlation +7.8% (fails)"
+r56,band_beamformer,25ef3d1,signoff,0.563,0,0.085,0,0,1000570,"release 1.2 partition: SIGNOFF PASS 29 checks with --record; power 31.855 mW; 26,012 synthesized cells; utilization 62.5%; layout as r52 to r57"
+r57,hengelo_bf,c37716a,signoff timing,0.611,0,0.100,2,0,,"trial: top Metal4 and Metal5 estimate values from r55's extraction: correlation within 1.4%, top within 0.180 ns"
+r58,hengelo_bf,c37716a,signoff,0.611,0,0.100,0,0,6022533,"first release 1.2 top sign-off on the r57 layout: SIGNOFF PASS 30 checks with --record, 144.99 mW; not kept: the die was 3.78 um taller than release 1.1's (the fanout limit grew the netlist by 262 cells and the floorplan added a row)"
+r59,hengelo_bf,ade27f5,signoff,0.783,0,0.092,0,0,6011160,"release 1.2 top, die held at release 1.1's outline, Metal4 estimate the mean of four extractions: SIGNOFF PASS 30 checks with --record; block power 145.00 mW (top own 17.58); 35,582 synthesized cells; stage margins within 0.217 ns; correlation within 2.57%"

@@ -10,40 +10,42 @@ holding four copies of one hardened partition, `band_beamformer`, and 16 SRAMs.
 
 ## Targets and results
 
-Figures are those of release 1.1 and come from the run named in the last column; `runs/` has the records. The
-layouts are those of sign-off runs r43 (partition) and r44 (top), both SIGNOFF PASS, built from commit 285837b.
-Release 1.0's figures are in `runs/signoff.csv` history and in the records of runs r19 to r35.
+Figures are those of release 1.2 and come from the run named in the last column; `runs/` has the records. The
+layouts are those of sign-off runs r56 (partition) and r59 (top), both SIGNOFF PASS. Release 1.1's figures are in the
+records of runs r43 to r49, and release 1.0's in those of runs r19 to r35.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.415 ns, top +0.395 ns | sign-off slack, runs r43 and r44 |
-| Hold, slow and fast corners | >= 0 ns | partition +0.095 ns, top +0.090 ns (fast corner) | sign-off slack, runs r43 and r44 |
-| Scan shift, 40 ns | closes | setup +13.9 ns partition, +27.1 ns top; hold as above | sign-off slack in mode shift, runs r43 and r44 |
-| Hold tolerance at the top's ports | >= 0.2 ns at the fast corner | every port against a -0.2 ns hold budget; least tolerance 0.251 ns (`pix_data[2]`) by `make port-hold`; 0.190 ns at `pix_data[2]` by flat timing | sign-off slack r44, `make port-hold` and `make flat-timing` on r44 |
-| Flat timing across the hierarchy | >= 0 ns | func setup +0.407 ns (slow); hold -0.010 ns (fast) at `pix_data[2]` against its -0.2 ns budget, every other endpoint met; across the partition edge +2.369 / +0.160 ns | `make flat-timing` on the layouts of r43 and r44 |
-| Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing` on r43 and r44 |
-| Core reset into the partitions, flat | timed in clk | setup and hold met in every partition with coupling doubled and removed (least hold +0.961 ns) | `make flat-timing` on r43 and r44 |
-| Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r44 |
-| Latency, last sample to first pixel | <= 160 cycles | 106 cycles, also from A(r) in every bench run | sign-off goals, run r44 |
-| Workload power, typical corner | <= 149 mW (release 1.1) | 144.13 mW for the block (165.84 at release 1.0), 31.65 mW per partition (37.10) and 17.53 mW of the top's own cells | sign-off power, runs r43 and r44 |
-| Partition size | about 28,000 cells | 25,897 standard cells synthesized, 29,182 placed (fill excluded) and 3 SRAMs | run r43 |
-| Top size | about 36,000 cells (corrected in the specification) | 35,320 standard cells synthesized, 40,884 placed and 4 SRAMs | run r44 |
-| Block size | about 134,000 cells and 16 SRAMs as placed | 157,612 placed (4 x 29,182 + 40,884) and 16 SRAMs; 138,908 standard cells synthesized | runs r43 and r44 |
-| Utilization | 62% | partition 61.3% (die held at its area goal's floor), top strip 62.0% | `make band-check`, `make hengelo-check` on r43 and r44 |
+| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.563 ns, top +0.783 ns | sign-off slack, runs r56 and r59 |
+| Hold, slow and fast corners | >= 0 ns | partition +0.085 ns, top +0.092 ns (fast corner) | sign-off slack, runs r56 and r59 |
+| Scan shift, 40 ns | closes | setup +14.1 ns partition, +27.9 ns top; hold as above | sign-off slack in mode shift, runs r56 and r59 |
+| Hold tolerance at the top's ports | >= 0.2 ns at the fast corner | every port against a -0.2 ns hold budget; least tolerance 0.296 ns (`smp_valid`) by `make port-hold`; every pixel output at least 0.212 ns by flat timing with coupling removed | sign-off slack r59, `make port-hold` and `make flat-timing` on r59 |
+| Flat timing across the hierarchy | >= 0 ns | func setup +0.583 ns (slow); hold +0.018 ns (fast) against the -0.2 ns port budgets and +0.012 ns with coupling removed (`pix_data[9]`); across the partition edge +2.798 ns setup and +0.127 ns hold with coupling removed | `make flat-timing` on the layouts of r56 and r59 |
+| Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing` on r56 and r59 |
+| Core reset into the partitions, flat | timed in clk | setup and hold met in every partition with coupling doubled and removed | `make flat-timing` on r56 and r59 |
+| Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r59 |
+| Latency, last sample to first pixel | <= 160 cycles | 106 cycles, also from A(r) in every bench run | sign-off goals, run r59 |
+| Workload power, typical corner | <= 149 mW (release 1.1) | 145.00 mW for the block (144.13 at release 1.1, 165.84 at release 1.0), 31.855 mW per partition and 17.58 mW of the top's own cells | sign-off power, runs r56 and r59 |
+| Partition size | about 28,000 cells | 26,012 standard cells synthesized and 3 SRAMs | run r56 |
+| Top size | about 36,000 cells (corrected in the specification) | 35,582 standard cells synthesized and 4 SRAMs | run r59 |
+| Utilization | 62% | partition 62.5%, top strip 63.3% | `make band-check`, `make hengelo-check` on r56 and r59 |
 | Channels between partitions | <= 40 um | 39.84 um middle, 37.80 um between rows | doc/floorplan_top.rst |
-| Outline | block about 3:2, partition about 2:1 | block 3,000.48 x 2,003.40 um (6.011 mm2, 1.50:1), partition 1,415.52 x 706.86 um (1.0006 mm2, core 2.01:1) | runs r43 and r44 |
-| Die area goal | partition 1.00 to 1.04 mm2, block 5.96 to 6.20 mm2 | 1,000,570 um2 and 6,011,160 um2 | sign-off goals, runs r43 and r44 |
-| Global route overflow | none (design review R7) | 0 at both levels | flow logs of the r43 and r44 layouts |
-| Static IR drop | 2% partition, 1% top | 0.099% (1.19 mV) partition, 0.050% (0.60 mV) top | sign-off `ir`, runs r43 and r44 |
-| RC correlation before routing | within 5% per signal layer, R and C | partition within 1.6% (Metal2 to Metal5), top within 2.5% (Metal2 to TopMetal1); no Metal1 wire at either level | `make band-correlation`, `make hengelo-correlation` on r43 and r44 |
-| Stage margins, global route to sign-off | within 0.3 ns | partition: 5 endpoints beyond, at up to 0.713 ns (global route optimistic on the configuration read multiplexer), the other 95 within 0.071 ns; top func within 0.125 ns, 3 shift endpoints beyond at up to 0.447 ns | `make band-margins`, `make hengelo-margins` against r43 and r44 |
-| Nets into the partitions, crosstalk | not judged by sign-off | 334 nets; 14 above the 0.24 V glitch rule as judged by load class (worst 0.486 V, `u_band2/cfg_addr[1]`), one of them the core reset into `u_band2` and `u_band3` (0.298 V); setup +0.634 ns with every coupling doubled, hold +0.027 ns with it removed | `make crosstalk-report` on r44 |
-| Top Liberty views against flat timing | within 5% of the period per port group | within 0.042 ns on every group with an arc; `rst_n`, `presetn` and `paddr[1:0]` carry none, each with its reason | `make check-views-timing` on r44 |
-| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules at the top: see Status | runs r43 and r44 |
-| Coverage, lines and branches | 90% | top 99.57% and 99.38%, partition 99.58% and 99.35% | sign-off coverage, runs r43 and r44 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 18, partition 29 and 20; by the design's own bench alone, as a release counts them, top 28 and 18, partition 28 and 17 | sign-off mutants, runs r43 and r44, release runs r45 and r46 |
-| Equivalence, scan shift, four-state | pass | both netlists equal their RTL; 20 chains shift; every control output known | `make equiv-band`, `make equiv-top`, `make scan-check-band`, `make scan-check-top`, `make four-state` on r43 and r44 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, also at release and from a clean clone | runs r43 and r44, release runs r45 and r46, clean clone r47 |
+| Outline | block about 3:2, partition about 2:1 | block 3,000.48 x 2,003.40 um (6.011 mm2, 1.50:1), partition 1,415.52 x 706.86 um (1.0006 mm2, core 2.01:1), as at release 1.1 | runs r56 and r59 |
+| Die area goal | partition 1.00 to 1.04 mm2, block 5.96 to 6.20 mm2 | 1,000,570 um2 and 6,011,160 um2 | sign-off goals, runs r56 and r59 |
+| Global route overflow | none (design review R7) | 0 at both levels in the final congestion report | flow logs of the r56 and r59 layouts |
+| Static IR drop | 2% partition, 1% top | 0.117% (1.41 mV) partition, 0.058% (0.70 mV) top | sign-off `ir`, runs r56 and r59 |
+| RC correlation before routing | within 5% per signal layer, R and C | partition within 1.6% (Metal2 to Metal5), top within 2.6% (Metal2 to TopMetal1) | `make band-correlation`, `make hengelo-correlation` on r56 and r59 |
+| Stage margins, global route to sign-off | within 0.3 ns | partition within 0.163 ns, top within 0.217 ns, every mode, check and corner (release 1.1: 0.713 and 0.447 ns) | `make band-margins`, `make hengelo-margins` against r56 and r59 |
+| Weak drivers on long nets | none asked | nets over 300 um with a 1x driver: partition 2 (365 at release 1.1), top 2 (464) | `scripts/weak_drivers.py` on r56 and r59 |
+| Nets into the partitions, crosstalk | not judged by sign-off | 360 nets; 1 above the 0.24 V glitch rule as judged by load class, `u_band3/beam_data[4]` at 0.281 V beside a top clock net (release 1.1: 14, worst 0.486 V); the core resets at most 0.058 V and the scan enables 0.179 V; setup +2.030 ns with every coupling doubled, hold +0.140 ns with it removed | `make crosstalk-report` on r59 |
+| Top Liberty views against flat timing | within 5% of the period per port group | within 0.063 ns on every group with an arc; `rst_n`, `presetn` and `paddr[1:0]` carry none, each with its reason | `make check-views-timing` on r59 |
+| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules with density ran on both release layouts (run r60); density fails on every metal layer, since neither layout carries metal fill | runs r56 and r59, `make decks-band` and `make decks-top` (run r60) |
+| Strict antenna check | no gate over 1.1 x the limit | partition 0 gates marked, top see run r60 | `make antenna-band`, `make antenna-top` (run r60) |
+| Coverage, lines and branches | 90% | top 99.57% and 99.38%, partition 99.58% and 99.35% | sign-off coverage, runs r56 and r59 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 18, partition 29 and 19; by the design's own bench alone, as a release counts them, top 28 and 18, partition 28 and 16 | sign-off mutants, runs r56 and r59, release runs r61 and r62 |
+| Equivalence, scan shift, four-state | pass | both netlists equal their RTL; 20 chains shift; every control output known | `make equiv-band`, `make equiv-top`, `make scan-check-band`, `make scan-check-top`, `make four-state` on r56 and r59 |
+| Rate rule at its limit (design review R18) | beams exact | 0 mismatches over 4 rises on busy lanes and a burst at the limit, at RTL and on the final netlist; the rule broken by one cycle fails | extra bench `rate_rule` in sign-off, `make rate-rule-netlist` on r56 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with records | runs r56 and r59, release runs r61 and r62, clean clone r63 |
 
 ## Releases
 
@@ -52,8 +54,42 @@ Release 1.0's figures are in `runs/signoff.csv` history and in the records of ru
 | 1.0 | 7a41c33 | first release, RTL frozen at 9c1dff7, layouts of runs r19 and r21 | 165.84 mW (run r21) |
 | 1.1 | 77cdff1 | workload power: one sample register per lane in place of the broadcast copies, whole 33-bit products in the lanes, masked inputs of the hold, preload and start registers, the band input's port and shading read registers on its gated clock, and a partition tree without `sg13g2_buf_16`; 0.2 ns hold tolerance at every top port; no timing arcs on `rst_n` and `presetn` in the top's views; the core reset's asynchronous top loads on a branch of their own; partition die held at its area goal's floor | 144.13 mW (run r44), 13.1% lower |
 
-Either release rebuilds from its commit: `git checkout COMMIT`, then `make handoff` and `make signoff` with an empty
+| 1.2 | this commit's | stage margins at their causes: the layout flow keeps every stage within 0.5 ns of transition, the partition keeps its routing out of its pin strip and its abstract leaves the strip open, the flow times output budgets as sign-off does, double spacing on the pixel outputs' repeater chains and the partitions' scan outputs, more hold in hand at the partitions' edges and the pixel and scan outputs; stage margins from 0.713 and 0.447 ns to 0.163 and 0.217 ns; a bench of the rate rule at its limit; platform files relative to their checkout; CI in two lanes | 145.00 mW (run r59) |
+
+Every release rebuilds from its commit: `git checkout COMMIT`, then `make handoff` and `make signoff` with an empty
 build folder, each release in a checkout and build folder of its own.
+
+## Release 1.2
+
+Release 1.2 is the commit that adds this section, with the RTL of release 1.1 and a new flow; later commits add records and documents
+only. Both levels are SIGNOFF PASS with records (runs r56 and r59) and at release (runs r61 and r62). The release runs and a clean clone of the release commit are recorded in runs r61 to r63.
+
+Release 1.2 closes the stage margins at both levels at their causes (`runs/r51_r57_stage_margins.rst`). In the
+partition, global route had priced a configuration-read net 30% light because its sibling select net ran on the next
+Metal5 track for 350 um, and the `sg13g2_nor2b_1` driving it turned that into 0.31 ns. At the top, 0.18 to 0.29 ns lay
+between the timers, since sign-off captures an output budget at its reference register's late arrival, and the pixel
+outputs' repeater chains ran 2,000 um side by side. The flow now holds every stage to 0.5 ns of transition (nets over
+300 um with a 1x driver: 365 to 2 in the partition, 464 to 2 at the top), times the output budgets as sign-off does,
+spaces the pixel chains and the partitions' scan outputs, and keeps the partition's routing out of its pin strip so
+that the top's router can reach the partition pins. Largest difference between global route and sign-off on the 100
+worst endpoints of each mode, check and corner, in ns:
+
+| Level | Release 1.1 | Release 1.2 | Estimate part at 1.2 | Timers part at 1.2 |
+|---|---|---|---|---|
+| partition | +0.713 (5 beyond 0.3) | -0.163 (0 beyond) | +0.146 | -0.137 |
+| top | -0.447 (3 beyond) | -0.217 (0 beyond) | -0.209 | -0.107 |
+
+The plan was reviewed before it was committed (design review R24 to R30, `doc/design_review.rst`). The technology
+note gives the corrected margins, the transition limit and the pin strip as the baseline for later blocks
+(`doc/technology.rst`, "Changes at release 1.2"), and the integration notes the rules on the nets into the partitions
+(`doc/integration.rst`, "Release 1.2").
+
+Closed at 1.2, besides every target that release 1.1 closed: the stage margins of both levels, the hold tolerance of
+every pixel output by flat timing with coupling removed (at least 0.212 ns), design review R18 (bench `rate_rule` at
+RTL and on the final netlist), and the partition's 62% utilization (62.5%). The nets into the partitions went from 14
+over the glitch rule to 1, and the core resets from 0.298 to 0.058 V. The kit's extra DRC rules, its density rules
+and the stricter antenna check ran on both release layouts (run r60), and density fails on every metal layer, since
+neither layout carries metal fill. Open at 1.2: see Status.
 
 ## Release 1.1
 
@@ -104,56 +140,41 @@ committed.
 
 ## Status
 
-Both levels are signed off at release 1.1: `band_beamformer` by run r43 and `hengelo_bf` by run r44, each SIGNOFF
+Both levels are signed off at release 1.2: `band_beamformer` by run r56 and `hengelo_bf` by run r59, each SIGNOFF
 PASS with `--record`, with figures in `runs/signoff.csv`. `doc/integration.rst` holds the notes that the chip is
-integrated from, and `doc/technology.rst` the baseline for the next block on this kit and flow, with what release 1.1
-changed in the flow. Design review findings R1 to R16 held at release 1.0 (`doc/design_review.rst`), and R17 to R23
-are the review of the release 1.1 power plan.
+integrated from, and `doc/technology.rst` the baseline for the next block on this kit and flow, with what releases
+1.1 and 1.2 changed in the flow. Design review findings R1 to R16 held at release 1.0 (`doc/design_review.rst`), R17
+to R23 are the review of the release 1.1 power plan, and R24 to R30 that of the release 1.2 flow plan.
 
 Open, each with its cause (the project's own rows in `signoff/pending`, which sign-off does not judge, come first):
 
-- Stage margins of the partition: on the release 1.1 layout, 5 of the 100 worst endpoints (the configuration read
-  register `u_config.cfg_rdata[0]` and `det_shift[1:3]`) read 0.65 to 0.71 ns more slack at global route than at
-  sign-off, where release 1.0 stayed within 0.160 ns. On the worst path an `sg13g2_nor2b_1` in the configuration read
-  multiplexer drives a net that the router's timer prices at 0.07 pF at global route and 0.09 pF once routed, and
-  sign-off at 0.105 pF with its slow-corner factor, so the path's slack goes from 1.13 to 0.69 to 0.415 ns. Why global
-  route prices that net 30% light was not traced (`make band-margins` fails).
-- Stage margins at the top: 3 of the 100 worst shift setup endpoints (up to 0.447 ns, `scan_out[0]`) read below
-  sign-off at global route. The split of run r40 holds: estimate on long, weakly driven nets of the top's own chain,
-  and 0.18 to 0.29 ns between the timers, since sign-off captures the output budget's reference register late with no
-  reconvergence credit (`runs/r40_top_margin_causes.rst`). `make hengelo-margins` fails.
-- Crosstalk: on the release 1.1 top, 14 of the 334 nets into the partitions break the 0.24 V glitch rule as judged by
-  load class, all sampled in clk, worst 0.486 V on `u_band2/cfg_addr[1]`, and one of them is the core reset into
-  `u_band2` and `u_band3` (0.298 V). Release 1.0's layout had 2 (r21), the reset branch trial 1 (r41): the figures
-  move with every global route, and the flow holds neither driver strengths nor spacing on these nets. The
-  same-clock neighbours are cleared by a switching-window model whose hold margin is thin (runs r37 and r41). Every
-  net keeps its timing with coupling doubled (setup +0.634 ns) and removed (hold +0.027 ns). Sign-off does not judge
-  noise.
-- Hold tolerance at `pix_data[2]`: sign-off and `make port-hold` give every port at least 0.251 ns of tolerance at
-  the fast corner, but flat timing with the flow's extraction reads -0.010 ns against the -0.2 ns budget at
-  `pix_data[2]`, so 0.190 ns, and 22 pixel outputs below the budget with coupling removed.
-- Design review R18: the corrected rate rule for RUN rises over busy lanes is not exercised by any run of the locked
-  testbench.
-- The top is 35,320 synthesized standard cells against the requirements' estimate of 22,000. The specification
+- Sign-off times an output budget's reference register on the data path's own side, setup against its late clock
+  arrival and hold against its early one, with no reconvergence credit, where its timing help counts port budgets
+  from the mean arrival. At `scan_out[0]` on release 1.1 that reads both checks 0.111 ns optimistic. The row
+  `signoff_output_reference` starts with 'tool:'. Flat timing keeps the early capture with credit at every output
+  and stands in for sign-off's setup there, and the 0.2 ns hold tolerance at every port covers the hold side.
+- The top is 35,582 synthesized standard cells against the requirements' estimate of 22,000. The specification
   corrects the top's planned size by unit.
-- The kit's extra DRC rules and density are left out of the top's routine sign-off, as a release run leaves them out
-  above 10,000 cells. They passed on release 1.0's top (run r22) and were not run on release 1.1's.
-- Sign-off's power check counts a register's input-pin internal energy about twice (run r36, `runs/power_differences.txt`),
-  so its figures read 13 to 14% above `make power-report` at the partition. The target was judged by sign-off's figure.
-- Partition utilization is 61.3%, since its die is held at the die area goal's floor (1.0 mm2) after the power changes
-  removed 4% of its cell area.
-- The passage plan's middle channel carries 110 nets in 178 tracks (62%) at the foot of the lower row, reported and not
-  judged by `make hengelo-check`.
+- Sign-off's power check counts a register's input-pin internal energy about twice (run r36,
+  `runs/power_differences.txt`), so its figures read 13 to 14% above `make power-report` at the partition. The target
+  was judged by sign-off's figure.
+- The passage plan's middle channel carries 110 nets in 178 tracks (62%) at the foot of the lower row, reported and
+  not judged by `make hengelo-check`.
+- The layout flow's transition limit and its extra hold margins are the flow's own. Sign-off judges the library's
+  limits and the constraints' budgets, and a later change that loosens the flow would not show there.
+- In sessions with both corners loaded, the flow counts the fast corner's output budgets from the slow corner's late
+  arrival, which reads fast-corner setup at the outputs about 1.1 ns optimistic there (design review R29); sign-off
+  leaves over 2 ns.
 - Mutants that survive and that no test at the ports can show are listed with their reasons in runs r13 and r14.
-- The clock-gate idle check runs in the extra benches only, since the sign-off bench may not bind inside the
-  design, and so does not count at a release.
-- The stricter antenna check takes 34 minutes at the top and is not part of CI; it was not run on release 1.1.
+- The clock-gate idle check and the rate-rule bench run in the extra benches only, since the sign-off bench may not
+  bind inside the design, so they do not count at a release. The rate-rule bench's netlist run is `make
+  rate-rule-netlist`, which `make signoff` runs.
+- The stricter antenna check and the kit's extra DRC rules are not part of CI; they ran once on each release 1.2
+  layout (run r60).
 
 `make ci` from a clean clone of commit 5c15cde (release 1.1 with its records, through `.ci/run`, with an empty HOME)
-passed all 22 steps in 46 minutes; release 1.0's commit 32c4571 passed its 21 in 35 minutes. In two lanes (commit
-e0b49f8), a clean clone on five cores (`taskset -c 10-14`) also passed all 22 in 46 minutes. The function lane on
-three cores ended after 34 minutes, and the layout lane on two set the time, with the `layout-top` step
-taking 22 minutes. It has not been timed on the whole machine.
+passed all 22 steps in 46 minutes in one lane. In two lanes (commit e0b49f8), a clean clone on five cores (`taskset -c
+10-14`) also passed all 22 in 46 minutes, the layout lane on two cores setting the time.
 
 ## Layout of the repository
 
