@@ -63,3 +63,6 @@ r56,band_beamformer,25ef3d1,signoff,0.563,0,0.085,0,0,1000570,"release 1.2 parti
 r57,hengelo_bf,c37716a,signoff timing,0.611,0,0.100,2,0,,"trial: top Metal4 and Metal5 estimate values from r55's extraction: correlation within 1.4%, top within 0.180 ns"
 r58,hengelo_bf,c37716a,signoff,0.611,0,0.100,0,0,6022533,"first release 1.2 top sign-off on the r57 layout: SIGNOFF PASS 30 checks with --record, 144.99 mW; not kept: the die was 3.78 um taller than release 1.1's (the fanout limit grew the netlist by 262 cells and the floorplan added a row)"
 r59,hengelo_bf,ade27f5,signoff,0.783,0,0.092,0,0,6011160,"release 1.2 top, die held at release 1.1's outline, Metal4 estimate the mean of four extractions: SIGNOFF PASS 30 checks with --record; block power 145.00 mW (top own 17.58); 35,582 synthesized cells; stage margins within 0.217 ns; correlation within 2.57%"
+r60,both,e8287ad,own checks and decks,0.783,0,0.092,0,0,,"own checks on r56 and r59: scan shift, four-state, equivalence, floorplan (partition 62.5%), correlation (1.6% and 2.57%), flat timing (pixel outputs at least 0.212 ns with coupling removed), port hold (0.296 ns), views (0.063 ns), rate rule on the netlist, stage margins (0.163 and 0.217 ns) pass; crosstalk 1 net over the glitch rule (0.281 V); extra DRC rules pass and density fails at both levels (no metal fill); stricter antenna 0 gates at both levels"
+r61,band_beamformer,e8287ad,release signoff,0.563,0,0.085,0,0,1000570,"signoff run --release: SIGNOFF PASS 30 checks on the r56 layout; mutants by own bench 28/30 and 17/20"
+r62,hengelo_bf,e8287ad,release signoff,0.783,0,0.092,0,0,6011160,"signoff run --release: SIGNOFF PASS 31 checks on the r59 layout; mutants by own bench 28/30 and 18/20; block 145.00 mW"

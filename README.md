@@ -28,7 +28,7 @@ records of runs r43 to r49, and release 1.0's in those of runs r19 to r35.
 | Workload power, typical corner | <= 149 mW (release 1.1) | 145.00 mW for the block (144.13 at release 1.1, 165.84 at release 1.0), 31.855 mW per partition and 17.58 mW of the top's own cells | sign-off power, runs r56 and r59 |
 | Partition size | about 28,000 cells | 26,012 standard cells synthesized and 3 SRAMs | run r56 |
 | Top size | about 36,000 cells (corrected in the specification) | 35,582 standard cells synthesized and 4 SRAMs | run r59 |
-| Utilization | 62% | partition 62.5%, top strip 63.3% | `make band-check`, `make hengelo-check` on r56 and r59 |
+| Utilization | 62% | partition 62.5%, top strip 63.7% | `make band-check`, `make hengelo-check` on r56 and r59 |
 | Channels between partitions | <= 40 um | 39.84 um middle, 37.80 um between rows | doc/floorplan_top.rst |
 | Outline | block about 3:2, partition about 2:1 | block 3,000.48 x 2,003.40 um (6.011 mm2, 1.50:1), partition 1,415.52 x 706.86 um (1.0006 mm2, core 2.01:1), as at release 1.1 | runs r56 and r59 |
 | Die area goal | partition 1.00 to 1.04 mm2, block 5.96 to 6.20 mm2 | 1,000,570 um2 and 6,011,160 um2 | sign-off goals, runs r56 and r59 |
@@ -54,15 +54,16 @@ records of runs r43 to r49, and release 1.0's in those of runs r19 to r35.
 | 1.0 | 7a41c33 | first release, RTL frozen at 9c1dff7, layouts of runs r19 and r21 | 165.84 mW (run r21) |
 | 1.1 | 77cdff1 | workload power: one sample register per lane in place of the broadcast copies, whole 33-bit products in the lanes, masked inputs of the hold, preload and start registers, the band input's port and shading read registers on its gated clock, and a partition tree without `sg13g2_buf_16`; 0.2 ns hold tolerance at every top port; no timing arcs on `rst_n` and `presetn` in the top's views; the core reset's asynchronous top loads on a branch of their own; partition die held at its area goal's floor | 144.13 mW (run r44), 13.1% lower |
 
-| 1.2 | this commit's | stage margins at their causes: the layout flow keeps every stage within 0.5 ns of transition, the partition keeps its routing out of its pin strip and its abstract leaves the strip open, the flow times output budgets as sign-off does, double spacing on the pixel outputs' repeater chains and the partitions' scan outputs, more hold in hand at the partitions' edges and the pixel and scan outputs; stage margins from 0.713 and 0.447 ns to 0.163 and 0.217 ns; a bench of the rate rule at its limit; platform files relative to their checkout; CI in two lanes | 145.00 mW (run r59) |
+| 1.2 | e8287ad | stage margins at their causes: the layout flow keeps every stage within 0.5 ns of transition, the partition keeps its routing out of its pin strip and its abstract leaves the strip open, the flow times output budgets as sign-off does, double spacing on the pixel outputs' repeater chains and the partitions' scan outputs, more hold in hand at the partitions' edges and the pixel and scan outputs; stage margins from 0.713 and 0.447 ns to 0.163 and 0.217 ns; a bench of the rate rule at its limit; platform files relative to their checkout; CI in two lanes | 145.00 mW (run r59) |
 
 Every release rebuilds from its commit: `git checkout COMMIT`, then `make handoff` and `make signoff` with an empty
 build folder, each release in a checkout and build folder of its own.
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds this section, with the RTL of release 1.1 and a new flow; later commits add records and documents
-only. Both levels are SIGNOFF PASS with records (runs r56 and r59) and at release (runs r61 and r62). The release runs and a clean clone of the release commit are recorded in runs r61 to r63.
+Release 1.2 is commit e8287ad, with the RTL of release 1.1 and a new flow; later commits add records and documents
+only. Both levels are SIGNOFF PASS with records (runs r56 and r59) and at release (runs r61 and r62: 30 and 31 checks,
+mutants by the own bench alone 28/30 and 17/20 at the partition, 28/30 and 18/20 at the top). A clean clone of the release commit rebuilt both layouts byte for byte (run r63).
 
 Release 1.2 closes the stage margins at both levels at their causes (`runs/r51_r57_stage_margins.rst`). In the
 partition, global route had priced a configuration-read net 30% light because its sibling select net ran on the next
@@ -153,6 +154,18 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
   from the mean arrival. At `scan_out[0]` on release 1.1 that reads both checks 0.111 ns optimistic. The row
   `signoff_output_reference` starts with 'tool:'. Flat timing keeps the early capture with credit at every output
   and stands in for sign-off's setup there, and the 0.2 ns hold tolerance at every port covers the hold side.
+- Density: the kit's density rules fail at both levels because neither layout carries metal fill (partition Metal1
+  to Metal5 at 10.5 to 29.0% against 35%, TopMetal1 5.8% against 25%; the top's Activ at 34.1% too). The kit's
+  extra rules pass on both layouts, and so does the stricter antenna check (run r60). The cure is fill in each
+  level's GDS and a new sign-off of drc and lvs (`top_extra_drc_rules`).
+- Crosstalk: on the release 1.2 top one of the 360 nets into the partitions breaks the 0.24 V glitch rule,
+  `u_band3/beam_data[4]` at 0.281 V beside a clock net of the top, held by the partition's own port buffer (release
+  1.1: 14 nets, worst 0.486 V). The figures move with every global route (none on the trial r55), and the partitions'
+  outputs other than the scan outputs have neither stronger port buffers nor spacing from the top's clock nets
+  (`top_partition_net_glitch`). Sign-off does not judge noise.
+- Global route still reaches the clock pins of `u_band1` and `u_band3` by detours on the release top, although the
+  partition's pin strip is open: with the held outline their pins lie in gcells that the abstract's obstruction covers
+  almost whole. The router then wires them in 9 um, and the stage margins hold.
 - The top is 35,582 synthesized standard cells against the requirements' estimate of 22,000. The specification
   corrects the top's planned size by unit.
 - Sign-off's power check counts a register's input-pin internal energy about twice (run r36,
