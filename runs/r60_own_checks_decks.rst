@@ -46,7 +46,9 @@ Run                    Result
 ====================== ============================================================================================
 ``make decks-band``    862 rules of the main, extra and density decks; every rule passes but the 7 global density
                        rules (``runs/r60_decks_band_excerpt.txt``), 56 minutes on two cores
-``make decks-top``     density: every rule but TopMetal2 fails (no fill); main and extra rules were still running
+``make decks-top``     862 rules; every rule passes but the global density rules of Activ, Metal1 to Metal5 and
+                       TopMetal1 and the fill coverage rules M2Fil.h to M5Fil.h (35 windows of 800 x 800 um each,
+                       ``runs/r60_decks_top_excerpt.txt``), 132 minutes on two cores
 ``make antenna-band``  0 gates marked, 0 over 1.1 times the limit, 10 minutes
 ``make antenna-top``   0 gates marked, 0 over 1.1 times the limit, 31 minutes
 ====================== ============================================================================================

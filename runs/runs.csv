@@ -66,3 +66,4 @@ r59,hengelo_bf,ade27f5,signoff,0.783,0,0.092,0,0,6011160,"release 1.2 top, die h
 r60,both,e8287ad,own checks and decks,0.783,0,0.092,0,0,,"own checks on r56 and r59: scan shift, four-state, equivalence, floorplan (partition 62.5%), correlation (1.6% and 2.57%), flat timing (pixel outputs at least 0.212 ns with coupling removed), port hold (0.296 ns), views (0.063 ns), rate rule on the netlist, stage margins (0.163 and 0.217 ns) pass; crosstalk 1 net over the glitch rule (0.281 V); extra DRC rules pass and density fails at both levels (no metal fill); stricter antenna 0 gates at both levels"
 r61,band_beamformer,e8287ad,release signoff,0.563,0,0.085,0,0,1000570,"signoff run --release: SIGNOFF PASS 30 checks on the r56 layout; mutants by own bench 28/30 and 17/20"
 r62,hengelo_bf,e8287ad,release signoff,0.783,0,0.092,0,0,6011160,"signoff run --release: SIGNOFF PASS 31 checks on the r59 layout; mutants by own bench 28/30 and 18/20; block 145.00 mW"
+r63,both,e8287ad,clean clone signoff,0.783,0,0.092,0,0,,"clean clone of the release 1.2 commit: make handoff 5.6 min on two cores with DEFs equal to r56 and r59; make signoff 64 min on five cores, exit 0: SIGNOFF PASS both levels with equal figures, every own check passes; CI from a clean clone on eight cores alongside: 22 passed, 0 failed in 24 min 48 s"

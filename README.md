@@ -63,7 +63,10 @@ build folder, each release in a checkout and build folder of its own.
 
 Release 1.2 is commit e8287ad, with the RTL of release 1.1 and a new flow; later commits add records and documents
 only. Both levels are SIGNOFF PASS with records (runs r56 and r59) and at release (runs r61 and r62: 30 and 31 checks,
-mutants by the own bench alone 28/30 and 17/20 at the partition, 28/30 and 18/20 at the top). A clean clone of the release commit rebuilt both layouts byte for byte (run r63).
+mutants by the own bench alone 28/30 and 17/20 at the partition, 28/30 and 18/20 at the top). A clean clone of the release commit with an empty build folder ran `make handoff` in 5.6 minutes on two cores,
+with final DEFs of both levels byte-identical to r56 and r59, and then `make signoff` in 64 minutes on five cores,
+which ended without error: SIGNOFF PASS at both levels with the figures above and every own check passing (run r63,
+`runs/r61_r63_release.rst`).
 
 Release 1.2 closes the stage margins at both levels at their causes (`runs/r51_r57_stage_margins.rst`). In the
 partition, global route had priced a configuration-read net 30% light because its sibling select net ran on the next
@@ -75,10 +78,14 @@ spaces the pixel chains and the partitions' scan outputs, and keeps the partitio
 that the top's router can reach the partition pins. Largest difference between global route and sign-off on the 100
 worst endpoints of each mode, check and corner, in ns:
 
-| Level | Release 1.1 | Release 1.2 | Estimate part at 1.2 | Timers part at 1.2 |
-|---|---|---|---|---|
-| partition | +0.713 (5 beyond 0.3) | -0.163 (0 beyond) | +0.146 | -0.137 |
-| top | -0.447 (3 beyond) | -0.217 (0 beyond) | -0.209 | -0.107 |
+| Level | Release 1.1 | Estimate and timers at 1.1 | Release 1.2 | Estimate part at 1.2 | Timers part at 1.2 |
+|---|---|---|---|---|---|
+| partition | +0.713 (5 beyond 0.3) | +0.44 and +0.27 at `u_config.cfg_rdata[0]` (slack 1.13, 0.69 routed, 0.415 ns signed off; run r43) | -0.163 (0 beyond) | +0.146 | -0.137 |
+| top | -0.447 (3 beyond) | estimate up to -0.27, timers -0.18 to -0.29 on every clk scan output (run r40) | -0.217 (0 beyond) | -0.209 | -0.107 |
+
+Each part is the largest over the 100 worst endpoints of any mode, check and corner; the estimate's part is global
+route against the router's timing of the routed layout on each corner's SPEF, and the timers' part that timing
+against sign-off's.
 
 The plan was reviewed before it was committed (design review R24 to R30, `doc/design_review.rst`). The technology
 note gives the corrected margins, the transition limit and the pin strip as the baseline for later blocks
@@ -136,7 +143,7 @@ The hand-off views, and the notes that the chip is integrated from (`doc/integra
 | SDC, func and shift | `build/hengelo_bf/handoff/hengelo_bf_{func,shift}.sdc` | `make hengelo-handoff` |
 
 `make handoff` rebuilds every view of both levels from the committed files in about 4 minutes on this machine (15
-cores, flows pinned to five), and `make signoff` then takes about 55 minutes (run r47). The views are built, not
+cores, flows pinned to five), and `make signoff` then takes about 65 minutes on five cores (run r63). The views are built, not
 committed.
 
 ## Status
@@ -155,7 +162,8 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
   `signoff_output_reference` starts with 'tool:'. Flat timing keeps the early capture with credit at every output
   and stands in for sign-off's setup there, and the 0.2 ns hold tolerance at every port covers the hold side.
 - Density: the kit's density rules fail at both levels because neither layout carries metal fill (partition Metal1
-  to Metal5 at 10.5 to 29.0% against 35%, TopMetal1 5.8% against 25%; the top's Activ at 34.1% too). The kit's
+  to Metal5 at 10.5 to 29.0% against 35%, TopMetal1 5.8% against 25%; the top's Activ at 34.1% too, and its fill
+  coverage rules M2Fil.h to M5Fil.h in 35 windows each). The kit's
   extra rules pass on both layouts, and so does the stricter antenna check (run r60). The cure is fill in each
   level's GDS and a new sign-off of drc and lvs (`top_extra_drc_rules`).
 - Crosstalk: on the release 1.2 top one of the 360 nets into the partitions breaks the 0.24 V glitch rule,
@@ -187,7 +195,10 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
 
 `make ci` from a clean clone of commit 5c15cde (release 1.1 with its records, through `.ci/run`, with an empty HOME)
 passed all 22 steps in 46 minutes in one lane. In two lanes (commit e0b49f8), a clean clone on five cores (`taskset -c
-10-14`) also passed all 22 in 46 minutes, the layout lane on two cores setting the time.
+10-14`) also passed all 22 in 46 minutes, the layout lane on two cores setting the time. A clean clone of the release
+commit e8287ad on eight cores (`taskset -c 5-11,14`, while the clean-clone sign-off of run r63 had five others)
+passed all 22 in 24 minutes 48 seconds, the mutants of the top (9 minutes 21 seconds) and the top's layout with its
+checks (9 minutes 20 seconds) the longest steps. On the whole machine it should take less; that was not measured.
 
 ## Layout of the repository
 
