@@ -88,7 +88,7 @@ module rate_rule_tb;
     return (first > second) ? first : second;
   endfunction
 
-  // HELPERS
+  // DRIVE TASKS
   // Inputs change 1 ns after the rising edge, so the design samples them at the next one.
   task automatic next_edge();
     @(posedge clk);
