@@ -753,3 +753,93 @@ Not recorded
   cells.
 * A buffer distance or a non-default rule for the clock at either level. Neither is set, and no run compared one.
 * The effect of the flow's via resistances, a tenth of the LEF's, on the estimates. No correlation covers vias.
+
+Changes at release 1.3
+----------------------
+
+Release 1.3 keeps the RTL, the outlines, the pins and the die-area goals of release 1.2 and adds fill at both levels,
+so that the merged top passes the kit's density rules and the block is handed off filled. The chip cannot fill inside
+the block, because the abstract obstructs Metal1 to Metal5 over each partition, so the block fills every layer that
+its own layouts own. This section is the plan. Its figures come from trial fills of the release 1.2 routed databases
+(``5_route.odb`` of both levels, built from commit c0326a8), which took under two seconds each.
+
+Fill stage
+~~~~~~~~~~
+
+Fill is a stage of each level's flow, ``6_1_fill``, between the filler cells after detailed routing and the final
+report and GDS. The router's density fill places the shapes in the database, the final DEF carries them in its
+``FILLS`` section, and the GDS merge streams them to each layer's fill datatype (22) through the platform's layer
+map. Sign-off's trace of wires and fill, the database and the GDS therefore hold the same shapes. The stage fills the
+core area and leaves the ring between core and die empty (1.92 um and 3.78 um at the top, 4.80 um and 3.78 um in the
+partition), which gives the chip a clean edge to start its own fill from.
+
+Rules
+~~~~~
+
+The fill rules are written at run time by ``flow/platform/fill_rules.py`` from the kit's rule values, read in place
+from the decks' rule table (``libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json``) and the extra deck
+(``sg13g2_maximal.drc``). The flow platform's own ``fill.json`` keeps 1.0 um from every wire and places only 2 by 5 um
+shapes on Metal1 to Metal5. On the partition that adds 0.2 to 19.9 points of density and leaves every metal layer short
+of 35%, so the platform's file is not used.
+
+========= =============================== ========= ============== ===================================
+Layer     Shapes (um, largest first)      Spacing   To other metal Rule (kit)
+========= =============================== ========= ============== ===================================
+Metal1    5 x 2, 2 x 1, 1 x 1             0.6       0.6            MFil.a1, a2, b, c (1, 5, 0.42, 0.42)
+Metal2    5 x 2, 2 x 1, 1 x 1             0.42      0.42           as Metal1
+Metal3    5 x 2, 2 x 1, 1 x 1             0.42      0.42           as Metal1
+Metal4    5 x 2, 2 x 1, 1 x 1             0.6       1.0            as Metal1
+Metal5    5 x 2, 2 x 1, 1 x 1             0.6       1.0            as Metal1
+TopMetal1 10 x 5, 5 x 5 (top only)        3.0       3.0            TM1Fil.a, a1, b, c (5, 10, 3, 3)
+TopMetal2 10 x 5, 5 x 5 (top only)        3.0       3.0            TM2Fil.a, a1, b, c
+========= =============================== ========= ============== ===================================
+
+Metal2 and Metal3 carry the partition's local routing and need the kit's minimum clearance to reach 35%. Metal4 and
+Metal5 carry the long nets, have density to spare, and keep 1.0 um. Metal1 holds the cells' own shapes and is not
+routed, so it keeps 0.6 um.
+
+Keep-outs
+~~~~~~~~~
+
+* Partition. Nothing is filled on TopMetal1 or TopMetal2, which the top owns over the partitions. The core area
+  keeps fill 4.8 um from the west and east edges and 3.78 um from the north and south edges, so none lies in the
+  0.72 um pin strip or within the kit's 0.42 um of a top wire that enters it.
+* Top. No fill on Metal1 to Metal5 inside a partition's outline, the pin strip included, since the router's fill sees
+  the abstract's obstruction but not the strip. A temporary supply net holds the partitions' outlines and the other
+  keep-outs through the fill step and is removed afterwards. TopMetal1 and TopMetal2 are filled over the partitions,
+  around the partitions' supply pins on TopMetal1, which are all of the partition's TopMetal1 shapes.
+* Clock nets above the leaves, the clock nets into the partitions, the pixel output chains and the partitions' scan
+  outputs keep fill 1.0 um away on every layer, at both levels. These nets carry a spacing rule for noise and for their
+  estimate, and fill at the kit's 0.42 um would undo it.
+
+Activ and GatPoly
+~~~~~~~~~~~~~~~~~
+
+Activ is short only at the top (34.08% against 35% on release 1.2), and GatPoly passes at both levels (22.5% and
+22.2% against 15%). Every row site of the top holds a cell or a filler cell, so Activ fill shapes would lie over
+cells, which the kit's fill rules and sign-off's decks forbid, and the kit's technology LEF, which the database is
+held to, has no Activ layer. The top therefore places the kit's decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``, 38% and 34% Activ against 28% for ``sg13g2_fill_8``) in the empty sites after global-route repair
+and before detailed routing, where their Metal1 is routed around, and the filler cells take the rest. The partition
+keeps its filler cells (Activ 35.84%).
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+We first read sign-off's extraction script and log to find whether it sees the fill, and how. If it leaves fill out,
+the flow extracts a copy of each filled database with every fill shape tied to ground (the worst case for a wire's
+capacitance), and compares it with the extraction without fill per layer and on the 100 worst endpoints of each mode,
+check and corner, with the difference held inside the stage margins and listed. Where a layer's capacitance moves by
+more than 1%, the flow's per-layer wire values (``flow/platform/layer_rc.csv``) take the filled value, and this note
+keeps the unfilled one beside it.
+
+Clock spacing at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder already gives the top's clock nets above the leaves and the clock nets into the partitions its rule
+``CTS_NDR_0`` (spacing 0.56 um on Metal2 and Metal4, 0.44 um on Metal3 and Metal5, 3.28 um on TopMetal1), and the
+router kept it: on release 1.2 ``u_band3/beam_data[4]`` runs beside ``clknet_2_0__f_clk`` on Metal4 for 430 um at a
+gap of 0.63 um and for 300 um at 1.05 um. So the glitch of 0.281 V comes from a spaced clock. The top replaces that
+rule on those nets by one of 1.0 um on Metal2 to Metal5 (and the tree builder's own value above), which lowers the
+coupling of a neighbour at the old gap by about a third, within the passage plan's tracks (``make hengelo-check``).
+The crosstalk report then runs again on the filled layout.
