@@ -66,3 +66,6 @@ max = 160
 figure = "die_area_um2"
 min = 5960000
 max = 6200000
+
+[decks]
+density = true
