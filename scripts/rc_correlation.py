@@ -22,6 +22,7 @@ SIGNOFF_CAPACITANCE = {"slow": 1.12, "fast": 0.88}
 EXTRACT = """
 {lefs}
 read_def {definition}
+{fill}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -max_res 0 -no_merge_via_res -ext_model_file {rules}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -53,6 +54,25 @@ puts "LAYERS END"
 """
 
 
+# Extraction leaves fill shapes out, so each is made a shape of a grounded supply net,
+# which is the worst case for a wire's capacitance.
+GROUNDED_FILL = """
+set block [ord::get_db_block]
+set fill_net [odb::dbNet_create $block FILL_GROUND]
+$fill_net setSpecial
+$fill_net setSigType GROUND
+set fill_wire [odb::dbSWire_create $fill_net ROUTED]
+set fill_count 0
+foreach fill [$block getFills] {
+    set box [$fill getRect]
+    odb::dbSBox_create $fill_wire [$fill getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+    odb::dbFill_destroy $fill
+    incr fill_count
+}
+puts "FILL $fill_count"
+"""
+
+
 def parse_args():
     parser = argparse.ArgumentParser(description="Compares the flow's layer RC with extraction of the routed block.")
     parser.add_argument("--def", dest="definition", required=True, type=Path, help="routed DEF")
@@ -60,6 +80,8 @@ def parse_args():
     parser.add_argument("--lef", action="append", required=True, type=Path)
     parser.add_argument("--layers", required=True, help="signal layers of the level, lowest first")
     parser.add_argument("--level", default="partition", help="the flow's set of wire values")
+    parser.add_argument("--fill", choices=["grounded", "left-out"], default="grounded",
+                        help="fill shapes tied to ground, or left out as sign-off's extraction leaves them")
     parser.add_argument("--out", required=True, type=Path)
     return parser.parse_args()
 
@@ -91,7 +113,8 @@ def extract(args, layers):
         if not path.exists():
             sys.exit(f"error: {path} does not exist")
     lefs = "\n".join(f"read_lef {lef}" for lef in args.lef)
-    script = EXTRACT.format(lefs=lefs, definition=args.definition, rules=args.platform / "rcx_patterns.rules",
+    fill = GROUNDED_FILL if args.fill == "grounded" else ""
+    script = EXTRACT.format(lefs=lefs, definition=args.definition, fill=fill, rules=args.platform / "rcx_patterns.rules",
                             layers=" ".join(layers))
     with tempfile.TemporaryDirectory() as folder:
         path = Path(folder) / "extract.tcl"
@@ -100,6 +123,11 @@ def extract(args, layers):
     (args.out / "extract.log").write_text(run.stdout + run.stderr)
     if run.returncode != 0 or "LAYERS END" not in run.stdout:
         sys.exit(f"error: extraction failed, see {args.out / 'extract.log'}")
+    if args.fill == "grounded":
+        counts = re.findall(r"^FILL (\d+)$", run.stdout, re.M)
+        if not counts or int(counts[0]) == 0:
+            sys.exit(f"error: {args.definition} holds no fill to ground")
+        print(f"rc_correlation: {counts[0]} fill shapes grounded")
     measured = {}
     for line in run.stdout.splitlines():
         if line.startswith("LAYER "):

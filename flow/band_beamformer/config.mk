@@ -59,3 +59,12 @@ export SETUP_SLACK_MARGIN = 0.05
 # router does not keep those of the floorplan step. The pin strip's blockages are
 # made there too.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+
+# FILL
+# Metal1 to Metal5 are filled after routing, with rules written from the kit's own
+# (flow/platform/fill_rules.py); TopMetal1 and TopMetal2 are the top's. The platform
+# sets FILL_CONFIG to its own file, which is overridden here.
+export USE_FILL = 1
+override export FILL_CONFIG = $(BUILD)/band_beamformer/fill/fill_rules.json
+export PRE_DENSITY_FILL_TCL = $(ROOT)/flow/platform/pre_fill.tcl
+export POST_DENSITY_FILL_TCL = $(ROOT)/flow/platform/post_fill.tcl

@@ -69,4 +69,15 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# FILL
+# Every layer is filled after routing, TopMetal1 and TopMetal2 over the partitions too,
+# with rules written from the kit's own (flow/platform/fill_rules.py). The platform sets
+# FILL_CONFIG to its own file, which is overridden here.
+export USE_FILL = 1
+override export FILL_CONFIG = $(TOP_BUILD)/fill/fill_rules.json
+export FILL_PARTITION_MASTER = band_beamformer
+export PRE_DENSITY_FILL_TCL = $(HENGELO_ROOT)/flow/platform/pre_fill.tcl
+export POST_DENSITY_FILL_TCL = $(HENGELO_ROOT)/flow/platform/post_fill.tcl

@@ -80,6 +80,20 @@ foreach inst [$block getInsts] {
 }
 puts "pre_global_route: $spaced partition scan output nets with double spacing"
 
+# CLOCK SPACING
+# The tree builder's rule keeps 0.44 to 0.56 um beside the clock nets above the leaves and
+# into the partitions, and a partition output beside one at 0.63 um for 430 um still read
+# 0.281 V of glitch. Those nets get 1.0 um on Metal2 to Metal5 instead.
+create_ndr -name clock_spacing -spacing {Metal2:Metal5 1.0 TopMetal1 *2}
+set spaced 0
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || ![string match CTS_NDR* [$rule getName]]} continue
+    assign_ndr -ndr clock_spacing -net [$net getName]
+    incr spaced
+}
+puts "pre_global_route: $spaced clock nets with 1.0 um spacing"
+
 # ANTENNA DIODES AT THE PARTITIONS
 # A long net into a partition input can break the rule at the partition's pin even where the
 # router's own check passes, so a diode goes beside every partition input. A partition
