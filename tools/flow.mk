@@ -129,8 +129,15 @@ band-grt: band-cts
 band-route: band-grt
 	$(BAND_FLOW) route
 
+# The fill rules are written from the kit's rule values each time; the stage reruns only
+# when their content changes.
+fill_rules = mkdir -p $(dir $(2)) && $(PYTHON) flow/platform/fill_rules.py --level $(1) --platform-rules $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json \
+  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --out $(2) > $(2).log || { cat $(2).log; exit 1; }
+FILL_HOOKS := flow/platform/pre_fill.tcl flow/platform/post_fill.tcl
+
 band-final: band-route
-	$(call band_stage,6_1_fill,$(FLOW_HOME)/platforms/ihp-sg13g2/fill.json)
+	$(call fill_rules,partition,$(BAND_DIR)/fill/fill_rules.json)
+	$(call band_stage,6_1_fill,$(BAND_DIR)/fill/fill_rules.json $(FILL_HOOKS))
 	$(BAND_FLOW) finish
 
 band-gds: band-final

@@ -19,7 +19,7 @@ TOP_FLOW = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 TOP_PARTITION_VIEWS = $(TOP_PARTITION_LEF) $(PARTITION_DIR)/$(BAND).gds $(CORNER_NAMES:%=$(PARTITION_DIR)/$(BAND)_%.lib)
 TOP_LINE_BUFFER_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 TOP_HOOKS := pins.tcl scan_replace.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_stitch.tcl post_detail_place.tcl \
-             post_cts.tcl pre_global_route.tcl reset_branches.tcl post_global_route.tcl
+             post_cts.tcl pre_global_route.tcl reset_branches.tcl post_global_route.tcl pre_detail_route.tcl
 CORNER_NAMES := slow fast typ
 
 .PHONY: hengelo-plan hengelo-floorplan hengelo-place hengelo-cts hengelo-grt hengelo-route \
@@ -76,12 +76,14 @@ hengelo-grt: hengelo-cts
 	$(TOP_FLOW) CORNERS="$(GRT_CORNERS)" GRT_HOOK=$(abspath tools/hooks/top_grt.tcl) grt
 
 hengelo-route: hengelo-grt
+	$(call top_stage,5_2_route,flow/$(TOP)/pre_detail_route.tcl)
 	$(TOP_FLOW) route
 
 # The GDS merge, which the flow's finish includes, is the only stage that reads the
 # partition's GDS.
 hengelo-final: hengelo-route
-	$(call top_stage,6_1_fill,$(FLOW_HOME)/platforms/ihp-sg13g2/fill.json)
+	$(call fill_rules,top,$(TOP_DIR)/fill/fill_rules.json)
+	$(call top_stage,6_1_fill,$(TOP_DIR)/fill/fill_rules.json $(FILL_HOOKS))
 	$(STAGE_INPUTS) --stamp $(TOP_RESULTS)/6_1_merged.gds.inputs --result $(TOP_RESULTS)/6_1_merged.gds -- \
 	  $(PARTITION_DIR)/$(BAND).gds $(TOP_LINE_BUFFER_GDS)
 	if [ $(TOP_RESULTS)/6_1_merged.gds.inputs -nt $(TOP_RESULTS)/6_1_merged.gds ]; then \
