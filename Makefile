@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: all handoff check-views antenna-probe antenna-band antenna-top model-test bench-band bench-top mutants-top mutants-band coverage-top coverage-band picture-top band-picture \
         early-band early-top layout-band layout-top floorplan-band floorplan-top \
-        signoff signoff-band signoff-top own-checks ci timing-triage-probe decks-band decks-top
+        signoff signoff-band signoff-top own-checks ci timing-triage-probe flow-settings-probe decks-band decks-top
 
 all: handoff
 
@@ -100,6 +100,11 @@ signoff: signoff-band signoff-top own-checks
 timing-triage-probe:
 	$(PYTHON) tests/test_timing_triage.py
 
+# FLOW SETTINGS PROBE
+# The settings check must pass the committed files and fail on each held value loosened once.
+flow-settings-probe:
+	$(PYTHON) tests/test_flow_settings.py
+
 # STRICT ANTENNA CHECK
 # The kit's antenna deck credits a diode that only a higher metal joins, which the top's nets
 # into the partitions can rely on. The stricter copy runs on each level's GDS, and on two
@@ -132,7 +137,7 @@ decks-top:
 CI_STEPS := model-test bench-top bench-band mutants-top mutants-band coverage-top coverage-band \
             early-band layout-band floorplan-band equiv-band scan-check-band \
             early-top layout-top floorplan-top equiv-top scan-check-top flat-timing four-state antenna-probe \
-            timing-triage-probe power-report-probe
+            timing-triage-probe power-report-probe flow-settings-probe
 
 # Two lanes run side by side, each on its share of the cores that CI was started on (8 and 7
 # of 15): the function steps, and the rest in the order above, which the layouts need.

@@ -355,6 +355,10 @@ At the top, routing took about 0.04 ns of hold from the scan links. With 0.1 ns 
 at the fast corner (run r17), and with 0.15 ns at +0.086 ns (r18, 463 delay cells after the tree) and +0.090 ns
 (r21).
 
+``make band-check`` and ``make hengelo-check`` hold these margins, the flow's transition and fanout limits,
+``SLEW_MARGIN`` and the hooks' hold margins to their values (``scripts/check_flow_settings.py``), so a looser value
+fails CI and a deliberate change must be made in the check's table too.
+
 Stage margins
 ~~~~~~~~~~~~~
 

@@ -181,8 +181,9 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
   was judged by sign-off's figure.
 - The passage plan's middle channel carries 110 nets in 178 tracks (62%) at the foot of the lower row, reported and
   not judged by `make hengelo-check`.
-- The layout flow's transition limit and its extra hold margins are the flow's own. Sign-off judges the library's
-  limits and the constraints' budgets, and a later change that loosens the flow would not show there.
+- The layout flow's transition limit and its extra hold margins are the flow's own, which sign-off does not judge.
+  `make band-check` and `make hengelo-check` hold their values in the files (`scripts/check_flow_settings.py`), but
+  not what they reach in the layout: a selection in a hook that matched no pins would still pass.
 - In sessions with both corners loaded, the flow counts the fast corner's output budgets from the slow corner's late
   arrival, which reads fast-corner setup at the outputs about 1.1 ns optimistic there (design review R29); sign-off
   leaves over 2 ns.
@@ -207,10 +208,10 @@ checks (9 minutes 20 seconds) the longest steps. On the whole machine it should 
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `model/` | the bit-exact Python reference model and the vector generator |
-| `tests/` | `cases/` vectors written by the model, `scan/` the scan chain tracer, `test_model.py`, `test_timing_triage.py` |
+| `tests/` | `cases/` vectors written by the model, `scan/` the scan chain tracer, `test_model.py`, `test_timing_triage.py`, `test_flow_settings.py` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | technology set-up generator, floorplan, grid, scan and clock-tree scripts for each level |
-| `scripts/` | floorplan check, RC correlation, stage margins, slack split, flat timing, timing triage, clock and crosstalk reports, view timing, CI driver |
+| `scripts/` | floorplan check, flow settings check, RC correlation, stage margins, slack split, flat timing, timing triage, clock and crosstalk reports, view timing, CI driver |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that sign-off reads |
 | `doc/` | specification, interface, floorplan, design review, integration notes (`doc/integration.rst`), technology baseline (`doc/technology.rst`) |
@@ -247,12 +248,12 @@ The CI command is:
     $ make ci
 
 It runs the model's self-test, the testbench through sign-off's bench check at both levels, mutants and coverage at
-both levels, both flows at full size through detailed routing with the layout checks (constraints, macros,
-supplies, routing and slack), the floorplan checks, equivalence of each level's final netlist against its RTL, the
-scan shift simulations, flat timing across the hierarchy, the four-state check, the stricter antenna check's two probes,
-the timing triage's probe, the power report's probe and
-`signoff run --early` on each level. Each run starts in a new build folder under `/var/cache`. It prints one line per step and ends with
-`N passed, N failed`.
+both levels, both flows at full size through detailed routing with the layout checks (constraints, macros, supplies,
+routing and slack), the floorplan checks with the flow's own limits and margins, equivalence of each level's final
+netlist against its RTL, the scan shift simulations, flat timing across the hierarchy, the four-state check, the
+stricter antenna check's two probes, the timing triage's probe, the power report's probe, the flow settings' probe and
+`signoff run --early` on each level. Each run starts in a new build folder under `/var/cache`. It prints one line per
+step and ends with `N passed, N failed`.
 
 The steps run in two lanes side by side, each on its own share of the cores that CI was started on. On the whole
 machine the function steps take 8 cores, and the layouts with their checks and the probes take the other 7, in the
