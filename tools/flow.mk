@@ -178,7 +178,9 @@ band-handoff: band-gds band-abstract
 	cp constraints/$(BAND)*.sdc $(BAND_HANDOFF)/
 
 # PARTITION CHECKS
+# The flow's own limits and margins come first, since sign-off does not judge them.
 band-check:
+	$(PYTHON) scripts/check_flow_settings.py --level partition
 	$(PYTHON) scripts/check_floorplan.py --def $(BAND_RESULTS)/6_final.def --config flow/$(BAND)/config.mk \
 	  --outline $(BAND_PLAN)/floorplan.mk --platform $(PLATFORM_DIR)
 

@@ -125,9 +125,10 @@ hengelo-handoff: hengelo-gds hengelo-abstract
 	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/$(TOP).v
 
 # TOP CHECKS
-# The routed layout against the floorplan: utilization, macros, channels, pin sides, layers
-# and the top's four scan chains.
+# The flow's own limits and margins, then the routed layout against the floorplan: utilization,
+# macros, channels, pin sides, layers and the top's four scan chains.
 hengelo-check:
+	$(PYTHON) scripts/check_flow_settings.py --level top
 	$(PYTHON) flow/$(TOP)/check_floorplan.py --def $(TOP_RESULTS)/6_final.def \
 	  --floorplan $(TOP_PLAN)/floorplan.json --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 	$(PYTHON) scripts/passage_usage.py --def $(TOP_RESULTS)/6_final.def --floorplan $(TOP_PLAN)/floorplan.json \
