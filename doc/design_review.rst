@@ -446,3 +446,85 @@ estimate at the fast corner's hold, and a stronger driver on a scan output in sh
      - Hold repair after the tree keeps 0.1 ns more at the partitions' clock pins and at the clk scan outputs, and
        0.05 ns more at the pixel outputs, in the flow only.
      - Sign-off hold at the fast corner and the crosstalk report's hold with coupling removed, runs r59 and r60
+
+Review of the release 1.3 fill plan
+-----------------------------------
+
+The fill plan of release 1.3 (Technology note, Changes at release 1.3) was reviewed before any of it was built, by
+trial fills of both release 1.2 routed databases with the plan's shape sizes and spacings, and by reading the kit's
+decks, filler macros and the platform's extraction rules. Figures are per level unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - The 1.0 um keep-out for the clock and spaced nets has no mechanism. Density fill takes one spacing to other
+       metal per layer, so the trial at the plan's rules puts fill 0.42 um from 29,112 of 35,925 um of the top's
+       clock wiring on Metal2 and 31,368 of 49,224 um on Metal3, from 735 and 2,062 um of the spaced nets there, and
+       from 16,941 and 23,212 um of the partition's clock wiring. At 0.42 um the extraction rules give 0.087 fF/um
+       per side on Metal4 over Metal3 against 0.047 fF/um with no neighbour, which is 28% of the layer's value. A
+       keep-out that does hold 1.0 um takes up to 2.3 points of the partition's Metal2 (19,544 um of clock wire, two
+       bands of 0.58 um), and the partition's Metal2 passes by 1.28 points after fill.
+     - High
+     - Blocking shapes on the temporary net cover each listed net's wires grown by 0.58 um before the fill step.
+       Partition Metal2 is filled with the 5 by 2 um and smaller shapes closer to the cells, or the keep-out is
+       limited to the nets that the glitch and estimate rows name, so that Metal2 keeps at least 36%.
+     - Distance from every listed net to the nearest fill shape on the filled databases, and the density deck on
+       the filled partition
+   * - R32
+     - Fill tied to ground is the only extraction with fill. The GDS fill has no net and floats, so two signals on
+       either side of a fill shape couple through it in series (about half of the 0.087 fF/um of each side at
+       0.42 um), where grounded fill shields them. The grounded copy gives the worst wire capacitance but the best
+       case for the crosstalk report, the glitch on ``u_band3/beam_data[4]`` included.
+     - Medium
+     - The crosstalk report and the hold figures are taken with floating fill, and the setup figures with grounded
+       fill. Both copies are listed per layer.
+     - Crosstalk report and stage margins on both extractions of the filled top
+   * - R33
+     - The decap cells before detailed routing do not close Activ and take the antenna sites. The kit's cells carry
+       43.8% (``sg13g2_decap_8``), 48.7% (``sg13g2_decap_4``) and 36.7% (``sg13g2_fill_8``) Activ, not 38, 34 and 28%.
+       Swapping all 48,954 eight-site and 6,992 four-site filler cells of the release top gains 57,750 um2, which
+       gives 35.04% global Activ, 0.04 points over the limit, and the 17,446 one- and two-site fillers cannot change.
+       With the free sites taken before routing, antenna repair after routing finds no room (298 diodes on release
+       1.2). The decaps also add 208,000 um2 of Metal1 (50% against 23.3%, 3.5 points) under the router and about
+       10 uW of leakage at the slow corner.
+     - High
+     - Filler cells are swapped for decap cells after routing and antenna repair, only where the decap's Metal1 is
+       clear of routed Metal1, and Activ and GatPoly fill to the kit's filler rules (3.4 um squares, AFil.c and d)
+       goes into the line buffers' halos and the strip's unrowed areas, with at least 35.5% global Activ.
+     - Density deck (AFil.g) on the merged top and the antenna check after the swap
+   * - R34
+     - The rule values are not those of the cited sources. The rule table has MFil_a1 2.0, MFil_b 0.6 and MFil_a 4.0,
+       while 1.0 and 0.42 are literals in the extra deck's code. A script reading the table cannot yield the plan's
+       1 by 1 um shapes or 0.42 um fill spacing on Metal2 and Metal3. The kit's own filler keeps 1.5 um (Metal1 and
+       Metal2) and 2.0 um (Metal3 to Metal5) from wires, and places TopMetal fill 3.05 um apart because exactly 3.0 um
+       gives random TM1Fil.b violations, where the plan keeps 3.0 um.
+     - Medium
+     - The rule script names each value's source, takes fill spacing of at least 0.6 um from the table, and keeps
+       TopMetal fill 3.05 um from fill and wires.
+     - Extra deck (M*Fil.a1, b and TM*Fil.b) on both filled GDS
+   * - R35
+     - The top's fill reaches the partitions without the keep-out. The trial fill of the top places 3,091 Metal2 and
+       3,003 Metal3 shapes across the partitions' edges into the 0.72 um pin strip (none on Metal4 and Metal5 at
+       1.0 um), because the abstract obstructs Metal2 to Metal5 only from 0.72 um inside. The partition's own fill
+       stays 3.78 um or more inside the edge, so the two levels' fill keeps at least 4.2 um apart once the top's
+       keeps 0.42 um outside the outline.
+     - Medium
+     - The temporary net covers each partition's outline on Metal1 to Metal5, pin strip included, and the stage
+       fails if any fill overlaps an outline after the net is removed.
+     - Count of top fill inside the partitions' outlines on the filled top
+   * - R36
+     - The wider clock spacing costs passage tracks that the plan does not count. At 1.0 um with 0.2 um wires on
+       the 0.48 um pitch each clock wire takes five tracks (two blocked each side) against three at 0.56 um. The
+       estimate of a third is about a quarter by distance scaling (430 um at 0.63 um and 300 um at 1.05 um give a
+       coupling 26% lower), so the glitch would fall from 0.281 V to about 0.21 V.
+     - Low
+     - The passage check counts the clock nets at five tracks, and the crosstalk report on the filled top gives the
+       figure.
+     - Passage check and crosstalk report on the filled top
