@@ -478,6 +478,34 @@ written as before. Inside the block:
   both read about 0.11 ns optimistic on the top's outputs. The 0.2 ns hold tolerance covers the hold side, and
   flat timing checks setup at every output with the early capture.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps the RTL, the outline, the pins, the port budgets and the abstract's obstructions of release 1.2,
+and hands the block off filled. Its GDS carries fill on every layer that the block owns:
+
+* Metal1 to Metal5 inside each partition, from the partition's own layout, which stays 3.78 um or more inside the
+  partition's edge and out of its pin strip.
+* Metal1 to Metal5 in the top's strip, channels and margins, and TopMetal1 and TopMetal2 over the whole core, the
+  partitions included, 3.05 um from every top-metal shape.
+* Activ and GatPoly through decap cells (``sg13g2_decap_4``) in the top's empty row sites, since fill shapes may not
+  lie over cells.
+
+The chip's fill must follow these rules at the block:
+
+* No fill inside the block's outline on any layer. The block's abstract obstructs Metal1 to TopMetal2 over its whole
+  outline, and the block's own fill already meets the kit's density rules there (run r65).
+* The block leaves a ring between its core and its outline unfilled (1.92 um on the west and east sides, 3.78 um on
+  the south and north), so chip fill that keeps the kit's fill spacing (0.42 um on Metal1 to Metal5, 3.0 um on
+  the top metals) from the outline cannot come too close to the block's fill. Each 800 x 800 um window across the
+  outline is judged with both, and the block alone reaches 35% or more on every metal layer and on Activ, and 25%
+  on the top metals.
+
+Timing, power and the views come from extractions in which fill counts as grounded, the worst case for a wire's
+capacitance. The hand-off SPEF and the Liberty views include it. Sign-off's own extraction leaves fill out, and
+its figures are held to the filled layout by the project's own measurement (``signoff/pending``,
+``signoff_fill_extraction``).
+
 Not checked at sign-off
 -----------------------
 
@@ -494,7 +522,8 @@ Sign-off passed at both levels, but it leaves these out, and the chip team must 
   the glitch part: the core reset into ``u_band0`` and ``u_band1`` (``net7258``, 0.543 V), because it also clears a
   top register at once. The core reset into ``u_band2`` and ``u_band3`` (``net6976``) samples in ``clk`` only and
   reads 0.072 V (``runs/r37_reset_crossing.rst``). Clock nets are not covered.
-- Metal density. Neither the top's sign-off (run r21) nor the extra-rule run (r22) checked it.
+- Metal density. Neither the top's sign-off (run r21) nor the extra-rule run (r22) checked it. From release 1.3 on
+  every top sign-off runs the kit's density rules on the merged GDS.
 - The kit's extra DRC rules. The top's routine sign-off leaves them out above 10,000 cells. They ran once on the
   hand-off GDS of the top in run r22 and passed (3 of 3 items, 168 minutes), with the partition as a black box,
   which its own sign-off checks.

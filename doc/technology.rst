@@ -764,78 +764,108 @@ Changes at release 1.3
 Release 1.3 keeps the RTL, the outlines, the pins and the die-area goals of release 1.2 and adds fill at both levels,
 so that the merged top passes the kit's density rules and the block is handed off filled. The chip cannot fill inside
 the block, because the abstract obstructs Metal1 to Metal5 over each partition, so the block fills every layer that
-its own layouts own. This section is the plan. Its figures come from trial fills of the release 1.2 routed databases
-(``5_route.odb`` of both levels, built from commit c0326a8), which took under two seconds each.
+its own layouts own. The plan was reviewed before it was built (Hengelo-BF design review, R31 to R36). Figures come
+from the first filled layouts (run r64) and the release layouts (run r65).
 
 Fill stage
 ~~~~~~~~~~
 
-Fill is a stage of each level's flow, ``6_1_fill``, between the filler cells after detailed routing and the final
-report and GDS. The router's density fill places the shapes in the database, the final DEF carries them in its
-``FILLS`` section, and the GDS merge streams them to each layer's fill datatype (22) through the platform's layer
-map. Sign-off's trace of wires and fill, the database and the GDS therefore hold the same shapes. The stage fills the
-core area and leaves the ring between core and die empty (1.92 um and 3.78 um at the top, 4.80 um and 3.78 um in the
-partition), which gives the chip a clean edge to start its own fill from.
+Fill is the flow's stage ``6_1_fill``, between the filler cells after detailed routing and the final report and GDS.
+The router's density fill places the shapes in the database, the final DEF carries them in its ``FILLS`` section,
+and the GDS merge streams them to each layer's fill datatype (22) through the platform's layer map, so the database,
+sign-off's trace of wires and fill, and the GDS hold the same shapes. The stage fills the core area and leaves the
+ring between core and die empty (1.92 um and 3.78 um at the top, 4.80 um and 3.78 um in the partition), which gives
+the chip a clean edge to start its own fill from. On the release 1.2 routed partition the stage takes under two
+seconds and leaves every wire byte for byte as it was (the final DEF without its ``FILLS`` section is identical).
 
 Rules
 ~~~~~
 
-The fill rules are written at run time by ``flow/platform/fill_rules.py`` from the kit's rule values, read in place
-from the decks' rule table (``libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json``) and the extra deck
-(``sg13g2_maximal.drc``). The flow platform's own ``fill.json`` keeps 1.0 um from every wire and places only 2 by 5 um
-shapes on Metal1 to Metal5. On the partition that adds 0.2 to 19.9 points of density and leaves every metal layer short
-of 35%, so the platform's file is not used.
+The rules are written at run time by ``flow/platform/fill_rules.py`` into each level's build folder. It reads the
+kit's values in place and stops if a setting breaks one of them:
 
-========= =============================== ========= ============== ===================================
-Layer     Shapes (um, largest first)      Spacing   To other metal Rule (kit)
-========= =============================== ========= ============== ===================================
-Metal1    5 x 2, 2 x 1, 1 x 1             0.6       0.6            MFil.a1, a2, b, c (1, 5, 0.42, 0.42)
+========= =============================== ========= ============== ===========================================
+Layer     Shapes (um, largest first)      Spacing   To other metal Kit rule and where it is read
+========= =============================== ========= ============== ===========================================
+Metal1    5 x 2, 2 x 1, 1 x 1             0.6       0.6            shape size ``MFil_size_x``/``_y``, widest
+                                                                   ``MFil_a2`` and clearance ``MFil_c`` (0.42)
+                                                                   from the rule table; narrowest 1.0 and
+                                                                   spacing 0.42 (M*Fil.a1, b) from the extra
+                                                                   deck
 Metal2    5 x 2, 2 x 1, 1 x 1             0.42      0.42           as Metal1
 Metal3    5 x 2, 2 x 1, 1 x 1             0.42      0.42           as Metal1
 Metal4    5 x 2, 2 x 1, 1 x 1             0.6       1.0            as Metal1
 Metal5    5 x 2, 2 x 1, 1 x 1             0.6       1.0            as Metal1
-TopMetal1 10 x 5, 5 x 5 (top only)        3.0       3.0            TM1Fil.a, a1, b, c (5, 10, 3, 3)
-TopMetal2 10 x 5, 5 x 5 (top only)        3.0       3.0            TM2Fil.a, a1, b, c
-========= =============================== ========= ============== ===================================
+TopMetal1 10 x 5, 5 x 5 (top only)        3.05      3.05           TM1Fil.a, size, b and c (5, 5 x 10, 3, 3)
+TopMetal2 10 x 5, 5 x 5 (top only)        3.05      3.05           TM2Fil rules as TopMetal1
+========= =============================== ========= ============== ===========================================
 
-Metal2 and Metal3 carry the partition's local routing and need the kit's minimum clearance to reach 35%. Metal4 and
-Metal5 carry the long nets, have density to spare, and keep 1.0 um. Metal1 holds the cells' own shapes and is not
-routed, so it keeps 0.6 um.
+The rule table's ``MFil_a1`` (2.0) and ``MFil_b`` (0.6) are read by no deck, while the extra deck and its
+documentation hold 1.0 and 0.42 um, which the flow takes, because the partition's Metal2 reaches 35% only with 1 um
+shapes at the kit's minimum spacing. Top-metal fill keeps 3.05 um, as the kit's own filler does, since shapes at
+exactly 3.0 um gave it random spacing errors. The flow platform's own ``fill.json`` (2 by 5 um shapes, 1.0 um from
+every wire) left every metal layer of the partition short of 35% and is not used. Metal2 and Metal3 carry the
+partition's local routing and need the kit's minimum clearance. Metal4 and Metal5 carry the long nets, have density
+to spare, and keep 1.0 um. Metal1 holds the cells' own shapes and is not routed.
 
-Keep-outs
-~~~~~~~~~
+Keep-outs and checks
+~~~~~~~~~~~~~~~~~~~~
 
-* Partition. Nothing is filled on TopMetal1 or TopMetal2, which the top owns over the partitions. The core area
-  keeps fill 4.8 um from the west and east edges and 3.78 um from the north and south edges, so none lies in the
-  0.72 um pin strip or within the kit's 0.42 um of a top wire that enters it.
-* Top. No fill on Metal1 to Metal5 inside a partition's outline, the pin strip included, since the router's fill sees
-  the abstract's obstruction but not the strip. A temporary supply net holds the partitions' outlines and the other
-  keep-outs through the fill step and is removed afterwards. TopMetal1 and TopMetal2 are filled over the partitions,
-  around the partitions' supply pins on TopMetal1, which are all of the partition's TopMetal1 shapes.
-* Clock nets above the leaves, the clock nets into the partitions, the pixel output chains and the partitions' scan
-  outputs keep fill 1.0 um away on every layer, at both levels. These nets carry a spacing rule for noise and for their
-  estimate, and fill at the kit's 0.42 um would undo it.
+The router's fill keeps its clearance from wires and from macro obstructions, but not from blockages, so each
+keep-out is a shape of a temporary supply net (``flow/platform/pre_fill.tcl``), removed again after the fill:
+
+* Every net with a spacing rule keeps fill 1.0 um away: the clock nets above the leaves and into the partitions,
+  the pixel output chains and the partitions' scan outputs at the top, the clock nets above the leaves in the
+  partition. These nets are spaced for noise and for their estimate, and fill at 0.42 um adds about 0.04 fF/um a
+  side (28% of a Metal4 wire's value), which would undo the rule. Leaf clock nets take the layer's clearance, since a
+  1.0 um band along all of them would cost the partition's Metal2 up to 2.3 points of density (R31).
+* At the top, each partition's outline on Metal1 to Metal5, pin strip included. The router's fill sees the
+  abstract's obstruction but not the strip, and without the keep-out it put 3,091 Metal2 and 3,003 Metal3 shapes
+  into the strips (R35).
+* The partition fills nothing on TopMetal1 or TopMetal2, which the top owns and fills over the partitions, around
+  the partition's 37 TopMetal1 supply straps, all of which are pins in its abstract.
+
+``flow/platform/post_fill.tcl`` fails the stage if any fill lies inside a partition's outline on Metal1 to Metal5, on
+a partition's top metals or in its pin strip (the die's edge plus 0.42 um), or within 1.0 um of a net with a
+spacing rule. Run without the keep-outs on the release 1.2 partition, the check failed on 287 shapes near spaced nets,
+and, filled to the die's edge, on shapes in the pin strip on every layer from Metal1 to Metal5 (run r64).
 
 Activ and GatPoly
 ~~~~~~~~~~~~~~~~~
 
-Activ is short only at the top (34.08% against 35% on release 1.2), and GatPoly passes at both levels (22.5% and
-22.2% against 15%). Every row site of the top holds a cell or a filler cell, so Activ fill shapes would lie over
-cells, which the kit's fill rules and sign-off's decks forbid, and the kit's technology LEF, which the database is
-held to, has no Activ layer. The top therefore places the kit's decap cells (``sg13g2_decap_8`` and
-``sg13g2_decap_4``, 38% and 34% Activ against 28% for ``sg13g2_fill_8``) in the empty sites after global-route repair
-and before detailed routing, where their Metal1 is routed around, and the filler cells take the rest. The partition
-keeps its filler cells (Activ 35.84%).
+Activ is short only at the top (34.08% against 35% on release 1.2), and GatPoly passes at both levels. Every row site
+of the top holds a cell or a filler cell, so Activ fill shapes would lie over cells, which the kit's fill rules and
+sign-off's decks forbid, and the kit's technology LEF, which the database is held to, has no Activ layer. The top
+therefore places ``sg13g2_decap_4`` cells (48.7% Activ against 36.7% for ``sg13g2_fill_8``) in every gap of four or
+more sites after global-route repair and before detailed routing (``flow/hengelo_bf/pre_detail_route.tcl``), where
+the router works around their Metal1, and leaves the rest of each gap free for antenna diodes after routing. The
+release top holds 104,607 of them, and antenna repair after routing still placed its diodes (0 violations left).
+The partition keeps its filler cells (Activ 35.84%).
 
-Timing with fill
-~~~~~~~~~~~~~~~~
+Extraction and timing with fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We first read sign-off's extraction script and log to find whether it sees the fill, and how. If it leaves fill out,
-the flow extracts a copy of each filled database with every fill shape tied to ground (the worst case for a wire's
-capacitance), and compares it with the extraction without fill per layer and on the 100 worst endpoints of each mode,
-check and corner, with the difference held inside the stage margins and listed. Where a layer's capacitance moves by
-more than 1%, the flow's per-layer wire values (``flow/platform/layer_rc.csv``) take the filled value, and this note
-keeps the unfilled one beside it.
+Sign-off's extraction leaves fill out. Its log shows the kit's OpenRCX rules run on the database that holds the
+fill, and the same extraction of the filled release partition gives a byte-identical SPEF with every fill shape
+removed, so the fill is neither grounded nor floating there (run r64). The router's own extraction, which gives the
+flow's final SPEF and the hand-off SPEF and views, counts fill as grounded. We measure fill's effect with the fill
+made a shape of a grounded net, the worst case for a wire's capacitance. On the first filled partition that raises the
+total extracted capacitance by 12.8% (158.85 to 179.12 pF), and per layer:
+
+========= =================== =================== ================== ==================
+Layer     Partition, no fill  Partition, filled   Top, no fill       Top, filled
+========= =================== =================== ================== ==================
+Metal2    1.274e-04           1.413e-04 (+10.9%)  1.319e-04          1.426e-04 (+8.1%)
+Metal3    1.481e-04           1.678e-04 (+13.3%)  1.505e-04          1.704e-04 (+13.2%)
+Metal4    1.264e-04           1.507e-04 (+19.2%)  1.414e-04          1.620e-04 (+14.5%)
+Metal5    1.311e-04           1.402e-04 (+7.0%)   1.442e-04          1.576e-04 (+9.3%)
+TopMetal1 \-                  \-                  1.336e-04          1.407e-04 (+5.4%)
+========= =================== =================== ================== ==================
+
+Values are nominal, in pF per um, from ``make band-correlation`` and ``make hengelo-correlation`` on the first
+filled layouts (run r64) with ``--fill left-out`` and the default ``--fill grounded``. Every layer moves by more than
+1%, so ``flow/platform/layer_rc.csv`` now holds the filled values, with the unfilled ones beside them, and the
+release layouts were made with them. The correlation against the filled extraction is in the README's targets.
 
 Clock spacing at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -843,7 +873,18 @@ Clock spacing at the top
 The tree builder already gives the top's clock nets above the leaves and the clock nets into the partitions its rule
 ``CTS_NDR_0`` (spacing 0.56 um on Metal2 and Metal4, 0.44 um on Metal3 and Metal5, 3.28 um on TopMetal1), and the
 router kept it: on release 1.2 ``u_band3/beam_data[4]`` runs beside ``clknet_2_0__f_clk`` on Metal4 for 430 um at a
-gap of 0.63 um and for 300 um at 1.05 um. So the glitch of 0.281 V comes from a spaced clock. The top replaces that
-rule on those nets by one of 1.0 um on Metal2 to Metal5 (and the tree builder's own value above), which lowers the
-coupling of a neighbour at the old gap by about a third, within the passage plan's tracks (``make hengelo-check``).
-The crosstalk report then runs again on the filled layout.
+gap of 0.63 um and for 300 um at 1.05 um. The glitch of 0.281 V therefore came from a spaced clock. The top now gives
+those nets (197 on the release top) 1.0 um on Metal2 to Metal5 and twice the minimum on TopMetal1, which takes five
+tracks a wire against three (R36), and fill keeps 1.0 um from them.
+
+Clock pins of the upper row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global route still reaches the clock pins of ``u_band1`` and ``u_band3`` by detours
+(``runs/trace_clock_pins.txt``). Its gcells are 7.2 um from the die's origin and cannot be moved from the top. The
+upper row's pins lie wholly inside a gcell that the abstract's obstruction covers by half, which leaves no room for a
+spaced clock wire, while the lower row's pins cross a gcell edge into a free gcell. The rows stand 103.4 gcells apart,
+so no origin serves both. Taking the spacing rule off the two short leaf nets cured it at global route on release
+1.2, but release 1.3 gives the clock nets into the partitions the wider spacing, and on the release top those leaf
+nets are 33 um long. The detour stands: the router wires the pins directly, and global route prices about 30 ps more
+clock latency there than the routed top has.

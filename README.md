@@ -40,7 +40,7 @@ records of runs r43 to r49, and release 1.0's in those of runs r19 to r35.
 | Nets into the partitions, crosstalk | not judged by sign-off | 360 nets; 1 above the 0.24 V glitch rule as judged by load class, `u_band3/beam_data[4]` at 0.281 V beside a top clock net (release 1.1: 14, worst 0.486 V); the core resets at most 0.058 V and the scan enables 0.179 V; setup +2.030 ns with every coupling doubled, hold +0.140 ns with it removed | `make crosstalk-report` on r59 |
 | Top Liberty views against flat timing | within 5% of the period per port group | within 0.063 ns on every group with an arc; `rst_n`, `presetn` and `paddr[1:0]` carry none, each with its reason | `make check-views-timing` on r59 |
 | Router and kit DRC | 0 | 0 at both levels; the kit's extra rules with density ran on both release layouts (run r60); density fails on every metal layer, since neither layout carries metal fill | runs r56 and r59, `make decks-band` and `make decks-top` (run r60) |
-| Strict antenna check | no gate over 1.1 x the limit | partition 0 gates marked, top see run r60 | `make antenna-band`, `make antenna-top` (run r60) |
+| Strict antenna check | no gate over 1.1 x the limit | partition 0 gates marked, top 0 gates marked | `make antenna-band`, `make antenna-top` (run r60) |
 | Coverage, lines and branches | 90% | top 99.57% and 99.38%, partition 99.58% and 99.35% | sign-off coverage, runs r56 and r59 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 18, partition 29 and 19; by the design's own bench alone, as a release counts them, top 28 and 18, partition 28 and 16 | sign-off mutants, runs r56 and r59, release runs r61 and r62 |
 | Equivalence, scan shift, four-state | pass | both netlists equal their RTL; 20 chains shift; every control output known | `make equiv-band`, `make equiv-top`, `make scan-check-band`, `make scan-check-top`, `make four-state` on r56 and r59 |
@@ -53,7 +53,6 @@ records of runs r43 to r49, and release 1.0's in those of runs r19 to r35.
 |---|---|---|---|
 | 1.0 | 7a41c33 | first release, RTL frozen at 9c1dff7, layouts of runs r19 and r21 | 165.84 mW (run r21) |
 | 1.1 | 77cdff1 | workload power: one sample register per lane in place of the broadcast copies, whole 33-bit products in the lanes, masked inputs of the hold, preload and start registers, the band input's port and shading read registers on its gated clock, and a partition tree without `sg13g2_buf_16`; 0.2 ns hold tolerance at every top port; no timing arcs on `rst_n` and `presetn` in the top's views; the core reset's asynchronous top loads on a branch of their own; partition die held at its area goal's floor | 144.13 mW (run r44), 13.1% lower |
-
 | 1.2 | e8287ad | stage margins at their causes: the layout flow keeps every stage within 0.5 ns of transition, the partition keeps its routing out of its pin strip and its abstract leaves the strip open, the flow times output budgets as sign-off does, double spacing on the pixel outputs' repeater chains and the partitions' scan outputs, more hold in hand at the partitions' edges and the pixel and scan outputs; stage margins from 0.713 and 0.447 ns to 0.163 and 0.217 ns; a bench of the rate rule at its limit; platform files relative to their checkout; CI in two lanes | 145.00 mW (run r59) |
 
 Every release rebuilds from its commit: `git checkout COMMIT`, then `make handoff` and `make signoff` with an empty
