@@ -528,3 +528,25 @@ decks, filler macros and the platform's extraction rules. Figures are per level 
      - The passage check counts the clock nets at five tracks, and the crosstalk report on the filled top gives the
        figure.
      - Passage check and crosstalk report on the filled top
+
+Where the release differs from the fixes above, and where each was shown:
+
+* R31. The keep-out is built as planned for every net with a spacing rule, which in the partition is its 32 clock
+  nets above the leaves, so leaf clock nets keep the layer's clearance and the partition's Metal2 ends at 35.76%.
+  The stage fails on any fill within 1.0 um of such a net, and did so on the release 1.2 partition filled without
+  the keep-outs (287 shapes, run r64).
+* R32. Sign-off's extraction leaves fill out entirely, so the figures it signs are those without fill, and the
+  project's own extraction grounds it (``signoff_fill_extraction``). The crosstalk report ran on the filled top once
+  with the fill grounded and once with it left out (run r65), which brackets the floating case for every pair of
+  nets that a fill shape does not separate. A pair on either side of one fill shape stands at least 1.84 um apart
+  (2.42 um beside a spaced net), where the series coupling through the shape is no larger than that of a direct
+  neighbour at about 1 um.
+* R33. The decap cells stay before detailed routing, but only ``sg13g2_decap_4`` is placed, and the fillers that
+  close each gap are taken out again, so up to three sites of every gap stay free for antenna repair after routing.
+  The merged top reaches 35.62% Activ on the first filled layout (run r64), antenna repair placed its diodes, and
+  the router's antenna check ends at 0 violations on the release top.
+* R34. The rule script names each value's source and keeps top-metal fill 3.05 um from fill and wires. Fill spacing
+  on Metal2 and Metal3 stays at the extra deck's 0.42 um, because the table's 0.6 um is read by no deck and the
+  partition's Metal2 needs the denser fill.
+* R35 and R36 as planned. The passage check counts nets, not their tracks, and passes at the release top; the
+  crosstalk report finds no net over the glitch rule (run r65).
