@@ -501,3 +501,146 @@ power-report: power-band power-top
 # Cut, empty, unparsed and thin activity files, and missing or cut tables and reports, must each stop the report.
 power-report-probe:
 	$(PYTHON) tests/test_power_report.py
+
+# FILL IN TIMING AND POWER
+# Each level's final DEF is extracted twice with the kit's OpenRCX rules and sign-off's
+# options: with the fill left out, as sign-off's own extraction leaves it, and with every
+# fill shape grounded. Both are scaled by corner as sign-off scales its extraction and
+# timed in each mode and corner with sign-off's constraints, and each of sign-off's worst
+# endpoints takes its own change in slack. The DEF and the router's database are copied
+# first, as for flat timing.
+FILL_DIR ?= $(or $(realpath $(BUILD)),$(BUILD))/fill_timing
+FILL_CPUS ?= 8-11
+FILL_THREADS ?= 4
+FILL_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_SIGNOFF ?= $(BUILD)/signoff
+FILL_MODES := left_out grounded
+FILL_BAND_RUN ?= this build
+FILL_TOP_RUN ?= this build
+
+# $(1) level, $(2) results folder, $(3) LEFs, $(4) signal layers
+fill_extraction_level = \
+  work=$(FILL_DIR)/$(1); rm -rf $$work/inputs $$work/extraction; mkdir -p $$work/inputs $$work/extraction; \
+  for file in $(2)/6_final.def $(2)/6_final.odb $(FILL_RULES) $(3); do \
+    test -s $$file || { echo "fill extraction: missing input $$file"; exit 1; }; done; \
+  cp $(2)/6_final.def $(2)/6_final.odb $$work/inputs/; \
+  extract() { FILL_MODE=$$1 FILL_LAYERS="$$3" FILL_OUT=$$work/extraction FILL_RULES=$(FILL_RULES) FILL_LEFS="$(3)" \
+    FILL_DEF=$$work/inputs/6_final.def taskset -c $(FILL_CPUS) openroad -no_splash -no_init -threads 1 \
+    -exit scripts/fill_extraction.tcl > $$work/extraction/$$2.log 2>&1; }; \
+  pids=; for fill in $(FILL_MODES); do \
+    extract $$fill spef_$$fill "" & pids="$$pids $$!"; \
+    extract $$fill layers_$$fill "$(4)" & pids="$$pids $$!"; \
+  done; \
+  for pid in $$pids; do wait $$pid || { tail -n 3 $$work/extraction/*.log; exit 1; }; done; \
+  for fill in $(FILL_MODES); do \
+    $(call corner_spef,$$work/extraction/$${fill}.spef,$$work/extraction/$${fill}) \
+  done; \
+  grep -h '^fill_extraction: ' $$work/extraction/spef_*.log
+
+# $(1) level, $(2) SDC, with MODE for the mode's name, $(3) more timer settings, $(4) run
+fill_timing_level = \
+  work=$(FILL_DIR)/$(1); sdc=$(2); rm -rf $$work/timing $$work/summary.txt $$work/endpoints.tsv; mkdir -p $$work/timing; \
+  for mode in func shift; do for corner in slow fast; do for fill in $(FILL_MODES); do \
+    run=$${mode}_$${corner}_$$fill; \
+    $(CHECK_ENV) MODE=$$mode CORNER=$$corner $(3) FILL_TIMING_ODB=$$work/inputs/6_final.odb \
+      FILL_TIMING_SDC=$${sdc//MODE/$$mode} FILL_TIMING_SPEF=$$work/extraction/$${fill}_$$corner.spef \
+      FILL_TIMING_OUT=$$work/timing/$$run taskset -c $(FILL_CPUS) $(ROUTER) -threads $(FILL_THREADS) \
+      -exit scripts/fill_timing.tcl > $$work/timing/$$run.log 2>&1 || { tail -n 5 $$work/timing/$$run.log; exit 1; }; \
+    grep '^fill_timing: ' $$work/timing/$$run.log || exit 1; \
+  done; done; done; \
+  $(PYTHON) scripts/fill_margins.py --level $(1) --timing $$work/timing --signoff $(FILL_SIGNOFF)/$(1) \
+    --layers $$work/extraction --out $$work \
+    --title "make fill-timing of the layout of $(4) (scripts/fill_extraction.tcl, scripts/fill_timing.tcl, scripts/fill_margins.py)"
+
+.PHONY: fill-extraction-band fill-extraction-top fill-timing-band fill-timing-top fill-margins-probe fill-power
+
+fill-extraction-band:
+	$(call fill_extraction_level,$(BAND),$(BAND_FINAL),$(BAND_LEFS),Metal1 Metal2 Metal3 Metal4 Metal5)
+
+fill-extraction-top:
+	$(call fill_extraction_level,$(TOP),$(TOP_FINAL),$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(TOP_LINE_BUFFER_LEF) $(TOP_PARTITION_LEF),Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1)
+
+fill-timing-band: fill-extraction-band
+	$(call fill_timing_level,$(BAND),constraints/$(BAND)_MODE.sdc,,$(FILL_BAND_RUN))
+
+# The partitions are timed by their views of each corner, the same in both sessions.
+fill-timing-top: fill-extraction-top
+	$(call fill_timing_level,$(TOP),constraints/$(TOP).sdc,BLOCK_VIEWS=$(PARTITION_DIR)/$(BAND),$(FILL_TOP_RUN))
+
+# The comparison must stop on a cut endpoint list, a missing sign-off report and an
+# endpoint that the timing lacks, and fail a slack pushed below zero.
+FILL_PROBE_DIR := $(FILL_DIR)/probe
+fill_margins_probe = $(PYTHON) scripts/fill_margins.py --level $(BAND) --timing $(FILL_PROBE_DIR)/$(1)/timing \
+  --signoff $(2) --layers $(FILL_DIR)/$(BAND)/extraction --out $(FILL_PROBE_DIR)/$(1) > $(FILL_PROBE_DIR)/$(1).log 2>&1
+
+fill-margins-probe:
+	test -s $(FILL_DIR)/$(BAND)/summary.txt || { echo "fill margins probe: run make fill-timing-band first"; exit 1; }
+	rm -rf $(FILL_PROBE_DIR)
+	for case in cut signoff endpoint slack; do \
+	  mkdir -p $(FILL_PROBE_DIR)/$$case; cp -r $(FILL_DIR)/$(BAND)/timing $(FILL_PROBE_DIR)/$$case/; done
+	list=$(FILL_PROBE_DIR)/cut/timing/func_slow_grounded_setup.tsv; head -n $$(( $$(wc -l < $$list) / 2 )) $$list > $$list.cut; \
+	  mv $$list.cut $$list
+	mkdir -p $(FILL_PROBE_DIR)/signoff/run/timing/func
+	cp -r $(FILL_SIGNOFF)/$(BAND)/timing/shift $(FILL_PROBE_DIR)/signoff/run/timing/
+	cp -r $(FILL_SIGNOFF)/$(BAND)/timing/func/slow_1p08V_125C $(FILL_PROBE_DIR)/signoff/run/timing/func/
+	endpoint=$$(grep -v '^#\|^end' $(FILL_DIR)/$(BAND)/timing/func_fast_left_out_hold.tsv | sort -t$$'\t' -k2,2g \
+	  | head -n 1 | cut -f1); \
+	  for fill in $(FILL_MODES); do awk -F'\t' -v name="$$endpoint" '$$1 != name' \
+	    $(FILL_DIR)/$(BAND)/timing/func_fast_$${fill}_hold.tsv > $(FILL_PROBE_DIR)/endpoint/timing/func_fast_$${fill}_hold.tsv; done
+	endpoint=$$(grep -v '^#\|^end' $(FILL_DIR)/$(BAND)/timing/shift_fast_grounded_hold.tsv | sort -t$$'\t' -k2,2g \
+	  | head -n 1 | cut -f1); \
+	  awk -F'\t' -v name="$$endpoint" 'BEGIN { OFS = "\t" } $$1 == name { $$2 = $$2 - 1.0 } { print }' \
+	  $(FILL_DIR)/$(BAND)/timing/shift_fast_grounded_hold.tsv > $(FILL_PROBE_DIR)/slack/timing/shift_fast_grounded_hold.tsv
+	for case in cut:$(FILL_SIGNOFF)/$(BAND) signoff:$(FILL_PROBE_DIR)/signoff/run endpoint:$(FILL_SIGNOFF)/$(BAND) \
+	    slack:$(FILL_SIGNOFF)/$(BAND); do \
+	  name=$${case%%:*}; \
+	  if $(call fill_margins_probe,$${name},$${case#*:}); then echo "the $$name probe was not caught"; exit 1; fi; \
+	  tail -n 1 $(FILL_PROBE_DIR)/$$name.log; \
+	done
+	grep -q 'func_slow_grounded_setup.tsv is cut short' $(FILL_PROBE_DIR)/cut.log
+	grep -q 'fast_1p32V_m40C/sta.tsv does not exist' $(FILL_PROBE_DIR)/signoff.log
+	grep -q '^FAIL func hold fast: .* is not timed on both extractions' $(FILL_PROBE_DIR)/endpoint.log
+	grep -q '^FAIL shift hold fast: .* ns with fill' $(FILL_PROBE_DIR)/slack.log
+	@echo "the cut list, missing report, unmatched endpoint and negative slack were each caught"
+
+# Sign-off's workload runs once on both final netlists in the simulator, and the activity
+# of the top and of each partition instance is read from that one run. Each netlist is then
+# read with the typical Liberty and each of its two typical extractions.
+FILL_POWER_DIR ?= $(or $(realpath $(BUILD)),$(BUILD))/fill_power
+FILL_PARTITIONS := u_band0 u_band1 u_band2 u_band3
+FILL_POWER_THREADS ?= 2
+
+fill-power: fill-extraction-band fill-extraction-top
+	work=$(FILL_POWER_DIR); rm -rf $$work; mkdir -p $$work; \
+	$(CHECK_ENV) tools/power_activity.sh --design designs/$(TOP).json --config signoff/$(TOP).toml --work $$work/activity \
+	  --scope dut --netlist $(TOP_FINAL_NETLIST) --netlist $(BAND_FINAL_NETLIST) --cpus $(FILL_CPUS) \
+	  --threads $(FILL_POWER_THREADS) || exit 1; \
+	read _ start_ps end_ps < <(grep '^window_ps ' $$work/activity/window.txt); \
+	scope=$$(sed -n 's/^scope //p' $$work/activity/window.txt); \
+	period=$$(sed -n 's/.*+period_ns=\([0-9.]*\).*/\1/p' $$work/activity/window.txt); \
+	session() { POWER_OUT=$$work/$$1 POWER_SPEF=$$2 POWER_SCOPE=$$3 POWER_ACTIVITY=$$4 \
+	  taskset -c $(FILL_CPUS) $(ROUTER) -threads $(FILL_THREADS) -exit scripts/power_report.tcl > $$work/$$1.log 2>&1 \
+	  || { tail -n 5 $$work/$$1.log; exit 1; }; }; \
+	activity() { taskset -c $(FILL_CPUS) $(PYTHON) scripts/power_activity.py --activity $$work/activity/activity.saif \
+	  --scope $$1 --pins $$work/$$2/pins.tsv --window-ps $$start_ps $$end_ps --period-ns $$period \
+	  --out $$work/$$3.saif --summary $$work/$$3.json || exit 1; }; \
+	export $(CHECK_ENV) POWER_TOP=$(TOP) POWER_NETLIST=$$work/activity/inputs/netlist_0.v POWER_SDC=constraints/$(TOP).sdc \
+	  POWER_LIBERTY="$(POWER_LIBERTY) $(BAND_HANDOFF)/$(BAND)_typ.lib" POWER_PARTITION=$(BAND); \
+	session top_pins $(FILL_DIR)/$(TOP)/extraction/left_out_typ.spef $$scope ""; \
+	activity $$scope top_pins top; \
+	for fill in $(FILL_MODES); do \
+	  session top_$$fill $(FILL_DIR)/$(TOP)/extraction/$${fill}_typ.spef $$scope $$work/top.saif; done; \
+	export POWER_TOP=$(BAND) POWER_NETLIST=$$work/activity/inputs/netlist_1.v POWER_SDC=constraints/$(BAND)_func.sdc \
+	  POWER_LIBERTY="$(POWER_LIBERTY)" POWER_PARTITION=; \
+	session band_pins $(FILL_DIR)/$(BAND)/extraction/left_out_typ.spef $$scope/u_band0 ""; \
+	for instance in $(FILL_PARTITIONS); do \
+	  activity $$scope/$$instance band_pins $$instance; \
+	  for fill in $(FILL_MODES); do \
+	    session $${instance}_$$fill $(FILL_DIR)/$(BAND)/extraction/$${fill}_typ.spef $$scope/$$instance $$work/$$instance.saif; \
+	  done; \
+	done; \
+	$(PYTHON) scripts/fill_power.py --top $(TOP) $$work/top_left_out $$work/top_grounded \
+	  $(foreach instance,$(FILL_PARTITIONS),--partition $(instance) $$work/$(instance)_left_out $$work/$(instance)_grounded) \
+	  --title "make fill-power of the layouts of $(FILL_BAND_RUN) ($(BAND)) and $(FILL_TOP_RUN) ($(TOP)) (scripts/fill_power.py)" \
+	  --out $$work
