@@ -47,6 +47,40 @@ records of runs r43 to r49, and release 1.0's in those of runs r19 to r35.
 | Rate rule at its limit (design review R18) | beams exact | 0 mismatches over 4 rises on busy lanes and a burst at the limit, at RTL and on the final netlist; the rule broken by one cycle fails | extra bench `rate_rule` in sign-off, `make rate-rule-netlist` on r56 |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with records | runs r56 and r59, release runs r61 and r62, clean clone r63 |
 
+## Release 1.3, in progress
+
+Release 1.3 adds metal fill to both levels, so that the merged top passes the kit's density rules and the block is
+handed off filled, with the RTL, outlines, pins and die-area goals of release 1.2. Its layouts are those of run r65
+(commit f1d97e9). The partition is SIGNOFF PASS with `--record` (29 checks). The top's first sign-off of r65 passed
+27 checks, density on the merged GDS among them, and failed drc, lvs and levels, because the partition's GDS was
+streamed again, with new time stamps, while it ran, so that no partition run had judged the file it read; its
+second run on the restored file is under way. Its timing, power and density figures above are those of the first
+run, whose checks passed. It is not yet released: `signoff run --release`, the clean-clone rebuild and the kit's extra rules on
+the filled top have not run (`runs/r64_r65_fill.rst`).
+
+| Figure | Release 1.2 (r56, r59) | Release 1.3 (r65) |
+|---|---|---|
+| Sign-off setup, slow | partition +0.563 ns, top +0.783 ns | partition +0.469 ns, top +0.475 ns |
+| Sign-off hold, fast | partition +0.085 ns, top +0.092 ns | partition +0.089 ns, top +0.074 ns |
+| Setup and hold with the fill grounded (`make fill-timing-band`, `fill-timing-top`) | not measured | partition +0.436 and +0.092 ns, top +0.335 and +0.118 ns |
+| Block power, sign-off (without fill) | 145.00 mW | 146.57 mW (4 x 32.275 + 17.47) |
+| Block power with the fill grounded (`make fill-power`) | not measured | +2.45 mW (+1.94%) on the project's own figure, so 149.0 to 149.4 mW on sign-off's figure against 149 mW, a miss in that worst case |
+| Global density, merged top (sign-off `drc` with density) | Activ 34.08%, Metal1 to Metal5 9.3 to 27.5%, TopMetal1 13.47%: fails | Activ 35.65%, GatPoly 22.11%, Metal1 to Metal5 41.97, 38.13, 38.99, 39.47, 41.86%, TopMetal1 34.81%, TopMetal2 39.88%, every window: passes |
+| Partition density, filled GDS (kit's deck, own run) | Metal1 to Metal5 10.5 to 29.0% | Activ 35.89%, Metal1 to Metal5 41.22, 35.76, 36.79, 37.50, 42.66%, every window; TopMetal1 and TopMetal2 are the top's |
+| RC correlation against the filled extraction | not measured | partition within 2.14%, top within 2.66% |
+| Stage margins, global route to sign-off | 0.163 and 0.217 ns | partition 0.187 ns, top 0.221 ns |
+| Nets into the partitions over the glitch rule | 1 of 360 (0.281 V) | 0 of 377, with the fill grounded and left out (worst 0.169 V) |
+| Weak drivers (over 300 um, 1x) | 2 and 2 | 0 and 0 |
+| Flat timing, pixel output hold with coupling removed | +0.012 ns (0.212 ns of tolerance) | -0.023 ns at `pix_data[6]` (0.177 ns of tolerance), a miss |
+| Utilization | 62.5%, strip 63.7% | 62.8%, strip 63.8% |
+
+The fill stage, its rules, keep-outs and checks, the decap cells that bring the top's Activ over 35%, the filled
+layer values and the wider clock spacing are in the technology note (`doc/technology.rst`, "Changes at release
+1.3"), what the chip's fill must do at the block in the integration notes (`doc/integration.rst`, "Release 1.3"), and
+the review of the plan in design review R31 to R36. Sign-off's extraction leaves fill out, so its timing and power
+are those of the block without fill (`signoff_fill_extraction`); the project's own extraction with the fill grounded
+stands in for them.
+
 ## Releases
 
 | Release | Commit | What changed | Block power on the workload |
@@ -147,11 +181,12 @@ committed.
 
 ## Status
 
-Both levels are signed off at release 1.2: `band_beamformer` by run r56 and `hengelo_bf` by run r59, each SIGNOFF
-PASS with `--record`, with figures in `runs/signoff.csv`. `doc/integration.rst` holds the notes that the chip is
-integrated from, and `doc/technology.rst` the baseline for the next block on this kit and flow, with what releases
-1.1 and 1.2 changed in the flow. Design review findings R1 to R16 held at release 1.0 (`doc/design_review.rst`), R17
-to R23 are the review of the release 1.1 power plan, and R24 to R30 that of the release 1.2 flow plan.
+Release 1.2 is signed off at both levels (runs r56 and r59). The release 1.3 partition of run r65 is SIGNOFF PASS with
+`--record`, and the top's sign-off is being run again (see Release 1.3, in progress), with figures in `runs/signoff.csv`. `doc/integration.rst`
+holds the notes that the chip is integrated from, and `doc/technology.rst` the baseline for the next block on this kit
+and flow, with what releases 1.1 to 1.3 changed in the flow. Design review findings R1 to R16 held at release 1.0
+(`doc/design_review.rst`), R17 to R23 are the review of the release 1.1 power plan, R24 to R30 that of the release
+1.2 flow plan and R31 to R36 that of the release 1.3 fill plan.
 
 Open, each with its cause (the project's own rows in `signoff/pending`, which sign-off does not judge, come first):
 
@@ -160,32 +195,36 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
   from the mean arrival. At `scan_out[0]` on release 1.1 that reads both checks 0.111 ns optimistic. The row
   `signoff_output_reference` starts with 'tool:'. Flat timing keeps the early capture with credit at every output
   and stands in for sign-off's setup there, and the 0.2 ns hold tolerance at every port covers the hold side.
-- Density: the kit's density rules fail at both levels because neither layout carries metal fill (partition Metal1
-  to Metal5 at 10.5 to 29.0% against 35%, TopMetal1 5.8% against 25%; the top's Activ at 34.1% too, and its fill
-  coverage rules M2Fil.h to M5Fil.h in 35 windows each). The kit's
-  extra rules pass on both layouts, and so does the stricter antenna check (run r60). The cure is fill in each
-  level's GDS and a new sign-off of drc and lvs (`top_extra_drc_rules`).
-- Crosstalk: on the release 1.2 top one of the 360 nets into the partitions breaks the 0.24 V glitch rule,
-  `u_band3/beam_data[4]` at 0.281 V beside a clock net of the top, held by the partition's own port buffer (release
-  1.1: 14 nets, worst 0.486 V). The figures move with every global route (none on the trial r55), and the partitions'
-  outputs other than the scan outputs have neither stronger port buffers nor spacing from the top's clock nets
-  (`top_partition_net_glitch`). Sign-off does not judge noise.
-- Global route still reaches the clock pins of `u_band1` and `u_band3` by detours on the release top, although the
-  partition's pin strip is open: with the held outline their pins lie in gcells that the abstract's obstruction covers
-  almost whole. The router then wires them in 9 um, and the stage margins hold.
+- Sign-off's extraction leaves metal fill out, so its timing and power are those of the block without fill
+  (`signoff_fill_extraction`, 'tool:'). The project's own extraction with the fill grounded, the worst case for a
+  wire, holds sign-off's worst endpoints at both levels above zero and adds 2.45 mW (1.94%) to the block's workload
+  power (`make fill-timing-band`, `make fill-timing-top`, `make fill-power`, run r65). Floating fill, as the GDS has
+  it, is modelled by neither extraction.
+- Flat timing of the release 1.3 top at the fast corner with coupling removed leaves `pix_data[6]` 0.177 ns of the
+  0.2 ns hold tolerance that release 1.2 gave every pixel output (`pixel_output_hold_flat`). Sign-off's hold at the
+  port and `make port-hold` pass.
+- The kit's extra DRC rules on the filled release 1.3 top, the stricter antenna check on both 1.3 layouts,
+  `signoff run --release`, the clean-clone rebuild and CI of the 1.3 commit have not run. On the filled partition
+  the extra rules and density pass but for TopMetal1 and TopMetal2, the top's layers (run r65, `top_extra_drc_rules`).
+- Global route still reaches the clock pins of `u_band1` and `u_band3` by detours. The gcells are 7.2 um from the
+  die's origin, and the upper row's pins lie inside one that the abstract's obstruction covers by half, which leaves
+  no room for a spaced clock wire; no origin serves both rows (`runs/trace_clock_pins.txt`). The router wires the
+  pins directly, and global route prices about 30 ps more latency there.
 - The top is 35,582 synthesized standard cells against the requirements' estimate of 22,000. The specification
   corrects the top's planned size by unit.
 - Sign-off's power check counts a register's input-pin internal energy about twice (run r36,
   `runs/power_differences.txt`), so its figures read 13 to 14% above `make power-report` at the partition. The target
   was judged by sign-off's figure.
-- The passage plan's middle channel carries 110 nets in 178 tracks (62%) at the foot of the lower row, reported and
-  not judged by `make hengelo-check`.
+- The passage plan's middle channel carries 106 nets in 178 tracks (60%) at the foot of the lower row on the release
+  1.3 top, reported and not judged by `make hengelo-check`, which counts nets, not the five tracks of a clock net
+  with the 1.0 um rule.
 - The layout flow's transition limit and its extra hold margins are the flow's own, which sign-off does not judge.
   `make band-check` and `make hengelo-check` hold their values in the files (`scripts/check_flow_settings.py`), but
   not what they reach in the layout: a selection in a hook that matched no pins would still pass.
 - In sessions with both corners loaded, the flow counts the fast corner's output budgets from the slow corner's late
-  arrival, which reads fast-corner setup at the outputs about 1.1 ns optimistic there (design review R29); sign-off
-  leaves over 2 ns.
+  arrival, which reads fast-corner setup at the outputs 1.19 ns optimistic on `clk` and 0.24 ns on `pclk` (design
+  review R29, `runs/trace_r29.txt`). An output delay has one value for all corners of a mode, so the constraints
+  cannot take each corner's own arrival; counted the right way the outputs keep 2.5 ns or more at fast.
 - Mutants that survive and that no test at the ports can show are listed with their reasons in runs r13 and r14.
 - The clock-gate idle check and the rate-rule bench run in the extra benches only, since the sign-off bench may not
   bind inside the design, so they do not count at a release. The rate-rule bench's netlist run is `make
