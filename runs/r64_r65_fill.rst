@@ -130,6 +130,10 @@ for ``u_band0``) on leaf nets of 33 um, as traced in ``runs/trace_clock_pins.txt
 Not run
 -------
 
-* The kit's extra rules with density on the release top (``make decks-top``, over two hours) and the stricter
-  antenna check on either release layout.
+* The kit's extra rules with density on the release top (``make decks-top``, over two hours); a first start on the
+  re-streamed partition GDS was stopped.
+
+The stricter antenna check (``make antenna-band``, ``make antenna-top``, 10 and 34 minutes) marks no gate at either
+level. ``make decks-band`` (``runs/r65_decks_band_excerpt.txt``, 24 minutes) fails only TM1.c and TM2.c, the global
+density of the top's layers.
 * ``signoff run --release`` at either level, the clean-clone rebuild and a CI run of the release commit.

@@ -51,19 +51,18 @@ records of runs r43 to r49, and release 1.0's in those of runs r19 to r35.
 
 Release 1.3 adds metal fill to both levels, so that the merged top passes the kit's density rules and the block is
 handed off filled, with the RTL, outlines, pins and die-area goals of release 1.2. Its layouts are those of run r65
-(commit f1d97e9). The partition is SIGNOFF PASS with `--record` (29 checks). The top's first sign-off of r65 passed
-27 checks, density on the merged GDS among them, and failed drc, lvs and levels, because the partition's GDS was
-streamed again, with new time stamps, while it ran, so that no partition run had judged the file it read; its
-second run on the restored file is under way. Its timing, power and density figures above are those of the first
-run, whose checks passed. It is not yet released: `signoff run --release`, the clean-clone rebuild and the kit's extra rules on
-the filled top have not run (`runs/r64_r65_fill.rst`).
+(commit f1d97e9), both SIGNOFF PASS with `--record` (29 and 30 checks), and the top's sign-off now runs the kit's
+density rules on the merged GDS. A first top run failed drc, lvs and levels because the partition's GDS was streamed
+again, with new time stamps, while it ran; the second run on the restored file passed. It is not yet released:
+`signoff run --release`, the clean-clone rebuild, CI of the release commit and the kit's extra rules on the filled top
+have not run (`runs/r64_r65_fill.rst`).
 
 | Figure | Release 1.2 (r56, r59) | Release 1.3 (r65) |
 |---|---|---|
 | Sign-off setup, slow | partition +0.563 ns, top +0.783 ns | partition +0.469 ns, top +0.475 ns |
 | Sign-off hold, fast | partition +0.085 ns, top +0.092 ns | partition +0.089 ns, top +0.074 ns |
 | Setup and hold with the fill grounded (`make fill-timing-band`, `fill-timing-top`) | not measured | partition +0.436 and +0.092 ns, top +0.335 and +0.118 ns |
-| Block power, sign-off (without fill) | 145.00 mW | 146.57 mW (4 x 32.275 + 17.47) |
+| Block power, sign-off (without fill) | 145.00 mW | 146.57 mW |
 | Block power with the fill grounded (`make fill-power`) | not measured | +2.45 mW (+1.94%) on the project's own figure, so 149.0 to 149.4 mW on sign-off's figure against 149 mW, a miss in that worst case |
 | Global density, merged top (sign-off `drc` with density) | Activ 34.08%, Metal1 to Metal5 9.3 to 27.5%, TopMetal1 13.47%: fails | Activ 35.65%, GatPoly 22.11%, Metal1 to Metal5 41.97, 38.13, 38.99, 39.47, 41.86%, TopMetal1 34.81%, TopMetal2 39.88%, every window: passes |
 | Partition density, filled GDS (kit's deck, own run) | Metal1 to Metal5 10.5 to 29.0% | Activ 35.89%, Metal1 to Metal5 41.22, 35.76, 36.79, 37.50, 42.66%, every window; TopMetal1 and TopMetal2 are the top's |
@@ -71,6 +70,8 @@ the filled top have not run (`runs/r64_r65_fill.rst`).
 | Stage margins, global route to sign-off | 0.163 and 0.217 ns | partition 0.187 ns, top 0.221 ns |
 | Nets into the partitions over the glitch rule | 1 of 360 (0.281 V) | 0 of 377, with the fill grounded and left out (worst 0.169 V) |
 | Weak drivers (over 300 um, 1x) | 2 and 2 | 0 and 0 |
+| Strict antenna check | 0 and 0 gates marked | 0 and 0 gates marked |
+| Kit's extra rules with density, partition (`make decks-band`) | only density fails | only TopMetal1 and TopMetal2, the top's layers, fail |
 | Flat timing, pixel output hold with coupling removed | +0.012 ns (0.212 ns of tolerance) | -0.023 ns at `pix_data[6]` (0.177 ns of tolerance), a miss |
 | Utilization | 62.5%, strip 63.7% | 62.8%, strip 63.8% |
 
@@ -181,8 +182,8 @@ committed.
 
 ## Status
 
-Release 1.2 is signed off at both levels (runs r56 and r59). The release 1.3 partition of run r65 is SIGNOFF PASS with
-`--record`, and the top's sign-off is being run again (see Release 1.3, in progress), with figures in `runs/signoff.csv`. `doc/integration.rst`
+Release 1.2 is signed off at both levels (runs r56 and r59). The release 1.3 layouts of run r65 are SIGNOFF PASS at
+both levels with `--record` (see Release 1.3, in progress), with figures in `runs/signoff.csv`. `doc/integration.rst`
 holds the notes that the chip is integrated from, and `doc/technology.rst` the baseline for the next block on this kit
 and flow, with what releases 1.1 to 1.3 changed in the flow. Design review findings R1 to R16 held at release 1.0
 (`doc/design_review.rst`), R17 to R23 are the review of the release 1.1 power plan, R24 to R30 that of the release
@@ -203,9 +204,14 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
 - Flat timing of the release 1.3 top at the fast corner with coupling removed leaves `pix_data[6]` 0.177 ns of the
   0.2 ns hold tolerance that release 1.2 gave every pixel output (`pixel_output_hold_flat`). Sign-off's hold at the
   port and `make port-hold` pass.
-- The kit's extra DRC rules on the filled release 1.3 top, the stricter antenna check on both 1.3 layouts,
-  `signoff run --release`, the clean-clone rebuild and CI of the 1.3 commit have not run. On the filled partition
-  the extra rules and density pass but for TopMetal1 and TopMetal2, the top's layers (run r65, `top_extra_drc_rules`).
+- The kit's extra DRC rules on the filled release 1.3 top, `signoff run --release`, the clean-clone rebuild and CI
+  of the 1.3 commit have not run. On the filled partition the extra rules and density pass but for TopMetal1 and
+  TopMetal2, the top's layers, and the stricter antenna check marks no gate at either level (run r65,
+  `top_extra_drc_rules`).
+- With the fill grounded the block's workload power reads 149.0 to 149.4 mW against 149 mW (`block_power_with_fill`);
+  sign-off, without fill, gives 146.57 mW.
+- The flow's final stage streams the GDS again whenever a target that depends on it runs, with new time stamps, so a
+  top sign-off must not run beside the stage-timing or hand-off targets (run r65).
 - Global route still reaches the clock pins of `u_band1` and `u_band3` by detours. The gcells are 7.2 um from the
   die's origin, and the upper row's pins lie inside one that the abstract's obstruction covers by half, which leaves
   no room for a spaced clock wire; no origin serves both rows (`runs/trace_clock_pins.txt`). The router wires the
