@@ -136,4 +136,5 @@ Not run
 The stricter antenna check (``make antenna-band``, ``make antenna-top``, 10 and 34 minutes) marks no gate at either
 level. ``make decks-band`` (``runs/r65_decks_band_excerpt.txt``, 24 minutes) fails only TM1.c and TM2.c, the global
 density of the top's layers.
-* ``signoff run --release`` at either level, the clean-clone rebuild and a CI run of the release commit.
+* The clean-clone rebuild and a CI run of the release commit. ``signoff run --release`` passed at both levels in run r66
+  (``runs/r66_band_release_excerpt.txt``, ``runs/r66_top_release_excerpt.txt``).

@@ -70,3 +70,5 @@ r63,both,e8287ad,clean clone signoff,0.783,0,0.092,0,0,,"clean clone of the rele
 r64,both,251680b,fill trial,,,,0,0,,"first filled layouts with the release 1.2 layer values: partition DEF without FILLS identical to release 1.2; sign-off extraction byte-identical with and without fill; grounded fill +12.8% partition capacitance; kit density deck on the merged top: every global rule passes (Activ 35.62%)"
 r65,band_beamformer,f1d97e9,signoff,0.469,0,0.089,0,0,1000570,"release 1.3 partition with filled layer values: SIGNOFF PASS 29 checks with --record, 32.275 mW; grounded fill setup +0.436 hold +0.092; kit density deck passes every filled layer; extra rules with density fail only TM1.c and TM2.c (the top's layers)"
 r65,hengelo_bf,f1d97e9,signoff,0.475,0,0.074,0,0,6011160,"release 1.3 top: first sign-off failed drc lvs and levels on a partition GDS streamed again during the run; second run on the restored GDS SIGNOFF PASS 30 checks with --record, density on the merged GDS passes; block 146.57 mW without fill; grounded fill setup +0.335 hold +0.118, +2.45 mW; strict antenna 0 gates both levels"
+r66,band_beamformer,63fd9c6,release signoff,0.469,0,0.089,0,0,1000570,"signoff run --release on the r65 partition: SIGNOFF PASS 30 checks"
+r66,hengelo_bf,63fd9c6,release signoff,0.475,0,0.074,0,0,6011160,"signoff run --release on the r65 top: SIGNOFF PASS with the kit's density rules on the merged GDS; block 146.57 mW"

@@ -53,9 +53,8 @@ Release 1.3 adds metal fill to both levels, so that the merged top passes the ki
 handed off filled, with the RTL, outlines, pins and die-area goals of release 1.2. Its layouts are those of run r65
 (commit f1d97e9), both SIGNOFF PASS with `--record` (29 and 30 checks), and the top's sign-off now runs the kit's
 density rules on the merged GDS. A first top run failed drc, lvs and levels because the partition's GDS was streamed
-again, with new time stamps, while it ran; the second run on the restored file passed. It is not yet released:
-`signoff run --release`, the clean-clone rebuild, CI of the release commit and the kit's extra rules on the filled top
-have not run (`runs/r64_r65_fill.rst`).
+again, with new time stamps, while it ran; the second run on the restored file passed. `signoff run --release` passed at both levels (run r66). It is not yet released: the clean-clone rebuild, CI of the
+release commit and the kit's extra rules on the filled top have not run (`runs/r64_r65_fill.rst`).
 
 | Figure | Release 1.2 (r56, r59) | Release 1.3 (r65) |
 |---|---|---|
@@ -204,8 +203,8 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
 - Flat timing of the release 1.3 top at the fast corner with coupling removed leaves `pix_data[6]` 0.177 ns of the
   0.2 ns hold tolerance that release 1.2 gave every pixel output (`pixel_output_hold_flat`). Sign-off's hold at the
   port and `make port-hold` pass.
-- The kit's extra DRC rules on the filled release 1.3 top, `signoff run --release`, the clean-clone rebuild and CI
-  of the 1.3 commit have not run. On the filled partition the extra rules and density pass but for TopMetal1 and
+- The kit's extra DRC rules on the filled release 1.3 top, the clean-clone rebuild and CI of the 1.3 commit have not
+  run; `signoff run --release` passed at both levels (run r66). On the filled partition the extra rules and density pass but for TopMetal1 and
   TopMetal2, the top's layers, and the stricter antenna check marks no gate at either level (run r65,
   `top_extra_drc_rules`).
 - With the fill grounded the block's workload power reads 149.0 to 149.4 mW against 149 mW (`block_power_with_fill`);
