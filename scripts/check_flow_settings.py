@@ -67,8 +67,8 @@ SETTINGS = [
      "$(TOP_FLOW)/post_global_route.tcl", "the hook holds the antenna margin"),
     ("top", TOP_POST_CTS, "extra hold at the pixel outputs",
      r"^set_output_delay\s+\{\*\}\$::at_clk\s+-min\s+\[expr\s+\{\$::port_hold_min\s+-\s+(?P<value>\S+)\}\]\s+"
-     r"\[get_ports\s+\{pix_valid\s+pix_data\[\*\]\}\]$", "at least", 0.05,
-     "flat timing read 0.01 ns under the tolerance"),
+     r"\[get_ports\s+\{pix_valid\s+pix_data\[\*\]\}\]$", "at least", 0.13,
+     "flat timing read 0.023 ns under the tolerance with 0.05 (r65)"),
     ("top", TOP_POST_CTS, "extra hold at the clk scan outputs",
      r"^set_output_delay\s+\{\*\}\$::at_clk\s+-min\s+\[expr\s+\{\$::port_hold_min\s+-\s+(?P<value>\S+)\}\]\s+"
      r"\$::scan_clk_out$", "at least", 0.1,

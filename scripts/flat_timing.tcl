@@ -151,6 +151,36 @@ foreach {check side} {setup max hold min} {
     }
 }
 
+# PIXEL OUTPUTS
+# Each pixel output keeps the 0.2 ns hold tolerance while its hold slack against the
+# constraints' -0.2 ns budget is not negative, with coupling removed too (the early case).
+# The top must have the ports and a timed path to each; a negative slack fails the run.
+set pixel_failures 0
+if {[llength $instances] > 0} {
+    set pixel_ports [get_ports -quiet {pix_valid pix_data[*]}]
+    if {[llength $pixel_ports] != 17} {
+        puts $summary "hold pixel_outputs untimed: [llength $pixel_ports] of 17 ports found"
+        incr pixel_failures
+    } else {
+        set untimed 0
+        foreach port $pixel_ports {
+            if {[llength [find_timing_paths -path_delay min -to $port]] == 0} {
+                incr untimed
+            }
+        }
+        lassign [worst min -to $pixel_ports] slack from to
+        if {$untimed > 0 || ![finite $slack]} {
+            puts $summary "hold pixel_outputs untimed $untimed of 17"
+            incr pixel_failures
+        } else {
+            set count [failing min -to $pixel_ports]
+            puts $summary "hold pixel_outputs worst [number $slack] tolerance [number [expr {$slack + 0.2}]]\
+                           failing_endpoints $count from $from to $to"
+            incr pixel_failures $count
+        }
+    }
+}
+
 # RESET INTO THE PARTITIONS
 # Each partition's own constraints take its rst_n as asynchronous, with hold
 # cut, because its views cannot see the top's synchronizer. Flat, the net is a
@@ -290,6 +320,10 @@ puts [string trim [read [set handle [open $out/summary_$tag.txt]]]]
 close $handle
 if {$crossing_failures > 0} {
     puts "flat_timing: $crossing_failures endpoints across the partition boundary have negative slack at $tag"
+    exit 1
+}
+if {$pixel_failures > 0} {
+    puts "flat_timing: $pixel_failures pixel outputs untimed or under the 0.2 ns hold tolerance at $tag"
     exit 1
 }
 if {$into_failures > 0} {

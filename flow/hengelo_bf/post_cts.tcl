@@ -5,10 +5,14 @@ read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
 # PIXEL OUTPUT HOLD
-# Flat timing with the partitions' netlists and coupling removed read the pixel outputs up to
-# 0.01 ns under the 0.2 ns hold tolerance that sign-off confirmed, so hold repair keeps 0.05 ns
-# more at those ports in the flow only. The constraints' budget stays at -0.2 ns.
-set_output_delay {*}$::at_clk -min [expr {$::port_hold_min - 0.05}] [get_ports {pix_valid pix_data[*]}]
+# Flat timing with the partitions' netlists and coupling removed takes the ports' reference
+# register from every level's clock arrivals, later than the top's own, and read the pixel
+# outputs under the 0.2 ns hold tolerance: by 0.01 ns with no extra hold (release 1.2), and
+# by 0.023 ns at pix_data[6] with 0.05 ns extra on the filled layout (run r65). Hold repair
+# keeps 0.13 ns more at those ports in the flow only: the 0.073 ns that flat timing read under
+# the flow's margin, and 0.057 ns beside it. The pixel outputs have over 2 ns of setup slack.
+# The constraints' budget stays at -0.2 ns.
+set_output_delay {*}$::at_clk -min [expr {$::port_hold_min - 0.13}] [get_ports {pix_valid pix_data[*]}]
 
 # PARTITION INPUT HOLD
 # Repair at global route loads the slow corner alone and speeds up the nets into the
