@@ -70,6 +70,7 @@ flat-timing:
 	    -exit scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$$tag.log 2>&1 \
 	    || { tail -n 5 $(FLAT_DIR)/flat_$$tag.log; exit 1; }; \
 	  grep -q '^hold reset_assertion' $(FLAT_DIR)/summary_$$tag.txt || exit 1; \
+	  grep -q '^hold pixel_outputs worst ' $(FLAT_DIR)/summary_$$tag.txt || exit 1; \
 	  test $$(grep -c '^\(setup\|hold\) reset_into .* slack ' $(FLAT_DIR)/summary_$$tag.txt) -eq 8 || exit 1; \
 	done
 	cat $(FLAT_DIR)/summary_*.txt
