@@ -131,8 +131,11 @@ band-route: band-grt
 
 # The fill rules are written from the kit's rule values each time; the stage reruns only
 # when their content changes.
+# The rules are written beside and moved in only when their content changes: the flow's fill
+# stage follows the file's date, and a new date would fill and stream the GDS again.
 fill_rules = mkdir -p $(dir $(2)) && $(PYTHON) flow/platform/fill_rules.py --level $(1) --platform-rules $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json \
-  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --out $(2) > $(2).log || { cat $(2).log; exit 1; }
+  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --out $(2).new > $(2).log || { cat $(2).log; exit 1; }; \
+  if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); fi
 FILL_HOOKS := flow/platform/pre_fill.tcl flow/platform/post_fill.tcl
 
 band-final: band-route
