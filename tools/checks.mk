@@ -94,7 +94,7 @@ flat-timing-band:
 # copied first, as for flat timing.
 TRIAGE_DIR := $(or $(realpath $(BUILD)),$(BUILD))/triage
 TRIAGE_ENDPOINTS ?= 1000
-TRIAGE_LAYOUTS ?= band_beamformer:r56 hengelo_bf:r59
+TRIAGE_LAYOUTS ?= band_beamformer:r65 hengelo_bf:r67
 TRIAGE_INPUTS := $(TRIAGE_DIR)/inputs
 TRIAGE_SESSION = $(CHECK_ENV) MODE=$$mode CORNER=$$corner TRIAGE_ENDPOINTS=$(TRIAGE_ENDPOINTS) \
   TRIAGE_OUT=$(TRIAGE_DIR)/sessions/$${level}_$${mode}_$$corner.json \
@@ -142,7 +142,7 @@ view_timing_session = $(VIEWS_TIMING_ENV) VIEW_TIMING_SIDE=$(1) MODE=$(2) CORNER
 
 # Pins of the views without an arc must each be listed with a reason.
 VIEWS_WITHOUT_ARCS ?= flow/$(TOP)/views_without_arcs.toml
-VIEWS_TIMING_TITLE ?= make check-views-timing (scripts/view_timing.tcl, scripts/compare_view_timing.py), from the views of the layout of run r59, flat with the partition's layout of run r56
+VIEWS_TIMING_TITLE ?= make check-views-timing (scripts/view_timing.tcl, scripts/compare_view_timing.py), from the views of the layout of run r67, flat with the partition's layout of run r65
 compare_views = $(PYTHON) scripts/compare_view_timing.py --cell $(TOP) --without-arcs $(VIEWS_WITHOUT_ARCS)
 
 check-views-timing:
@@ -232,8 +232,8 @@ CLOCK_DIR ?= $(BUILD)/clock
 CLOCK_CPUS ?= 10-11
 CLOCK_THREADS ?= 2
 CLOCK_CORNERS ?= slow typ fast
-BAND_RUN ?= r56
-TOP_RUN ?= r59
+BAND_RUN ?= r65
+TOP_RUN ?= r67
 CLOCK_REPORT = $(CHECK_ENV) CLOCK_PARTITION=$(BAND) taskset -c $(CLOCK_CPUS) $(ROUTER) -threads $(CLOCK_THREADS) \
   -exit scripts/clock_report.tcl
 CLOCK_BAND_ENV = CLOCK_LEVEL=partition CLOCK_TOP=$(BAND) CLOCK_NAMES=clk CLOCK_NETLIST=$(BAND_FINAL_NETLIST) \
@@ -296,8 +296,8 @@ clock-report-probe:
 # fast. The shift run, with scan_en free, gives the edges of nets that func
 # mode holds constant.
 XTALK_DIR := $(or $(realpath $(BUILD)),$(BUILD))/crosstalk
-XTALK_RUN ?= r59
-XTALK_PARTITION_RUN ?= r56
+XTALK_RUN ?= r67
+XTALK_PARTITION_RUN ?= r65
 XTALK_CPUS ?= 12-13
 XTALK_THREADS ?= 2
 TOP_FINAL_DEF ?= $(TOP_FINAL)/6_final.def
@@ -379,7 +379,7 @@ PORT_HOLD_CPUS ?= 10-11
 PORT_HOLD_MODES ?= func shift
 PORT_HOLD_CORNERS ?= fast slow
 PORT_HOLD_TOLERANCE ?= 0.2
-PORT_HOLD_RUN ?= r59
+PORT_HOLD_RUN ?= r67
 PORT_HOLD_ODB ?= $(TOP_FINAL)/6_final.odb
 PORT_HOLD_SPEF ?= $(TOP_HANDOFF)/$(TOP)
 PORT_HOLD_VIEWS ?= $(BAND_HANDOFF)/$(BAND)
@@ -446,8 +446,8 @@ POWER_TOP_REPORT ?= $(POWER_SIGNOFF)/$(TOP)/report.json
 POWER_BAND_REPORT_NAME ?= $(POWER_BAND_REPORT)
 POWER_TOP_REPORT_NAME ?= $(POWER_TOP_REPORT)
 POWER_DIFFERENCES ?= runs/power_differences.txt
-POWER_BAND_RUN ?= r56
-POWER_TOP_RUN ?= r59
+POWER_BAND_RUN ?= r65
+POWER_TOP_RUN ?= r67
 POWER_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
 POWER_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
