@@ -444,7 +444,7 @@ estimate at the fast corner's hold, and a stronger driver on a scan output in sh
        went from 0.187 ns after the tree's repair to 0.065 ns at sign-off on the first trial.
      - Low
      - Hold repair after the tree keeps 0.1 ns more at the partitions' clock pins and at the clk scan outputs, and
-       0.05 ns more at the pixel outputs, in the flow only.
+       0.05 ns more at the pixel outputs (0.13 ns from release 1.3, run r67), in the flow only.
      - Sign-off hold at the fast corner and the crosstalk report's hold with coupling removed, runs r59 and r60
 
 Review of the release 1.3 fill plan

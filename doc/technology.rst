@@ -713,7 +713,10 @@ from short paths at the partitions' edges (R30). Hold repair after the tree ther
 
 * 0.1 ns more at the partitions' clock pins (``set_clock_uncertainty -hold 0.15``);
 * 0.1 ns more at the clk scan outputs, which the partitions' scan outputs reach through the top's wires only;
-* 0.05 ns more at the pixel outputs, so that flat timing with coupling removed keeps 0.2 ns of hold tolerance there.
+* 0.13 ns more at the pixel outputs, so that flat timing with coupling removed keeps 0.2 ns of hold tolerance there
+  (0.05 ns at release 1.2; on the filled top of run r65 it left ``pix_data[6]`` 0.023 ns short, since flat timing takes
+  the ports' reference register from every level's clock arrivals, later than the top's own; with 0.13 ns every pixel
+  output keeps 0.299 ns, run r67).
 
 The constraints' -0.2 ns port budgets are unchanged.
 
