@@ -26,17 +26,17 @@ hengelo_bf,bench_latency_cycles,106
 hengelo_bf,bench_range_bin_cycles,2048
 hengelo_bf,bench_traffic_end_ns,489168
 hengelo_bf,bench_traffic_start_ns,349713
-hengelo_bf,cell_area_um2,726961
+hengelo_bf,cell_area_um2,726967
 hengelo_bf,core_area_um2,5.98081e+06
 hengelo_bf,die_area_um2,6.01116e+06
 hengelo_bf,excepted_endpoints,352
 hengelo_bf,exceptions,10
-hengelo_bf,hold_slack_ns,0.073847
+hengelo_bf,hold_slack_ns,0.073634
 hengelo_bf,max_delays_ns,66.666
 hengelo_bf,period_ns,6.666
 hengelo_bf,power_mw,146.57
 hengelo_bf,range_bin_lane_cycles,6144
-hengelo_bf,setup_slack_ns,0.475006
+hengelo_bf,setup_slack_ns,0.475143
 hengelo_bf,synth_cells,35661
 hengelo_bf,timed_endpoints,26114
-hengelo_bf,wire_length_um,2.15853e+06
+hengelo_bf,wire_length_um,2.15847e+06
