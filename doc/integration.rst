@@ -494,7 +494,8 @@ and hands the block off filled. Its GDS carries fill on every layer that the blo
 The chip's fill must follow these rules at the block:
 
 * No fill inside the block's outline on any layer. The block's abstract obstructs Metal1 to TopMetal2 over its whole
-  outline, and the block's own fill already meets the kit's density rules there (run r65).
+  outline, and the block's own fill already meets the kit's density rules there (runs r65 and r67), and its
+  extra rules (``make decks-top``, run r67).
 * The block leaves a ring between its core and its outline unfilled (1.92 um on the west and east sides, 3.78 um on
   the south and north), so chip fill that keeps the kit's fill spacing (0.42 um on Metal1 to Metal5, 3.0 um on
   the top metals) from the outline cannot come too close to the block's fill. Each 800 x 800 um window across the

@@ -811,6 +811,11 @@ every wire) left every metal layer of the partition short of 35% and is not used
 partition's local routing and need the kit's minimum clearance. Metal4 and Metal5 carry the long nets, have density
 to spare, and keep 1.0 um. Metal1 holds the cells' own shapes and is not routed.
 
+The flow's fill stage follows the rules file's date, not its content. Written anew on every make, the file made each
+later make fill again and stream the GDS again with new time stamps, so that a sign-off that had judged one GDS found
+another (runs r65 and r67). The file is now written beside and moved in only when its content changes; two makes in a
+row leave both GDS byte-identical.
+
 Keep-outs and checks
 ~~~~~~~~~~~~~~~~~~~~
 
