@@ -74,3 +74,4 @@ r66,band_beamformer,63fd9c6,release signoff,0.469,0,0.089,0,0,1000570,"signoff r
 r66,hengelo_bf,63fd9c6,release signoff,0.475,0,0.074,0,0,6011160,"signoff run --release on the r65 top: SIGNOFF PASS with the kit's density rules on the merged GDS; block 146.57 mW"
 r67,hengelo_bf,06e3e04,signoff,0.475,0,0.074,0,0,6011160,"release 1.3 top rebuilt from the tree with 0.13 ns of extra hold at the pixel outputs (was 0.05): SIGNOFF PASS 30 checks with --record, density on the merged GDS passes; flat timing pixel outputs +0.099 ns with coupling removed (r65: -0.023); decks-top 862 rules and density 0 violations; grounded fill setup +0.335 hold +0.118, +2.45 mW; crosstalk 0 of 377"
 r68,hengelo_bf,2a19e75,release signoff,0.475,0,0.074,0,0,6011160,"signoff run --release on the r67 top: SIGNOFF PASS 31 checks, record check passes; mutants by the own bench 28/30 and 18/20"
+r69,both,2a19e75,clean clone signoff,0.475,0,0.074,0,0,,"clean clone of the release 1.3 commit: make handoff 5.2 min on five cores with DEFs equal to r65 and r67; make signoff 81 min on six cores, exit 0: SIGNOFF PASS both levels (30 and 31 checks) with equal figures, every own check passes; CI from a clean clone on nine cores alongside: 23 passed, 0 failed in 39 min 28 s"

@@ -6,80 +6,98 @@ zoom on three complex multiply-accumulate lanes, detects them, and compounds the
 image with per-pixel adaptive weights. It is built in IHP SG13G2 at 150 MHz as a top level, `hengelo_bf`,
 holding four copies of one hardened partition, `band_beamformer`, and 16 SRAMs.
 
-![Routed top level with supply nets hidden, made by make picture-top (flow/hengelo_bf/picture.tcl)](doc/hengelo_bf_layout.png)
+![Routed top level of release 1.3 (run r67) with supply nets hidden, made by make picture-top (flow/hengelo_bf/picture.tcl)](doc/hengelo_bf_layout.png)
 
 ## Targets and results
 
-Figures are those of release 1.2 and come from the run named in the last column; `runs/` has the records. The
-layouts are those of sign-off runs r56 (partition) and r59 (top), both SIGNOFF PASS. Release 1.1's figures are in the
-records of runs r43 to r49, and release 1.0's in those of runs r19 to r35.
+Figures are those of release 1.3 and come from the run named in the last column; `runs/` has the records. The
+layouts are those of sign-off runs r65 (partition) and r67 (top), both SIGNOFF PASS with the metal fill in place.
+Release 1.2's figures are in its section below and in the records of runs r56 to r63, release 1.1's in those of runs
+r43 to r49, and release 1.0's in those of runs r19 to r35.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.563 ns, top +0.783 ns | sign-off slack, runs r56 and r59 |
-| Hold, slow and fast corners | >= 0 ns | partition +0.085 ns, top +0.092 ns (fast corner) | sign-off slack, runs r56 and r59 |
-| Scan shift, 40 ns | closes | setup +14.1 ns partition, +27.9 ns top; hold as above | sign-off slack in mode shift, runs r56 and r59 |
-| Hold tolerance at the top's ports | >= 0.2 ns at the fast corner | every port against a -0.2 ns hold budget; least tolerance 0.296 ns (`smp_valid`) by `make port-hold`; every pixel output at least 0.212 ns by flat timing with coupling removed | sign-off slack r59, `make port-hold` and `make flat-timing` on r59 |
-| Flat timing across the hierarchy | >= 0 ns | func setup +0.583 ns (slow); hold +0.018 ns (fast) against the -0.2 ns port budgets and +0.012 ns with coupling removed (`pix_data[9]`); across the partition edge +2.798 ns setup and +0.127 ns hold with coupling removed | `make flat-timing` on the layouts of r56 and r59 |
-| Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing` on r56 and r59 |
-| Core reset into the partitions, flat | timed in clk | setup and hold met in every partition with coupling doubled and removed | `make flat-timing` on r56 and r59 |
-| Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r59 |
-| Latency, last sample to first pixel | <= 160 cycles | 106 cycles, also from A(r) in every bench run | sign-off goals, run r59 |
-| Workload power, typical corner | <= 149 mW (release 1.1) | 145.00 mW for the block (144.13 at release 1.1, 165.84 at release 1.0), 31.855 mW per partition and 17.58 mW of the top's own cells | sign-off power, runs r56 and r59 |
-| Partition size | about 28,000 cells | 26,012 standard cells synthesized and 3 SRAMs | run r56 |
-| Top size | about 36,000 cells (corrected in the specification) | 35,582 standard cells synthesized and 4 SRAMs | run r59 |
-| Utilization | 62% | partition 62.5%, top strip 63.7% | `make band-check`, `make hengelo-check` on r56 and r59 |
+| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.469 ns, top +0.475 ns; with the fill grounded +0.436 and +0.335 ns | sign-off slack, runs r65 and r67; `make fill-timing-band`, `make fill-timing-top` |
+| Hold, slow and fast corners | >= 0 ns | partition +0.089 ns, top +0.074 ns (fast corner); with the fill grounded +0.092 and +0.118 ns | sign-off slack, runs r65 and r67; fill timing as above |
+| Scan shift, 40 ns | closes | setup +14.1 ns partition, +28.1 ns top; hold as above | sign-off slack in mode shift, runs r65 and r67 |
+| Hold tolerance at the top's ports | >= 0.2 ns at the fast corner | every port against a -0.2 ns hold budget; least tolerance 0.291 ns (`scan_in[0]`) by `make port-hold`; every pixel output at least 0.299 ns by flat timing with coupling removed | sign-off slack r67, `make port-hold` and `make flat-timing` on r67 |
+| Flat timing across the hierarchy | >= 0 ns | func setup +0.408 ns (slow), +0.030 ns with coupling doubled; hold +0.098 ns (fast) against the -0.2 ns port budgets and +0.048 ns with coupling removed (`scan_out[0]`); pixel outputs +0.099 ns with coupling removed (`pix_data[6]`); across the partition edge +2.105 ns setup with coupling doubled and +0.086 ns hold with it removed | `make flat-timing` on the layouts of r65 and r67 |
+| Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing` on r65 and r67 |
+| Core reset into the partitions, flat | timed in clk | setup and hold met in every partition with coupling doubled and removed | `make flat-timing` on r65 and r67 |
+| Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r67 |
+| Latency, last sample to first pixel | <= 160 cycles | 106 cycles, also from A(r) in every bench run | sign-off goals, run r67 |
+| Workload power, typical corner | <= 149 mW (release 1.1) | 146.57 mW for the block by sign-off, whose extraction leaves the fill out (145.00 at release 1.2), 32.275 mW per partition and 17.47 mW of the top's own cells; 149.0 to 149.4 mW with every fill shape grounded, a listed miss in that worst case | sign-off power, runs r65 and r67; `make fill-power` on r65 and r67 |
+| Partition size | about 28,000 cells | 26,012 standard cells synthesized and 3 SRAMs | run r65 |
+| Top size | about 36,000 cells (corrected in the specification) | 35,661 standard cells synthesized and 4 SRAMs | run r67 |
+| Utilization | 62% | partition 62.8%, top strip 63.8% | `make band-check`, `make hengelo-check` on r65 and r67 |
 | Channels between partitions | <= 40 um | 39.84 um middle, 37.80 um between rows | doc/floorplan_top.rst |
-| Outline | block about 3:2, partition about 2:1 | block 3,000.48 x 2,003.40 um (6.011 mm2, 1.50:1), partition 1,415.52 x 706.86 um (1.0006 mm2, core 2.01:1), as at release 1.1 | runs r56 and r59 |
-| Die area goal | partition 1.00 to 1.04 mm2, block 5.96 to 6.20 mm2 | 1,000,570 um2 and 6,011,160 um2 | sign-off goals, runs r56 and r59 |
-| Global route overflow | none (design review R7) | 0 at both levels in the final congestion report | flow logs of the r56 and r59 layouts |
-| Static IR drop | 2% partition, 1% top | 0.117% (1.41 mV) partition, 0.058% (0.70 mV) top | sign-off `ir`, runs r56 and r59 |
-| RC correlation before routing | within 5% per signal layer, R and C | partition within 1.6% (Metal2 to Metal5), top within 2.6% (Metal2 to TopMetal1) | `make band-correlation`, `make hengelo-correlation` on r56 and r59 |
-| Stage margins, global route to sign-off | within 0.3 ns | partition within 0.163 ns, top within 0.217 ns, every mode, check and corner (release 1.1: 0.713 and 0.447 ns) | `make band-margins`, `make hengelo-margins` against r56 and r59 |
-| Weak drivers on long nets | none asked | nets over 300 um with a 1x driver: partition 2 (365 at release 1.1), top 2 (464) | `scripts/weak_drivers.py` on r56 and r59 |
-| Nets into the partitions, crosstalk | not judged by sign-off | 360 nets; 1 above the 0.24 V glitch rule as judged by load class, `u_band3/beam_data[4]` at 0.281 V beside a top clock net (release 1.1: 14, worst 0.486 V); the core resets at most 0.058 V and the scan enables 0.179 V; setup +2.030 ns with every coupling doubled, hold +0.140 ns with it removed | `make crosstalk-report` on r59 |
-| Top Liberty views against flat timing | within 5% of the period per port group | within 0.063 ns on every group with an arc; `rst_n`, `presetn` and `paddr[1:0]` carry none, each with its reason | `make check-views-timing` on r59 |
-| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules with density ran on both release layouts (run r60); density fails on every metal layer, since neither layout carries metal fill | runs r56 and r59, `make decks-band` and `make decks-top` (run r60) |
-| Strict antenna check | no gate over 1.1 x the limit | partition 0 gates marked, top 0 gates marked | `make antenna-band`, `make antenna-top` (run r60) |
-| Coverage, lines and branches | 90% | top 99.57% and 99.38%, partition 99.58% and 99.35% | sign-off coverage, runs r56 and r59 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 18, partition 29 and 19; by the design's own bench alone, as a release counts them, top 28 and 18, partition 28 and 16 | sign-off mutants, runs r56 and r59, release runs r61 and r62 |
-| Equivalence, scan shift, four-state | pass | both netlists equal their RTL; 20 chains shift; every control output known | `make equiv-band`, `make equiv-top`, `make scan-check-band`, `make scan-check-top`, `make four-state` on r56 and r59 |
-| Rate rule at its limit (design review R18) | beams exact | 0 mismatches over 4 rises on busy lanes and a burst at the limit, at RTL and on the final netlist; the rule broken by one cycle fails | extra bench `rate_rule` in sign-off, `make rate-rule-netlist` on r56 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with records | runs r56 and r59, release runs r61 and r62, clean clone r63 |
+| Outline | block about 3:2, partition about 2:1 | block 3,000.48 x 2,003.40 um (6.011 mm2, 1.50:1), partition 1,415.52 x 706.86 um (1.0006 mm2, core 2.01:1), as at release 1.1 | runs r65 and r67 |
+| Die area goal | partition 1.00 to 1.04 mm2, block 5.96 to 6.20 mm2 | 1,000,570 um2 and 6,011,160 um2 | sign-off goals, runs r65 and r67 |
+| Global route overflow | none (design review R7) | 0 at both levels in the final congestion report | flow logs of the r65 and r67 layouts |
+| Static IR drop | 2% partition, 1% top | 0.092% (1.10 mV) partition, 0.054% (0.65 mV) top | sign-off `ir`, runs r65 and r67 |
+| RC correlation before routing | within 5% per signal layer, R and C | against the extraction with the fill grounded: partition within 2.14% (Metal2 to Metal5), top within 2.74% (Metal2 to TopMetal1) | `make band-correlation`, `make hengelo-correlation` on r65 and r67 |
+| Stage margins, global route to sign-off | within 0.3 ns | partition within 0.187 ns, top within 0.221 ns, every mode, check and corner | `make band-margins` against r65, `make hengelo-margins` against r67 |
+| Weak drivers on long nets | none asked | nets over 300 um with a 1x driver: partition 0, top 0 | `scripts/weak_drivers.py` on r65 and r67 |
+| Nets into the partitions, crosstalk | not judged by sign-off | 377 nets, 0 above the 0.24 V glitch rule with the fill grounded and left out; worst sampled net 0.118 V, the scan enable into `u_band2` 0.234 V; setup +2.105 ns with every coupling doubled, hold +0.086 ns with it removed | `make crosstalk-report` on r67 |
+| Top Liberty views against flat timing | within 5% of the period per port group | within 0.047 ns on every group with an arc; `rst_n`, `presetn` and `paddr[1:0]` carry none, each with its reason | `make check-views-timing` on r67 |
+| Density | the kit's rules | merged top: Activ 35.65%, GatPoly 22.11%, Metal1 to Metal5 41.97, 38.12, 38.99, 39.47, 41.84%, TopMetal1 34.81%, TopMetal2 39.88%, no window marker; partition GDS alone: every layer it fills passes | sign-off `drc` with density, run r67; the kit's density deck on the partition, run r65 |
+| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules with density pass on the merged top (862 rules, 0 violations) and on the partition but for TM1.c and TM2.c, the global density of the top's layers | runs r65 and r67, `make decks-band` (r65), `make decks-top` (r67) |
+| Strict antenna check | no gate over 1.1 x the limit | partition 0 gates marked, top 0 gates marked | `make antenna-band` (r65), `make antenna-top` (r67) |
+| Coverage, lines and branches | 90% | top 99.57% and 99.38%, partition 99.58% and 99.35% | sign-off coverage, runs r65 and r67 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 18, partition 29 and 20; by the design's own bench alone, as a release counts them, top 28 and 18, partition 28 and 17 | sign-off mutants, runs r65 and r67, release runs r66 and r68 |
+| Equivalence, scan shift, four-state | pass | both netlists equal their RTL; 20 chains shift; every control output known | `make equiv-band`, `make equiv-top`, `make scan-check-band`, `make scan-check-top`, `make four-state` on r65 and r67 |
+| Rate rule at its limit (design review R18) | beams exact | 0 mismatches over 4 rises on busy lanes and a burst at the limit, at RTL and on the final netlist; the rule broken by one cycle fails | extra bench `rate_rule` in sign-off, `make rate-rule-netlist` on r65 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with records, the top's with the kit's density rules | runs r65 and r67, release runs r66 and r68, clean clone r69 |
 
-## Release 1.3, in progress
+## Release 1.3
 
 Release 1.3 adds metal fill to both levels, so that the merged top passes the kit's density rules and the block is
-handed off filled, with the RTL, outlines, pins and die-area goals of release 1.2. Its layouts are those of run r65
-(commit f1d97e9), both SIGNOFF PASS with `--record` (29 and 30 checks), and the top's sign-off now runs the kit's
-density rules on the merged GDS. A first top run failed drc, lvs and levels because the partition's GDS was streamed
-again, with new time stamps, while it ran; the second run on the restored file passed. `signoff run --release` passed at both levels (run r66). It is not yet released: the clean-clone rebuild, CI of the
-release commit and the kit's extra rules on the filled top have not run (`runs/r64_r65_fill.rst`).
+handed off filled, with the RTL, outlines, pins and die-area goals of release 1.2. It is commit 2a19e75; later commits
+add records, documents and the pending list only. Its layouts are those of runs r65 (partition, commit f1d97e9, built
+again unchanged by 2a19e75) and r67 (top), both SIGNOFF PASS with `--record` (29 and 30 checks), and the top's
+sign-off runs the kit's density rules on the merged GDS. `signoff run --release` passed at both levels (runs r66 and
+r68). A clean clone of the release commit with an empty build folder ran `make handoff` in 5.2 minutes on five
+cores, with final DEFs of both levels byte-identical to r65 and r67, and then `make signoff` in 81 minutes on six
+cores beside CI, which ended without error: SIGNOFF PASS at both levels with the figures of r65 and r67 and every own
+check passing (run r69); CI of the same commit passed all 23 steps in 39.5 minutes on nine cores. Records:
+`runs/r64_r65_fill.rst`, `runs/r67_r69_release13.rst`.
 
-| Figure | Release 1.2 (r56, r59) | Release 1.3 (r65) |
+| Figure | Release 1.2 (r56, r59) | Release 1.3 (r65, r67) |
 |---|---|---|
 | Sign-off setup, slow | partition +0.563 ns, top +0.783 ns | partition +0.469 ns, top +0.475 ns |
 | Sign-off hold, fast | partition +0.085 ns, top +0.092 ns | partition +0.089 ns, top +0.074 ns |
 | Setup and hold with the fill grounded (`make fill-timing-band`, `fill-timing-top`) | not measured | partition +0.436 and +0.092 ns, top +0.335 and +0.118 ns |
 | Block power, sign-off (without fill) | 145.00 mW | 146.57 mW |
 | Block power with the fill grounded (`make fill-power`) | not measured | +2.45 mW (+1.94%) on the project's own figure, so 149.0 to 149.4 mW on sign-off's figure against 149 mW, a miss in that worst case |
-| Global density, merged top (sign-off `drc` with density) | Activ 34.08%, Metal1 to Metal5 9.3 to 27.5%, TopMetal1 13.47%: fails | Activ 35.65%, GatPoly 22.11%, Metal1 to Metal5 41.97, 38.13, 38.99, 39.47, 41.86%, TopMetal1 34.81%, TopMetal2 39.88%, every window: passes |
+| Global density, merged top (sign-off `drc` with density) | Activ 34.08%, Metal1 to Metal5 9.3 to 27.5%, TopMetal1 13.47%: fails | Activ 35.65%, GatPoly 22.11%, Metal1 to Metal5 41.97, 38.12, 38.99, 39.47, 41.84%, TopMetal1 34.81%, TopMetal2 39.88%, every window: passes |
 | Partition density, filled GDS (kit's deck, own run) | Metal1 to Metal5 10.5 to 29.0% | Activ 35.89%, Metal1 to Metal5 41.22, 35.76, 36.79, 37.50, 42.66%, every window; TopMetal1 and TopMetal2 are the top's |
-| RC correlation against the filled extraction | not measured | partition within 2.14%, top within 2.66% |
+| Kit's extra rules with density | only density fails, at both levels (run r60) | partition: only TM1.c and TM2.c, the top's layers; merged top: 0 violations of 862 rules and density |
+| RC correlation against the filled extraction | not measured | partition within 2.14%, top within 2.74% |
 | Stage margins, global route to sign-off | 0.163 and 0.217 ns | partition 0.187 ns, top 0.221 ns |
-| Nets into the partitions over the glitch rule | 1 of 360 (0.281 V) | 0 of 377, with the fill grounded and left out (worst 0.169 V) |
+| Nets into the partitions over the glitch rule | 1 of 360 (0.281 V) | 0 of 377, with the fill grounded and left out (worst sampled net 0.118 V) |
 | Weak drivers (over 300 um, 1x) | 2 and 2 | 0 and 0 |
-| Strict antenna check | 0 and 0 gates marked | 0 and 0 gates marked |
-| Kit's extra rules with density, partition (`make decks-band`) | only density fails | only TopMetal1 and TopMetal2, the top's layers, fail |
-| Flat timing, pixel output hold with coupling removed | +0.012 ns (0.212 ns of tolerance) | -0.023 ns at `pix_data[6]` (0.177 ns of tolerance), a miss |
+| Strict antenna check | 0 and 0 gates marked | 0 (r65) and 0 (r67) gates marked |
+| Flat timing, pixel output hold with coupling removed | +0.012 ns (0.212 ns of tolerance) | +0.099 ns at `pix_data[6]` (0.299 ns of tolerance) |
+| Least hold tolerance at a top port (`make port-hold`) | 0.296 ns | 0.291 ns |
 | Utilization | 62.5%, strip 63.7% | 62.8%, strip 63.8% |
 
-The fill stage, its rules, keep-outs and checks, the decap cells that bring the top's Activ over 35%, the filled
-layer values and the wider clock spacing are in the technology note (`doc/technology.rst`, "Changes at release
-1.3"), what the chip's fill must do at the block in the integration notes (`doc/integration.rst`, "Release 1.3"), and
-the review of the plan in design review R31 to R36. Sign-off's extraction leaves fill out, so its timing and power
-are those of the block without fill (`signoff_fill_extraction`); the project's own extraction with the fill grounded
-stands in for them.
+What release 1.3 changed: a fill stage at both levels after detailed routing, with the kit's fill rules and its extra
+deck's spacing read in place, keep-outs around the partitions' outlines and 1.0 um around every net with a spacing
+rule, and checks that fail the stage on fill in a partition's outline, its pin strip or beside a spaced net; decap
+cells in the top's empty sites, which bring its Activ over 35%; the flow's layer values with the fill grounded; a
+1.0 um spacing rule on the 197 clock nets above the leaves and into the partitions; 0.13 ns of extra hold at the pixel
+outputs in the flow (run r67); the flow settings check holding the transition limit and the extra hold margins; and
+fill rules written only when their content changes, so that a later make no longer streams the GDS again. The
+technology note gives the fill stage and the filled layer values as the baseline for later blocks (`doc/technology.rst`,
+"Changes at release 1.3"), the integration notes what the chip's fill must do at the block's outline and over it
+(`doc/integration.rst`, "Release 1.3"), and design review R31 to R36 the review of the plan. Sign-off's extraction
+leaves fill out, so its timing and power are those of the block without fill (`signoff_fill_extraction`); the
+project's own extraction with the fill grounded stands in for them.
+
+Closed at 1.3, besides every target that release 1.2 closed: the kit's density rules on the merged top in every
+sign-off, the kit's extra rules on the filled top (`top_extra_drc_rules`), the glitch rule on every net into the
+partitions (`top_partition_net_glitch`), the pixel outputs' hold tolerance by flat timing on the filled top, and the
+flow settings' check of the transition limit and the hold margins. Open at 1.3: see Status.
 
 ## Releases
 
@@ -88,6 +106,7 @@ stands in for them.
 | 1.0 | 7a41c33 | first release, RTL frozen at 9c1dff7, layouts of runs r19 and r21 | 165.84 mW (run r21) |
 | 1.1 | 77cdff1 | workload power: one sample register per lane in place of the broadcast copies, whole 33-bit products in the lanes, masked inputs of the hold, preload and start registers, the band input's port and shading read registers on its gated clock, and a partition tree without `sg13g2_buf_16`; 0.2 ns hold tolerance at every top port; no timing arcs on `rst_n` and `presetn` in the top's views; the core reset's asynchronous top loads on a branch of their own; partition die held at its area goal's floor | 144.13 mW (run r44), 13.1% lower |
 | 1.2 | e8287ad | stage margins at their causes: the layout flow keeps every stage within 0.5 ns of transition, the partition keeps its routing out of its pin strip and its abstract leaves the strip open, the flow times output budgets as sign-off does, double spacing on the pixel outputs' repeater chains and the partitions' scan outputs, more hold in hand at the partitions' edges and the pixel and scan outputs; stage margins from 0.713 and 0.447 ns to 0.163 and 0.217 ns; a bench of the rate rule at its limit; platform files relative to their checkout; CI in two lanes | 145.00 mW (run r59) |
+| 1.3 | 2a19e75 | metal fill at both levels as a stage of each flow with the kit's rules, keep-outs around the partitions and the spaced nets; decap cells for the top's Activ; the kit's density rules on the merged top in every sign-off, and its extra rules passing on the filled top; filled layer values; 1.0 um spacing on the top's clock nets; 0.13 ns of extra hold at the pixel outputs; CI holds the flow's transition limit and hold margins | 146.57 mW by sign-off without fill; 149.0 to 149.4 mW with the fill grounded (runs r65, r67) |
 
 Every release rebuilds from its commit: `git checkout COMMIT`, then `make handoff` and `make signoff` with an empty
 build folder, each release in a checkout and build folder of its own.
@@ -175,16 +194,16 @@ The hand-off views, and the notes that the chip is integrated from (`doc/integra
 | SPEF, slow, typ, fast | `build/hengelo_bf/handoff/hengelo_bf_{slow,typ,fast}.spef`, and the partition's alike | `make handoff` |
 | SDC, func and shift | `build/hengelo_bf/handoff/hengelo_bf_{func,shift}.sdc` | `make hengelo-handoff` |
 
-`make handoff` rebuilds every view of both levels from the committed files in about 4 minutes on this machine (15
-cores, flows pinned to five), and `make signoff` then takes about 65 minutes on five cores (run r63). The views are built, not
+`make handoff` rebuilds every view of both levels from the committed files in about 5 minutes on this machine (15
+cores, flows pinned to five), and `make signoff` then takes about 65 minutes on five cores alone (run r63) and 81
+minutes on six beside CI (run r69). The views are built, not
 committed.
 
 ## Status
 
-Release 1.2 is signed off at both levels (runs r56 and r59). The release 1.3 layouts of run r65 are SIGNOFF PASS at
-both levels with `--record` (see Release 1.3, in progress), with figures in `runs/signoff.csv`. `doc/integration.rst`
-holds the notes that the chip is integrated from, and `doc/technology.rst` the baseline for the next block on this kit
-and flow, with what releases 1.1 to 1.3 changed in the flow. Design review findings R1 to R16 held at release 1.0
+Release 1.3 is signed off at both levels (runs r65 and r67, release runs r66 and r68). `doc/integration.rst` holds
+the notes that the chip is integrated from, and `doc/technology.rst` the baseline for the next block on this kit and
+flow, with what releases 1.1 to 1.3 changed in the flow. Design review findings R1 to R16 held at release 1.0
 (`doc/design_review.rst`), R17 to R23 are the review of the release 1.1 power plan, R24 to R30 that of the release
 1.2 flow plan and R31 to R36 that of the release 1.3 fill plan.
 
@@ -193,29 +212,22 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
 - Sign-off times an output budget's reference register on the data path's own side, setup against its late clock
   arrival and hold against its early one, with no reconvergence credit, where its timing help counts port budgets
   from the mean arrival. At `scan_out[0]` on release 1.1 that reads both checks 0.111 ns optimistic. The row
-  `signoff_output_reference` starts with 'tool:'. Flat timing keeps the early capture with credit at every output
-  and stands in for sign-off's setup there, and the 0.2 ns hold tolerance at every port covers the hold side.
+  `signoff_output_reference` starts with 'tool:'; tried again on run r67 with the same sign-off version, whose
+  reports give no path to read the reference's arrival from. Flat timing keeps the early capture with credit at every
+  output and stands in for sign-off's setup there, and the 0.2 ns hold tolerance at every port covers the hold side.
 - Sign-off's extraction leaves metal fill out, so its timing and power are those of the block without fill
-  (`signoff_fill_extraction`, 'tool:'). The project's own extraction with the fill grounded, the worst case for a
-  wire, holds sign-off's worst endpoints at both levels above zero and adds 2.45 mW (1.94%) to the block's workload
-  power (`make fill-timing-band`, `make fill-timing-top`, `make fill-power`, run r65). Floating fill, as the GDS has
-  it, is modelled by neither extraction.
-- Flat timing of the release 1.3 top at the fast corner with coupling removed leaves `pix_data[6]` 0.177 ns of the
-  0.2 ns hold tolerance that release 1.2 gave every pixel output (`pixel_output_hold_flat`). Sign-off's hold at the
-  port and `make port-hold` pass.
-- The kit's extra DRC rules on the filled release 1.3 top, the clean-clone rebuild and CI of the 1.3 commit have not
-  run; `signoff run --release` passed at both levels (run r66). On the filled partition the extra rules and density pass but for TopMetal1 and
-  TopMetal2, the top's layers, and the stricter antenna check marks no gate at either level (run r65,
-  `top_extra_drc_rules`).
+  (`signoff_fill_extraction`, 'tool:'; on run r67 its SPEF equals the project's extraction with the fill left out,
+  line for line). The project's own extraction with the fill grounded, the worst case for a wire, holds sign-off's
+  worst endpoints at both levels above zero and adds 2.45 mW (1.94%) to the block's workload power (`make
+  fill-timing-band`, `make fill-timing-top`, `make fill-power`, runs r65 and r67). Floating fill, as the GDS has it, is
+  modelled by neither extraction.
 - With the fill grounded the block's workload power reads 149.0 to 149.4 mW against 149 mW (`block_power_with_fill`);
   sign-off, without fill, gives 146.57 mW.
-- The flow's final stage streams the GDS again whenever a target that depends on it runs, with new time stamps, so a
-  top sign-off must not run beside the stage-timing or hand-off targets (run r65).
 - Global route still reaches the clock pins of `u_band1` and `u_band3` by detours. The gcells are 7.2 um from the
   die's origin, and the upper row's pins lie inside one that the abstract's obstruction covers by half, which leaves
   no room for a spaced clock wire; no origin serves both rows (`runs/trace_clock_pins.txt`). The router wires the
   pins directly, and global route prices about 30 ps more latency there.
-- The top is 35,582 synthesized standard cells against the requirements' estimate of 22,000. The specification
+- The top is 35,661 synthesized standard cells against the requirements' estimate of 22,000. The specification
   corrects the top's planned size by unit.
 - Sign-off's power check counts a register's input-pin internal energy about twice (run r36,
   `runs/power_differences.txt`), so its figures read 13 to 14% above `make power-report` at the partition. The target
@@ -230,19 +242,27 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
   arrival, which reads fast-corner setup at the outputs 1.19 ns optimistic on `clk` and 0.24 ns on `pclk` (design
   review R29, `runs/trace_r29.txt`). An output delay has one value for all corners of a mode, so the constraints
   cannot take each corner's own arrival; counted the right way the outputs keep 2.5 ns or more at fast.
+- Flat timing reads the top's output hold against a reference register chosen from every level's clock arrivals,
+  later than the top's own, so the flow keeps extra hold at the pixel outputs (0.13 ns) by its own margin; a later
+  change to the partitions' clock latency can call for more, and `make flat-timing` now fails first.
 - Mutants that survive and that no test at the ports can show are listed with their reasons in runs r13 and r14.
 - The clock-gate idle check and the rate-rule bench run in the extra benches only, since the sign-off bench may not
   bind inside the design, so they do not count at a release. The rate-rule bench's netlist run is `make
   rate-rule-netlist`, which `make signoff` runs.
-- The stricter antenna check and the kit's extra DRC rules are not part of CI; they ran once on each release 1.2
-  layout (run r60).
+- The stricter antenna check and the kit's extra DRC rules are not part of CI or of `make signoff`; they ran once on
+  each release layout (runs r65 and r67 for release 1.3).
 
 `make ci` from a clean clone of commit 5c15cde (release 1.1 with its records, through `.ci/run`, with an empty HOME)
 passed all 22 steps in 46 minutes in one lane. In two lanes (commit e0b49f8), a clean clone on five cores (`taskset -c
 10-14`) also passed all 22 in 46 minutes, the layout lane on two cores setting the time. A clean clone of the release
 commit e8287ad on eight cores (`taskset -c 5-11,14`, while the clean-clone sign-off of run r63 had five others)
 passed all 22 in 24 minutes 48 seconds, the mutants of the top (9 minutes 21 seconds) and the top's layout with its
-checks (9 minutes 20 seconds) the longest steps. On the whole machine it should take less; that was not measured.
+checks (9 minutes 20 seconds) the longest steps. On the whole machine it should take less; that was not measured. A clean clone of the release 1.3 commit 2a19e75 on nine
+cores (`taskset -c 6-14`, while the clean-clone sign-off of run r69 had six others) passed all 23 steps in 39 minutes
+28 seconds, the top's layout with its checks (26 minutes 20 seconds, on the layout lane's four cores) the longest
+step: sign-off's routing check, which now reads the top's 490,171 fill shapes, ended 23 minutes into its sign-off
+run (the whole step took 9 minutes 20 seconds without fill at release 1.2). CI of commit 76f9b99, the last before this release, passed in 35.5
+minutes on the whole machine.
 
 ## Layout of the repository
 
