@@ -896,3 +896,107 @@ so no origin serves both. Taking the spacing rule off the two short leaf nets cu
 1.2, but release 1.3 gives the clock nets into the partitions the wider spacing, and on the release top those leaf
 nets are 33 um long. The detour stands: the router wires the pins directly, and global route prices about 30 ps more
 clock latency there than the routed top has.
+
+Changes at release 1.4
+----------------------
+
+Release 1.4 makes the partition guard its element buffer against a stream that breaks the sample rate rule
+(design review R18), as a functional ECO on the routed and filled release 1.3 layouts. Release 1.3's RTL, flow
+scripts and settings stay as they are, so make still rebuilds the 1.3 databases exactly. The RTL, model and bench
+change is ``eco/release_1_4.patch``, which make applies to a copy of the sources under the build folder.
+
+Guard
+~~~~~
+
+The element buffer has four slots. A slot is *used* from the edge that completes its range bin until the lanes have
+issued its last read, which is element 0 of the last group, one cycle after the sequencer's ``bin_end``. The element
+queue counts used slots (0 to 4) itself: up on a kept range bin's completion, down on the sequencer's
+``slot_release``, a register of ``bin_end``. The writer's slot is the oldest used slot exactly when all four are
+used, so:
+
+- At the first element of a range bin (``element_valid`` with ``element_index`` 0), before it is written, the bin
+  is kept if fewer than four slots are used and dropped otherwise.
+- A dropped range bin writes no element, does not complete, does not advance the write slot and is not queued. Its
+  later elements are dropped too, up to the next first element, which decides again.
+- Once a first element is kept, its slot stays free, because only the writer adds used slots. Every write of a kept
+  range bin therefore goes to a slot with no read left, and no lane reads a replaced sample.
+- A dropped range bin that carries the ping's first mark passes the mark on to the next range bin that completes,
+  so that the compounder never joins two pings. A ping whose last range bin is dropped ends like a ping stopped by
+  clearing RUN: rows 0 to m-2 of its m kept range bins and no row R-1 replay.
+- A drop sets ``DROPPED``, bit 1 of the partition word at 0x808 (``OVERFLOW`` stays bit 0), sticky and cleared by
+  writing 1. A drop in the same cycle as the clear keeps the bit set. The top is unchanged and has no new port.
+
+The guard's inputs are the sample stream, which the top presents to the four partitions in the same cycle, and the
+lanes' progress, which follows from the same stream and RUN. Each partition takes the bus's accesses only in cycles
+the datapath leaves free. The four partitions therefore drop the same range bins in the same cycle, and the
+compounder's rows stay aligned. For a stream that keeps the rule, fewer than four slots are used at every first
+element (least margin 2,059 cycles, run r56), so the guard never fires and every pixel is that of release 1.3.
+
+After a drop, the pixels of a ping are those of the same ping with the dropped range bins left out of its stream:
+each row is compounded from the kept range bins next to it, and the ping gives one row fewer for each drop. Software
+that reads DROPPED as 1 discards the image since its last clear, clears the bit and keeps the rate rule.
+
+Registers
+~~~~~~~~~
+
+========================= ========== ===============================================================
+Unit                      New flops  Registers whose next state changes
+========================= ========== ===============================================================
+``element_queue``         5          ``write_slot`` (2), ``bin_done``, ``slot_ping_first`` (4),
+                                     ``slot_ping_last`` (4), and the element buffer's write enable
+``lane_sequencer``        1          none
+``band_config``           1          ``cfg_rdata[1]``
+========================= ========== ===============================================================
+
+The new flops are ``used`` (3 bits), ``dropping`` and ``carried_first`` in the element queue, ``slot_release`` in
+the sequencer and ``dropped`` in the configuration. All seven are on the free clock and the core reset, like their
+neighbours.
+
+Layout ECO
+~~~~~~~~~~
+
+The ECO touches the partition only. Its stage reads the routed and filled 1.3 database and:
+
+1. synthesizes the patched RTL with the release's synthesis script and settings;
+2. finds the registers and macro pins whose fan-in cone differs from the 1.3 synthesis, by register name, and checks
+   that they are the ones tabled above;
+3. builds each changed cone from the new synthesis into the database, from the outputs of registers and ports that
+   exist there, and takes the old cone's driver off each changed pin;
+4. sweeps the gates that then drive nothing;
+5. swaps the new flops for scan flops and adds them to the end of the shortest scan chain, ahead of its
+   ``scan_out`` port, and hangs each on a leaf of the clock tree near it that has fewer than eight sinks;
+6. removes all the fill, and the filler cells where the new cells go, places the new cells with every other cell
+   held, and fills the rows again;
+7. routes incrementally (the changed nets' wires are destroyed and routed again), repeats antenna repair and
+   detailed routing;
+8. fills again with the 1.3 fill stage and its checks, and writes the database, DEF, GDS, netlist, SPEF, abstract
+   and timing views.
+
+All fill is removed and laid again, because the 1.3 fill stage and its checks then run unchanged on the whole layout.
+Away from the new wires the fill comes out as before. The 1.3 layouts have no spare cells, so every ECO cell is a
+new placement in the free sites that the fillers held. Spare cells (a few flops, NAND, NOR and mux cells spread over
+the core) would have turned this into a change of metal only, with no new placement.
+
+The top's database does not change. The ECO partition keeps its outline, pins, pin order, power grid and clock tree
+(new sinks aside). Its timing views can differ only at ``cfg_rdata[1]``, which still comes from a flop. The top is
+therefore signed off with the ECO partition's GDS, abstract and views, with its own [frozen] table against its 1.3
+database. If the new views were to call for a change at the top, the top would get an ECO stage of its own.
+
+Counts and goals
+~~~~~~~~~~~~~~~~
+
+Counted from the table above: 7 new flops, about 45 gates in the changed cones and about 15 old gates swept,
+about 70 nets wired again. The ECO's sign-off goals are set before the first run, from that count with room for
+buffers and the router's neighbours: ``cells_added`` at most 120, ``cells_moved`` 0, ``nets_rerouted`` at most
+300.
+
+Sign-off
+~~~~~~~~
+
+Each level has its own ECO configuration, ``signoff/band_beamformer_eco.toml`` and ``signoff/hengelo_bf_eco.toml``,
+that includes the locked limits unchanged and adds a [frozen] table against the 1.3 database (ports, pins, pin
+order, outline, placement and clock tree, with new flops and swept gates excepted by name and reason) and the goals
+above. ``files.synth`` is the patched RTL's synthesis, which equivalence compares with the ECO netlist; the
+project's own equivalence step does the same, and the 1.3 netlists are still proved equal to the 1.3 RTL. The lock
+stays on the base bench: the locked bench runs unchanged on the ECO RTL and on the ECO's final netlists, and the
+ECO's bench is the patched copy with the guard's tests.
