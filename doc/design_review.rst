@@ -550,3 +550,58 @@ Where the release differs from the fixes above, and where each was shown:
   partition's Metal2 needs the denser fill.
 * R35 and R36 as planned. The passage check counts nets, not their tracks, and passes at the release top; the
   crosstalk report finds no net over the glitch rule (run r65).
+
+Review of the release 1.4 ECO plan
+----------------------------------
+
+The ECO plan of release 1.4 (Technology note, Changes at release 1.4) was reviewed before any of it was built, against
+the requirements, the specification and the release 1.3 RTL and layouts. The guard was written into a copy of the
+RTL as the plan reads, and the cases were simulated on it with a copy of the partition's rate-rule bench that removes
+the beams of dropped range bins from the expected stream. The release 1.3 and the patched RTL were synthesized with
+the release's script, and the free sites and clock leaves near the touched units were read from the 1.3 partition.
+The design has LANES = 3, so 2 x 6,144/LANES is 4,096 cycles. The review found no fault in the guard itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R37
+     - The plan finds the changed registers by comparing fan-in cones with the 1.3 synthesis. By structure, the
+       patched synthesis differs at 1,442 register and macro input pins in every unit (136 pins of the lanes'
+       ``kernel_out``, 120 of ``sum_i``, the multiplier stages and the shading and kernel macros), although only
+       the guard's cones change in function. A structural diff would rebuild about 23,000 cells.
+     - Medium
+     - The netlist step compares by function. The router's netlist update pairs registers, macros and ports by name,
+       proves the nets that still carry the same signal equal with a solver, and builds only what differs. On the
+       1.3 partition it proved 2,848 nets equal, gave up on none, and changed 39 register, macro and port inputs.
+       Sign-off's equivalence proves the ECO netlist equal to the patched synthesis.
+     - ECO stage log (``eco:`` lines), ECO sign-off ``equiv``
+   * - R38
+     - The counts are too low for a rebuild of whole cones. The changed cones of the patched synthesis hold 114
+       cells (``cfg_rdata[1]`` alone 49, through the table-read byte multiplexer), so with the 7 flops a rebuild
+       from register outputs adds 121 cells against a ``cells_added`` goal of at most 120.
+     - Medium
+     - The goals stand as set before the first run. Since the netlist update reuses the 1.3 gates that still serve,
+       the ECO adds 34 cells (7 flops and 27 gates), removes none, moves none and routes 92 nets again.
+     - ECO sign-off ``goals`` and ``frozen``
+   * - R39
+     - Appending the new flops to the end of the shortest chain (a tie between chains 0 and 2 at 610 flops) makes a
+       new flop drive ``scan_out[0]`` or ``scan_out[2]`` over a new wire of 0.9 to 1.7 mm, so the timing views change
+       at a scan output and not only at ``cfg_rdata[1]``, whose flop and wire stay.
+     - Low
+     - Each new flop is stitched into a chain right behind a flop of its own unit (``write_slot[1]`` for the
+       queue's, ``read_enable`` for the sequencer's, ``overflow`` for ``dropped``), so every scan port keeps its
+       driver. The chains are 616, 611, 610 and 612 flops long.
+     - Scan shift simulation of the ECO netlist, ECO views against the release's
+   * - R40
+     - The plan leaves the interface specification saying that the design does not detect a breach of the rule, the
+       0x808 row without DROPPED and the ordering table without the clear-and-drop case, and the specification listing
+       the release 1.3 corruption. A bench written from them would expect bits [31:1] of 0x808 to read 0.
+     - Low
+     - Both documents describe the guard, the bit and the outcome of a drop from release 1.4.
+     - The ECO bench's tests, written from the documents

@@ -219,8 +219,18 @@ assumes that the lane arrays are idle when RUN is set, which is always so 4 * 6,
 cleared, since up to four range bins of work can remain. RUN must not be set again earlier than
 2 * 6,144/LANES cycles after it was cleared, and if it is set before the lanes are idle, the stream keeps to the
 nominal schedule (t(i) >= e(0) + T*i) for its first two range bins. Each early rise leaves the lanes behind the new
-schedule, and with rises closer than that the element buffer's writer can reach the slot that the lanes read. Outputs are not defined when the rule is broken, and the design does
-not detect it.
+schedule, and with rises closer than that the element buffer's writer can reach the slot that the lanes read.
+
+From release 1.4 each partition guards its element buffer against a stream that breaks the rule. A range bin whose
+first element would be written into a slot that the lanes have not finished reading is dropped whole, before any
+of its elements is written, and DROPPED (partition offset 0x808, bit 1) is set. The four partitions see the same
+stream and the same lane timing, so they drop the same range bins. Every pixel that leaves is then exact for the
+range bins that the partitions kept: a ping's pixels are those of the same ping with the dropped range bins left out
+of its stream, so each row is compounded from the kept range bins next to it and the ping has one row fewer for
+each drop. A dropped first range bin passes its ping-first mark to the next range bin kept, and a ping whose last
+range bin is dropped ends like a ping stopped by clearing RUN, with no row R-1 replay. A stream that keeps the rule
+never causes a drop. Software that reads DROPPED as 1 discards the images since it last cleared the bit, clears it
+by writing 1 and keeps to the rule.
 
 Pixel stream
 ------------
@@ -409,7 +419,8 @@ Partition configuration space
    * - 0x808
      - W1C
      - 0
-     - OVERFLOW in [0], sticky, set by any saturation of the beam scale or the detection
+     - OVERFLOW in [0], sticky, set by any saturation of the beam scale or the detection. DROPPED in [1] (from
+       release 1.4), sticky, set when the partition drops a range bin. Each bit is cleared by writing 1 to it
    * - other
      - RO
      - 0
@@ -498,11 +509,14 @@ Colliding requests
      - Applies from the next pixel or beam that reaches the stage, so one row or range bin can mix old and new values.
    * - OVERFLOW write of 1 in the same cycle as a saturation
      - OVERFLOW stays 1.
+   * - DROPPED write of 1 in the same cycle as a drop
+     - DROPPED stays 1.
    * - row R-1 replay and the next ping's beams on a line buffer
      - The beams and their prefetch reads come first and the replay pauses. The replay reads word k before the next
        ping writes it, so no pixel changes. Order fixed by design.
    * - element buffer write and lane read
-     - Different slots under the rate rule, so they do not meet.
+     - Different slots under the rate rule, so they do not meet. A range bin that would meet the lanes' slot is
+       dropped before its first write (from release 1.4).
    * - two APB transfers
      - Never overlap, because each ends before the next can start. A read after a write returns the written value.
 
@@ -531,7 +545,7 @@ released. The pclk domain drives no SRAM.
    * - ``rst_n``
      - 16 clk cycles
      - the datapath pipelines, the distributor, element and compounder counters and queues, every register (RUN,
-       PING_LENGTH, WEIGHT, ACTIVE_SET, SWAP_PENDING, BEAM_SHIFT, DET_SHIFT, OVERFLOW), the clk side of the bridge
+       PING_LENGTH, WEIGHT, ACTIVE_SET, SWAP_PENDING, BEAM_SHIFT, DET_SHIFT, OVERFLOW, DROPPED), the clk side of the bridge
        (request synchronizer, ack, state machine) and the core-alive flag in both domains
      - every SRAM (shading, kernel, element and line buffers), the bridge's held address, data and read data, the
        staging registers

@@ -213,22 +213,27 @@ while no swap is pending, and the active set only while RUN is clear and no swap
 
 The element buffer has four slots. Range bins are written into them in turn as they complete, and the lanes read them
 in the same order. With the sample rate rule of the interface specification, including its spacing of RUN rises over
-busy lanes, the writer does not reach the slot that the lanes read. Nothing in the partition checks the rule, and a
-stream that breaks it has these effects:
+busy lanes, the writer does not reach the slot that the lanes read.
 
-- Every complete range bin still goes into the next slot, and the lanes still take the slots in turn, so each range
-  bin still gives 96 beams in order, with ``beam_first``, while no more than seven range bins wait.
-- The fourth range bin to complete after range bin r, r+4, is written into the slot of range bin r, element n over
-  element n as its samples arrive. A group of range bin r that reads element n after it was replaced uses the new
-  sample, so the beams of range bin r are wrong from the group in progress at that write onwards, and the groups
-  before it are right.
-- If range bin r+4 completes before range bin r starts, range bin r gives the beams of range bin r+4 and also its ping
-  marks, because a slot's marks are written when its range bin completes.
-- Range bin r+4 itself leaves with its own beams, unless range bin r+8 reaches its slot in turn.
-- The waiting range bins are counted in three bits. When an eighth completes while seven wait, the count wraps to
-  zero and those range bins give no beams.
-- No flag or status bit is set. OVERFLOW records saturation only, and STATUS has no bit for this, so the top forms
-  its pixels from the wrong beams without any sign.
+From release 1.4 the element queue guards the slots. A slot is used from the edge that completes its range bin until
+the lanes have issued its last read, the read of element 0 in the last group, one cycle after the sequencer's
+``bin_end`` (``slot_release``). The queue counts its used slots, up on each completion and down on each release:
+
+- At the first element of a range bin (``element_index`` 0), before it is written, the range bin is kept if fewer
+  than four slots are used and dropped otherwise, since with four used the write slot is the one the lanes read.
+- A dropped range bin writes nothing, does not complete, does not move the write slot and is not queued. Its later
+  elements are dropped too, up to the next first element, which decides again.
+- Only the writer adds used slots, so the slot of a kept first element stays free until its range bin completes, and
+  no lane reads a replaced sample.
+- A dropped range bin that carries the ping-first mark passes it to the next range bin that completes, so the
+  compounder never joins two pings. Its ping-last mark is lost, and the ping ends with no replay.
+- A drop sets the sticky DROPPED bit of the partition's word at 0x808.
+
+The decision rests on the element stream and the lanes' progress, which the top gives all four partitions alike,
+and bus accesses never delay either, so the four partitions drop the same range bins in the same cycle. No more than
+three complete range bins wait behind the one in the lanes. In release 1.3, which has no guard, the fourth range bin
+after range bin r was written over r's slot element by element as it arrived, and r's beams were wrong from the
+group in progress at that write onwards, with no flag (design review R18).
 
 The partition bench ``tb/rate_rule_tb.sv`` (run ``+test=rate_rule``) keeps a stream at the rule's limit and sets RUN
 again at the least spacing that the rule allows, four times in a row over busy lanes, then starts a burst at the time

@@ -955,22 +955,26 @@ neighbours.
 Layout ECO
 ~~~~~~~~~~
 
-The ECO touches the partition only. Its stage reads the routed and filled 1.3 database and:
+The ECO touches the partition only. Its stage (``eco/band_beamformer_eco.tcl``, ``make eco-band-route``) reads
+the routed and filled 1.3 database and:
 
 1. synthesizes the patched RTL with the release's synthesis script and settings;
-2. finds the registers and macro pins whose fan-in cone differs from the 1.3 synthesis, by register name, and checks
-   that they are the ones tabled above;
-3. builds each changed cone from the new synthesis into the database, from the outputs of registers and ports that
-   exist there, and takes the old cone's driver off each changed pin;
-4. sweeps the gates that then drive nothing;
-5. swaps the new flops for scan flops and adds them to the end of the shortest scan chain, ahead of its
-   ``scan_out`` port, and hangs each on a leaf of the clock tree near it that has fewer than eight sinks;
-6. removes all the fill, and the filler cells where the new cells go, places the new cells with every other cell
-   held, and fills the rows again;
-7. routes incrementally (the changed nets' wires are destroyed and routed again), repeats antenna repair and
-   detailed routing;
-8. fills again with the 1.3 fill stage and its checks, and writes the database, DEF, GDS, netlist, SPEF, abstract
-   and timing views.
+2. gives that netlist the layout's scan chains (``eco/scan_netlist.py``): every flop of the layout keeps its place
+   in its chain, and each new flop is stitched in right behind a flop of its own unit (``write_slot[1]`` for the
+   queue's, ``read_enable`` for the sequencer's, ``overflow`` for ``dropped``), so every scan port keeps its driver;
+3. removes all metal fill and has the database take on that netlist. The router's netlist update pairs registers,
+   macros and ports by name, proves the nets that still carry the same signal equal, and builds only the logic that
+   differs, from nets that exist. Gates that then drive nothing are swept;
+4. moves any input of a new cell that puts a clock leaf, or a leaf of the buffered reset or scan enable, over the
+   fanout limit of 8 to the nearest leaf with room that carries the same signal;
+5. removes the fillers, locks every start cell, legalizes the new cells, puts the fillers back wherever no new cell
+   stands and fills the gaps;
+6. routes the nets whose pins changed, incrementally, with antenna repair and detailed routing;
+7. hands the routed database to the release's fill stage with its checks, final report and GDS merge (flow variant
+   ``eco``), and writes the abstract and timing views as the release does.
+
+The structure of the new synthesis differs from the 1.3 synthesis in every unit, while its function differs only in
+the guard's cones (design review R37), so the netlist step compares by function.
 
 All fill is removed and laid again, because the 1.3 fill stage and its checks then run unchanged on the whole layout.
 Away from the new wires the fill comes out as before. The 1.3 layouts have no spare cells, so every ECO cell is a
@@ -978,17 +982,20 @@ new placement in the free sites that the fillers held. Spare cells (a few flops,
 the core) would have turned this into a change of metal only, with no new placement.
 
 The top's database does not change. The ECO partition keeps its outline, pins, pin order, power grid and clock tree
-(new sinks aside). Its timing views can differ only at ``cfg_rdata[1]``, which still comes from a flop. The top is
-therefore signed off with the ECO partition's GDS, abstract and views, with its own [frozen] table against its 1.3
-database. If the new views were to call for a change at the top, the top would get an ECO stage of its own.
+(new sinks aside), and every scan port keeps its driver, so its timing views move only with the new fill's
+coupling. The top is therefore signed off with the ECO partition's GDS, abstract and views, with its own [frozen]
+table against its 1.3 database. If the new views were to call for a change at the top, the top would get an ECO
+stage of its own.
 
 Counts and goals
 ~~~~~~~~~~~~~~~~
 
 Counted from the table above: 7 new flops, about 45 gates in the changed cones and about 15 old gates swept,
-about 70 nets wired again. The ECO's sign-off goals are set before the first run, from that count with room for
+about 70 nets wired again. The ECO's sign-off goals were set before the first run, from that count with room for
 buffers and the router's neighbours: ``cells_added`` at most 120, ``cells_moved`` 0, ``nets_rerouted`` at most
-300.
+300. A rebuild of whole cones from register outputs would have added about 121 cells (design review R38). The
+netlist update reuses the 1.3 gates that still serve and added 34 cells (7 flops and 27 gates), removed none,
+moved none and routed 92 nets again.
 
 Sign-off
 ~~~~~~~~
