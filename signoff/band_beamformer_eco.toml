@@ -1,0 +1,44 @@
+include = ["signoff/band_beamformer.limits.toml", "signoff/band_beamformer_common.toml"]
+name = "band_beamformer-eco"
+design = "designs/band_beamformer_eco.json"
+
+# RELEASE 1.4 ECO
+# The range-bin guard is built into the routed and filled release 1.3 partition, and
+# equivalence compares the ECO layout with the patched RTL's own synthesis.
+[files]
+synth = "build/eco/band_beamformer/synth/band_beamformer.v"
+def = "build/band_beamformer/results/ihp-sg13g2/band_beamformer/eco/6_final.def"
+gds = "build/band_beamformer/results/ihp-sg13g2/band_beamformer/eco/6_final.gds"
+
+# Only the new cells are placed, and every start cell stays where it was. The new flops
+# join leaves of the existing clock tree, and fillers where the new cells stand give way.
+[frozen]
+start = "build/band_beamformer/results/ihp-sg13g2/band_beamformer/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_queue.used*", "u_queue.dropping*", "u_queue.carried_first*", "u_sequencer.slot_release*",
+          "u_config.dropped*"]
+reason = "the guard's seven new flops are new sinks of the clock tree"
+
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
+
+# The partition benches of the release, from the patched copy.
+[[extra_bench]]
+top = "band_beamformer_tb"
+files = ["build/eco/sources/tb/hengelo_bf_ref_pkg.sv", "build/eco/sources/tb/clock_gate_monitor.sv",
+         "build/eco/sources/tb/clock_gate_bind.sv", "build/eco/sources/tb/band_beamformer_tb.sv"]
+plusargs = ["+test=ports"]
+
+[[extra_bench]]
+top = "rate_rule_tb"
+files = ["build/eco/sources/tb/hengelo_bf_ref_pkg.sv", "build/eco/sources/tb/rate_rule_tb.sv"]
+plusargs = ["+test=rate_rule +seed=1"]
