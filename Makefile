@@ -13,6 +13,7 @@ all: handoff
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/checks.mk
+include tools/eco.mk
 
 # PARTITION VIEWS FOR THE TOP
 # The top is synthesized and laid out against the partition's views, so a clean
