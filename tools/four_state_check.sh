@@ -2,17 +2,18 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/four_state
+sources=${FOUR_STATE_SOURCES:-.}
+build=${FOUR_STATE_BUILD:-build/four_state}
 mkdir -p "$build"
 cpus=${FOUR_STATE_CPUS:-0}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
 # FILE LIST
 {
-  ls rtl/*_pkg.sv 2>/dev/null
-  ls rtl/*.sv | grep -v '_pkg\.sv$'
-  echo tb/hengelo_bf_ref_pkg.sv
-  echo tb/hengelo_bf_xcheck_tb.sv
+  ls "$sources"/rtl/*_pkg.sv 2>/dev/null
+  ls "$sources"/rtl/*.sv | grep -v '_pkg\.sv$'
+  echo "$sources/tb/hengelo_bf_ref_pkg.sv"
+  echo "$sources/tb/hengelo_bf_xcheck_tb.sv"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   for macro in RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \

@@ -3,6 +3,7 @@ set -u -o pipefail
 
 netlist=""
 work=""
+sources=.
 cpus=0
 threads=1
 timeout_s=600
@@ -11,6 +12,7 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
+    --sources) sources=$2; shift 2 ;;
     --cpus) cpus=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --timeout) timeout_s=$2; shift 2 ;;
@@ -42,8 +44,8 @@ cp "$netlist" "$work/inputs/band_beamformer.v"
 
 # FILE LIST
 {
-  echo tb/hengelo_bf_ref_pkg.sv
-  echo tb/rate_rule_tb.sv
+  echo "$sources/tb/hengelo_bf_ref_pkg.sv"
+  echo "$sources/tb/rate_rule_tb.sv"
   echo "$work/inputs/band_beamformer.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
