@@ -6,7 +6,8 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: all handoff check-views antenna-probe antenna-band antenna-top model-test bench-band bench-top mutants-top mutants-band coverage-top coverage-band picture-top band-picture \
         early-band early-top layout-band layout-top floorplan-band floorplan-top \
-        signoff signoff-band signoff-top own-checks ci timing-triage-probe flow-settings-probe decks-band decks-top
+        signoff signoff-band signoff-top signoff-release-1.3 signoff-eco-band signoff-eco-top bench-eco-top bench-eco-band \
+        mutants-eco-top mutants-eco-band coverage-eco-top coverage-eco-band layout-eco-band layout-eco-top own-checks ci timing-triage-probe flow-settings-probe decks-band decks-top decks-eco-band decks-eco-top
 
 all: handoff
 
@@ -22,7 +23,7 @@ $(BAND_HANDOFF)/$(BAND)_slow.lib $(BAND_HANDOFF)/$(BAND).lef:
 	$(MAKE) band-handoff
 
 # HAND-OFF
-handoff: band-handoff hengelo-handoff
+handoff: band-handoff hengelo-handoff eco
 
 # Each level's abstract and its Liberty at every corner are read back in OpenROAD,
 # and the top's Liberty is timed at its ports against the flat layout.
@@ -94,7 +95,49 @@ own-checks: scan-check-band scan-check-top four-state equiv-band equiv-top floor
 	$(MAKE) band-margins SIGNOFF_TIMING=build/signoff/band_beamformer
 	$(MAKE) hengelo-margins TOP_SIGNOFF_TIMING=build/signoff/hengelo_bf
 
-signoff: signoff-band signoff-top own-checks
+signoff-release-1.3: signoff-band signoff-top own-checks
+
+# RELEASE 1.4
+# The ECO of each level is signed off after the partition's, since the top reads its
+# report, and the project's own checks follow on the ECO layouts.
+ECO_BAND_SIGNOFF := signoff/band_beamformer_eco.toml
+ECO_TOP_SIGNOFF := signoff/hengelo_bf_eco.toml
+
+signoff-eco-band: eco-band-handoff
+	$(SIGNOFF) run $(ECO_BAND_SIGNOFF) -j $(SIGNOFF_CORES)
+
+signoff-eco-top: eco-top-handoff
+	$(SIGNOFF) run $(ECO_TOP_SIGNOFF) -j $(SIGNOFF_CORES)
+
+signoff: signoff-eco-band signoff-eco-top eco-checks eco-locked-bench
+
+bench-eco-top: eco-sources
+	$(SIGNOFF) run $(ECO_TOP_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_eco_top
+
+bench-eco-band: eco-sources
+	$(SIGNOFF) run $(ECO_BAND_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_eco_band
+
+mutants-eco-top: eco-sources
+	$(SIGNOFF) run $(ECO_TOP_SIGNOFF) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants_eco_top
+
+mutants-eco-band: eco-sources
+	$(SIGNOFF) run $(ECO_BAND_SIGNOFF) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants_eco_band
+
+coverage-eco-top: eco-sources
+	$(SIGNOFF) run $(ECO_TOP_SIGNOFF) --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage_eco_top
+
+coverage-eco-band: eco-sources
+	$(SIGNOFF) run $(ECO_BAND_SIGNOFF) --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage_eco_band
+
+# CI holds the ECO layouts to the layout checks before fill, which keeps sign-off's routing
+# check off the fill shapes; the fill stage's own checks and make signoff hold the filled ones.
+layout-eco-band: eco-band-handoff
+	$(SIGNOFF) run $(ECO_BAND_SIGNOFF) -D layout=5_route --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) \
+	  --out build/signoff/layout_eco_band
+
+layout-eco-top: eco-top-handoff
+	$(SIGNOFF) run $(ECO_TOP_SIGNOFF) -D layout=5_route --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) \
+	  --out build/signoff/layout_eco_top
 
 # TIMING TRIAGE PROBE
 # The grouping must stop on a cut, missing, short or empty endpoint list.
@@ -134,17 +177,27 @@ decks-band:
 decks-top:
 	$(SIGNOFF) run signoff/hengelo_bf_drc.toml --only drc -j $(SIGNOFF_CORES) --out build/signoff/decks_top
 
+decks-eco-band:
+	$(SIGNOFF) run signoff/band_beamformer_eco_drc.toml --only drc -j $(SIGNOFF_CORES) --out build/signoff/decks_eco_band
+
+decks-eco-top:
+	$(SIGNOFF) run signoff/hengelo_bf_eco_drc.toml --only drc -j $(SIGNOFF_CORES) --out build/signoff/decks_eco_top
+
 # CONTINUOUS INTEGRATION
-CI_STEPS := model-test bench-top bench-band mutants-top mutants-band coverage-top coverage-band \
-            early-band layout-band floorplan-band equiv-band scan-check-band \
-            early-top layout-top floorplan-top equiv-top scan-check-top flat-timing four-state antenna-probe \
-            timing-triage-probe power-report-probe flow-settings-probe
+# From release 1.4 CI holds the ECO: the patched bench on the ECO RTL, the ECO layouts before
+# fill, and the ECO netlists' equivalence and scan. The release 1.3 netlist's equivalence
+# with its own RTL is kept.
+CI_STEPS := model-test eco-model-test bench-eco-top bench-eco-band mutants-eco-top mutants-eco-band coverage-eco-top coverage-eco-band \
+            early-band layout-eco-band floorplan-band equiv-band eco-equiv-band eco-scan-check-band eco-rate-rule-netlist \
+            early-top layout-eco-top floorplan-top eco-equiv-top eco-scan-check-top eco-flat-timing eco-four-state \
+            antenna-probe timing-triage-probe power-report-probe flow-settings-probe
 
 # Two lanes run side by side, each on its share of the cores that CI was started on (8 and 7
-# of 15): the function steps, and the rest in the order above, which the layouts need.
-CI_FUNCTION_STEPS := bench-top bench-band mutants-top mutants-band coverage-top coverage-band
+# of 15): the function steps, and the rest in the order above, which the layouts need. The
+# patched sources are made once before the lanes start.
+CI_FUNCTION_STEPS := bench-eco-top bench-eco-band mutants-eco-top mutants-eco-band coverage-eco-top coverage-eco-band
 
-ci:
+ci: eco-sources
 	scripts/ci_steps.sh --lane 8 "$(filter $(CI_FUNCTION_STEPS),$(CI_STEPS))" \
 	  --lane 7 "$(filter-out $(CI_FUNCTION_STEPS),$(CI_STEPS))"
 

@@ -276,6 +276,28 @@ that follows no ``smp_first`` is dropped. ``run`` has no effect on range bins th
 Each complete range bin gives 96 beams in ascending order, in bursts of LANES beams on consecutive cycles, one burst
 per 64 cycles. ``beam_first`` is high with beam 0 only. Range bins leave in the order in which they arrived.
 
+From release 1.4 a partition keeps at most four complete range bins, the one in the lanes included, and drops a
+range bin whose ``smp_first`` sample would need a fifth. At the partition's ports a kept range bin holds its place
+from the cycle its 64th element arrives until 1,968 cycles after its ``beam_first`` leaves, which is 18 cycles
+before its last beam. A ``smp_first`` sample in cycle P is dropped, with every later sample of its range bin, if
+four range bins are held in cycle P. The
+partition's own latencies that this rests on are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - From, at the partition's ports
+     - Cycles
+   * - a sample to its write into the element buffer
+     - 6
+   * - the lanes taking a range bin to its ``beam_first``
+     - 75
+   * - ``cfg_valid`` to the write of a partition register, and to the cycle in which a read samples it
+     - 2
+
+A drop sets DROPPED 6 cycles after its ``smp_first`` sample, and no beam of a dropped range bin leaves.
+
 Registers
 ---------
 

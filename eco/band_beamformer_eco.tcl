@@ -276,3 +276,4 @@ close $record
 puts "eco: [llength $new_cells] cells added, [llength $removed_cells] removed, [llength $given_way] fillers gave way, [llength $rerouted] nets routed again"
 
 write_db $out/5_route.odb
+write_def $out/5_route.def

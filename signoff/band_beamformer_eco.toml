@@ -2,12 +2,17 @@ include = ["signoff/band_beamformer.limits.toml", "signoff/band_beamformer_commo
 name = "band_beamformer-eco"
 design = "designs/band_beamformer_eco.json"
 
+# CI reads the routed layout before fill (layout = "5_route"), and every other run the
+# final one.
+[vars]
+layout = "6_final"
+
 # RELEASE 1.4 ECO
 # The range-bin guard is built into the routed and filled release 1.3 partition, and
 # equivalence compares the ECO layout with the patched RTL's own synthesis.
 [files]
 synth = "build/eco/band_beamformer/synth/band_beamformer.v"
-def = "build/band_beamformer/results/ihp-sg13g2/band_beamformer/eco/6_final.def"
+def = "build/band_beamformer/results/ihp-sg13g2/band_beamformer/eco/$layout.def"
 gds = "build/band_beamformer/results/ihp-sg13g2/band_beamformer/eco/6_final.gds"
 
 # Only the new cells are placed, and every start cell stays where it was. The new flops
@@ -31,7 +36,9 @@ max = 0
 figure = "nets_rerouted"
 max = 300
 
-# The partition benches of the release, from the patched copy.
+# The partition benches of the release, from the patched copy. The rate-rule bench also
+# sets RUN again 4,095 cycles and 1 cycle after each clear over busy lanes, where the
+# guard must drop range bins.
 [[extra_bench]]
 top = "band_beamformer_tb"
 files = ["build/eco/sources/tb/hengelo_bf_ref_pkg.sv", "build/eco/sources/tb/clock_gate_monitor.sv",
@@ -41,4 +48,4 @@ plusargs = ["+test=ports"]
 [[extra_bench]]
 top = "rate_rule_tb"
 files = ["build/eco/sources/tb/hengelo_bf_ref_pkg.sv", "build/eco/sources/tb/rate_rule_tb.sv"]
-plusargs = ["+test=rate_rule +seed=1"]
+plusargs = ["+test=rate_rule +seed=1", "+test=rate_rule +seed=1 +rise_early=1", "+test=rate_rule +seed=1 +rise_early=4095"]

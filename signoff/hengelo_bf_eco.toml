@@ -1,46 +1,4 @@
-include = ["signoff/hengelo_bf.limits.toml", "signoff/hengelo_bf_common.toml"]
-name = "hengelo_bf-eco"
-design = "designs/hengelo_bf_eco.json"
-
-# RELEASE 1.4 ECO
-# The top's own netlist and layout are release 1.3's. Its GDS is merged again with the
-# ECO partition, which it reads through that partition's abstract, views and report.
-[files]
-synth = "build/hengelo_bf/synth/hengelo_bf.v"
-def = "build/hengelo_bf/results/ihp-sg13g2/hengelo_bf/eco/6_final.def"
-gds = "build/hengelo_bf/results/ihp-sg13g2/hengelo_bf/eco/6_final.gds"
-
-[[macro]]
-name = "band_beamformer"
-lef = "build/eco/band_beamformer/handoff/band_beamformer.lef"
-gds = "build/band_beamformer/results/ihp-sg13g2/band_beamformer/eco/6_final.gds"
-lib = { slow = "build/eco/band_beamformer/handoff/band_beamformer_slow.lib", fast = "build/eco/band_beamformer/handoff/band_beamformer_fast.lib", typical = "build/eco/band_beamformer/handoff/band_beamformer_typ.lib" }
-report = "build/signoff/band_beamformer-eco/report.json"
-
-# Nothing of the top's own layout changes.
-[frozen]
-start = "build/hengelo_bf/results/ihp-sg13g2/hengelo_bf/base/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
-
-# The clock gates' idle check, from the patched bench.
-[[extra_bench]]
-top = "hengelo_bf_tb"
-files = ["build/eco/sources/tb/hengelo_bf_ref_pkg.sv", "build/eco/sources/tb/clock_gate_monitor.sv",
-         "build/eco/sources/tb/clock_gate_bind.sv", "build/eco/sources/tb/hengelo_bf_tb.sv"]
-plusargs = ["+test=drain +seed=3 +gates"]
+include = ["signoff/hengelo_bf_eco_setup.toml"]
 
 # DECKS
 # As the release top: the kit's extra rules are left out of the routine run.
