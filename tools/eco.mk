@@ -6,18 +6,22 @@ ECO_PATCH := eco/release_1_4.patch
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCES := $(ECO_DIR)/sources
 ECO_COPIED := rtl tb model tests
+ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f -not -path '*__pycache__*' | sort)
 
 $(ECO_SOURCES).inputs: FORCE
-	$(STAGE_INPUTS) --stamp $@ --result $(ECO_SOURCES)/patched.txt -- $(ECO_PATCH) $(ECO_COPIED)
+	$(STAGE_INPUTS) --stamp $@ --result $(ECO_SOURCES)/patched.txt -- $(ECO_PATCH) $(ECO_COPIED_FILES)
 
 $(ECO_SOURCES)/patched.txt: $(ECO_SOURCES).inputs
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
-	cp -r $(ECO_COPIED) $(ECO_SOURCES)/
+	cp -r --parents $(ECO_COPIED_FILES) $(ECO_SOURCES)/
 	patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -s < $(ECO_PATCH)
 	cd $(ECO_SOURCES) && find $(ECO_COPIED) -type f | sort | xargs sha256sum > patched.txt
 
 eco-sources: $(ECO_SOURCES)/patched.txt
+
+eco-model-test: eco-sources
+	$(PYTHON) $(ECO_SOURCES)/tests/test_model.py
 
 # ECO SYNTHESIS
 # The release's synthesis script and settings on the patched partition RTL.
@@ -138,6 +142,11 @@ eco-top-gds: eco-band-handoff hengelo-final
 	if [ $(ECO_TOP_RESULTS)/6_1_merged.gds.inputs -nt $(ECO_TOP_RESULTS)/6_1_merged.gds ]; then \
 	  rm -f $(ECO_TOP_RESULTS)/6_1_merged.gds $(ECO_TOP_RESULTS)/6_final.gds; fi
 	$(ECO_TOP_FLOW) gds
+	$(STAGE_INPUTS) --stamp $(ECO_TOP_RESULTS)/5_route.def.inputs --result $(ECO_TOP_RESULTS)/5_route.def -- \
+	  $(TOP_RESULTS)/5_route.odb
+	if [ $(ECO_TOP_RESULTS)/5_route.def.inputs -nt $(ECO_TOP_RESULTS)/5_route.def ]; then \
+	  echo 'read_db $(TOP_RESULTS)/5_route.odb; write_def $(ECO_TOP_RESULTS)/5_route.def' > $(ECO_TOP_RESULTS)/write_def.tcl; \
+	  $(ROUTER) -exit $(ECO_TOP_RESULTS)/write_def.tcl > $(ECO_TOP_RESULTS)/write_def.log 2>&1 || exit 1; fi
 
 eco-top-abstract: eco-top-gds
 	mkdir -p $(ECO_TOP_HANDOFF)
@@ -193,9 +202,14 @@ eco-flat-timing:
 	  BAND_FINAL_NETLIST=$(ECO_BAND_FINAL)/6_final.v BAND_FINAL_SPEF=$(ECO_BAND_FINAL)/6_final.spef \
 	  CHECK_DIR=$(ECO_CHECK_DIR)
 
+# RUN set again at the rule's spacing, 4,095 cycles and 1 cycle after each clear.
+ECO_RISES := 0 1 4095
+
 eco-rate-rule-netlist: eco-sources
-	$(CHECK_ENV) tools/rate_rule_netlist.sh --netlist $(ECO_BAND_FINAL)/6_final.v --work $(ECO_CHECK_DIR)/rate_rule \
-	  --sources $(ECO_SOURCES) --cpus $(CHECK_CPUS) --threads $(CHECK_THREADS) $(RATE_RULE_ARGS)
+	for early in $(ECO_RISES); do \
+	  $(CHECK_ENV) tools/rate_rule_netlist.sh --netlist $(ECO_BAND_FINAL)/6_final.v --work $(ECO_CHECK_DIR)/rate_rule_$$early \
+	    --sources $(ECO_SOURCES) --cpus $(CHECK_CPUS) --threads $(CHECK_THREADS) +rise_early=$$early || exit 1; \
+	done
 
 eco-four-state: eco-sources
 	FOUR_STATE_CPUS=$(firstword $(subst -, ,$(CHECK_CPUS))) FOUR_STATE_SOURCES=$(ECO_SOURCES) \
@@ -211,5 +225,5 @@ eco-checks: eco-scan-check-band eco-scan-check-top eco-equiv-band eco-equiv-top 
 
 .PHONY: eco-scan-check-band eco-scan-check-top eco-equiv-band eco-equiv-top eco-flat-timing eco-rate-rule-netlist \
         eco-four-state eco-locked-bench eco-checks
-.PHONY: eco eco-sources eco-band-synth eco-band-route eco-band-final eco-band-abstract eco-band-handoff eco-top-gds \
+.PHONY: eco eco-sources eco-model-test eco-band-synth eco-band-route eco-band-final eco-band-abstract eco-band-handoff eco-top-gds \
         eco-top-abstract eco-top-handoff

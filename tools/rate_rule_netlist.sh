@@ -64,7 +64,7 @@ timeout "$timeout_s" taskset -c "$cpus" poppy sim --threads "$threads" --top rat
 status=$?
 elapsed=$(( $(date +%s) - started ))
 grep -E '^ERROR|error:|FATAL' "$work/sim.log" | head -5
-grep -E '^LANES|^test |rises over busy|least slot margin|^BENCH' "$work/sim.log"
+grep -E '^LANES|^test |rises over busy|least slot margin|^guard|^BENCH' "$work/sim.log"
 [ $status -ne 124 ] || fail "the bench ran past ${timeout_s} s (see $work/sim.log)"
 if [ $status -ne 0 ] || [ "$(grep -v '^\s*$' "$work/sim.log" | tail -n 1)" != "BENCH PASS" ] \
    || grep -q 'BENCH FAIL' "$work/sim.log"; then
