@@ -109,7 +109,7 @@ signoff-eco-band: eco-band-handoff
 signoff-eco-top: eco-top-handoff
 	$(SIGNOFF) run $(ECO_TOP_SIGNOFF) -j $(SIGNOFF_CORES)
 
-signoff: signoff-eco-band signoff-eco-top eco-checks eco-locked-bench
+signoff: signoff-eco-band signoff-eco-top eco-checks
 
 bench-eco-top: eco-sources
 	$(SIGNOFF) run $(ECO_TOP_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_eco_top

@@ -60,20 +60,7 @@
       "+test=ping_stop +seed=7",
       "+test=registers +seed=8",
       "+test=random +seed=9",
-      "+test=random +seed=10",
-      "+test=r18_case +seed=21",
-      "+test=run_gap +seed=1",
-      "+test=rule_ahead +seed=1",
-      "+test=guard_release +seed=1",
-      "+test=guard_ping_end +seed=1",
-      "+test=guard_swap +seed=1",
-      "+test=guard_run_clear +seed=1",
-      "+test=guard_reset +seed=1",
-      "+test=guard_alike +seed=1",
-      "+test=dropped_clear +seed=1",
-      "+test=dropped_read +seed=1",
-      "+test=dropped_read +seed=2",
-      "+test=dropped_read +seed=3"
+      "+test=random +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

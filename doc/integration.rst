@@ -507,6 +507,22 @@ capacitance. The hand-off SPEF and the Liberty views include it. Sign-off's own 
 its figures are held to the filled layout by the project's own measurement (``signoff/pending``,
 ``signoff_fill_extraction``).
 
+Release 1.4
+-----------
+
+Release 1.4 makes each partition guard its element buffer against a sample stream that breaks the rate rule. It is a
+functional ECO on the release 1.3 layouts, which changes the partition and leaves the top's own layout as it was:
+
+* The partition's outline, pins, pin order, abstract (LEF) and power grid are release 1.3's. Its GDS, netlist,
+  SPEF and timing views are new. Of about 540 arcs in each corner's view, 535 move by less than 0.01 ns (the
+  largest, ``cfg_rdata[0]``, by 8 ps at the slow corner). The other five are the clock's minimum pulse width
+  (up to 29 ps more at the slow corner) and the setup and hold required at ``scan_en`` (hold up to 0.30 ns more at
+  the slow corner and 0.11 ns at the fast corner), which both modes hold constant by case analysis.
+* The top's database, netlist, SPEF and pins are release 1.3's, and its GDS is merged again with the ECO partition.
+* Software gets one register bit, DROPPED (bit 1 of each partition's word at 0x808, write 1 to clear). It reads 1
+  after a partition dropped a range bin because the stream broke the rule. The four partitions always drop alike, so
+  reading one partition is enough, and the image since the last clear is to be discarded. No port changes.
+
 Not checked at sign-off
 -----------------------
 
