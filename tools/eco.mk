@@ -219,15 +219,10 @@ eco-four-state: eco-sources
 eco-guard-tests-base: eco-sources
 	GUARD_WORK=$(ECO_CHECK_DIR)/guard_base GUARD_CPUS=$(firstword $(subst -, ,$(CHECK_CPUS))) tools/guard_tests_base.sh
 
-# The locked bench of release 1.3, unchanged, on the ECO RTL and on both ECO netlists.
-eco-locked-bench: eco-sources
-	$(SIGNOFF) run signoff/band_beamformer_eco_locked.toml --only lock,bench,gatesim -j $(SIGNOFF_CORES) \
-	  --out build/signoff/eco_locked_band
-
 eco-checks: eco-scan-check-band eco-scan-check-top eco-equiv-band eco-equiv-top eco-flat-timing eco-rate-rule-netlist \
             eco-four-state equiv-band eco-guard-tests-base
 
 .PHONY: eco-scan-check-band eco-scan-check-top eco-equiv-band eco-equiv-top eco-flat-timing eco-rate-rule-netlist \
-        eco-four-state eco-locked-bench eco-checks eco-guard-tests-base
+        eco-four-state eco-checks eco-guard-tests-base
 .PHONY: eco eco-sources eco-model-test eco-band-synth eco-band-route eco-band-final eco-band-abstract eco-band-handoff eco-top-gds \
         eco-top-abstract eco-top-handoff

@@ -18,9 +18,9 @@ import json, sys
 design = json.load(open(sys.argv[1]))
 for name in design["files"]:
     print(name)
-for name in json.load(open("designs/hengelo_bf_eco.json"))["bench"]["files"]:
-    if "/tb/" in name:
-        print(name)
+print("build/eco/sources/tb/hengelo_bf_ref_pkg.sv")
+print("build/eco/sources/tb/clock_gate_monitor.sv")
+print("build/eco/sources/tb/hengelo_bf_guard_tb.sv")
 PY
 {
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
@@ -38,7 +38,7 @@ while read -r run; do
   [ -n "$run" ] || continue
   tag=$(echo "$run" | tr -c 'a-z0-9\n' '_')
   # shellcheck disable=SC2086
-  timeout 300 taskset -c "$cpus" poppy sim --threads 1 --top hengelo_bf_tb -DFUNCTIONAL -f "$work/files.f" $run \
+  timeout 300 taskset -c "$cpus" poppy sim --threads 1 --top hengelo_bf_guard_tb -DFUNCTIONAL -f "$work/files.f" $run \
     > "$work/$tag.log" 2>&1
   status=$?
   if [ $status -eq 124 ]; then
@@ -54,6 +54,12 @@ while read -r run; do
     caught=$((caught + 1))
     echo "fails on 1.3 as it must: $run: $(grep -m1 -E 'expected|FAIL' "$work/$tag.log" | cut -c1-150)"
   fi
-done < <(python3 -c 'import json; [print(p) for p in json.load(open("designs/hengelo_bf_eco.json"))["bench"]["plusargs"] if p not in json.load(open("designs/hengelo_bf.json"))["bench"]["plusargs"]]')
+done < <(python3 -c '
+import tomllib
+config = tomllib.load(open("signoff/hengelo_bf_eco_setup.toml", "rb"))
+for bench in config["extra_bench"]:
+    if bench["top"] == "hengelo_bf_guard_tb":
+        for run in bench["plusargs"]:
+            print(run)')
 echo "$caught guard tests fail on release 1.3, $failed do not"
 [ $failed -eq 0 ] && [ $caught -gt 0 ]
