@@ -239,8 +239,46 @@ The partition bench ``tb/rate_rule_tb.sv`` (run ``+test=rate_rule``) keeps a str
 again at the least spacing that the rule allows, four times in a row over busy lanes, then starts a burst at the time
 after a clear at which the lanes must be idle. It checks every beam against the reference model and that element 0
 of range bin r+4 enters the partition only after the last beam of range bin r has left. With RUN set again one cycle
-after each clear instead, the failing case of design review R18, the later range bins come out wrong and the run
-fails. The run on the partition's final netlist is ``make rate-rule-netlist``.
+after each clear instead, the failing case of design review R18, the later range bins come out wrong in release 1.3
+and the run fails. From release 1.4 the bench (the ECO's patched copy) predicts the guard's drops from the
+partition's ports, checks every beam of the kept range bins and reads DROPPED, and it also runs with RUN set again
+4,095 cycles and 1 cycle after each clear. The runs on the partition's final netlist are ``make rate-rule-netlist``
+(release 1.3) and ``make eco-rate-rule-netlist`` (release 1.4).
+
+The guard's tests at the top are in their own bench, ``tb/hengelo_bf_guard_tb.sv`` in the ECO's patch, which watches
+the partitions' ports to know which range bins must be dropped and checks every pixel against the model with those
+range bins left out, and DROPPED in every partition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - Case
+   * - ``r18_case``
+     - design review R18: a nominal range bin, a pause, four range bins at the rule's limit, then three times RUN
+       cleared and set again at once with four range bins after each
+   * - ``run_gap``
+     - RUN set again as soon as the bus allows (21 cycles at the partitions) three times over busy lanes, then
+       4,095 and 4,096 cycles after a clear with the stream within the rule, where nothing may be dropped
+   * - ``rule_ahead``
+     - a burst one sample ahead of the rule (no drop), then two range bins ahead
+   * - ``guard_release``
+     - a first element one cycle before and at the cycle the oldest slot is released
+   * - ``guard_ping_end``
+     - drops while a row R-1 replay waits or leaves, and of a ping's last range bin
+   * - ``guard_swap``
+     - a drop of the first range bin of a ping that takes a shading swap
+   * - ``guard_run_clear``
+     - a drop in the cycle that RUN is cleared
+   * - ``guard_reset``
+     - a core reset swept around a drop
+   * - ``guard_alike``
+     - the four partitions give the same beams and marks in every cycle, and a dropped first range bin's mark
+   * - ``dropped_clear``
+     - a write of 1 to DROPPED in the same cycle as a drop, and at other times
+   * - ``dropped_read``
+     - reads of DROPPED across the APB crossing aimed at a drop, three seeds
 
 Clocks, resets and modes
 ------------------------
