@@ -219,10 +219,14 @@ eco-four-state: eco-sources
 eco-guard-tests-base: eco-sources
 	GUARD_WORK=$(ECO_CHECK_DIR)/guard_base GUARD_CPUS=$(firstword $(subst -, ,$(CHECK_CPUS))) tools/guard_tests_base.sh
 
+# Hand-made mutants of the guard, each of which the guard's tests must catch.
+eco-guard-mutants: eco-sources
+	GUARD_SOURCES=$(ECO_SOURCES) GUARD_WORK=$(ECO_CHECK_DIR)/guard_mutants GUARD_CPUS=$(CHECK_CPUS) tools/guard_mutants.sh
+
 eco-checks: eco-scan-check-band eco-scan-check-top eco-equiv-band eco-equiv-top eco-flat-timing eco-rate-rule-netlist \
-            eco-four-state equiv-band eco-guard-tests-base
+            eco-four-state equiv-band eco-guard-tests-base eco-guard-mutants
 
 .PHONY: eco-scan-check-band eco-scan-check-top eco-equiv-band eco-equiv-top eco-flat-timing eco-rate-rule-netlist \
-        eco-four-state eco-checks eco-guard-tests-base
+        eco-four-state eco-checks eco-guard-tests-base eco-guard-mutants
 .PHONY: eco eco-sources eco-model-test eco-band-synth eco-band-route eco-band-final eco-band-abstract eco-band-handoff eco-top-gds \
         eco-top-abstract eco-top-handoff
