@@ -19,6 +19,26 @@ band_beamformer,setup_slack_ns,0.468987
 band_beamformer,synth_cells,26012
 band_beamformer,timed_endpoints,10976
 band_beamformer,wire_length_um,1.13106e+06
+band_beamformer-eco,bench_cycles,74262
+band_beamformer-eco,bench_lanes,3
+band_beamformer-eco,bench_lanes_latency_cycles,106
+band_beamformer-eco,bench_latency_cycles,106
+band_beamformer-eco,bench_range_bin_cycles,2048
+band_beamformer-eco,bench_traffic_end_ns,489168
+band_beamformer-eco,bench_traffic_start_ns,349713
+band_beamformer-eco,cell_area_um2,421882
+band_beamformer-eco,core_area_um2,983160
+band_beamformer-eco,die_area_um2,1.00057e+06
+band_beamformer-eco,excepted_endpoints,8
+band_beamformer-eco,exceptions,4
+band_beamformer-eco,hold_slack_ns,0.089352
+band_beamformer-eco,max_delays_ns,46.666
+band_beamformer-eco,period_ns,6.666
+band_beamformer-eco,power_mw,32.3369
+band_beamformer-eco,setup_slack_ns,0.46781
+band_beamformer-eco,synth_cells,26054
+band_beamformer-eco,timed_endpoints,11018
+band_beamformer-eco,wire_length_um,1.13633e+06
 hengelo_bf,bench_cycles,74262
 hengelo_bf,bench_lanes,3
 hengelo_bf,bench_lanes_latency_cycles,106
