@@ -27,7 +27,7 @@ print("rate_rule_tb +test=rate_rule +seed=1 +rise_early=1")
 PY
 
 mutant() {
-    local number=$1 file=$2 original=$3 mutated=$4 what=$5 core=$6 folder="$work/mutant_$1" run top
+    local number=$1 file=$2 original=$3 mutated=$4 what=$5 core=$6 folder="$work/mutant_$1" run top status
     mkdir -p "$folder"
     cp -r "$sources/rtl" "$sources/tb" "$folder/"
     python3 - "$folder/$file" "$original" "$mutated" <<'PY' || { echo "mutant $number: text not found once in $file"; return 2; }
@@ -54,7 +54,13 @@ PY
     while read -r top run; do
         # shellcheck disable=SC2086
         timeout 300 taskset -c "$core" poppy sim --threads 1 --top "$top" -DFUNCTIONAL -f "$folder/files.f" $run > "$folder/run.log" 2>&1
-        if [ $? -eq 124 ] || ! grep -q '^BENCH PASS' "$folder/run.log" || grep -q 'BENCH FAIL' "$folder/run.log"; then
+        status=$?
+        # A mutant that does not compile or crashes proves nothing about the tests.
+        if [ $status -ne 124 ] && ! grep -q 'BENCH PASS\|BENCH FAIL' "$folder/run.log"; then
+            echo "mutant $number gave no verdict on $top $run (exit $status, see $folder/run.log)"
+            return 2
+        fi
+        if [ $status -eq 124 ] || grep -q 'BENCH FAIL' "$folder/run.log" || ! grep -q '^BENCH PASS' "$folder/run.log"; then
             echo "mutant $number caught by $top $run: $what"
             return 0
         fi
