@@ -275,5 +275,9 @@ foreach name $rerouted {
 close $record
 puts "eco: [llength $new_cells] cells added, [llength $removed_cells] removed, [llength $given_way] fillers gave way, [llength $rerouted] nets routed again"
 
+# SUPPLIES
+# New cells and the fillers put back take the database's own global connection rules.
+global_connect
+
 write_db $out/5_route.odb
 write_def $out/5_route.def

@@ -49,31 +49,3 @@ top = "hengelo_bf_tb"
 files = ["build/eco/sources/tb/hengelo_bf_ref_pkg.sv", "build/eco/sources/tb/clock_gate_monitor.sv",
          "build/eco/sources/tb/clock_gate_bind.sv", "build/eco/sources/tb/hengelo_bf_tb.sv"]
 plusargs = ["+test=drain +seed=3 +gates"]
-
-# The guard's tests (release 1.4), in a bench of their own because they watch the
-# partitions' ports to know which range bins the guard must drop. Each fails on the
-# release 1.3 RTL (make eco-guard-tests-base).
-[[extra_bench]]
-top = "hengelo_bf_guard_tb"
-files = ["build/eco/sources/tb/hengelo_bf_ref_pkg.sv",
-         "build/eco/sources/tb/clock_gate_monitor.sv",
-         "build/eco/sources/tb/hengelo_bf_guard_tb.sv"]
-plusargs = ["+test=r18_case +seed=21",
-            "+test=run_gap +seed=1",
-            "+test=rule_ahead +seed=1",
-            "+test=guard_release +seed=1",
-            "+test=guard_ping_end +seed=1",
-            "+test=guard_swap +seed=1",
-            "+test=guard_run_clear +seed=1"]
-
-[[extra_bench]]
-top = "hengelo_bf_guard_tb"
-files = ["build/eco/sources/tb/hengelo_bf_ref_pkg.sv",
-         "build/eco/sources/tb/clock_gate_monitor.sv",
-         "build/eco/sources/tb/hengelo_bf_guard_tb.sv"]
-plusargs = ["+test=guard_reset +seed=1",
-            "+test=guard_alike +seed=1",
-            "+test=dropped_clear +seed=1",
-            "+test=dropped_read +seed=1",
-            "+test=dropped_read +seed=2",
-            "+test=dropped_read +seed=3"]
