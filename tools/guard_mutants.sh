@@ -17,7 +17,7 @@ mkdir -p "$work"
 # again 1 cycle and 4,095 cycles after each clear.
 python3 - > "$work/runs.txt" <<'PY'
 import tomllib
-config = tomllib.load(open("signoff/hengelo_bf_eco_setup.toml", "rb"))
+config = tomllib.load(open("signoff/band_beamformer_eco.toml", "rb"))
 for bench in config["extra_bench"]:
     if bench["top"] == "hengelo_bf_guard_tb":
         for run in bench["plusargs"]:

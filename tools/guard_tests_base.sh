@@ -56,7 +56,7 @@ while read -r run; do
   fi
 done < <(python3 -c '
 import tomllib
-config = tomllib.load(open("signoff/hengelo_bf_eco_setup.toml", "rb"))
+config = tomllib.load(open("signoff/band_beamformer_eco.toml", "rb"))
 for bench in config["extra_bench"]:
     if bench["top"] == "hengelo_bf_guard_tb":
         for run in bench["plusargs"]:
