@@ -1007,3 +1007,19 @@ above. ``files.synth`` is the patched RTL's synthesis, which equivalence compare
 project's own equivalence step does the same, and the 1.3 netlists are still proved equal to the 1.3 RTL. The lock
 stays on the base bench: the locked bench runs unchanged on the ECO RTL and on the ECO's final netlists, and the
 ECO's bench is the patched copy with the guard's tests.
+
+As built, three points differ from the plan above:
+
+- Sign-off's bench may hold twelve runs and may not look inside the design, so the ECO's own bench is the locked
+  bench, unchanged, on the ECO RTL and netlists, and the guard's tests, which watch the partitions' ports to know
+  which range bins must be dropped, form a bench of their own (``tb/hengelo_bf_guard_tb.sv``). They run as two extra
+  benches of the partition's ECO configuration, in its coverage and mutants, and ``make eco-guard-tests-base`` and
+  ``make eco-guard-mutants`` run them on the release 1.3 RTL and on 12 hand-made mutants of the guard. The top's
+  mutants read a flattened design with no partition to watch, so the top's ECO configuration leaves them out.
+- Sign-off refuses a [frozen] start that is the final layout itself, and the top's final DEF is release 1.3's byte
+  for byte. The top's start is therefore its 1.3 routed layout before fill, and the fill stage's shapes count as
+  one net routed again (goal at most 1, where the plan had 0).
+- The netlist update hangs the new flops on clock, reset and scan-enable nets without regard to fanout. The stage
+  moves each such pin to the nearest leaf with room that carries the same signal. The clock pins of four new flops
+  went to leaves 64 to 114 um away, which lengthens their clock wires and moves the partition's minimum clock pulse
+  width and the setup and hold at ``scan_en`` in its views (doc/integration.rst, Release 1.4).

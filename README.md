@@ -10,10 +10,15 @@ holding four copies of one hardened partition, `band_beamformer`, and 16 SRAMs.
 
 ## Targets and results
 
-Figures are those of release 1.3 and come from the run named in the last column; `runs/` has the records. The
+Release 1.4 makes each partition guard its element buffer against a stream that breaks the sample rate rule: a range
+bin that would be written over a slot the lanes are still reading is dropped whole, alike in all four partitions,
+and a sticky DROPPED bit tells software (partition word 0x808, bit 1). It is a functional ECO on the routed and
+filled release 1.3 layouts, which changes the partition by 34 cells and leaves the top's own layout as it was (see
+Release 1.4 below). Figures that release 1.4 moved are given for it, with its runs (r71 partition, r72 top); the
+others are those of release 1.3 and come from the run named in the last column; `runs/` has the records. The 1.3
 layouts are those of sign-off runs r65 (partition) and r67 (top), both SIGNOFF PASS with the metal fill in place.
-Release 1.2's figures are in its section below and in the records of runs r56 to r63, release 1.1's in those of runs
-r43 to r49, and release 1.0's in those of runs r19 to r35.
+Release 1.2's figures are in its section below and in the records of runs r56 to r63, release 1.1's in those of
+runs r43 to r49, and release 1.0's in those of runs r19 to r35.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -48,6 +53,41 @@ r43 to r49, and release 1.0's in those of runs r19 to r35.
 | Equivalence, scan shift, four-state | pass | both netlists equal their RTL; 20 chains shift; every control output known | `make equiv-band`, `make equiv-top`, `make scan-check-band`, `make scan-check-top`, `make four-state` on r65 and r67 |
 | Rate rule at its limit (design review R18) | beams exact | 0 mismatches over 4 rises on busy lanes and a burst at the limit, at RTL and on the final netlist; the rule broken by one cycle fails | extra bench `rate_rule` in sign-off, `make rate-rule-netlist` on r65 |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with records, the top's with the kit's density rules | runs r65 and r67, release runs r66 and r68, clean clone r69 |
+
+## Release 1.4
+
+Release 1.4 adds a guard to each partition's element buffer, as a functional ECO on the routed and filled release
+1.3 databases (design review R18; plan and review R37 to R40 in `doc/technology.rst` and `doc/design_review.rst`).
+A range bin whose first element would be written into a slot that the lanes have not finished reading is dropped
+whole before any write, alike in all four partitions, and DROPPED (bit 1 of each partition's word at 0x808, write 1
+to clear) is set. Every pixel that leaves is exact for the range bins kept, and a legal stream gives the pixels of
+release 1.3. Release 1.3's RTL, flow scripts and settings are unchanged, and `make` still builds its databases;
+`eco/release_1_4.patch` holds the RTL, model and bench change, which make applies to a copy under
+`build/eco/sources`.
+
+The ECO stage (`make eco`, `eco/band_beamformer_eco.tcl`) removes the fill, has the 1.3 partition take on the
+patched synthesis with the layout's scan chains, which adds 34 cells (7 flops, 27 gates) and removes none, places
+them with every start cell held, routes the 72 changed nets again, and fills, reports and streams with the release's
+own stages. The top's layout is release 1.3's, merged again with the ECO partition. Each level has its ECO
+sign-off configuration with the locked limits, a [frozen] table against its 1.3 layout and goals set before the
+first run.
+
+| Figure | Release 1.3 (r65, r67) | Release 1.4 (r71, r72) |
+|---|---|---|
+| Partition setup, slow / hold, fast | +0.469 / +0.089 ns | +0.468 / +0.089 ns |
+| Top setup, slow / hold, fast | +0.475 / +0.074 ns | TOPSLACK |
+| Block power, sign-off, without fill | 146.57 mW | TOPPOWER |
+| Partition cells synthesized | 26,012 | 26,054 |
+| ECO cells added, moved, removed; nets routed again | | 34, 0, 0; 92 (goals at most 120, 0, 300) |
+| Frozen, partition | | ports, pins, pin order, outline, placement, clock tree but the 7 new sinks |
+| Frozen, top | | ports, netlist, clock tree, placement, pins, pin order, outline |
+| Guard tests on release 1.3 RTL / on release 1.4 | | 13 of 13 fail / 13 of 13 pass |
+| Guard mutants caught (`make eco-guard-mutants`) | | 12 of 12 |
+| Rate-rule bench on the final netlist, RUN again 1 cycle after each clear | 1,260 wrong beams | 4 range bins dropped, DROPPED 1, every kept beam exact |
+| Partition coverage, lines and branches | 99.58%, 99.35% | 99.60%, 99.40% |
+| Partition mutants, all and control | 29/30, 20/20 | 28/30, 19/20 |
+
+Records: `runs/r70_r75_release14.rst`, excerpts `runs/r71_*` and `runs/r72_*`.
 
 ## Release 1.3
 
@@ -310,12 +350,17 @@ The CI command is:
 
     $ make ci
 
-It runs the model's self-test, the testbench through sign-off's bench check at both levels, mutants and coverage at
-both levels, both flows at full size through detailed routing with the layout checks (constraints, macros, supplies,
-routing and slack), the floorplan checks with the flow's own limits and margins, equivalence of each level's final
-netlist against its RTL, the scan shift simulations, flat timing across the hierarchy, the four-state check, the
-stricter antenna check's two probes, the timing triage's probe, the power report's probe, the flow settings' probe and
-`signoff run --early` on each level. Each run starts in a new build folder under `/var/cache`. It prints one line per
+It runs both models' self-tests (release 1.3's and the ECO's patched copy), the ECO's bench through sign-off's bench
+check at both levels (the locked bench on the ECO RTL, and in the partition the guard's tests as extra benches),
+mutants and coverage at both levels, both flows at full size through detailed routing and the ECO stage on the
+routed partition, the layout checks (constraints, macros, supplies, routing and slack) on the ECO layouts of both
+levels before fill, the floorplan checks with the flow's own limits and margins, equivalence of the ECO netlist
+with the patched RTL and of the 1.3 netlists with their RTL, the scan shift simulations and the rate-rule bench on
+the ECO netlists, flat timing across the hierarchy, the four-state check on the patched RTL, the stricter antenna
+check's two probes, the timing triage's probe, the power report's probe, the flow settings' probe and `signoff run
+--early` on each level. Sign-off's routing check reads the layouts before fill in CI because at release 1.3 it took
+23 minutes on the top's 490,171 fill shapes; the fill stage's own checks hold the filled layouts in CI, and `make
+signoff` runs every check on them. Each run starts in a new build folder under `/var/cache`. It prints one line per
 step and ends with `N passed, N failed`.
 
 The steps run in two lanes side by side, each on its own share of the cores that CI was started on. On the whole
