@@ -518,7 +518,11 @@ functional ECO on the release 1.3 layouts, which changes the partition and leave
   largest, ``cfg_rdata[0]``, by 8 ps at the slow corner). The other five are the clock's minimum pulse width
   (up to 29 ps more at the slow corner) and the setup and hold required at ``scan_en`` (hold up to 0.30 ns more at
   the slow corner and 0.11 ns at the fast corner), which both modes hold constant by case analysis.
-* The top's database, netlist, SPEF and pins are release 1.3's, and its GDS is merged again with the ECO partition.
+* The top's database, netlist, SPEF, pins and abstract are release 1.3's, and its GDS is merged again with the ECO
+  partition. Its own timing views, written again against the ECO partition's, move by less than 1 ps on 995 of
+  1,000 arcs a corner. The others are again the clock's minimum pulse width (up to 29 ps more) and the setup and
+  hold required at ``scan_en`` (hold up to 0.26 ns more at the slow corner and 0.11 ns at the fast corner). The chip
+  must hold ``scan_en`` steady in each mode, as the block's modes assume.
 * Software gets one register bit, DROPPED (bit 1 of each partition's word at 0x808, write 1 to clear). It reads 1
   after a partition dropped a range bin because the stream broke the rule. The four partitions always drop alike, so
   reading one partition is enough, and the image since the last clear is to be discarded. No port changes.

@@ -1,0 +1,102 @@
+Runs r70 to r75: the release 1.4 ECO
+====================================
+
+Release 1.4 builds the element-buffer guard (design review R18, R37 to R40) into the routed and filled release 1.3
+partition as a functional ECO. The top's own layout is release 1.3's. Every figure below names its run.
+
+ECO stage (r70)
+---------------
+
+``make eco`` synthesizes the patched RTL (26,054 cells against 26,012 at release 1.3, 7 registers more), gives it the
+layout's scan chains, and has the 1.3 partition take it on. The netlist update proved 2,848 nets equal, gave up on
+none, and changed 39 inputs of registers, macros and ports: 34 cells came (the 7 flops and 27 gates), none went,
+and 11 pins of cells that stay changed nets. It hung four of the new flops on clock leaves that then had 9 to 11
+sinks, and some new flops on reset and scan-enable leaves over the fanout limit of 8, which the first trial caught::
+
+    Error: band_beamformer_eco.tcl, 77 eco: clock net clknet_leaf_30_clk has 11 sinks
+
+The stage now moves each such pin to the nearest leaf with room that carries the same signal. A first version
+took any buffered net of the same source and put ``u_queue.used[1]`` on ``clknet_5_5_0_clk``, a trunk net of the
+tree, so only nets that drive no buffer qualify. On the release run, 11 pins moved, the clock pins to leaves 64 to
+114 um from the flops' first places. The new cells were legalized with every start cell locked (largest move 40 um),
+82 fillers gave way and 57 new ones filled the gaps. 72 nets were routed again, and detailed routing went from 40
+violations to 0, with no antenna violation. The release's fill stage then laid 222,768 shapes (223,259 at release
+1.3, 219,723 of them the same) with 0 faults. Stage, fill, final report, GDS and views took 2.6 minutes on eight
+cores. Excerpts: ``runs/r71_eco_checks_excerpt.txt``.
+
+The flow's own timing of the ECO partition equals release 1.3's within 1 ps (func setup +0.452 against +0.453 ns
+at the slow corner, hold +0.091 ns at the fast corner). Its views differ from release 1.3's by less than 0.01 ns on
+535 of about 540 arcs a corner. The others are the clock's minimum pulse width (+29 ps at the slow corner) and the
+setup and hold required at ``scan_en`` (hold +0.30 ns at the slow corner, +0.11 ns at the fast), which both modes
+hold constant. We take both to come from the longer clock wires to the new flops.
+
+A trial sign-off of the first ECO partition (run r70, not recorded) passed every check but ``record``, and showed
+that the guard's tests cannot go into the design's own bench: sign-off allows twelve runs and no reference into the
+design, the bench had 23 runs and 58 references to the partitions' ports, one run (``dropped_read``, seed 2) relied
+on a random overlap that Verilator's random sequence did not give, and the coverage build of that bench failed in
+the assembler (over 32,768 generated functions in one ``initial`` block). The guard's tests now form a bench of
+their own (``tb/hengelo_bf_guard_tb.sv`` in the patch, two extra benches of 7 and 6 runs), ``dropped_read`` aims its
+reads at a drop, and the design's bench is the locked bench, unchanged.
+
+Partition sign-off (r71)
+------------------------
+
+``signoff run signoff/band_beamformer_eco.toml --record`` (commit 2fdf7e9 with the tools of d9826ee): SIGNOFF PASS,
+30 checks, ``frozen`` with 7 items (ports, pins, pin order, outline, placement and the clock tree but for the 7 new
+sinks), goals ``cells_added`` 34 (at most 120), ``cells_moved`` 0 (0), ``nets_rerouted`` 92 (at most 300). The
+locked bench passes on the ECO RTL (bench, 13 items), and on the patched synthesis and the ECO
+netlist from three random starts and all ones (gatesim, 20 items). Excerpt: ``runs/r71_eco_band_signoff_excerpt.txt``.
+
+======================================= ====================== ======================
+Figure                                  Release 1.3 (r65)      Release 1.4 ECO (r71)
+======================================= ====================== ======================
+Setup, slow corner                      +0.469 ns              +0.468 ns
+Hold, fast corner                       +0.089 ns              +0.089 ns
+Workload power                          32.275 mW              32.337 mW
+Synthesized cells                       26,012                 26,054
+Coverage, lines and branches            99.58%, 99.35%         99.60%, 99.40%
+Mutants, all and control                29 of 30, 20 of 20     28 of 30, 19 of 20
+Static IR drop                          0.092%                 0.092%
+DRC, LVS, antenna                       clean                  clean
+======================================= ====================== ======================
+
+Sign-off's draw of 50 mutants puts one in the guard (``carried_first`` stuck at 0), which ``guard_swap`` catches
+and which survived the trial without the guard's benches. The 12 hand-made guard mutants of
+``tests/guard/mutations.txt`` (``make eco-guard-mutants``) are all caught, 11 by ``r18_case`` and 1 by
+``guard_ping_end``; given an equivalent mutant the check fails as it must.
+
+Own checks (r71)
+----------------
+
+On the ECO layouts of r71: the ECO netlist proves equal to the patched RTL (``make eco-equiv-band``), and the 1.3
+netlist still to the 1.3 RTL (``make equiv-band``); every chain shifts (616, 611, 610 and 612 flops); the four-state
+run on the patched RTL knows every control output; the rate-rule bench passes on the ECO netlist at the rule's
+spacing, 4,095 cycles (nothing dropped) and 1 cycle (4 range bins dropped, DROPPED 1); each of the 13 guard runs
+fails on the release 1.3 RTL (``make eco-guard-tests-base``), with the first error below, and passes on the ECO:
+
+=================== ============================================================
+Run                 First error on release 1.3
+=================== ============================================================
+r18_case            ping 2 row 1 beam 86: pixel 0009, expected 000a
+run_gap             ping 2 row 2 beam 87: pixel 0528, expected 02bc
+rule_ahead          ping 1 row 5 beam 85: pixel 0003, expected 0004
+guard_release       ping 1 row 0 beam 13: pixel 000a, expected 0007
+guard_ping_end      ping 1 row 0 beam 86: pixel 0012, expected 0011
+guard_swap          ping 1 row 0 beam 0: pixel 0008, expected 0007
+guard_run_clear     ping 1 row 0 beam 0: pixel 0006, expected 0008
+guard_reset         partition 0 returned DROPPED 0, expected 1
+guard_alike         kept range bin 1 left with ping marks 01, expected 00
+dropped_clear       partition 1 returned DROPPED 0, expected 1
+dropped_read 1 to 3 partition 0, 0 and 2 returned DROPPED 0, expected 1
+=================== ============================================================
+
+Flat timing with the ECO partition (``make eco-flat-timing``) equals release 1.3's at every fast-corner summary;
+pixel-output hold at the slow corner reads 0.03 to 0.05 ns less, with over 0.77 ns left.
+
+Not run
+-------
+
+* The guard's tests on the ECO's gate-level netlists: they run at RTL (sign-off's extra benches, the simulator),
+  while the netlist runs are the locked bench (gatesim) and the rate-rule bench with drops
+  (``make eco-rate-rule-netlist``).
+* The rate-rule bench aims no first element at the exact release cycle (the top's ``guard_release`` does).

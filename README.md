@@ -22,8 +22,8 @@ runs r43 to r49, and release 1.0's in those of runs r19 to r35.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.469 ns, top +0.475 ns; with the fill grounded +0.436 and +0.335 ns | sign-off slack, runs r65 and r67; `make fill-timing-band`, `make fill-timing-top` |
-| Hold, slow and fast corners | >= 0 ns | partition +0.089 ns, top +0.074 ns (fast corner); with the fill grounded +0.092 and +0.118 ns | sign-off slack, runs r65 and r67; fill timing as above |
+| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | release 1.4: partition setup +0.468 ns, top +0.475 ns; release 1.3 with the fill grounded +0.436 and +0.335 ns | sign-off slack, runs r71 and r72; `make fill-timing-band`, `make fill-timing-top` on r65 and r67 |
+| Hold, slow and fast corners | >= 0 ns | release 1.4: partition +0.089 ns, top +0.074 ns (fast corner); release 1.3 with the fill grounded +0.092 and +0.118 ns | sign-off slack, runs r71 and r72; fill timing as above |
 | Scan shift, 40 ns | closes | setup +14.1 ns partition, +28.1 ns top; hold as above | sign-off slack in mode shift, runs r65 and r67 |
 | Hold tolerance at the top's ports | >= 0.2 ns at the fast corner | every port against a -0.2 ns hold budget; least tolerance 0.291 ns (`scan_in[0]`) by `make port-hold`; every pixel output at least 0.299 ns by flat timing with coupling removed | sign-off slack r67, `make port-hold` and `make flat-timing` on r67 |
 | Flat timing across the hierarchy | >= 0 ns | func setup +0.408 ns (slow), +0.030 ns with coupling doubled; hold +0.098 ns (fast) against the -0.2 ns port budgets and +0.048 ns with coupling removed (`scan_out[0]`); pixel outputs +0.099 ns with coupling removed (`pix_data[6]`); across the partition edge +2.105 ns setup with coupling doubled and +0.086 ns hold with it removed | `make flat-timing` on the layouts of r65 and r67 |
@@ -31,8 +31,8 @@ runs r43 to r49, and release 1.0's in those of runs r19 to r35.
 | Core reset into the partitions, flat | timed in clk | setup and hold met in every partition with coupling doubled and removed | `make flat-timing` on r65 and r67 |
 | Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r67 |
 | Latency, last sample to first pixel | <= 160 cycles | 106 cycles, also from A(r) in every bench run | sign-off goals, run r67 |
-| Workload power, typical corner | <= 149 mW (release 1.1) | 146.57 mW for the block by sign-off, whose extraction leaves the fill out (145.00 at release 1.2), 32.275 mW per partition and 17.47 mW of the top's own cells; 149.0 to 149.4 mW with every fill shape grounded, a listed miss in that worst case | sign-off power, runs r65 and r67; `make fill-power` on r65 and r67 |
-| Partition size | about 28,000 cells | 26,012 standard cells synthesized and 3 SRAMs | run r65 |
+| Workload power, typical corner | <= 149 mW (release 1.1) | release 1.4: 146.82 mW for the block by sign-off, whose extraction leaves the fill out, 32.337 mW per partition (32.275 at release 1.3); about 149.3 to 149.7 mW with every fill shape grounded, on release 1.3's measured fill share (+2.45 mW, run r67), a listed miss in that worst case | sign-off power, runs r71 and r72; `make fill-power` on r65 and r67 |
+| Partition size | about 28,000 cells | 26,054 standard cells synthesized (26,012 at release 1.3) and 3 SRAMs | run r71 |
 | Top size | about 36,000 cells (corrected in the specification) | 35,661 standard cells synthesized and 4 SRAMs | run r67 |
 | Utilization | 62% | partition 62.8%, top strip 63.8% | `make band-check`, `make hengelo-check` on r65 and r67 |
 | Channels between partitions | <= 40 um | 39.84 um middle, 37.80 um between rows | doc/floorplan_top.rst |
@@ -48,11 +48,11 @@ runs r43 to r49, and release 1.0's in those of runs r19 to r35.
 | Density | the kit's rules | merged top: Activ 35.65%, GatPoly 22.11%, Metal1 to Metal5 41.97, 38.12, 38.99, 39.47, 41.84%, TopMetal1 34.81%, TopMetal2 39.88%, no window marker; partition GDS alone: every layer it fills passes | sign-off `drc` with density, run r67; the kit's density deck on the partition, run r65 |
 | Router and kit DRC | 0 | 0 at both levels; the kit's extra rules with density pass on the merged top (862 rules, 0 violations) and on the partition but for TM1.c and TM2.c, the global density of the top's layers | runs r65 and r67, `make decks-band` (r65), `make decks-top` (r67) |
 | Strict antenna check | no gate over 1.1 x the limit | partition 0 gates marked, top 0 gates marked | `make antenna-band` (r65), `make antenna-top` (r67) |
-| Coverage, lines and branches | 90% | top 99.57% and 99.38%, partition 99.58% and 99.35% | sign-off coverage, runs r65 and r67 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 28 and 18, partition 29 and 20; by the design's own bench alone, as a release counts them, top 28 and 18, partition 28 and 17 | sign-off mutants, runs r65 and r67, release runs r66 and r68 |
-| Equivalence, scan shift, four-state | pass | both netlists equal their RTL; 20 chains shift; every control output known | `make equiv-band`, `make equiv-top`, `make scan-check-band`, `make scan-check-top`, `make four-state` on r65 and r67 |
-| Rate rule at its limit (design review R18) | beams exact | 0 mismatches over 4 rises on busy lanes and a burst at the limit, at RTL and on the final netlist; the rule broken by one cycle fails | extra bench `rate_rule` in sign-off, `make rate-rule-netlist` on r65 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with records, the top's with the kit's density rules | runs r65 and r67, release runs r66 and r68, clean clone r69 |
+| Coverage, lines and branches | 90% | release 1.4 partition 99.60% and 99.40%; release 1.3 top 99.57% and 99.38% | sign-off coverage, runs r71 and r67 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | release 1.4 partition 28 and 19 (by the design's own bench alone 26 and 16); release 1.3 top 28 and 18 | sign-off mutants, runs r71 and r67 |
+| Equivalence, scan shift, four-state | pass | the ECO netlist equals the patched RTL, the 1.3 netlists their RTL; every chain shifts (the partition's 616, 611, 610 and 612 flops); every control output known | `make eco-equiv-band`, `make equiv-band`, `make eco-scan-check-band`, `make eco-scan-check-top`, `make eco-four-state` on r71 and r72 |
+| Rate rule at its limit, and the guard (design review R18) | beams exact; from release 1.4 a breach drops whole range bins, alike in all partitions, and sets DROPPED | 0 mismatches over 4 rises on busy lanes and a burst at the limit, at RTL and on the final netlist; RUN set again 1 cycle after each clear: 4 range bins dropped, every kept beam exact, DROPPED 1 (1,260 wrong beams at release 1.3); 13 guard tests pass on release 1.4 and each fails on release 1.3; 12 of 12 hand-made guard mutants caught | extra benches in sign-off r71, `make eco-rate-rule-netlist`, `make eco-guard-tests-base`, `make eco-guard-mutants` |
+| Sign-off | SIGNOFF PASS at both levels | release 1.4: SIGNOFF PASS at both levels with records and [frozen] tables against release 1.3 (partition 30 checks, top TOPCHECKS); release 1.3: runs r65 and r67, release runs r66 and r68 | runs r71 and r72 |
 
 ## Release 1.4
 
@@ -75,8 +75,8 @@ first run.
 | Figure | Release 1.3 (r65, r67) | Release 1.4 (r71, r72) |
 |---|---|---|
 | Partition setup, slow / hold, fast | +0.469 / +0.089 ns | +0.468 / +0.089 ns |
-| Top setup, slow / hold, fast | +0.475 / +0.074 ns | TOPSLACK |
-| Block power, sign-off, without fill | 146.57 mW | TOPPOWER |
+| Top setup, slow / hold, fast | +0.475 / +0.074 ns | +0.475 / +0.074 ns |
+| Block power, sign-off, without fill | 146.57 mW | 146.82 mW (4 x 32.337 mW and the top's own cells) |
 | Partition cells synthesized | 26,012 | 26,054 |
 | ECO cells added, moved, removed; nets routed again | | 34, 0, 0; 92 (goals at most 120, 0, 300) |
 | Frozen, partition | | ports, pins, pin order, outline, placement, clock tree but the 7 new sinks |
@@ -241,11 +241,21 @@ committed.
 
 ## Status
 
-Release 1.3 is signed off at both levels (runs r65 and r67, release runs r66 and r68). `doc/integration.rst` holds
-the notes that the chip is integrated from, and `doc/technology.rst` the baseline for the next block on this kit and
-flow, with what releases 1.1 to 1.3 changed in the flow. Design review findings R1 to R16 held at release 1.0
-(`doc/design_review.rst`), R17 to R23 are the review of the release 1.1 power plan, R24 to R30 that of the release
-1.2 flow plan and R31 to R36 that of the release 1.3 fill plan.
+Release 1.4 is signed off at both levels (runs r71 and r72, with records), as an ECO on the signed-off release 1.3
+layouts (runs r65 and r67, release runs r66 and r68). `signoff run --release` was not run on release 1.4.
+`doc/integration.rst` holds the notes that the chip is integrated from, and `doc/technology.rst` the baseline for
+the next block on this kit and flow, with what releases 1.1 to 1.4 changed. Design review findings R1 to R16 held at
+release 1.0 (`doc/design_review.rst`), R17 to R23 are the review of the release 1.1 power plan, R24 to R30 that of
+the release 1.2 flow plan, R31 to R36 that of the release 1.3 fill plan and R37 to R40 that of the release 1.4 ECO
+plan.
+
+Open at release 1.4, beyond those below: the guard's tests run at RTL only (the netlists run the locked bench and
+the rate-rule bench with drops); four new flops hang on clock leaves 64 to 114 um away, which moves the partition's
+minimum clock pulse width by up to 29 ps and its `scan_en` setup and hold, which the modes hold constant, by up to
+0.30 ns; the top's [frozen] start is its 1.3 layout before fill, because sign-off refuses a start equal to the final
+layout; the stricter antenna check and the kit's extra rules at the top were not run on release 1.4, and the kit's
+extra rules on the ECO partition fail only TM1.c and TM2.c, the top's layers, as at release 1.3
+(`runs/r71_decks_eco_band_excerpt.txt`).
 
 Open, each with its cause (the project's own rows in `signoff/pending`, which sign-off does not judge, come first):
 
@@ -261,8 +271,8 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
   worst endpoints at both levels above zero and adds 2.45 mW (1.94%) to the block's workload power (`make
   fill-timing-band`, `make fill-timing-top`, `make fill-power`, runs r65 and r67). Floating fill, as the GDS has it, is
   modelled by neither extraction.
-- With the fill grounded the block's workload power reads 149.0 to 149.4 mW against 149 mW (`block_power_with_fill`);
-  sign-off, without fill, gives 146.57 mW.
+- With the fill grounded the block's workload power reads about 149.3 to 149.7 mW against 149 mW at release 1.4, an
+  estimate on release 1.3's measured fill share (`block_power_with_fill`); sign-off, without fill, gives 146.82 mW.
 - Global route still reaches the clock pins of `u_band1` and `u_band3` by detours. The gcells are 7.2 um from the
   die's origin, and the upper row's pins lie inside one that the abstract's obstruction covers by half, which leaves
   no room for a spaced clock wire; no origin serves both rows (`runs/trace_clock_pins.txt`). The router wires the
@@ -331,8 +341,10 @@ flow (OpenROAD-flow-scripts in `$FLOW_HOME`), the simulator and the equivalence 
 
 `build/` holds every result and may be a link to a scratch disk. From a clean checkout:
 
-    make handoff          # both levels from RTL to GDS, with the partition's views
-    make signoff          # whole sign-off of both levels and the project's own checks
+    make handoff          # both levels from RTL to GDS, with the partition's views, and the release 1.4 ECO
+    make eco              # the release 1.4 ECO alone, from the release 1.3 layouts
+    make signoff          # whole sign-off of both ECO levels and the project's own checks on them
+    make signoff-release-1.3   # the same for the release 1.3 layouts
     make timing-triage    # worst setup and hold endpoints of each level, grouped by path class and unit
     make clock-report     # insertion delay, skew and tree of each clock, by level and corner
     make crosstalk-report # transitions, parallel runs and coupling of the top's nets into the partitions
@@ -340,7 +352,8 @@ flow (OpenROAD-flow-scripts in `$FLOW_HOME`), the simulator and the equivalence 
     make port-hold        # hold and setup slack of every top port by group, against the 0.2 ns tolerance
 
 Each level's hand-off views (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode) land in
-`build/band_beamformer/handoff/` and `build/hengelo_bf/handoff/`. `make check-views` reads them back, and times the
+`build/band_beamformer/handoff/` and `build/hengelo_bf/handoff/`, and those of release 1.4 in
+`build/eco/band_beamformer/handoff/` and `build/eco/hengelo_bf/handoff/`. `make check-views` reads them back, and times the
 top's Liberty views at every port against the flat extracted netlists (`make check-views-timing`, summary in
 `runs/r38_view_timing.txt`).
 
