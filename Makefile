@@ -192,14 +192,16 @@ CI_STEPS := model-test eco-model-test bench-eco-top bench-eco-band mutants-eco-t
             early-top layout-eco-top floorplan-top eco-equiv-top eco-scan-check-top eco-flat-timing eco-four-state \
             antenna-probe timing-triage-probe power-report-probe flow-settings-probe
 
-# Two lanes run side by side, each on its share of the cores that CI was started on (8 and 7
+# Two lanes run side by side, each on its share of the cores that CI was started on (6 and 9
 # of 15): the function steps, and the rest in the order above, which the layouts need. The
-# patched sources are made once before the lanes start.
+# layout lane has the larger share because sign-off's routing check of the top, which works
+# in parallel tiles, is its longest step (25 minutes on four cores at release 1.4, before fill
+# as after). The patched sources are made once before the lanes start.
 CI_FUNCTION_STEPS := bench-eco-top bench-eco-band mutants-eco-top mutants-eco-band coverage-eco-top coverage-eco-band
 
 ci: eco-sources
-	scripts/ci_steps.sh --lane 8 "$(filter $(CI_FUNCTION_STEPS),$(CI_STEPS))" \
-	  --lane 7 "$(filter-out $(CI_FUNCTION_STEPS),$(CI_STEPS))"
+	scripts/ci_steps.sh --lane 6 "$(filter $(CI_FUNCTION_STEPS),$(CI_STEPS))" \
+	  --lane 9 "$(filter-out $(CI_FUNCTION_STEPS),$(CI_STEPS))"
 
 # PICTURES
 # Made from each level's routed DEF and committed under doc/.

@@ -377,6 +377,6 @@ signoff` runs every check on them. Each run starts in a new build folder under `
 step and ends with `N passed, N failed`.
 
 The steps run in two lanes side by side, each on its own share of the cores that CI was started on. On the whole
-machine the function steps take 8 cores, and the layouts with their checks and the probes take the other 7, in the
+machine the function steps take 6 cores, and the layouts with their checks and the probes take the other 9, in the
 order that the layouts need. Each step is pinned to its lane's cores with thread counts to match (logs in
 `build/ci/`). Started under `taskset -c 10-14`, CI splits those five cores 3 and 2.
