@@ -60,3 +60,24 @@ hengelo_bf,setup_slack_ns,0.475143
 hengelo_bf,synth_cells,35661
 hengelo_bf,timed_endpoints,26114
 hengelo_bf,wire_length_um,2.15847e+06
+hengelo_bf-eco,bench_cycles,74262
+hengelo_bf-eco,bench_lanes,3
+hengelo_bf-eco,bench_lanes_latency_cycles,106
+hengelo_bf-eco,bench_latency_cycles,106
+hengelo_bf-eco,bench_range_bin_cycles,2048
+hengelo_bf-eco,bench_traffic_end_ns,489168
+hengelo_bf-eco,bench_traffic_start_ns,349713
+hengelo_bf-eco,cell_area_um2,726967
+hengelo_bf-eco,core_area_um2,5.98081e+06
+hengelo_bf-eco,die_area_um2,6.01116e+06
+hengelo_bf-eco,excepted_endpoints,352
+hengelo_bf-eco,exceptions,10
+hengelo_bf-eco,hold_slack_ns,0.073634
+hengelo_bf-eco,max_delays_ns,66.666
+hengelo_bf-eco,period_ns,6.666
+hengelo_bf-eco,power_mw,146.815
+hengelo_bf-eco,range_bin_lane_cycles,6144
+hengelo_bf-eco,setup_slack_ns,0.475143
+hengelo_bf-eco,synth_cells,35661
+hengelo_bf-eco,timed_endpoints,26114
+hengelo_bf-eco,wire_length_um,2.15847e+06

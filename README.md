@@ -52,7 +52,7 @@ runs r43 to r49, and release 1.0's in those of runs r19 to r35.
 | Mutants caught, all and control | 26 of 30, 14 of 20 | release 1.4 partition 28 and 19 (by the design's own bench alone 26 and 16); release 1.3 top 28 and 18 | sign-off mutants, runs r71 and r67 |
 | Equivalence, scan shift, four-state | pass | the ECO netlist equals the patched RTL, the 1.3 netlists their RTL; every chain shifts (the partition's 616, 611, 610 and 612 flops); every control output known | `make eco-equiv-band`, `make equiv-band`, `make eco-scan-check-band`, `make eco-scan-check-top`, `make eco-four-state` on r71 and r72 |
 | Rate rule at its limit, and the guard (design review R18) | beams exact; from release 1.4 a breach drops whole range bins, alike in all partitions, and sets DROPPED | 0 mismatches over 4 rises on busy lanes and a burst at the limit, at RTL and on the final netlist; RUN set again 1 cycle after each clear: 4 range bins dropped, every kept beam exact, DROPPED 1 (1,260 wrong beams at release 1.3); 13 guard tests pass on release 1.4 and each fails on release 1.3; 12 of 12 hand-made guard mutants caught | extra benches in sign-off r71, `make eco-rate-rule-netlist`, `make eco-guard-tests-base`, `make eco-guard-mutants` |
-| Sign-off | SIGNOFF PASS at both levels | release 1.4: SIGNOFF PASS at both levels with records and [frozen] tables against release 1.3 (partition 30 checks, top TOPCHECKS); release 1.3: runs r65 and r67, release runs r66 and r68 | runs r71 and r72 |
+| Sign-off | SIGNOFF PASS at both levels | release 1.4: SIGNOFF PASS at both levels with records and [frozen] tables against release 1.3 (partition 30 checks, top 31 checks with the kit's density rules on the merged GDS); release 1.3: runs r65 and r67, release runs r66 and r68 | runs r71 and r72 |
 
 ## Release 1.4
 
