@@ -1,4 +1,4 @@
-Runs r70 to r75: the release 1.4 ECO
+Runs r70 to r73: the release 1.4 ECO
 ====================================
 
 Release 1.4 builds the element-buffer guard (design review R18, R37 to R40) into the routed and filled release 1.3
@@ -64,6 +64,29 @@ Sign-off's draw of 50 mutants puts one in the guard (``carried_first`` stuck at 
 and which survived the trial without the guard's benches. The 12 hand-made guard mutants of
 ``tests/guard/mutations.txt`` (``make eco-guard-mutants``) are all caught, 11 by ``r18_case`` and 1 by
 ``guard_ping_end``; given an equivalent mutant the check fails as it must.
+
+Top sign-off (r72)
+------------------
+
+``signoff run signoff/hengelo_bf_eco.toml --record`` on the top of release 1.3, merged again with the r71 partition
+(GDS sha256 a0e4088b): SIGNOFF PASS, 31 checks, the kit's density rules on the merged GDS included, ``levels`` on the
+r71 partition report. Setup +0.475 ns, hold +0.074 ns, block power 146.82 mW, IR drop 0.054%, as release 1.3 but for
+the partitions' power. ``frozen`` holds ports, netlist, clock tree, placement, pins, pin order and outline against
+the 1.3 top before fill, since a first try with the 1.3 final DEF as start stopped with::
+
+    error run: frozen.start is the final layout itself
+
+and goals read ``cells_added`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 1, the fill stage's shapes, against the goal
+of at most 1 that replaced the plan's 0 for that reason. A first recorded top run failed only ``mutants``: the top's
+mutants read a flattened design, in which the guard bench's references to ``dut.u_band3`` do not exist, so the guard's
+benches now belong to the partition's configuration alone. Top coverage 99.16% of lines and 98.80% of branches (the
+guard's lines are covered at the partition), mutants 28 of 30 and 18 of 20. Excerpt:
+``runs/r72_eco_top_signoff_excerpt.txt``.
+
+Between r70 and r71 the ECO stage gained ``global_connect``, after CI's layout check of the routed ECO partition
+found 73,970 supply pins of the fillers put back on no net (the fill stage had connected them before the final DEF).
+The final DEF came out byte-identical, but the GDS was streamed again with a new time stamp, so the partition was
+signed off again (r71) for the top's ``levels`` check.
 
 Own checks (r71)
 ----------------

@@ -87,7 +87,7 @@ first run.
 | Partition coverage, lines and branches | 99.58%, 99.35% | 99.60%, 99.40% |
 | Partition mutants, all and control | 29/30, 20/20 | 28/30, 19/20 |
 
-Records: `runs/r70_r75_release14.rst`, excerpts `runs/r71_*` and `runs/r72_*`.
+Records: `runs/r70_r73_release14.rst`, excerpts `runs/r71_*` and `runs/r72_*`.
 
 ## Release 1.3
 
