@@ -48,8 +48,8 @@ runs r43 to r49, and release 1.0's in those of runs r19 to r35.
 | Density | the kit's rules | merged top: Activ 35.65%, GatPoly 22.11%, Metal1 to Metal5 41.97, 38.12, 38.99, 39.47, 41.84%, TopMetal1 34.81%, TopMetal2 39.88%, no window marker; partition GDS alone: every layer it fills passes | sign-off `drc` with density, run r67; the kit's density deck on the partition, run r65 |
 | Router and kit DRC | 0 | 0 at both levels; the kit's extra rules with density pass on the merged top (862 rules, 0 violations) and on the partition but for TM1.c and TM2.c, the global density of the top's layers | runs r65 and r67, `make decks-band` (r65), `make decks-top` (r67) |
 | Strict antenna check | no gate over 1.1 x the limit | partition 0 gates marked, top 0 gates marked | `make antenna-band` (r65), `make antenna-top` (r67) |
-| Coverage, lines and branches | 90% | release 1.4 partition 99.60% and 99.40%; release 1.3 top 99.57% and 99.38% | sign-off coverage, runs r71 and r67 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | release 1.4 partition 28 and 19 (by the design's own bench alone 26 and 16); release 1.3 top 28 and 18 | sign-off mutants, runs r71 and r67 |
+| Coverage, lines and branches | 90% | release 1.4 partition 99.60% and 99.40%, top 99.16% and 98.80% | sign-off coverage, runs r71 and r72 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | release 1.4 partition 28 and 19 (by the design's own bench alone 26 and 16), top 28 and 18 | sign-off mutants, runs r71 and r72 |
 | Equivalence, scan shift, four-state | pass | the ECO netlist equals the patched RTL, the 1.3 netlists their RTL; every chain shifts (the partition's 616, 611, 610 and 612 flops); every control output known | `make eco-equiv-band`, `make equiv-band`, `make eco-scan-check-band`, `make eco-scan-check-top`, `make eco-four-state` on r71 and r72 |
 | Rate rule at its limit, and the guard (design review R18) | beams exact; from release 1.4 a breach drops whole range bins, alike in all partitions, and sets DROPPED | 0 mismatches over 4 rises on busy lanes and a burst at the limit, at RTL and on the final netlist; RUN set again 1 cycle after each clear: 4 range bins dropped, every kept beam exact, DROPPED 1 (1,260 wrong beams at release 1.3); 13 guard tests pass on release 1.4 and each fails on release 1.3; 12 of 12 hand-made guard mutants caught | extra benches in sign-off r71, `make eco-rate-rule-netlist`, `make eco-guard-tests-base`, `make eco-guard-mutants` |
 | Sign-off | SIGNOFF PASS at both levels | release 1.4: SIGNOFF PASS at both levels with records and [frozen] tables against release 1.3 (partition 30 checks, top 31 checks with the kit's density rules on the merged GDS); release 1.3: runs r65 and r67, release runs r66 and r68 | runs r71 and r72 |
@@ -87,7 +87,8 @@ first run.
 | Partition coverage, lines and branches | 99.58%, 99.35% | 99.60%, 99.40% |
 | Partition mutants, all and control | 29/30, 20/20 | 28/30, 19/20 |
 
-Records: `runs/r70_r73_release14.rst`, excerpts `runs/r71_*` and `runs/r72_*`.
+Release 1.4 is commit a115b0d; later commits add records and documents only. Records: `runs/r70_r73_release14.rst`,
+excerpts `runs/r71_*` and `runs/r72_*`.
 
 ## Release 1.3
 
@@ -147,6 +148,7 @@ flow settings' check of the transition limit and the hold margins. Open at 1.3: 
 | 1.1 | 77cdff1 | workload power: one sample register per lane in place of the broadcast copies, whole 33-bit products in the lanes, masked inputs of the hold, preload and start registers, the band input's port and shading read registers on its gated clock, and a partition tree without `sg13g2_buf_16`; 0.2 ns hold tolerance at every top port; no timing arcs on `rst_n` and `presetn` in the top's views; the core reset's asynchronous top loads on a branch of their own; partition die held at its area goal's floor | 144.13 mW (run r44), 13.1% lower |
 | 1.2 | e8287ad | stage margins at their causes: the layout flow keeps every stage within 0.5 ns of transition, the partition keeps its routing out of its pin strip and its abstract leaves the strip open, the flow times output budgets as sign-off does, double spacing on the pixel outputs' repeater chains and the partitions' scan outputs, more hold in hand at the partitions' edges and the pixel and scan outputs; stage margins from 0.713 and 0.447 ns to 0.163 and 0.217 ns; a bench of the rate rule at its limit; platform files relative to their checkout; CI in two lanes | 145.00 mW (run r59) |
 | 1.3 | 2a19e75 | metal fill at both levels as a stage of each flow with the kit's rules, keep-outs around the partitions and the spaced nets; decap cells for the top's Activ; the kit's density rules on the merged top in every sign-off, and its extra rules passing on the filled top; filled layer values; 1.0 um spacing on the top's clock nets; 0.13 ns of extra hold at the pixel outputs; CI holds the flow's transition limit and hold margins | 146.57 mW by sign-off without fill; 149.0 to 149.4 mW with the fill grounded (runs r65, r67) |
+| 1.4 | a115b0d | functional ECO on the 1.3 layouts: a guard in each partition drops a range bin whose element-buffer slot is still being read, alike in all four, with a sticky DROPPED bit at 0x808; 34 cells added in the partition, none moved; the top's layout unchanged; ECO sign-off configurations with [frozen] tables; the guard's tests and mutants; CI's layout checks before fill, lanes 6 and 9 | 146.82 mW by sign-off without fill (runs r71, r72) |
 
 Every release rebuilds from its commit: `git checkout COMMIT`, then `make handoff` and `make signoff` with an empty
 build folder, each release in a checkout and build folder of its own.
