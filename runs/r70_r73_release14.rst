@@ -116,6 +116,29 @@ dropped_read 1 to 3 partition 0, 0 and 2 returned DROPPED 0, expected 1
 Flat timing with the ECO partition (``make eco-flat-timing``) equals release 1.3's at every fast-corner summary;
 pixel-output hold at the slow corner reads 0.03 to 0.05 ns less, with over 0.77 ns left.
 
+CI (r73)
+--------
+
+At release 1.3 CI took 39.5 minutes, and its review took the top's routing check on 490,171 fill shapes for the
+cause. CI's layout checks now read each ECO level before fill (``make layout-eco-band``, ``make layout-eco-top``,
+``-D layout=5_route``), while the fill stage's own checks run in CI and ``make signoff`` holds the filled layouts.
+That did not shorten the step: on the clean clone of 1693670 (eight cores beside the top's sign-off, 26 passed,
+0 failed in 42.2 minutes) sign-off's routing check of the top before fill still took 1,488 s on four cores, and
+the function lane ended 11 minutes before the layout lane. The lanes are now 6 and 9 cores of 15.
+
+A clean clone of a115b0d through ``.ci/run`` with an empty HOME, on the whole machine: 26 passed, 0 failed in
+36.8 minutes (2,209 s). The function lane took 22.4 minutes; the layout lane 36.8, of which the top's layout with its
+checks 25.3 (routing check 1,358 s on nine cores). The clean clone's final DEFs equal those of r65 (partition),
+r71 (ECO partition) and r67 (top) byte for byte. CI stays above its 30-minute aim, and the cause is sign-off's
+routing check of the 6 mm2 top, which scales little with cores. Excerpt: ``runs/r73_ci_excerpt.txt``.
+
+======================= ============================ ==============================
+Step                    Release 1.3 CI (9 cores)     Release 1.4 CI (15 cores)
+======================= ============================ ==============================
+Top layout with checks  1,580 s (with fill)          1,515 s (before fill)
+Whole CI                39.5 minutes, 23 steps       36.8 minutes, 26 steps
+======================= ============================ ==============================
+
 Not run
 -------
 
@@ -123,3 +146,5 @@ Not run
   while the netlist runs are the locked bench (gatesim) and the rate-rule bench with drops
   (``make eco-rate-rule-netlist``).
 * The rate-rule bench aims no first element at the exact release cycle (the top's ``guard_release`` does).
+* ``signoff run --release`` at either ECO level, the stricter antenna check and the kit's extra rules at the top, and
+  ``make fill-power`` on the ECO layouts.

@@ -6,7 +6,7 @@ zoom on three complex multiply-accumulate lanes, detects them, and compounds the
 image with per-pixel adaptive weights. It is built in IHP SG13G2 at 150 MHz as a top level, `hengelo_bf`,
 holding four copies of one hardened partition, `band_beamformer`, and 16 SRAMs.
 
-![Routed top level of release 1.3 (run r67) with supply nets hidden, made by make picture-top (flow/hengelo_bf/picture.tcl)](doc/hengelo_bf_layout.png)
+![Routed top level of releases 1.3 and 1.4 (run r67; the top's DEF is the same at release 1.4, run r72), with supply nets hidden, made by make picture-top (flow/hengelo_bf/picture.tcl)](doc/hengelo_bf_layout.png)
 
 ## Targets and results
 
@@ -257,7 +257,7 @@ minimum clock pulse width by up to 29 ps and its `scan_en` setup and hold, which
 0.30 ns; the top's [frozen] start is its 1.3 layout before fill, because sign-off refuses a start equal to the final
 layout; the stricter antenna check and the kit's extra rules at the top were not run on release 1.4, and the kit's
 extra rules on the ECO partition fail only TM1.c and TM2.c, the top's layers, as at release 1.3
-(`runs/r71_decks_eco_band_excerpt.txt`).
+(`runs/r71_decks_eco_band_excerpt.txt`); CI takes 36.8 minutes on the whole machine against its 30-minute aim (run r73).
 
 Open, each with its cause (the project's own rows in `signoff/pending`, which sign-off does not judge, come first):
 
@@ -315,6 +315,11 @@ cores (`taskset -c 6-14`, while the clean-clone sign-off of run r69 had six othe
 step: sign-off's routing check, which now reads the top's 490,171 fill shapes, ended 23 minutes into its sign-off
 run (the whole step took 9 minutes 20 seconds without fill at release 1.2). CI of commit 76f9b99, the last before this release, passed in 35.5
 minutes on the whole machine.
+
+At release 1.4, CI's layout checks read the ECO layouts before fill, but sign-off's routing check of the top still
+took 1,488 s on four cores before fill, so the fill was not the cause. With the lanes at 6 and 9 of 15, a clean
+clone of a115b0d passed all 26 steps in 36.8 minutes on the whole machine (run r73), the top's layout with its checks
+25.3 minutes of it; CI stays above its 30-minute aim. Its final DEFs equal those of runs r65, r71 and r67.
 
 ## Layout of the repository
 
