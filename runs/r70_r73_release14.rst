@@ -139,6 +139,14 @@ Top layout with checks  1,580 s (with fill)          1,515 s (before fill)
 Whole CI                39.5 minutes, 23 steps       36.8 minutes, 26 steps
 ======================= ============================ ==============================
 
+Partition release run (r74)
+---------------------------
+
+``signoff run signoff/band_beamformer_eco.toml --release`` on the r71 layouts: SIGNOFF PASS, 31 checks, ``record``
+with 22 items against r71. At a release only the design's own bench counts, here the locked bench: mutants 26 of 30
+and 16 of 20, coverage 98.79% of lines and 98.19% of branches. Excerpt: ``runs/r74_eco_band_release_excerpt.txt``.
+The top's release run was not made.
+
 Not run
 -------
 
@@ -146,5 +154,5 @@ Not run
   while the netlist runs are the locked bench (gatesim) and the rate-rule bench with drops
   (``make eco-rate-rule-netlist``).
 * The rate-rule bench aims no first element at the exact release cycle (the top's ``guard_release`` does).
-* ``signoff run --release`` at either ECO level, the stricter antenna check and the kit's extra rules at the top, and
+* ``signoff run --release`` at the ECO top, the stricter antenna check and the kit's extra rules at the top, and
   ``make fill-power`` on the ECO layouts.

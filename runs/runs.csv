@@ -79,3 +79,4 @@ r70,band_beamformer,cba9540,eco trial signoff,0.468,0,0.089,0,0,1000570,"release
 r71,band_beamformer,020679a,signoff,0.468,0,0.089,0,0,1000570,"release 1.4 ECO partition: SIGNOFF PASS 30 checks with --record, frozen 7 items, goals cells_added 34 moved 0 nets_rerouted 92, 32.337 mW, coverage 99.60/99.40, mutants 28/30 and 19/20; own checks: ECO netlist equals patched RTL, 4 chains shift, rate-rule netlist at 0, 4,095 and 1 cycle (4 dropped), 13 guard tests fail on 1.3, 12 of 12 guard mutants caught; decks: only TM1.c and TM2.c"
 r72,hengelo_bf,5b9580d,signoff,0.475,0,0.074,0,0,6011160,"release 1.4 top (release 1.3's layout, GDS merged with the r71 partition): SIGNOFF PASS 31 checks with --record, density on the merged GDS, frozen 7 items against the 1.3 top before fill, goals cells_added 0 moved 0 nets_rerouted 1 (fill); block 146.82 mW; coverage 99.16/98.80, mutants 28/30 and 18/20; a first recorded run failed mutants (guard bench in the top's flattened design)"
 r73,both,a115b0d,ci,0.475,0,0.074,0,0,,"CI from a clean clone through .ci/run with an empty HOME on the whole machine: 26 passed, 0 failed in 36.8 min; top layout step 1,515 s (sign-off routing check before fill 1,358 s); final DEFs equal r65, r71 and r67; earlier clone on eight cores beside the top sign-off: 26 passed in 42.2 min"
+r74,band_beamformer,a115b0d,release signoff,0.468,0,0.089,0,0,1000570,"signoff run --release on the r71 ECO partition: SIGNOFF PASS 31 checks, record check passes; by the design's own bench alone (the locked bench) mutants 26/30 and 16/20, coverage 98.79/98.19"

@@ -244,7 +244,7 @@ committed.
 ## Status
 
 Release 1.4 is signed off at both levels (runs r71 and r72, with records), as an ECO on the signed-off release 1.3
-layouts (runs r65 and r67, release runs r66 and r68). `signoff run --release` was not run on release 1.4.
+layouts (runs r65 and r67, release runs r66 and r68). `signoff run --release` passed on the ECO partition (run r74, 31 checks) and was not run on the ECO top.
 `doc/integration.rst` holds the notes that the chip is integrated from, and `doc/technology.rst` the baseline for
 the next block on this kit and flow, with what releases 1.1 to 1.4 changed. Design review findings R1 to R16 held at
 release 1.0 (`doc/design_review.rst`), R17 to R23 are the review of the release 1.1 power plan, R24 to R30 that of
