@@ -6,15 +6,13 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: all handoff check-views antenna-probe antenna-band antenna-top model-test bench-band bench-top mutants-top mutants-band coverage-top coverage-band picture-top band-picture \
         early-band early-top layout-band layout-top floorplan-band floorplan-top \
-        signoff signoff-band signoff-top signoff-release-1.3 signoff-eco-band signoff-eco-top bench-eco-top bench-eco-band \
-        mutants-eco-top mutants-eco-band coverage-eco-top coverage-eco-band layout-eco-band layout-eco-top own-checks ci timing-triage-probe flow-settings-probe decks-band decks-top decks-eco-band decks-eco-top
+        signoff signoff-band signoff-top own-checks ci timing-triage-probe flow-settings-probe decks-band decks-top
 
 all: handoff
 
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/checks.mk
-include tools/eco.mk
 
 # PARTITION VIEWS FOR THE TOP
 # The top is synthesized and laid out against the partition's views, so a clean
@@ -23,7 +21,7 @@ $(BAND_HANDOFF)/$(BAND)_slow.lib $(BAND_HANDOFF)/$(BAND).lef:
 	$(MAKE) band-handoff
 
 # HAND-OFF
-handoff: band-handoff hengelo-handoff eco
+handoff: band-handoff hengelo-handoff
 
 # Each level's abstract and its Liberty at every corner are read back in OpenROAD,
 # and the top's Liberty is timed at its ports against the flat layout.
@@ -90,54 +88,12 @@ signoff-top: hengelo-gds
 
 # Stage margins compare global route with the whole sign-off run of each level.
 own-checks: scan-check-band scan-check-top four-state equiv-band equiv-top floorplan-band floorplan-top \
-            flat-timing band-correlation hengelo-correlation rate-rule-netlist
+            flat-timing band-correlation hengelo-correlation rate-rule-netlist guard-mutants
 	$(MAKE) band-timing hengelo-timing
 	$(MAKE) band-margins SIGNOFF_TIMING=build/signoff/band_beamformer
 	$(MAKE) hengelo-margins TOP_SIGNOFF_TIMING=build/signoff/hengelo_bf
 
-signoff-release-1.3: signoff-band signoff-top own-checks
-
-# RELEASE 1.4
-# The ECO of each level is signed off after the partition's, since the top reads its
-# report, and the project's own checks follow on the ECO layouts.
-ECO_BAND_SIGNOFF := signoff/band_beamformer_eco.toml
-ECO_TOP_SIGNOFF := signoff/hengelo_bf_eco.toml
-
-signoff-eco-band: eco-band-handoff
-	$(SIGNOFF) run $(ECO_BAND_SIGNOFF) -j $(SIGNOFF_CORES)
-
-signoff-eco-top: eco-top-handoff
-	$(SIGNOFF) run $(ECO_TOP_SIGNOFF) -j $(SIGNOFF_CORES)
-
-signoff: signoff-eco-band signoff-eco-top eco-checks
-
-bench-eco-top: eco-sources
-	$(SIGNOFF) run $(ECO_TOP_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_eco_top
-
-bench-eco-band: eco-sources
-	$(SIGNOFF) run $(ECO_BAND_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_eco_band
-
-mutants-eco-top: eco-sources
-	$(SIGNOFF) run $(ECO_TOP_SIGNOFF) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants_eco_top
-
-mutants-eco-band: eco-sources
-	$(SIGNOFF) run $(ECO_BAND_SIGNOFF) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants_eco_band
-
-coverage-eco-top: eco-sources
-	$(SIGNOFF) run $(ECO_TOP_SIGNOFF) --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage_eco_top
-
-coverage-eco-band: eco-sources
-	$(SIGNOFF) run $(ECO_BAND_SIGNOFF) --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage_eco_band
-
-# CI holds the ECO layouts to the layout checks before fill, which keeps sign-off's routing
-# check off the fill shapes; the fill stage's own checks and make signoff hold the filled ones.
-layout-eco-band: eco-band-handoff
-	$(SIGNOFF) run $(ECO_BAND_SIGNOFF) -D layout=5_route --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) \
-	  --out build/signoff/layout_eco_band
-
-layout-eco-top: eco-top-handoff
-	$(SIGNOFF) run $(ECO_TOP_SIGNOFF) -D layout=5_route --only $(LAYOUT_CHECKS) -j $(SIGNOFF_CORES) \
-	  --out build/signoff/layout_eco_top
+signoff: signoff-band signoff-top own-checks
 
 # TIMING TRIAGE PROBE
 # The grouping must stop on a cut, missing, short or empty endpoint list.
@@ -177,29 +133,19 @@ decks-band:
 decks-top:
 	$(SIGNOFF) run signoff/hengelo_bf_drc.toml --only drc -j $(SIGNOFF_CORES) --out build/signoff/decks_top
 
-decks-eco-band:
-	$(SIGNOFF) run signoff/band_beamformer_eco_drc.toml --only drc -j $(SIGNOFF_CORES) --out build/signoff/decks_eco_band
-
-decks-eco-top:
-	$(SIGNOFF) run signoff/hengelo_bf_eco_drc.toml --only drc -j $(SIGNOFF_CORES) --out build/signoff/decks_eco_top
-
 # CONTINUOUS INTEGRATION
-# From release 1.4 CI holds the ECO: the patched bench on the ECO RTL, the ECO layouts before
-# fill, and the ECO netlists' equivalence and scan. The release 1.3 netlist's equivalence
-# with its own RTL is kept.
-CI_STEPS := model-test eco-model-test bench-eco-top bench-eco-band mutants-eco-top mutants-eco-band coverage-eco-top coverage-eco-band \
-            early-band layout-eco-band floorplan-band equiv-band eco-equiv-band eco-scan-check-band eco-rate-rule-netlist \
-            early-top layout-eco-top floorplan-top eco-equiv-top eco-scan-check-top eco-flat-timing eco-four-state \
+CI_STEPS := model-test bench-top bench-band mutants-top mutants-band coverage-top coverage-band \
+            early-band layout-band floorplan-band equiv-band scan-check-band rate-rule-netlist \
+            early-top layout-top floorplan-top equiv-top scan-check-top flat-timing four-state \
             antenna-probe timing-triage-probe power-report-probe flow-settings-probe
 
 # Two lanes run side by side, each on its share of the cores that CI was started on (6 and 9
 # of 15): the function steps, and the rest in the order above, which the layouts need. The
 # layout lane has the larger share because sign-off's routing check of the top, which works
-# in parallel tiles, is its longest step (25 minutes on four cores at release 1.4, before fill
-# as after). The patched sources are made once before the lanes start.
-CI_FUNCTION_STEPS := bench-eco-top bench-eco-band mutants-eco-top mutants-eco-band coverage-eco-top coverage-eco-band
+# in parallel tiles, is its longest step.
+CI_FUNCTION_STEPS := bench-top bench-band mutants-top mutants-band coverage-top coverage-band
 
-ci: eco-sources
+ci:
 	scripts/ci_steps.sh --lane 6 "$(filter $(CI_FUNCTION_STEPS),$(CI_STEPS))" \
 	  --lane 9 "$(filter-out $(CI_FUNCTION_STEPS),$(CI_STEPS))"
 

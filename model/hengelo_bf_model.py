@@ -235,6 +235,7 @@ class Ping:
     ping_length: int         # PING_LENGTH register value taken at the first sample
     shading_set: int         # active set during the ping
     samples: list            # 32-bit words in arrival order, whole range bins only
+    dropped: set = field(default_factory=set)   # range bins of the stream that the partitions' guard dropped
 
     @property
     def range_bins(self):
@@ -242,14 +243,20 @@ class Ping:
         return len(self.samples) // SAMPLES_PER_BIN
 
     @property
+    def kept(self):
+        return [index for index in range(self.range_bins) if index not in self.dropped]
+
+    @property
     def complete(self):
-        return self.range_bins == ping_bins(self.ping_length)
+        """The last range bin arrived and was kept, so row R-1 is replayed."""
+        last = ping_bins(self.ping_length) - 1
+        return self.range_bins == last + 1 and last not in self.dropped
 
 
 @dataclass
 class Result:
     pixels: list = field(default_factory=list)
-    beams: list = field(default_factory=list)    # beams[bin][band][beam], bins of every ping in order
+    beams: list = field(default_factory=list)    # beams[bin][band][beam], kept bins of every ping in order
     overflow: list = field(default_factory=list)
 
 
@@ -257,12 +264,15 @@ def run(bands, weight_map, pings, lanes=LANES):
     """bands[b] is a BandTables, weight_map[b][q] the weights, pings in order.
 
     A ping that holds fewer range bins than its length was stopped by clearing RUN and gets no row R-1 replay.
+    Dropped range bins are left out of the ping: its rows are numbered over the kept range bins, and a ping whose
+    last range bin was dropped ends without a replay, like a stopped one.
     """
     result = Result()
     for ping in pings:
         assert ping.range_bins <= ping_bins(ping.ping_length)
+        assert all(0 <= index < ping.range_bins for index in ping.dropped)
         lines = [[] for _ in range(BANDS)]
-        for bin_index in range(ping.range_bins):
+        for row, bin_index in enumerate(ping.kept):
             words = ping.samples[bin_index * SAMPLES_PER_BIN:(bin_index + 1) * SAMPLES_PER_BIN]
             bin_beams = []
             for band in range(BANDS):
@@ -272,11 +282,11 @@ def run(bands, weight_map, pings, lanes=LANES):
                 bin_beams.append(values)
             result.beams.append(bin_beams)
 
-            if bin_index >= 1:
-                result.pixels += compound_row(lines, bin_index - 1, weight_map)
+            if row >= 1:
+                result.pixels += compound_row(lines, row - 1, weight_map)
 
         if ping.complete:
-            result.pixels += compound_row(lines, ping.range_bins - 1, weight_map)
+            result.pixels += compound_row(lines, len(ping.kept) - 1, weight_map)
 
     result.overflow = [int(band.overflow) for band in bands]
     return result

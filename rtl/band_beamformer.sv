@@ -67,6 +67,7 @@ module band_beamformer #(
   logic [4:0]  beam_shift;
   logic [4:0]  det_shift;
   logic        overflow_event;
+  logic        bin_dropped;
 
   band_config u_config (
     .clk             (clk),
@@ -93,7 +94,8 @@ module band_beamformer #(
     .kernel_rdata    (kernel_rdata),
     .beam_shift      (beam_shift),
     .det_shift       (det_shift),
-    .overflow_event  (overflow_event)
+    .overflow_event  (overflow_event),
+    .drop_event      (bin_dropped)
   );
 
   // SAMPLE INPUT AND ELEMENT BUFFER
@@ -130,6 +132,7 @@ module band_beamformer #(
   );
 
   logic        bin_done;
+  logic        slot_release;
   logic [3:0]  slot_ping_first;
   logic [3:0]  slot_ping_last;
   logic        read_enable;
@@ -147,11 +150,13 @@ module band_beamformer #(
     .element_ping_first (element_ping_first),
     .element_ping_last  (element_ping_last),
     .bin_done           (bin_done),
+    .bin_dropped        (bin_dropped),
     .slot_ping_first    (slot_ping_first),
     .slot_ping_last     (slot_ping_last),
     .read_enable        (read_enable),
     .read_slot          (read_slot),
     .read_element       (read_element),
+    .slot_release       (slot_release),
     .read_data          (read_data)
   );
 
@@ -182,6 +187,7 @@ module band_beamformer #(
     .read_enable      (read_enable),
     .read_slot        (read_slot),
     .read_element     (read_element),
+    .slot_release     (slot_release),
     .read_data        (read_data),
     .start_loaded     (start_loaded),
     .tap_valid        (tap_valid),

@@ -32,7 +32,8 @@ module band_config (
   // partition registers
   output logic [4:0]  beam_shift,
   output logic [4:0]  det_shift,
-  input  logic        overflow_event
+  input  logic        overflow_event,
+  input  logic        drop_event
 );
 
   // PORT REGISTERS
@@ -173,10 +174,11 @@ module band_config (
   assign kernel_word     = {request_wdata, staging};
 
   // PARTITION REGISTERS
-  // An overflow in the same cycle as its clear is kept.
+  // An overflow or a drop in the same cycle as its clear is kept.
 
   logic register_write;
   logic overflow;
+  logic dropped;
 
   assign register_write = state == DECODE && request_write;
 
@@ -185,6 +187,7 @@ module band_config (
       beam_shift <= 5'd16;
       det_shift  <= 5'd16;
       overflow   <= 1'b0;
+      dropped    <= 1'b0;
     end else begin
       if (register_write && is_beam_shift) begin
         beam_shift <= request_wdata[4:0];
@@ -197,6 +200,12 @@ module band_config (
       end
       if (overflow_event) begin
         overflow <= 1'b1;
+      end
+      if (register_write && is_overflow && request_wdata[1]) begin
+        dropped <= 1'b0;
+      end
+      if (drop_event) begin
+        dropped <= 1'b1;
       end
     end
   end
@@ -215,7 +224,7 @@ module band_config (
       register_data = {3'd0, det_shift};
     end
     if (is_overflow) begin
-      register_data = {7'd0, overflow};
+      register_data = {6'd0, dropped, overflow};
     end
   end
 

@@ -12,6 +12,7 @@ module lane_sequencer #(
   output logic                   read_enable,
   output logic [1:0]             read_slot,
   output logic [5:0]             read_element,
+  output logic                   slot_release,
   input  logic [31:0]            read_data,
 
   // kernel feed
@@ -97,17 +98,20 @@ module lane_sequencer #(
 
   // READ COMMAND
   // The element read is issued one edge after the tap, so the read data feed
-  // the lanes' sample registers with no broadcast register between.
+  // the lanes' sample registers with no broadcast register between. A slot is
+  // released with its last read command.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable  <= 1'b0;
       read_slot    <= 2'd0;
       read_element <= 6'd0;
+      slot_release <= 1'b0;
     end else begin
       read_enable  <= busy;
       read_slot    <= slot;
       read_element <= element;
+      slot_release <= bin_end;
     end
   end
 

@@ -20,7 +20,54 @@ plusargs = ["+test=ports"]
 # row over busy lanes, with the samples at the rule's limit, then a burst
 # exactly 4 x 6,144/LANES cycles after a clear. Every beam is checked against
 # the reference model, and every element buffer slot against its next writer.
+# The second and third runs set RUN again 1 cycle and 4,095 cycles after each
+# clear, where the guard must drop range bins.
 [[extra_bench]]
 top = "rate_rule_tb"
 files = ["tb/hengelo_bf_ref_pkg.sv", "tb/rate_rule_tb.sv"]
-plusargs = ["+test=rate_rule +seed=1"]
+plusargs = ["+test=rate_rule +seed=1", "+test=rate_rule +seed=1 +rise_early=1", "+test=rate_rule +seed=1 +rise_early=4095"]
+
+# The element-buffer guard's tests, in a bench of their own because they watch the
+# partitions' ports to know which range bins the guard must drop.
+[[extra_bench]]
+top = "hengelo_bf_guard_tb"
+files = ["rtl/sync_2ff.sv",
+         "rtl/sample_distributor.sv",
+         "rtl/window_statistics.sv",
+         "rtl/pixel_divider.sv",
+         "rtl/compounder.sv",
+         "rtl/top_registers.sv",
+         "rtl/config_bridge.sv",
+         "rtl/apb_slave.sv",
+         "rtl/hengelo_bf.sv",
+         "tb/hengelo_bf_ref_pkg.sv",
+         "tb/clock_gate_monitor.sv",
+         "tb/hengelo_bf_guard_tb.sv"]
+plusargs = ["+test=r18_case +seed=21",
+            "+test=run_gap +seed=1",
+            "+test=rule_ahead +seed=1",
+            "+test=guard_release +seed=1",
+            "+test=guard_ping_end +seed=1",
+            "+test=guard_swap +seed=1",
+            "+test=guard_run_clear +seed=1"]
+
+[[extra_bench]]
+top = "hengelo_bf_guard_tb"
+files = ["rtl/sync_2ff.sv",
+         "rtl/sample_distributor.sv",
+         "rtl/window_statistics.sv",
+         "rtl/pixel_divider.sv",
+         "rtl/compounder.sv",
+         "rtl/top_registers.sv",
+         "rtl/config_bridge.sv",
+         "rtl/apb_slave.sv",
+         "rtl/hengelo_bf.sv",
+         "tb/hengelo_bf_ref_pkg.sv",
+         "tb/clock_gate_monitor.sv",
+         "tb/hengelo_bf_guard_tb.sv"]
+plusargs = ["+test=guard_reset +seed=1",
+            "+test=guard_alike +seed=1",
+            "+test=dropped_clear +seed=1",
+            "+test=dropped_read +seed=1",
+            "+test=dropped_read +seed=2",
+            "+test=dropped_read +seed=3"]

@@ -9,6 +9,8 @@ module rate_rule_tb;
   localparam int RISES = 5;           // RUN set again as early as the rule allows
   localparam int ROUND_BINS = 5;      // range bins sent after each rise
   localparam int MESSAGES = 40;       // failures printed in full
+  localparam int ELEMENT_DELAY = 6;       // element at the ports to its buffer write
+  localparam int FIRST_BEAM_DELAY = 75;   // lanes take a range bin to its beam 0 at the ports
 
   // CLOCK AND RESET
   real    clk_period = 6.666;
@@ -131,9 +133,11 @@ module rate_rule_tb;
   band_model   model;
   logic [15:0] expected_beams[$];
   logic [1:0]  expected_marks[$];
-  longint      first_element_cycle[$];   // by range bin, counted over the whole test
+  longint      first_element_cycle[$];   // by kept range bin, counted over the whole test
+  longint      first_beam_cycle[$];
   longint      last_beam_cycle[$];
   int          bins_sent = 0;
+  int          bins_kept = 0;
   int          full_scale = 0;          // reference beams at 16'hffff
 
   function automatic logic [31:0] random_word(int magnitude);
@@ -201,6 +205,7 @@ module rate_rule_tb;
         fail($sformatf("beam_first is %b with beam %0d of range bin %0d", beam_first, position, bins_out));
       end
       if (position == 0) begin
+        first_beam_cycle.push_back(cycle);
         if (expected_marks.size() == 0) begin
           fail("beam 0 of a range bin that was never sent whole");
           beam_marks = 2'bxx;
@@ -238,6 +243,7 @@ module rate_rule_tb;
   // queue and are judged once it is.
   typedef enum {RISE, CLEAR, SAMPLE} event_kind_t;
 
+  bit          rule_broken = 1'b0;   // the stream breaks the rate rule on purpose
   event_kind_t pending_kinds[$];
   longint      pending_cycles[$];
   int          pending_left[$];
@@ -275,8 +281,12 @@ module rate_rule_tb;
     rule_samples = 0;
     least_credit = 256 * interval;
     if (gap >= 0 && gap < 2 * bin_cycles) begin
-      fail($sformatf("RUN set again %0d cycles after it was cleared, the rate rule asks for %0d", gap,
-                     2 * bin_cycles));
+      if (rule_broken) begin
+        $display("RUN set again %0d cycles after it was cleared, %0d inside the rate rule", gap, 2 * bin_cycles - gap);
+      end else begin
+        fail($sformatf("RUN set again %0d cycles after it was cleared, the rate rule asks for %0d", gap,
+                       2 * bin_cycles));
+      end
     end
     if (rule_busy && gap == 2 * bin_cycles) begin
       busy_in_a_row++;
@@ -320,6 +330,44 @@ module rate_rule_tb;
     end
   endfunction
 
+  // GUARD MONITOR
+  // A kept range bin holds its element-buffer slot from its completion until
+  // the lanes issue its last read. Seen from the ports, the slot is free for an
+  // element 0 from slot_free cycles after the range bin's beam 0 has left, and
+  // an element 0 that finds four slots held is dropped with its whole range bin.
+  int     bins_released = 0;
+  int     bins_dropped = 0;
+  bit     carried_first = 1'b0;     // ping-first mark of a dropped range bin
+  longint least_drop_lead = 64'sh7fff_ffff_ffff_ffff;
+
+  function automatic int slot_free();
+    return bin_cycles + 1 - ELEMENT_DELAY - FIRST_BEAM_DELAY;
+  endfunction
+
+  function automatic bit drop_due(longint at);
+    longint lead;
+    while (bins_released < first_beam_cycle.size() && first_beam_cycle[bins_released] + slot_free() <= at) begin
+      bins_released++;
+    end
+    if (bins_kept - bins_released < SLOTS) begin
+      return 1'b0;
+    end
+
+    if (bins_released < first_beam_cycle.size()) begin
+      lead = first_beam_cycle[bins_released] + slot_free() - at;
+      $display("range bin %0d dropped at cycle %0d, %0d cycles before the oldest of %0d held slots is free", bins_sent,
+               at, lead, bins_kept - bins_released);
+    end else begin
+      lead = slot_free();
+      $display("range bin %0d dropped at cycle %0d, %0d slots held, the oldest before its beam 0", bins_sent, at,
+               bins_kept - bins_released);
+    end
+    if (lead < least_drop_lead) begin
+      least_drop_lead = lead;
+    end
+    return 1'b1;
+  endfunction
+
   // SAMPLE DRIVER
   // The bench keeps the cycle of every top sample that an element stands for.
   // Element n of a range bin reaches the partition in the cycle of band 3 of
@@ -351,8 +399,8 @@ module rate_rule_tb;
     drive_samples = 0;
     drive_nominal = clear_cycle >= 0 && at - clear_cycle < 4 * bin_cycles;
     rise_cycles.push_back(at);
-    rise_bins.push_back(bins_sent);
-    rule_event(RISE, at, bins_sent - bins_out);
+    rise_bins.push_back(bins_kept);
+    rule_event(RISE, at, bins_kept - bins_out);
   endtask
 
   task automatic clear_run();
@@ -360,13 +408,14 @@ module rate_rule_tb;
     run = 1'b0;
     clear_cycle = cycle;
     ping_open = 1'b0;
-    rule_event(CLEAR, cycle, bins_sent - bins_out);
+    rule_event(CLEAR, cycle, bins_kept - bins_out);
   endtask
 
   task automatic send_bins(int count, pace_t pace);
     for (int bin = 0; bin < count; bin++) begin
       logic [31:0] words[ELEMENTS];
       logic [1:0]  marks;
+      bit          dropped = 1'b0;
 
       if (!ping_open) begin
         ping_open = 1'b1;
@@ -400,7 +449,7 @@ module rate_rule_tb;
         drive_due = later(drive_due, cycle) + interval;
         drive_samples++;
         last_sample = cycle;
-        rule_event(SAMPLE, cycle, bins_sent - bins_out);
+        rule_event(SAMPLE, cycle, bins_kept - bins_out);
 
         if (index % BANDS == BANDS - 1) begin
           int element = index / BANDS;
@@ -411,20 +460,31 @@ module rate_rule_tb;
           smp_set        = ping_set;
           smp_data       = words[element];
           if (element == 0) begin
-            first_element_cycle.push_back(cycle);
+            dropped = drop_due(cycle);
+            if (!dropped) begin
+              first_element_cycle.push_back(cycle);
+            end
           end
         end
       end
 
-      foreach (words[element]) begin
-        model.take_element(element, words[element], int'(ping_set));
+      // A dropped range bin gives no beams and loses its ping-last mark.
+      if (dropped) begin
+        bins_dropped++;
+        carried_first |= marks[1];
+      end else begin
+        foreach (words[element]) begin
+          model.take_element(element, words[element], int'(ping_set));
+        end
+        model.form_beams();
+        foreach (model.values[beam]) begin
+          expected_beams.push_back(model.values[beam]);
+          full_scale += int'(model.values[beam] == 16'hffff);
+        end
+        expected_marks.push_back({marks[1] | carried_first, marks[0]});
+        carried_first = 1'b0;
+        bins_kept++;
       end
-      model.form_beams();
-      foreach (model.values[beam]) begin
-        expected_beams.push_back(model.values[beam]);
-        full_scale += int'(model.values[beam] == 16'hffff);
-      end
-      expected_marks.push_back(marks);
       bins_sent++;
       ping_bin++;
       if (ping_bin == PING_BINS) begin
@@ -435,17 +495,18 @@ module rate_rule_tb;
 
   task automatic wait_for_beams(string stage, int limit);
     int waited = 0;
-    while (bins_out < bins_sent && waited < limit) begin
+    while (bins_out < bins_kept && waited < limit) begin
       next_edge();
       waited++;
     end
-    if (bins_out < bins_sent) begin
-      fail($sformatf("%0d of %0d range bins left the lanes %s", bins_out, bins_sent, stage));
+    if (bins_out < bins_kept) begin
+      fail($sformatf("%0d of %0d kept range bins left the lanes %s", bins_out, bins_kept, stage));
     end
   endtask
 
   // TEST
-  int rise_early = 0;
+  int   rise_early = 0;
+  logic dropped_read = 1'bx;
 
   task automatic check_limit_reached(string stage);
     if (least_credit != 0) begin
@@ -455,7 +516,8 @@ module rate_rule_tb;
   endtask
 
   task automatic rate_rule();
-    logic [7:0] overflow;
+    logic [7:0] flags;
+    logic [7:0] ignored;
     longint     gap;
     longint     rise;
 
@@ -496,9 +558,9 @@ module rate_rule_tb;
     clear_run();
     rise = clear_cycle + 4 * bin_cycles;
     set_run(rise);
-    if (bins_out != bins_sent) begin
+    if (bins_out != bins_kept) begin
       fail($sformatf("%0d range bins still in the partition %0d cycles after RUN was cleared",
-                     bins_sent - bins_out, 4 * bin_cycles));
+                     bins_kept - bins_out, 4 * bin_cycles));
     end
     send_bins(ROUND_BINS, LIMIT);
     check_limit_reached("in the burst after the lanes went idle");
@@ -510,30 +572,55 @@ module rate_rule_tb;
     wait_for_beams("at the end", 6 * bin_cycles);
     repeat (64) next_edge();
 
-    config_access(1'b0, 12'h808, 8'd0, overflow);
-    if (overflow[0] !== model.overflow) begin
-      fail($sformatf("OVERFLOW reads %b, the reference gives %b", overflow[0], model.overflow));
+    config_access(1'b0, 12'h808, 8'd0, flags);
+    if (flags[0] !== model.overflow) begin
+      fail($sformatf("OVERFLOW reads %b, the reference gives %b", flags[0], model.overflow));
+    end
+    if (flags[1] !== (bins_dropped > 0)) begin
+      fail($sformatf("DROPPED reads %b after %0d dropped range bins", flags[1], bins_dropped));
+    end
+    dropped_read = flags[1];
+
+    // DROPPED cleared alone
+    config_access(1'b1, 12'h808, 8'h02, ignored);
+    config_access(1'b0, 12'h808, 8'd0, flags);
+    if (flags[1] !== 1'b0) begin
+      fail($sformatf("DROPPED reads %b after a write of 1", flags[1]));
+    end
+    if (flags[0] !== model.overflow) begin
+      fail($sformatf("OVERFLOW reads %b after DROPPED was cleared, the reference gives %b", flags[0], model.overflow));
     end
   endtask
 
   // ELEMENT BUFFER SLOTS
-  // Every range bin is sent whole, so range bin r+4 writes the slot of range
-  // bin r. Its element 0 enters the partition six cycles before it is
-  // written, and the lanes read the slot for the last time before the last
-  // beam of range bin r leaves, so an element 0 that arrives after that beam
-  // cannot meet a read.
+  // Every kept range bin is sent whole, so kept range bin r+4 writes the slot
+  // of kept range bin r. Its element 0 enters the partition six cycles before
+  // it is written, and the lanes read the slot for the last time before the
+  // last beam of range bin r leaves. A stream within the rule keeps element 0
+  // after that beam. The guard frees the slot 18 cycles before it, so a stream
+  // that breaks the rule is checked against the guard's release instead.
   longint least_margin = 0;
+  longint least_release_margin = 0;
 
   task automatic check_slots();
     least_margin = 64'sh7fff_ffff_ffff_ffff;
+    least_release_margin = 64'sh7fff_ffff_ffff_ffff;
     for (int bin = 0; bin + SLOTS < first_element_cycle.size() && bin < last_beam_cycle.size(); bin++) begin
       longint margin = first_element_cycle[bin + SLOTS] - last_beam_cycle[bin];
+      longint release_margin = first_element_cycle[bin + SLOTS] - (first_beam_cycle[bin] + slot_free());
       if (margin < least_margin) begin
         least_margin = margin;
       end
-      if (margin <= 0) begin
-        fail($sformatf("element 0 of range bin %0d entered %0d cycles before the last beam of range bin %0d left",
+      if (release_margin < least_release_margin) begin
+        least_release_margin = release_margin;
+      end
+      if (!rule_broken && margin <= 0) begin
+        fail($sformatf("element 0 of kept range bin %0d entered %0d cycles before the last beam of range bin %0d left",
                        bin + SLOTS, -margin, bin));
+      end
+      if (rule_broken && release_margin < 0) begin
+        fail($sformatf("element 0 of kept range bin %0d entered %0d cycles before the slot of range bin %0d was free",
+                       bin + SLOTS, -release_margin, bin));
       end
     end
   endtask
@@ -546,6 +633,7 @@ module rate_rule_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("rise_early=%d", rise_early));
+    rule_broken = rise_early > 0;
     void'($urandom(seed));
     model = new();
 
@@ -570,21 +658,29 @@ module rate_rule_tb;
     end
     check_slots();
 
-    if (busy_most_in_a_row < 3) begin
+    if (!rule_broken && busy_most_in_a_row < 3) begin
       fail($sformatf("%0d rises over busy lanes at exactly %0d cycles in a row, expected at least 3",
                      busy_most_in_a_row, 2 * bin_cycles));
     end
     if (idle_bursts < 1) begin
       fail($sformatf("no burst at the rate rule's limit %0d cycles after a clear", 4 * bin_cycles));
     end
-    if (bins_out != bins_sent || expected_beams.size() != 0) begin
-      fail($sformatf("%0d range bins sent whole, %0d left the lanes", bins_sent, bins_out));
+    if (bins_out != bins_kept || expected_beams.size() != 0) begin
+      fail($sformatf("%0d range bins kept, %0d left the lanes", bins_kept, bins_out));
+    end
+    if (!rule_broken && bins_dropped > 0) begin
+      fail($sformatf("%0d range bins dropped from a stream within the rate rule", bins_dropped));
     end
 
     $display("test %s: %0d range bins, %0d beams at full scale, %0d beam mismatches", test_name, bins_sent, full_scale,
              mismatches);
     $display("%0d rises over busy lanes in a row, %0d bursts at the limit after idle lanes", busy_most_in_a_row,
              idle_bursts);
+    $display("guard: %0d range bins dropped, %0d kept, DROPPED read %b", bins_dropped, bins_kept, dropped_read);
+    if (bins_dropped > 0) begin
+      $display("guard: least lead of a drop %0d cycles, least margin of a kept range bin past its slot %0d cycles",
+               least_drop_lead, least_release_margin);
+    end
     foreach (rise_cycles[index]) begin
       if (rise_bins[index] > 0 && rise_bins[index] <= last_beam_cycle.size()) begin
         $display("RUN set at cycle %0d: the last beam of the range bins before it left %0d cycles later",

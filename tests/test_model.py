@@ -131,6 +131,72 @@ def test_element_order_and_rows():
     assert len(model.run(flat_tables(), weights, pings).pixels) == 96 * (3 + 1 + 2)
 
 
+# DROPPED RANGE BINS
+def random_bins(generator, count):
+    return [word(generator.randint(-3000, 3000), generator.randint(-3000, 3000))
+            for _ in range(count * model.SAMPLES_PER_BIN)]
+
+
+def bins_of(samples, indices):
+    size = model.SAMPLES_PER_BIN
+    return [value for index in indices for value in samples[index * size:(index + 1) * size]]
+
+
+def test_dropped_bins_are_left_out():
+    generator = random.Random(14)
+    weights = [[generator.randint(0, 255) for _ in range(16)] for _ in range(4)]
+    samples = random_bins(generator, 4)
+    dropped = model.run(flat_tables(), weights, [model.Ping(4, 0, samples, {1})])
+    shorter = model.run(flat_tables(), weights, [model.Ping(3, 0, bins_of(samples, (0, 2, 3)))])
+    assert dropped.pixels == shorter.pixels
+    assert dropped.beams == shorter.beams
+    assert len(dropped.pixels) == 96 * 3
+
+
+def test_dropped_first_bin_starts_the_ping():
+    generator = random.Random(15)
+    weights = [[generator.randint(0, 255) for _ in range(16)] for _ in range(4)]
+    samples = random_bins(generator, 3)
+    dropped = model.run(flat_tables(), weights, [model.Ping(3, 1, samples, {0})])
+    later = model.run(flat_tables(), weights, [model.Ping(2, 1, bins_of(samples, (1, 2)))])
+    assert dropped.pixels == later.pixels
+    assert len(dropped.pixels) == 96 * 2
+
+
+def test_dropped_last_bin_ends_without_replay():
+    generator = random.Random(16)
+    weights = [[generator.randint(0, 255) for _ in range(16)] for _ in range(4)]
+    samples = random_bins(generator, 3)
+    dropped = model.run(flat_tables(), weights, [model.Ping(3, 0, samples, {2})])
+    stopped = model.run(flat_tables(), weights, [model.Ping(3, 0, bins_of(samples, (0, 1)))])
+    assert not model.Ping(3, 0, samples, {2}).complete
+    assert dropped.pixels == stopped.pixels
+    assert len(dropped.pixels) == 96
+
+
+def test_single_kept_bin():
+    generator = random.Random(17)
+    weights = [[generator.randint(0, 255) for _ in range(16)] for _ in range(4)]
+    samples = random_bins(generator, 2)
+    first_dropped = model.run(flat_tables(), weights, [model.Ping(2, 0, samples, {0})])
+    single = model.run(flat_tables(), weights, [model.Ping(1, 0, bins_of(samples, (1,)))])
+    assert first_dropped.pixels == single.pixels
+    assert len(first_dropped.pixels) == 96
+    assert model.run(flat_tables(), weights, [model.Ping(2, 0, samples, {1})]).pixels == []
+
+
+def test_fully_dropped_ping_and_overflow():
+    loud = word(32767, 32767)
+    weights = [[1] * 16 for _ in range(4)]
+    samples = [loud] * model.SAMPLES_PER_BIN + [0] * model.SAMPLES_PER_BIN
+    tables = flat_tables()
+    result = model.run(tables, weights, [model.Ping(2, 0, samples, {0, 1}), model.Ping(1, 0, samples[256:])])
+    assert result.overflow == [0, 0, 0, 0]
+    assert len(result.beams) == 1
+    assert len(result.pixels) == 96
+    assert model.run(flat_tables(), weights, [model.Ping(2, 0, samples, {1})]).overflow == [1, 1, 1, 1]
+
+
 # VECTORS
 def test_cases_are_current():
     with tempfile.TemporaryDirectory() as folder:
