@@ -21,7 +21,7 @@ EQUIVALENCE = $(CHECK_ENV) tools/eqcheck/eqcheck.sh --cpus $(CHECK_CPUS) --threa
 EQCHECK_BUDGET ?= 1200
 
 .PHONY: scan-check-band scan-check-top equiv-band equiv-top flat-timing flat-timing-band checks-plant four-state \
-        rate-rule-netlist timing-triage clock-report clock-report-probe check-views-timing views-timing-probe
+        rate-rule-netlist guard-mutants timing-triage clock-report clock-report-probe check-views-timing views-timing-probe
 
 # SCAN SHIFT
 scan-check-band:
@@ -219,11 +219,21 @@ four-state:
 # RATE RULE ON THE NETLIST
 # The partition bench rate_rule on the final netlist with the kit's cell and
 # SRAM models. RATE_RULE_ARGS adds plusargs, such as +rise_early=N to break the rule.
+# It runs at the rule's spacing, and with RUN set again 1 cycle and 4,095 cycles after
+# each clear, where the element-buffer guard must drop range bins.
 RATE_RULE_ARGS ?=
+RATE_RULE_RISES := 0 1 4095
 
 rate-rule-netlist:
-	$(CHECK_ENV) tools/rate_rule_netlist.sh --netlist $(BAND_FINAL_NETLIST) --work $(CHECK_DIR)/rate_rule \
-	  --cpus $(CHECK_CPUS) --threads $(CHECK_THREADS) $(RATE_RULE_ARGS)
+	for early in $(RATE_RULE_RISES); do \
+	  $(CHECK_ENV) tools/rate_rule_netlist.sh --netlist $(BAND_FINAL_NETLIST) --work $(CHECK_DIR)/rate_rule_$$early \
+	    --cpus $(CHECK_CPUS) --threads $(CHECK_THREADS) +rise_early=$$early $(RATE_RULE_ARGS) || exit 1; \
+	done
+
+# GUARD MUTANTS
+# Hand-made mutants of the element-buffer guard, each of which the guard's tests must catch.
+guard-mutants:
+	GUARD_SOURCES=. GUARD_WORK=$(CHECK_DIR)/guard_mutants GUARD_CPUS=$(CHECK_CPUS) tools/guard_mutants.sh
 
 # CLOCK TREES
 # One session a level and corner in func mode, with each corner's own SPEF from

@@ -1,6 +1,6 @@
 #!/bin/bash
-# Hand-made mutants of the release 1.4 guard, each run against the guard's tests and the
-# rate-rule bench of the patched copy until one run fails. Every mutant must be caught.
+# Hand-made mutants of the element-buffer guard, each run against the guard's tests and the
+# rate-rule bench until one run fails. Every mutant must be caught.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -13,11 +13,11 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # RUNS
-# The guard bench's runs from the ECO configuration, then the rate-rule bench with RUN set
+# The guard bench's runs from the partition's sign-off configuration, then the rate-rule bench with RUN set
 # again 1 cycle and 4,095 cycles after each clear.
 python3 - > "$work/runs.txt" <<'PY'
 import tomllib
-config = tomllib.load(open("signoff/band_beamformer_eco.toml", "rb"))
+config = tomllib.load(open("signoff/band_beamformer.toml", "rb"))
 for bench in config["extra_bench"]:
     if bench["top"] == "hengelo_bf_guard_tb":
         for run in bench["plusargs"]:
