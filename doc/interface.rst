@@ -278,10 +278,10 @@ per 64 cycles. ``beam_first`` is high with beam 0 only. Range bins leave in the 
 
 From release 1.4 a partition keeps at most four complete range bins, the one in the lanes included, and drops a
 range bin whose ``smp_first`` sample would need a fifth. At the partition's ports a kept range bin holds its place
-from the cycle its 64th element arrives until 1,968 cycles after its ``beam_first`` leaves, which is 18 cycles
-before its last beam. A ``smp_first`` sample in cycle P is dropped, with every later sample of its range bin, if
-four range bins are held in cycle P. The
-partition's own latencies that this rests on are these:
+from the cycle its 64th element arrives until 64 x 96/LANES - 80 cycles after its ``beam_first`` leaves (1,968 at
+LANES = 3), which is LANES + 15 cycles before its last beam. A ``smp_first`` sample in cycle P is dropped, with
+every later sample of its range bin, if four range bins are held in cycle P. The partition's own latencies that this
+rests on are these:
 
 .. list-table::
    :header-rows: 1
@@ -293,10 +293,14 @@ partition's own latencies that this rests on are these:
      - 6
    * - the lanes taking a range bin to its ``beam_first``
      - 75
-   * - ``cfg_valid`` to the write of a partition register, and to the cycle in which a read samples it
+   * - a range bin's 64th element to its ``beam_first``, lanes idle
+     - 83
+   * - the ``clk`` edge that samples ``cfg_valid`` to the edge after which a written partition register holds its new
+       value, and just before which a read samples it
      - 2
 
-A drop sets DROPPED 6 cycles after its ``smp_first`` sample, and no beam of a dropped range bin leaves.
+A drop sets DROPPED at the sixth ``clk`` edge after the one that samples the dropped range bin's ``smp_first``
+sample, and no beam of a dropped range bin leaves.
 
 Registers
 ---------
@@ -462,14 +466,14 @@ assembles the four bytes of a read into ``prdata``.
   cycle. The top issues the next request only after the completion of the previous one.
 - The partition answers every request with exactly one one-cycle completion: ``cfg_ready`` for a write, or
   ``cfg_rvalid`` with ``cfg_rdata`` for a read. The completion comes at least 2 cycles after the request, and at most
-  16 cycles after it for a register or shading access. A kernel access waits until the lane array is idle (no range
-  bin queued or in progress) and completes at most 16 cycles after that.
-- A table write of bytes 0 to 2 loads that byte of a staging register. The byte-3 write commits
-  {``cfg_wdata``, staging[23:0]} to the addressed word in one macro write. A shading write uses the macro's bit mask,
-  so the other set's half of the word is unchanged. The staging register has no reset.
+  16 cycles after it for a register or shading access. A kernel read or byte-3 write waits until the lane array is
+  idle (no range bin queued or in progress) and completes at most 16 cycles after that.
+- A table write of bytes 0 to 2 only loads that byte of a staging register and completes as a register write does.
+  The byte-3 write commits {``cfg_wdata``, staging[23:0]} to the addressed word in one macro write. A shading write
+  uses the macro's bit mask, so the other set's half of the word is unchanged. The staging register has no reset.
 - A table read of any byte reads the macro word and returns byte i.
 - A register byte 0 write sets the register. Bytes 1 to 3 of a register read 0 and ignore writes.
-- A shading access waits while ``band_input`` reads the table, because the datapath comes first.
+- A shading read or byte-3 write waits while ``band_input`` reads the table, because the datapath comes first.
 - The top issues kernel accesses only while RUN is 0. The partition does not check ``run`` for them.
 - A request while the partition is in reset, or in the three cycles after ``rst_n`` rises, is ignored and gets no
   completion. The top issues none then.
@@ -526,7 +530,7 @@ Colliding requests
    * - RUN set again while range bins of the previous run remain
      - They finish first, and the new ping's range bins follow in order. The rate rule tightens as given above. The
        kernel start register is loaded again only between range bins, so the load never displaces a lane's kernel
-       read. A range bin queued behind the one in the lanes then starts at most 8 cycles late.
+       read. A range bin queued behind the one in the lanes then starts at most LANES + 5 cycles late.
    * - WEIGHT, BEAM_SHIFT or DET_SHIFT write while running
      - Applies from the next pixel or beam that reaches the stage, so one row or range bin can mix old and new values.
    * - OVERFLOW write of 1 in the same cycle as a saturation
@@ -590,6 +594,9 @@ any APB transfer with ``pslverr``. ``presetn`` alone has no effect on the datapa
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles count from the first rising ``pclk`` edge after the reset rises, so the setup phase driven after that edge is
+in the first cycle.
 
 .. list-table::
    :header-rows: 1
