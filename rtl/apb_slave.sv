@@ -2,7 +2,7 @@
 module apb_slave (
   input  logic        pclk,
   input  logic        rst_n,          // presetn after its synchronizer
-  input  logic        core_rst_n,     // rst_n straight from its port
+  input  logic        core_rst_n,     // rst_n straight from its port, asynchronous here
 
   // APB3
   input  logic        psel,
@@ -40,12 +40,23 @@ module apb_slave (
     .q     (ack_seen)
   );
 
-  // The core reset clears the alive flag here at once, so an access ends with an
-  // error in the cycle the core goes into reset. The APB reset leaves it alone,
-  // so an access in the first cycle after that reset is served.
+  // The core reset reaches the pclk side through two flops of its own, which have no
+  // reset, and only their output clears the alive flag. The flag and every response
+  // register behind it then change just after a pclk edge, never between the edges.
+  logic core_running;
+
+  sync_2ff u_core_reset_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_running)
+  );
+
+  // The APB reset leaves the alive flag alone, so an access in the first cycle after
+  // that reset is served.
   sync_2ff u_alive_sync (
     .clk   (pclk),
-    .rst_n (core_rst_n),
+    .rst_n (core_running),
     .d     (core_alive),
     .q     (alive_seen)
   );

@@ -164,8 +164,13 @@ module beam_detector #(
   assign qq_low_wide  = {{9{qq_low[21]}}, qq_low, 1'b0, qq_odd};
   assign round_bit    = (det_shift == 5'd0) ? 33'sd0 : 33'sd1 <<< (det_shift - 5'd1);
 
+  // The shift is registered with the power it rounded, so a DET_SHIFT write that lands
+  // between the two stages cannot round with one value and shift by the other.
+  logic [4:0] power_shift;
+
   always_ff @(posedge detect_clk) begin
-    power <= 32'(ii_high_wide + ii_low_wide + qq_high_wide + qq_low_wide + round_bit);
+    power       <= 32'(ii_high_wide + ii_low_wide + qq_high_wide + qq_low_wide + round_bit);
+    power_shift <= det_shift;
   end
 
   // DETECT SHIFT AND SATURATE
@@ -173,7 +178,7 @@ module beam_detector #(
   logic [31:0] shifted;
   logic        power_clipped;
 
-  assign shifted       = power >> det_shift;
+  assign shifted       = power >> power_shift;
   assign power_clipped = shifted[31:16] != 16'd0;
 
   // STAGE FLAGS AND BEAM PORT

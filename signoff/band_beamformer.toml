@@ -24,7 +24,7 @@ plusargs = ["+test=ports"]
 # clear, where the guard must drop range bins.
 [[extra_bench]]
 top = "rate_rule_tb"
-files = ["tb/hengelo_bf_ref_pkg.sv", "tb/rate_rule_tb.sv"]
+files = ["tb/hengelo_bf_guard_ref_pkg.sv", "tb/rate_rule_tb.sv"]
 plusargs = ["+test=rate_rule +seed=1", "+test=rate_rule +seed=1 +rise_early=1", "+test=rate_rule +seed=1 +rise_early=4095"]
 
 # The element-buffer guard's tests, in a bench of their own because they watch the
@@ -40,7 +40,7 @@ files = ["rtl/sync_2ff.sv",
          "rtl/config_bridge.sv",
          "rtl/apb_slave.sv",
          "rtl/hengelo_bf.sv",
-         "tb/hengelo_bf_ref_pkg.sv",
+         "tb/hengelo_bf_guard_ref_pkg.sv",
          "tb/clock_gate_monitor.sv",
          "tb/hengelo_bf_guard_tb.sv"]
 plusargs = ["+test=r18_case +seed=21",
@@ -62,7 +62,7 @@ files = ["rtl/sync_2ff.sv",
          "rtl/config_bridge.sv",
          "rtl/apb_slave.sv",
          "rtl/hengelo_bf.sv",
-         "tb/hengelo_bf_ref_pkg.sv",
+         "tb/hengelo_bf_guard_ref_pkg.sv",
          "tb/clock_gate_monitor.sv",
          "tb/hengelo_bf_guard_tb.sv"]
 plusargs = ["+test=guard_reset +seed=1",

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module hengelo_bf_guard_tb;
-  import hengelo_bf_ref_pkg::*;
+  import hengelo_bf_guard_ref_pkg::*;
 
   // TIMING
   localparam real PCLK_PERIOD = 20.0;

@@ -99,7 +99,6 @@ package hengelo_bf_ref_pkg;
     int beam_shift;
     int det_shift;
     bit overflow;
-    bit dropped;
     logic [31:0] shaded[ELEMENTS];
     logic [15:0] values[BEAMS];
 
@@ -115,7 +114,6 @@ package hengelo_bf_ref_pkg;
       beam_shift = SHIFT_RESET;
       det_shift = SHIFT_RESET;
       overflow = 1'b0;
-      dropped = 1'b0;
     endfunction
 
     function void take_element(int element, logic [31:0] sample, int set);
@@ -167,8 +165,6 @@ package hengelo_bf_ref_pkg;
     int ping_bins;
     int ping_set;
     int range_bin;
-    int kept_bins;      // range bins of the ping that reached the lanes, which number its rows
-    bit bin_dropped;    // the range bin being taken was dropped by the partitions' guard
     int sample_index;
     logic [31:0] bin_samples[BIN_SAMPLES];
     logic [15:0] lines[BANDS][3][BEAMS];
@@ -176,14 +172,12 @@ package hengelo_bf_ref_pkg;
     // output
     pixel_t expected[$];
     int bins_done;
-    int bins_dropped;
 
     function new();
       foreach (bands[band])
         bands[band] = new();
       ping_count = 0;
       bins_done = 0;
-      bins_dropped = 0;
       clear_registers();
     endfunction
 
@@ -197,7 +191,6 @@ package hengelo_bf_ref_pkg;
       swap_pending = 1'b0;
       ping_length = PING_LENGTH_RESET;
       in_ping = 1'b0;
-      bin_dropped = 1'b0;
       sample_index = 0;
     endfunction
 
@@ -210,7 +203,6 @@ package hengelo_bf_ref_pkg;
     function void set_run(bit value);
       if (!value) begin
         in_ping = 1'b0;
-        bin_dropped = 1'b0;
         sample_index = 0;
       end
       run = value;
@@ -229,14 +221,6 @@ package hengelo_bf_ref_pkg;
       return bands[band].overflow;
     endfunction
 
-    // The range bin being taken is dropped whole in every partition. It gives no beams and no row, and the ping's
-    // rows are those of its kept range bins. A ping whose last range bin is dropped gets no replay.
-    function void drop_bin();
-      bin_dropped = 1'b1;
-      foreach (bands[band])
-        bands[band].dropped = 1'b1;
-    endfunction
-
     function void take_sample(logic [31:0] word, longint cycle);
       if (!run)
         return;
@@ -250,8 +234,6 @@ package hengelo_bf_ref_pkg;
         ping_set = active_set;
         ping_bins = (ping_length == 0) ? 4096 : ping_length;
         range_bin = 0;
-        kept_bins = 0;
-        bin_dropped = 1'b0;
         sample_index = 0;
       end
       bin_samples[sample_index] = word;
@@ -261,19 +243,7 @@ package hengelo_bf_ref_pkg;
     endfunction
 
     function void finish_bin(longint cycle);
-      int slot = kept_bins % 3;
-      bit ping_end = range_bin == ping_bins - 1;
-
-      if (bin_dropped) begin
-        bin_dropped = 1'b0;
-        bins_dropped++;
-        if (ping_end)
-          in_ping = 1'b0;
-        range_bin++;
-        sample_index = 0;
-        return;
-      end
-
+      int slot = range_bin % 3;
       for (int band = 0; band < BANDS; band++) begin
         for (int element = 0; element < ELEMENTS; element++)
           bands[band].take_element(element, bin_samples[BANDS * element + band], ping_set);
@@ -283,13 +253,12 @@ package hengelo_bf_ref_pkg;
       end
       bins_done++;
 
-      if (kept_bins >= 1)
-        emit_row(kept_bins - 1, (kept_bins >= 2) ? kept_bins - 2 : 0, kept_bins, 1'b0, cycle);
-      if (ping_end) begin
-        emit_row(kept_bins, (kept_bins >= 1) ? kept_bins - 1 : 0, kept_bins, 1'b1, cycle);
+      if (range_bin >= 1)
+        emit_row(range_bin - 1, (range_bin >= 2) ? range_bin - 2 : 0, range_bin, 1'b0, cycle);
+      if (range_bin == ping_bins - 1) begin
+        emit_row(range_bin, (range_bin >= 1) ? range_bin - 1 : 0, range_bin, 1'b1, cycle);
         in_ping = 1'b0;
       end
-      kept_bins++;
       range_bin++;
       sample_index = 0;
     endfunction

@@ -16,6 +16,7 @@ module hengelo_bf_tb;
   localparam int APB_RESET_CYCLES = 4;
   localparam real CORE_ALIVE_NS = 140.0;
   localparam int RESET_READY_LIMIT = 3;
+  localparam int RESET_SEEN_EDGES = 2;  // pclk edges before the pclk side must see a falling rst_n
   localparam int TOP_READY_LIMIT = 16;
   localparam int PARTITION_READY_LIMIT = 48;
   localparam int APB_TIMEOUT = 3000;
@@ -1772,9 +1773,12 @@ module hengelo_bf_tb;
     join
     if (!apb_side && result.end_time < assert_time && result.error)
       fail($sformatf("write completed before the reset with pslverr (point %0d)", sweep_point));
-    // pready is raised one pclk edge before the master sees it, and a response raised before the reset stands
+    // pready is raised one pclk edge before the master sees it, and a response raised before the reset stands.
+    // The pclk side sees a falling rst_n through a synchronizer, so a response raised at one of the first
+    // RESET_SEEN_EDGES pclk edges after it may still be a normal one, which the word checks below hold to a
+    // performed write.
     if (core && !apb_side && result.end_time - PCLK_PERIOD > assert_time) begin
-      if (!result.error)
+      if (!result.error && result.end_time - (RESET_SEEN_EDGES + 1) * PCLK_PERIOD > assert_time)
         fail($sformatf("write cut by rst_n ended without pslverr (point %0d, reset at %0.3f ns, pready at %0.3f ns)", sweep_point, assert_time, result.end_time));
       if (result.end_time - assert_time > (RESET_READY_LIMIT + 1) * PCLK_PERIOD)
         fail($sformatf("write cut by rst_n ended %0.1f ns after it (point %0d)", result.end_time - assert_time, sweep_point));
@@ -1838,7 +1842,7 @@ module hengelo_bf_tb;
       fail($sformatf("read cut by a reset returned %h, expected %h (point %0d)", result.data, value, sweep_point));
     if (result.error && result.data !== 32'd0)
       fail($sformatf("read with pslverr returned %h (point %0d)", result.data, sweep_point));
-    if (core && !apb_side && result.end_time - PCLK_PERIOD > assert_time && !result.error)
+    if (core && !apb_side && result.end_time - (RESET_SEEN_EDGES + 1) * PCLK_PERIOD > assert_time && !result.error)
       fail($sformatf("read cut by rst_n ended without pslverr (point %0d, reset at %0.3f ns, pready at %0.3f ns)", sweep_point, assert_time, result.end_time));
 
     if (core) begin

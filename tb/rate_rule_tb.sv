@@ -1,6 +1,6 @@
 // Partition testbench for the sample rate rule with RUN set again over busy lanes.
 module rate_rule_tb;
-  import hengelo_bf_ref_pkg::*;
+  import hengelo_bf_guard_ref_pkg::*;
 
   // SIZES
   localparam int GROUP_CYCLES = 64;
