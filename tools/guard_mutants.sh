@@ -40,7 +40,7 @@ open(path, "w").write(text.replace(original, mutated))
 PY
     {
         ls "$folder"/rtl/*.sv
-        echo "$folder/tb/hengelo_bf_ref_pkg.sv"
+        echo "$folder/tb/hengelo_bf_guard_ref_pkg.sv"
         echo "$folder/tb/clock_gate_monitor.sv"
         echo "$folder/tb/hengelo_bf_guard_tb.sv"
         echo "$folder/tb/rate_rule_tb.sv"

@@ -44,7 +44,7 @@ cp "$netlist" "$work/inputs/band_beamformer.v"
 
 # FILE LIST
 {
-  echo "$sources/tb/hengelo_bf_ref_pkg.sv"
+  echo "$sources/tb/hengelo_bf_guard_ref_pkg.sv"
   echo "$sources/tb/rate_rule_tb.sv"
   echo "$work/inputs/band_beamformer.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
