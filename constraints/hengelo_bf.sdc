@@ -138,11 +138,11 @@ if {$mode eq "layout"} {
 }
 
 # RESETS
-# Neither reset has a timing relation to a clock at its pin. rst_n is taken on the D pin of
-# u_core_reset's first stage in clk and also clears u_apb_slave.u_alive_sync at once. presetn
-# clears u_apb_reset at once and is released through it in pclk. Each is bounded as a pure
-# delay from the pin to those first stages, one period of its domain, so that a change reaches
-# them within one edge. The top's Liberty views carry no arc for either pin (Hengelo-BF
+# Neither reset has a timing relation to a clock at its pin. rst_n is taken on the D pins of
+# u_core_reset's first stage in clk and of u_apb_slave.u_core_reset_sync's first stage in pclk.
+# presetn clears u_apb_reset at once and is released through it in pclk. Each is bounded as a
+# pure delay from the pin to those first stages, one period of the fastest clock it reaches,
+# so that a change reaches them within one edge. The top's Liberty views carry no arc for either pin (Hengelo-BF
 # integration, Resets).
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]    ;# asynchronous at the pin, so no hold relation exists
