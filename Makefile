@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: all handoff check-views antenna-probe antenna-band antenna-top model-test bench-band bench-top mutants-top mutants-band coverage-top coverage-band picture-top band-picture \
         early-band early-top layout-band layout-top floorplan-band floorplan-top \
-        signoff signoff-band signoff-top own-checks ci timing-triage-probe flow-settings-probe decks-band decks-top
+        signoff signoff-band signoff-top own-checks ci reset-crossings reset-crossings-probe timing-triage-probe flow-settings-probe decks-band decks-top
 
 all: handoff
 
@@ -88,12 +88,23 @@ signoff-top: hengelo-gds
 
 # Stage margins compare global route with the whole sign-off run of each level.
 own-checks: scan-check-band scan-check-top four-state equiv-band equiv-top floorplan-band floorplan-top \
-            flat-timing band-correlation hengelo-correlation rate-rule-netlist guard-mutants
+            flat-timing band-correlation hengelo-correlation rate-rule-netlist guard-mutants reset-crossings
 	$(MAKE) band-timing hengelo-timing
 	$(MAKE) band-margins SIGNOFF_TIMING=build/signoff/band_beamformer
 	$(MAKE) hengelo-margins TOP_SIGNOFF_TIMING=build/signoff/hengelo_bf
 
 signoff: signoff-band signoff-top own-checks
+
+# RESET CROSSINGS
+# Every register that takes as data a value that another reset clears asynchronously, from
+# the RTL, against the allowed list with its reasons. The probe must see the check fail on the
+# RTL before the APB slave's core-reset synchronizer, and on a missing file or a stale entry.
+reset-crossings:
+	$(PYTHON) scripts/reset_crossings.py --design designs/hengelo_bf.json --allowed tests/reset_crossings/allowed.toml \
+	  --out build/reset_crossings
+
+reset-crossings-probe:
+	$(PYTHON) tests/test_reset_crossings.py --build build/reset_crossings/probe
 
 # TIMING TRIAGE PROBE
 # The grouping must stop on a cut, missing, short or empty endpoint list.
@@ -137,7 +148,7 @@ decks-top:
 CI_STEPS := model-test bench-top bench-band mutants-top mutants-band coverage-top coverage-band \
             early-band layout-band floorplan-band equiv-band scan-check-band rate-rule-netlist \
             early-top layout-top floorplan-top equiv-top scan-check-top flat-timing four-state \
-            antenna-probe timing-triage-probe power-report-probe flow-settings-probe
+            reset-crossings-probe reset-crossings antenna-probe timing-triage-probe power-report-probe flow-settings-probe
 
 # Two lanes run side by side, each on its share of the cores that CI was started on (6 and 9
 # of 15): the function steps, and the rest in the order above, which the layouts need. The
