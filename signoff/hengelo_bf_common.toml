@@ -101,7 +101,7 @@ reason = "scan flops are swapped in and stitched by location after placement"
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "rst_n is synchronized on both edges in the clk domain and clears the pclk side's core-alive synchronizer at once; presetn is released through a synchronizer in the pclk domain"
+reason = "rst_n is synchronized on both edges in the clk domain, and the pclk side takes it through a two-flop synchronizer without reset whose output alone clears the core-alive flag, so that flag and the response registers that read it change only just after a pclk edge; presetn is released through a synchronizer in the pclk domain"
 
 [[crossing]]
 scheme = "other"
@@ -117,7 +117,7 @@ reason = "request, acknowledge and core-alive flags of the four-phase APB handsh
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.hold_addr", "u_apb_slave.hold_wdata", "u_apb_slave.hold_write", "u_config_bridge.core_rdata", "u_config_bridge.core_error"]
-reason = "held words, stable from before the flag that qualifies them rises until after it falls"
+reason = "held words, written on the edge that raises the flag that qualifies them (hold words with req in pclk, core_rdata and core_error with ack in clk) and not again until that flag has fallen on the other side; the flag crosses through two flops, so each word has been stable for at least one period of the receiving clock when it is taken"
 
 # POWER
 [power]
