@@ -70,4 +70,14 @@ plusargs = ["+test=guard_reset +seed=1",
             "+test=dropped_clear +seed=1",
             "+test=dropped_read +seed=1",
             "+test=dropped_read +seed=2",
-            "+test=dropped_read +seed=3"]
+            "+test=dropped_read +seed=3",
+            "+test=det_shift_toggle +seed=1"]
+
+# A partition-level bench for BEAM_SHIFT and DET_SHIFT writes while range bins
+# are in the lanes. The writes land at every cycle of the 64-cycle beam period,
+# each step of the value sequence at each cycle, and every beam must carry the
+# old or the new value, with no old value after the first new one.
+[[extra_bench]]
+top = "band_live_write_tb"
+files = ["tb/hengelo_bf_guard_ref_pkg.sv", "tb/band_live_write_tb.sv"]
+plusargs = ["+test=det_shift +seed=1", "+test=beam_shift +seed=1"]

@@ -124,6 +124,7 @@ module hengelo_bf_guard_tb;
   real noise_level = 300.0;
   bit random_samples = 1'b0;
   bit corner_samples = 1'b0;
+  int silent_band = -1;  // band whose samples are all zero
   logic [31:0] kernel_plan[BANDS][KERNEL_WORDS];
   logic [31:0] shading_plan[BANDS][2][ELEMENTS];
   int accesses = 0;
@@ -1092,6 +1093,8 @@ module hengelo_bf_guard_tb;
           bin_words[BANDS * element + band] = 32'h8000_8000;
         if (corner_samples && band == 2)
           bin_words[BANDS * element + band] = (element == 2) ? 32'h0001_0001 : (element == 3) ? 32'hFFFF_0000 : 32'd0;
+        if (band == silent_band)
+          bin_words[BANDS * element + band] = 32'd0;
       end
   endfunction
 
@@ -1981,6 +1984,82 @@ module hengelo_bf_guard_tb;
     drain();
   endtask
 
+  // SHIFT WRITES WHILE RUNNING
+  // Band 3 carries zero samples, so its beams are 0 under any DET_SHIFT and the model needs no record of which
+  // value a beam met. A write of 0 over 31 that lands while a beam is in the detector must still give 0, and any
+  // other value reaches the pixels and OVERFLOW.
+  localparam int TOGGLE_BAND = 3;
+  localparam int TOGGLE_REACH = 12;  // a beam this many cycles after the write at the partition's port has the new value
+  localparam int TOGGLE_BINS_LEAST = 24;
+  localparam int TOGGLE_BINS_MOST = 48;
+
+  bit toggle_watch = 1'b0;
+  logic [4:0] toggle_shift = 5'd31;  // DET_SHIFT as last written at the partition's port
+  longint toggle_write_cycle = -1;   // latest write of 0 over 31 there
+  int toggle_hits[TOGGLE_REACH];     // by cycles from that write to a beam of the partition
+  int toggle_writes = 0;
+
+  always @(negedge clk) begin
+    if (armed && toggle_watch && rst_n && part_rst_n[TOGGLE_BAND] === 1'b1) begin
+      if (part_cfg_valid[TOGGLE_BAND] === 1'b1 && part_cfg_write[TOGGLE_BAND] === 1'b1
+          && part_cfg_addr[TOGGLE_BAND] == 12'(DET_SHIFT)) begin
+        toggle_write_cycle = (part_cfg_wdata[TOGGLE_BAND][4:0] == 5'd0 && toggle_shift == 5'd31) ? cycle : -1;
+        toggle_shift = part_cfg_wdata[TOGGLE_BAND][4:0];
+      end
+      if (part_beam_valid[TOGGLE_BAND] === 1'b1 && toggle_write_cycle >= 0
+          && cycle - toggle_write_cycle < TOGGLE_REACH)
+        toggle_hits[int'(cycle - toggle_write_cycle)]++;
+    end
+  end
+
+  function automatic bit toggle_covered();
+    for (int reach = REGISTER_DELAY; reach < TOGGLE_REACH; reach++)
+      if (toggle_hits[reach] == 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The stream runs at the rate limit until writes of 0 have landed at every cycle before a beam of the partition
+  // that the write can reach, and for at least TOGGLE_BINS_LEAST range bins.
+  task automatic test_det_shift_toggle();
+    int sent = 0;
+    bit done = 1'b0;
+
+    configure(4, 1'b0);
+    silent_band = TOGGLE_BAND;
+    write(partition_address(TOGGLE_BAND, DET_SHIFT), 31);
+    toggle_watch = 1'b1;
+    write(CTRL, 32'h1);
+    fork
+      begin
+        while (sent < TOGGLE_BINS_LEAST || (!toggle_covered() && sent < TOGGLE_BINS_MOST)) begin
+          stream(1, FASTEST);
+          sent++;
+        end
+        done = 1'b1;
+      end
+      while (!done) begin
+        write(partition_address(TOGGLE_BAND, DET_SHIFT), (toggle_writes % 2 == 0) ? 0 : 31);
+        toggle_writes++;
+        repeat ($urandom_range(6, 0)) @(posedge pclk);
+      end
+    join
+    write(CTRL, 32'h0);
+    drain();
+    check_overflow_flags();
+    toggle_watch = 1'b0;
+    $display("%0d DET_SHIFT writes to partition %0d over %0d range bins, tightest credit %0d", toggle_writes,
+             TOGGLE_BAND, sent, tightest_credit);
+    if (tightest_credit > 0)
+      fail($sformatf("the stream kept %0d cycles of credit, so it never ran at the rate limit", tightest_credit));
+    for (int reach = REGISTER_DELAY; reach < TOGGLE_REACH; reach++) begin
+      $display("beams %0d cycles after a write of 0 over 31: %0d", reach, toggle_hits[reach]);
+      if (toggle_hits[reach] == 0)
+        fail($sformatf("no write of 0 over 31 reached partition %0d %0d cycles before one of its beams", TOGGLE_BAND,
+                       reach));
+    end
+  endtask
+
   // MAIN
   initial begin
     real watchdog_ns = 4.0e6;
@@ -2014,6 +2093,7 @@ module hengelo_bf_guard_tb;
       "guard_alike":   test_guard_alike();
       "dropped_clear": test_dropped_clear();
       "dropped_read":  test_dropped_read();
+      "det_shift_toggle": test_det_shift_toggle();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
