@@ -21,7 +21,7 @@ EQUIVALENCE = $(CHECK_ENV) tools/eqcheck/eqcheck.sh --cpus $(CHECK_CPUS) --threa
 EQCHECK_BUDGET ?= 1200
 
 .PHONY: scan-check-band scan-check-top equiv-band equiv-top flat-timing flat-timing-band checks-plant four-state \
-        rate-rule-netlist guard-mutants timing-triage clock-report clock-report-probe check-views-timing views-timing-probe
+        rate-rule-netlist guard-mutants live-write-before timing-triage clock-report clock-report-probe check-views-timing views-timing-probe
 
 # SCAN SHIFT
 scan-check-band:
@@ -229,6 +229,12 @@ rate-rule-netlist:
 	  $(CHECK_ENV) tools/rate_rule_netlist.sh --netlist $(BAND_FINAL_NETLIST) --work $(CHECK_DIR)/rate_rule_$$early \
 	    --cpus $(CHECK_CPUS) --threads $(CHECK_THREADS) +rise_early=$$early $(RATE_RULE_ARGS) || exit 1; \
 	done
+
+# LIVE DET_SHIFT TESTS BEFORE THE REPAIR
+# The live-write tests must fail on the detector that shifted by the live DET_SHIFT and pass
+# on the RTL as it stands.
+live-write-before:
+	LIVE_WORK=$(CHECK_DIR)/live_write LIVE_CPU=$(firstword $(subst -, ,$(CHECK_CPUS))) tools/live_write_before.sh
 
 # GUARD MUTANTS
 # Hand-made mutants of the element-buffer guard, each of which the guard's tests must catch.
