@@ -88,7 +88,7 @@ signoff-top: hengelo-gds
 
 # Stage margins compare global route with the whole sign-off run of each level.
 own-checks: scan-check-band scan-check-top four-state equiv-band equiv-top floorplan-band floorplan-top \
-            flat-timing band-correlation hengelo-correlation rate-rule-netlist guard-mutants reset-crossings
+            flat-timing band-correlation hengelo-correlation rate-rule-netlist guard-mutants reset-crossings live-write-before
 	$(MAKE) band-timing hengelo-timing
 	$(MAKE) band-margins SIGNOFF_TIMING=build/signoff/band_beamformer
 	$(MAKE) hengelo-margins TOP_SIGNOFF_TIMING=build/signoff/hengelo_bf
@@ -145,7 +145,7 @@ decks-top:
 	$(SIGNOFF) run signoff/hengelo_bf_drc.toml --only drc -j $(SIGNOFF_CORES) --out build/signoff/decks_top
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := model-test bench-top bench-band mutants-top mutants-band coverage-top coverage-band \
+CI_STEPS := model-test live-write-before bench-top bench-band mutants-top mutants-band coverage-top coverage-band \
             early-band layout-band floorplan-band equiv-band scan-check-band rate-rule-netlist \
             early-top layout-top floorplan-top equiv-top scan-check-top flat-timing four-state \
             reset-crossings-probe reset-crossings antenna-probe timing-triage-probe power-report-probe flow-settings-probe
@@ -154,7 +154,7 @@ CI_STEPS := model-test bench-top bench-band mutants-top mutants-band coverage-to
 # of 15): the function steps, and the rest in the order above, which the layouts need. The
 # layout lane has the larger share because sign-off's routing check of the top, which works
 # in parallel tiles, is its longest step.
-CI_FUNCTION_STEPS := bench-top bench-band mutants-top mutants-band coverage-top coverage-band
+CI_FUNCTION_STEPS := live-write-before bench-top bench-band mutants-top mutants-band coverage-top coverage-band
 
 ci:
 	scripts/ci_steps.sh --lane 6 "$(filter $(CI_FUNCTION_STEPS),$(CI_STEPS))" \
