@@ -269,35 +269,36 @@ synchronizer stage is on a scan chain.
      - 4 pclk cycles (80 ns)
      - Asserted at once and released on the second rising ``pclk`` edge. The pclk domain drives no SRAM.
 
-``rst_n`` also clears the pclk side's core-alive synchronizer (``u_apb_slave.u_alive_sync``) at once, so it must be
-free of glitches. The minimum lengths follow from the bridge handshake and are derived in ``doc/interface.rst``
-(Resets), with the outcome of each reset in each phase of a transfer.
+``rst_n`` also reaches the pclk side through two flops without reset (``u_apb_slave.u_core_reset_sync``), whose output
+clears the core-alive synchronizer there, so an APB transfer that the reset cuts ends by the third pclk edge after the
+fall. It must be free of glitches. The minimum lengths follow from the bridge handshake and are derived in
+``doc/interface.rst`` (Resets), with the outcome of each reset in each phase of a transfer.
 
 Timing at the reset pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Neither reset has a timing relation to a clock at its pin. ``u_core_reset`` takes ``rst_n`` on the D pin of its
-first flop and resolves a change near a ``clk`` edge in its later flops. ``u_alive_sync`` is cleared by ``rst_n``
-and ``u_apb_reset`` by ``presetn`` at once, and each is released while its data input holds the reset value or
-through its own second flop. The chip therefore times no path into either pin against ``clk`` or ``pclk``, and the
-Liberty views carry no arc for them (``flow/hengelo_bf/views_without_arcs.toml`` gives the reasons, and
-``make check-views-timing`` fails on any other pin without an arc). What the chip must keep at the pins instead:
+Neither reset has a timing relation to a clock at its pin. ``u_core_reset`` takes ``rst_n`` on the D pin of its first
+flop and resolves a change near a ``clk`` edge in its later flops, and ``u_apb_slave.u_core_reset_sync`` does the same
+in ``pclk``. ``u_apb_reset`` is cleared by ``presetn`` at once and released through its own second flop. The chip
+therefore times no path into either pin against ``clk`` or ``pclk``, and the Liberty views carry no arc for them
+(``flow/hengelo_bf/views_without_arcs.toml`` gives the reasons, and ``make check-views-timing`` fails on any other pin
+without an arc). What the chip must keep at the pins instead:
 
 =============================== ================================= =================================
 Requirement                     ``rst_n``                         ``presetn``
 =============================== ================================= =================================
 glitches                        none, low or high                 none, low or high
 assertion                       at least 16 clk cycles            at least 4 pclk cycles
-clocks                          ``clk`` while low, both at the    both at the release
+clocks                          both while low and at the         both at the release
                                 release
 transition at the pin           within the views' max_transition  within the views' max_transition
 =============================== ================================= =================================
 
-Inside the block, ``constraints/hengelo_bf.sdc`` bounds each pin to its first stages as a pure delay of one period
-of its domain, so that a change reaches them within one edge. The bounds are 6.666 ns for ``rst_n``, to
-``u_core_reset`` and ``u_alive_sync``, and 20 ns for ``presetn``, to ``u_apb_reset``. Sign-off met them with 5.856
-and 19.584 ns to spare at the slow corner (run r21, whose layout run r38 rebuilt unchanged). The chip's own wire to
-the pin comes before these paths and needs no bound.
+Inside the block, ``constraints/hengelo_bf.sdc`` bounds each pin to its first stages as a pure delay of one period of
+the fastest clock it reaches, so that a change reaches them within one edge. The bounds are 6.666 ns for ``rst_n``, to ``u_core_reset``
+and ``u_apb_slave.u_core_reset_sync``, and 20 ns for ``presetn``, to ``u_apb_reset``. Sign-off met them with 5.856 and
+19.584 ns to spare at the slow corner (run r21, whose layout run r38 rebuilt unchanged). The chip's own wire to the
+pin comes before these paths and needs no bound.
 
 The core reset leaves ``u_core_reset`` in ``clk`` and enters each partition's ``u_reset`` on a D pin in ``clk``. The
 partition's own constraints take its ``rst_n`` as asynchronous with hold cut, because its views cannot see the top's
@@ -306,7 +307,7 @@ synchronizer, so the path is timed flat (``make flat-timing``, ``runs/r37_reset_
 
 The chip brings the block up as follows:
 
-#. Start ``clk`` and ``pclk``. ``clk`` must run while ``rst_n`` is low, and both clocks while either reset is
+#. Start ``clk`` and ``pclk``. Both clocks must run while ``rst_n`` is low, and while either reset is
    released.
 #. Assert ``rst_n`` for at least 16 clk cycles and ``presetn`` for at least 4 pclk cycles, together or alone. A reset
    of one domain alone leaves the other running.

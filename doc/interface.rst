@@ -221,16 +221,16 @@ cleared, since up to four range bins of work can remain. RUN must not be set aga
 nominal schedule (t(i) >= e(0) + T*i) for its first two range bins. Each early rise leaves the lanes behind the new
 schedule, and with rises closer than that the element buffer's writer can reach the slot that the lanes read.
 
-From release 1.4 each partition guards its element buffer against a stream that breaks the rule. A range bin whose
-first element would be written into a slot that the lanes have not finished reading is dropped whole, before any
-of its elements is written, and DROPPED (partition offset 0x808, bit 1) is set. The four partitions see the same
-stream and the same lane timing, so they drop the same range bins. Every pixel that leaves is then exact for the
-range bins that the partitions kept: a ping's pixels are those of the same ping with the dropped range bins left out
-of its stream, so each row is compounded from the kept range bins next to it and the ping has one row fewer for
-each drop. A dropped first range bin passes its ping-first mark to the next range bin kept, and a ping whose last
-range bin is dropped ends like a ping stopped by clearing RUN, with no row R-1 replay. A stream that keeps the rule
-never causes a drop. Software that reads DROPPED as 1 discards the images since it last cleared the bit, clears it
-by writing 1 and keeps to the rule.
+Each partition guards its element buffer against a stream that breaks the rule. A range bin whose first element
+would be written into a slot that the lanes have not finished reading is dropped whole, before any of its elements
+is written, and DROPPED (partition offset 0x808, bit 1) is set. The four partitions see the same stream and the same
+lane timing, so they drop the same range bins. Every pixel that leaves is then exact for the range bins that the
+partitions kept: a ping's pixels are those of the same ping with the dropped range bins left out of its stream, so
+each row is compounded from the kept range bins next to it and the ping has one row fewer for each drop. A dropped
+first range bin passes its ping-first mark to the next range bin kept, and a ping whose last range bin is dropped
+ends like a ping stopped by clearing RUN, with no row R-1 replay. A stream that keeps the rule never causes a drop.
+Software that reads DROPPED as 1 discards the images since it last cleared the bit, clears it by writing 1 and keeps
+to the rule.
 
 Pixel stream
 ------------
@@ -276,12 +276,11 @@ that follows no ``smp_first`` is dropped. ``run`` has no effect on range bins th
 Each complete range bin gives 96 beams in ascending order, in bursts of LANES beams on consecutive cycles, one burst
 per 64 cycles. ``beam_first`` is high with beam 0 only. Range bins leave in the order in which they arrived.
 
-From release 1.4 a partition keeps at most four complete range bins, the one in the lanes included, and drops a
-range bin whose ``smp_first`` sample would need a fifth. At the partition's ports a kept range bin holds its place
-from the cycle its 64th element arrives until 64 x 96/LANES - 80 cycles after its ``beam_first`` leaves (1,968 at
-LANES = 3), which is LANES + 15 cycles before its last beam. A ``smp_first`` sample in cycle P is dropped, with
-every later sample of its range bin, if four range bins are held in cycle P. The partition's own latencies that this
-rests on are these:
+A partition keeps at most four complete range bins, the one in the lanes included, and drops a range bin whose
+``smp_first`` sample would need a fifth. At the partition's ports a kept range bin holds its place from the cycle
+its 64th element arrives until 64 x 96/LANES - 80 cycles after its ``beam_first`` leaves (1,968 at LANES = 3), which
+is LANES + 15 cycles before its last beam. A ``smp_first`` sample in cycle P is dropped, with every later sample of
+its range bin, if four range bins are held in cycle P. The partition's own latencies that this rests on are these:
 
 .. list-table::
    :header-rows: 1
@@ -445,8 +444,8 @@ Partition configuration space
    * - 0x808
      - W1C
      - 0
-     - OVERFLOW in [0], sticky, set by any saturation of the beam scale or the detection. DROPPED in [1] (from
-       release 1.4), sticky, set when the partition drops a range bin. Each bit is cleared by writing 1 to it
+     - OVERFLOW in [0], sticky, set by any saturation of the beam scale or the detection. DROPPED in [1],
+       sticky, set when the partition drops a range bin. Each bit is cleared by writing 1 to it
    * - other
      - RO
      - 0
@@ -542,7 +541,7 @@ Colliding requests
        ping writes it, so no pixel changes. Order fixed by design.
    * - element buffer write and lane read
      - Different slots under the rate rule, so they do not meet. A range bin that would meet the lanes' slot is
-       dropped before its first write (from release 1.4).
+       dropped before its first write.
    * - two APB transfers
      - Never overlap, because each ends before the next can start. A read after a write returns the written value.
 
@@ -555,7 +554,7 @@ fourth after ``rst_n`` rises. The second flop enables every SRAM, so the SRAMs a
 registers clear and enabled again one edge before they are released. A register cleared by the reset therefore moves
 an SRAM input only while that SRAM is disabled, and a falling ``rst_n`` can never disturb a stored word or land a
 write at a wrong address. Each partition synchronizes its ``rst_n`` again in the same way, so it enters and leaves
-reset three or four edges after the top's core. ``clk`` must run while ``rst_n`` is low.
+reset three or four edges after the top's core. ``clk`` and ``pclk`` must run while ``rst_n`` is low.
 
 ``presetn`` is asserted asynchronously and released on the second rising edge of ``pclk``, which must run while it is
 released. The pclk domain drives no SRAM.
@@ -572,7 +571,8 @@ released. The pclk domain drives no SRAM.
      - 16 clk cycles
      - the datapath pipelines, the distributor, element and compounder counters and queues, every register (RUN,
        PING_LENGTH, WEIGHT, ACTIVE_SET, SWAP_PENDING, BEAM_SHIFT, DET_SHIFT, OVERFLOW, DROPPED), the clk side of the bridge
-       (request synchronizer, ack, state machine) and the core-alive flag in both domains
+       (request synchronizer, ack, state machine) and the core-alive flag in both domains, the pclk side's copy on the
+       second pclk edge after ``rst_n`` falls
      - every SRAM (shading, kernel, element and line buffers), the bridge's held address, data and read data, the
        staging registers
    * - ``presetn``
@@ -582,15 +582,17 @@ released. The pclk domain drives no SRAM.
 
 The minimum lengths follow from the bridge handshake:
 
-- Under ``rst_n`` the pclk side must see the core-alive flag low and drop req, which takes at most 2 pclk edges
-  (40 ns, 6 clk cycles), while the core's request synchronizer is held clear from the fourth clk edge on. The core
-  then cannot take the aborted request when it leaves reset. 16 cycles (107 ns) gives more than twice that.
+- Under ``rst_n`` the pclk side must see the core reset and drop req. Its synchronizer clears the core-alive flag on
+  the second pclk edge that samples ``rst_n`` low, and req falls on the third, about 60 ns (9 clk cycles) after
+  the fall. The core's request synchronizer is held clear from the fourth clk edge on, so the core cannot take the
+  aborted request when it leaves reset. 16 cycles (107 ns) gives 47 ns more than that.
 - Under ``presetn`` the core must see req low, which takes at most 3 clk edges, and drop ack or mark its transfer
   aborted one edge later (27 ns). The pclk side then samples a low ack when it leaves reset. 4 pclk cycles (80 ns)
   gives three times that.
 
 A reset of one domain alone leaves the other domain running. ``rst_n`` alone stops the samples and pixels and ends
-any APB transfer with ``pslverr``. ``presetn`` alone has no effect on the datapath or on any register.
+every APB transfer that the core has not acknowledged with ``pslverr``. ``presetn`` alone has no effect on the
+datapath or on any register.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -632,8 +634,11 @@ An APB transfer crosses with a four-phase handshake. Each flag passes through a 
 - The pclk side ends the APB transfer when it sees ack high, with ``prdata`` and ``pslverr`` from the clk side's hold
   registers, and drops req. It raises no new req before it sees ack low again.
 - The clk side raises its core-alive flag 8 clk cycles after it leaves reset. The flag crosses into the pclk domain
-  through a synchronizer that ``rst_n`` clears asynchronously and ``presetn`` does not clear. While the flag is low
-  there, the pclk side ends any access phase at once with ``pslverr`` and drops req, even if it has seen ack high.
+  through a two-flop synchronizer. The pclk side sees ``rst_n`` through two flops of its own, without reset, whose
+  output clears that synchronizer on the second pclk edge that samples ``rst_n`` low and releases it on the second
+  that samples it high. ``presetn`` clears neither. The flag and every response register that reads it therefore
+  change only just after a pclk edge. While the flag is low there, the pclk side ends any access phase at the next
+  edge with ``pslverr`` and drops req, even if it has seen ack high.
 
 The clk side performs at most one access for each rising edge of req, and never an access that mixes the held values
 of two transfers. The phases of a transfer are:
@@ -643,9 +648,12 @@ of two transfers. The phases of a transfer are:
 - C, acknowledged: from ack rising until ``pready``, 2 to 3 pclk edges later.
 - D, completed: after ``pready``, while req and then ack return low.
 
+Under ``rst_n`` the response is given by the third pclk edge that samples ``rst_n`` low. Only a transfer that the
+core acknowledged before its reset can end normally, and then only at the first or second such edge.
+
 .. list-table:: ``rst_n`` asserted alone
    :header-rows: 1
-   :widths: 8 46 26 20
+   :widths: 8 40 26 26
 
    * - Phase
      - Write
@@ -664,8 +672,9 @@ of two transfers. The phases of a transfer are:
      - ``pslverr``, ``prdata`` 0
    * - C
      - Performed. A register is then cleared by the reset, and a table word keeps the new value.
-     - Performed, data discarded.
-     - ``pslverr``, ``prdata`` 0
+     - Performed. The data is returned with a normal response and discarded with ``pslverr``.
+     - normal at the first or second edge, with ``prdata`` and ``pslverr`` from the core; otherwise ``pslverr``,
+       ``prdata`` 0 at the third
    * - D
      - Performed. A register is then cleared by the reset, and a table word keeps the new value.
      - Performed.

@@ -215,7 +215,7 @@ The element buffer has four slots. Range bins are written into them in turn as t
 in the same order. With the sample rate rule of the interface specification, including its spacing of RUN rises over
 busy lanes, the writer does not reach the slot that the lanes read.
 
-From release 1.4 the element queue guards the slots. A slot is used from the edge that completes its range bin until
+The element queue guards the slots. A slot is used from the edge that completes its range bin until
 the lanes have issued its last read, the read of element 0 in the last group, one cycle after the sequencer's
 ``bin_end`` (``slot_release``). The queue counts its used slots, up on each completion and down on each release:
 
@@ -231,21 +231,20 @@ the lanes have issued its last read, the read of element 0 in the last group, on
 
 The decision rests on the element stream and the lanes' progress, which the top gives all four partitions alike,
 and bus accesses never delay either, so the four partitions drop the same range bins in the same cycle. No more than
-three complete range bins wait behind the one in the lanes. In release 1.3, which has no guard, the fourth range bin
-after range bin r was written over r's slot element by element as it arrived, and r's beams were wrong from the
-group in progress at that write onwards, with no flag (design review R18).
+three complete range bins wait behind the one in the lanes. Without the guard, the fourth range bin after range bin r
+would be written over r's slot element by element as it arrived, and r's beams would be wrong from the group in
+progress at that write onwards, with no flag (design review R18).
 
 The partition bench ``tb/rate_rule_tb.sv`` (run ``+test=rate_rule``) keeps a stream at the rule's limit and sets RUN
 again at the least spacing that the rule allows, four times in a row over busy lanes, then starts a burst at the time
 after a clear at which the lanes must be idle. It checks every beam against the reference model and that element 0
 of range bin r+4 enters the partition only after the last beam of range bin r has left. With RUN set again one cycle
-after each clear instead, the failing case of design review R18, the later range bins come out wrong in release 1.3
-and the run fails. From release 1.4 the bench (the ECO's patched copy) predicts the guard's drops from the
-partition's ports, checks every beam of the kept range bins and reads DROPPED, and it also runs with RUN set again
-4,095 cycles and 1 cycle after each clear. The runs on the partition's final netlist are ``make rate-rule-netlist``
-(release 1.3) and ``make eco-rate-rule-netlist`` (release 1.4).
+after each clear instead, the failing case of design review R18, the guard must drop range bins. The bench predicts
+the guard's drops from the partition's ports, checks every beam of the kept range bins and reads DROPPED, and it also
+runs with RUN set again 4,095 cycles and 1 cycle after each clear. ``make rate-rule-netlist`` runs all three on the
+partition's final netlist.
 
-The guard's tests at the top are in their own bench, ``tb/hengelo_bf_guard_tb.sv`` in the ECO's patch, which watches
+The guard's tests at the top are in their own bench, ``tb/hengelo_bf_guard_tb.sv``, which watches
 the partitions' ports to know which range bins must be dropped and checks every pixel against the model with those
 range bins left out, and DROPPED in every partition:
 
@@ -308,7 +307,9 @@ constrained:
 flop that drives the core's reset, so the core enters and leaves reset on clock edges. The second flop enables the
 SRAMs, which are therefore disabled while the core's registers clear, and a register cleared by the reset never moves
 the input of an enabled SRAM. Each partition synchronizes ``rst_n`` again in the same way. ``presetn`` is asserted asynchronously and released through a two-flop
-synchronizer in the pclk domain. The synchronizers are not on a scan chain. ``clk`` must run while ``rst_n`` is low,
+synchronizer in the pclk domain. The APB slave sees ``rst_n`` through two pclk flops of its own, without reset, and
+only their output clears its copy of the core-alive flag, so the flag and every APB response register change just
+after a pclk edge. The synchronizers are not on a scan chain. ``clk`` and ``pclk`` must run while ``rst_n`` is low,
 and both clocks while a reset is released. The bridge keeps its held
 address, data, direction and read data without reset, so a transfer completes whole or not at all. What each reset
 clears, its minimum length, and the outcome of each reset in each phase of a bridge transfer are given in the
