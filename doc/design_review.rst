@@ -605,3 +605,51 @@ The design has LANES = 3, so 2 x 6,144/LANES is 4,096 cycles. The review found n
      - Low
      - Both documents describe the guard, the bit and the outcome of a drop from release 1.4.
      - The ECO bench's tests, written from the documents
+
+Faults found after release 1.4
+------------------------------
+
+Two faults were found in the release 1.4 RTL after its sign-off, and the design was checked for others of each kind.
+Every configuration value that the datapath reads was traced from its register to each stage that reads it, and every
+register was listed that takes as data a value which another reset clears asynchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R41
+     - ``beam_detector`` added the rounding constant from the live DET_SHIFT when it registered a beam's power and
+       shifted by the live DET_SHIFT one edge later. A write landing between the two edges gave the beam neither
+       value: at the top, a write of 0 over 31 gave (0 + 2^30) >> 0, saturated to 65535, for a beam of zero.
+     - High
+     - The shift is registered with the power it rounded, and the output stage shifts by that copy. No other
+       configuration value is read at two stages for one item: BEAM_SHIFT and WEIGHT are read once a beam or pixel,
+       PING_LENGTH and the shading set once a ping, and the kernel table only while the lanes are idle.
+     - ``band_live_write_tb`` (``det_shift``, ``beam_shift``), guard bench ``det_shift_toggle``,
+       ``make live-write-before``
+   * - R42
+     - The raw ``rst_n`` cleared the pclk side's core-alive synchronizer at once, and its output fed the next state
+       of ``req``, ``pready``, ``pslverr`` and ``prdata``, which only ``presetn`` clears. A fall near a pclk edge could
+       let ``pready`` take an OKAY response while ``pslverr`` kept 0, for a write that the core never committed.
+     - High
+     - The pclk side takes ``rst_n`` through two flops without reset, and only their output clears the flag, so the
+       flag and the response registers change just after a pclk edge. A transfer cut by the reset ends with
+       ``pslverr`` by the third pclk edge; one acknowledged before may end normally at the first or second.
+       The check then finds three groups, the APB slave's hold registers against ``presetn``, each allowed with its
+       reason in ``tests/reset_crossings/allowed.toml``. The core's resets are asserted on ``clk`` edges, so no clk
+       register takes a value that is cleared between its edges.
+     - ``make reset-crossings`` and its probe, which fails on the RTL before the fix; the locked bench's reset sweep
+   * - R43
+     - A kernel access is granted when the sequencer is idle, and a range bin still being written into the element
+       buffer does not count as busy. Software clears RUN before a kernel access, and the next APB transfer takes
+       two handshakes across the bridge, far longer than the 9 cycles in which the last range bin becomes visible,
+       so no access meets one today.
+     - Low
+     - None, since no case fails. The margin rests on the bridge's latency, and a faster bridge would call for the
+       grant to wait for the writer too.
+     - Listed in the README's open items
