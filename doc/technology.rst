@@ -1023,3 +1023,24 @@ As built, three points differ from the plan above:
   moves each such pin to the nearest leaf with room that carries the same signal. The clock pins of four new flops
   went to leaves 64 to 114 um away, which lengthens their clock wires and moves the partition's minimum clock pulse
   width and the setup and hold at ``scan_en`` in its views (doc/integration.rst, Release 1.4).
+
+Changes at release 1.5
+----------------------
+
+Release 1.5 mends two RTL faults (design review R41 and R42) and builds both levels again from RTL with the flow of
+release 1.3, unchanged. The guard of release 1.4 is now part of the RTL, model and benches, so the new run holds it
+too. The ECO's stage, patch and configurations (``eco/``, ``tools/eco.mk``, ``signoff/*_eco*.toml``,
+``designs/*_eco.json``) stay in the tree outside the build and CI, and run at commit f43d2fb.
+
+Two rules for the next block follow from the faults:
+
+- A configuration value that a pipeline reads at more than one stage for one item travels with the item from the
+  first stage that reads it. The detector now registers DET_SHIFT with the power it rounded.
+- A reset from another domain reaches a domain's registers only through flops of that domain. The APB slave takes
+  ``rst_n`` through two pclk flops without reset, and their output alone clears its core-alive flag.
+
+``make reset-crossings`` lists, from the RTL, every register that takes as data a value which another reset clears
+asynchronously to its clock, and fails on any such group without a written reason. Sign-off's crossing check does
+not judge reset-domain crossings, so this check stands beside it. The core's resets are asserted on ``clk`` edges,
+so no clk register is in the list. With the core reset asserted at once, the check finds 42 groups, mostly in the
+compounder, the bridge, the distributor and the clock-gate enables.
