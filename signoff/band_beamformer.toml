@@ -76,8 +76,10 @@ plusargs = ["+test=guard_reset +seed=1",
 # A partition-level bench for BEAM_SHIFT and DET_SHIFT writes while range bins
 # are in the lanes. The writes land at every cycle of the 64-cycle beam period,
 # each step of the value sequence at each cycle, and every beam must carry the
-# old or the new value, with no old value after the first new one.
+# old or the new value, with no old value after the first new one. The run_twice
+# test sets run again across the kernel start register load, with the lanes idle
+# and busy and a range bin waiting, and every beam must be exact.
 [[extra_bench]]
 top = "band_live_write_tb"
 files = ["tb/hengelo_bf_guard_ref_pkg.sv", "tb/band_live_write_tb.sv"]
-plusargs = ["+test=det_shift +seed=1", "+test=beam_shift +seed=1"]
+plusargs = ["+test=det_shift +seed=1", "+test=beam_shift +seed=1", "+test=run_twice +seed=1"]

@@ -1,4 +1,4 @@
-// Partition testbench for BEAM_SHIFT and DET_SHIFT writes while range bins are in the lanes.
+// Partition testbench for BEAM_SHIFT and DET_SHIFT writes and run rises while range bins are in the lanes.
 module band_live_write_tb;
   import hengelo_bf_guard_ref_pkg::*;
 
@@ -199,28 +199,33 @@ module band_live_write_tb;
   // range bin always waits behind the lanes and they never idle.
   bit writes_done = 1'b0;
 
+  // Element e goes in cycle due + e * gap, and due is left one gap after the last.
+  task automatic send_bin(ref longint due, input int gap);
+    logic [31:0] words[ELEMENTS];
+    foreach (words[element]) begin
+      words[element] = random_word(8000);
+    end
+    for (int element = 0; element < ELEMENTS; element++) begin
+      wait_until(due);
+      smp_valid      = 1'b1;
+      smp_first      = element == 0;
+      smp_ping_first = bins_sent == 0;
+      smp_ping_last  = 1'b0;
+      smp_set        = 1'b0;
+      smp_data       = words[element];
+      next_edge();
+      smp_valid = 1'b0;
+      smp_first = 1'b0;
+      due += gap;
+    end
+    model_bin(words);
+    bins_sent++;
+  endtask
+
   task automatic stream();
     longint due = cycle + 1;
     while (!writes_done) begin
-      logic [31:0] words[ELEMENTS];
-      foreach (words[element]) begin
-        words[element] = random_word(8000);
-      end
-      for (int element = 0; element < ELEMENTS; element++) begin
-        wait_until(due);
-        smp_valid      = 1'b1;
-        smp_first      = element == 0;
-        smp_ping_first = bins_sent == 0;
-        smp_ping_last  = 1'b0;
-        smp_set        = 1'b0;
-        smp_data       = words[element];
-        next_edge();
-        smp_valid = 1'b0;
-        smp_first = 1'b0;
-        due += (bins_sent == 0) ? BURST_GAP : ELEMENT_GAP;
-      end
-      model_bin(words);
-      bins_sent++;
+      send_bin(due, (bins_sent == 0) ? BURST_GAP : ELEMENT_GAP);
     end
   endtask
 
@@ -284,6 +289,7 @@ module band_live_write_tb;
   int          latest_old = -1;      // cycles from cfg_valid
   int          earliest_new = -1;
   int          mismatches = 0;
+  longint      first_beams[$];       // beam_first cycle of each range bin
   int          position;
   int          bin;
   int          lead;
@@ -364,6 +370,9 @@ module band_live_write_tb;
           phase_write = -1;
         end
       end
+      if (position == 0) begin
+        first_beams.push_back(cycle);
+      end
       if (beam_first !== (position == 0)) begin
         fail($sformatf("beam_first is %b with beam %0d of range bin %0d", beam_first, position, bin));
       end
@@ -424,6 +433,142 @@ module band_live_write_tb;
     end
   endtask
 
+  // RUN RISES
+  // run rises a second time while the kernel start register may still be loading
+  // after the first, with a complete range bin waiting for the load. The kernel
+  // table stays as it is, so every range bin must give exact beams whatever the
+  // timing. Each trial also keeps when its range bin started, which shows at the
+  // ports whether the second rise hit the load.
+  localparam int TAKE_TO_BEAM = 75;              // lanes taking a range bin to its beam_first
+  localparam int BIN_CYCLES = 64 * BEAMS / LANES;
+
+  task automatic wait_for_beams();
+    int waited = 0;
+    while (beams_seen < bins_sent * BEAMS && waited < 4 * 6144) begin
+      next_edge();
+      waited++;
+    end
+    repeat (16) next_edge();
+  endtask
+
+  task automatic pulse_run();
+    run = 1'b1;
+    next_edge();
+    run = 1'b0;
+  endtask
+
+  // Lanes idle. The last element goes 3 cycles before the first rise, so the range
+  // bin is queued during the load and waits only for it. The second rise comes
+  // offset cycles after the first, and delay counts from the first to the start.
+  task automatic rise_twice_idle(int offset, output longint delay);
+    longint due;
+    longint first_rise;
+    int     first_bin = bins_sent;
+
+    run = 1'b0;
+    next_edge();
+    due = cycle + 1;
+    send_bin(due, BURST_GAP);
+    wait_until(due - BURST_GAP + 3);
+    first_rise = cycle;
+    pulse_run();
+    wait_until(first_rise + offset);
+    run = 1'b1;
+    wait_for_beams();
+    delay = first_beams.size() > first_bin ? first_beams[first_bin] - TAKE_TO_BEAM - first_rise : -1;
+  endtask
+
+  // Lanes busy. Range bin X is in the lanes and Y waits behind it. run rises once
+  // while X runs and again offset cycles from the first cycle after X, when the
+  // load can begin. delay is how much later Y starts than straight after X.
+  task automatic rise_twice_busy(int offset, output longint delay);
+    longint due = cycle + 1;
+    longint lanes_free;
+    int     first_bin = bins_sent;
+
+    run = 1'b0;
+    send_bin(due, BURST_GAP);
+    send_bin(due, BURST_GAP);
+    if (first_beams.size() <= first_bin) begin
+      fail($sformatf("range bin %0d gave no beam_first before its successor was sent", first_bin));
+      delay = -1;
+      return;
+    end
+    lanes_free = first_beams[first_bin] - TAKE_TO_BEAM + BIN_CYCLES;
+    pulse_run();
+    wait_until(lanes_free + offset);
+    run = 1'b1;
+    wait_for_beams();
+    delay = -1;
+    if (first_beams.size() > first_bin + 1) begin
+      delay = first_beams[first_bin + 1] - first_beams[first_bin] - BIN_CYCLES;
+    end
+  endtask
+
+  // Some offset in the sweep must delay the range bin more than the rest, and the
+  // offsets at the ends of the sweep must not, or it missed or did not cross the load.
+  function automatic void check_window(string lanes, int offsets[$], longint delays[$], bit check_start);
+    longint shortest = delays[0];
+    int     longer = 0;
+    bit     crossed;
+    string  listing = "";
+
+    foreach (delays[index]) begin
+      if (delays[index] < shortest) begin
+        shortest = delays[index];
+      end
+      listing = {listing, $sformatf(" %0d:%0d", offsets[index], delays[index])};
+    end
+    foreach (delays[index]) begin
+      longer += int'(delays[index] > shortest);
+    end
+    $display("%s lanes, second rise offset:start delay%s", lanes, listing);
+    crossed = shortest >= 0 && longer > 0 && delays[delays.size() - 1] == shortest;
+    if (!crossed || (check_start && delays[0] != shortest)) begin
+      fail($sformatf("the second rise did not sweep across the load with %s lanes (offset:delay%s)", lanes, listing));
+    end
+  endfunction
+
+  task automatic run_twice();
+    int     idle_offsets[$];
+    int     busy_offsets[$];
+    longint idle_delays[$];
+    longint busy_delays[$];
+    longint delay;
+    int     at_limit = 0;
+
+    run = 1'b1;
+    repeat (16) next_edge();
+    for (int offset = 2; offset <= 12; offset++) begin
+      rise_twice_idle(offset, delay);
+      idle_offsets.push_back(offset);
+      idle_delays.push_back(delay);
+    end
+    for (int offset = -6; offset <= 8; offset++) begin
+      rise_twice_busy(offset, delay);
+      busy_offsets.push_back(offset);
+      busy_delays.push_back(delay);
+    end
+    repeat (64) next_edge();
+    if (beams_seen != bins_sent * BEAMS) begin
+      fail($sformatf("%0d beams left for %0d range bins sent", beams_seen, bins_sent));
+    end
+    check_window("idle", idle_offsets, idle_delays, 1'b0);
+    check_window("busy", busy_offsets, busy_delays, 1'b1);
+
+    // A beam at 0 or full scale hides a wrong kernel word.
+    for (int sent = 0; sent < bins_sent; sent++) begin
+      for (int beam = 0; beam < BEAMS; beam++) begin
+        logic [15:0] value = expected_beams[sent * STEPS * BEAMS + beam];
+        at_limit += int'(value == 16'h0000 || value == 16'hffff);
+      end
+    end
+    $display("%0d of %0d beams at 0 or full scale", at_limit, bins_sent * BEAMS);
+    if (at_limit * 10 > bins_sent * BEAMS) begin
+      fail($sformatf("%0d of %0d beams at 0 or full scale", at_limit, bins_sent * BEAMS));
+    end
+  endtask
+
   // MAIN
   int seed = 1;
 
@@ -449,6 +594,11 @@ module band_live_write_tb;
     if (test_name == "det_shift") begin
       load_tables();
       live_writes();
+    end else if (test_name == "run_twice") begin
+      fixed_shift = 12;                  // keeps most beams off 0 and full scale
+      steps = '{default: 12};
+      load_tables();
+      run_twice();
     end else if (test_name == "beam_shift") begin
       sweep_address = 12'h800;
       fixed_shift = 8;
@@ -461,9 +611,11 @@ module band_live_write_tb;
 
     $display("test %s: %0d range bins, %0d writes, %0d beam mismatches", test_name, bins_sent, write_cycles.size(),
              mismatches);
-    for (int step = 0; step < STEPS; step++) begin
-      $display("write of %0d over %0d: %0d beams tell the values apart", steps[(step + 1) % STEPS], steps[step],
-               differing[(step + 1) % STEPS]);
+    if (write_cycles.size() > 0) begin
+      for (int step = 0; step < STEPS; step++) begin
+        $display("write of %0d over %0d: %0d beams tell the values apart", steps[(step + 1) % STEPS], steps[step],
+                 differing[(step + 1) % STEPS]);
+      end
     end
     $display("near a write: old value %0d times, latest %0d cycles after cfg_valid, new value %0d times, earliest %0d",
              old_in_window, latest_old, new_in_window, earliest_new);
