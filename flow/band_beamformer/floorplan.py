@@ -25,6 +25,12 @@ UTILIZATION = 0.62          # cells and macros over the core
 ASPECT = 2.0                # core width over height
 GROWTH = 1.08               # clock tree, port buffers, diodes and repair over the logic with scan flops
 MIN_DIE_AREA = 1.0e6        # um2, the lower bound of the partition's die area goal
+
+# The chip integrates the block's outline and pins, which follow from the partition's. The
+# core is therefore held at the integrated 2,929 sites by 185 rows (die 1,415.52 x 706.86 um),
+# and a netlist must fit it within a point of the planned utilization.
+HELD_CORE = (2929, 185)
+HELD_UTILIZATION = UTILIZATION + 0.01
 SCAN_FLOPS = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
               "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2"}
 
@@ -124,12 +130,16 @@ def main():
         if (sites * SITE_WIDTH + 2 * edge_x) * (rows * ROW_HEIGHT + 2 * edge_y) >= MIN_DIE_AREA:
             break
         core_area *= 1.001
+    derived = (sites, rows)
+    sites, rows = HELD_CORE
+    if expected_area / (sites * SITE_WIDTH * rows * ROW_HEIGHT) > HELD_UTILIZATION:
+        sys.exit(f"error: the netlist needs {derived[0]} sites by {derived[1]} rows, more than the held core holds")
     core = [edge_x, edge_y, round(edge_x + sites * SITE_WIDTH, 3), round(edge_y + rows * ROW_HEIGHT, 3)]
     die = [0.0, 0.0, round(core[2] + edge_x, 3), round(core[3] + edge_y, 3)]
     outline = {
         "cells": len(block.getInsts()), "registers": registers, "cell_area": round(cell_area),
         "scan_area": round(scan_area), "macro_area": round(macro_area), "expected_area": round(expected_area),
-        "sites": sites, "rows": rows, "core": core, "die": die,
+        "sites": sites, "rows": rows, "derived_sites": derived[0], "derived_rows": derived[1], "core": core, "die": die,
         "core_um2": round((core[2] - core[0]) * (core[3] - core[1])),
         "aspect": round((core[2] - core[0]) / (core[3] - core[1]), 3),
         "planned_utilization": round(expected_area / ((core[2] - core[0]) * (core[3] - core[1])), 3),
@@ -140,8 +150,8 @@ def main():
         "export DIE_AREA = {} {} {} {}\nexport CORE_AREA = {} {} {} {}\n".format(*die, *core))
     print("cells {cells}, {registers} registers, {cell_area} um2 of cells, {scan_area} um2 more as scan flops, "
           "{macro_area} um2 of macros, {expected_area} um2 expected".format(**outline))
-    print("core {} sites by {} rows, {:.2f} x {:.2f} um ({:.3f}:1), die {:.2f} x {:.2f} um, utilization {:.1%}".format(
-        sites, rows, core[2] - core[0], core[3] - core[1], outline["aspect"], die[2], die[3],
+    print("core {} sites by {} rows (derived {} by {}), {:.2f} x {:.2f} um ({:.3f}:1), die {:.2f} x {:.2f} um, "
+          "utilization {:.1%}".format(sites, rows, *derived, core[2] - core[0], core[3] - core[1], outline["aspect"], die[2], die[3],
         outline["planned_utilization"]))
 
     core_x0, core_y0, core_x1, core_y1 = core
