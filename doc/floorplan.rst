@@ -43,6 +43,11 @@ Release 1.1 removes 4% of the partition's cell area (the power changes of the sp
 0.99 mm2 die, below the die area goal of 1.00 to 1.04 mm2. The floorplan script then keeps the goal's lower bound as a
 floor: the core is 1,405.92 x 699.30 um (2.01:1) at 61.3% and the die 1,415.52 x 706.86 um (1.0006 mm2, run r43).
 
+The chip integrates the block's outline and pins, which follow from this die, so the core is now held at 2,929 sites
+by 185 rows. The script still derives the core from the netlist and fails if the netlist needs more than a point over
+the planned utilization in the held core. The release 1.5 netlist derives 2,915 sites by 186 rows and fills the held
+core to 61.5%.
+
 Macros
 ~~~~~~
 
