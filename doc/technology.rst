@@ -1028,9 +1028,11 @@ Changes at release 1.5
 ----------------------
 
 Release 1.5 mends two RTL faults (design review R41 and R42) and builds both levels again from RTL with the flow of
-release 1.3, unchanged. The guard of release 1.4 is now part of the RTL, model and benches, so the new run holds it
-too. The ECO's stage, patch and configurations (``eco/``, ``tools/eco.mk``, ``signoff/*_eco*.toml``,
-``designs/*_eco.json``) stay in the tree outside the build and CI, and run at commit f43d2fb.
+release 1.3. The one flow change holds the partition's core at its integrated size (2,929 sites by 185 rows), since
+the new netlist derived 2,915 by 186, which would have moved the block's outline and pins (partition floorplan,
+Outline). The guard of release 1.4 is now part of the RTL, model and benches, so the new run holds it too. The ECO's
+stage, patch and configurations (``eco/``, ``tools/eco.mk``, ``signoff/*_eco*.toml``, ``designs/*_eco.json``) stay
+in the tree outside the build and CI, and run at commit f43d2fb.
 
 Two rules for the next block follow from the faults:
 
