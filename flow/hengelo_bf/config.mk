@@ -72,6 +72,12 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
+# The repairs before routing size for slack on paths that already meet it, and the strip's
+# area, held by the outline, is what binds: 64.2% against 62 +/- 2 with 0.56 ns of setup slack
+# left (release 1.5). Half of the paths with slack give it back for power and area after global
+# route, which left 63.9% and +0.255 ns at sign-off's slow corner.
+export RECOVER_POWER = 50
+
 # FILL
 # Every layer is filled after routing, TopMetal1 and TopMetal2 over the partitions too,
 # with rules written from the kit's own (flow/platform/fill_rules.py). The platform sets
