@@ -256,6 +256,9 @@ The values got here in four steps, each a trap worth knowing:
   (0.1365, 0.1372 and 0.1454 fF/um nominal, runs r55, r57 and a first build of r59). Metal5 at the top is now
   r55's extraction (0.1424 fF/um) and Metal4 the mean of those three and r11's (0.1415 fF/um). On the release 1.2 top
   (run r59) the largest error is 2.57% (Metal4), and 1.6% at the partition (runs r56, r60).
+* The filled top's Metal5 extraction moved as well: 1.5531e-04 pF/um nominal on release 1.3 (run r67) and
+  1.4837e-04 on the first release 1.5 top, which read 6.2% under the flow's value of r64. The filled value is now
+  the mean of the two, 1.5184e-04, and the release 1.5 top reads +2.42% (run r81).
 
 The via resistances of ``setRC.tcl`` are the stock platform's (2 ohm a cut on Via1 to Via4, 0.4 on TopVia1, 0.22 on
 TopVia2), a tenth of the technology LEF's 20, 4 and 2.2 ohm that both extractions use. The correlation compares wire
