@@ -6,19 +6,19 @@ band_beamformer,bench_latency_cycles,106
 band_beamformer,bench_range_bin_cycles,2048
 band_beamformer,bench_traffic_end_ns,489168
 band_beamformer,bench_traffic_start_ns,349713
-band_beamformer,cell_area_um2,421164
+band_beamformer,cell_area_um2,421953
 band_beamformer,core_area_um2,983160
 band_beamformer,die_area_um2,1.00057e+06
 band_beamformer,excepted_endpoints,8
 band_beamformer,exceptions,4
-band_beamformer,hold_slack_ns,0.089321
+band_beamformer,hold_slack_ns,0.091637
 band_beamformer,max_delays_ns,46.666
 band_beamformer,period_ns,6.666
-band_beamformer,power_mw,32.2755
-band_beamformer,setup_slack_ns,0.468987
-band_beamformer,synth_cells,26012
-band_beamformer,timed_endpoints,10976
-band_beamformer,wire_length_um,1.13106e+06
+band_beamformer,power_mw,32.386
+band_beamformer,setup_slack_ns,0.453841
+band_beamformer,synth_cells,25989
+band_beamformer,timed_endpoints,11038
+band_beamformer,wire_length_um,1.14133e+06
 band_beamformer-eco,bench_cycles,74262
 band_beamformer-eco,bench_lanes,3
 band_beamformer-eco,bench_lanes_latency_cycles,106
@@ -46,20 +46,20 @@ hengelo_bf,bench_latency_cycles,106
 hengelo_bf,bench_range_bin_cycles,2048
 hengelo_bf,bench_traffic_end_ns,489168
 hengelo_bf,bench_traffic_start_ns,349713
-hengelo_bf,cell_area_um2,726967
+hengelo_bf,cell_area_um2,728901
 hengelo_bf,core_area_um2,5.98081e+06
 hengelo_bf,die_area_um2,6.01116e+06
-hengelo_bf,excepted_endpoints,352
+hengelo_bf,excepted_endpoints,348
 hengelo_bf,exceptions,10
-hengelo_bf,hold_slack_ns,0.073634
+hengelo_bf,hold_slack_ns,0.088405
 hengelo_bf,max_delays_ns,66.666
 hengelo_bf,period_ns,6.666
-hengelo_bf,power_mw,146.57
+hengelo_bf,power_mw,147.226
 hengelo_bf,range_bin_lane_cycles,6144
-hengelo_bf,setup_slack_ns,0.475143
-hengelo_bf,synth_cells,35661
-hengelo_bf,timed_endpoints,26114
-hengelo_bf,wire_length_um,2.15847e+06
+hengelo_bf,setup_slack_ns,0.2449
+hengelo_bf,synth_cells,35744
+hengelo_bf,timed_endpoints,26118
+hengelo_bf,wire_length_um,2.19669e+06
 hengelo_bf-eco,bench_cycles,74262
 hengelo_bf-eco,bench_lanes,3
 hengelo_bf-eco,bench_lanes_latency_cycles,106
