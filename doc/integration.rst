@@ -295,10 +295,10 @@ transition at the pin           within the views' max_transition  within the vie
 =============================== ================================= =================================
 
 Inside the block, ``constraints/hengelo_bf.sdc`` bounds each pin to its first stages as a pure delay of one period of
-the fastest clock it reaches, so that a change reaches them within one edge. The bounds are 6.666 ns for ``rst_n``, to ``u_core_reset``
-and ``u_apb_slave.u_core_reset_sync``, and 20 ns for ``presetn``, to ``u_apb_reset``. Sign-off met them with 5.856 and
-19.584 ns to spare at the slow corner (run r21, whose layout run r38 rebuilt unchanged). The chip's own wire to the
-pin comes before these paths and needs no bound.
+the fastest clock it reaches, so that a change reaches them within one edge. The bounds are 6.666 ns for ``rst_n``, to
+``u_core_reset`` and ``u_apb_slave.u_core_reset_sync``, and 20 ns for ``presetn``, to ``u_apb_reset``. Flat timing met
+them with 6.194 and 19.643 ns to spare at the slow corner on the release 1.5 layouts (``make check-views-timing`` on
+run r81). The chip's own wire to the pin comes before these paths and needs no bound.
 
 The core reset leaves ``u_core_reset`` in ``clk`` and enters each partition's ``u_reset`` on a D pin in ``clk``. The
 partition's own constraints take its ``rst_n`` as asynchronous with hold cut, because its views cannot see the top's
@@ -527,6 +527,19 @@ functional ECO on the release 1.3 layouts, which changes the partition and leave
 * Software gets one register bit, DROPPED (bit 1 of each partition's word at 0x808, write 1 to clear). It reads 1
   after a partition dropped a range bin because the stream broke the rule. The four partitions always drop alike, so
   reading one partition is enough, and the image since the last clear is to be discarded. No port changes.
+
+Release 1.5
+-----------
+
+Release 1.5 mends two RTL faults and builds both levels again from RTL, with the guard of release 1.4 in it:
+
+* The outline (3,000.48 by 2,003.40 um), the pins and their layers and places are release 1.3's and 1.4's, checked
+  against the release 1.3 top rebuilt at commit f43d2fb. The abstract's antenna values on 81 pins differ, since the
+  routing behind the pins is new. Every other view is new.
+* A transfer that ``rst_n`` cuts ends with ``pslverr`` and ``prdata`` 0 by the third pclk edge that samples the reset
+  low, and one that the core acknowledged before may end normally at the first or second such edge
+  (``doc/interface.rst``, Resets). Both clocks must run while ``rst_n`` is low.
+* A DET_SHIFT write while running applies to whole beams. Software sees no other change.
 
 Not checked at sign-off
 -----------------------
