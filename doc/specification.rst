@@ -244,9 +244,9 @@ the guard's drops from the partition's ports, checks every beam of the kept rang
 runs with RUN set again 4,095 cycles and 1 cycle after each clear. ``make rate-rule-netlist`` runs all three on the
 partition's final netlist.
 
-The guard's tests at the top are in their own bench, ``tb/hengelo_bf_guard_tb.sv``, which watches
-the partitions' ports to know which range bins must be dropped and checks every pixel against the model with those
-range bins left out, and DROPPED in every partition:
+The guard's tests at the top, and a test of live DET_SHIFT writes, are in their own bench,
+``tb/hengelo_bf_guard_tb.sv``, which watches the partitions' ports to know which range bins must be dropped and
+checks every pixel against the model with those range bins left out, and DROPPED in every partition:
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +278,14 @@ range bins left out, and DROPPED in every partition:
      - a write of 1 to DROPPED in the same cycle as a drop, and at other times
    * - ``dropped_read``
      - reads of DROPPED across the APB crossing aimed at a drop, three seeds
+   * - ``det_shift_toggle``
+     - partition 3's DET_SHIFT toggled between 31 and 0 over APB at the rate limit, with band 3's samples zero, until
+       a write of 0 over 31 has met a beam at every offset from 2 to 11 cycles
+
+The partition bench ``tb/band_live_write_tb.sv`` keeps the lanes busy and checks every beam against the model. Its
+``det_shift`` and ``beam_shift`` runs land 512 writes of the register 1 to 64 cycles into a beam burst, and every
+beam must carry the old value or the new one, with no old value after the first new one. Its ``run_twice`` run sets
+``run`` again while the kernel start register loads, with the lanes idle and busy and a range bin waiting.
 
 Clocks, resets and modes
 ------------------------
