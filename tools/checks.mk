@@ -248,8 +248,8 @@ CLOCK_DIR ?= $(BUILD)/clock
 CLOCK_CPUS ?= 10-11
 CLOCK_THREADS ?= 2
 CLOCK_CORNERS ?= slow typ fast
-BAND_RUN ?= r65
-TOP_RUN ?= r67
+BAND_RUN ?= r80
+TOP_RUN ?= r81
 CLOCK_REPORT = $(CHECK_ENV) CLOCK_PARTITION=$(BAND) taskset -c $(CLOCK_CPUS) $(ROUTER) -threads $(CLOCK_THREADS) \
   -exit scripts/clock_report.tcl
 CLOCK_BAND_ENV = CLOCK_LEVEL=partition CLOCK_TOP=$(BAND) CLOCK_NAMES=clk CLOCK_NETLIST=$(BAND_FINAL_NETLIST) \
@@ -312,8 +312,8 @@ clock-report-probe:
 # fast. The shift run, with scan_en free, gives the edges of nets that func
 # mode holds constant.
 XTALK_DIR := $(or $(realpath $(BUILD)),$(BUILD))/crosstalk
-XTALK_RUN ?= r67
-XTALK_PARTITION_RUN ?= r65
+XTALK_RUN ?= r81
+XTALK_PARTITION_RUN ?= r80
 XTALK_CPUS ?= 12-13
 XTALK_THREADS ?= 2
 TOP_FINAL_DEF ?= $(TOP_FINAL)/6_final.def
@@ -395,7 +395,7 @@ PORT_HOLD_CPUS ?= 10-11
 PORT_HOLD_MODES ?= func shift
 PORT_HOLD_CORNERS ?= fast slow
 PORT_HOLD_TOLERANCE ?= 0.2
-PORT_HOLD_RUN ?= r67
+PORT_HOLD_RUN ?= r81
 PORT_HOLD_ODB ?= $(TOP_FINAL)/6_final.odb
 PORT_HOLD_SPEF ?= $(TOP_HANDOFF)/$(TOP)
 PORT_HOLD_VIEWS ?= $(BAND_HANDOFF)/$(BAND)
@@ -462,8 +462,8 @@ POWER_TOP_REPORT ?= $(POWER_SIGNOFF)/$(TOP)/report.json
 POWER_BAND_REPORT_NAME ?= $(POWER_BAND_REPORT)
 POWER_TOP_REPORT_NAME ?= $(POWER_TOP_REPORT)
 POWER_DIFFERENCES ?= runs/power_differences.txt
-POWER_BAND_RUN ?= r65
-POWER_TOP_RUN ?= r67
+POWER_BAND_RUN ?= r80
+POWER_TOP_RUN ?= r81
 POWER_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
 POWER_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
