@@ -80,3 +80,14 @@ r71,band_beamformer,020679a,signoff,0.468,0,0.089,0,0,1000570,"release 1.4 ECO p
 r72,hengelo_bf,5b9580d,signoff,0.475,0,0.074,0,0,6011160,"release 1.4 top (release 1.3's layout, GDS merged with the r71 partition): SIGNOFF PASS 31 checks with --record, density on the merged GDS, frozen 7 items against the 1.3 top before fill, goals cells_added 0 moved 0 nets_rerouted 1 (fill); block 146.82 mW; coverage 99.16/98.80, mutants 28/30 and 18/20; a first recorded run failed mutants (guard bench in the top's flattened design)"
 r73,both,a115b0d,ci,0.475,0,0.074,0,0,,"CI from a clean clone through .ci/run with an empty HOME on the whole machine: 26 passed, 0 failed in 36.8 min; top layout step 1,515 s (sign-off routing check before fill 1,358 s); final DEFs equal r65, r71 and r67; earlier clone on eight cores beside the top sign-off: 26 passed in 42.2 min"
 r74,band_beamformer,a115b0d,release signoff,0.468,0,0.089,0,0,1000570,"signoff run --release on the r71 ECO partition: SIGNOFF PASS 31 checks, record check passes; by the design's own bench alone (the locked bench) mutants 26/30 and 16/20, coverage 98.79/98.19"
+r75,band_beamformer,94f07a7,trial signoff,0.490,0,0.086,1,0,1001150,"release 1.5 partition, first layout from RTL with the guard and the detector repair, outline derived from the netlist (1,408.80 x 710.64 um): SIGNOFF PASS 30 checks, not recorded; configuration before the live-write benches"
+r76,band_beamformer,56c7141,signoff,0.490,0,0.086,1,0,1001150,"the same layout with --record: SIGNOFF PASS 29 checks; control mutant 112 (kernel_feed start_loaded) survived, answered by the run_twice test; superseded once the core was held at its integrated size"
+r77,hengelo_bf,ce55062,signoff stopped,,,,2,0,5984238,"top of the first release 1.5 layout (2,987.04 x 2,003.40 um) with --record: stopped in drc once the outline was to be held; strip 64.2% (make hengelo-check fails against 62 +/- 2)"
+r78,band_beamformer,8589eae,signoff,0.454,0,0.092,1,0,1000570,"partition with the core held at 2,929 sites by 185 rows (die 1,415.52 x 706.86 um, planned 61.5%): SIGNOFF PASS 29 checks with --record"
+r79,hengelo_bf,d243b06,signoff stopped,0.255,0,0.088,2,0,6011160,"top with the held outline and RECOVER_POWER = 50 (strip 63.9%): --only slack setup +0.255 hold +0.088; record run stopped once make hengelo-correlation read Metal5 C +6.2% against the filled extraction"
+r80,band_beamformer,a626edd,signoff,0.454,0,0.092,1,0,1000570,"partition streamed again after the platform RC file changed (DEF equal to r78): SIGNOFF PASS 29 checks with --record, 32.386 mW, coverage 99.60/99.40, mutants 28/30 and 20/20; grounded fill setup +0.448 hold +0.091; sign-off SPEF equals the fill-left-out extraction"
+r81,hengelo_bf,a626edd,signoff,0.245,0,0.088,2,0,6011160,"release 1.5 top: SIGNOFF PASS 30 checks with --record, density on the merged GDS, block 147.23 mW (about 150.0 with the fill grounded, make fill-power +1.90%), coverage 99.16/98.80, mutants 28/30 and 18/20; strip 63.9%, Metal5 correlation +2.42%; flat timing setup +0.205 nominal, -0.141 with coupling doubled"
+r82,both,186622e,ci,0.245,0,0.088,2,0,,"CI from a clean clone through .ci/run with an empty HOME on the whole machine (two single-core checks beside it): 27 passed, 0 failed in 16.7 min; top layout step 661 s; final DEFs equal r80 and r81"
+r83,band_beamformer,186622e,release signoff,0.454,0,0.092,1,0,1000570,"signoff run --release on the r80 partition: SIGNOFF PASS 30 checks, record check passes; by the locked bench alone mutants 26/30 and 16/20, coverage 98.79/98.19"
+r84,hengelo_bf,186622e,release signoff,0.245,0,0.088,2,0,6011160,"signoff run --release on the r81 top: SIGNOFF PASS 31 checks; mutants 28/30 and 18/20, coverage 99.16/98.80"
+r85,both,2144920,ci,0.245,0,0.088,2,0,,"CI of the release commit from a clean clone through .ci/run with an empty HOME on the whole machine: 27 passed, 0 failed in 17.4 min; final DEFs equal r80 and r81"

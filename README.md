@@ -6,53 +6,85 @@ zoom on three complex multiply-accumulate lanes, detects them, and compounds the
 image with per-pixel adaptive weights. It is built in IHP SG13G2 at 150 MHz as a top level, `hengelo_bf`,
 holding four copies of one hardened partition, `band_beamformer`, and 16 SRAMs.
 
-![Routed top level of releases 1.3 and 1.4 (run r67; the top's DEF is the same at release 1.4, run r72), with supply nets hidden, made by make picture-top (flow/hengelo_bf/picture.tcl)](doc/hengelo_bf_layout.png)
+![Routed top level of release 1.5 (run r81), with supply nets hidden, made by make picture-top (flow/hengelo_bf/picture.tcl)](doc/hengelo_bf_layout.png)
 
 ## Targets and results
 
-Release 1.4 makes each partition guard its element buffer against a stream that breaks the sample rate rule: a range
-bin that would be written over a slot the lanes are still reading is dropped whole, alike in all four partitions,
-and a sticky DROPPED bit tells software (partition word 0x808, bit 1). It is a functional ECO on the routed and
-filled release 1.3 layouts, which changes the partition by 34 cells and leaves the top's own layout as it was (see
-Release 1.4 below). Figures that release 1.4 moved are given for it, with its runs (r71 partition, r72 top); the
-others are those of release 1.3 and come from the run named in the last column; `runs/` has the records. The 1.3
-layouts are those of sign-off runs r65 (partition) and r67 (top), both SIGNOFF PASS with the metal fill in place.
-Release 1.2's figures are in its section below and in the records of runs r56 to r63, release 1.1's in those of
-runs r43 to r49, and release 1.0's in those of runs r19 to r35.
+Release 1.5 mends two RTL faults of release 1.4: the detector now keeps each beam's DET_SHIFT through its last two
+stages, and the APB slave sees the core reset through a synchronizer of its own before it answers a transfer (see
+Release 1.5 below). Both levels are built again from RTL, with release 1.4's element-buffer guard in the RTL and the
+outline and pins that the chip integrates. Every figure below is release 1.5's and comes from the run named in the
+last column, on the layouts of sign-off runs r80 (partition) and r81 (top), both SIGNOFF PASS with the
+metal fill in place; `runs/` has the records. Earlier releases' figures are in their sections below and in their
+runs' records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | release 1.4: partition setup +0.468 ns, top +0.475 ns; release 1.3 with the fill grounded +0.436 and +0.335 ns | sign-off slack, runs r71 and r72; `make fill-timing-band`, `make fill-timing-top` on r65 and r67 |
-| Hold, slow and fast corners | >= 0 ns | release 1.4: partition +0.089 ns, top +0.074 ns (fast corner); release 1.3 with the fill grounded +0.092 and +0.118 ns | sign-off slack, runs r71 and r72; fill timing as above |
-| Scan shift, 40 ns | closes | setup +14.1 ns partition, +28.1 ns top; hold as above | sign-off slack in mode shift, runs r65 and r67 |
-| Hold tolerance at the top's ports | >= 0.2 ns at the fast corner | every port against a -0.2 ns hold budget; least tolerance 0.291 ns (`scan_in[0]`) by `make port-hold`; every pixel output at least 0.299 ns by flat timing with coupling removed | sign-off slack r67, `make port-hold` and `make flat-timing` on r67 |
-| Flat timing across the hierarchy | >= 0 ns | func setup +0.408 ns (slow), +0.030 ns with coupling doubled; hold +0.098 ns (fast) against the -0.2 ns port budgets and +0.048 ns with coupling removed (`scan_out[0]`); pixel outputs +0.099 ns with coupling removed (`pix_data[6]`); across the partition edge +2.105 ns setup with coupling doubled and +0.086 ns hold with it removed | `make flat-timing` on the layouts of r65 and r67 |
-| Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing` on r65 and r67 |
-| Core reset into the partitions, flat | timed in clk | setup and hold met in every partition with coupling doubled and removed | `make flat-timing` on r65 and r67 |
-| Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r67 |
-| Latency, last sample to first pixel | <= 160 cycles | 106 cycles, also from A(r) in every bench run | sign-off goals, run r67 |
-| Workload power, typical corner | <= 149 mW (release 1.1) | release 1.4: 146.82 mW for the block by sign-off, whose extraction leaves the fill out, 32.337 mW per partition (32.275 at release 1.3); about 149.3 to 149.7 mW with every fill shape grounded, on release 1.3's measured fill share (+2.45 mW, run r67), a listed miss in that worst case | sign-off power, runs r71 and r72; `make fill-power` on r65 and r67 |
-| Partition size | about 28,000 cells | 26,054 standard cells synthesized (26,012 at release 1.3) and 3 SRAMs | run r71 |
-| Top size | about 36,000 cells (corrected in the specification) | 35,661 standard cells synthesized and 4 SRAMs | run r67 |
-| Utilization | 62% | partition 62.8%, top strip 63.8% | `make band-check`, `make hengelo-check` on r65 and r67 |
+| Core clock, slow corner, 5% OCV, extracted | 6.666 ns | partition setup +0.454 ns, top +0.245 ns; with the fill grounded +0.448 and +0.157 ns | sign-off slack, runs r80 and r81; `make fill-timing-band`, `make fill-timing-top` |
+| Hold, slow and fast corners | >= 0 ns | partition +0.092 ns, top +0.088 ns (fast corner); with the fill grounded +0.091 and +0.078 ns | sign-off slack, runs r80 and r81; fill timing as above |
+| Scan shift, 40 ns | closes | setup +14.1 ns partition, +28.4 ns top; hold as above | sign-off slack in mode shift, runs r80 and r81 |
+| Hold tolerance at the top's ports | >= 0.2 ns at the fast corner | every port against a -0.2 ns hold budget; least tolerance 0.283 ns (`scan_in[17]`) by `make port-hold`; every pixel output at least 0.462 ns by flat timing with coupling removed | sign-off slack r81, `make port-hold` and `make flat-timing` on r80 and r81 |
+| Flat timing across the hierarchy | >= 0 ns | func setup +0.205 ns (slow); with coupling doubled -0.141 ns on 11 compounder endpoints inside the top (see Status); hold +0.093 ns (fast) against the -0.2 ns port budgets and +0.044 ns with coupling removed (`scan_in[17]`); across the partition edge +1.443 ns setup with coupling doubled and +0.044 ns hold with it removed | `make flat-timing` on the layouts of r80 and r81 |
+| Reset assertion into the SRAMs | timed | no register clear reaches an enabled SRAM input (5 enable flops) | `make flat-timing` on r80 and r81 |
+| Core reset into the partitions, flat | timed in clk | setup and hold met in every partition with coupling doubled and removed | `make flat-timing` on r80 and r81 |
+| Throughput, range-bin cycles x lanes | <= 6,144 | 2,048 x 3 = 6,144 | sign-off goals, run r81 |
+| Latency, last sample to first pixel | <= 160 cycles | 106 cycles, also from A(r) in every bench run | sign-off goals, run r81 |
+| Workload power, typical corner | <= 149 mW (release 1.1) | 147.23 mW for the block by sign-off, whose extraction leaves the fill out, 32.386 mW per partition; about 150.0 mW with every fill shape grounded (+1.90% by `make fill-power`), a listed miss in that worst case | sign-off power, runs r80 and r81; `make fill-power` on r80 and r81 |
+| Partition size | about 28,000 cells | 25,989 standard cells synthesized and 3 SRAMs | run r80 |
+| Top size | about 36,000 cells (corrected in the specification) | 35,744 standard cells synthesized and 4 SRAMs | run r81 |
+| Utilization | 62% | partition 61.5% planned, top strip 63.9% | `make band-check`, `make hengelo-check` on r80 and r81 |
 | Channels between partitions | <= 40 um | 39.84 um middle, 37.80 um between rows | doc/floorplan_top.rst |
-| Outline | block about 3:2, partition about 2:1 | block 3,000.48 x 2,003.40 um (6.011 mm2, 1.50:1), partition 1,415.52 x 706.86 um (1.0006 mm2, core 2.01:1), as at release 1.1 | runs r65 and r67 |
-| Die area goal | partition 1.00 to 1.04 mm2, block 5.96 to 6.20 mm2 | 1,000,570 um2 and 6,011,160 um2 | sign-off goals, runs r65 and r67 |
-| Global route overflow | none (design review R7) | 0 at both levels in the final congestion report | flow logs of the r65 and r67 layouts |
-| Static IR drop | 2% partition, 1% top | 0.092% (1.10 mV) partition, 0.054% (0.65 mV) top | sign-off `ir`, runs r65 and r67 |
-| RC correlation before routing | within 5% per signal layer, R and C | against the extraction with the fill grounded: partition within 2.14% (Metal2 to Metal5), top within 2.74% (Metal2 to TopMetal1) | `make band-correlation`, `make hengelo-correlation` on r65 and r67 |
-| Stage margins, global route to sign-off | within 0.3 ns | partition within 0.187 ns, top within 0.221 ns, every mode, check and corner | `make band-margins` against r65, `make hengelo-margins` against r67 |
-| Weak drivers on long nets | none asked | nets over 300 um with a 1x driver: partition 0, top 0 | `scripts/weak_drivers.py` on r65 and r67 |
-| Nets into the partitions, crosstalk | not judged by sign-off | 377 nets, 0 above the 0.24 V glitch rule with the fill grounded and left out; worst sampled net 0.118 V, the scan enable into `u_band2` 0.234 V; setup +2.105 ns with every coupling doubled, hold +0.086 ns with it removed | `make crosstalk-report` on r67 |
-| Top Liberty views against flat timing | within 5% of the period per port group | within 0.047 ns on every group with an arc; `rst_n`, `presetn` and `paddr[1:0]` carry none, each with its reason | `make check-views-timing` on r67 |
-| Density | the kit's rules | merged top: Activ 35.65%, GatPoly 22.11%, Metal1 to Metal5 41.97, 38.12, 38.99, 39.47, 41.84%, TopMetal1 34.81%, TopMetal2 39.88%, no window marker; partition GDS alone: every layer it fills passes | sign-off `drc` with density, run r67; the kit's density deck on the partition, run r65 |
-| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules with density pass on the merged top (862 rules, 0 violations) and on the partition but for TM1.c and TM2.c, the global density of the top's layers | runs r65 and r67, `make decks-band` (r65), `make decks-top` (r67) |
-| Strict antenna check | no gate over 1.1 x the limit | partition 0 gates marked, top 0 gates marked | `make antenna-band` (r65), `make antenna-top` (r67) |
-| Coverage, lines and branches | 90% | release 1.4 partition 99.60% and 99.40%, top 99.16% and 98.80% | sign-off coverage, runs r71 and r72 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | release 1.4 partition 28 and 19 (by the design's own bench alone 26 and 16), top 28 and 18 | sign-off mutants, runs r71 and r72 |
-| Equivalence, scan shift, four-state | pass | the ECO netlist equals the patched RTL, the 1.3 netlists their RTL; every chain shifts (the partition's 616, 611, 610 and 612 flops); every control output known | `make eco-equiv-band`, `make equiv-band`, `make eco-scan-check-band`, `make eco-scan-check-top`, `make eco-four-state` on r71 and r72 |
-| Rate rule at its limit, and the guard (design review R18) | beams exact; from release 1.4 a breach drops whole range bins, alike in all partitions, and sets DROPPED | 0 mismatches over 4 rises on busy lanes and a burst at the limit, at RTL and on the final netlist; RUN set again 1 cycle after each clear: 4 range bins dropped, every kept beam exact, DROPPED 1 (1,260 wrong beams at release 1.3); 13 guard tests pass on release 1.4 and each fails on release 1.3; 12 of 12 hand-made guard mutants caught | extra benches in sign-off r71, `make eco-rate-rule-netlist`, `make eco-guard-tests-base`, `make eco-guard-mutants` |
-| Sign-off | SIGNOFF PASS at both levels | release 1.4: SIGNOFF PASS at both levels with records and [frozen] tables against release 1.3 (partition 30 checks, top 31 checks with the kit's density rules on the merged GDS); release 1.3: runs r65 and r67, release runs r66 and r68 | runs r71 and r72 |
+| Outline | block about 3:2, partition about 2:1 | block 3,000.48 x 2,003.40 um (6.011 mm2, 1.50:1), partition 1,415.52 x 706.86 um (1.0006 mm2, core 2.01:1), held at release 1.1's | runs r80 and r81 |
+| Die area goal | partition 1.00 to 1.04 mm2, block 5.96 to 6.20 mm2 | 1,000,570 um2 and 6,011,160 um2 | sign-off goals, runs r80 and r81 |
+| Global route overflow | none (design review R7) | partition: 1 track over on one gcell edge with no edge short of tracks; top: 2 tracks on 2 gcell edges at the south and north edges of `u_band2` (x = 2,790 um), as on the release 1.3 top rebuilt at f43d2fb (see Status); the router then ends with 0 violations at both levels | flow logs of the r80 and r81 layouts |
+| Static IR drop | 2% partition, 1% top | 0.112% (1.35 mV) partition, 0.043% (0.52 mV) top | sign-off `ir`, runs r80 and r81 |
+| RC correlation before routing | within 5% per signal layer, R and C | against the extraction with the fill grounded: partition within 3.29% (Metal5), top within 2.60% (Metal3) | `make band-correlation`, `make hengelo-correlation` on r80 and r81 |
+| Stage margins, global route to sign-off | within 0.3 ns | partition within 0.161 ns, top within 0.226 ns, every mode, check and corner | `make band-margins` against r80, `make hengelo-margins` against r81 |
+| Weak drivers on long nets | none asked | nets over 300 um with a 1x driver: partition 0, top 0 | `scripts/weak_drivers.py` on r80 and r81 |
+| Nets into the partitions, crosstalk | not judged by sign-off | 360 nets, 0 that break the project's rule; setup +1.443 ns with every coupling doubled, hold +0.044 ns with it removed | `make crosstalk-report` on r81 |
+| Top Liberty views against flat timing | within 5% of the period per port group | within 0.038 ns on every group with an arc; `rst_n`, `presetn` and `paddr[1:0]` carry none, each with its reason | `make check-views-timing` on r81 |
+| Density | the kit's rules | merged top: Activ 35.65%, GatPoly 22.09%, Metal1 to Metal5 42.01, 38.25, 39.06, 39.31, 40.41%, TopMetal1 34.99%, TopMetal2 39.88%, no window marker | sign-off `drc` with density, run r81 |
+| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules with density: partition: every rule but TM1.c and TM2.c, the global density of the top's layers, as at releases 1.3 and 1.4 (layout of r78, whose DEF r80's equals); merged top: see Status | runs r80 and r81, `make decks-band`, `make decks-top` |
+| Strict antenna check | no gate over 1.1 x the limit | partition 0 gates marked, top 0 gates marked | `make antenna-band` (layout of r78 and r80), `make antenna-top` (r81) |
+| Coverage, lines and branches | 90% | partition 99.60% and 99.40%, top 99.16% and 98.80% | sign-off coverage, runs r80 and r81 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | partition 28 and 20 (by the design's own bench alone 26 and 16), top 28 and 18 | sign-off mutants, runs r80 and r81 |
+| Equivalence, scan shift, four-state | pass | each final netlist equals its RTL; every chain shifts (the partition's 613, 614, 613 and 614 flops, 20 chains at the top); every control output known | `make equiv-band`, `make equiv-top`, `make scan-check-band`, `make scan-check-top`, `make four-state` |
+| Rate rule at its limit, and the guard (design review R18) | beams exact; a breach drops whole range bins, alike in all partitions, and sets DROPPED | 0 mismatches over 4 rises on busy lanes and a burst at the limit, at RTL and on the final netlist; RUN set again 1 cycle after each clear: 4 range bins dropped, every kept beam exact, DROPPED 1; 14 guard-bench tests pass; 12 of 12 hand-made guard mutants caught | extra benches in sign-off r80, `make rate-rule-netlist`, `make guard-mutants` |
+| Live writes and resets (design review R41, R42) | one value a beam; one consistent APB response | both DET_SHIFT tests fail before the repair and pass after it; no register takes a value that another reset clears between its edges, but three allowed groups | `make live-write-before`, `make reset-crossings`, extra benches in sign-off r80 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with records (partition 29 checks, top 30 checks with the kit's density rules on the merged GDS) | runs r80 and r81 |
+
+## Release 1.5
+
+Release 1.5 mends two faults of release 1.4 in the RTL and builds both levels again from RTL (design review R41 and
+R42; plan and rules in `doc/technology.rst`, "Changes at release 1.5"):
+
+- A DET_SHIFT write that met a beam in the detector gave that beam neither the old nor the new value, because the
+  detector added the rounding constant from the live register at one stage and shifted by it one edge later. The
+  detector now registers the shift with the power it rounded. No other configuration value is read at two stages
+  for one beam or pixel.
+- `rst_n` cleared the APB slave's core-alive synchronizer asynchronously, and the flag fed the response registers,
+  which only `presetn` clears, so the flops of one response could decide differently. The APB slave now takes
+  `rst_n` through two pclk flops of its own, and only their output clears the flag. A transfer that the core reset
+  cuts ends with `pslverr` by the third pclk edge, and one that the core acknowledged before may end normally at the
+  first or second.
+
+Release 1.4's element-buffer guard is now part of the RTL, model and benches, so the new layouts hold it as well.
+The partition's core is held at its integrated size, so the block keeps release 1.3's outline and pins (3,000.48 by
+2,003.40 um), and the top recovers power on half the paths with slack after global route, which keeps its strip
+within its utilization target. The top's filled Metal5 capacitance in the flow is the mean of two extractions.
+
+The ECO of release 1.4 (`eco/`, `tools/eco.mk`, `signoff/*_eco*.toml`, `designs/*_eco.json`) stays in the tree,
+outside the build and CI. It runs at commit f43d2fb (release 1.4 is a115b0d), in a checkout and build folder of its
+own.
+
+| Test or check | Before the mends | Release 1.5 |
+|---|---|---|
+| `band_live_write_tb` `det_shift` (512 DET_SHIFT writes, 1 to 64 cycles into a beam burst) | fails: a beam of ffff where 0000 or 008b is right | passes |
+| guard bench `det_shift_toggle` (top, band 3 zero, DET_SHIFT toggled 31 and 0 at the rate limit) | fails: pixel 0009 for 000a | passes |
+| `make live-write-before` (both DET_SHIFT tests on the RTL before and after) | the two tests fail | passes: each fails before and passes after |
+| `make reset-crossings` (registers fed by a value another reset clears asynchronously) | fails: `req`, `pready`, `pslverr`, `prdata` and the hold registers, fed by `u_alive_sync` cleared by the raw `rst_n` | passes: 3 groups, each allowed with its reason |
+| locked top-level bench, reset sweep (normal response only at the first or second pclk edge after `rst_n` falls) | not run | passes |
+| `band_live_write_tb` `run_twice` (run set again across the kernel start register's load) | not run | passes; catches sign-off's surviving control mutant 112 |
 
 ## Release 1.4
 
@@ -61,9 +93,9 @@ Release 1.4 adds a guard to each partition's element buffer, as a functional ECO
 A range bin whose first element would be written into a slot that the lanes have not finished reading is dropped
 whole before any write, alike in all four partitions, and DROPPED (bit 1 of each partition's word at 0x808, write 1
 to clear) is set. Every pixel that leaves is exact for the range bins kept, and a legal stream gives the pixels of
-release 1.3. Release 1.3's RTL, flow scripts and settings are unchanged, and `make` still builds its databases;
-`eco/release_1_4.patch` holds the RTL, model and bench change, which make applies to a copy under
-`build/eco/sources`.
+release 1.3. At release 1.4, release 1.3's RTL, flow scripts and settings were unchanged and `make` built its
+databases; `eco/release_1_4.patch` holds the RTL, model and bench change, which make applied to a copy under
+`build/eco/sources`. From release 1.5 the change is in the RTL, and the ECO's files run at commit f43d2fb only.
 
 The ECO stage (`make eco`, `eco/band_beamformer_eco.tcl`) removes the fill, has the 1.3 partition take on the
 patched synthesis with the layout's scan chains, which adds 34 cells (7 flops, 27 gates) and removes none, places
@@ -149,6 +181,7 @@ flow settings' check of the transition limit and the hold margins. Open at 1.3: 
 | 1.2 | e8287ad | stage margins at their causes: the layout flow keeps every stage within 0.5 ns of transition, the partition keeps its routing out of its pin strip and its abstract leaves the strip open, the flow times output budgets as sign-off does, double spacing on the pixel outputs' repeater chains and the partitions' scan outputs, more hold in hand at the partitions' edges and the pixel and scan outputs; stage margins from 0.713 and 0.447 ns to 0.163 and 0.217 ns; a bench of the rate rule at its limit; platform files relative to their checkout; CI in two lanes | 145.00 mW (run r59) |
 | 1.3 | 2a19e75 | metal fill at both levels as a stage of each flow with the kit's rules, keep-outs around the partitions and the spaced nets; decap cells for the top's Activ; the kit's density rules on the merged top in every sign-off, and its extra rules passing on the filled top; filled layer values; 1.0 um spacing on the top's clock nets; 0.13 ns of extra hold at the pixel outputs; CI holds the flow's transition limit and hold margins | 146.57 mW by sign-off without fill; 149.0 to 149.4 mW with the fill grounded (runs r65, r67) |
 | 1.4 | a115b0d | functional ECO on the 1.3 layouts: a guard in each partition drops a range bin whose element-buffer slot is still being read, alike in all four, with a sticky DROPPED bit at 0x808; 34 cells added in the partition, none moved; the top's layout unchanged; ECO sign-off configurations with [frozen] tables; the guard's tests and mutants; CI's layout checks before fill, lanes 6 and 9 | 146.82 mW by sign-off without fill (runs r71, r72) |
+| 1.5 | 2144920 | two RTL faults mended (DET_SHIFT carried with each beam's power; the APB slave sees the core reset through its own pclk synchronizer); both levels built again from RTL with the guard in it; partition core held at its integrated size; the top recovers power after global route; top Metal5 value from two extractions; live-write tests, the reset-crossing check and a test for a surviving mutant | 147.23 mW by sign-off without fill (runs r80, r81); about 150.0 mW with the fill grounded |
 
 Every release rebuilds from its commit: `git checkout COMMIT`, then `make handoff` and `make signoff` with an empty
 build folder, each release in a checkout and build folder of its own.
@@ -243,49 +276,73 @@ committed.
 
 ## Status
 
-Release 1.4 is signed off at both levels (runs r71 and r72, with records), as an ECO on the signed-off release 1.3
-layouts (runs r65 and r67, release runs r66 and r68). `signoff run --release` passed on the ECO partition (run r74, 31 checks) and was not run on the ECO top.
-`doc/integration.rst` holds the notes that the chip is integrated from, and `doc/technology.rst` the baseline for
-the next block on this kit and flow, with what releases 1.1 to 1.4 changed. Design review findings R1 to R16 held at
-release 1.0 (`doc/design_review.rst`), R17 to R23 are the review of the release 1.1 power plan, R24 to R30 that of
-the release 1.2 flow plan, R31 to R36 that of the release 1.3 fill plan and R37 to R40 that of the release 1.4 ECO
-plan.
+Release 1.5 is commit 2144920; later commits add records and documents only. Both levels are signed off with records
+(runs r80 and r81), and `signoff run --release` passed at both levels (runs r83 and r84, 30 and 31 checks; by the
+locked benches alone, mutants 26/30 and 16/20 and coverage 98.79% and 98.19% at the partition, mutants 28/30 and
+18/20 and coverage 99.16% and 98.80% at the top). CI passed all 27 steps from clean clones of 186622e and of the
+release commit (runs r82 and r85, 16.7 and 17.4 minutes on the whole machine), with final DEFs equal to those of r80
+and r81. `doc/integration.rst` holds the notes that the chip is integrated from, and `doc/technology.rst` the
+baseline for the next block on this kit and flow, with what releases 1.1 to 1.5 changed. Design review findings R1
+to R16 held at release 1.0 (`doc/design_review.rst`), R17 to R23 are the review of the release 1.1 power plan, R24
+to R30 that of the release 1.2 flow plan, R31 to R36 that of the release 1.3 fill plan, R37 to R40 that of the
+release 1.4 ECO plan, and R41 to R43 the faults found after release 1.4.
 
-Open at release 1.4, beyond those below: the guard's tests run at RTL only (the netlists run the locked bench and
-the rate-rule bench with drops); four new flops hang on clock leaves 64 to 114 um away, which moves the partition's
-minimum clock pulse width by up to 29 ps and its `scan_en` setup and hold, which the modes hold constant, by up to
-0.30 ns; the top's [frozen] start is its 1.3 layout before fill, because sign-off refuses a start equal to the final
-layout; the stricter antenna check and the kit's extra rules at the top were not run on release 1.4, and the kit's
-extra rules on the ECO partition fail only TM1.c and TM2.c, the top's layers, as at release 1.3
-(`runs/r71_decks_eco_band_excerpt.txt`); CI takes 36.8 minutes on the whole machine against its 30-minute aim (run r73).
+Open at release 1.5, beyond those below:
+
+- With every coupling doubled, flat timing reads setup -0.141 ns on 11 compounder statistics endpoints inside the
+  top at the slow corner (+0.030 ns at release 1.3). The top now recovers power after global route, which leaves
+  +0.205 ns there with nominal coupling and +0.245 ns by sign-off (run r81). Doubled coupling is a stress view,
+  which no limit holds; the nets into the partitions keep +1.443 ns under it.
+- Global route at the top ends with 2 tracks of overflow on 2 gcell edges at x = 2,790 um, at the south and north
+  edges of `u_band2`, one wire each where the abstract leaves no track (the release 1.3 top rebuilt at commit f43d2fb
+  shows the same two edges). Detailed routing ends with 0 violations at both levels; the partition's global route
+  ends with 1 track over on an edge that is not short of tracks.
+- The reset-crossing check reads the RTL, not the netlist, and follows no path through an SRAM. It allows the APB
+  slave's hold registers against `presetn` on the condition that the master keeps `paddr`, `pwdata` and `pwrite`
+  while `psel` and `penable` are high, also while `presetn` falls. It would list 42 groups if the core's reset were
+  asserted at once, so the synchronous assertion of `u_core_reset` must stay.
+- A kernel access is granted while a range bin is still being written into the element buffer; it is safe today
+  only because the bridge takes longer than that range bin needs to become visible (design review R43).
+- The live-write bench holds a beam to the new value only from 12 cycles after `cfg_valid`, so a write applied
+  consistently but up to 11 cycles late would pass; the top-level DET_SHIFT test can show only the mix of 0 over
+  31 in band 3. With run set again twice within one start-register load, a queued range bin starts 9 cycles late,
+  which the interface specification's LANES + 5 (a single rise) does not cover; the top's RUN spacing rule keeps
+  this case off the chip.
+- The guard's tests, the live-write tests, the rate-rule bench and the clock-gate idle check run as extra benches,
+  since the sign-off bench may not look inside the design, so they do not count at a release.
+- `make decks-top`, the kit's extra rules on the merged top, had not finished on the layout of r81 when this was
+  written (it ran 67 minutes on three cores at release 1.3, run r67, with 0 violations of 862 rules).
+- The top's strip is at 63.9% of its area against 62 +/- 2 (`make hengelo-check`), a tenth of a point inside the
+  bound; the outline is held, so a larger top would need less repair area or a new outline.
 
 Open, each with its cause (the project's own rows in `signoff/pending`, which sign-off does not judge, come first):
 
 - Sign-off times an output budget's reference register on the data path's own side, setup against its late clock
   arrival and hold against its early one, with no reconvergence credit, where its timing help counts port budgets
   from the mean arrival. At `scan_out[0]` on release 1.1 that reads both checks 0.111 ns optimistic. The row
-  `signoff_output_reference` starts with 'tool:'; tried again on run r67 with the same sign-off version, whose
-  reports give no path to read the reference's arrival from. Flat timing keeps the early capture with credit at every
+  `signoff_output_reference` starts with 'tool:'; tried again on runs r67 and r81 with the same sign-off version,
+  whose reports give no path to read the reference's arrival from. Flat timing keeps the early capture with credit at every
   output and stands in for sign-off's setup there, and the 0.2 ns hold tolerance at every port covers the hold side.
 - Sign-off's extraction leaves metal fill out, so its timing and power are those of the block without fill
-  (`signoff_fill_extraction`, 'tool:'; on run r67 its SPEF equals the project's extraction with the fill left out,
-  line for line). The project's own extraction with the fill grounded, the worst case for a wire, holds sign-off's
-  worst endpoints at both levels above zero and adds 2.45 mW (1.94%) to the block's workload power (`make
-  fill-timing-band`, `make fill-timing-top`, `make fill-power`, runs r65 and r67). Floating fill, as the GDS has it, is
+  (`signoff_fill_extraction`, 'tool:'; on runs r67 and r80 its SPEF equals the project's extraction with the fill
+  left out, line for line). The project's own extraction with the fill grounded, the worst case for a wire, holds sign-off's
+  worst endpoints at both levels above zero and adds 2.41 mW (1.90%) to the block's workload power (`make
+  fill-timing-band`, `make fill-timing-top`, `make fill-power`, runs r80 and r81). Floating fill, as the GDS has it, is
   modelled by neither extraction.
-- With the fill grounded the block's workload power reads about 149.3 to 149.7 mW against 149 mW at release 1.4, an
-  estimate on release 1.3's measured fill share (`block_power_with_fill`); sign-off, without fill, gives 146.82 mW.
+- With the fill grounded the block's workload power reads about 150.0 mW against 149 mW, sign-off's 147.23 mW with
+  the share that `make fill-power` measured on the release 1.5 layouts (`block_power_with_fill`), a miss in that
+  worst case.
 - Global route still reaches the clock pins of `u_band1` and `u_band3` by detours. The gcells are 7.2 um from the
   die's origin, and the upper row's pins lie inside one that the abstract's obstruction covers by half, which leaves
   no room for a spaced clock wire; no origin serves both rows (`runs/trace_clock_pins.txt`). The router wires the
   pins directly, and global route prices about 30 ps more latency there.
-- The top is 35,661 synthesized standard cells against the requirements' estimate of 22,000. The specification
+- The top is 35,744 synthesized standard cells against the requirements' estimate of 22,000. The specification
   corrects the top's planned size by unit.
 - Sign-off's power check counts a register's input-pin internal energy about twice (run r36,
   `runs/power_differences.txt`), so its figures read 13 to 14% above `make power-report` at the partition. The target
   was judged by sign-off's figure.
 - The passage plan's middle channel carries 106 nets in 178 tracks (60%) at the foot of the lower row on the release
-  1.3 top, reported and not judged by `make hengelo-check`, which counts nets, not the five tracks of a clock net
+  1.5 top, reported and not judged by `make hengelo-check`, which counts nets, not the five tracks of a clock net
   with the 1.0 um rule.
 - The layout flow's transition limit and its extra hold margins are the flow's own, which sign-off does not judge.
   `make band-check` and `make hengelo-check` hold their values in the files (`scripts/check_flow_settings.py`), but
@@ -297,12 +354,10 @@ Open, each with its cause (the project's own rows in `signoff/pending`, which si
 - Flat timing reads the top's output hold against a reference register chosen from every level's clock arrivals,
   later than the top's own, so the flow keeps extra hold at the pixel outputs (0.13 ns) by its own margin; a later
   change to the partitions' clock latency can call for more, and `make flat-timing` now fails first.
-- Mutants that survive and that no test at the ports can show are listed with their reasons in runs r13 and r14.
-- The clock-gate idle check and the rate-rule bench run in the extra benches only, since the sign-off bench may not
-  bind inside the design, so they do not count at a release. The rate-rule bench's netlist run is `make
-  rate-rule-netlist`, which `make signoff` runs.
+- Mutants that survive and that no test at the ports can show are listed with their reasons in runs r10, r13 and
+  r14; the partition's two survivors at run r80 (`element_valid` and `chain_shift` never reset) are among them.
 - The stricter antenna check and the kit's extra DRC rules are not part of CI or of `make signoff`; they ran once on
-  each release layout (runs r65 and r67 for release 1.3).
+  each release layout (the layouts of runs r80 and r81 for release 1.5).
 
 `make ci` from a clean clone of commit 5c15cde (release 1.1 with its records, through `.ci/run`, with an empty HOME)
 passed all 22 steps in 46 minutes in one lane. In two lanes (commit e0b49f8), a clean clone on five cores (`taskset -c
@@ -321,48 +376,56 @@ took 1,488 s on four cores before fill, so the fill was not the cause. With the 
 clone of a115b0d passed all 26 steps in 36.8 minutes on the whole machine (run r73), the top's layout with its checks
 25.3 minutes of it; CI stays above its 30-minute aim. Its final DEFs equal those of runs r65, r71 and r67.
 
+At release 1.5 CI's layout checks read the final, filled layouts again. A clean clone of 186622e passed all 27 steps
+through `.ci/run` with an empty HOME in 16.7 minutes on the whole machine (run r82), while two single-core checks of
+the project ran beside it; the top's layout with its checks was the longest step (661 s). Its final DEFs equal those
+of runs r80 and r81, so CI now meets its 30-minute aim. The release commit 2144920 passed the same 27 steps in 17.4
+minutes (run r85), with the same final DEFs.
+
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | the self-checking top-level testbench and its reference model |
+| `tb/` | the locked top-level and partition benches with their reference model, and the project's own benches: the guard's tests, the rate rule and live writes |
 | `model/` | the bit-exact Python reference model and the vector generator |
-| `tests/` | `cases/` vectors written by the model, `scan/` the scan chain tracer, `test_model.py`, `test_timing_triage.py`, `test_flow_settings.py` |
+| `tests/` | `cases/` vectors written by the model, `scan/` the scan chain tracer, `guard/` the guard's hand-made mutants, `live_write/` and `reset_crossings/` the before-repair patches and the allowed list, `test_model.py`, `test_timing_triage.py`, `test_flow_settings.py`, `test_reset_crossings.py` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | technology set-up generator, floorplan, grid, scan and clock-tree scripts for each level |
-| `scripts/` | floorplan check, flow settings check, RC correlation, stage margins, slack split, flat timing, timing triage, clock and crosstalk reports, view timing, CI driver |
+| `scripts/` | floorplan check, flow settings check, RC correlation, stage margins, slack split, flat timing, timing triage, clock and crosstalk reports, view timing, reset crossings, CI driver |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that sign-off reads |
 | `doc/` | specification, interface, floorplan, design review, integration notes (`doc/integration.rst`), technology baseline (`doc/technology.rst`) |
 | `runs/` | the run table and a record of each run that decided something |
+| `eco/` | release 1.4's ECO stage, patch and scan script, outside the build; they run at commit f43d2fb |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
 ## Required tools
 
 The sign-off command `signoff` is required: only its SIGNOFF PASS counts as signed off. Synthesis, the layout
 flow (OpenROAD-flow-scripts in `$FLOW_HOME`), the simulator and the equivalence checker are named in
-`tools/README.rst`. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`. Python 3 with NumPy runs the model.
+`tools/README.rst`. The IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2`. Python 3 with NumPy runs the model,
+Yosys reads the RTL for the reset-crossing check, and `patch` applies the before-repair patches of its probes.
 
 ## Building
 
 `build/` holds every result and may be a link to a scratch disk. From a clean checkout:
 
-    make handoff          # both levels from RTL to GDS, with the partition's views, and the release 1.4 ECO
-    make eco              # the release 1.4 ECO alone, from the release 1.3 layouts
-    make signoff          # whole sign-off of both ECO levels and the project's own checks on them
-    make signoff-release-1.3   # the same for the release 1.3 layouts
+    make handoff          # both levels from RTL to GDS, with the partition's views
+    make signoff          # whole sign-off of both levels and the project's own checks on them
     make timing-triage    # worst setup and hold endpoints of each level, grouped by path class and unit
     make clock-report     # insertion delay, skew and tree of each clock, by level and corner
     make crosstalk-report # transitions, parallel runs and coupling of the top's nets into the partitions
     make power-report     # workload power of each level by group, unit, SRAM and clock gate, against sign-off
     make port-hold        # hold and setup slack of every top port by group, against the 0.2 ns tolerance
+    make reset-crossings  # registers that take a value another reset clears asynchronously, against their reasons
 
 Each level's hand-off views (GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode) land in
-`build/band_beamformer/handoff/` and `build/hengelo_bf/handoff/`, and those of release 1.4 in
-`build/eco/band_beamformer/handoff/` and `build/eco/hengelo_bf/handoff/`. `make check-views` reads them back, and times the
+`build/band_beamformer/handoff/` and `build/hengelo_bf/handoff/`. `make check-views` reads them back, and times the
 top's Liberty views at every port against the flat extracted netlists (`make check-views-timing`, summary in
-`runs/r38_view_timing.txt`).
+`runs/r38_view_timing.txt`). `make handoff` took 2 minutes 42 seconds on fourteen cores for release 1.5. Sign-off took about 14
+minutes at the partition on fourteen cores (run r80) and 28 at the top on thirteen (run r81); `make signoff` as a
+whole was not timed on release 1.5.
 
 ## Test
 
@@ -370,18 +433,16 @@ The CI command is:
 
     $ make ci
 
-It runs both models' self-tests (release 1.3's and the ECO's patched copy), the ECO's bench through sign-off's bench
-check at both levels (the locked bench on the ECO RTL, and in the partition the guard's tests as extra benches),
-mutants and coverage at both levels, both flows at full size through detailed routing and the ECO stage on the
-routed partition, the layout checks (constraints, macros, supplies, routing and slack) on the ECO layouts of both
-levels before fill, the floorplan checks with the flow's own limits and margins, equivalence of the ECO netlist
-with the patched RTL and of the 1.3 netlists with their RTL, the scan shift simulations and the rate-rule bench on
-the ECO netlists, flat timing across the hierarchy, the four-state check on the patched RTL, the stricter antenna
-check's two probes, the timing triage's probe, the power report's probe, the flow settings' probe and `signoff run
---early` on each level. Sign-off's routing check reads the layouts before fill in CI because at release 1.3 it took
-23 minutes on the top's 490,171 fill shapes; the fill stage's own checks hold the filled layouts in CI, and `make
-signoff` runs every check on them. Each run starts in a new build folder under `/var/cache`. It prints one line per
-step and ends with `N passed, N failed`.
+It runs the model's self-test, the live DET_SHIFT tests on the RTL before and after the detector's repair, the
+locked bench through sign-off's bench check at both levels, mutants and coverage at both levels (with the guard's
+tests, the live-write tests and the rate-rule bench as extra benches of the partition), both flows at full size
+through detailed routing, fill and GDS, the layout checks (constraints, macros, supplies, routing and slack) on the
+final layouts of both levels, the floorplan checks with the flow's own limits and margins, equivalence of each final
+netlist with its RTL, the scan shift simulations and the rate-rule bench on the final netlists, flat timing across
+the hierarchy, the four-state check, the reset-crossing check and its probe, the stricter antenna check's two
+probes, the timing triage's probe, the power report's probe, the flow settings' probe and `signoff run --early` on
+each level. Each run starts in a new build folder under `/var/cache`. It prints one line per step and ends with `N
+passed, N failed`.
 
 The steps run in two lanes side by side, each on its own share of the cores that CI was started on. On the whole
 machine the function steps take 6 cores, and the layouts with their checks and the probes take the other 9, in the
