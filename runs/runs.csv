@@ -88,6 +88,6 @@ r79,hengelo_bf,d243b06,signoff stopped,0.255,0,0.088,2,0,6011160,"top with the h
 r80,band_beamformer,a626edd,signoff,0.454,0,0.092,1,0,1000570,"partition streamed again after the platform RC file changed (DEF equal to r78): SIGNOFF PASS 29 checks with --record, 32.386 mW, coverage 99.60/99.40, mutants 28/30 and 20/20; grounded fill setup +0.448 hold +0.091; sign-off SPEF equals the fill-left-out extraction"
 r81,hengelo_bf,a626edd,signoff,0.245,0,0.088,2,0,6011160,"release 1.5 top: SIGNOFF PASS 30 checks with --record, density on the merged GDS, block 147.23 mW (about 150.0 with the fill grounded, make fill-power +1.90%), coverage 99.16/98.80, mutants 28/30 and 18/20; strip 63.9%, Metal5 correlation +2.42%; flat timing setup +0.205 nominal, -0.141 with coupling doubled"
 r82,both,186622e,ci,0.245,0,0.088,2,0,,"CI from a clean clone through .ci/run with an empty HOME on the whole machine (two single-core checks beside it): 27 passed, 0 failed in 16.7 min; top layout step 661 s; final DEFs equal r80 and r81"
-r83,band_beamformer,186622e,release signoff,0.454,0,0.092,1,0,1000570,"signoff run --release on the r80 partition: SIGNOFF PASS 30 checks, record check passes; by the locked bench alone mutants 26/30 and 16/20, coverage 98.79/98.19"
-r84,hengelo_bf,186622e,release signoff,0.245,0,0.088,2,0,6011160,"signoff run --release on the r81 top: SIGNOFF PASS 31 checks; mutants 28/30 and 18/20, coverage 99.16/98.80"
+r83,band_beamformer,5544253,release signoff,0.454,0,0.092,1,0,1000570,"signoff run --release on the r80 partition: SIGNOFF PASS 30 checks, record check passes; by the locked bench alone mutants 26/30 and 16/20, coverage 98.79/98.19"
+r84,hengelo_bf,5544253,release signoff,0.245,0,0.088,2,0,6011160,"signoff run --release on the r81 top: SIGNOFF PASS 31 checks; mutants 28/30 and 18/20, coverage 99.16/98.80"
 r85,both,2144920,ci,0.245,0,0.088,2,0,,"CI of the release commit from a clean clone through .ci/run with an empty HOME on the whole machine: 27 passed, 0 failed in 17.4 min; final DEFs equal r80 and r81"
