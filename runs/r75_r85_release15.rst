@@ -113,9 +113,9 @@ Not run or open
 * The reset-crossing check works on the RTL and times nothing; sign-off's ``crossings`` holds the structure of the
   new synchronizer, and sign-off times the recovery and removal of ``u_alive_sync``'s clear in ``pclk`` (run r81:
   recovery +19.134 ns at the slow corner, removal +0.178 ns at the fast corner).
-* ``make decks-top`` (the kit's extra rules on the merged top, one core) had not finished when this record was
-  written. ``make antenna-top`` (0 gates marked) and ``make antenna-band`` (0 gates marked, on the layout of r78)
-  passed.
+* ``make decks-top`` (the kit's extra rules with density on the merged top, one core, 104 minutes) passed on the
+  layout of r81: 862 rules, 0 violations (``runs/r81_decks_top_excerpt.txt``). ``make antenna-top`` (0 gates marked)
+  and ``make antenna-band`` (0 gates marked, on the layout of r78) passed.
 
 Runs
 ----
@@ -137,5 +137,5 @@ Runs
   to those of r80 and r81.
 
 Excerpts: ``runs/r80_band_signoff_excerpt.txt``, ``runs/r81_top_signoff_excerpt.txt``,
-``runs/r83_band_release_excerpt.txt``, ``runs/r84_top_release_excerpt.txt``, ``runs/r82_ci_excerpt.txt`` and
-``runs/r85_ci_excerpt.txt``.
+``runs/r83_band_release_excerpt.txt``, ``runs/r84_top_release_excerpt.txt``, ``runs/r82_ci_excerpt.txt``,
+``runs/r85_ci_excerpt.txt``, ``runs/r80_decks_band_excerpt.txt`` and ``runs/r81_decks_top_excerpt.txt``.

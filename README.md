@@ -44,7 +44,7 @@ runs' records.
 | Nets into the partitions, crosstalk | not judged by sign-off | 360 nets, 0 that break the project's rule; setup +1.443 ns with every coupling doubled, hold +0.044 ns with it removed | `make crosstalk-report` on r81 |
 | Top Liberty views against flat timing | within 5% of the period per port group | within 0.038 ns on every group with an arc; `rst_n`, `presetn` and `paddr[1:0]` carry none, each with its reason | `make check-views-timing` on r81 |
 | Density | the kit's rules | merged top: Activ 35.65%, GatPoly 22.09%, Metal1 to Metal5 42.01, 38.25, 39.06, 39.31, 40.41%, TopMetal1 34.99%, TopMetal2 39.88%, no window marker | sign-off `drc` with density, run r81 |
-| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules with density: partition: every rule but TM1.c and TM2.c, the global density of the top's layers, as at releases 1.3 and 1.4 (layout of r78, whose DEF r80's equals); merged top: see Status | runs r80 and r81, `make decks-band`, `make decks-top` |
+| Router and kit DRC | 0 | 0 at both levels; the kit's extra rules with density: partition: every rule but TM1.c and TM2.c, the global density of the top's layers, as at releases 1.3 and 1.4 (layout of r78, whose DEF r80's equals); merged top: 862 rules and density, 0 violations, with the partitions as black boxes that passed their own sign-off | runs r80 and r81, `make decks-band`, `make decks-top` on r81 |
 | Strict antenna check | no gate over 1.1 x the limit | partition 0 gates marked, top 0 gates marked | `make antenna-band` (layout of r78 and r80), `make antenna-top` (r81) |
 | Coverage, lines and branches | 90% | partition 99.60% and 99.40%, top 99.16% and 98.80% | sign-off coverage, runs r80 and r81 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | partition 28 and 20 (by the design's own bench alone 26 and 16), top 28 and 18 | sign-off mutants, runs r80 and r81 |
@@ -310,8 +310,6 @@ Open at release 1.5, beyond those below:
   this case off the chip.
 - The guard's tests, the live-write tests, the rate-rule bench and the clock-gate idle check run as extra benches,
   since the sign-off bench may not look inside the design, so they do not count at a release.
-- `make decks-top`, the kit's extra rules on the merged top, had not finished on the layout of r81 when this was
-  written (it ran 67 minutes on three cores at release 1.3, run r67, with 0 violations of 862 rules).
 - The top's strip is at 63.9% of its area against 62 +/- 2 (`make hengelo-check`), a tenth of a point inside the
   bound; the outline is held, so a larger top would need less repair area or a new outline.
 
